@@ -1,0 +1,530 @@
+Gimpo-RAKE specification
+========================
+
+Gimpo-RAKE is the HSDPA rake demodulator of the WCDMA handset modem. It demodulates two cells at
+once, the serving cell and the target of a serving-cell change, and hands the serving cell's combined
+HS-SCCH and HS-PDSCH symbols, its HARQ status and both cells' TPC and CQI to the decoder chain. It is
+one flat hard macro on IHP SG13G2, closed at 138.24 MHz at the slow corner with on-chip variation.
+
+The ports, registers, ring frames and the state-load map are given in the interface description
+(Gimpo-RAKE interface). This document defines what the block computes, in which order, and how it is
+built. Every rule that verification needs is stated here once. The Python reference model follows
+these rules step by step and is bit-exact at every output.
+
+Rates and pacing
+----------------
+
+The core clock ``clk`` runs at 36 times the chip rate of 3.84 Mcps. Antenna samples arrive at two
+per chip, as 8-bit two's-complement I and Q, on a valid/ready stream.
+
+Processing advances in chip steps. Chip step *n* consumes samples 2\ *n* and 2\ *n*\ +1 (counted
+from the end of the sweep that follows a core reset). A chip step starts when both of its samples
+have been accepted and at least 32 cycles have passed since the previous chip step started. A front
+end at the nominal rate therefore gives one chip step per 36 cycles, and a front end that offers
+samples back to back is paced at one chip step per 32 cycles, so a backlog drains. Every schedule of
+a chip step (buffer reads, accumulator updates, combiner and output traffic) fits in 32 cycles.
+
+The block holds at most four accepted samples that no chip step has consumed yet. ``smp_ready`` is
+low in reset, during the sweep, and while those four places are taken. A late sample delays the next
+chip step and is never lost.
+
+The throughput figure ``symbol_cycles`` is the largest number of cycles spanned by 32 successive
+accepted samples (one SF16 symbol of every finger) while the front end offers samples back to back.
+Its limit is 576 cycles, and the pacing above gives 512.
+
+Timing terms
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Length
+   * - Chip
+     - 36 cycles nominal, 32 at the fastest
+   * - SF16 symbol
+     - 16 chips
+   * - SF128 symbol (HS-SCCH)
+     - 128 chips, 8 SF16 symbols
+   * - SF256 symbol (CPICH, F-DPCH)
+     - 256 chips, 16 SF16 symbols
+   * - Slot
+     - 2,560 chips, 160 SF16 symbols, 10 SF256 symbols
+   * - Subframe
+     - 7,680 chips, 3 slots
+   * - Frame
+     - 38,400 chips, 5 subframes, 15 slots
+
+Cell timing
+-----------
+
+Each cell has a chip counter ``chip`` (0 to 38,399) and a frame counter ``frame`` (0 to 255), both
+in antenna time. They advance by one chip at every chip step, whether or not the cell is enabled. The
+value that a counter has during chip step *n* is written cc(*n*). The running chip position of a cell
+is rho = 38,400 x frame + chip, modulo M = 256 x 38,400. Positions are compared modulo M, a position
+being earlier than another when it lies less than M/2 before it.
+
+An HS-SCCH subframe *(f, i)* (*i* = 0 to 4) spans running chips 38,400 *f* + 7,680 *i* and the 7,680
+that follow. Its HS-PDSCH subframe, which carries the same subframe number, starts two slots later, at
+38,400 *f* + 7,680 *i* + 5,120. A chip step at which the counter shows chip = 7,680 *i* + 5,120 is the
+cell's HS-PDSCH boundary of subframe *i* of the current frame, and a chip step at which chip is a
+multiple of 7,680 is its frame-aligned subframe boundary. Subframe boundaries, without qualification,
+are HS-PDSCH boundaries.
+
+Writing a counter through the register ring sets the value of the next chip step. It also resets the
+cell's output engine to the first subframe whose HS-PDSCH boundary lies after the new position, at
+its first HS-SCCH sum, and sets both fate registers of the cell to discard.
+
+Sample buffer
+-------------
+
+Sample *s* is kept in word *s* >> 2 of the 256 x 64 sample memory, in lane *s* & 3, with I in bits
+16 *l* + 7 to 16 *l* and Q in bits 16 *l* + 15 to 16 *l* + 8 of lane *l*. Sample indices are taken
+modulo 1,024 and word addresses modulo 256. The packing register holds the word that is being
+filled. The write position ``pos`` is the chip step count modulo 512.
+
+At chip step *n*, samples 2\ *n* and 2\ *n*\ +1 enter lanes 2(*n* & 1) and 2(*n* & 1) + 1 of the
+packing register first. The fingers then read. A finger with delay *d* (in half chips) reads sample
+2\ *n* + 1 - *d*: from the packing register when *d* <= 1 + 2(*n* & 1), and otherwise from memory word
+((2\ *n* + 1 - *d*) mod 1,024) >> 2. After all reads, when *n* is odd, the packing register is written
+to memory word (*n* >> 1) mod 256.
+
+The oldest word is therefore read before it is overwritten and the newest chips come from the packing
+register. The delay range is 0 to 1,025 half chips, which spans 512.5 chips between the nearest and
+the farthest finger. At *n* even, *d* = 1,025 reads the first sample of word (*n* >> 1) - 256, which
+is still in memory, and at *n* odd it reads the third sample of that word, which is overwritten only
+after the reads. *d* = 1,026 would read a sample already lost at *n* odd, so the delay register
+refuses any value above 1,025.
+
+Fingers
+-------
+
+Each cell has FINGERS fingers (3 to 5, a parameter of ``gimpo_rake``). A finger has a delay *d*, a
+chip position *p* (0 to 38,399) in its cell's frame, and a Gold code generator. While it runs it
+processes one chip per chip step and advances *p* by one. Its lag is floor(*d*/2) chips, and when it
+starts, its position is cc(*n*) - floor(*d*/2), so it keeps that distance to the cell counter.
+
+Assignment
+~~~~~~~~~~
+
+A finger is assigned by writing its delay, start position, code state and then its control register
+(see the interface description). The control write arms the change.
+
+* A running finger that is armed stops at its next SF16 boundary, the chip step at which it would
+  process a chip with *p* mod 16 = 0. It processes no chip at that step.
+* An armed finger that is stopped and armed with enable = 1 starts at the first chip step at which
+  (cc(*n*) - floor(*d*/2)) mod 38,400 equals the start position. That can be the step at which it
+  stopped. It then processes chip *p* = start with the loaded code state and the new delay.
+* Armed with enable = 0, it stays stopped.
+
+The start position must be a multiple of 16, so a finger always starts at an SF16 boundary. The
+resume bit tells whether the partial SF128 and SF256 sums in the finger's accumulator entries belong
+to the symbols it starts in (a state load) or are stale.
+
+Activity
+~~~~~~~~
+
+At every chip step at which a finger processes a chip with *p* mod 16 = 0, including its start, its
+activity is latched as (finger running and cell enabled). A finger contributes an SF16 symbol only when
+it was active for it. Its SF128 symbol (SF256 symbol) is valid when it was active for all of its SF16
+symbols and it either started at or before the symbol's first chip or started with resume set. A
+running finger of a disabled cell keeps its position and code phase but contributes nothing.
+
+Gold code and descrambling
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The generator holds two 18-bit registers *x* and *y*, bit 0 being the oldest. At chip *p* the code
+bits are::
+
+    a = x[0] ^ y[0]
+    b = x[4] ^ x[6] ^ x[15] ^ y[5] ^ y[6] ^ y[8] ^ y[9] ^ y[10] ^ y[11] ^ y[12] ^ y[13] ^ y[14] ^ y[15]
+
+After the chip, *x* shifts towards bit 0 with x[0] ^ x[7] entering bit 17, and *y* likewise with
+y[0] ^ y[5] ^ y[7] ^ y[10]. After chip 38,399 both are reloaded, *x* with the cell's initial state
+``X0`` and *y* with all ones, so every frame starts the code again. Software computes the state for any
+start position by stepping from (``X0``, all ones).
+
+The sample (I, Q) is descrambled by multiplying it by 1, j, -j or -1 for (a, b) = (0, 0), (0, 1),
+(1, 0) and (1, 1), which gives (I, Q), (-Q, I), (Q, -I) and (-I, -Q) as 9-bit values.
+
+SF16 transform
+~~~~~~~~~~~~~~
+
+The chip with *p* mod 16 = *c* adds w\ :sub:`k`\ (*c*) times the descrambled chip to each of the 16
+SF16 outputs *S*\ :sub:`k`, where w\ :sub:`k`\ (*c*) = (-1) to the power popcount(bitrev4(*k*) & *c*).
+Index *k* is the OVSF code number, so *S*\ :sub:`k` is the correlation with code C(16, *k*). After the
+16th chip every output holds a 13-bit signed I and Q value.
+
+A child code C(SF, *m*) with SF = 16 x 2\ :sup:`r` has the parent SF16 code *m* >> *r* and the sign
+pattern s(*j*) = (-1) to the power popcount(bitrev\ :sub:`r`\ (*m* mod 2\ :sup:`r`) & *j*) over the
+SF16 symbols *j* = 0 to 2\ :sup:`r` - 1 of the child symbol. CPICH is C(256, 0). HS-SCCH uses four
+SF128 codes per cell and F-DPCH one SF256 code. The five HS-PDSCH codes of a cell are SF16 codes.
+
+Accumulator file
+----------------
+
+The accumulator file holds, for every finger, seven entries of 16-bit I and Q (CPICH, HS-SCCH code
+slots 0 to 3, F-DPCH and the channel estimate *h*) and, for every cell, one TPC entry. It has one
+update port, shared by all fingers of both cells, which reads an entry through the file's read mux,
+adds the conditionally negated contribution with 16-bit saturation (or computes the leaky update), and
+writes the entry, all in one cycle. The next cycle can update the same entry and sees the result.
+
+All values saturate to -32,768 and 32,767 on every addition, I and Q separately, written sat16.
+
+Channel sums
+~~~~~~~~~~~~
+
+When an active finger finishes SF16 symbol *j* of a child symbol (*j* counted within the SF128 or
+SF256 symbol), each of its channel entries becomes::
+
+    entry = sat16((j == 0 ? 0 : entry) + s(j) * S[parent])
+
+After the last SF16 symbol the entry holds the SF128 or SF256 symbol *z*.
+
+Channel estimate
+~~~~~~~~~~~~~~~~
+
+When a finger completes a valid CPICH symbol *x*, the derotated symbol is
+x' = ((x\ :sub:`I` + x\ :sub:`Q`) >>> 1, (x\ :sub:`Q` - x\ :sub:`I`) >>> 1), which removes the
+(1 + j) of the pilot symbol and of the descrambler. The estimate is then updated, I and Q separately,
+as::
+
+    h = ((h << K) - h + x') >>> K
+
+with K = 3 (the RTL parameter LEAK_SHIFT). This is h + ((x' - h) >>> K) computed without a wrapping
+difference, in one carry-save row and one adder of 17 + K bits. The result lies between *h* and *x'*
+and needs no saturation. The shift is arithmetic (towards minus infinity).
+
+TPC entry
+~~~~~~~~~
+
+Each cell has a register ``tpc_pos`` (0 to 9), the F-DPCH symbol of every slot that carries this
+handset's TPC. Only that symbol is added to the cell's TPC entry, so successive additions are a slot
+apart and far beyond the largest finger skew. Two fingers of one cell at equal delays complete the
+symbol at the same chip step and update the entry in consecutive cycles, which is the operating case of
+back-to-back updates to one entry.
+
+Weighting
+---------
+
+A finger's symbol is weighted by the conjugate of its channel estimate, P = conj(*h*) x *z*, with the
+exact products. The contribution is sat16(floor(P / 2\ :sup:`12`)) for an HS-PDSCH symbol (13-bit
+*z* = *S*\ :sub:`k`) and sat16(floor(P / 2\ :sup:`15`)) for an HS-SCCH or F-DPCH symbol (16-bit *z*
+from the accumulator file). The estimate used is the one that stood before the chip step at which the
+symbol finished, so a CPICH completion at the same step does not affect it.
+
+Combining memories
+------------------
+
+Each cell has two 256 x 64 combining banks and one 256 x 32 HS-SCCH buffer. A sum holds 16-bit I in
+bits 15 to 0 and Q in bits 31 to 16 of its 32-bit half word.
+
+HS-PDSCH sum *(f, i, j, k)* (symbol *j* = 0 to 479 of subframe *i*, code slot *k* = 0 to 4) has the
+row r = (80 *i* + *j*) mod 200 and the index a = 5 *r* + *k* (0 to 999). It lies in word *a* >> 1,
+which is word *a* >> 1 of bank 0 below 256 and word (*a* >> 1) - 256 of bank 1 otherwise, in the half
+*a* & 1 (half 0 in bits 31 to 0). The 200 rows hold a slot of 160 symbols, 32 symbols of finger skew
+and 8 of margin.
+
+HS-SCCH sum *(f, i, j, k)* (symbol *j* = 0 to 59, code slot *k* = 0 to 3) lies in word
+4 x ((60 x (5 *f* + *i*) + *j*) mod 64) + *k* of the HS-SCCH buffer. The 64 rows hold a subframe of 60
+symbols and 4 of finger skew.
+
+Every add is sum = sat16(sum + contribution). A location is written to zero when its sum is consumed
+(output or discarded), and every word of all seven memories is written to zero during the sweep after
+a core reset, so no sum starts from a power-up content.
+
+Completion
+----------
+
+A sum is complete once every finger that is active for its symbol has added to it. Completion is
+decided per cell from the fingers' lags, not from any one finger's add. Let L(*n*) be the largest lag
+of the cell's active fingers after chip step *n*, or 512 when none is active. The cell's frontier lag
+is::
+
+    lambda(n) = min(lambda(n-1) + 1, L(n))          (512 after reset)
+
+and its frontier is Phi(*n*) = rho(*n*) + 1 - lambda(*n*): every chip before Phi has been processed by
+all active fingers. A symbol whose last chip is at running position *E* - 1 is complete at step *n* when
+*E* <= Phi(*n*).
+
+When a finger with a larger lag than all others is enabled, lambda grows by one chip per step, so the
+frontier waits until the new finger reaches it. When the latest finger is disabled, lambda falls at
+once and the frontier moves ahead. When a cell has no active finger, completion follows the cell counter
+512 chips late and the remaining sums are output as they stand.
+
+A finger adds a symbol that ends at *E* at step *n* only when *E* > Phi(*n* - 1), so a finger enabled
+behind the frontier adds only to sums that are not yet complete. Since a running finger's position is
+rho(*n*) minus its lag, the condition is the same as lag <= lambda(*n* - 1).
+
+The running position of a finger is rho(*n*) minus its lag, and its chip position *p* is that position
+modulo 38,400. Software writes a cell's counters only while the cell's fingers are stopped.
+
+Serving-cell change
+-------------------
+
+Registers
+~~~~~~~~~
+
+``serving`` names the cell whose subframes are decided for output. ``owner`` names the cell whose
+output engine may emit symbols. The activation time (frame, subframe) is a source HS-PDSCH boundary in
+antenna time, with a target cell and an armed bit.
+
+Fates
+~~~~~
+
+The fate of each subframe of each cell is decided at the chip step of its HS-PDSCH boundary. Until then
+its sums are held in the memories. The fates are output, output first, discard and discard after
+switch. At a chip step the sequencer first checks the activation, then decides the boundaries of cell 0
+and cell 1:
+
+1. If the activation is armed and the serving cell's counter is at the activation time, the activation
+   is reached. If the target cell is disabled, the activation is cancelled (a status bit records it)
+   and nothing else changes. Otherwise ``serving`` becomes the target and the first target subframe is
+   awaited.
+2. A cell at its boundary that was the serving cell until this step (the activation source) gets
+   discard after switch.
+3. Otherwise a disabled cell gets discard.
+4. Otherwise the serving cell gets output first if the first target subframe is awaited (and the wait
+   ends), and output otherwise.
+5. Every other cell gets discard.
+
+The last source subframe is therefore the one that ends at the activation time, and the first target
+subframe is the first target subframe that starts at or after it. Because the HS-SCCH part of a
+subframe is held until its boundary, an activation written as late as the chip step before the
+activation time still finds the target's HS-SCCH subframe complete, and a non-serving cell's subframes
+are discarded as they complete, so its memories never fill.
+
+An activation time that is already past when it is written, or whose subframe number is above 4, is
+refused with an error response. So is arming while an activation is armed or awaited, or with the
+serving cell as the target. ``serving`` can be written only while no activation is armed or awaited.
+
+Output engines
+~~~~~~~~~~~~~~
+
+Each cell has an output engine that walks its subframes in order. For each subframe it takes the
+HS-SCCH sums (symbol *j* = 0 to 59, code slot *k* = 0 to 3, *k* fastest), then the HS-PDSCH sums
+(*j* = 0 to 479, *k* = 0 to 4), then, for an output subframe, its HARQ record. At every chip step,
+after the adds of that step, each engine, cell 0 first, consumes as many sums as it can:
+
+* It waits while the subframe's fate is not decided.
+* For an output fate it waits while ``owner`` is another cell. It then emits each complete sum,
+  rounded to 8 bits, and writes its location to zero.
+* For a discard fate it writes each complete sum to zero and emits nothing.
+* It waits at the next sum until that sum is complete.
+* After the last HS-PDSCH sum of an output subframe it waits until the next subframe's fate is decided
+  and emits the HARQ record: the cell, the subframe number *i*, harq_first when the fate was output
+  first, and harq_last when the next subframe's fate is discard after switch. When the next subframe's
+  fate is not an output fate, ``owner`` becomes ``serving``.
+
+The source's last subframe and its HARQ record therefore go out before any target symbol, and the first
+target subframe, whose sums were held meanwhile, follows. The engine of a cell is never more than one
+subframe behind its latest boundary, which the memory sizes above allow for.
+
+TPC and CQI
+-----------
+
+At each chip step, after the adds and the frontier update, a cell whose frontier passes the end of its
+TPC symbol of a slot (Phi(*n* - 1) < *E* <= Phi(*n*)) emits a TPC record if it is enabled and clears its
+TPC entry in any case. A finger adds the weighted F-DPCH symbol of position ``tpc_pos`` of a slot when
+the symbol is valid and not complete.
+
+The pilot unit keeps, per cell, a signal and a noise sum (32-bit, saturating at 2\ :sup:`32` - 1). When
+a finger completes a valid CPICH symbol it adds, with *h* before its update::
+
+    signal += (h_I^2 + h_Q^2) >> 12
+    noise  += ((x'_I - h_I)^2 + (x'_Q - h_Q)^2) >> 12
+
+At each frame-aligned subframe boundary of an enabled cell, after that step's additions, the block emits
+CQI = the number of thresholds *t*\ :sub:`k` (*k* = 0 to 29) with 16 x signal > *t*\ :sub:`k` x noise,
+and clears both sums (for a disabled cell too). When both cells emit at one step, cell 0 goes first.
+
+Rounding
+--------
+
+A value *v* is rounded to 8 bits with a shift *s* as follows. For *s* = 0 it is *v*. Otherwise it is
+(*v* + 2\ :sup:`s-1`) >> *s* for *v* >= 0 and -((-*v* + 2\ :sup:`s-1`) >> *s*) for *v* < 0, which is
+rounding to nearest with ties away from zero. The result saturates to -128 and 127. Symbols use
+*s* = ``out_shift`` on I and Q. TPC uses *s* = ``out_shift`` + 1 on the 17-bit sum I + Q.
+
+Order within a chip step
+------------------------
+
+The reference model and the RTL agree on this order, which matters wherever saturation makes additions
+depend on their order:
+
+1. Samples enter the packing register.
+2. The activation and the subframe boundaries are decided (cell 0, then cell 1).
+3. Fingers take their assignments and activity, then process their chips, cell 0 fingers 0 to
+   FINGERS-1 and then cell 1. A finger that finishes an SF16 symbol adds its five weighted HS-PDSCH
+   symbols (code slots 0 to 4) to the banks, updates its channel entries, and, where it finishes an
+   SF128 or SF256 symbol, adds its weighted HS-SCCH symbols (code slots 0 to 3) to the HS-SCCH buffer,
+   its weighted TPC symbol to the TPC entry, and its CPICH symbol to the pilot sums before updating *h*.
+4. The packing register is written to memory when *n* is odd.
+5. The frontiers are updated.
+6. The output engines run (cell 0, then cell 1), then TPC and CQI records are emitted (cell 0, then
+   cell 1).
+
+Each output stream keeps this order. The streams are independent of one another.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source
+   * - ``clk``
+     - 7.234 ns
+     - baseband PLL, north edge beside the keep-out
+   * - ``ring_clk``
+     - 52.083 ns
+     - register ring, asynchronous to ``clk``
+
+In scan shift both clocks are driven by the tester at 40 ns. Each domain has its own active-low reset,
+asserted asynchronously and released through a two-stage synchronizer. In ``test_mode`` the
+synchronizers are bypassed so that both resets are controlled from their ports.
+
+A core reset alone clears every core register to its reset value (the configuration too), drops the
+outputs' valid bits and ``smp_ready``, and after its release starts the 256-cycle sweep that writes
+every word of the seven memories to zero. Outputs still in the pipeline when the reset is asserted are
+lost. While the core is in reset the ring node answers every request with an error response.
+
+A ring reset alone clears the ring node. The core keeps running with its configuration. A request
+that the core has already seen is completed by the core, and its response is lost.
+
+The handshake's held address, write data, direction and read data registers have no reset, and only
+the request and acknowledge flip-flops do, so a reset on either side never changes data that the other
+side is about to use. The ring node sends read data only if the synchronized core reset has stayed
+released from the request until two ring cycles after it saw the acknowledge, and otherwise answers
+with an error.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Case analysis
+     - Clocks
+   * - ``func``
+     - ``test_mode`` = 0, ``scan_en`` = 0
+     - ``clk`` 7.234 ns, ``ring_clk`` 52.083 ns
+   * - ``scan_shift``
+     - ``test_mode`` = 1, ``scan_en`` = 1
+     - ``clk`` and ``ring_clk`` 40 ns
+
+Every flip-flop is a scan flip-flop. Eight chains serve the core domain and one the ring domain
+(``scan_in[8:0]``, ``scan_out[8:0]``). Chains never mix the domains, so no lock-up latch is needed, and
+no chain ends on a synchronizer's first stage. Clock gates are the kit's latch-based gate with a test
+enable, behind ``clock_gate``; they gate each finger, each combiner and the pilot unit. The memory
+enable of every macro is held off while ``test_mode`` is high, so shifting never writes a macro.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Instances
+   * - Sample buffer
+     - ``sample_buffer``
+     - ``u_smp``
+   * - Cell timing
+     - ``cell_timing``
+     - ``u_timing_0``, ``u_timing_1``
+   * - Finger, with ``gold_code`` and ``fht16``
+     - ``finger``
+     - ``g_cell[c].g_finger[f].u_finger``
+   * - Accumulator file
+     - ``acc_file``
+     - ``u_acc``
+   * - Pilot unit
+     - ``pilot_unit``
+     - ``u_pilot``
+   * - Combiner
+     - ``combiner``
+     - ``u_comb_0``, ``u_comb_1``
+   * - Handover sequencer
+     - ``handover_seq``
+     - ``u_seq``
+   * - Register file
+     - ``reg_file``
+     - ``u_regs``
+   * - Ring node
+     - ``ring_node``
+     - ``u_ring``
+   * - Memories
+     - ``sram_256x64``, ``sram_256x32``
+     - ``u_sample_buffer``, ``u_bank_C_B``, ``u_scch_C``
+   * - Clock gates, synchronizers
+     - ``clock_gate``, ``sync_2ff``, ``reset_sync``
+     -
+
+Memories
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Contents
+   * - ``u_sample_buffer``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 256 words of four samples
+   * - ``u_bank_C_0``, ``u_bank_C_1``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 1,000 HS-PDSCH sums of cell C, two per word
+   * - ``u_scch_C``
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - 256 HS-SCCH sums of cell C
+
+The read takes about 5.2 ns of the period at the slow corner, so every read is captured in a register
+at the macro's pins, and the inputs come from registers at the pins too. The BIST port is tied off and
+``A_DLY`` is tied high.
+
+Accumulator loop
+~~~~~~~~~~~~~~~~
+
+The loop sets the period. Its stages at the slow corner are budgeted as follows, against an allowed
+(7.234 - 0.22) / 1.05 = 6.68 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Accumulate (ns)
+     - Leaky (ns)
+   * - Clock to Q of a scan flip-flop
+     - 0.50
+     - 0.50
+   * - Read mux, one-hot select, up to 72 entries
+     - 1.40
+     - 1.40
+   * - Carry-save row
+     -
+     - 0.60
+   * - Parallel-prefix add, 16 or 17 + K bits
+     - 1.90
+     - 2.10
+   * - Saturation detect and select
+     - 0.60
+     -
+   * - Select between the two forms
+     - 0.30
+     - 0.30
+   * - Write data and enable fan-out
+     - 0.90
+     - 0.90
+   * - Setup of a scan flip-flop
+     - 0.50
+     - 0.50
+   * - Sum
+     - 6.10
+     - 6.30
+
+The contribution, its sign and the operation arrive from registers outside the loop, and the negation
+is applied to the contribution in parallel with the read mux. The select and enable registers are
+duplicated near the entries. The loop is constrained as its own path group ``acc_loop``.
