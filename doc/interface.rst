@@ -254,8 +254,9 @@ A request whose node field equals ``NODE_ID`` is addressed to the block. The blo
 * Frames of other nodes, responses and empty slots that the block does not need pass unchanged.
 
 The core answers with an error for an address that is not mapped, a finger register of a finger at or
-above ``FINGERS``, or a value that a register refuses. A refused write changes nothing. Reads of
-write-only registers return 0.
+above ``FINGERS``, a write to a read-only register, or a value that a register refuses. A refused write
+changes nothing. Refusals look only at the register's own fields, and bits outside the fields are
+ignored on writes and read as 0. Reads of write-only registers return 0.
 
 Register map
 ------------
@@ -298,12 +299,15 @@ Global registers
    * - 0x0008
      - ACT_TIME
      - RW
-     - [10:3] frame, [2:0] subframe of the activation time. Refused for a subframe above 4
+     - [10:3] frame, [2:0] subframe of the activation time. Refused for a subframe above 4, and while
+       an activation is armed or awaited
    * - 0x0009
      - ACT_CTRL
      - RW
      - [0] armed, [1] target cell. Writing 1 to [0] arms; refused while armed or awaited, with the
-       serving cell as target, or when ACT_TIME is already past. Writing 0 disarms
+       serving cell as target, or when ACT_TIME is already past, which is when the activation time lies
+       before the serving cell's position of the next chip step (equal is not past). Writing 0 disarms.
+       Reads give the live armed bit
    * - 0x000A
      - SEQ_STATE
      - W
@@ -312,7 +316,8 @@ Global registers
      - MEM_ADDR
      - RW
      - [14:12] memory, [7:0] word. Memories: 0 sample buffer, 1 cell 0 bank 0, 2 cell 0 bank 1,
-       3 cell 1 bank 0, 4 cell 1 bank 1, 5 cell 0 HS-SCCH buffer, 6 cell 1 HS-SCCH buffer
+       3 cell 1 bank 0, 4 cell 1 bank 1, 5 cell 0 HS-SCCH buffer, 6 cell 1 HS-SCCH buffer. Memory 7 is
+       refused
    * - 0x0011 to 0x0014
      - MEM_DATA0 to MEM_DATA3
      - W
@@ -382,7 +387,7 @@ Cell *c* has its registers at 0x0100 + 0x40 *c* plus the offset below.
    * - 0x11, 0x12
      - SIGNAL_LO, SIGNAL_HI
      - W
-     - pilot signal sum
+     - pilot signal sum, each half written directly
    * - 0x13, 0x14
      - NOISE_LO, NOISE_HI
      - W
@@ -394,11 +399,12 @@ Cell *c* has its registers at 0x0100 + 0x40 *c* plus the offset below.
    * - 0x18
      - ENG_SUBFRAME
      - W
-     - [10:3] frame, [2:0] subframe of the output engine
+     - [10:3] frame, [2:0] subframe of the output engine. Refused for a subframe above 4
    * - 0x19
      - ENG_INDEX
      - W
-     - [15:14] phase (0 HS-SCCH, 1 HS-PDSCH, 2 HARQ record), [11:3] symbol *j*, [2:0] code slot *k*
+     - [15:14] phase (0 HS-SCCH, 1 HS-PDSCH, 2 HARQ record), [11:3] symbol *j*, [2:0] code slot *k*.
+       Refused for phase 3
    * - 0x1A
      - FATES
      - W
@@ -440,6 +446,10 @@ Finger *f* of cell *c* has its registers at 0x0200 + 0x100 *c* + 0x20 *f* plus t
      - CODE_Y_LO, CODE_Y_HI
      - RW
      - Gold code *y* state at the start position
+   * - 0x07
+     - FINGER_LAG
+     - RW
+     - [9:0] lag in chips. Refused above 512
    * - 0x08 to 0x15
      - ACC_CPICH_I to ACC_H_Q
      - W
@@ -447,8 +457,8 @@ Finger *f* of cell *c* has its registers at 0x0200 + 0x100 *c* + 0x20 *f* plus t
        an I and a Q register. The I register is held, and the Q register writes the entry through the
        update port
 
-The delay, start and code registers hold the next assignment. The running values are copied from them
-when the finger starts.
+The delay, lag, start and code registers hold the next assignment. The running values are copied from
+them when the finger starts.
 
 State load
 ----------
@@ -467,8 +477,8 @@ few symbols before an event with its earlier history in place.
      - MEM_ADDR and MEM_DATA (memories 1 to 6)
    * - Cell counters
      - CELL_CHIP, CELL_FRAME
-   * - Fingers (code generator, delay, position)
-     - FINGER_DELAY, FINGER_START, CODE_X, CODE_Y, FINGER_CTRL with resume
+   * - Fingers (code generator, delay, lag, position)
+     - FINGER_DELAY, FINGER_LAG, FINGER_START, CODE_X, CODE_Y, FINGER_CTRL with resume
    * - Accumulator entries and channel estimates
      - ACC registers of each finger, TPC_I and TPC_Q of each cell
    * - Pilot sums

@@ -72,8 +72,8 @@ multiple of 7,680 is its frame-aligned subframe boundary. Subframe boundaries, w
 are HS-PDSCH boundaries.
 
 Writing a counter through the register ring sets the value of the next chip step. It also resets the
-cell's output engine to the first subframe whose HS-PDSCH boundary lies after the new position, at
-its first HS-SCCH sum, and sets both fate registers of the cell to discard.
+cell's output engine to the first subframe whose HS-PDSCH boundary lies strictly after the new
+position, at its first HS-SCCH sum, and sets both fate registers of the cell to discard.
 
 Sample buffer
 -------------
@@ -91,18 +91,25 @@ to memory word (*n* >> 1) mod 256.
 
 The oldest word is therefore read before it is overwritten and the newest chips come from the packing
 register. The delay range is 0 to 1,025 half chips, which spans 512.5 chips between the nearest and
-the farthest finger. At *n* even, *d* = 1,025 reads the first sample of word (*n* >> 1) - 256, which
-is still in memory, and at *n* odd it reads the third sample of that word, which is overwritten only
-after the reads. *d* = 1,026 would read a sample already lost at *n* odd, so the delay register
-refuses any value above 1,025.
+the farthest finger. At *n* even, *d* = 1,025 reads the second sample of word (*n* >> 1) - 256, which
+is still in memory, and at *n* odd it reads the fourth sample of that word, which is overwritten only
+after the reads. At *n* even, *d* = 1,026 would read the last sample of word (*n* >> 1) - 257, whose
+place was rewritten at step *n* - 1, so the delay register refuses any value above 1,025.
 
 Fingers
 -------
 
-Each cell has FINGERS fingers (3 to 5, a parameter of ``gimpo_rake``). A finger has a delay *d*, a
-chip position *p* (0 to 38,399) in its cell's frame, and a Gold code generator. While it runs it
-processes one chip per chip step and advances *p* by one. Its lag is floor(*d*/2) chips, and when it
-starts, its position is cc(*n*) - floor(*d*/2), so it keeps that distance to the cell counter.
+Each cell has FINGERS fingers (3 to 5, a parameter of ``gimpo_rake``). A finger has a delay *d* in
+half chips, a lag *l* in chips, a chip position *p* (0 to 38,399) in its cell's frame, and a Gold code
+generator. While it runs it processes one chip per chip step: at chip step *n* it reads sample
+2\ *n* + 1 - *d* and despreads it as chip *p* = cc(*n*) - *l* of its cell, then advances *p* by one.
+
+The two quantities are independent. The delay selects how old a sample is read, and the lag selects
+which chip of the cell that sample is taken to be, so the finger follows the path that arrives
+2 *l* - *d* half chips after the cell counter's reference. A path can thus be read as soon as it
+arrives (small *d*, lag near half the path delay) or aligned with others (common lag, delay
+compensating the path). The lag is at most 512 chips, the finger skew that the combining memories
+allow for.
 
 Assignment
 ~~~~~~~~~~
@@ -113,8 +120,8 @@ A finger is assigned by writing its delay, start position, code state and then i
 * A running finger that is armed stops at its next SF16 boundary, the chip step at which it would
   process a chip with *p* mod 16 = 0. It processes no chip at that step.
 * An armed finger that is stopped and armed with enable = 1 starts at the first chip step at which
-  (cc(*n*) - floor(*d*/2)) mod 38,400 equals the start position. That can be the step at which it
-  stopped. It then processes chip *p* = start with the loaded code state and the new delay.
+  (cc(*n*) - *l*) mod 38,400 equals the start position, with *l* the new lag. That can be the step at which it
+  stopped. It then processes chip *p* = start with the loaded code state, the new delay and the new lag.
 * Armed with enable = 0, it stays stopped.
 
 The start position must be a multiple of 16, so a finger always starts at an SF16 boundary. The
@@ -252,12 +259,16 @@ frontier waits until the new finger reaches it. When the latest finger is disabl
 once and the frontier moves ahead. When a cell has no active finger, completion follows the cell counter
 512 chips late and the remaining sums are output as they stand.
 
-A finger adds a symbol that ends at *E* at step *n* only when *E* > Phi(*n* - 1), so a finger enabled
-behind the frontier adds only to sums that are not yet complete. Since a running finger's position is
-rho(*n*) minus its lag, the condition is the same as lag <= lambda(*n* - 1).
+A finger adds a symbol that ends at *E* to a combining memory or to the TPC entry at step *n* only
+when *E* > Phi(*n* - 1), so a finger enabled behind the frontier adds only to sums that are not yet
+complete. Since a running finger's position is rho(*n*) minus its lag, the condition is the same as
+lag <= lambda(*n* - 1). Here Phi(*n* - 1) is taken as rho(*n*) - lambda(*n* - 1), also after a counter
+write. The finger's own channel entries, its channel estimate and the pilot sums are not gated.
 
 The running position of a finger is rho(*n*) minus its lag, and its chip position *p* is that position
-modulo 38,400. Software writes a cell's counters only while the cell's fingers are stopped.
+modulo 38,400. Software writes a cell's counters only after a core reset, as part of a state load, or
+after the cell has been disabled for at least a subframe and 512 chips, so that no sum of the cell is
+left in its memories.
 
 Serving-cell change
 -------------------
@@ -311,14 +322,17 @@ after the adds of that step, each engine, cell 0 first, consumes as many sums as
   rounded to 8 bits, and writes its location to zero.
 * For a discard fate it writes each complete sum to zero and emits nothing.
 * It waits at the next sum until that sum is complete.
-* After the last HS-PDSCH sum of an output subframe it waits until the next subframe's fate is decided
-  and emits the HARQ record: the cell, the subframe number *i*, harq_first when the fate was output
-  first, and harq_last when the next subframe's fate is discard after switch. When the next subframe's
-  fate is not an output fate, ``owner`` becomes ``serving``.
+* After the last HS-PDSCH sum of a subframe it waits until the next subframe's fate is decided. For an
+  output subframe it then emits the HARQ record: the cell, the subframe number *i*, harq_first when the
+  fate was output first, and harq_last when the next subframe's fate is discard after switch.
+* At the end of every subframe, output or discard, of the cell that ``owner`` names, ``owner`` becomes
+  ``serving`` when the next subframe's fate is not an output fate. So the output passes to the target
+  even when the source's last subframe was discarded because the source cell was disabled.
 
 The source's last subframe and its HARQ record therefore go out before any target symbol, and the first
 target subframe, whose sums were held meanwhile, follows. The engine of a cell is never more than one
-subframe behind its latest boundary, which the memory sizes above allow for.
+subframe behind its latest boundary, which the memory sizes above allow for. A state in which an
+engine has fallen further behind is outside the specification.
 
 TPC and CQI
 -----------

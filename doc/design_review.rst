@@ -1,0 +1,155 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, and a second set of cases was
+worked through later. Each finding below has its failing case, its severity, the fix taken in the
+specification, and the test or run that covers it. Bench runs are named by their ``+test`` plusarg.
+Runs of the flow are recorded in ``runs/``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 10 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - The leaky update h + ((x - h) >>> k) needs two carry-propagate adds in series (7.10 ns against
+       6.68 ns allowed), and the 16-bit difference wraps when x and h are at opposite full scale.
+     - serious
+     - ((h << K) - h + x) >>> K, one carry-save row and one adder of 17 + K bits, K an RTL parameter.
+     - ``limits`` (x and h at opposite full scale); acc_loop slack at placement, both corners
+   * - DR-2
+     - Every entry belonged to one finger and one channel, so two updates of one entry were at least
+       520 cycles apart and back-to-back updates could not be driven from the ports.
+     - serious
+     - One TPC entry per cell, updated by every finger of the cell. Two fingers at equal delays update
+       it in consecutive cycles.
+     - ``b2b_tpc``
+   * - DR-3
+     - A cell change that starts a few symbols before activation lacks most of the target's HS-SCCH
+       subframe, which state load could not write.
+     - serious
+     - State load reaches every state that a later output depends on, memories through an indirect
+       address and data pair. Fingers start at their next SF16 boundary after a load.
+     - ``change_equal``, ``change_small``, ``change_under``, ``change_over``
+   * - DR-4
+     - A reset of one domain cleared the handshake's held data, so a read answered 0x0000 or a write
+       went to address 0.
+     - serious
+     - Held registers have no reset. Read data only if the core reset stayed released until two ring
+       cycles after the acknowledge, else an error. The core completes a request it has seen.
+     - ``resets``
+   * - DR-5
+     - Enabling a finger behind the latest one added its symbols to sums already output, and disabling
+       the latest finger left sums waiting for ever.
+     - serious
+     - Changes take effect at SF16 boundaries. Completion follows the frontier lag of the active
+       fingers, which grows one chip per step towards a later finger and falls at once when the latest
+       goes. A finger adds only where lag <= frontier lag.
+     - ``finger_moves``
+   * - DR-6
+     - Banks and HS-SCCH buffers started from power-up contents, and partial sums survived a core reset.
+     - serious
+     - Locations are zeroed when consumed, and all seven memories are swept to zero after a core reset.
+       Memory enables are off in test mode.
+     - gate-level simulation from random and all-ones starts; ``resets``
+   * - DR-7
+     - SRAM input hold (about 1.0 ns slow, 0.4 ns fast) fails with balanced clocks on 460 to 820 pins.
+     - serious
+     - Each macro's clock pin is clocked about 0.8 ns ahead of its interface registers.
+     - first full pass (hold at both corners, macro clock arrival in the run record)
+   * - DR-8
+     - The sample buffer spanned 510.5 chips, not 512.
+     - minor
+     - Newest chips from the packing register, the oldest word read before its overwrite. The range is
+       0 to 1,025 half chips and the delay register refuses more.
+     - ``delay_limits``
+   * - DR-9
+     - The south slot and the combiner regions were too small for their logic.
+     - serious
+     - Register file and ring node north of the sample buffer. The slot holds port registers only.
+       Combiner regions sized at 60% density.
+     - placed density map and layout picture of the trial placement
+   * - DR-10
+     - The cell area estimate was too low for the outline.
+     - minor
+     - The first synthesis replaces the estimate.
+     - first synthesis cell count and area in ``runs/``
+   * - DR-11
+     - The non-serving cell's memories filled before activation.
+     - minor
+     - Non-serving subframes are discarded and zeroed as they complete, after their fate is decided.
+     - cell change runs with the target demodulated for a subframe before activation
+   * - DR-12
+     - The activation boundary was read as the frame-aligned HS-SCCH boundary.
+     - minor
+     - Subframe boundaries are HS-PDSCH boundaries, and the activation time is a source HS-PDSCH
+       boundary given as frame and subframe.
+     - cell change runs
+   * - DR-13
+     - A front end at the nominal rate kept its backlog after a reset.
+     - minor
+     - A chip step at most every 32 cycles, so a backlog drains.
+     - ``pacing``; ``workload`` (symbol_cycles)
+   * - DR-14
+     - A second frame arriving during the first handshake was lost.
+     - minor
+     - Busy response in place; the master retries.
+     - ``ring_b2b``
+   * - DR-15
+     - A horizontal clock trunk on TopMetal1 would cross the vertical supply straps.
+     - minor
+     - Vertical run on TopMetal1 between straps, horizontal legs on Metal5.
+     - first full pass (routed trunk, no shorts)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 10 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SR-1
+     - With equal boundaries and a source finger at 480 chips, the target's first HS-PDSCH sums
+       completed while the target was still non-serving and were discarded.
+     - serious
+     - Fates are decided per subframe at its own HS-PDSCH boundary. The first target subframe is
+       output whole, held until the source's last HARQ record has gone out.
+     - ``change_equal`` (source finger at 960 half chips)
+   * - SR-2
+     - Adding every F-DPCH symbol to one TPC entry mixed symbols of two fingers more than 256 chips
+       apart.
+     - serious
+     - ``tpc_pos`` per cell selects the one F-DPCH symbol of each slot that is added, so additions are
+       a slot apart.
+     - ``b2b_tpc`` (fingers 300 chips apart and at equal delays)
+   * - SR-3
+     - An activation written less than two slots ahead found the target's HS-SCCH subframe already
+       discarded.
+     - serious
+     - Every subframe's HS-SCCH sums are held until its HS-PDSCH boundary, where its fate is decided.
+     - ``change_small`` (activation written one slot ahead)
+   * - SR-4
+     - The sample buffer was neither swept after reset nor reachable by state load.
+     - serious
+     - The sweep zeroes all seven memories. The sample memory, packing register and write position are
+       in the state load.
+     - ``pacing`` (sample buffer loaded); gate-level simulation from random starts
+   * - SR-5
+     - Disabling the last source finger before activation could block the change or output every sum
+       at once.
+     - serious
+     - With no active finger the frontier lag grows to 512 chips, so completion follows the cell counter
+       and the remaining sums go out as they stand, then the HARQ record.
+     - ``change_under`` (last source finger disabled half a subframe ahead)
