@@ -28,7 +28,7 @@ First review
      - Every entry belonged to one finger and one channel, so two updates of one entry were at least
        520 cycles apart and back-to-back updates could not be driven from the ports.
      - serious
-     - One TPC entry per cell, updated by every finger of the cell. Two fingers at equal delays update
+     - One TPC entry per cell, updated by every finger of the cell. Two fingers at equal lags update
        it in consecutive cycles.
      - ``b2b_tpc``
    * - DR-3
@@ -133,7 +133,7 @@ Second review
      - serious
      - ``tpc_pos`` per cell selects the one F-DPCH symbol of each slot that is added, so additions are
        a slot apart.
-     - ``b2b_tpc`` (fingers 300 chips apart and at equal delays)
+     - ``b2b_tpc`` (fingers 300 chips apart in lag, and at equal lags)
    * - SR-3
      - An activation written less than two slots ahead found the target's HS-SCCH subframe already
        discarded.

@@ -287,7 +287,7 @@ Global registers
      - STATUS
      - RO
      - [0] sweep in progress, [1] ``serving``, [2] ``owner``, [3] activation armed, [4] first target
-       subframe awaited, [5] activation cancelled (cleared by the next ACT_CTRL write)
+       subframe awaited, [5] activation cancelled (cleared by the next accepted ACT_CTRL write)
    * - 0x0004
      - SERVING
      - RW
@@ -403,7 +403,7 @@ Cell *c* has its registers at 0x0100 + 0x40 *c* plus the offset below.
    * - 0x19
      - ENG_INDEX
      - W
-     - [15:14] phase (0 HS-SCCH, 1 HS-PDSCH, 2 HARQ record), [11:3] symbol *j*, [2:0] code slot *k*.
+     - [15:14] phase (0 HS-SCCH, 1 HS-PDSCH, 2 end of subframe, where the HARQ record and the owner handoff wait), [11:3] symbol *j*, [2:0] code slot *k*.
        Refused for phase 3
    * - 0x1A
      - FATES
@@ -491,7 +491,11 @@ few symbols before an event with its earlier history in place.
 A load is made after a core reset and its sweep, with no samples offered, in this order: configuration,
 memories and sample buffer, cell counters, engines and fates, sequencer, accumulator entries and sums,
 and the finger assignments last. Each finger then starts at its start position, which is its next SF16
-boundary, and the reference model does the same.
+boundary, and the reference model does the same. The partial SF16 transform is not part of the state,
+so the load is taken at a chip step where each cell's latest finger is at an SF16 boundary. A finger
+caught in the middle of an SF16 symbol loses that symbol and restarts at its next boundary with resume
+clear. A counter is written only when the cell has not been enabled since the core reset, in a state
+load, or after the cell has been disabled for a subframe and 512 chips.
 
 Concurrent requests
 -------------------
@@ -505,7 +509,7 @@ Where two requests can meet on one register, entry, word or resource, the outcom
      - Outcome
    * - Ring write and core update of one register (a counter, LAMBDA, a pilot sum, an engine register)
      - The write takes effect between chip steps and gives the value of the next chip step
-   * - Two updates of one accumulator entry (the TPC entry from two fingers at equal delays)
+   * - Two updates of one accumulator entry (the TPC entry from two fingers at equal lags)
      - Both apply, in finger order, in consecutive cycles; the second sees the first's result
    * - Sample write and finger read of one word
      - The reads of a chip step come before its write. The newest samples come from the packing register

@@ -207,7 +207,7 @@ TPC entry
 
 Each cell has a register ``tpc_pos`` (0 to 9), the F-DPCH symbol of every slot that carries this
 handset's TPC. Only that symbol is added to the cell's TPC entry, so successive additions are a slot
-apart and far beyond the largest finger skew. Two fingers of one cell at equal delays complete the
+apart and far beyond the largest finger skew. Two fingers of one cell at equal lags complete the
 symbol at the same chip step and update the entry in consecutive cycles, which is the operating case of
 back-to-back updates to one entry.
 
