@@ -1,0 +1,249 @@
+module cell_timing #(
+  parameter int CELL = 0,
+  parameter int FINGERS = 4
+) (
+  input  logic                     clk,
+  input  logic                     rst_n,
+
+  input  logic                     step_start,
+  input  logic                     step_update,
+  input  logic                     step_parity,
+  input  logic                     enable,
+  input  logic [3:0]               tpc_pos,
+  input  logic [FINGERS-1:0]       finger_active,
+  input  logic [FINGERS-1:0][9:0]  finger_lag,
+
+  output logic [15:0]              chip,
+  output logic [7:0]               frame,
+  output logic                     enable_step,
+  output logic [9:0]               lambda,
+  output logic                     pdsch_boundary,
+  output logic [2:0]               boundary_subframe,
+
+  input  logic                     info_parity,
+  input  logic                     frontier_advance,
+  output logic                     tpc_emit,
+  output logic                     tpc_clear,
+  output logic                     cqi_emit,
+  output logic                     cqi_clear,
+  output logic [7:0]               phi_frame,
+  output logic [15:0]              phi_chip,
+
+  input  logic                     cfg_valid,
+  input  logic                     cfg_write,
+  input  logic [15:0]              cfg_addr,
+  input  logic [15:0]              cfg_wdata,
+  output logic                     cfg_hit,
+  output logic                     cfg_error,
+  output logic [15:0]              cfg_rdata,
+  output logic                     counter_written
+);
+
+  localparam logic [15:0] FRAME_CHIPS = 16'd38400;
+  localparam logic [9:0]  NO_LAG = 10'd512;
+
+  // subframe boundaries of the current chip step
+  always_comb begin
+    pdsch_boundary = 1'b0;
+    boundary_subframe = '0;
+    for (int i = 0; i < 5; i++) begin
+      if (chip == 16'(7680 * i + 5120)) begin
+        pdsch_boundary = 1'b1;
+        boundary_subframe = 3'(i);
+      end
+    end
+  end
+
+  logic frame_boundary;
+
+  always_comb begin
+    frame_boundary = 1'b0;
+    for (int i = 0; i < 5; i++) begin
+      if (chip == 16'(7680 * i)) begin
+        frame_boundary = 1'b1;
+      end
+    end
+  end
+
+  // largest lag of the active fingers
+  logic [9:0] largest;
+
+  always_comb begin
+    largest = NO_LAG;
+    if (|finger_active) begin
+      largest = '0;
+      for (int f = 0; f < FINGERS; f++) begin
+        if (finger_active[f] && (finger_lag[f] > largest)) begin
+          largest = finger_lag[f];
+        end
+      end
+    end
+  end
+
+  // frontier of this step and the tpc symbol it passes
+  logic [10:0] grown;
+  logic [9:0]  next_lambda;
+  logic [9:0]  advance;
+  logic [16:0] phi_raw;
+  logic [15:0] phi_now;
+  logic [6:0]  block;
+  logic [2:0]  block_in_slot;
+  logic [11:0] slot_chip;
+  logic [12:0] distance;
+  logic [11:0] tpc_end;
+  logic [11:0] since_tpc;
+  logic        tpc_due;
+
+  assign grown = {1'b0, lambda} + 11'd1;
+  assign next_lambda = (grown > {1'b0, largest}) ? largest : grown[9:0];
+  assign advance = 10'(grown - {1'b0, next_lambda});
+  assign phi_raw = {1'b0, chip} + 17'd1 - {7'd0, next_lambda};
+  assign phi_now = phi_raw[16] ? phi_raw[15:0] + FRAME_CHIPS : phi_raw[15:0];
+
+  // position in the slot, whose 2,560 chips are five blocks of 512
+  assign block = phi_now[15:9];
+  assign block_in_slot = 3'(block % 7'd5);
+  assign slot_chip = {block_in_slot, phi_now[8:0]};
+  assign tpc_end = {tpc_pos + 4'd1, 8'd0};
+  assign distance = {1'b0, slot_chip} - {1'b0, tpc_end};
+  assign since_tpc = distance[12] ? 12'(distance + 13'd2560) : distance[11:0];
+  assign tpc_due = (since_tpc < {2'd0, advance});
+
+  // per step results, kept until the step has been served
+  logic [1:0][9:0] advance_kept;
+  logic [1:0]      tpc_emit_kept;
+  logic [1:0]      tpc_clear_kept;
+  logic [1:0]      cqi_emit_kept;
+  logic [1:0]      cqi_clear_kept;
+
+  assign tpc_emit = tpc_emit_kept[info_parity];
+  assign tpc_clear = tpc_clear_kept[info_parity];
+  assign cqi_emit = cqi_emit_kept[info_parity];
+  assign cqi_clear = cqi_clear_kept[info_parity];
+
+  // register access
+  logic        cell_hit;
+  logic [5:0]  offset;
+  logic        chip_write;
+  logic        frame_write;
+  logic        lambda_write;
+
+  assign cell_hit = cfg_valid && (cfg_addr[15:7] == 9'd2) && (cfg_addr[6] == CELL[0]);
+  assign offset = cfg_addr[5:0];
+
+  always_comb begin
+    cfg_hit = 1'b0;
+    cfg_error = 1'b0;
+    cfg_rdata = '0;
+    chip_write = 1'b0;
+    frame_write = 1'b0;
+    lambda_write = 1'b0;
+    if (cell_hit) begin
+      case (offset)
+        6'h03: begin
+          cfg_hit = 1'b1;
+          cfg_rdata = chip;
+          if (cfg_write) begin
+            cfg_error = (cfg_wdata >= FRAME_CHIPS);
+            chip_write = !cfg_error;
+          end
+        end
+        6'h04: begin
+          cfg_hit = 1'b1;
+          cfg_rdata = {8'd0, frame};
+          frame_write = cfg_write;
+        end
+        6'h10: begin
+          cfg_hit = 1'b1;
+          if (cfg_write) begin
+            cfg_error = (cfg_wdata[9:0] > NO_LAG);
+            lambda_write = !cfg_error;
+          end
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  assign counter_written = chip_write || frame_write;
+
+  // after a write the frontier restarts from the counters as phi = next position - lambda
+  logic        rebase;
+  logic [16:0] base_raw;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rebase <= 1'b0;
+    end else begin
+      rebase <= chip_write || frame_write || lambda_write;
+    end
+  end
+
+  assign base_raw = {1'b0, chip} - {7'd0, lambda};
+
+  logic [16:0] moved;
+
+  assign moved = {1'b0, phi_chip} + {7'd0, advance_kept[info_parity]};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      chip <= '0;
+      frame <= '0;
+      lambda <= NO_LAG;
+      enable_step <= 1'b0;
+      advance_kept <= '0;
+      tpc_emit_kept <= '0;
+      tpc_clear_kept <= '0;
+      cqi_emit_kept <= '0;
+      cqi_clear_kept <= '0;
+      phi_frame <= 8'd255;
+      phi_chip <= 16'd37888;
+    end else begin
+      if (step_start) begin
+        enable_step <= enable;
+      end
+      if (step_update) begin
+        lambda <= next_lambda;
+        advance_kept[step_parity] <= advance;
+        tpc_clear_kept[step_parity] <= tpc_due;
+        tpc_emit_kept[step_parity] <= tpc_due && enable_step;
+        cqi_clear_kept[step_parity] <= frame_boundary;
+        cqi_emit_kept[step_parity] <= frame_boundary && enable_step;
+        if (chip == FRAME_CHIPS - 16'd1) begin
+          chip <= '0;
+          frame <= frame + 8'd1;
+        end else begin
+          chip <= chip + 16'd1;
+        end
+      end
+      if (chip_write) begin
+        chip <= cfg_wdata;
+      end
+      if (frame_write) begin
+        frame <= cfg_wdata[7:0];
+      end
+      if (lambda_write) begin
+        lambda <= cfg_wdata[9:0];
+      end
+      if (frontier_advance) begin
+        if (moved >= {1'b0, FRAME_CHIPS}) begin
+          phi_chip <= 16'(moved - {1'b0, FRAME_CHIPS});
+          phi_frame <= phi_frame + 8'd1;
+        end else begin
+          phi_chip <= moved[15:0];
+        end
+      end
+      if (rebase) begin
+        if (base_raw[16]) begin
+          phi_chip <= base_raw[15:0] + FRAME_CHIPS;
+          phi_frame <= frame - 8'd1;
+        end else begin
+          phi_chip <= base_raw[15:0];
+          phi_frame <= frame;
+        end
+      end
+    end
+  end
+
+endmodule

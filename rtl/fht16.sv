@@ -1,0 +1,90 @@
+module fht16 (
+  input  logic        clk,
+  input  logic        bank_clk,
+  input  logic        rst_n,
+  input  logic        capture,
+  input  logic [3:0]  chip_index,
+  input  logic [8:0]  chip_i,
+  input  logic [8:0]  chip_q,
+  input  logic [3:0]  read_code,
+  output logic [12:0] read_i,
+  output logic [12:0] read_q,
+  output logic        busy
+);
+
+  logic [12:0] sum_i [16];
+  logic [12:0] sum_q [16];
+  logic [8:0]  first_i;
+  logic [8:0]  first_q;
+  logic [8:0]  chip_hold_i;
+  logic [8:0]  chip_hold_q;
+  logic [3:0]  index;
+  logic [3:0]  count;
+
+  // walsh sign of the code at the head for this chip
+  logic [3:0]  reversed;
+  logic        minus;
+  logic [12:0] base_i;
+  logic [12:0] base_q;
+  logic [12:0] term_i;
+  logic [12:0] term_q;
+
+  assign reversed = {count[0], count[1], count[2], count[3]};
+  assign minus = ^(reversed & index);
+
+  // the first chip of a symbol is held aside and folded in with the second, so the sums of the
+  // previous symbol stay readable for one more chip step
+  assign base_i = (index == 4'd1) ? {{4{first_i[8]}}, first_i} : sum_i[0];
+  assign base_q = (index == 4'd1) ? {{4{first_q[8]}}, first_q} : sum_q[0];
+  assign term_i = {{4{chip_hold_i[8]}}, chip_hold_i};
+  assign term_q = {{4{chip_hold_q[8]}}, chip_hold_q};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_i <= '0;
+      first_q <= '0;
+      chip_hold_i <= '0;
+      chip_hold_q <= '0;
+      index <= '0;
+      count <= '0;
+      busy <= 1'b0;
+    end else if (capture) begin
+      if (chip_index == 4'd0) begin
+        first_i <= chip_i;
+        first_q <= chip_q;
+      end else begin
+        chip_hold_i <= chip_i;
+        chip_hold_q <= chip_q;
+        index <= chip_index;
+        count <= '0;
+        busy <= 1'b1;
+      end
+    end else if (busy) begin
+      count <= count + 4'd1;
+      if (count == 4'd15) begin
+        busy <= 1'b0;
+      end
+    end
+  end
+
+  // rotation of one code per cycle through the head, with bank_clk running only while busy
+  always_ff @(posedge bank_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int k = 0; k < 16; k++) begin
+        sum_i[k] <= '0;
+        sum_q[k] <= '0;
+      end
+    end else begin
+      for (int k = 0; k < 15; k++) begin
+        sum_i[k] <= sum_i[k+1];
+        sum_q[k] <= sum_q[k+1];
+      end
+      sum_i[15] <= minus ? base_i - term_i : base_i + term_i;
+      sum_q[15] <= minus ? base_q - term_q : base_q + term_q;
+    end
+  end
+
+  assign read_i = sum_i[read_code];
+  assign read_q = sum_q[read_code];
+
+endmodule

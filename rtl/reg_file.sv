@@ -1,0 +1,662 @@
+module reg_file #(
+  parameter int FINGERS = 4,
+  parameter int LEAK_SHIFT = 3,
+  localparam int G = 2 * FINGERS,
+  localparam int FINGER_BITS = $clog2(G)
+) (
+  input  logic              clk,
+  input  logic              rst_n,
+
+  input  logic              hs_req,
+  input  logic              hs_write,
+  input  logic [15:0]       hs_addr,
+  input  logic [15:0]       hs_wdata,
+  output logic              hs_ack,
+  output logic [15:0]       hs_rdata,
+  output logic              hs_error,
+
+  output logic              bus_req,
+  output logic              bus_write,
+  output logic [15:0]       bus_addr,
+  output logic [15:0]       bus_wdata,
+  input  logic              bus_done,
+  input  logic              bus_error,
+  input  logic [15:0]       bus_rdata,
+
+  output logic              mem_req,
+  output logic [2:0]        mem_select,
+  output logic [7:0]        mem_word,
+  output logic [63:0]       mem_data,
+  input  logic              mem_done,
+
+  output logic [1:0]        cell_enable,
+  output logic [2*18-1:0]   cell_x0,
+  output logic [2*4*7-1:0]  scch_code,
+  output logic [2*5*4-1:0]  pdsch_code,
+  output logic [2*8-1:0]    fdpch_code,
+  output logic [2*4-1:0]    tpc_pos,
+  output logic [3:0]        out_shift,
+  output logic [30*16-1:0]  cqi_thr,
+  output logic [G-1:0]      finger_enable,
+  output logic [G-1:0]      finger_resume,
+  output logic [G-1:0]      finger_arm,
+  output logic [G*11-1:0]   finger_delay,
+  output logic [G*10-1:0]   finger_lag,
+  output logic [G*16-1:0]   finger_start,
+  output logic [G*18-1:0]   finger_code_x,
+  output logic [G*18-1:0]   finger_code_y,
+
+  input  logic [G-1:0]      finger_running,
+  input  logic [G-1:0]      finger_armed,
+  input  logic [G-1:0]      finger_active,
+  input  logic              status_sweep,
+  input  logic              status_serving,
+  input  logic              status_owner,
+  input  logic              status_armed,
+  input  logic              status_awaited,
+  input  logic              status_cancelled
+);
+
+  localparam logic [15:0] ID_VALUE = 16'h4752;
+  localparam logic [15:0] INFO_VALUE = {8'd0, 4'(LEAK_SHIFT), 4'(FINGERS)};
+  localparam logic [10:0] DELAY_LIMIT = 11'd1025;
+  localparam logic [9:0] LAG_LIMIT = 10'd512;
+  localparam logic [15:0] CHIPS_PER_FRAME = 16'd38400;
+  localparam logic [3:0] TPC_POS_LIMIT = 4'd9;
+
+  typedef enum logic [3:0] {
+    STATE_START,
+    STATE_IDLE,
+    STATE_DECODE,
+    STATE_ACCESS,
+    STATE_BUS_WAIT,
+    STATE_MEM_WAIT,
+    STATE_RESULT,
+    STATE_ACK
+  } state_t;
+
+  typedef enum logic [1:0] {
+    ACCESS_LOCAL,
+    ACCESS_BUS,
+    ACCESS_MEMORY,
+    ACCESS_REFUSE
+  } access_t;
+
+  typedef enum logic [4:0] {
+    REG_ID,
+    REG_INFO,
+    REG_STATUS,
+    REG_OUT_SHIFT,
+    REG_MEM_ADDR,
+    REG_MEM_DATA,
+    REG_CQI_THR,
+    REG_CELL_CTRL,
+    REG_CELL_X0_LO,
+    REG_CELL_X0_HI,
+    REG_SCCH_CODE,
+    REG_PDSCH_CODE,
+    REG_FDPCH_CODE,
+    REG_TPC_POS,
+    REG_FINGER_CTRL,
+    REG_FINGER_DELAY,
+    REG_FINGER_LAG,
+    REG_FINGER_START,
+    REG_CODE_X_LO,
+    REG_CODE_X_HI,
+    REG_CODE_Y_LO,
+    REG_CODE_Y_HI
+  } target_t;
+
+  state_t      state;
+  logic        req_sync;
+  logic [1:0]  settled;
+  logic        request_lost;
+
+  // request copy
+  logic        cmd_write;
+  logic [15:0] cmd_addr;
+  logic [15:0] cmd_wdata;
+
+  // decoded request
+  access_t     decode_access;
+  target_t     decode_target;
+  logic [4:0]  decode_item;
+  logic        decode_cell_index;
+  logic [FINGER_BITS-1:0] decode_finger_index;
+  access_t     access_kind;
+  target_t     target;
+  logic [4:0]  item;
+  logic        cell_index;
+  logic [FINGER_BITS-1:0] finger_index;
+
+  // registers
+  logic [1:0]  cell_enable_q;
+  logic [17:0] cell_x0_q [2];
+  logic [6:0]  scch_code_q [2][4];
+  logic [3:0]  pdsch_code_q [2][5];
+  logic [7:0]  fdpch_code_q [2];
+  logic [3:0]  tpc_pos_q [2];
+  logic [3:0]  out_shift_q;
+  logic [15:0] cqi_thr_q [30];
+  logic [G-1:0] finger_enable_q;
+  logic [G-1:0] finger_resume_q;
+  logic [G-1:0] finger_arm_q;
+  logic [10:0] finger_delay_q [G];
+  logic [9:0]  finger_lag_q [G];
+  logic [15:0] finger_start_q [G];
+  logic [17:0] finger_code_x_q [G];
+  logic [17:0] finger_code_y_q [G];
+  logic [2:0]  mem_select_q;
+  logic [7:0]  mem_word_q;
+  logic [15:0] mem_lane_q [4];
+  logic        mem_req_q;
+  logic        bus_req_q;
+
+  logic        local_write;
+  logic        scch_buffer;
+  logic [15:0] read_value;
+
+  // request synchronizer
+  sync_2ff #(
+    .WIDTH(1)
+  ) u_req_sync (
+    .clk  (clk),
+    .rst_n(rst_n),
+    .d    (hs_req),
+    .q    (req_sync)
+  );
+
+  // handshake sequence
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= STATE_START;
+      settled <= '0;
+      hs_ack <= 1'b0;
+      bus_req_q <= 1'b0;
+      mem_req_q <= 1'b0;
+    end else begin
+      settled <= {settled[0], 1'b1};
+      bus_req_q <= 1'b0;
+      mem_req_q <= 1'b0;
+      case (state)
+        STATE_START: begin
+          // a request still raised when the synchronizer has settled was issued before this
+          // reset, so it is answered with an error and not carried out
+          if (settled[1] && req_sync) begin
+            state <= STATE_RESULT;
+          end else if (settled[1]) begin
+            state <= STATE_IDLE;
+          end
+        end
+        STATE_IDLE: begin
+          if (req_sync) begin
+            state <= STATE_DECODE;
+          end
+        end
+        STATE_DECODE: begin
+          state <= STATE_ACCESS;
+        end
+        STATE_ACCESS: begin
+          case (access_kind)
+            ACCESS_BUS: begin
+              bus_req_q <= 1'b1;
+              state <= STATE_BUS_WAIT;
+            end
+            ACCESS_MEMORY: begin
+              mem_req_q <= 1'b1;
+              state <= STATE_MEM_WAIT;
+            end
+            default: begin
+              state <= STATE_RESULT;
+            end
+          endcase
+        end
+        STATE_BUS_WAIT: begin
+          if (bus_done) begin
+            state <= STATE_RESULT;
+          end
+        end
+        STATE_MEM_WAIT: begin
+          if (mem_done) begin
+            state <= STATE_RESULT;
+          end
+        end
+        STATE_RESULT: begin
+          // a withdrawn request is completed without an acknowledge, which the ring node
+          // would take for its next request
+          if (request_lost || !req_sync) begin
+            state <= STATE_IDLE;
+          end else begin
+            hs_ack <= 1'b1;
+            state <= STATE_ACK;
+          end
+        end
+        default: begin
+          if (!req_sync) begin
+            hs_ack <= 1'b0;
+            state <= STATE_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  // request withdrawn by a ring reset
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_lost <= 1'b0;
+    end else if (state == STATE_START || state == STATE_IDLE) begin
+      request_lost <= 1'b0;
+    end else if (!req_sync) begin
+      request_lost <= 1'b1;
+    end
+  end
+
+  assign bus_req = bus_req_q;
+  assign mem_req = mem_req_q;
+
+  // the request is copied because after a ring reset the ring node can take a new frame into its
+  // held registers while this request is still being completed
+  always_ff @(posedge clk) begin
+    if (state == STATE_IDLE && req_sync) begin
+      cmd_write <= hs_write;
+      cmd_addr <= hs_addr;
+      cmd_wdata <= hs_wdata;
+    end
+  end
+
+  assign bus_write = cmd_write;
+  assign bus_addr = cmd_addr;
+  assign bus_wdata = cmd_wdata;
+
+  // the last lane of a word writes it, lane 1 for the HS-SCCH buffers and lane 3 for the others
+  assign scch_buffer = mem_select_q == 3'd5 || mem_select_q == 3'd6;
+
+  // address decode
+  always_comb begin
+    decode_access = ACCESS_REFUSE;
+    decode_target = REG_ID;
+    decode_item = '0;
+    decode_cell_index = 1'b0;
+    decode_finger_index = '0;
+
+    if (cmd_addr[15:8] == 8'h00) begin
+      decode_item = cmd_addr[4:0];
+      case (cmd_addr[7:0])
+        8'h00: begin
+          decode_access = ACCESS_LOCAL;
+          decode_target = REG_ID;
+        end
+        8'h01: begin
+          decode_access = ACCESS_LOCAL;
+          decode_target = REG_INFO;
+        end
+        8'h02: begin
+          decode_access = ACCESS_LOCAL;
+          decode_target = REG_STATUS;
+        end
+        8'h04, 8'h08, 8'h09, 8'h0A, 8'h18, 8'h19, 8'h1A, 8'h1B, 8'h1C: begin
+          decode_access = ACCESS_BUS;
+        end
+        8'h05: begin
+          decode_access = ACCESS_LOCAL;
+          decode_target = REG_OUT_SHIFT;
+        end
+        8'h10: begin
+          decode_access = ACCESS_LOCAL;
+          decode_target = REG_MEM_ADDR;
+        end
+        8'h11, 8'h12, 8'h13, 8'h14: begin
+          decode_access = ACCESS_LOCAL;
+          decode_target = REG_MEM_DATA;
+          decode_item = 5'(cmd_addr[2:0] - 3'd1);
+        end
+        default: begin
+          if (cmd_addr[7:5] == 3'd1 && cmd_addr[4:0] < 5'd30) begin
+            decode_access = ACCESS_LOCAL;
+            decode_target = REG_CQI_THR;
+          end
+        end
+      endcase
+    end else if (cmd_addr[15:7] == 9'h002) begin
+      decode_cell_index = cmd_addr[6];
+      decode_access = ACCESS_LOCAL;
+      case (cmd_addr[5:0])
+        6'h00: begin
+          decode_target = REG_CELL_CTRL;
+        end
+        6'h01: begin
+          decode_target = REG_CELL_X0_LO;
+        end
+        6'h02: begin
+          decode_target = REG_CELL_X0_HI;
+        end
+        6'h05, 6'h06, 6'h07, 6'h08: begin
+          decode_target = REG_SCCH_CODE;
+          decode_item = 5'(cmd_addr[3:0] - 4'h5);
+        end
+        6'h09, 6'h0A, 6'h0B, 6'h0C, 6'h0D: begin
+          decode_target = REG_PDSCH_CODE;
+          decode_item = 5'(cmd_addr[3:0] - 4'h9);
+        end
+        6'h0E: begin
+          decode_target = REG_FDPCH_CODE;
+        end
+        6'h0F: begin
+          decode_target = REG_TPC_POS;
+        end
+        6'h03, 6'h04, 6'h10, 6'h11, 6'h12, 6'h13, 6'h14, 6'h15, 6'h16, 6'h18, 6'h19, 6'h1A: begin
+          decode_access = ACCESS_BUS;
+        end
+        default: begin
+          decode_access = ACCESS_REFUSE;
+        end
+      endcase
+    end else if (cmd_addr[15:9] == 7'h01) begin
+      decode_cell_index = cmd_addr[8];
+      decode_finger_index = FINGER_BITS'(cmd_addr[8] ? FINGERS + 32'(cmd_addr[7:5])
+                                                       : 32'(cmd_addr[7:5]));
+      decode_access = ACCESS_LOCAL;
+      case (cmd_addr[4:0])
+        5'h00: begin
+          decode_target = REG_FINGER_CTRL;
+        end
+        5'h01: begin
+          decode_target = REG_FINGER_DELAY;
+        end
+        5'h02: begin
+          decode_target = REG_FINGER_START;
+        end
+        5'h03: begin
+          decode_target = REG_CODE_X_LO;
+        end
+        5'h04: begin
+          decode_target = REG_CODE_X_HI;
+        end
+        5'h05: begin
+          decode_target = REG_CODE_Y_LO;
+        end
+        5'h06: begin
+          decode_target = REG_CODE_Y_HI;
+        end
+        5'h07: begin
+          decode_target = REG_FINGER_LAG;
+        end
+        default: begin
+          if (cmd_addr[4:0] >= 5'h08 && cmd_addr[4:0] <= 5'h15) begin
+            decode_access = ACCESS_BUS;
+          end else begin
+            decode_access = ACCESS_REFUSE;
+          end
+        end
+      endcase
+      if (32'(cmd_addr[7:5]) >= FINGERS) begin
+        decode_access = ACCESS_REFUSE;
+      end
+    end
+
+    // refused writes
+    if (cmd_write && decode_access == ACCESS_LOCAL) begin
+      case (decode_target)
+        REG_ID, REG_INFO, REG_STATUS: begin
+          decode_access = ACCESS_REFUSE;
+        end
+        REG_MEM_ADDR: begin
+          if (cmd_wdata[14:12] == 3'd7) begin
+            decode_access = ACCESS_REFUSE;
+          end
+        end
+        REG_TPC_POS: begin
+          if (cmd_wdata[3:0] > TPC_POS_LIMIT) begin
+            decode_access = ACCESS_REFUSE;
+          end
+        end
+        REG_FINGER_DELAY: begin
+          if (cmd_wdata[10:0] > DELAY_LIMIT) begin
+            decode_access = ACCESS_REFUSE;
+          end
+        end
+        REG_FINGER_LAG: begin
+          if (cmd_wdata[9:0] > LAG_LIMIT) begin
+            decode_access = ACCESS_REFUSE;
+          end
+        end
+        REG_FINGER_START: begin
+          if (cmd_wdata[3:0] != 4'd0 || cmd_wdata >= CHIPS_PER_FRAME) begin
+            decode_access = ACCESS_REFUSE;
+          end
+        end
+        REG_MEM_DATA: begin
+          if (cmd_addr[2:0] == 3'd4 || (cmd_addr[2:0] == 3'd2 && scch_buffer)) begin
+            decode_access = ACCESS_MEMORY;
+          end
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == STATE_DECODE) begin
+      access_kind <= decode_access;
+      target <= decode_target;
+      item <= decode_item;
+      cell_index <= decode_cell_index;
+      finger_index <= decode_finger_index;
+    end
+  end
+
+  // register writes
+  assign local_write = state == STATE_ACCESS && cmd_write
+                       && (access_kind == ACCESS_LOCAL || access_kind == ACCESS_MEMORY);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_shift_q <= 4'd8;
+      mem_select_q <= '0;
+      mem_word_q <= '0;
+      for (int l = 0; l < 4; l++) begin
+        mem_lane_q[l] <= '0;
+      end
+      for (int k = 0; k < 30; k++) begin
+        cqi_thr_q[k] <= '0;
+      end
+    end else begin
+      if (local_write && target == REG_OUT_SHIFT) begin
+        out_shift_q <= cmd_wdata[3:0];
+      end
+      if (local_write && target == REG_MEM_ADDR) begin
+        mem_select_q <= cmd_wdata[14:12];
+        mem_word_q <= cmd_wdata[7:0];
+      end
+      if (state == STATE_MEM_WAIT && mem_done) begin
+        mem_word_q <= mem_word_q + 8'd1;
+      end
+      for (int l = 0; l < 4; l++) begin
+        if (local_write && target == REG_MEM_DATA && item[1:0] == 2'(l)) begin
+          mem_lane_q[l] <= cmd_wdata;
+        end
+      end
+      for (int k = 0; k < 30; k++) begin
+        if (local_write && target == REG_CQI_THR && item == 5'(k)) begin
+          cqi_thr_q[k] <= cmd_wdata;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cell_enable_q <= '0;
+      for (int c = 0; c < 2; c++) begin
+        cell_x0_q[c] <= '0;
+        fdpch_code_q[c] <= '0;
+        tpc_pos_q[c] <= '0;
+        for (int k = 0; k < 4; k++) begin
+          scch_code_q[c][k] <= '0;
+        end
+        for (int k = 0; k < 5; k++) begin
+          pdsch_code_q[c][k] <= '0;
+        end
+      end
+    end else begin
+      for (int c = 0; c < 2; c++) begin
+        if (local_write && cell_index == 1'(c)) begin
+          case (target)
+            REG_CELL_CTRL: cell_enable_q[c] <= cmd_wdata[0];
+            REG_CELL_X0_LO: cell_x0_q[c][15:0] <= cmd_wdata;
+            REG_CELL_X0_HI: cell_x0_q[c][17:16] <= cmd_wdata[1:0];
+            REG_FDPCH_CODE: fdpch_code_q[c] <= cmd_wdata[7:0];
+            REG_TPC_POS: tpc_pos_q[c] <= cmd_wdata[3:0];
+            default: begin
+            end
+          endcase
+          for (int k = 0; k < 4; k++) begin
+            if (target == REG_SCCH_CODE && item == 5'(k)) begin
+              scch_code_q[c][k] <= cmd_wdata[6:0];
+            end
+          end
+          for (int k = 0; k < 5; k++) begin
+            if (target == REG_PDSCH_CODE && item == 5'(k)) begin
+              pdsch_code_q[c][k] <= cmd_wdata[3:0];
+            end
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      finger_enable_q <= '0;
+      finger_resume_q <= '0;
+      finger_arm_q <= '0;
+      for (int g = 0; g < G; g++) begin
+        finger_delay_q[g] <= '0;
+        finger_lag_q[g] <= '0;
+        finger_start_q[g] <= '0;
+        finger_code_x_q[g] <= '0;
+        finger_code_y_q[g] <= '0;
+      end
+    end else begin
+      for (int g = 0; g < G; g++) begin
+        finger_arm_q[g] <= local_write && finger_index == FINGER_BITS'(g) && target == REG_FINGER_CTRL;
+        if (local_write && finger_index == FINGER_BITS'(g)) begin
+          case (target)
+            REG_FINGER_CTRL: begin
+              finger_enable_q[g] <= cmd_wdata[0];
+              finger_resume_q[g] <= cmd_wdata[1];
+            end
+            REG_FINGER_DELAY: finger_delay_q[g] <= cmd_wdata[10:0];
+            REG_FINGER_LAG: finger_lag_q[g] <= cmd_wdata[9:0];
+            REG_FINGER_START: finger_start_q[g] <= cmd_wdata;
+            REG_CODE_X_LO: finger_code_x_q[g][15:0] <= cmd_wdata;
+            REG_CODE_X_HI: finger_code_x_q[g][17:16] <= cmd_wdata[1:0];
+            REG_CODE_Y_LO: finger_code_y_q[g][15:0] <= cmd_wdata;
+            REG_CODE_Y_HI: finger_code_y_q[g][17:16] <= cmd_wdata[1:0];
+            default: begin
+            end
+          endcase
+        end
+      end
+    end
+  end
+
+  // read data
+  always_comb begin
+    read_value = '0;
+    case (target)
+      REG_ID: read_value = ID_VALUE;
+      REG_INFO: read_value = INFO_VALUE;
+      REG_STATUS: read_value = {10'd0, status_cancelled, status_awaited, status_armed, status_owner,
+                                status_serving, status_sweep};
+      REG_OUT_SHIFT: read_value = {12'd0, out_shift_q};
+      REG_MEM_ADDR: read_value = {1'b0, mem_select_q, 4'd0, mem_word_q};
+      REG_CQI_THR: read_value = cqi_thr_q[item];
+      REG_CELL_CTRL: read_value = {15'd0, cell_enable_q[cell_index]};
+      REG_CELL_X0_LO: read_value = cell_x0_q[cell_index][15:0];
+      REG_CELL_X0_HI: read_value = {14'd0, cell_x0_q[cell_index][17:16]};
+      REG_SCCH_CODE: read_value = {9'd0, scch_code_q[cell_index][item[1:0]]};
+      REG_PDSCH_CODE: read_value = {12'd0, pdsch_code_q[cell_index][item[2:0]]};
+      REG_FDPCH_CODE: read_value = {8'd0, fdpch_code_q[cell_index]};
+      REG_TPC_POS: read_value = {12'd0, tpc_pos_q[cell_index]};
+      REG_FINGER_CTRL: read_value = {9'd0, finger_active[finger_index], finger_armed[finger_index],
+                                     finger_running[finger_index], 2'd0, finger_resume_q[finger_index],
+                                     finger_enable_q[finger_index]};
+      REG_FINGER_DELAY: read_value = {5'd0, finger_delay_q[finger_index]};
+      REG_FINGER_LAG: read_value = {6'd0, finger_lag_q[finger_index]};
+      REG_FINGER_START: read_value = finger_start_q[finger_index];
+      REG_CODE_X_LO: read_value = finger_code_x_q[finger_index][15:0];
+      REG_CODE_X_HI: read_value = {14'd0, finger_code_x_q[finger_index][17:16]};
+      REG_CODE_Y_LO: read_value = finger_code_y_q[finger_index][15:0];
+      REG_CODE_Y_HI: read_value = {14'd0, finger_code_y_q[finger_index][17:16]};
+      default: read_value = '0;
+    endcase
+  end
+
+  // response data, held while the acknowledge is raised
+  always_ff @(posedge clk) begin
+    case (state)
+      STATE_START: begin
+        if (settled[1] && req_sync) begin
+          hs_rdata <= '0;
+          hs_error <= 1'b1;
+        end
+      end
+      STATE_ACCESS: begin
+        hs_rdata <= cmd_write || access_kind == ACCESS_REFUSE ? '0 : read_value;
+        hs_error <= access_kind == ACCESS_REFUSE;
+      end
+      STATE_BUS_WAIT: begin
+        if (bus_done) begin
+          hs_rdata <= cmd_write ? '0 : bus_rdata;
+          hs_error <= bus_error;
+        end
+      end
+      STATE_MEM_WAIT: begin
+        if (mem_done) begin
+          hs_rdata <= '0;
+          hs_error <= 1'b0;
+        end
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  // configuration outputs
+  assign cell_enable = cell_enable_q;
+  assign out_shift = out_shift_q;
+  assign finger_enable = finger_enable_q;
+  assign finger_resume = finger_resume_q;
+  assign finger_arm = finger_arm_q;
+  assign mem_select = mem_select_q;
+  assign mem_word = mem_word_q;
+  assign mem_data = {mem_lane_q[3], mem_lane_q[2], mem_lane_q[1], mem_lane_q[0]};
+
+  for (genvar c = 0; c < 2; c++) begin : g_cell
+    assign cell_x0[18*c +: 18] = cell_x0_q[c];
+    assign fdpch_code[8*c +: 8] = fdpch_code_q[c];
+    assign tpc_pos[4*c +: 4] = tpc_pos_q[c];
+    for (genvar k = 0; k < 4; k++) begin : g_scch
+      assign scch_code[(4*c+k)*7 +: 7] = scch_code_q[c][k];
+    end
+    for (genvar k = 0; k < 5; k++) begin : g_pdsch
+      assign pdsch_code[(5*c+k)*4 +: 4] = pdsch_code_q[c][k];
+    end
+  end
+
+  for (genvar k = 0; k < 30; k++) begin : g_cqi
+    assign cqi_thr[16*k +: 16] = cqi_thr_q[k];
+  end
+
+  for (genvar g = 0; g < G; g++) begin : g_finger
+    assign finger_delay[11*g +: 11] = finger_delay_q[g];
+    assign finger_lag[10*g +: 10] = finger_lag_q[g];
+    assign finger_start[16*g +: 16] = finger_start_q[g];
+    assign finger_code_x[18*g +: 18] = finger_code_x_q[g];
+    assign finger_code_y[18*g +: 18] = finger_code_y_q[g];
+  end
+
+endmodule

@@ -1,0 +1,230 @@
+module sample_buffer #(
+  parameter int FINGERS = 4
+) (
+  input  logic                         clk,
+  input  logic                         rst_n,
+
+  input  logic                         smp_valid,
+  input  logic [7:0]                   smp_i,
+  input  logic [7:0]                   smp_q,
+  output logic                         smp_ready,
+
+  input  logic                         sweep,
+  input  logic [7:0]                   sweep_word,
+  input  logic                         step_start,
+  input  logic [5:0]                   phase,
+  output logic                         samples_ready,
+
+  input  logic [2*FINGERS-1:0][10:0]   finger_delay,
+  output logic [2*FINGERS-1:0]         sample_strobe,
+  output logic [7:0]                   sample_i,
+  output logic [7:0]                   sample_q,
+
+  input  logic                         mem_req,
+  input  logic [7:0]                   mem_word,
+  input  logic [63:0]                  mem_data,
+  output logic                         mem_done,
+  output logic                         busy,
+
+  input  logic                         cfg_valid,
+  input  logic                         cfg_write,
+  input  logic [15:0]                  cfg_addr,
+  input  logic [15:0]                  cfg_wdata,
+  output logic                         cfg_hit,
+
+  output logic                         ram_req,
+  output logic                         ram_write,
+  output logic [7:0]                   ram_addr,
+  output logic [63:0]                  ram_wdata,
+  output logic [63:0]                  ram_wmask,
+  input  logic [63:0]                  ram_rdata
+);
+
+  localparam int G = 2 * FINGERS;
+
+  // port registers
+  logic       offered;
+  logic       was_ready;
+  logic [7:0] port_i;
+  logic [7:0] port_q;
+  logic       accepted;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      offered <= 1'b0;
+      was_ready <= 1'b0;
+      port_i <= '0;
+      port_q <= '0;
+    end else begin
+      offered <= smp_valid;
+      was_ready <= smp_ready;
+      port_i <= smp_i;
+      port_q <= smp_q;
+    end
+  end
+
+  assign accepted = offered && was_ready;
+
+  // four places for accepted samples not yet used by a chip step
+  logic [15:0] place [4];
+  logic [1:0]  head;
+  logic [2:0]  held;
+  logic [2:0]  held_next;
+  logic [1:0]  tail;
+
+  assign tail = head + held[1:0];
+  assign samples_ready = (held >= 3'd2);
+  assign held_next = held + {2'd0, accepted} - (step_start ? 3'd2 : 3'd0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int k = 0; k < 4; k++) begin
+        place[k] <= '0;
+      end
+      head <= '0;
+      held <= '0;
+      smp_ready <= 1'b0;
+    end else begin
+      if (accepted) begin
+        place[tail] <= {port_q, port_i};
+      end
+      if (step_start) begin
+        head <= head + 2'd2;
+      end
+      held <= held_next;
+      // a sample may be arriving unseen at this edge, so count the open ready as taken
+      smp_ready <= !sweep && ((held_next + {2'd0, smp_ready}) <= 3'd3);
+    end
+  end
+
+  // packing register and write position
+  logic [3:0][15:0] pack;
+  logic [8:0]       pos;
+  logic             pack_hit;
+  logic             pos_hit;
+  logic [1:0]       pack_lane;
+
+  assign pack_hit = cfg_valid && (cfg_addr >= 16'h0019) && (cfg_addr <= 16'h001C);
+  assign pos_hit = cfg_valid && (cfg_addr == 16'h0018);
+  assign pack_lane = 2'(cfg_addr - 16'h0019);
+  assign cfg_hit = pack_hit || pos_hit;
+
+  logic reading;
+  logic writing;
+  logic [3:0] reader;
+
+  assign reading = (phase >= 6'd1) && (phase <= 6'(G));
+  assign reader = 4'(phase - 6'd1);
+  assign writing = (phase == 6'(G + 1)) && pos[0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pack <= '0;
+      pos <= '0;
+    end else begin
+      if (step_start) begin
+        pack[{pos[0], 1'b0}] <= place[head];
+        pack[{pos[0], 1'b1}] <= place[head + 2'd1];
+      end
+      if (phase == 6'(G + 1)) begin
+        pos <= pos + 9'd1;
+      end
+      if (pack_hit && cfg_write) begin
+        pack[pack_lane] <= cfg_wdata;
+      end
+      if (pos_hit && cfg_write) begin
+        pos <= cfg_wdata[8:0];
+      end
+    end
+  end
+
+  // finger reads of sample 2n + 1 - d, the newest from the packing register
+  logic [10:0] delay;
+  logic [9:0]  sample_index;
+  logic        from_pack;
+
+  assign delay = finger_delay[reader];
+  assign sample_index = 10'({pos, 1'b1} - 10'(delay));
+  assign from_pack = (delay <= {9'd0, pos[0], 1'b1});
+
+  logic [2:0]       line_valid;
+  logic [2:0]       line_pack;
+  logic [2:0][1:0]  line_lane;
+  logic [2:0][3:0]  line_finger;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      line_valid <= '0;
+      line_pack <= '0;
+      line_lane <= '0;
+      line_finger <= '0;
+    end else begin
+      line_valid <= {line_valid[1:0], reading};
+      line_pack <= {line_pack[1:0], from_pack};
+      line_lane <= {line_lane[1:0], sample_index[1:0]};
+      line_finger <= {line_finger[1:0], reader};
+    end
+  end
+
+  logic [15:0] delivered;
+
+  assign delivered = line_pack[2] ? pack[line_lane[2]] : ram_rdata[16 * line_lane[2] +: 16];
+  assign sample_i = delivered[7:0];
+  assign sample_q = delivered[15:8];
+
+  always_comb begin
+    for (int g = 0; g < G; g++) begin
+      sample_strobe[g] = line_valid[2] && (line_finger[2] == 4'(g));
+    end
+  end
+
+  // state load words wait for a cycle without chip step traffic, with word and data held by the
+  // register file until done
+  logic        load_pending;
+  logic        load_now;
+
+  assign load_now = load_pending && !sweep && !reading && !writing;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      load_pending <= 1'b0;
+      mem_done <= 1'b0;
+    end else begin
+      mem_done <= load_now;
+      if (mem_req) begin
+        load_pending <= 1'b1;
+      end else if (load_now) begin
+        load_pending <= 1'b0;
+      end
+    end
+  end
+
+  assign busy = load_pending;
+
+  always_comb begin
+    ram_req = 1'b0;
+    ram_write = 1'b0;
+    ram_addr = '0;
+    ram_wdata = '0;
+    ram_wmask = '1;
+    if (sweep) begin
+      ram_req = 1'b1;
+      ram_write = 1'b1;
+      ram_addr = sweep_word;
+    end else if (reading) begin
+      ram_req = !from_pack;
+      ram_addr = sample_index[9:2];
+    end else if (writing) begin
+      ram_req = 1'b1;
+      ram_write = 1'b1;
+      ram_addr = pos[8:1];
+      ram_wdata = pack;
+    end else if (load_now) begin
+      ram_req = 1'b1;
+      ram_write = 1'b1;
+      ram_addr = mem_word;
+      ram_wdata = mem_data;
+    end
+  end
+
+endmodule

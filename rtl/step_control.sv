@@ -1,0 +1,375 @@
+module step_control #(
+  parameter int FINGERS = 4,
+  localparam int G = 2 * FINGERS
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+
+  output logic                  sweep,
+  output logic [7:0]            sweep_word,
+
+  input  logic                  samples_ready,
+  output logic                  step_start,
+  output logic [5:0]            phase,
+  output logic                  step_parity,
+  output logic                  step_update,
+  output logic                  clock_parity,
+
+  output logic                  service_start,
+  output logic                  service_parity,
+  input  logic [1:0]            chain_busy,
+  input  logic [G-1:0]          finger_pending,
+  input  logic [G-1:0]          finger_parity,
+  input  logic [1:0][FINGERS-1:0] tpc_mask,
+  input  logic                  pilot_busy,
+  input  logic                  units_busy,
+
+  input  logic [1:0]            tpc_emit,
+  input  logic [1:0]            tpc_clear,
+  input  logic [1:0]            cqi_emit,
+  input  logic [1:0]            cqi_clear,
+  output logic                  frontier_advance,
+  output logic [1:0]            cqi_due,
+  output logic [1:0]            cqi_report,
+
+  output logic                  acc_valid,
+  output logic [6:0]            acc_entry,
+  output logic                  acc_clear,
+  output logic [15:0]           acc_i,
+  output logic [15:0]           acc_q,
+  output logic [3:0]            fdpch_finger,
+  input  logic [15:0]           fdpch_i,
+  input  logic [15:0]           fdpch_q,
+  input  logic [1:0][15:0]      tpc_i,
+  input  logic [1:0][15:0]      tpc_q,
+
+  input  logic [3:0]            out_shift,
+  output logic                  tpc_valid,
+  output logic                  tpc_cell,
+  output logic [7:0]            tpc_soft,
+
+  input  logic                  bus_req,
+  input  logic                  bus_write,
+  input  logic [15:0]           bus_addr,
+  input  logic [15:0]           bus_wdata,
+  output logic                  bus_done,
+  output logic                  bus_error,
+  output logic [15:0]           bus_rdata,
+
+  output logic                  cfg_valid,
+  output logic                  cfg_write,
+  output logic [15:0]           cfg_addr,
+  output logic [15:0]           cfg_wdata,
+  input  logic                  cfg_hit,
+  input  logic                  cfg_error,
+  input  logic [15:0]           cfg_rdata
+);
+
+  localparam logic [5:0] UPDATE_PHASE = 6'(G + 20);
+  // phase is 0 in the cycle after a start, so a start at phase 31 is 32 cycles after the last
+  localparam logic [5:0] STEP_CYCLES = 6'd31;
+
+  // sweep of every memory word after a core reset
+  logic [8:0] sweep_count;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sweep_count <= '0;
+    end else if (!sweep_count[8]) begin
+      sweep_count <= sweep_count + 9'd1;
+    end
+  end
+
+  assign sweep = !sweep_count[8];
+  assign sweep_word = sweep_count[7:0];
+
+  // clock parity for the combiners' shared accumulator slots
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clock_parity <= 1'b0;
+    end else begin
+      clock_parity <= !clock_parity;
+    end
+  end
+
+  // chip step pacing
+  logic [1:0] open_steps;
+  logic       step_done;
+  logic       bus_hold;
+  logic       update_done;
+
+  // a step may start while the oldest open step is still being served once its fingers are
+  // done, because the transform of a finished finger is overwritten only in the step after next
+  logic oldest_parity;
+  logic oldest_clear;
+
+  assign oldest_parity = step_parity ^ !open_steps[0];
+  assign oldest_clear = !(|(finger_pending & ~(finger_parity ^ {G{oldest_parity}})));
+  assign step_start = !sweep && samples_ready && (phase >= STEP_CYCLES) && update_done && !bus_hold
+                    && ((open_steps <= 2'd1) || ((open_steps == 2'd2) && oldest_clear));
+
+  // the step results wait for a free slot while three steps are open
+  assign step_update = (phase >= UPDATE_PHASE) && !update_done && (open_steps <= 2'd2);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase <= 6'h3F;
+      step_parity <= 1'b1;
+      update_done <= 1'b1;
+      open_steps <= '0;
+    end else begin
+      if (step_start) begin
+        phase <= '0;
+        step_parity <= !step_parity;
+        update_done <= 1'b0;
+      end else if (phase != 6'h3F) begin
+        phase <= phase + 6'd1;
+      end
+      if (step_update) begin
+        update_done <= 1'b1;
+      end
+      open_steps <= open_steps + {1'b0, step_start} - {1'b0, step_done};
+    end
+  end
+
+  // service of finished steps, oldest first
+  typedef enum logic [2:0] {
+    SERVE_IDLE,
+    SERVE_CHAINS,
+    SERVE_TPC,
+    SERVE_SETTLE,
+    SERVE_EMIT0,
+    SERVE_EMIT1
+  } serve_t;
+
+  serve_t         serve;
+  logic           serve_ready;
+  logic           chains_seen;
+  logic [G-1:0]   tpc_left;
+  logic [G-1:0]   tpc_pick;
+  logic [3:0]     tpc_finger;
+  logic           tpc_any;
+
+  assign serve_ready = (open_steps >= 2'd2) || ((open_steps == 2'd1) && update_done);
+  assign service_start = (serve == SERVE_IDLE) && serve_ready;
+  assign service_parity = oldest_parity;
+
+  always_comb begin
+    tpc_pick = '0;
+    tpc_finger = '0;
+    tpc_any = 1'b0;
+    for (int g = G - 1; g >= 0; g--) begin
+      if (tpc_left[g]) begin
+        tpc_pick = '0;
+        tpc_pick[g] = 1'b1;
+        tpc_finger = 4'(g);
+        tpc_any = 1'b1;
+      end
+    end
+  end
+
+  assign fdpch_finger = tpc_finger;
+  assign step_done = (serve == SERVE_EMIT1);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      serve <= SERVE_IDLE;
+      chains_seen <= 1'b0;
+      tpc_left <= '0;
+    end else begin
+      case (serve)
+        SERVE_IDLE: begin
+          if (serve_ready) begin
+            serve <= SERVE_CHAINS;
+            chains_seen <= 1'b0;
+          end
+        end
+        SERVE_CHAINS: begin
+          chains_seen <= 1'b1;
+          if (chains_seen && (chain_busy == 2'b00)) begin
+            serve <= SERVE_TPC;
+            tpc_left <= {tpc_mask[1], tpc_mask[0]};
+          end
+        end
+        SERVE_TPC: begin
+          tpc_left <= tpc_left & ~tpc_pick;
+          if (!tpc_any) begin
+            serve <= SERVE_SETTLE;
+          end
+        end
+        SERVE_SETTLE: begin
+          if (!pilot_busy) begin
+            serve <= SERVE_EMIT0;
+          end
+        end
+        SERVE_EMIT0: begin
+          serve <= SERVE_EMIT1;
+        end
+        default: begin
+          serve <= SERVE_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // the tpc adds of one cell's fingers go to its entry in consecutive cycles
+  logic       tpc_cell_now;
+  logic       emit_cell;
+  logic       bus_acc;
+  logic [6:0] bus_acc_entry;
+  logic [15:0] held_i;
+
+  assign tpc_cell_now = (tpc_finger >= 4'(FINGERS));
+  assign emit_cell = (serve == SERVE_EMIT1);
+
+  always_comb begin
+    acc_valid = 1'b0;
+    acc_entry = 7'(7 * G) + {6'd0, tpc_cell_now};
+    acc_clear = 1'b0;
+    acc_i = fdpch_i;
+    acc_q = fdpch_q;
+    if ((serve == SERVE_TPC) && tpc_any) begin
+      acc_valid = 1'b1;
+    end else if ((serve == SERVE_EMIT0) || (serve == SERVE_EMIT1)) begin
+      acc_valid = tpc_clear[emit_cell];
+      acc_entry = 7'(7 * G) + {6'd0, emit_cell};
+      acc_clear = 1'b1;
+      acc_i = '0;
+      acc_q = '0;
+    end else if (bus_acc) begin
+      acc_valid = 1'b1;
+      acc_entry = bus_acc_entry;
+      acc_clear = 1'b1;
+      acc_i = held_i;
+      acc_q = cfg_wdata;
+    end
+  end
+
+  assign frontier_advance = (serve == SERVE_EMIT0);
+  assign cqi_due = (serve == SERVE_EMIT0) ? cqi_clear : 2'b00;
+  assign cqi_report = cqi_emit;
+
+  // tpc record
+  logic [15:0] emit_i;
+  logic [15:0] emit_q;
+  logic [16:0] tpc_total;
+  logic [7:0]  tpc_rounded;
+  logic [4:0]  tpc_shift;
+
+  assign emit_i = tpc_i[emit_cell];
+  assign emit_q = tpc_q[emit_cell];
+  assign tpc_total = {emit_i[15], emit_i} + {emit_q[15], emit_q};
+  assign tpc_shift = {1'b0, out_shift} + 5'd1;
+
+  round_sat #(
+    .WIDTH(17)
+  ) u_tpc_round (
+    .value  (tpc_total),
+    .shift  (tpc_shift),
+    .rounded(tpc_rounded)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tpc_valid <= 1'b0;
+      tpc_cell <= 1'b0;
+      tpc_soft <= '0;
+    end else begin
+      tpc_valid <= ((serve == SERVE_EMIT0) || (serve == SERVE_EMIT1)) && tpc_emit[emit_cell];
+      tpc_cell <= emit_cell;
+      tpc_soft <= tpc_rounded;
+    end
+  end
+
+  // register bus, held until no chip step or output work is in flight
+  typedef enum logic [1:0] {
+    BUS_IDLE,
+    BUS_WAIT,
+    BUS_ACCESS,
+    BUS_FINISH
+  } bus_t;
+
+  bus_t        bus_state;
+  logic        bus_write_q;
+  logic [15:0] bus_addr_q;
+  logic [15:0] bus_wdata_q;
+  logic        quiet;
+  logic        acc_target;
+  logic        held_target;
+  logic [3:0]  acc_finger;
+  logic [2:0]  acc_slot;
+  logic        bus_refused;
+  logic        tpc_target;
+  logic        tpc_held_target;
+
+  assign quiet = (open_steps == 2'd0) && (serve == SERVE_IDLE) && (chain_busy == 2'b00) && !pilot_busy
+               && !units_busy;
+  assign bus_hold = (bus_state != BUS_IDLE);
+
+  // accumulator entries reached through the bus
+  assign acc_finger = (bus_addr_q[8] ? 4'(FINGERS) : 4'd0) + {1'b0, bus_addr_q[7:5]};
+  assign acc_slot = 3'((bus_addr_q[4:0] - 5'd8) >> 1);
+  assign acc_target = (bus_addr_q[15:9] == 7'd1) && (bus_addr_q[4:0] >= 5'h08)
+                    && (bus_addr_q[4:0] <= 5'h15);
+  assign held_target = acc_target && !bus_addr_q[0];
+  assign tpc_target = (bus_addr_q[15:7] == 9'd2) && (bus_addr_q[5:0] == 6'h16);
+  assign tpc_held_target = (bus_addr_q[15:7] == 9'd2) && (bus_addr_q[5:0] == 6'h15);
+
+  logic        own_hit;
+
+  assign own_hit = acc_target || tpc_target || tpc_held_target;
+  assign bus_acc = (bus_state == BUS_ACCESS) && bus_write_q
+                 && ((acc_target && bus_addr_q[0]) || tpc_target);
+  assign bus_acc_entry = tpc_target ? 7'(7 * G) + {6'd0, bus_addr_q[6]}
+                                    : 7'(acc_finger) * 7'd7 + 7'(acc_slot);
+
+  assign cfg_valid = (bus_state == BUS_ACCESS);
+  assign cfg_write = bus_write_q;
+  assign cfg_addr = bus_addr_q;
+  assign cfg_wdata = bus_wdata_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bus_state <= BUS_IDLE;
+      bus_write_q <= 1'b0;
+      bus_addr_q <= '0;
+      bus_wdata_q <= '0;
+      bus_done <= 1'b0;
+      bus_error <= 1'b0;
+      bus_rdata <= '0;
+      bus_refused <= 1'b0;
+      held_i <= '0;
+    end else begin
+      bus_done <= 1'b0;
+      case (bus_state)
+        BUS_IDLE: begin
+          if (bus_req) begin
+            bus_state <= BUS_WAIT;
+            bus_write_q <= bus_write;
+            bus_addr_q <= bus_addr;
+            bus_wdata_q <= bus_wdata;
+          end
+        end
+        BUS_WAIT: begin
+          if (quiet) begin
+            bus_state <= BUS_ACCESS;
+          end
+        end
+        BUS_ACCESS: begin
+          bus_state <= BUS_FINISH;
+          bus_refused <= !(cfg_hit || own_hit) || cfg_error;
+          bus_rdata <= cfg_rdata;
+          if (bus_write_q && (held_target || tpc_held_target)) begin
+            held_i <= bus_wdata_q;
+          end
+        end
+        default: begin
+          bus_state <= BUS_IDLE;
+          bus_done <= 1'b1;
+          bus_error <= bus_refused;
+        end
+      endcase
+    end
+  end
+
+endmodule
