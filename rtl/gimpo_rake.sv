@@ -1,5 +1,5 @@
 module gimpo_rake #(
-  parameter int FINGERS = 4,
+  parameter int FINGERS = 3,
   parameter int LEAK_SHIFT = 3,
   parameter logic [5:0] NODE_ID = 6'h01
 ) (
