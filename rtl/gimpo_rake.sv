@@ -70,6 +70,8 @@ module gimpo_rake #(
   );
 
   // register ring and register file
+  logic        datapath_quiet;
+  logic        config_hold;
   logic        hs_req;
   logic        hs_write;
   logic [15:0] hs_addr;
@@ -184,7 +186,9 @@ module gimpo_rake #(
     .status_owner     (owner),
     .status_armed     (act_armed),
     .status_awaited   (act_awaited),
-    .status_cancelled (act_cancelled)
+    .status_cancelled (act_cancelled),
+    .datapath_quiet   (datapath_quiet),
+    .config_hold      (config_hold)
   );
 
   // chip step control
@@ -278,6 +282,8 @@ module gimpo_rake #(
     .tpc_cell         (tpc_cell),
     .tpc_soft         (tpc_soft),
     .bus_req          (bus_req),
+    .config_hold      (config_hold),
+    .datapath_quiet   (datapath_quiet),
     .bus_write        (bus_write),
     .bus_addr         (bus_addr),
     .bus_wdata        (bus_wdata),

@@ -54,7 +54,10 @@ module reg_file #(
   input  logic              status_owner,
   input  logic              status_armed,
   input  logic              status_awaited,
-  input  logic              status_cancelled
+  input  logic              status_cancelled,
+
+  input  logic              datapath_quiet,
+  output logic              config_hold
 );
 
   localparam logic [15:0] ID_VALUE = 16'h4752;
@@ -205,6 +208,11 @@ module reg_file #(
             ACCESS_MEMORY: begin
               mem_req_q <= 1'b1;
               state <= STATE_MEM_WAIT;
+            end
+            ACCESS_LOCAL: begin
+              if (datapath_quiet) begin
+                state <= STATE_RESULT;
+              end
             end
             default: begin
               state <= STATE_RESULT;
@@ -449,7 +457,11 @@ module reg_file #(
 
   // register writes
   assign local_write = state == STATE_ACCESS && cmd_write
-                       && (access_kind == ACCESS_LOCAL || access_kind == ACCESS_MEMORY);
+                       && ((access_kind == ACCESS_LOCAL && datapath_quiet) || access_kind == ACCESS_MEMORY);
+
+  // a configuration write waits for the datapath to go quiet and keeps new chip steps from
+  // starting meanwhile, so it only affects steps that start after it
+  assign config_hold = (state == STATE_DECODE) || (state == STATE_ACCESS && access_kind == ACCESS_LOCAL);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -49,6 +49,8 @@ module step_control #(
   output logic [7:0]            tpc_soft,
 
   input  logic                  bus_req,
+  input  logic                  config_hold,
+  output logic                  datapath_quiet,
   input  logic                  bus_write,
   input  logic [15:0]           bus_addr,
   input  logic [15:0]           bus_wdata,
@@ -106,6 +108,7 @@ module step_control #(
   assign oldest_parity = step_parity ^ !open_steps[0];
   assign oldest_clear = !(|(finger_pending & ~(finger_parity ^ {G{oldest_parity}})));
   assign step_start = !sweep && samples_ready && (phase >= STEP_CYCLES) && update_done && !bus_hold
+                    && !config_hold
                     && ((open_steps <= 2'd1) || ((open_steps == 2'd2) && oldest_clear));
 
   // the step results wait for a free slot while three steps are open
@@ -305,6 +308,7 @@ module step_control #(
   assign quiet = (open_steps == 2'd0) && (serve == SERVE_IDLE) && (chain_busy == 2'b00) && !pilot_busy
                && !units_busy;
   assign bus_hold = (bus_state != BUS_IDLE);
+  assign datapath_quiet = quiet;
 
   // accumulator entries reached through the bus
   assign acc_finger = (bus_addr_q[8] ? 4'(FINGERS) : 4'd0) + {1'b0, bus_addr_q[7:5]};
