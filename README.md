@@ -1,0 +1,69 @@
+# Gimpo-RAKE
+
+Gimpo-RAKE is the HSDPA rake demodulator of a WCDMA handset modem, with enhanced serving-cell change.
+It demodulates the serving cell and the target cell of a change at once (three fingers per cell, an
+accumulator file, a pilot unit, two maximal-ratio combiners and a handover sequencer) and hands the
+serving cell's HS-SCCH and HS-PDSCH symbols, HARQ status, TPC and CQI to the decoder chain. It is one
+flat hard macro on IHP SG13G2 with seven SRAM macros, built for 138.24 MHz (7.234 ns) at the slow
+corner with on-chip variation.
+
+![Placed design](runs/layout_placed.png)
+
+The behaviour is defined in [doc/specification.rst](doc/specification.rst), the ports and registers in
+[doc/interface.rst](doc/interface.rst), and the findings of the plan's reviews in
+[doc/design_review.rst](doc/design_review.rst).
+
+## Targets and results
+
+| Target | Limit | Measured | Run, commit |
+|---|---|---|---|
+| Bench, all twelve runs | pass | pass | `make bench`, see runs/ |
+| Throughput (symbol_cycles) | at most 576 cycles | 512 | bench run `workload` |
+| Line and branch coverage | 90% | 99.4% lines, 98.4% branches | `make coverage` |
+| Cells at first synthesis (FINGERS = 3) | nearest 31,000 | 39,972 | runs/synthesis.rst |
+| Setup at the slow corner, placed | within 5% of the period | see runs/ | runs/runs.rst |
+| acc_loop slack, both corners | positive | see runs/ | runs/runs.rst |
+| Hold at the fast corner | positive | not yet run | first full pass |
+| Static IR drop | 3% per rail | not yet run | first full pass |
+| DRC and LVS | clean | not yet run | first full pass |
+
+The block is not signed off. What is open is listed in `signoff/pending` and in runs/.
+
+## What is needed
+
+- `signoff`, the machine's sign-off command, which judges the bench, coverage, mutants, timing, layout
+  and decks. Only its SIGNOFF PASS signs the block off.
+- Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator 5, KLayout, Python 3.11 with pytest.
+- The IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2` (standard cells and the
+  RM_IHPSG13_1P_256x64_c2_bm_bist and RM_IHPSG13_1P_256x32_c2_bm_bist memories).
+
+## Make targets
+
+| Target | What it does |
+|---|---|
+| `make ci` | the test command that CI runs: model tests, case check, bench, mutants, flow through placement, floorplan check, early sign-off |
+| `make cases` | regenerates tests/cases from the reference model |
+| `make check-cases` | fails if the committed cases differ from the model's |
+| `make model-test` | the reference model's own tests |
+| `make bench` | `signoff run --only lock,design,bench` |
+| `make mutants`, `make coverage` | the mutant and coverage checks of `signoff` |
+| `make synth`, `make floorplan`, `make place` | the flow, one script per stage, databases in build/flow |
+| `make check-floorplan` | holds the placed design to the floorplan and scan targets |
+| `make early` | `signoff run --early` on the placed database |
+| `make signoff` | every check of `signoff` |
+
+`build/` may be a link to a folder outside the checkout; every result is rebuilt from committed files.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| rtl/ | SystemVerilog, one module per file |
+| tb/ | the self-checking top-level bench |
+| model/ | the bit-exact Python reference model and the case generator |
+| tests/cases/ | generated cases (stimulus and expected records), committed with their generator |
+| constraints/ | SDC by mode |
+| flow/ | Yosys and OpenROAD scripts, one per stage |
+| signoff/ | the sign-off configuration, the locked limits and the pending list |
+| doc/ | specification, interface, design review |
+| runs/ | the table of runs, run records, the layout picture and report excerpts |
