@@ -10,7 +10,7 @@ from gimpo_model import (ACC_BASE, ACT_CTRL, ACT_TIME, CELL_CHIP, CELL_CTRL, CEL
                          ENG_SUBFRAME, ESTIMATE, FATES, FDPCH_CODE, FINGER_CTRL, FINGER_DELAY, FINGER_LAG,
                          FINGER_START, FRAME_CHIPS, ID, INFO, LAMBDA, MAX_DELAY, MAX_LAG, MEM_ADDR, MEM_DATA0,
                          OUT_SHIFT, OUTPUT, PDSCH_CODE0, PDSCH_OFFSET, POSITIONS, SCCH_CODE0, SERVING,
-                         SIGNAL_HI, SIGNAL_LO, SLOT_CHIPS, SMP_PACK0, SMP_POS, STATUS, STATUS_ERROR,
+                         NOISE_HI, SIGNAL_HI, SIGNAL_LO, SLOT_CHIPS, SMP_PACK0, SMP_POS, STATUS, STATUS_ERROR,
                          STATUS_WRITE_DONE, SUBFRAME_CHIPS, TPC_I, TPC_POS, TPC_Q, GimpoModel, ModelError,
                          cell_register, finger_register, signed8)
 
@@ -33,6 +33,7 @@ FIGURE_STOP = 10
 B2B_WRITES = 11
 RESET_IN_READ = 12
 RESET_IN_WRITE = 13
+WRITE_NOW = 14
 END = 15
 
 CELL_CODES = [
@@ -137,6 +138,17 @@ class Case:
     def writes(self, pairs):
         for address, data in pairs:
             self.write(address, data)
+
+    def write_now(self, address, data):
+        # the write meets the samples queued before it, so the register must not affect any output
+        # until a later command
+        result = self.model.write(address, data)
+        if result != STATUS_WRITE_DONE:
+            raise ModelError("%s: write 0x%04x = 0x%04x refused" % (self.name, address, data))
+        if self.shadow is not None:
+            self.shadow.write(address, data)
+        self.ring_writes += 1
+        self._command(WRITE_NOW << 28 | address, data & 0xFFFF)
 
     def read(self, address, mask=0xFFFF):
         status, data = self.model.read(address)
@@ -510,7 +522,8 @@ SOURCE_FINGERS = [on_path(0, 1), on_path(5, 37), on_path(14, 90), on_path(0, 134
 TARGET_FINGERS = [on_path(0, 2), on_path(3, 23), on_path(0, 70), on_path(3, 101), on_path(0, 155)]
 
 
-def change(name, fingers, offset, arm_ahead=None, far_finger=False, finger_off=False, cell_off=False, seed=30):
+def change(name, fingers, offset, arm_ahead=None, far_finger=False, finger_off=False, cell_off=False,
+           noise_write=False, seed=30):
     activation = boundary(20, 1)
     first = 2 * SUBFRAME_CHIPS + 600
     rho0 = activation - first
@@ -553,6 +566,21 @@ def change(name, fingers, offset, arm_ahead=None, far_finger=False, finger_off=F
         case.write(ACT_TIME, activation_time)
         case.write(ACT_CTRL, 1 | 1 << 1)
         case.read(STATUS, 0x0018)
+    if noise_write:
+        # written between the chip step of a CQI report and the next one, the noise sum must last
+        # until the following report
+        ahead = (-case.model.cells[1].chip) % SUBFRAME_CHIPS
+        report = case.model.steps + ahead
+        if report % 2 or report > 4000:
+            raise ModelError("%s: the CQI report of cell 1 at chip step %d is not early and even" % (name, report))
+        case.run_to(case.step + ahead + 1)
+        case.write(cell_register(1, NOISE_HI), 0xFFFF)
+        noise_start = case.count("cqi")
+        # a slow front end lets each of the next steps be served before the following one starts, so
+        # a clear that lingers from the report step would reach the written sum
+        case.pace(40)
+        case.samples(4)
+        case.pace(0)
     case.run_until(lambda: case.model.owner == 1, 4000)
     case.mark()
     target_pdsch = lambda: count_records(case.model, "sym", lambda word: word >> 28 == 3)
@@ -567,11 +595,18 @@ def change(name, fingers, offset, arm_ahead=None, far_finger=False, finger_off=F
     last = count_records(case.model, "harq", lambda word: word >> 5 == 0 and word & 2)
     if last != (0 if cell_off else 1):
         raise ModelError("%s: %d HARQ records of the last source subframe" % (name, last))
+    if noise_write:
+        reports = [word & 31 for word in case.model.records["cqi"][noise_start:] if word >> 5 == 1]
+        if reports[:1] != [0]:
+            raise ModelError("%s: the cell 1 CQI reports after the noise write are %s" % (name, reports))
     return case
 
 
 def resets(fingers):
-    cells = [transmitter(0, boundary(7, 3) + 1000, 41), transmitter(1, boundary(7, 3) + 1000 + 11111, 42)]
+    # cell 1 reaches the end of a frame 121 chip steps after the first core reset, so its frame-aligned
+    # boundaries fall on odd steps counted from that reset
+    first_reset = 1100
+    cells = [transmitter(0, boundary(7, 3) + 1000, 41), transmitter(1, 9 * FRAME_CHIPS - first_reset - 121, 42)]
     scenario = Scenario(cells, seed=43)
     specs = [[on_path(0, 3), on_path(5, 40), on_path(14, 74)], [on_path(0, 3), on_path(0, 20), on_path(3, 52)]]
     values = converged(fingers, scenario, specs)
@@ -596,11 +631,27 @@ def resets(fingers):
     case.reset_in_read(cell_register(0, CELL_CHIP), ring=True)
     case.read(cell_register(0, CELL_CHIP))
     case.samples(200)
+    if case.step != first_reset:
+        raise ModelError("resets: the first core reset moved to chip step %d" % case.step)
     case.core_reset(10)
     case.mark(prefix=True)
 
+    # cell 1 serves across its frame boundary, which is also its CQI report, so its fingers cross
+    # chip 38,399 to 0 before the HS-SCCH sums of subframe 0 go out
     begin(1)
-    case.samples(500)
+    serving_start = {stream: case.count(stream) for stream in ("sym", "cqi")}
+    crossing = case.step + (-case.model.cells[1].chip) % FRAME_CHIPS
+    case.run_to(crossing + PDSCH_OFFSET + 64)
+    case.mark()
+    scch = count_records(case.model, "sym", lambda word: word >> 28 == 2) \
+        - sum(1 for word in case.model.records["sym"][:serving_start["sym"]] if word >> 28 == 2)
+    reports = [word for word in case.model.records["cqi"][serving_start["cqi"]:] if word >> 5 == 1]
+    if (crossing - first_reset) % 2 == 0 or scch < 160 or len(reports) != 1:
+        raise ModelError("resets: cell 1 crossing at step %d gave %d HS-SCCH symbols and %d CQI reports" % (
+            crossing, scch, len(reports)))
+
+    # cell 0 is then at the start of an HS-PDSCH part for the two runs after the next core reset
+    case.samples(360)
     case.reset_in_read(cell_register(1, CELL_CHIP), ring=False)
     case.samples(8)
     case.read(ID)
@@ -712,6 +763,13 @@ def ring_b2b(fingers):
     case.read(finger_register(0, 0, FINGER_CTRL), 0x0003)
     case.read(finger_register(0, 1, FINGER_LAG))
     case.samples(320)
+
+    # writes that meet chip steps take effect between two of them, and none is lost
+    meeting = [(CQI_THR0 + 20 + k, 0x0F00 + 0x11 * k) for k in range(4)]
+    for address, data in meeting:
+        case.write_now(address, data)
+    for address, _ in meeting:
+        case.read(address)
     case.read(cell_register(0, CELL_CHIP))
     case.read(cell_register(1, CELL_CHIP))
     case.read(cell_register(1, CELL_FRAME))
@@ -721,7 +779,27 @@ def ring_b2b(fingers):
     case.read(cell_register(0, CELL_CTRL))
     case.samples(48)
     case.read(finger_register(0, 0, FINGER_CTRL), 0x0073)
+
+    # a disable arms running and stopped fingers alike, and the arm is spent by the next chip step
+    # for a stopped finger or at the next SF16 boundary for a running one
+    for c in range(2):
+        for f in range(fingers):
+            disable(case, c, f)
+    for c in range(2):
+        for f in range(fingers):
+            case.read(finger_register(c, f, FINGER_CTRL), 0x0073)
+    case.samples(2)
+    case.read(finger_register(1, fingers - 1, FINGER_CTRL), 0x0073)
+    case.samples(30)
+    for c in range(2):
+        for f in range(fingers):
+            case.read(finger_register(c, f, FINGER_CTRL), 0x0073)
     case.end()
+
+    for c in range(2):
+        for f, finger in enumerate(case.model.finger[c]):
+            if finger.armed or finger.running:
+                raise ModelError("ring_b2b: finger %d of cell %d still armed or running after its disable" % (f, c))
     return case
 
 
@@ -739,6 +817,17 @@ def finger_moves(fingers):
     start_output(case, 0, largest_lag(specs[0]))
     traffic(case, specs, values, earliest=(16, 16))
     case.samples(400)
+
+    # the registers of a running finger hold its next assignment, so rewriting them without a
+    # control write must leave its lag, delay, position and code as they are
+    for c in range(2):
+        case.writes([(finger_register(c, 2, FINGER_LAG), 0), (finger_register(c, 2, FINGER_DELAY), MAX_DELAY),
+                     (finger_register(c, 2, FINGER_START), 16), (finger_register(c, 2, CODE_X_LO), 0x5A5A),
+                     (finger_register(c, 2, CODE_X_HI), 2), (finger_register(c, 2, CODE_Y_LO), 0xA5A5),
+                     (finger_register(c, 2, CODE_Y_HI), 1)])
+    case.samples(200)
+    case.mark()
+
     move(case, 0, 1, on_path(0, 35))
     case.samples(300)
     move(case, 1, 2, on_path(3, 120))
@@ -923,7 +1012,7 @@ RUNS = [
     ("change_equal", lambda fingers: change("change_equal", fingers, 0, arm_ahead=0, far_finger=True, seed=100)),
     ("change_small", lambda fingers: change("change_small", fingers, 40, arm_ahead=SLOT_CHIPS, seed=110)),
     ("change_under", lambda fingers: change("change_under", fingers, SUBFRAME_CHIPS - 24, finger_off=True,
-                                             seed=120)),
+                                             noise_write=True, seed=120)),
     ("change_over", lambda fingers: change("change_over", fingers, SUBFRAME_CHIPS // 2, cell_off=True,
                                             seed=130)),
     ("resets", resets),

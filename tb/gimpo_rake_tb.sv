@@ -29,6 +29,7 @@ module gimpo_rake_tb;
   localparam int OP_B2B_WRITES = 11;
   localparam int OP_RESET_IN_READ = 12;
   localparam int OP_RESET_IN_WRITE = 13;
+  localparam int OP_WRITE_NOW = 14;
   localparam int OP_END = 15;
 
   localparam int STIM_WORDS = 1 << 20;
@@ -55,6 +56,7 @@ module gimpo_rake_tb;
   localparam int MAX_EMPTY_SLOTS = 200;
   localparam int RING_RELEASE_EDGES = 4;
   localparam int CORE_RELEASE_EDGES = 12;
+  localparam longint SYNC_STAGES = 2;
   localparam longint ACCESS_BUDGET = 1000;
   localparam longint RESET_BUDGET = 3000;
 
@@ -92,7 +94,7 @@ module gimpo_rake_tb;
   logic [15:0] ring_in_data = 16'h0000;
   logic ring_out_frame;
   logic [15:0] ring_out_data;
-  logic test_mode = 1'b0;
+  logic test_mode = 1'b1;
   logic scan_en = 1'b0;
   logic [8:0] scan_in = 9'h000;
   logic [8:0] scan_out;
@@ -245,7 +247,7 @@ module gimpo_rake_tb;
   function automatic int extra_words(input logic [31:0] word);
     case (int'(word[31:28]))
       OP_SAMPLES: return int'(word[23:0]);
-      OP_WRITE, OP_READ, OP_RESET_IN_WRITE: return 1;
+      OP_WRITE, OP_READ, OP_RESET_IN_WRITE, OP_WRITE_NOW: return 1;
       OP_B2B_WRITES: return 4;
       default: return 0;
     endcase
@@ -288,7 +290,7 @@ module gimpo_rake_tb;
           pace = longint'(stim[index][15:0]);
           late = stim[index][16];
         end
-        OP_WRITE, OP_READ: budget += ACCESS_BUDGET;
+        OP_WRITE, OP_READ, OP_WRITE_NOW: budget += ACCESS_BUDGET;
         OP_B2B_WRITES: budget += 2 * ACCESS_BUDGET;
         OP_WAIT: budget += longint'(stim[index][23:0]);
         OP_RING_RESET: budget += RESET_BUDGET + 8 * longint'(stim[index][15:0]);
@@ -980,12 +982,68 @@ module gimpo_rake_tb;
     probe_ring();
   endtask
 
+  // the core reset is released at a falling edge of clk, and smp_ready is sampled at the following ones
+  task automatic release_until_ready(output longint edges);
+    @(negedge clk);
+    rst_n = 1'b1;
+    edges = 0;
+    while (!smp_ready && !failed) begin
+      @(negedge clk);
+      edges++;
+      if (edges > SETTLE_CYCLES) begin
+        fail("smp_ready still low 400 cycles after the core reset");
+      end
+    end
+  endtask
+
+  // a frame sent in the first ring cycle after the release must be forwarded
+  task automatic release_ring_and_forward();
+    ring_pair_t pair;
+    logic [15:0] head;
+    head = header(KIND_WRITE, 6'h05, 4'h0, 4'h9);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    send_frame(head, 16'h0042, 16'h1357);
+    next_pair(pair);
+    if (!pair.marked || pair.out_header != head || pair.out_address != 16'h0042 || pair.out_data != 16'h1357) begin
+      fail($sformatf("frame sent in the first ring cycle after the release in test mode came back as %s",
+                     frame_text(pair.out_header, pair.out_address, pair.out_data)));
+    end
+  endtask
+
+  // test_mode bypasses both reset synchronizers, so the core leaves reset two cycles earlier and the
+  // ring node forwards at once. The run itself starts from a second reset with test_mode low.
   task automatic start_of_run();
+    longint bypassed_edges;
+    longint synchronized_edges;
     fork
       begin
         wait_cycles(START_RESET_CYCLES);
-        rst_n = 1'b1;
-        wait_cycles(SETTLE_CYCLES);
+        release_until_ready(bypassed_edges);
+      end
+      begin
+        repeat (int'(START_RESET_CYCLES)) @(negedge ring_clk);
+        release_ring_and_forward();
+      end
+    join
+    @(negedge clk);
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    test_mode = 1'b0;
+
+    fork
+      begin
+        wait_cycles(START_RESET_CYCLES);
+        release_until_ready(synchronized_edges);
+        if (synchronized_edges != bypassed_edges + SYNC_STAGES) begin
+          fail($sformatf("smp_ready rose %0d cycles after the core reset with test_mode low and %0d with it high",
+                         synchronized_edges, bypassed_edges));
+        end
+        if (trace) begin
+          $display("trace %0.3f ns: smp_ready %0d cycles after the core reset, %0d in test mode", $realtime,
+                   synchronized_edges, bypassed_edges);
+        end
+        wait_cycles(SETTLE_CYCLES - synchronized_edges);
       end
       begin
         repeat (int'(START_RESET_CYCLES)) @(negedge ring_clk);
@@ -1141,6 +1199,10 @@ module gimpo_rake_tb;
         OP_READ: begin
           wait_access_gap();
           check_read(word[15:0], {2'b00, word[17:16]}, stim[index][15:0], stim[index][31:16]);
+          index++;
+        end
+        OP_WRITE_NOW: begin
+          check_write(word[15:0], stim[index][15:0], {2'b00, word[17:16]});
           index++;
         end
         OP_WAIT: begin
