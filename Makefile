@@ -29,9 +29,9 @@ coverage:
 	signoff run $(SIGNOFF_CONFIG) --only coverage --out build/signoff/coverage -j $(THREADS)
 
 early: place
-	signoff run $(SIGNOFF_CONFIG) --early build/flow/3_place.odb --out build/signoff/early -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) --early build/flow/7_detail_place.odb --out build/signoff/early -j $(THREADS)
 
-ci: model-test check-cases bench mutants place check-floorplan early
+ci: model-test check-cases bench mutants place check-floorplan check-floorplan-bad early
 
 signoff:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)

@@ -200,7 +200,9 @@ Every data and handshake input is registered first, and every output comes strai
      - south
      - chain outputs, tied low in the RTL and connected when the chains are stitched
 
-Output streams have no back-pressure. Each carries at most one record per cycle.
+Output streams have no back-pressure. Each carries at most one record per cycle. While a stream's
+valid bit is low, its other outputs keep the values of the stream's last record, and they are 0 after
+a core reset until the first record.
 
 .. list-table::
    :header-rows: 1

@@ -21,8 +21,10 @@ Processing advances in chip steps. Chip step *n* consumes samples 2\ *n* and 2\ 
 from the end of the sweep that follows a core reset). A chip step starts when both of its samples
 have been accepted and at least 32 cycles have passed since the previous chip step started. A front
 end at the nominal rate therefore gives one chip step per 36 cycles, and a front end that offers
-samples back to back is paced at one chip step per 32 cycles, so a backlog drains. Every schedule of
-a chip step (buffer reads, accumulator updates, combiner and output traffic) fits in 32 cycles.
+samples back to back is paced at one chip step per 32 cycles, so a backlog drains. A finger's
+finished SF16 symbol is held while the accumulator port and its combiner serve it, which can run into
+the next chip step, so a new step starts only when the step before the previous one has been served.
+The results keep the order of the chip steps.
 
 The block holds at most four accepted samples that no chip step has consumed yet. ``smp_ready`` is
 low in reset, during the sweep, and while those four places are taken. A late sample delays the next
@@ -542,3 +544,66 @@ The loop sets the period. Its stages at the slow corner are budgeted as follows,
 The contribution, its sign and the operation arrive from registers outside the loop, and the negation
 is applied to the contribution in parallel with the read mux. The select and enable registers are
 duplicated near the entries. The loop is constrained as its own path group ``acc_loop``.
+
+Floorplan
+---------
+
+The die is a 3:2 rectangle. Its size follows from the starting utilization of 53%, which is the area of
+the standard cells that enter placement (every flip-flop counted at the size of its scan twin) plus the
+seven macros, over the core area less the keep-out. With a core margin *m* of 10.08 um on every side
+and a keep-out of W/5 by H/4 measured from the die corner, the free core area is
+(W - 2 *m*)(2 W/3 - 2 *m*) - (W/5 - *m*)(W/6 - *m*), and the width W solves that quadratic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Standard-cell area entering placement (scan twins)
+     - 1,094,903 um2
+   * - Macro area (five 256 x 64, two 256 x 32)
+     - 564,880 um2
+   * - Die
+     - 2,247.84 x 1,498.56 um
+   * - Core
+     - 2,227.68 x 1,477.14 um, 10.08 um margin (11.34 um at the south edge, on the row grid)
+   * - Keep-out (north-west corner)
+     - 449.57 x 374.64 um, no cell, row, pin or wire on any layer
+   * - Starting utilization
+     - 53.1%
+
+These figures come from the run recorded in ``runs/`` and are frozen at RTL freeze.
+
+The macros are placed by the floorplan script from the core edges and the macro sizes, never rotated
+(R0 or MX), with halos of 20 um that are also placement blockages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Contents
+   * - South-west corner
+     - Sample buffer, MX so that its pins face north. Sample ports on the west edge just above it
+   * - East column, north half
+     - Cell 1 bank 0 (R0) at the top, a 100 um channel, cell 1 bank 1 (MX), then the cell 1 HS-SCCH
+       buffer (R0) at the column's west end
+   * - East column, middle band
+     - Symbol ports at mid-height of the east edge
+   * - East column, south half
+     - The mirror of the north half for cell 0
+   * - North edge
+     - ``clk`` and ``rst_n`` just east of the keep-out
+   * - South edge between the sample buffer and the column
+     - Ring ports, then test ports, then CQI, TPC and HARQ ports
+
+Signals and clocks route on Metal2 to TopMetal1. TopMetal2 belongs to the chip.
+
+Power grid
+----------
+
+The grid has Metal1 rails under every row and vertical TopMetal1 straps, 2.2 um wide at a pitch of
+75.6 um, which are the block's supply pins. Metal5 straps, 2.0 um wide at a 20 um pitch, cross every
+macro to reach its Metal4 supply pins and meet the TopMetal1 straps above it. The chip feeds the block
+from horizontal TopMetal2 straps that cross it, one VDD and one VSS strap in every 150 um of height.
+Their crossings with the block's TopMetal1 straps are the feed points of the static IR-drop analysis,
+whose limit is 3% on each rail.

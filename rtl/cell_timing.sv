@@ -54,60 +54,96 @@ module cell_timing #(
     end
   end
 
-  logic frame_boundary;
-
-  always_comb begin
-    frame_boundary = 1'b0;
-    for (int i = 0; i < 5; i++) begin
-      if (chip == 16'(7680 * i)) begin
-        frame_boundary = 1'b1;
-      end
-    end
-  end
-
-  // largest lag of the active fingers
+  // The step results are computed in free-running stages. Their inputs (lags, activity, lambda,
+  // chip, enable and tpc_pos) settle by phase G + 4 of a step and hold until its update at
+  // phase G + 20 or later, which leaves more cycles than there are stages.
+  logic       frame_boundary;
   logic [9:0] largest;
 
-  always_comb begin
-    largest = NO_LAG;
-    if (|finger_active) begin
-      largest = '0;
-      for (int f = 0; f < FINGERS; f++) begin
-        if (finger_active[f] && (finger_lag[f] > largest)) begin
-          largest = finger_lag[f];
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_boundary <= 1'b0;
+    end else begin
+      frame_boundary <= 1'b0;
+      for (int i = 0; i < 5; i++) begin
+        if (chip == 16'(7680 * i)) begin
+          frame_boundary <= 1'b1;
         end
       end
     end
   end
 
-  // frontier of this step and the tpc symbol it passes
+  // largest lag of the active fingers
+  logic [9:0] active_largest;
+
+  always_comb begin
+    active_largest = NO_LAG;
+    if (|finger_active) begin
+      active_largest = '0;
+      for (int f = 0; f < FINGERS; f++) begin
+        if (finger_active[f] && (finger_lag[f] > active_largest)) begin
+          active_largest = finger_lag[f];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      largest <= NO_LAG;
+    end else begin
+      largest <= active_largest;
+    end
+  end
+
+  // frontier lag and advance
   logic [10:0] grown;
   logic [9:0]  next_lambda;
   logic [9:0]  advance;
+
+  assign grown = {1'b0, lambda} + 11'd1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_lambda <= NO_LAG;
+      advance <= '0;
+    end else begin
+      if (grown > {1'b0, largest}) begin
+        next_lambda <= largest;
+        advance <= 10'(grown - {1'b0, largest});
+      end else begin
+        next_lambda <= grown[9:0];
+        advance <= '0;
+      end
+    end
+  end
+
+  // frontier position and its place in the slot, whose 2,560 chips are five blocks of 512
   logic [16:0] phi_raw;
   logic [15:0] phi_now;
-  logic [6:0]  block;
-  logic [2:0]  block_in_slot;
   logic [11:0] slot_chip;
-  logic [12:0] distance;
   logic [11:0] tpc_end;
+  logic [12:0] distance;
   logic [11:0] since_tpc;
   logic        tpc_due;
 
-  assign grown = {1'b0, lambda} + 11'd1;
-  assign next_lambda = (grown > {1'b0, largest}) ? largest : grown[9:0];
-  assign advance = 10'(grown - {1'b0, next_lambda});
   assign phi_raw = {1'b0, chip} + 17'd1 - {7'd0, next_lambda};
-  assign phi_now = phi_raw[16] ? phi_raw[15:0] + FRAME_CHIPS : phi_raw[15:0];
-
-  // position in the slot, whose 2,560 chips are five blocks of 512
-  assign block = phi_now[15:9];
-  assign block_in_slot = 3'(block % 7'd5);
-  assign slot_chip = {block_in_slot, phi_now[8:0]};
   assign tpc_end = {tpc_pos + 4'd1, 8'd0};
   assign distance = {1'b0, slot_chip} - {1'b0, tpc_end};
-  assign since_tpc = distance[12] ? 12'(distance + 13'd2560) : distance[11:0];
-  assign tpc_due = (since_tpc < {2'd0, advance});
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phi_now <= '0;
+      slot_chip <= '0;
+      since_tpc <= '0;
+      tpc_due <= 1'b0;
+    end else begin
+      phi_now <= phi_raw[16] ? phi_raw[15:0] + FRAME_CHIPS : phi_raw[15:0];
+      slot_chip <= {3'(phi_now[15:9] % 7'd5), phi_now[8:0]};
+      since_tpc <= distance[12] ? 12'(distance + 13'd2560) : distance[11:0];
+      tpc_due <= (since_tpc < {2'd0, advance});
+    end
+  end
 
   // per step results, kept until the step has been served
   logic [1:0][9:0] advance_kept;

@@ -5,7 +5,6 @@ module combiner #(
   input  logic                        clk,
   input  logic                        rst_n,
   input  logic                        test_enable,
-  input  logic                        clock_parity,
 
   input  logic                        service_start,
   input  logic                        service_parity,
@@ -21,7 +20,7 @@ module combiner #(
   input  logic [FINGERS-1:0][3:0]     finger_frame,
   input  logic [FINGERS-1:0][12:0]    finger_read_i,
   input  logic [FINGERS-1:0][12:0]    finger_read_q,
-  output logic [3:0]                  read_code,
+  output logic [FINGERS-1:0][3:0]    read_code,
   output logic [FINGERS-1:0]          finger_done,
 
   input  logic [3:0][6:0]             scch_code,
@@ -101,39 +100,21 @@ module combiner #(
   logic [INDEX_BITS-1:0]  index;
   logic [3:0]             tick;
   logic                   parity;
+
+  // a and b slots alternate, cell 1's a slots being cell 0's b slots; the weighting pipeline has
+  // its own copy of the slot flag
   logic                   slot_a;
+  logic                   slot_weigh;
 
-  assign slot_a = (clock_parity == CELL[0]);
-
-  // selected finger
-  logic [11:0]  symbol;
-  logic [3:0]   frame;
-  logic [2:0]   j128;
-  logic [3:0]   j256;
-  logic         add;
-  logic         scch_add;
-  logic         pilot;
-  logic         tpc;
-  logic [3:0]   global_finger;
-  logic [6:0]   entry_base;
-  logic [3:0]   last_tick;
-  logic [12:0]  read_i;
-  logic [12:0]  read_q;
-
-  assign symbol = finger_symbol[index];
-  assign frame = finger_frame[index];
-  assign j128 = symbol[2:0];
-  assign j256 = symbol[3:0];
-  assign add = finger_add_ok[index];
-  assign scch_add = (j128 == 3'd7) && finger_valid128[index] && add;
-  assign pilot = (j256 == 4'd15) && finger_valid256[index];
-  assign tpc = pilot && add && (slot_symbol(symbol[11:4]) == tpc_pos);
-  assign global_finger = 4'(CELL * FINGERS) + 4'(index);
-  assign entry_base = 7'(global_finger) * 7'd7;
-  assign last_tick = scch_add ? 4'd10 : (tpc ? 4'd7 : (pilot ? 4'd6 : 4'd5));
-  assign read_i = finger_read_i[index];
-  assign read_q = finger_read_q[index];
-  assign h_finger = global_finger;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_a <= (CELL == 0);
+      slot_weigh <= (CELL == 0);
+    end else begin
+      slot_a <= !slot_a;
+      slot_weigh <= !slot_weigh;
+    end
+  end
 
   function automatic logic [3:0] slot_symbol(input logic [7:0] sf256);
     logic [7:0] rest;
@@ -181,10 +162,34 @@ module combiner #(
     child_sign4 = ^({code[0], code[1], code[2], code[3]} & index256);
   endfunction
 
+  // Memory rows and the tpc slot of each finger's finished symbol. The symbol is finished at least
+  // sixteen cycles before its chain can select it, since service starts after the step update, so
+  // these fields are registered in between.
+  logic [FINGERS-1:0][7:0] finger_row;
+  logic [FINGERS-1:0][9:0] finger_base;
+  logic [FINGERS-1:0][5:0] finger_scch_row;
+  logic [FINGERS-1:0]      finger_tpc_slot;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      finger_row <= '0;
+      finger_base <= '0;
+      finger_scch_row <= '0;
+      finger_tpc_slot <= '0;
+    end else begin
+      for (int f = 0; f < FINGERS; f++) begin
+        finger_row[f] <= pdsch_row(finger_symbol[f]);
+        finger_base[f] <= 10'(finger_row[f]) * 10'd5;
+        finger_scch_row[f] <= 6'(finger_frame[f]) * 6'd44 + finger_symbol[f][8:3];
+        finger_tpc_slot[f] <= (slot_symbol(finger_symbol[f][11:4]) == tpc_pos);
+      end
+    end
+  end
+
   // next finger with a finished symbol of the step in service
-  logic [FINGERS-1:0] waiting;
-  logic [FINGERS-1:0] later;
-  logic               found;
+  logic [FINGERS-1:0]    waiting;
+  logic [FINGERS-1:0]    later;
+  logic                  found;
   logic [INDEX_BITS-1:0] found_index;
 
   always_comb begin
@@ -202,7 +207,66 @@ module combiner #(
     end
   end
 
-  logic program_end;
+  // selected finger, with its flags registered when it is chosen
+  logic [3:0]   j256;
+  logic [2:0]   j128;
+  logic [9:0]   row_base;
+  logic [5:0]   scch_row;
+  logic         add;
+  logic         scch_add;
+  logic         pilot;
+  logic         tpc;
+  logic [6:0]   entry_base;
+  logic [3:0]   last_tick;
+  logic [3:0]   global_finger;
+  logic [12:0]  read_i;
+  logic [12:0]  read_q;
+  logic         choose;
+  logic         program_end;
+
+  logic         found_scch_add;
+  logic         found_pilot;
+  logic         found_tpc;
+  logic [3:0]   found_j256;
+
+  assign found_j256 = finger_symbol[found_index][3:0];
+  assign found_scch_add = (found_j256[2:0] == 3'd7) && finger_valid128[found_index]
+                        && finger_add_ok[found_index];
+  assign found_pilot = (found_j256 == 4'd15) && finger_valid256[found_index];
+  assign found_tpc = found_pilot && finger_add_ok[found_index] && finger_tpc_slot[found_index];
+
+  assign choose = found && (((state == CHAIN_SELECT) && !slot_a) || program_end);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      j256 <= '0;
+      row_base <= '0;
+      scch_row <= '0;
+      add <= 1'b0;
+      scch_add <= 1'b0;
+      pilot <= 1'b0;
+      tpc <= 1'b0;
+      entry_base <= '0;
+      last_tick <= '0;
+    end else if (choose) begin
+      j256 <= found_j256;
+      row_base <= finger_base[found_index];
+      scch_row <= finger_scch_row[found_index];
+      add <= finger_add_ok[found_index];
+      scch_add <= found_scch_add;
+      pilot <= found_pilot;
+      tpc <= found_tpc;
+      entry_base <= 7'(CELL * FINGERS * 7) + 7'(found_index) * 7'd7;
+      last_tick <= found_scch_add ? 4'd10 : (found_tpc ? 4'd8 : (found_pilot ? 4'd7 : 4'd5));
+    end
+  end
+
+  assign j128 = j256[2:0];
+  assign global_finger = 4'(CELL * FINGERS) + 4'(index);
+  assign read_i = finger_read_i[index];
+  assign read_q = finger_read_q[index];
+  assign h_finger = global_finger;
+
   logic        pipe1_valid;
   logic [1:0]  pipe1_memory;
   logic [7:0]  pipe1_word;
@@ -211,23 +275,27 @@ module combiner #(
   logic [1:0]  pipe2_memory;
   logic [7:0]  pipe2_word;
   logic        pipe2_half;
+  logic        pipe3_valid;
+  logic [1:0]  pipe3_memory;
+  logic [7:0]  pipe3_word;
+  logic        pipe3_half;
+  logic        pipe4_valid;
+  logic [1:0]  pipe4_memory;
+  logic [7:0]  pipe4_word;
+  logic        pipe4_half;
 
   assign program_end = (state == CHAIN_PROGRAM) && !slot_a && (tick == last_tick);
 
   // weighting pipeline registers, clocked while the chain runs
-  logic [15:0]  z_i;
-  logic [15:0]  z_q;
+  logic [15:0]  factor_a;
+  logic [15:0]  factor_b;
   logic [2:0]   z_kind;
-  logic [2:0]   z_code;
-  logic [2:0]   weigh_kind;
   logic [15:0]  stage_i;
   logic [15:0]  stage_q;
   logic [15:0]  estimate_i;
   logic [15:0]  estimate_q;
-  logic [31:0]  product_a;
-  logic [31:0]  product_b;
-  logic [15:0]  weighted_i;
-  logic [15:0]  weighted_q;
+  logic [15:0]  pair_i;
+  logic [15:0]  pair_q;
 
   // chain control
   always_ff @(posedge clk or negedge rst_n) begin
@@ -258,7 +326,7 @@ module combiner #(
           end
         end
         CHAIN_PROGRAM: begin
-          if (slot_a && (tick == 4'd7) && tpc) begin
+          if (slot_a && (tick == 4'd8) && tpc) begin
             tpc_mask[index] <= 1'b1;
           end
           if (!slot_a) begin
@@ -275,7 +343,7 @@ module combiner #(
           end
         end
         default: begin
-          if ((z_kind == KIND_NONE) && !pipe1_valid && !pipe2_valid) begin
+          if ((z_kind == KIND_NONE) && !pipe1_valid && !pipe2_valid && !pipe3_valid && !pipe4_valid) begin
             state <= CHAIN_IDLE;
           end
         end
@@ -293,55 +361,84 @@ module combiner #(
   end
 
   logic program_a;
-  logic program_b;
 
   assign program_a = (state == CHAIN_PROGRAM) && slot_a;
-  assign program_b = (state == CHAIN_PROGRAM) && !slot_a;
 
-  // staging of hs-pdsch outputs on the b clocks
-  logic       stage_load;
-  logic [2:0] stage_code;
-
-  always_comb begin
-    stage_load = 1'b0;
-    stage_code = 3'd0;
-    if (program_b) begin
-      if (scch_add) begin
-        if ((tick >= 4'd5) && (tick <= 4'd9)) begin
-          stage_load = 1'b1;
-          stage_code = 3'(tick - 4'd5);
-        end
-      end else begin
-        if (tick <= 4'd3) begin
-          stage_load = 1'b1;
-          stage_code = tick[2:0];
-        end else if (tick == (tpc ? 4'd5 : 4'd4)) begin
-          stage_load = 1'b1;
-          stage_code = 3'd4;
-        end
-      end
-    end
-  end
-
-  // finger read code and accumulator requests on the a clocks
+  // hs-scch code slot of the tick
   logic [1:0] scch_slot;
   logic [6:0] scch_now;
 
   assign scch_slot = tick[1:0];
   assign scch_now = scch_code[scch_slot];
 
+  // staging of hs-pdsch outputs on the b clocks, due at these ticks
+  logic       stage_due;
+  logic [2:0] stage_code;
+  logic       stage_load;
+
   always_comb begin
-    read_code = '0;
-    if (stage_load) begin
-      read_code = pdsch_code[stage_code];
-    end else if (tick <= 4'd3) begin
-      read_code = scch_now[6:3];
-    end else if (tick == 4'd4) begin
-      read_code = fdpch_code[7:4];
+    stage_due = 1'b0;
+    stage_code = 3'd0;
+    if (state == CHAIN_PROGRAM) begin
+      if (scch_add) begin
+        if ((tick >= 4'd5) && (tick <= 4'd9)) begin
+          stage_due = 1'b1;
+          stage_code = 3'(tick - 4'd5);
+        end
+      end else begin
+        if (tick <= 4'd3) begin
+          stage_due = 1'b1;
+          stage_code = tick[2:0];
+        end else if (tick == (tpc ? 4'd5 : 4'd4)) begin
+          stage_due = 1'b1;
+          stage_code = 3'd4;
+        end
+      end
     end
   end
 
-  // derotated pilot symbol from the cpich result
+  assign stage_load = stage_due && !slot_a;
+
+  // The finger read code is registered one clock ahead, in one copy per finger since each copy
+  // selects every output bit of a transform. On an a clock it is the staged code of the b clock
+  // that follows, and on a b clock the code of the next tick's accumulator request.
+  logic [3:0] tick_next;
+  logic [3:0] code_next;
+
+  assign tick_next = ((state == CHAIN_PROGRAM) && !program_end) ? tick + 4'd1 : 4'd0;
+
+  always_comb begin
+    code_next = '0;
+    if (slot_a && stage_due) begin
+      code_next = pdsch_code[stage_code];
+    end else if (slot_a) begin
+      if (tick <= 4'd3) begin
+        code_next = scch_now[6:3];
+      end else if (tick == 4'd4) begin
+        code_next = fdpch_code[7:4];
+      end
+    end else begin
+      if (tick_next <= 4'd3) begin
+        code_next = scch_code[tick_next[1:0]][6:3];
+      end else if (tick_next == 4'd4) begin
+        code_next = fdpch_code[7:4];
+      end
+    end
+  end
+
+  for (genvar f = 0; f < FINGERS; f++) begin : g_code
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        read_code[f] <= '0;
+      end else begin
+        read_code[f] <= code_next;
+      end
+    end
+  end
+
+  // derotated pilot symbol from the cpich result, registered on the a clock of tick 6 for the
+  // leaky update on the a clock of tick 7
   logic [16:0] rotate_sum;
   logic [16:0] rotate_difference;
   logic [15:0] derotated_i;
@@ -349,9 +446,18 @@ module combiner #(
 
   assign rotate_sum = {acc_result_i[15], acc_result_i} + {acc_result_q[15], acc_result_q};
   assign rotate_difference = {acc_result_q[15], acc_result_q} - {acc_result_i[15], acc_result_i};
-  assign derotated_i = 16'($signed(rotate_sum) >>> 1);
-  assign derotated_q = 16'($signed(rotate_difference) >>> 1);
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      derotated_i <= '0;
+      derotated_q <= '0;
+    end else if (program_a && (tick == 4'd6)) begin
+      derotated_i <= 16'($signed(rotate_sum) >>> 1);
+      derotated_q <= 16'($signed(rotate_difference) >>> 1);
+    end
+  end
+
+  // accumulator requests on the a clocks
   always_comb begin
     acc_valid = 1'b0;
     acc_entry = entry_base;
@@ -374,24 +480,24 @@ module combiner #(
       end else if (tick == 4'd5) begin
         acc_valid = 1'b1;
         acc_clear = (j256 == 4'd0);
-      end else if (tick == 4'd6) begin
+      end else if (tick == 4'd7) begin
         acc_valid = pilot;
         acc_entry = entry_base + 7'd6;
         acc_leaky = 1'b1;
         acc_i = derotated_i;
         acc_q = derotated_q;
-      end else if (tick == 4'd7) begin
+      end else if (tick == 4'd8) begin
         // the weighted f-dpch symbol replaces the finished one, ready for the tpc pass
         acc_valid = tpc;
         acc_entry = entry_base + 7'd5;
         acc_clear = 1'b1;
-        acc_i = weighted_i;
-        acc_q = weighted_q;
+        acc_i = pair_i;
+        acc_q = pair_q;
       end
     end
   end
 
-  assign pilot_valid = program_a && (tick == 4'd6) && pilot;
+  assign pilot_valid = program_a && (tick == 4'd7) && pilot;
   assign pilot_h_i = estimate_i;
   assign pilot_h_q = estimate_q;
   assign pilot_x_i = derotated_i;
@@ -438,6 +544,16 @@ module combiner #(
     end
   end
 
+  // memory location of the operand, found with it on the a clock and used on the next b clock
+  logic [9:0]  sum_index;
+  logic [1:0]  issue_memory;
+  logic [7:0]  issue_word;
+  logic        issue_half;
+  logic        issue;
+
+  assign sum_index = row_base + 10'(next_code);
+  assign issue = !slot_a && ((z_kind == KIND_PDSCH) || (z_kind == KIND_SCCH));
+
   logic weigh_clk;
 
   clock_gate u_gate (
@@ -449,15 +565,16 @@ module combiner #(
 
   always_ff @(posedge weigh_clk or negedge rst_n) begin
     if (!rst_n) begin
-      z_i <= '0;
-      z_q <= '0;
+      factor_a <= '0;
+      factor_b <= '0;
       z_kind <= KIND_NONE;
-      z_code <= '0;
-      weigh_kind <= KIND_NONE;
       stage_i <= '0;
       stage_q <= '0;
       estimate_i <= '0;
       estimate_q <= '0;
+      issue_memory <= '0;
+      issue_word <= '0;
+      issue_half <= 1'b0;
     end else begin
       if (stage_load) begin
         stage_i <= {{3{read_i[12]}}, read_i};
@@ -467,31 +584,60 @@ module combiner #(
         estimate_i <= h_i;
         estimate_q <= h_q;
       end
+      // the operand is loaded as (I, Q) for the real terms on the b clock and swapped for the
+      // imaginary terms on the a clock after it
+      if (!slot_a) begin
+        factor_a <= factor_b;
+        factor_b <= factor_a;
+      end else if (z_load) begin
+        factor_a <= z_from_result ? acc_result_i : stage_i;
+        factor_b <= z_from_result ? acc_result_q : stage_q;
+      end
       if (slot_a) begin
         z_kind <= next_kind;
-        z_code <= next_code;
-        if (z_load) begin
-          z_i <= z_from_result ? acc_result_i : stage_i;
-          z_q <= z_from_result ? acc_result_q : stage_q;
+        if (next_kind == KIND_SCCH) begin
+          issue_memory <= 2'd2;
+          issue_word <= {scch_row, next_code[1:0]};
+          issue_half <= 1'b0;
+        end else begin
+          issue_memory <= {1'b0, sum_index[9]};
+          issue_word <= sum_index[8:1];
+          issue_half <= sum_index[0];
         end
-      end else begin
-        weigh_kind <= z_kind;
       end
     end
   end
 
-  // complex weighting by the conjugate estimate, two multipliers over an a and a b clock
-  logic [15:0] factor_a;
-  logic [15:0] factor_b;
-  logic [32:0] combined;
-  logic [32:0] scaled;
+  // Complex weighting by the conjugate estimate. The real terms of an operand enter the two
+  // multipliers on a b clock and its imaginary terms on the next a clock. Each multiplier takes
+  // two stages, four byte products and then their sum, and the terms are added in a third stage
+  // and scaled and saturated in a fourth.
+  function automatic logic [15:0] byte_product(input logic [7:0] left, input logic left_signed,
+                                               input logic [7:0] right, input logic right_signed);
+    logic [8:0] left_wide;
+    logic [8:0] right_wide;
+    left_wide = {left_signed && left[7], left};
+    right_wide = {right_signed && right[7], right};
+    byte_product = 16'($signed(left_wide) * $signed(right_wide));
+  endfunction
 
-  assign factor_a = slot_a ? z_q : z_i;
-  assign factor_b = slot_a ? z_i : z_q;
-  assign combined = slot_a ? {product_a[31], product_a} + {product_b[31], product_b}
-                           : {product_a[31], product_a} - {product_b[31], product_b};
-  assign scaled = (weigh_kind == KIND_PDSCH) ? 33'($signed(combined) >>> 12)
-                                             : 33'($signed(combined) >>> 15);
+  function automatic logic [31:0] product_sum(input logic [3:0][15:0] parts);
+    product_sum = {parts[3], 16'd0} + {{8{parts[2][15]}}, parts[2], 8'd0}
+                + {{8{parts[1][15]}}, parts[1], 8'd0} + {16'd0, parts[0]};
+  endfunction
+
+  logic [3:0][15:0] part_a;
+  logic [3:0][15:0] part_b;
+  logic             part_pdsch;
+  logic [31:0]      product_a;
+  logic [31:0]      product_b;
+  logic             product_pdsch;
+  logic [32:0]      combined;
+  logic             combined_pdsch;
+  logic [32:0]      scaled;
+  logic [15:0]      weighted_i;
+
+  assign scaled = combined_pdsch ? 33'($signed(combined) >>> 12) : 33'($signed(combined) >>> 15);
 
   function automatic logic [15:0] saturate(input logic [32:0] value);
     if (value[32:15] == {18{value[32]}}) begin
@@ -505,47 +651,50 @@ module combiner #(
 
   always_ff @(posedge weigh_clk or negedge rst_n) begin
     if (!rst_n) begin
+      part_a <= '0;
+      part_b <= '0;
+      part_pdsch <= 1'b0;
       product_a <= '0;
       product_b <= '0;
+      product_pdsch <= 1'b0;
+      combined <= '0;
+      combined_pdsch <= 1'b0;
       weighted_i <= '0;
-      weighted_q <= '0;
+      pair_i <= '0;
+      pair_q <= '0;
     end else begin
-      product_a <= 32'($signed(estimate_i) * $signed(factor_a));
-      product_b <= 32'($signed(estimate_q) * $signed(factor_b));
-      if (slot_a) begin
-        weighted_i <= saturate(scaled);
+      // high-high, high-low, low-high and low-low byte products, the high bytes signed
+      part_a[3] <= byte_product(estimate_i[15:8], 1'b1, factor_a[15:8], 1'b1);
+      part_a[2] <= byte_product(estimate_i[15:8], 1'b1, factor_a[7:0], 1'b0);
+      part_a[1] <= byte_product(estimate_i[7:0], 1'b0, factor_a[15:8], 1'b1);
+      part_a[0] <= byte_product(estimate_i[7:0], 1'b0, factor_a[7:0], 1'b0);
+      part_b[3] <= byte_product(estimate_q[15:8], 1'b1, factor_b[15:8], 1'b1);
+      part_b[2] <= byte_product(estimate_q[15:8], 1'b1, factor_b[7:0], 1'b0);
+      part_b[1] <= byte_product(estimate_q[7:0], 1'b0, factor_b[15:8], 1'b1);
+      part_b[0] <= byte_product(estimate_q[7:0], 1'b0, factor_b[7:0], 1'b0);
+      part_pdsch <= (z_kind == KIND_PDSCH);
+      product_a <= product_sum(part_a);
+      product_b <= product_sum(part_b);
+      product_pdsch <= part_pdsch;
+      // real terms are added on a b clock and imaginary terms subtracted on an a clock
+      if (slot_weigh) begin
+        combined <= {product_a[31], product_a} - {product_b[31], product_b};
       end else begin
-        weighted_q <= saturate(scaled);
+        combined <= {product_a[31], product_a} + {product_b[31], product_b};
+      end
+      combined_pdsch <= product_pdsch;
+      // the real part is ready on an a clock and the pair is complete on the next b clock
+      if (!slot_weigh) begin
+        pair_i <= weighted_i;
+        pair_q <= saturate(scaled);
+      end else begin
+        weighted_i <= saturate(scaled);
       end
     end
   end
 
-  // read-add-write, reading on the b clock after the operand and writing two ticks later
-  logic [7:0]  pdsch_row_now;
-  logic [5:0]  scch_row_now;
-  logic [9:0]  sum_index;
-  logic        issue;
-  logic [1:0]  issue_memory;
-  logic [7:0]  issue_word;
-  logic        issue_half;
-
-  assign pdsch_row_now = pdsch_row(symbol);
-  assign scch_row_now = 6'(frame) * 6'd44 + symbol[8:3];
-  assign sum_index = 10'(pdsch_row_now) * 10'd5 + 10'(z_code);
-  assign issue = !slot_a && ((z_kind == KIND_PDSCH) || (z_kind == KIND_SCCH));
-
-  always_comb begin
-    if (z_kind == KIND_SCCH) begin
-      issue_memory = 2'd2;
-      issue_word = {scch_row_now, z_code[1:0]};
-      issue_half = 1'b0;
-    end else begin
-      issue_memory = {1'b0, sum_index[9]};
-      issue_word = sum_index[8:1];
-      issue_half = sum_index[0];
-    end
-  end
-
+  // read-add-write, reading on the b clock after the operand and writing four ticks later, with
+  // the read word taken two ticks after the read
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pipe1_valid <= 1'b0;
@@ -556,6 +705,14 @@ module combiner #(
       pipe2_memory <= '0;
       pipe2_word <= '0;
       pipe2_half <= 1'b0;
+      pipe3_valid <= 1'b0;
+      pipe3_memory <= '0;
+      pipe3_word <= '0;
+      pipe3_half <= 1'b0;
+      pipe4_valid <= 1'b0;
+      pipe4_memory <= '0;
+      pipe4_word <= '0;
+      pipe4_half <= 1'b0;
     end else if (!slot_a) begin
       pipe1_valid <= issue;
       pipe1_memory <= issue_memory;
@@ -565,26 +722,40 @@ module combiner #(
       pipe2_memory <= pipe1_memory;
       pipe2_word <= pipe1_word;
       pipe2_half <= pipe1_half;
+      pipe3_valid <= pipe2_valid;
+      pipe3_memory <= pipe2_memory;
+      pipe3_word <= pipe2_word;
+      pipe3_half <= pipe2_half;
+      pipe4_valid <= pipe3_valid;
+      pipe4_memory <= pipe3_memory;
+      pipe4_word <= pipe3_word;
+      pipe4_half <= pipe3_half;
     end
   end
 
-  logic        retire;
-  logic [31:0] old_sum;
-  logic [31:0] new_sum;
-
-  assign retire = slot_a && pipe2_valid;
-
+  // the read word is taken while it is still at the macro's read register, since an output engine
+  // read may replace it from the next cycle on
   logic [63:0] old_word;
+  logic [31:0] old_now;
+  logic [31:0] old_sum;
 
   assign old_word = bank_rdata[pipe2_memory[0]];
 
   always_comb begin
     if (pipe2_memory == 2'd2) begin
-      old_sum = scch_rdata;
+      old_now = scch_rdata;
     end else if (pipe2_half) begin
-      old_sum = old_word[63:32];
+      old_now = old_word[63:32];
     end else begin
-      old_sum = old_word[31:0];
+      old_now = old_word[31:0];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      old_sum <= '0;
+    end else if (slot_a && pipe2_valid) begin
+      old_sum <= old_now;
     end
   end
 
@@ -600,7 +771,19 @@ module combiner #(
     end
   endfunction
 
-  assign new_sum = {add_sat(old_sum[31:16], weighted_q), add_sat(old_sum[15:0], weighted_i)};
+  // the new sum is formed on the a clock after the pair is complete and written on the next one
+  logic        retire;
+  logic [31:0] new_sum;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      new_sum <= '0;
+    end else if (slot_a && pipe3_valid) begin
+      new_sum <= {add_sat(old_sum[31:16], pair_q), add_sat(old_sum[15:0], pair_i)};
+    end
+  end
+
+  assign retire = slot_a && pipe4_valid;
 
   // state load words wait for a free port, with word and data held by the register file until done
   logic        load_pending;
@@ -618,7 +801,7 @@ module combiner #(
       chain_use[issue_memory] = 1'b1;
     end
     if (retire) begin
-      chain_use[pipe2_memory] = 1'b1;
+      chain_use[pipe4_memory] = 1'b1;
     end
     load_use = '0;
     if (load_pending && !sweep) begin
@@ -662,12 +845,12 @@ module combiner #(
         bank_write[b] = 1'b1;
         bank_addr[b] = sweep_word;
         bank_wmask[b] = '1;
-      end else if (retire && (pipe2_memory == 2'(b))) begin
+      end else if (retire && (pipe4_memory == 2'(b))) begin
         bank_req[b] = 1'b1;
         bank_write[b] = 1'b1;
-        bank_addr[b] = pipe2_word;
+        bank_addr[b] = pipe4_word;
         bank_wdata[b] = {new_sum, new_sum};
-        bank_wmask[b] = pipe2_half ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
+        bank_wmask[b] = pipe4_half ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
       end else if (issue && (issue_memory == 2'(b))) begin
         bank_req[b] = 1'b1;
         bank_addr[b] = issue_word;
@@ -694,10 +877,10 @@ module combiner #(
       scch_write = 1'b1;
       scch_addr = sweep_word;
       scch_wmask = '1;
-    end else if (retire && (pipe2_memory == 2'd2)) begin
+    end else if (retire && (pipe4_memory == 2'd2)) begin
       scch_req = 1'b1;
       scch_write = 1'b1;
-      scch_addr = pipe2_word;
+      scch_addr = pipe4_word;
       scch_wdata = new_sum;
       scch_wmask = '1;
     end else if (issue && (issue_memory == 2'd2)) begin
@@ -717,7 +900,7 @@ module combiner #(
     end
   end
 
-  // output engine reads return three cycles after acceptance
+  // output engine reads return three cycles after acceptance and are passed on in the fourth
   logic [2:0]  read_valid;
   logic [2:0][1:0] read_memory;
   logic [2:0]  read_half;
@@ -749,8 +932,17 @@ module combiner #(
     end
   end
 
-  assign engine_data_i = returned[15:0];
-  assign engine_data_q = returned[31:16];
+  // the returned sum is registered here, beside the memories, before it travels to the output
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      engine_data_i <= '0;
+      engine_data_q <= '0;
+    end else begin
+      engine_data_i <= returned[15:0];
+      engine_data_q <= returned[31:16];
+    end
+  end
+
   assign engine_pending = (|read_valid) || load_pending;
 
 endmodule

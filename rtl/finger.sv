@@ -55,6 +55,19 @@ module finger (
   logic        sweep128;
   logic        sweep256;
 
+  // The assignment is taken in the cycle after the step starts, phase 0, which is still ahead of
+  // the finger's first sample read at phase 1. The start pulse is registered here so that it does
+  // not fan out from the step control to every finger register.
+  logic step_begin;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step_begin <= 1'b0;
+    end else begin
+      step_begin <= step_start;
+    end
+  end
+
   // assignment at the start of a chip step
   logic [16:0] lagged;
   logic [15:0] lagged_chip;
@@ -65,9 +78,25 @@ module finger (
 
   assign lagged = {1'b0, cell_chip} - {7'd0, cfg_lag};
   assign lagged_chip = lagged[16] ? lagged[15:0] + FRAME_CHIPS : lagged[15:0];
+
+  // The start position match is registered. The cell counter and the lag and start registers
+  // change at least one cycle before an assignment is taken, so the match is current then.
+  logic start_match;
+  logic start_borrow;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_match <= 1'b0;
+      start_borrow <= 1'b0;
+    end else begin
+      start_match <= (lagged_chip == cfg_start);
+      start_borrow <= lagged[16];
+    end
+  end
+
   assign stop_now = running && armed && (chip == 4'd0);
   assign still_running = running && !stop_now;
-  assign start_now = armed && !still_running && cfg_enable && (lagged_chip == cfg_start);
+  assign start_now = armed && !still_running && cfg_enable && start_match;
   assign disarm_now = armed && !still_running && !cfg_enable;
 
   // chip processing
@@ -112,10 +141,10 @@ module finger (
   gold_code u_gold (
     .clk    (clk),
     .rst_n  (rst_n),
-    .load   ((step_start && start_now) || (work && frame_end)),
+    .load   ((step_begin && start_now) || (work && frame_end)),
     .advance(work),
-    .load_x (step_start ? cfg_code_x : cell_x0),
-    .load_y (step_start ? cfg_code_y : 18'h3FFFF),
+    .load_x (work ? cell_x0 : cfg_code_x),
+    .load_y (work ? 18'h3FFFF : cfg_code_y),
     .code_a (gold_a),
     .code_b (gold_b)
   );
@@ -136,7 +165,7 @@ module finger (
       sweep128 <= 1'b0;
       sweep256 <= 1'b0;
     end else begin
-      if (step_start) begin
+      if (step_begin) begin
         processing <= still_running || start_now;
         starting <= start_now;
         if (stop_now) begin
@@ -149,7 +178,7 @@ module finger (
           lag <= cfg_lag;
           symbol <= cfg_start[15:4];
           chip <= 4'd0;
-          frame <= cell_frame - {3'd0, lagged[16]};
+          frame <= cell_frame - {3'd0, start_borrow};
           resume <= cfg_resume;
         end
         if (start_now || disarm_now) begin

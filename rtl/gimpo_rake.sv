@@ -200,7 +200,6 @@ module gimpo_rake #(
   logic [5:0]             phase;
   logic                   step_parity;
   logic                   step_update;
-  logic                   clock_parity;
   logic                   service_start;
   logic                   service_parity;
   logic [1:0]             chain_busy;
@@ -251,7 +250,6 @@ module gimpo_rake #(
     .phase            (phase),
     .step_parity      (step_parity),
     .step_update      (step_update),
-    .clock_parity     (clock_parity),
     .service_start    (service_start),
     .service_parity   (service_parity),
     .chain_busy       (chain_busy),
@@ -471,7 +469,7 @@ module gimpo_rake #(
   logic [1:0][FINGERS-1:0][12:0]  read_i;
   logic [1:0][FINGERS-1:0][12:0]  read_q;
   logic [1:0][FINGERS-1:0]        service_done;
-  logic [1:0][3:0]                read_code;
+  logic [1:0][FINGERS-1:0][3:0]   read_code;
 
   for (genvar c = 0; c < 2; c++) begin : g_cell
     for (genvar f = 0; f < FINGERS; f++) begin : g_finger
@@ -512,7 +510,7 @@ module gimpo_rake #(
         .symbol_done    (symbol_done[c][f]),
         .frame_done     (frame_done[c][f]),
         .service_done   (service_done[c][f]),
-        .read_code      (read_code[c]),
+        .read_code      (read_code[c][f]),
         .read_i         (read_i[c][f]),
         .read_q         (read_q[c][f])
       );
@@ -618,7 +616,6 @@ module gimpo_rake #(
     .clk             (clk),
     .rst_n           (core_rst_n),
     .test_enable     (scan_en),
-    .clock_parity    (clock_parity),
     .service_start   (service_start),
     .service_parity  (service_parity),
     .service_busy    (chain_busy[0]),
@@ -693,7 +690,6 @@ module gimpo_rake #(
     .clk             (clk),
     .rst_n           (core_rst_n),
     .test_enable     (scan_en),
-    .clock_parity    (clock_parity),
     .service_start   (service_start),
     .service_parity  (service_parity),
     .service_busy    (chain_busy[1]),

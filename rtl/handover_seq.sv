@@ -69,6 +69,10 @@ module handover_seq (
     subframe_chip = 16'(subframe) * 16'd7680;
   endfunction
 
+  function automatic logic [15:0] symbol_chips(input logic [1:0] phase);
+    symbol_chips = (phase == PHASE_SCCH) ? 16'd128 : 16'd16;
+  endfunction
+
   // activation registers
   logic [7:0]  act_frame;
   logic [2:0]  act_subframe;
@@ -88,27 +92,24 @@ module handover_seq (
   logic [1:0]      engine_reset;
   logic            loaded;
 
+  logic [1:0]      subframe_write;
+  logic [1:0]      index_write;
+
+  // engine position counters: the memory location of the current sum (word of the HS-SCCH
+  // buffer, or HS-PDSCH sum index) and the running end of its symbol
+  logic [1:0][9:0]  location;
+  logic [1:0][15:0] end_chip;
+  logic [1:0][7:0]  end_frame;
+
   // engine view of its subframe
   logic [1:0][7:0]  before_frame;
   logic [1:0][2:0]  before_subframe;
   logic [1:0]       is_latest;
   logic [1:0]       is_before;
-  logic [1:0]       decided;
   logic [1:0][1:0]  fate;
-  logic [1:0]       outputs;
   logic [1:0]       allowed;
-  logic [1:0][15:0] end_raw;
-  logic [1:0][15:0] end_chip;
-  logic [1:0][7:0]  end_frame;
   logic [1:0][7:0]  lead;
   logic [1:0]       complete;
-  logic [1:0]       consume;
-  logic [1:0]       subframe_end;
-  logic [1:0]       harq_now;
-  logic [1:0][5:0]  scch_row;
-  logic [1:0][9:0]  pdsch_base;
-  logic [1:0][9:0]  pdsch_row;
-  logic [1:0][9:0]  sum_index;
   logic [1:0]       last_code;
   logic [1:0]       last_symbol;
 
@@ -123,56 +124,190 @@ module handover_seq (
       end
       is_latest[c] = (engine_frame[c] == latest_frame[c]) && (engine_subframe[c] == latest_subframe[c]);
       is_before[c] = (engine_frame[c] == before_frame[c]) && (engine_subframe[c] == before_subframe[c]);
-      decided[c] = is_latest[c] || is_before[c];
       fate[c] = is_latest[c] ? fate_latest[c] : fate_before[c];
-      outputs[c] = (fate[c] >= 2'd2);
-      allowed[c] = decided[c] && (!outputs[c] || (owner == 1'(c)));
-
-      // end of the symbol of the current sum, as a running position
-      if (engine_phase[c] == PHASE_SCCH) begin
-        end_raw[c] = subframe_chip(engine_subframe[c]) + ((16'(engine_symbol[c]) + 16'd1) << 7);
-      end else begin
-        end_raw[c] = subframe_chip(engine_subframe[c]) + PDSCH_OFFSET + {3'd0, engine_symbol[c] + 9'd1, 4'd0};
-      end
-      if (end_raw[c] >= FRAME_CHIPS) begin
-        end_chip[c] = end_raw[c] - FRAME_CHIPS;
-        end_frame[c] = engine_frame[c] + 8'd1;
-      end else begin
-        end_chip[c] = end_raw[c];
-        end_frame[c] = engine_frame[c];
-      end
+      allowed[c] = (is_latest[c] || is_before[c]) && ((fate[c] < 2'd2) || (owner == 1'(c)));
       lead[c] = phi_frame[c] - end_frame[c] - {7'd0, (phi_chip[c] < end_chip[c])};
       complete[c] = (lead[c] < 8'd128);
-
-      consume[c] = allowed[c] && (engine_phase[c] != PHASE_HARQ) && complete[c] && !loaded;
-      subframe_end[c] = allowed[c] && (engine_phase[c] == PHASE_HARQ) && is_before[c] && !loaded;
-      harq_now[c] = subframe_end[c] && outputs[c];
-
-      // memory locations
-      scch_row[c] = 6'(engine_frame[c]) * 6'd44 + 6'(engine_subframe[c]) * 6'd60 + 6'(engine_symbol[c]);
-      pdsch_base[c] = 10'(engine_subframe[c]) * 10'd80 + {1'b0, engine_symbol[c]};
-      pdsch_row[c] = pdsch_base[c];
-      if (pdsch_row[c] >= 10'd400) begin
-        pdsch_row[c] = pdsch_row[c] - 10'd400;
-      end
-      if (pdsch_row[c] >= 10'd200) begin
-        pdsch_row[c] = pdsch_row[c] - 10'd200;
-      end
-      sum_index[c] = pdsch_row[c] * 10'd5 + 10'(engine_code[c]);
       last_code[c] = (engine_phase[c] == PHASE_SCCH) ? (engine_code[c] == 3'd3) : (engine_code[c] == 3'd4);
-      last_symbol[c] = (engine_phase[c] == PHASE_SCCH) ? (engine_symbol[c] == 9'd59) : (engine_symbol[c] == 9'd479);
+      last_symbol[c] = (engine_phase[c] == PHASE_SCCH) ? (engine_symbol[c] == 9'd59)
+                                                       : (engine_symbol[c] == 9'd479);
+    end
+  end
+
+  // The engine decisions are registered. They are used only in a cycle whose registered values
+  // reflect the current state, so after a change of symbol, fates or frontier the engine waits one
+  // cycle, and after a jump of its position it waits for the counters to be reloaded.
+  logic [1:0]       ready;
+  logic [1:0]       finish;
+  logic [1:0]       outputs;
+  logic [1:0]       first;
+  logic [1:0]       fresh;
+  logic [1:0][2:0]  settle;
+  logic [1:0]       consume;
+  logic [1:0]       subframe_end;
+  logic [1:0]       harq_now;
+  logic [1:0]       advance;
+  logic [1:0]       next_symbol;
+  logic [1:0]       jump;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ready <= '0;
+      finish <= '0;
+      outputs <= '0;
+      first <= '0;
+    end else begin
+      for (int c = 0; c < 2; c++) begin
+        ready[c] <= allowed[c] && (engine_phase[c] != PHASE_HARQ) && complete[c];
+        finish[c] <= allowed[c] && (engine_phase[c] == PHASE_HARQ) && is_before[c];
+        outputs[c] <= (fate[c] >= 2'd2);
+        first[c] <= (fate[c] == OUTPUT_FIRST);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      consume[c] = ready[c] && fresh[c] && (settle[c] == 3'd0) && !loaded;
+      subframe_end[c] = finish[c] && fresh[c] && (settle[c] == 3'd0) && !loaded;
+      harq_now[c] = subframe_end[c] && outputs[c];
+      advance[c] = consume[c] && engine_accept[c] && !(outputs[c] && !engine_read[c]);
+      next_symbol[c] = advance[c] && last_code[c];
+      jump[c] = (next_symbol[c] && last_symbol[c]) || subframe_end[c] || engine_reset[c]
+              || subframe_write[c] || index_write[c];
 
       engine_valid[c] = consume[c];
       engine_scch[c] = (engine_phase[c] == PHASE_SCCH);
       engine_zero[c] = !outputs[c] || engine_read[c];
       if (engine_phase[c] == PHASE_SCCH) begin
-        engine_word[c] = {scch_row[c], 2'(engine_code[c])};
+        engine_word[c] = location[c][7:0];
         engine_bank[c] = 1'b0;
         engine_half[c] = 1'b0;
       end else begin
-        engine_word[c] = 8'(sum_index[c] >> 1);
-        engine_bank[c] = (sum_index[c] >= 10'd512);
-        engine_half[c] = 1'(sum_index[c]);
+        engine_word[c] = location[c][8:1];
+        engine_bank[c] = location[c][9];
+        engine_half[c] = location[c][0];
+      end
+    end
+  end
+
+  // position counters recomputed from the engine state in three free-running stages, and loaded
+  // after a jump
+  logic [1:0][5:0]  scch_row_a;
+  logic [1:0][9:0]  pdsch_base_a;
+  logic [1:0][15:0] end_raw_a;
+  logic [1:0][7:0]  frame_a;
+  logic [1:0][2:0]  code_a;
+  logic [1:0]       scch_a;
+  logic [1:0][5:0]  scch_row_b;
+  logic [1:0][7:0]  pdsch_row_b;
+  logic [1:0][15:0] end_chip_b;
+  logic [1:0][7:0]  end_frame_b;
+  logic [1:0][2:0]  code_b;
+  logic [1:0]       scch_b;
+  logic [1:0][9:0]  location_c;
+  logic [1:0][15:0] end_chip_c;
+  logic [1:0][7:0]  end_frame_c;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scch_row_a <= '0;
+      pdsch_base_a <= '0;
+      end_raw_a <= '0;
+      frame_a <= '0;
+      code_a <= '0;
+      scch_a <= '0;
+      scch_row_b <= '0;
+      pdsch_row_b <= '0;
+      end_chip_b <= '0;
+      end_frame_b <= '0;
+      code_b <= '0;
+      scch_b <= '0;
+      location_c <= '0;
+      end_chip_c <= '0;
+      end_frame_c <= '0;
+    end else begin
+      for (int c = 0; c < 2; c++) begin
+        scch_row_a[c] <= 6'(engine_frame[c]) * 6'd44 + 6'(engine_subframe[c]) * 6'd60 + 6'(engine_symbol[c]);
+        pdsch_base_a[c] <= 10'(engine_subframe[c]) * 10'd80 + {1'b0, engine_symbol[c]};
+        if (engine_phase[c] == PHASE_SCCH) begin
+          end_raw_a[c] <= subframe_chip(engine_subframe[c]) + ((16'(engine_symbol[c]) + 16'd1) << 7);
+        end else begin
+          end_raw_a[c] <= subframe_chip(engine_subframe[c]) + PDSCH_OFFSET
+                        + {3'd0, engine_symbol[c] + 9'd1, 4'd0};
+        end
+        frame_a[c] <= engine_frame[c];
+        code_a[c] <= engine_code[c];
+        scch_a[c] <= (engine_phase[c] == PHASE_SCCH);
+
+        scch_row_b[c] <= scch_row_a[c];
+        if (pdsch_base_a[c] >= 10'd600) begin
+          pdsch_row_b[c] <= 8'(pdsch_base_a[c] - 10'd600);
+        end else if (pdsch_base_a[c] >= 10'd400) begin
+          pdsch_row_b[c] <= 8'(pdsch_base_a[c] - 10'd400);
+        end else if (pdsch_base_a[c] >= 10'd200) begin
+          pdsch_row_b[c] <= 8'(pdsch_base_a[c] - 10'd200);
+        end else begin
+          pdsch_row_b[c] <= 8'(pdsch_base_a[c]);
+        end
+        if (end_raw_a[c] >= FRAME_CHIPS) begin
+          end_chip_b[c] <= end_raw_a[c] - FRAME_CHIPS;
+          end_frame_b[c] <= frame_a[c] + 8'd1;
+        end else begin
+          end_chip_b[c] <= end_raw_a[c];
+          end_frame_b[c] <= frame_a[c];
+        end
+        code_b[c] <= code_a[c];
+        scch_b[c] <= scch_a[c];
+
+        if (scch_b[c]) begin
+          location_c[c] <= {2'd0, scch_row_b[c], code_b[c][1:0]};
+        end else begin
+          location_c[c] <= 10'(pdsch_row_b[c]) * 10'd5 + 10'(code_b[c]);
+        end
+        end_chip_c[c] <= end_chip_b[c];
+        end_frame_c[c] <= end_frame_b[c];
+      end
+    end
+  end
+
+  // sequential steps of the counters, and reloads while the stages settle after a jump
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      location <= '0;
+      end_chip <= {16'd128, 16'd128};
+      end_frame <= '0;
+      fresh <= '0;
+      settle <= '0;
+    end else begin
+      for (int c = 0; c < 2; c++) begin
+        fresh[c] <= !(next_symbol[c] || step_start || frontier_advance);
+        if (jump[c]) begin
+          settle[c] <= 3'd5;
+        end else if (settle[c] != 3'd0) begin
+          settle[c] <= settle[c] - 3'd1;
+        end
+        if (settle[c] != 3'd0) begin
+          location[c] <= location_c[c];
+          end_chip[c] <= end_chip_c[c];
+          end_frame[c] <= end_frame_c[c];
+        end else if (advance[c]) begin
+          if ((engine_phase[c] == PHASE_PDSCH) && (location[c] == 10'd999)) begin
+            location[c] <= '0;
+          end else if (engine_phase[c] == PHASE_SCCH) begin
+            location[c] <= {2'd0, location[c][7:0] + 8'd1};
+          end else begin
+            location[c] <= location[c] + 10'd1;
+          end
+          if (last_code[c]) begin
+            if (end_chip[c] + symbol_chips(engine_phase[c]) >= FRAME_CHIPS) begin
+              end_chip[c] <= end_chip[c] + symbol_chips(engine_phase[c]) - FRAME_CHIPS;
+              end_frame[c] <= end_frame[c] + 8'd1;
+            end else begin
+              end_chip[c] <= end_chip[c] + symbol_chips(engine_phase[c]);
+            end
+          end
+        end
       end
     end
   end
@@ -232,8 +367,6 @@ module handover_seq (
   logic        global_hit;
   logic [1:0]  cell_hit;
   logic [5:0]  offset;
-  logic [1:0]  subframe_write;
-  logic [1:0]  index_write;
   logic [1:0]  fates_write;
   logic        serving_write;
   logic        time_write;
@@ -475,12 +608,12 @@ module handover_seq (
     end
   end
 
-  // symbol records follow the memory read by three cycles
-  logic [2:0]       line_valid;
-  logic [2:0]       line_cell;
-  logic [2:0]       line_chan;
-  logic [2:0][2:0]  line_code;
-  logic [2:0][8:0]  line_index;
+  // symbol records follow the memory read by four cycles, and rounding takes two more
+  logic [4:0]       line_valid;
+  logic [4:0]       line_cell;
+  logic [4:0]       line_chan;
+  logic [4:0][2:0]  line_code;
+  logic [4:0][8:0]  line_index;
   logic [1:0]       reading;
   logic             read_cell;
 
@@ -500,11 +633,11 @@ module handover_seq (
       line_code <= '0;
       line_index <= '0;
     end else begin
-      line_valid <= {line_valid[1:0], |reading};
-      line_cell <= {line_cell[1:0], read_cell};
-      line_chan <= {line_chan[1:0], (engine_phase[read_cell] == PHASE_PDSCH)};
-      line_code <= {line_code[1:0], engine_code[read_cell]};
-      line_index <= {line_index[1:0], engine_symbol[read_cell]};
+      line_valid <= {line_valid[3:0], |reading};
+      line_cell <= {line_cell[3:0], read_cell};
+      line_chan <= {line_chan[3:0], (engine_phase[read_cell] == PHASE_PDSCH)};
+      line_code <= {line_code[3:0], engine_code[read_cell]};
+      line_index <= {line_index[3:0], engine_symbol[read_cell]};
     end
   end
 
@@ -514,7 +647,9 @@ module handover_seq (
   round_sat #(
     .WIDTH(16)
   ) u_round_i (
-    .value  (engine_data_i[line_cell[2]]),
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .value  (engine_data_i[line_cell[3]]),
     .shift  ({1'b0, out_shift}),
     .rounded(rounded_i)
   );
@@ -522,7 +657,9 @@ module handover_seq (
   round_sat #(
     .WIDTH(16)
   ) u_round_q (
-    .value  (engine_data_q[line_cell[2]]),
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .value  (engine_data_q[line_cell[3]]),
     .shift  ({1'b0, out_shift}),
     .rounded(rounded_q)
   );
@@ -542,22 +679,27 @@ module handover_seq (
       harq_last <= 1'b0;
       harq_first <= 1'b0;
     end else begin
-      sym_valid <= line_valid[2];
-      sym_i <= rounded_i;
-      sym_q <= rounded_q;
-      sym_cell <= line_cell[2];
-      sym_chan <= line_chan[2];
-      sym_code <= line_code[2];
-      sym_index <= line_index[2];
+      // the fields of a stream keep its last record while its valid is low
+      sym_valid <= line_valid[4];
+      if (line_valid[4]) begin
+        sym_i <= rounded_i;
+        sym_q <= rounded_q;
+        sym_cell <= line_cell[4];
+        sym_chan <= line_chan[4];
+        sym_code <= line_code[4];
+        sym_index <= line_index[4];
+      end
       harq_valid <= |harq_now;
-      harq_cell <= harq_now[1];
-      harq_subframe <= engine_subframe[harq_now[1]];
-      harq_last <= (fate_latest[harq_now[1]] == DISCARD_AFTER_SWITCH);
-      harq_first <= (fate[harq_now[1]] == OUTPUT_FIRST);
+      if (|harq_now) begin
+        harq_cell <= harq_now[1];
+        harq_subframe <= engine_subframe[harq_now[1]];
+        harq_last <= (fate_latest[harq_now[1]] == DISCARD_AFTER_SWITCH);
+        harq_first <= first[harq_now[1]];
+      end
     end
   end
 
-  assign busy = (|consume) || (|subframe_end) || (|engine_reset) || (|line_valid)
-              || (|counter_written);
+  assign busy = (|(ready & ~{2{loaded}})) || (|(finish & ~{2{loaded}})) || !(&fresh) || (|settle)
+              || (|engine_reset) || (|line_valid) || (|counter_written);
 
 endmodule

@@ -33,13 +33,16 @@ module pilot_unit (
   logic [1:0][15:0] slot_x_i;
   logic [1:0][15:0] slot_x_q;
 
+  // a job feeds its four operands to the squarer in consecutive cycles, and the next job may
+  // follow at once
   logic             job;
   logic             job_cell;
-  logic [2:0]       job_step;
+  logic [1:0]       job_step;
+  logic [3:0][16:0] job_operand;
   logic             take;
   logic             take_cell;
 
-  assign take = !job && (|slot_valid);
+  assign take = (!job || (job_step == 2'd3)) && (|slot_valid);
   assign take_cell = !slot_valid[0];
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -64,80 +67,163 @@ module pilot_unit (
     end
   end
 
-  // squares of h_i, h_q and the two errors in series through one multiplier
-  logic [16:0] error_i;
-  logic [16:0] error_q;
-  logic [16:0] operand;
-  logic [16:0] square_in;
-  logic [33:0] square;
-  logic [33:0] first_square;
-  logic [34:0] pair;
-  logic [22:0] increment;
+  // operands h_i, h_q and the two errors
+  logic [15:0] take_h_i;
+  logic [15:0] take_h_q;
+  logic [15:0] take_x_i;
+  logic [15:0] take_x_q;
 
-  logic [15:0] job_h_i;
-  logic [15:0] job_h_q;
-  logic [15:0] job_x_i;
-  logic [15:0] job_x_q;
+  assign take_h_i = slot_h_i[take_cell];
+  assign take_h_q = slot_h_q[take_cell];
+  assign take_x_i = slot_x_i[take_cell];
+  assign take_x_q = slot_x_q[take_cell];
 
-  assign job_h_i = slot_h_i[job_cell];
-  assign job_h_q = slot_h_q[job_cell];
-  assign job_x_i = slot_x_i[job_cell];
-  assign job_x_q = slot_x_q[job_cell];
-  assign error_i = {job_x_i[15], job_x_i} - {job_h_i[15], job_h_i};
-  assign error_q = {job_x_q[15], job_x_q} - {job_h_q[15], job_h_q};
-
-  always_comb begin
-    case (job_step)
-      3'd0: operand = {job_h_i[15], job_h_i};
-      3'd1: operand = {job_h_q[15], job_h_q};
-      3'd2: operand = error_i;
-      default: operand = error_q;
-    endcase
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      job <= 1'b0;
+      job_cell <= 1'b0;
+      job_step <= '0;
+      job_operand <= '0;
+    end else begin
+      if (take) begin
+        job <= 1'b1;
+        job_cell <= take_cell;
+        job_step <= '0;
+        job_operand[0] <= {take_h_i[15], take_h_i};
+        job_operand[1] <= {take_h_q[15], take_h_q};
+        job_operand[2] <= {take_x_i[15], take_x_i} - {take_h_i[15], take_h_i};
+        job_operand[3] <= {take_x_q[15], take_x_q} - {take_h_q[15], take_h_q};
+      end else if (job) begin
+        job_step <= job_step + 2'd1;
+        if (job_step == 2'd3) begin
+          job <= 1'b0;
+        end
+      end
+    end
   end
 
-  assign pair = {1'b0, first_square} + {1'b0, square};
-  assign increment = 23'(pair >> 12);
+  // squarer in two stages, the operand split at bit 9 into a signed high part a and an unsigned
+  // low part b, with a^2, ab and b^2 formed first and added in the second stage; each square is
+  // tagged by its cell and its place in the job
+  logic        unit_clk;
+  logic        cqi_running;
+  logic [1:0]  report_waiting;
+  logic [7:0]  square_high;
+  logic [16:0] square_cross;
+  logic [8:0]  square_low;
+  logic [2:0]  square_tag;
+  logic        square_valid;
+  logic [14:0] partial_high;
+  logic [17:0] partial_cross;
+  logic [17:0] partial_low;
+  logic [2:0]  partial_tag;
+  logic        partial_valid;
+  logic [33:0] square;
+  logic [2:0]  product_tag;
+  logic        product_valid;
+  logic [33:0] first_square;
+  logic [22:0] increment;
+  logic [1:0]  increment_kind;
+  logic        increment_cell;
+  logic        busy_pipe;
 
-  logic unit_clk;
-  logic cqi_running;
-  logic [1:0] report_waiting;
+  assign busy_pipe = square_valid || partial_valid || product_valid || (|increment_kind);
+
+  // the operand is held in one copy for each of the three products, which must not be merged
+  (* keep *)
+  always_ff @(posedge unit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      square_high <= '0;
+      square_cross <= '0;
+      square_low <= '0;
+    end else begin
+      square_high <= job_operand[job_step][16:9];
+      square_cross <= job_operand[job_step];
+      square_low <= job_operand[job_step][8:0];
+    end
+  end
 
   clock_gate u_gate (
     .clk        (clk),
-    .enable     (job || take || cqi_running || (|report_waiting)),
+    .enable     (job || take || busy_pipe || cqi_running || (|report_waiting)),
     .test_enable(test_enable),
     .gated_clk  (unit_clk)
   );
 
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
-      square_in <= '0;
+      square_tag <= '0;
+      square_valid <= 1'b0;
+      partial_high <= '0;
+      partial_cross <= '0;
+      partial_low <= '0;
+      partial_tag <= '0;
+      partial_valid <= 1'b0;
       square <= '0;
+      product_tag <= '0;
+      product_valid <= 1'b0;
       first_square <= '0;
+      increment <= '0;
+      increment_kind <= '0;
+      increment_cell <= 1'b0;
     end else begin
-      square_in <= operand;
-      square <= 34'($signed(square_in) * $signed(square_in));
-      if ((job_step == 3'd2) || (job_step == 3'd4)) begin
+      square_tag <= {job_cell, job_step};
+      square_valid <= job;
+      partial_high <= 15'($signed(square_high) * $signed(square_high));
+      partial_cross <= 18'($signed(square_cross[16:9]) * $signed({1'b0, square_cross[8:0]}));
+      partial_low <= 18'(square_low * square_low);
+      partial_tag <= square_tag;
+      partial_valid <= square_valid;
+      square <= {1'b0, partial_high, 18'd0} + {{6{partial_cross[17]}}, partial_cross, 10'd0}
+              + {16'd0, partial_low};
+      product_tag <= partial_tag;
+      product_valid <= partial_valid;
+      if (product_valid && !product_tag[0]) begin
         first_square <= square;
       end
+      // kind 1 adds to the signal sum, kind 2 to the noise sum
+      increment <= 23'(({1'b0, first_square} + {1'b0, square}) >> 12);
+      increment_kind <= '0;
+      if (product_valid && product_tag[0]) begin
+        increment_kind <= product_tag[1] ? 2'd2 : 2'd1;
+      end
+      increment_cell <= product_tag[2];
     end
   end
 
-  // pilot sums
+  // The sum that an increment goes to is read when the increment is formed, a cycle before the
+  // addition and two before the write. Additions to one sum are at least four cycles apart, so the
+  // value read is current.
   logic [1:0][31:0] signal;
   logic [1:0][31:0] noise;
-  logic             add_signal;
-  logic             add_noise;
+  logic [31:0]      sum_before;
 
-  assign add_signal = job && (job_step == 3'd3);
-  assign add_noise = job && (job_step == 3'd5);
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum_before <= '0;
+    end else begin
+      sum_before <= product_tag[1] ? noise[product_tag[2]] : signal[product_tag[2]];
+    end
+  end
 
-  logic [31:0] sum_before;
-  logic [32:0] sum_total;
-  logic [31:0] sum_after;
+  // pilot sums, added in one cycle and saturated and written in the next
+  logic [32:0]      sum_total;
+  logic [1:0]       total_kind;
+  logic             total_cell;
+  logic [31:0]      sum_after;
 
-  assign sum_before = (job_step == 3'd3) ? signal[job_cell] : noise[job_cell];
-  assign sum_total = {1'b0, sum_before} + 33'(increment);
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum_total <= '0;
+      total_kind <= '0;
+      total_cell <= 1'b0;
+    end else begin
+      sum_total <= {1'b0, sum_before} + 33'(increment);
+      total_kind <= increment_kind;
+      total_cell <= increment_cell;
+    end
+  end
+
   assign sum_after = sum_total[32] ? SUM_LIMIT : sum_total[31:0];
 
   // register access
@@ -155,35 +241,16 @@ module pilot_unit (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      job <= 1'b0;
-      job_cell <= 1'b0;
-      job_step <= '0;
-    end else begin
-      if (take) begin
-        job <= 1'b1;
-        job_cell <= take_cell;
-        job_step <= '0;
-      end else if (job) begin
-        job_step <= job_step + 3'd1;
-        if (job_step == 3'd5) begin
-          job <= 1'b0;
-        end
-      end
-    end
-  end
-
   for (genvar c = 0; c < 2; c++) begin : g_sum
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         signal[c] <= '0;
         noise[c] <= '0;
       end else begin
-        if (add_signal && (job_cell == 1'(c))) begin
+        if ((total_kind == 2'd1) && (total_cell == 1'(c))) begin
           signal[c] <= sum_after;
         end
-        if (add_noise && (job_cell == 1'(c))) begin
+        if ((total_kind == 2'd2) && (total_cell == 1'(c))) begin
           noise[c] <= sum_after;
         end
         if (cqi_due[c]) begin
@@ -202,24 +269,24 @@ module pilot_unit (
     end
   end
 
-  assign busy = job || (|slot_valid);
+  assign busy = job || (|slot_valid) || busy_pipe || (|total_kind);
 
   // cqi counts the thresholds with 16 x signal > threshold x noise, one threshold bit per cycle
   logic [1:0][31:0] kept_signal;
   logic [1:0][31:0] kept_noise;
   logic             report_cell;
+  logic [31:0]      report_signal;
+  logic [31:0]      report_noise;
   logic [4:0]       threshold_index;
-  logic [4:0]       bit_index;
-  logic [47:0]      product;
-  logic [4:0]       count;
+  logic [4:0]       bit_count;
   logic [15:0]      threshold;
-  logic [47:0]      product_next;
+  logic [47:0]      product;
   logic             above;
+  logic             compared;
+  logic             finished;
+  logic [4:0]       count;
   logic             start_report;
 
-  assign threshold = cqi_thr[16 * threshold_index +: 16];
-  assign product_next = (product << 1) + (threshold[bit_index[3:0]] ? {16'd0, kept_noise[report_cell]} : 48'd0);
-  assign above = ({12'd0, kept_signal[report_cell], 4'd0} > product_next);
   assign start_report = !cqi_running && (|report_waiting);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -240,34 +307,55 @@ module pilot_unit (
     end
   end
 
+  // per threshold: load it, sixteen shift-and-add cycles, then the comparison
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       cqi_running <= 1'b0;
       report_cell <= 1'b0;
+      report_signal <= '0;
+      report_noise <= '0;
       threshold_index <= '0;
-      bit_index <= '0;
+      bit_count <= '0;
+      threshold <= '0;
       product <= '0;
+      above <= 1'b0;
+      compared <= 1'b0;
+      finished <= 1'b0;
       count <= '0;
     end else if (start_report) begin
       cqi_running <= 1'b1;
       report_cell <= !report_waiting[0];
+      report_signal <= kept_signal[!report_waiting[0]];
+      report_noise <= kept_noise[!report_waiting[0]];
       threshold_index <= '0;
-      bit_index <= 5'd15;
-      product <= '0;
+      bit_count <= '0;
+      compared <= 1'b0;
+      finished <= 1'b0;
       count <= '0;
     end else if (cqi_running) begin
-      if (bit_index == 5'd0) begin
-        product <= '0;
-        bit_index <= 5'd15;
+      compared <= 1'b0;
+      if (compared) begin
         count <= count + {4'd0, above};
+      end
+      if (finished) begin
+        cqi_running <= 1'b0;
+      end else if (bit_count == 5'd0) begin
+        threshold <= cqi_thr[16 * threshold_index +: 16];
+        product <= '0;
+        bit_count <= 5'd1;
+      end else if (bit_count <= 5'd16) begin
+        product <= (product << 1) + (threshold[15] ? {16'd0, report_noise} : 48'd0);
+        threshold <= threshold << 1;
+        bit_count <= bit_count + 5'd1;
+      end else begin
+        above <= ({12'd0, report_signal, 4'd0} > product);
+        compared <= 1'b1;
+        bit_count <= '0;
         if (threshold_index == 5'd29) begin
-          cqi_running <= 1'b0;
+          finished <= 1'b1;
         end else begin
           threshold_index <= threshold_index + 5'd1;
         end
-      end else begin
-        product <= product_next;
-        bit_index <= bit_index - 5'd1;
       end
     end
   end
@@ -278,9 +366,11 @@ module pilot_unit (
       cqi_cell <= 1'b0;
       cqi_value <= '0;
     end else begin
-      cqi_valid <= cqi_running && (bit_index == 5'd0) && (threshold_index == 5'd29);
-      cqi_cell <= report_cell;
-      cqi_value <= count + {4'd0, above};
+      cqi_valid <= cqi_running && finished;
+      if (cqi_running && finished) begin
+        cqi_cell <= report_cell;
+        cqi_value <= count + {4'd0, above};
+      end
     end
   end
 

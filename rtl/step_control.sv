@@ -13,7 +13,6 @@ module step_control #(
   output logic [5:0]            phase,
   output logic                  step_parity,
   output logic                  step_update,
-  output logic                  clock_parity,
 
   output logic                  service_start,
   output logic                  service_parity,
@@ -84,15 +83,6 @@ module step_control #(
 
   assign sweep = !sweep_count[8];
   assign sweep_word = sweep_count[7:0];
-
-  // clock parity for the combiners' shared accumulator slots
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      clock_parity <= 1'b0;
-    end else begin
-      clock_parity <= !clock_parity;
-    end
-  end
 
   // chip step pacing
   logic [1:0] open_steps;
@@ -252,23 +242,40 @@ module step_control #(
   assign cqi_due = (serve == SERVE_EMIT0) ? cqi_clear : 2'b00;
   assign cqi_report = cqi_emit;
 
-  // tpc record
-  logic [15:0] emit_i;
-  logic [15:0] emit_q;
-  logic [16:0] tpc_total;
+  // tpc record, the entry sum taken in the emit cycle and rounded over the next two
+  logic        emit_valid;
+  logic        emit_cell_q;
+  logic [16:0] emit_total;
+  logic [4:0]  emit_shift;
+  logic        round_valid;
+  logic        round_cell;
   logic [7:0]  tpc_rounded;
-  logic [4:0]  tpc_shift;
 
-  assign emit_i = tpc_i[emit_cell];
-  assign emit_q = tpc_q[emit_cell];
-  assign tpc_total = {emit_i[15], emit_i} + {emit_q[15], emit_q};
-  assign tpc_shift = {1'b0, out_shift} + 5'd1;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      emit_valid <= 1'b0;
+      emit_cell_q <= 1'b0;
+      emit_total <= '0;
+      emit_shift <= '0;
+      round_valid <= 1'b0;
+      round_cell <= 1'b0;
+    end else begin
+      emit_valid <= ((serve == SERVE_EMIT0) || (serve == SERVE_EMIT1)) && tpc_emit[emit_cell];
+      emit_cell_q <= emit_cell;
+      emit_total <= {tpc_i[emit_cell][15], tpc_i[emit_cell]} + {tpc_q[emit_cell][15], tpc_q[emit_cell]};
+      emit_shift <= {1'b0, out_shift} + 5'd1;
+      round_valid <= emit_valid;
+      round_cell <= emit_cell_q;
+    end
+  end
 
   round_sat #(
     .WIDTH(17)
   ) u_tpc_round (
-    .value  (tpc_total),
-    .shift  (tpc_shift),
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .value  (emit_total),
+    .shift  (emit_shift),
     .rounded(tpc_rounded)
   );
 
@@ -278,9 +285,11 @@ module step_control #(
       tpc_cell <= 1'b0;
       tpc_soft <= '0;
     end else begin
-      tpc_valid <= ((serve == SERVE_EMIT0) || (serve == SERVE_EMIT1)) && tpc_emit[emit_cell];
-      tpc_cell <= emit_cell;
-      tpc_soft <= tpc_rounded;
+      tpc_valid <= round_valid;
+      if (round_valid) begin
+        tpc_cell <= round_cell;
+        tpc_soft <= tpc_rounded;
+      end
     end
   end
 
@@ -308,7 +317,16 @@ module step_control #(
   assign quiet = (open_steps == 2'd0) && (serve == SERVE_IDLE) && (chain_busy == 2'b00) && !pilot_busy
                && !units_busy;
   assign bus_hold = (bus_state != BUS_IDLE);
-  assign datapath_quiet = quiet;
+
+  // The quiet flag is taken from a register, with a step that starts in the same cycle counted as
+  // busy. Register writes keep new steps from starting, so a quiet datapath stays quiet.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      datapath_quiet <= 1'b0;
+    end else begin
+      datapath_quiet <= quiet && !step_start;
+    end
+  end
 
   // accumulator entries reached through the bus
   assign acc_finger = (bus_addr_q[8] ? 4'(FINGERS) : 4'd0) + {1'b0, bus_addr_q[7:5]};
@@ -324,8 +342,17 @@ module step_control #(
   assign own_hit = acc_target || tpc_target || tpc_held_target;
   assign bus_acc = (bus_state == BUS_ACCESS) && bus_write_q
                  && ((acc_target && bus_addr_q[0]) || tpc_target);
-  assign bus_acc_entry = tpc_target ? 7'(7 * G) + {6'd0, bus_addr_q[6]}
-                                    : 7'(acc_finger) * 7'd7 + 7'(acc_slot);
+
+  // The entry is registered. The address is held for at least one cycle of waiting for a quiet
+  // datapath before the access, so the entry is current then.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bus_acc_entry <= '0;
+    end else begin
+      bus_acc_entry <= tpc_target ? 7'(7 * G) + {6'd0, bus_addr_q[6]}
+                                  : 7'(acc_finger) * 7'd7 + 7'(acc_slot);
+    end
+  end
 
   assign cfg_valid = (bus_state == BUS_ACCESS);
   assign cfg_write = bus_write_q;
@@ -355,7 +382,7 @@ module step_control #(
           end
         end
         BUS_WAIT: begin
-          if (quiet) begin
+          if (datapath_quiet) begin
             bus_state <= BUS_ACCESS;
           end
         end

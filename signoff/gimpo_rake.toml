@@ -2,9 +2,12 @@ include = "signoff/gimpo_rake.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+stage = "final"
+
 [files]
 synth = "build/flow/synth.v"
-odb = "build/flow/final.odb"
+odb = "build/flow/$stage.odb"
 gds = "build/flow/final.gds"
 
 [[mode]]
@@ -35,12 +38,12 @@ reason = "test_mode bypasses the reset synchronizers so that the tester controls
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring.hs_req", "u_regs.hs_ack", "u_regs.core_in_reset"]
+from = ["hs_req", "hs_ack", "core_rst_n"]
 reason = "four-phase request and acknowledge of the register ring handshake, and the core reset state seen by the ring node"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring.hs_write", "u_ring.hs_addr", "u_ring.hs_wdata", "u_regs.hs_rdata", "u_regs.hs_error"]
+from = ["hs_write", "hs_addr", "hs_wdata", "hs_rdata", "hs_error"]
 reason = "held by the sending side from before its request or acknowledge rises until the other side's answer is seen"
 
 [power]

@@ -410,6 +410,28 @@ module gimpo_rake_tb;
 
   // output streams
   int core_edges_since_release = 0;
+  logic [29:0] held_fields [4];
+  logic [29:0] seen_fields [4];
+  logic [3:0] seen_valid;
+
+  // every field of a stream keeps its last record while the stream's valid is low, 0 after a reset
+  always @(posedge clk) begin
+    seen_valid = {harq_valid, cqi_valid, tpc_valid, sym_valid};
+    seen_fields[0] = {sym_cell, sym_chan, sym_code, sym_index, sym_i, sym_q};
+    seen_fields[1] = {21'h0, tpc_cell, tpc_soft};
+    seen_fields[2] = {24'h0, cqi_cell, cqi_value};
+    seen_fields[3] = {24'h0, harq_cell, harq_subframe, harq_last, harq_first};
+    for (int stream = 0; stream < 4; stream++) begin
+      if (!rst_n || cycle < 2) begin
+        held_fields[stream] = '0;
+      end else if (seen_valid[stream]) begin
+        held_fields[stream] = seen_fields[stream];
+      end else if (seen_fields[stream] !== held_fields[stream]) begin
+        fail($sformatf("%s fields changed while its valid was low: %h after %h", stream_name[stream],
+                       seen_fields[stream], held_fields[stream]));
+      end
+    end
+  end
 
   always @(posedge clk) begin
     bit quiet;
