@@ -937,7 +937,10 @@ def full_scale(value):
 
 
 def limits(fingers):
-    spread = 2 * SUBFRAME_CHIPS + 100
+    # cell 1 leads by one chip modulo 256 and its first finger lags by one chip more, so the first
+    # fingers of both cells complete their CPICH symbols at one chip step and both pilot symbols reach
+    # the pilot unit together
+    spread = 2 * SUBFRAME_CHIPS + 1
     strong = dict(cpich=40, pdsch=24, scch=4, fdpch=4)
     cells = [transmitter(0, boundary(4, 3) + 1000, 91, paths=[(0, 72, -72)], **strong),
              transmitter(1, boundary(4, 3) + 1000 + spread, 92, paths=[(0, -72, -72)], **strong)]
