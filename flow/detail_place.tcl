@@ -1,0 +1,19 @@
+source $::env(FLOW_DIR)/setup.tcl
+load_stage 6_repair
+
+# detailed placement
+detailed_placement
+optimize_mirroring
+
+# setup repair on the legal placement
+# legalization moves cells away from the places that the first repair timed, so the repair runs
+# once more and the cells that it sizes or adds are legalized again
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100 -max_utilization $::env(FLOW_MAX_UTILIZATION)
+detailed_placement
+check_placement -verbose
+
+write_db $build/7_detail_place.odb
+check_constrained
+estimate_parasitics -placement
+report_stage 7_detail_place
