@@ -7,9 +7,10 @@ optimize_mirroring
 
 # setup repair on the legal placement
 # legalization moves cells away from the places that the first repair timed, so the repair runs
-# once more and the cells that it sizes or adds are legalized again
+# once more, by sizing and pin swaps only, and the cells that it sizes are legalized again. Left free
+# to buffer here it strung twenty rebuffer cells in a row onto one side path of the accumulator loop.
 estimate_parasitics -placement
-repair_timing -setup -repair_tns 100 -max_utilization $::env(FLOW_MAX_UTILIZATION)
+repair_timing -setup -repair_tns 100 -skip_buffering -max_utilization $::env(FLOW_MAX_UTILIZATION)
 detailed_placement
 check_placement -verbose
 

@@ -1,0 +1,71 @@
+Runs
+====
+
+One row per run of the flow. Timing is at placement with ideal clocks, the macros' clock pins 0.8 ns
+early, scan flip-flops in, 5% derates and 0.22 ns setup uncertainty. Overflow and DRC counts need
+global and detailed routing, which no run has reached yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL commit
+     - Stage reached
+     - WNS slow (ns)
+     - TNS slow (ns)
+     - acc_loop slow (ns)
+     - Hold fast (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - r00
+     - 74ff6eb
+     - synthesis only, FINGERS 3, 4, 5
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - synthesis.rst
+   * - r01
+     - 5e33475
+     - global placement
+     - -7.449
+     - -9,754.7
+     - -1.351
+     - +0.049
+     - not run
+     - not run
+     - 1,061,157
+     - r01_first_placement.rst
+   * - r02
+     - a457257
+     - detailed placement
+     - -0.335
+     - -27.16
+     - -0.180
+     - +0.088
+     - not run
+     - not run
+     - 1,149,800
+     - r02_timing_pass_placement.rst
+   * - r03
+     - a457257
+     - detailed placement (stage 7 again)
+     - -0.063
+     - -3.01
+     - +0.014
+     - +0.088
+     - not run
+     - not run
+     - 1,149,617
+     - r03_detail_place.rst
+
+The layout picture ``layout_placed.png`` is of r03. Flip-flops are coloured by unit (blue cell 0
+fingers, teal cell 1 fingers, red accumulator file, orange pilot unit, purple combiners, green
+sequencer, brown register file and ring node, yellow sample buffer and timing, dark grey memory pin
+registers); combinational cells lose their unit's name in flat synthesis and are grey. Macros are
+hatched and the keep-out is the empty north-west corner.
