@@ -9,6 +9,10 @@ corner with on-chip variation.
 
 ![Placed design](runs/layout_placed.png)
 
+The placed design (run r03): flip-flops coloured by unit, blue and teal the fingers of cells 0 and 1,
+red the accumulator file, orange the pilot unit, purple the combiners, green the sequencer; the seven
+macros are hatched and the PLL keep-out is the empty north-west corner.
+
 The behaviour is defined in [doc/specification.rst](doc/specification.rst), the ports and registers in
 [doc/interface.rst](doc/interface.rst), and the findings of the plan's reviews in
 [doc/design_review.rst](doc/design_review.rst).
@@ -17,17 +21,22 @@ The behaviour is defined in [doc/specification.rst](doc/specification.rst), the 
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Bench, all twelve runs | pass | pass | `make bench`, see runs/ |
-| Throughput (symbol_cycles) | at most 576 cycles | 512 | bench run `workload` |
-| Line and branch coverage | 90% | 99.4% lines, 98.4% branches | `make coverage` |
-| Cells at first synthesis (FINGERS = 3) | nearest 31,000 | 39,972 | runs/synthesis.rst |
-| Setup at the slow corner, placed | within 5% of the period | see runs/ | runs/runs.rst |
-| acc_loop slack, both corners | positive | see runs/ | runs/runs.rst |
-| Hold at the fast corner | positive | not yet run | first full pass |
-| Static IR drop | 3% per rail | not yet run | first full pass |
-| DRC and LVS | clean | not yet run | first full pass |
+| Bench, all twelve runs | pass | pass, 26 to 31 s of simulation | `make bench`, 38c6273 |
+| Throughput (symbol_cycles) | at most 576 cycles | 512 | bench run `workload`, 38c6273 |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | `make mutants`, 38c6273 |
+| Line and branch coverage | 90% | 99.6% lines, 98.8% branches | `make coverage`, 38c6273 |
+| Cells at first synthesis (FINGERS = 3) | nearest 31,000 | 39,972 | runs/synthesis.rst, 74ff6eb |
+| Cells now (flow synthesis) | | 48,312, of which 45,846 logic and 10,809 flip-flops | r02, a457257 |
+| Outline | 3:2 at 53% starting utilization | 2,247.84 x 1,498.56 um, 53.1% | r02, a457257 |
+| Setup at the slow corner, placed | WNS no worse than -0.36 ns | -0.063 ns (TNS -3.0 ns) | r03, a457257 |
+| acc_loop slack | positive at both corners | +0.014 ns slow, +4.07 ns fast (placed, ideal clocks) | r03, a457257 |
+| Hold, placed | positive | +0.113 ns slow, +0.088 ns fast (ideal clocks) | r03, a457257 |
+| Early sign-off (lock, sdc, constrained, exceptions) | pass | pass in func and scan_shift | r02 database, a457257 |
+| Routing, DRC, LVS, IR drop, sign-off timing | clean | not yet run | |
 
-The block is not signed off. What is open is listed in `signoff/pending` and in runs/.
+The block is not signed off. Clock tree, routing, extraction and the full `signoff run` have not been
+run yet. What is open is listed in `signoff/pending` and in runs/. Placed figures are with ideal clocks
+and placement parasitics; the SRAM views are the kit's Liberty at the slow and fast corners.
 
 ## What is needed
 
