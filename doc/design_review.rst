@@ -23,7 +23,8 @@ First review
        6.68 ns allowed), and the 16-bit difference wraps when x and h are at opposite full scale.
      - serious
      - ((h << K) - h + x) >>> K, one carry-save row and one adder of 17 + K bits, K an RTL parameter.
-     - ``limits`` (x and h at opposite full scale); acc_loop slack at placement, both corners
+     - ``limits`` (x and h at opposite full scale); acc_loop +0.014 ns slow and +4.07 ns fast at
+       placement (runs/r03_detail_place.rst)
    * - DR-2
      - Every entry belonged to one finger and one channel, so two updates of one entry were at least
        520 cycles apart and back-to-back updates could not be driven from the ports.
@@ -75,12 +76,13 @@ First review
      - serious
      - Register file and ring node north of the sample buffer. The slot holds port registers only.
        Combiner regions sized at 60% density.
-     - placed density map and layout picture of the trial placement
+     - layout picture of the placement (runs/layout_placed.png, run r03); the south slot holds port
+       registers only
    * - DR-10
      - The cell area estimate was too low for the outline.
      - minor
      - The first synthesis replaces the estimate.
-     - first synthesis cell count and area in ``runs/``
+     - runs/synthesis.rst (39,972 cells at FINGERS = 3, 53.1% starting utilization in run r02)
    * - DR-11
      - The non-serving cell's memories filled before activation.
      - minor
@@ -153,3 +155,39 @@ Second review
      - With no active finger the frontier lag grows to 512 chips, so completion follows the cell counter
        and the remaining sums go out as they stand, then the HARQ record.
      - ``change_under`` (last source finger disabled half a subframe ahead)
+
+Findings during implementation
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 10 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - IR-1
+     - With the lag taken as floor(d/2), a finger's delay moved both the sample it read and the chip it
+       took it for, so every finger despread the cell counter's reference path.
+     - serious
+     - A lag register separate from the delay. The finger follows the path at 2l - d half chips.
+     - every bench run (each finger tracks a path of the synthetic channel); ``delay_limits``
+   * - IR-2
+     - Owner passed to the target only after an output subframe, so a source cell disabled a subframe
+       before activation kept the output for ever.
+     - serious
+     - Owner passes at the end of every subframe of the owner's cell when the next fate is not output.
+     - ``change_over``
+   * - IR-3
+     - A configuration write landing while a chip step was being served changed codes or thresholds that
+       the combiners and the pilot unit read late in that step.
+     - minor
+     - reg_file applies its writes only with the datapath quiet and holds new steps meanwhile.
+     - ``ring_b2b`` (writes while chip steps run)
+   * - IR-4
+     - Output fields changed while their valid bit was low, so mutants on them could not be seen.
+     - minor
+     - Fields hold the last record while valid is low, 0 after reset.
+     - bench check on every run

@@ -516,7 +516,7 @@ The loop sets the period. Its stages at the slow corner are budgeted as follows,
    * - Clock to Q of a scan flip-flop
      - 0.50
      - 0.50
-   * - Read mux, one-hot select, up to 72 entries
+   * - Read mux, one-hot select, up to 72 entries (38 at FINGERS = 3)
      - 1.40
      - 1.40
    * - Carry-save row
@@ -541,9 +541,14 @@ The loop sets the period. Its stages at the slow corner are budgeted as follows,
      - 6.10
      - 6.30
 
-The contribution, its sign and the operation arrive from registers outside the loop, and the negation
-is applied to the contribution in parallel with the read mux. The select and enable registers are
-duplicated near the entries. The loop is constrained as its own path group ``acc_loop``.
+The contribution, its sign and the operation arrive from registers outside the loop, and the
+contribution is inverted before the loop, its +1 entering the adder as the carry-in. The saturating
+form reads through a one-hot mux over the channel and TPC entries (38 at FINGERS = 3) and the leaky
+form through one over the channel-estimate entries (6), so the leaky path has the shorter mux. The
+adder is written out as a parallel-prefix tree and saturation is decided from its two top carries, in
+parallel with the sum. Each entry has four copies of its select register, and write data is gated per
+group of eight entries to split the fan-out. Each entry's write enable drives its own clock gate. The
+loop is constrained as its own path group ``acc_loop``.
 
 Floorplan
 ---------
