@@ -64,7 +64,9 @@ First review
      - SRAM input hold (about 1.0 ns slow, 0.4 ns fast) fails with balanced clocks on 460 to 820 pins.
      - serious
      - Each macro's clock pin is clocked about 0.8 ns ahead of its interface registers.
-     - first full pass (hold at both corners, macro clock arrival in the run record)
+     - at placement with the 0.8 ns advance applied to the macro clock pins: input hold +0.11 ns slow,
+       +0.51 ns fast, read path +1.54 ns (runs/r03_detail_place.rst); the built tree in the first full
+       pass
    * - DR-8
      - The sample buffer spanned 510.5 chips, not 512.
      - minor

@@ -42,5 +42,11 @@ rest of the adder, saturation and the write data fan-out, against the plan's 1.4
 mux is wider than the plan's because the placer spreads the accumulator file over about 700 by 260 um.
 A placement region for the file, which the plan asks for, is the next step.
 
+Macro interface paths on the same database (``r03_macro_paths.txt``), with each macro's clock pin
+taken 0.8 ns early as the plan sets it and the tree is to build it: the SRAM read path into the
+capture registers has +1.54 ns at the slow corner (5.47 ns clock to data out), the macro inputs have
++3.96 ns of setup, and their hold is +0.11 ns at the slow corner and +0.51 ns at the fast corner. These
+hold the plan's clock advance to its purpose; the tree itself has still to deliver it.
+
 What was not run: clock tree, hold repair, routing, extraction and any sign-off check beyond
 ``signoff run --early`` (lock, sdc, constrained and exceptions pass on this database in both modes).
