@@ -31,7 +31,10 @@ coverage:
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early build/flow/7_detail_place.odb --out build/signoff/early -j $(THREADS)
 
-ci: model-test check-cases bench mutants place check-floorplan check-floorplan-bad early
+CI_STEPS := model-test check-cases bench mutants place check-floorplan check-floorplan-bad early
+
+ci: $(CI_STEPS)
+	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
 signoff:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
