@@ -64,6 +64,18 @@ global and detailed routing, which no run has reached yet.
      - 1,149,617
      - r03_detail_place.rst
 
+   * - r04
+     - ca22112
+     - detailed placement, clean checkout through ``.ci/run`` (eight threads, 32 minutes in all)
+     - -0.063
+     - -2.97
+     - +0.014
+     - +0.088
+     - not run
+     - not run
+     - 1,149,617
+     - this table; it repeats r03 from an empty build folder
+
 The layout picture ``layout_placed.png`` is of r03. Flip-flops are coloured by unit (blue cell 0
 fingers, teal cell 1 fingers, red accumulator file, orange pilot unit, purple combiners, green
 sequencer, brown register file and ring node, yellow sample buffer and timing, dark grey memory pin
