@@ -63,7 +63,6 @@ global and detailed routing, which no run has reached yet.
      - not run
      - 1,149,617
      - r03_detail_place.rst
-
    * - r04
      - ca22112
      - detailed placement, clean checkout through ``.ci/run`` (eight threads, 32 minutes in all)
