@@ -4,11 +4,12 @@ SIGNOFF_CONFIG := signoff/gimpo_rake.toml
 FINGERS := $(shell sed -n 's/.*parameter *int *FINGERS *= *\([0-9]\).*/\1/p' rtl/gimpo_rake.sv | head -1)
 THREADS ?= 4
 
-.PHONY: all ci cases check-cases model-test bench mutants coverage early signoff clean
+.PHONY: all ci cases check-cases model-test bench mutants coverage early signoff own-checks check-final check-final-bad check-outline clean
 
 all: place
 
 -include flow/flow.mk
+-include checks/checks.mk
 
 cases:
 	$(PYTHON) model/gen_cases.py --fingers $(FINGERS)
@@ -31,12 +32,31 @@ coverage:
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early build/flow/7_detail_place.odb --out build/signoff/early -j $(THREADS)
 
-CI_STEPS := model-test check-cases bench mutants place check-floorplan check-floorplan-bad early
+CI_STEPS := model-test check-cases bench coverage mutants place check-floorplan check-floorplan-bad early
 
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
-signoff:
+# the project's own checks of the final layout
+check-final: $(FLOW_BUILD)/final.odb
+	$(PYTHON) flow/check_final.py $(FLOW_BUILD)/final.rpt $(FLOW_BUILD)/final.clock.rpt | tee $(FLOW_BUILD)/check_final.log
+
+# the check must fail on a report whose accumulator loop misses at the fast corner
+check-final-bad: $(FLOW_BUILD)/final.odb
+	sed -E 's/^(fast +setup +acc_loop +)[-0-9.]+/\1-0.250/' $(FLOW_BUILD)/final.rpt > $(FLOW_BUILD)/final_bad.rpt
+	! $(PYTHON) flow/check_final.py $(FLOW_BUILD)/final_bad.rpt $(FLOW_BUILD)/final.clock.rpt > $(FLOW_BUILD)/check_final_bad.log
+	grep -q "acc_loop setup at fast" $(FLOW_BUILD)/check_final_bad.log
+
+check-outline: $(FLOW_BUILD)/final.odb
+	FLOW_CHECK_DB=$< FLOW_CHECK_STAGE=final $(OPENROAD) flow/check_floorplan.tcl
+
+OWN_CHECKS := check-outline check-final check-final-bad check-scan check-scan-bad check-reset-x check-reset-x-bad
+
+own-checks: $(OWN_CHECKS)
+
+# everything from the sources to the GDS, the project's own checks, then the sign-off run
+signoff: final
+	-$(MAKE) -k own-checks 2>&1 | tee $(FLOW_BUILD)/own_checks.log
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
 
 clean:

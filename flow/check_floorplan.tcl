@@ -2,7 +2,7 @@ source $::env(FLOW_DIR)/setup.tcl
 read_db $::env(FLOW_CHECK_DB)
 set block [ord::get_db_block]
 read_constraints
-set placed [expr {$::env(FLOW_CHECK_STAGE) eq "placed"}]
+set placed [expr {$::env(FLOW_CHECK_STAGE) in {placed final}}]
 
 # a long run of misses of one kind prints its first few lines and a count
 set misses {}
@@ -29,6 +29,8 @@ proc overlaps {box x0 y0 x1 y1} {
 # targets
 set target_utilization 53.0
 set utilization_growth 7.0
+# the clock tree, hold buffers and antenna diodes add to the placed area
+set final_growth 12.0
 set min_halo 20.0
 set top_layer TopMetal1
 set core_chains 8
@@ -88,6 +90,9 @@ set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set keepout_core [expr {max(0.0, $keepout_x1 - [um [$core xMin]]) * max(0.0, [um [$core yMax]] - $keepout_y0)}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_area - $keepout_core)}]
 set highest [expr {$placed ? $target_utilization + $utilization_growth : $target_utilization + 0.5}]
+if {$::env(FLOW_CHECK_STAGE) eq "final"} {
+    set highest [expr {$target_utilization + $final_growth}]
+}
 if {$utilization < $target_utilization - 0.5 || $utilization > $highest} {
     miss [format "utilization is %.2f%%, outside %.1f to %.1f%%" $utilization [expr {$target_utilization - 0.5}] $highest]
 }

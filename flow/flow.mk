@@ -39,40 +39,97 @@ export FLOW_PLACE_DENSITY := 0.62
 export FLOW_MAX_UTILIZATION := 70
 export FLOW_MACRO_CLOCK_ADVANCE := 0.8
 
+# clock tree
+export FLOW_TRUNK_BUFFER := sg13g2_buf_16
+export FLOW_TRUNK_SPACING := 250
+export FLOW_CTS_BUFFERS := sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export FLOW_CTS_CLUSTER_DIAMETER := 60
+export FLOW_CTS_BUFFER_DISTANCE := 100
+export FLOW_SKEW_ROUNDS := 3
+export FLOW_SKEW_TOLERANCE := 0.04
+export FLOW_SKEW_STEP := 0.09
+export FLOW_SKEW_BUFFER := sg13g2_buf_4
+export FLOW_SETUP_MARGIN := 0.1
+export FLOW_HOLD_MARGIN := 0.1
+
+# routing
+export FLOW_CLOCK_LAYERS := Metal5-TopMetal1
+export FLOW_ADJUST_METAL2 := 0.65
+export FLOW_ADJUST_METAL3 := 0.5
+export FLOW_ADJUST_UPPER := 0.15
+export FLOW_ROUTE_ITERATIONS := 64
+
 # checks
 export FLOW_SYNC_FIRST_STAGES := *stage1*
 
 OPENROAD := openroad -no_init -no_splash -exit
 FLOW_SCRIPTS := flow/setup.tcl $(FLOW_SDC)
 
-.PHONY: synth floorplan place check-floorplan check-floorplan-bad picture
+.PHONY: synth floorplan place cts route final feed-points check-floorplan check-floorplan-bad picture
 
 synth: $(FLOW_BUILD)/synth.v
+cts: $(FLOW_BUILD)/8_cts.odb
+route: $(FLOW_BUILD)/10_detail_route.odb
+final: $(FLOW_BUILD)/final.odb
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
 place: $(FLOW_BUILD)/7_detail_place.odb check-floorplan
 
-$(FLOW_BUILD)/synth.v: flow/synth.tcl $(DESIGN) $(FLOW_FILES)
+# stage inputs
+# each stage depends on a stamp of its scripts' contents rather than on their dates
+STAMPS := $(FLOW_BUILD)/stamps
+inputs_synth := flow/synth.tcl $(DESIGN) $(FLOW_FILES)
+inputs_2_floorplan := flow/floorplan.tcl $(FLOW_SCRIPTS)
+inputs_3_scan := flow/scan.tcl $(FLOW_SCRIPTS)
+inputs_4_pdn := flow/pdn.tcl $(FLOW_SCRIPTS)
+inputs_5_global_place := flow/global_place.tcl $(FLOW_SCRIPTS)
+inputs_6_repair := flow/repair.tcl $(FLOW_SCRIPTS)
+inputs_7_detail_place := flow/detail_place.tcl $(FLOW_SCRIPTS)
+inputs_8_cts := flow/cts.tcl flow/clocks.tcl $(FLOW_SCRIPTS)
+inputs_9_global_route := flow/global_route.tcl flow/clocks.tcl $(FLOW_SCRIPTS)
+inputs_10_detail_route := flow/detail_route.tcl flow/clocks.tcl $(FLOW_SCRIPTS)
+inputs_final := flow/final.tcl flow/clocks.tcl flow/stream.py $(FLOW_SCRIPTS)
+
+.PHONY: FORCE
+FORCE:
+
+$(STAMPS)/%.inputs: FORCE
+	@flow/stamp.sh $@ $(inputs_$*)
+
+$(FLOW_BUILD)/synth.v: $(STAMPS)/synth.inputs
 	mkdir -p $(FLOW_BUILD)
 	TMPDIR=/tmp yosys -c flow/synth.tcl > $(FLOW_BUILD)/1_synth.log 2>&1 || (tail -20 $(FLOW_BUILD)/1_synth.log; exit 1)
 
-$(FLOW_BUILD)/2_floorplan.odb: $(FLOW_BUILD)/synth.v flow/floorplan.tcl $(FLOW_SCRIPTS)
+$(FLOW_BUILD)/2_floorplan.odb: $(FLOW_BUILD)/synth.v $(STAMPS)/2_floorplan.inputs
 	$(OPENROAD) flow/floorplan.tcl > $(FLOW_BUILD)/2_floorplan.log 2>&1 || (tail -20 $(FLOW_BUILD)/2_floorplan.log; exit 1)
 	FLOW_CHECK_DB=$@ FLOW_CHECK_STAGE=floorplan $(OPENROAD) flow/check_floorplan.tcl || (rm -f $@; exit 1)
 
-$(FLOW_BUILD)/3_scan.odb: $(FLOW_BUILD)/2_floorplan.odb flow/scan.tcl
+$(FLOW_BUILD)/3_scan.odb: $(FLOW_BUILD)/2_floorplan.odb $(STAMPS)/3_scan.inputs
 	$(OPENROAD) flow/scan.tcl > $(FLOW_BUILD)/3_scan.log 2>&1 || (tail -20 $(FLOW_BUILD)/3_scan.log; exit 1)
 
-$(FLOW_BUILD)/4_pdn.odb: $(FLOW_BUILD)/3_scan.odb flow/pdn.tcl
+$(FLOW_BUILD)/4_pdn.odb: $(FLOW_BUILD)/3_scan.odb $(STAMPS)/4_pdn.inputs
 	$(OPENROAD) flow/pdn.tcl > $(FLOW_BUILD)/4_pdn.log 2>&1 || (tail -20 $(FLOW_BUILD)/4_pdn.log; exit 1)
 
-$(FLOW_BUILD)/5_global_place.odb: $(FLOW_BUILD)/4_pdn.odb flow/global_place.tcl
+$(FLOW_BUILD)/5_global_place.odb: $(FLOW_BUILD)/4_pdn.odb $(STAMPS)/5_global_place.inputs
 	$(OPENROAD) flow/global_place.tcl > $(FLOW_BUILD)/5_global_place.log 2>&1 || (tail -20 $(FLOW_BUILD)/5_global_place.log; exit 1)
 
-$(FLOW_BUILD)/6_repair.odb: $(FLOW_BUILD)/5_global_place.odb flow/repair.tcl
+$(FLOW_BUILD)/6_repair.odb: $(FLOW_BUILD)/5_global_place.odb $(STAMPS)/6_repair.inputs
 	$(OPENROAD) flow/repair.tcl > $(FLOW_BUILD)/6_repair.log 2>&1 || (tail -20 $(FLOW_BUILD)/6_repair.log; exit 1)
 
-$(FLOW_BUILD)/7_detail_place.odb: $(FLOW_BUILD)/6_repair.odb flow/detail_place.tcl
+$(FLOW_BUILD)/7_detail_place.odb: $(FLOW_BUILD)/6_repair.odb $(STAMPS)/7_detail_place.inputs
 	$(OPENROAD) flow/detail_place.tcl > $(FLOW_BUILD)/7_detail_place.log 2>&1 || (tail -20 $(FLOW_BUILD)/7_detail_place.log; exit 1)
+
+$(FLOW_BUILD)/8_cts.odb: $(FLOW_BUILD)/7_detail_place.odb $(STAMPS)/8_cts.inputs
+	$(OPENROAD) flow/cts.tcl > $(FLOW_BUILD)/8_cts.log 2>&1 || (tail -20 $(FLOW_BUILD)/8_cts.log; exit 1)
+
+$(FLOW_BUILD)/9_global_route.odb: $(FLOW_BUILD)/8_cts.odb $(STAMPS)/9_global_route.inputs
+	$(OPENROAD) flow/global_route.tcl > $(FLOW_BUILD)/9_global_route.log 2>&1 || (tail -20 $(FLOW_BUILD)/9_global_route.log; exit 1)
+
+$(FLOW_BUILD)/10_detail_route.odb: $(FLOW_BUILD)/9_global_route.odb $(STAMPS)/10_detail_route.inputs
+	$(OPENROAD) flow/detail_route.tcl > $(FLOW_BUILD)/10_detail_route.log 2>&1 || (tail -20 $(FLOW_BUILD)/10_detail_route.log; exit 1)
+
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/10_detail_route.odb $(STAMPS)/final.inputs
+	$(OPENROAD) flow/final.tcl > $(FLOW_BUILD)/final.log 2>&1 || (tail -20 $(FLOW_BUILD)/final.log; exit 1)
+	STREAM_BUILD=$(FLOW_BUILD) STREAM_TOP=$(FLOW_TOP) STREAM_MACROS="$(FLOW_MACROS)" klayout -zz -r flow/stream.py > $(FLOW_BUILD)/stream.log 2>&1 || (tail -20 $(FLOW_BUILD)/stream.log; exit 1)
 
 check-floorplan: $(FLOW_BUILD)/7_detail_place.odb
 	FLOW_CHECK_DB=$< FLOW_CHECK_STAGE=placed $(OPENROAD) flow/check_floorplan.tcl
@@ -90,3 +147,7 @@ picture: $(FLOW_BUILD)/7_detail_place.odb
 	echo "read_db $<; write_def $(FLOW_BUILD)/7_detail_place.def" > $(FLOW_BUILD)/picture.tcl
 	$(OPENROAD) $(FLOW_BUILD)/picture.tcl > $(FLOW_BUILD)/picture.log 2>&1
 	PICTURE_DEF=$(FLOW_BUILD)/7_detail_place.def PICTURE_PNG=$(FLOW_BUILD)/layout_placed.png klayout -zz -r flow/picture.py
+
+# feed points of the static IR-drop analysis, from the power grid
+feed-points: $(FLOW_BUILD)/4_pdn.odb flow/feed_points.tcl
+	FEED_POINTS=signoff/feed_points.toml $(OPENROAD) flow/feed_points.tcl

@@ -33,6 +33,10 @@ proc chain_clock {index} {
     return ""
 }
 
+# chain ends
+# a scan output port moves with its chain's last flip-flop, whose net also feeds the logic, while a
+# scan input keeps its own net and the first flip-flops change sides, so that every port stays on the
+# net of its own name
 proc swap_ports {first second} {
     set first_term [$::block findBTerm $first]
     set second_term [$::block findBTerm $second]
@@ -44,11 +48,50 @@ proc swap_ports {first second} {
     $second_term connect $first_net
 }
 
+proc swap_loads {first second} {
+    set first_net [[$::block findBTerm $first] getNet]
+    set second_net [[$::block findBTerm $second] getNet]
+    set first_loads [$first_net getITerms]
+    set second_loads [$second_net getITerms]
+    foreach iterm $first_loads {
+        $iterm disconnect
+        $iterm connect $second_net
+    }
+    foreach iterm $second_loads {
+        $iterm disconnect
+        $iterm connect $first_net
+    }
+}
+
 for {set index 0} {$index < 8} {incr index} {
     if {[chain_clock $index] eq "ring_clk"} {
-        swap_ports "scan_in\[$index\]" "scan_in\[8\]"
+        swap_loads "scan_in\[$index\]" "scan_in\[8\]"
         swap_ports "scan_out\[$index\]" "scan_out\[8\]"
     }
+}
+
+# tied scan outputs
+# the netlist drove each scan output low until the chains were stitched, and those drivers now feed
+# nets without loads, named like the ports, which the written netlist would merge with them
+for {set index 0} {$index <= 8} {incr index} {
+    set net [$block findNet "scan_out\[$index\]"]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            error "net [$net getName] has a load"
+        }
+        set driver [$iterm getInst]
+        set input_net [[$driver findITerm A] getNet]
+        odb::dbInst_destroy $driver
+        if {[llength [$input_net getITerms]] == 1} {
+            set tie [[lindex [$input_net getITerms] 0] getInst]
+            odb::dbInst_destroy $tie
+            odb::dbNet_destroy $input_net
+        }
+    }
+    odb::dbNet_destroy $net
 }
 
 write_db $build/5_global_place.odb

@@ -1,4 +1,4 @@
-include = "signoff/gimpo_rake.limits.toml"
+include = ["signoff/gimpo_rake.limits.toml", "signoff/feed_points.toml"]
 design = "design.json"
 patience = 4
 
@@ -38,8 +38,13 @@ reason = "test_mode bypasses the reset synchronizers so that the tester controls
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["hs_req", "hs_ack", "core_rst_n"]
-reason = "four-phase request and acknowledge of the register ring handshake, and the core reset state seen by the ring node"
+from = ["hs_req", "hs_ack"]
+reason = "four-phase request and acknowledge of the register ring handshake"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_rst_core.released"]
+reason = "the released core reset reaches the ring node through a two-stage synchronizer, so that the ring answers with an error while the core is in reset"
 
 [[crossing]]
 scheme = "qualified"

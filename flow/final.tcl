@@ -1,0 +1,17 @@
+source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/clocks.tcl
+set ::clock_tree_built 1
+load_stage 10_detail_route
+set_propagated_clock [all_clocks]
+
+# the database, DEF and netlist are written before extraction, which drops the router's patches
+write_db $build/final.odb
+write_def $build/final.def
+write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $build/final.v
+
+# parasitics and timing on the extracted layout
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+write_spef $build/final.spef
+report_stage final
+report_clocks $build/final.clock.rpt

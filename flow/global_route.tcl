@@ -1,0 +1,46 @@
+source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/clocks.tcl
+set ::clock_tree_built 1
+load_stage 8_cts
+set_propagated_clock [all_clocks]
+
+# routing resources
+# Metal2 and Metal3 are kept lighter so that detailed routing has room at the pins, and the clock's
+# upper nets go on Metal5 and TopMetal1, horizontal and vertical, clear of the TopMetal1 straps
+set_global_routing_layer_adjustment Metal2 $::env(FLOW_ADJUST_METAL2)
+set_global_routing_layer_adjustment Metal3 $::env(FLOW_ADJUST_METAL3)
+set_global_routing_layer_adjustment Metal4-TopMetal1 $::env(FLOW_ADJUST_UPPER)
+set_routing_layers -signal $::env(FLOW_MIN_LAYER)-$::env(FLOW_MAX_LAYER) -clock $::env(FLOW_CLOCK_LAYERS)
+
+pin_access
+global_route -congestion_iterations 100 -congestion_report_file $build/9_congestion_first.rpt -verbose
+estimate_parasitics -global_routing
+report_stage 9_global_route_before_repair
+
+# repair on the routed estimates
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $::env(FLOW_SETUP_MARGIN) -repair_tns 100 \
+    -max_utilization $::env(FLOW_MAX_UTILIZATION)
+repair_timing -hold -hold_margin $::env(FLOW_HOLD_MARGIN) \
+    -max_utilization $::env(FLOW_MAX_UTILIZATION)
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/9_congestion_repair.rpt
+
+# antennas
+repair_antennas -ratio_margin 30 -iterations 5
+check_placement -verbose
+check_antennas -report_file $build/9_antennas.rpt
+
+# fill
+# fill cells only, since the decap cells break the Metal1 spacing rule; placed before detailed
+# routing they route clean
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+
+write_db $build/9_global_route.odb
+check_constrained
+estimate_parasitics -global_routing
+report_stage 9_global_route
+report_clocks $build/9_global_route.clock.rpt
