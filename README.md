@@ -50,16 +50,22 @@ and placement parasitics; the SRAM views are the kit's Liberty at the slow and f
 
 | Target | What it does |
 |---|---|
-| `make ci` | the test command that CI runs: model tests, case check, bench, mutants, flow through placement, floorplan check, early sign-off |
+| `make ci` | the test command that CI runs: model tests, case check, bench, coverage, mutants, flow through placement, floorplan check, early sign-off |
 | `make cases` | regenerates tests/cases from the reference model |
 | `make check-cases` | fails if the committed cases differ from the model's |
 | `make model-test` | the reference model's own tests |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make mutants`, `make coverage` | the mutant and coverage checks of `signoff` |
 | `make synth`, `make floorplan`, `make place` | the flow, one script per stage, databases in build/flow |
+| `make cts`, `make route`, `make final` | clock tree and its repair, global and detailed routing, and the final database, netlist, DEF, SPEF and GDS |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make early` | `signoff run --early` on the placed database |
-| `make signoff` | every check of `signoff` |
+| `make feed-points` | regenerates signoff/feed_points.toml, the IR-drop feed points, from the power grid |
+| `make own-checks` | the project's own checks of the final layout and their failing demonstrations: outline and scan chains (`check-outline`), accumulator loop slack at both corners and clock arrivals (`check-final`), scan shift simulation through every chain (`check-scan`), four-state reset simulation in Icarus (`check-reset-x`) |
+| `make signoff` | rebuilds everything to the GDS, runs the project's own checks, then every check of `signoff` |
+
+Stages are rebuilt when the contents of their scripts or sources change, not their dates, so a fresh
+checkout reuses a build folder whose inputs are the same.
 
 `build/` may be a link to a folder outside the checkout; every result is rebuilt from committed files.
 
