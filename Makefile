@@ -55,7 +55,7 @@ OWN_CHECKS := check-outline check-final check-final-bad check-scan check-scan-ba
 own-checks: $(OWN_CHECKS)
 
 # everything from the sources to the GDS, the project's own checks, then the sign-off run
-signoff: final
+signoff: final views
 	-$(MAKE) -k own-checks 2>&1 | tee $(FLOW_BUILD)/own_checks.log
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
 

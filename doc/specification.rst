@@ -612,3 +612,30 @@ macro to reach its Metal4 supply pins and meet the TopMetal1 straps above it. Th
 from horizontal TopMetal2 straps that cross it, one VDD and one VSS strap in every 150 um of height.
 Their crossings with the block's TopMetal1 straps are the feed points of the static IR-drop analysis,
 whose limit is 3% on each rail.
+
+Clock tree
+----------
+
+The clock enters on the north edge beside the keep-out. A trunk of six ``sg13g2_buf_16`` buffers,
+about 250 um apart, takes it along a horizontal leg just inside the north core edge and then down a
+vertical run, midway between two TopMetal1 straps, to the centre of the register loads. Global routing
+keeps the tree's upper nets on Metal5 (horizontal) and TopMetal1 (vertical), so the trunk never runs
+along a TopMetal1 strap.
+
+Below the trunk the tree builder makes the tree with at most eight sinks on a leaf, the kit's fanout
+limit, and with its own balancing of the clock gates' branches turned off. The flow then balances the
+tree from measured arrivals at the slow corner:
+
+* The 44 clock gates of the accumulator file hang from one branch of their own, a root buffer and one
+  buffer for each eight gates, so that the accumulator loop's launch and capture clocks share
+  everything down to that branch. The branch is hung from the tree net whose arrival brings the
+  file's registers to the mean arrival of the free registers.
+* Every other clock gate and every leaf buffer of the free tree whose registers arrive late against
+  that mean moves up the chain of buffers above it to the net that makes up the difference. Nothing
+  is delayed, since added tree delay costs more in on-chip variation than it gains in skew.
+* The seven macros hang from a branch of their own, a root buffer and one buffer each for the sample
+  buffer and the two halves of the east column, taken from the tree net that makes the macros' clock
+  pins lead the mean register arrival by 0.8 ns at the slow corner (DR-7).
+
+After the tree the constraints are read again, so that port budgets count from the mean register
+arrival, and timing is repaired for setup at the slow corner and for hold at the fast corner.

@@ -133,30 +133,13 @@ global_connect
 detailed_placement
 estimate_parasitics -placement
 
-# clock tree
-# the kit's fanout limit of 8 applies to clock buffers too, so leaves hold eight sinks at most
-foreach iterm $macro_pins {
-    unset_clock_latency [get_pins "[[$iterm getInst] getName]/A_CLK"]
-}
-clock_tree_synthesis -root_buf $::env(FLOW_TRUNK_BUFFER) \
-    -buf_list $::env(FLOW_CTS_BUFFERS) \
-    -sink_clustering_enable \
-    -sink_clustering_size 8 \
-    -sink_clustering_max_diameter $::env(FLOW_CTS_CLUSTER_DIAMETER) \
-    -distance_between_buffers $::env(FLOW_CTS_BUFFER_DISTANCE) \
-    -repair_clock_nets
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-
-# skew
-# the tree builder balances the clock gates' branches against the free registers by its own delay
-# estimates, which leave whole branches up to 0.3 ns early or late, and leaves next to the macros'
-# halos come out late as well. Each clock gate and each leaf buffer of the free tree is a node with
-# the registers below it. A late node moves up the chain of buffers above it to the net whose arrival
-# makes up the difference, and an early one gets buffers in front of it, until every node's
-# registers arrive near the mean of all registers at the slow corner.
+# clock nets
 proc pin_of {iterm} {
     return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+proc arrival {iterm} {
+    return [get_property [pin_of $iterm] arrival_max_rise]
 }
 
 proc net_driver {net} {
@@ -168,147 +151,118 @@ proc net_driver {net} {
     return ""
 }
 
+proc is_buffer {inst} {
+    return [string match sg13g2_buf_* [[$inst getMaster] getName]]
+}
+
 proc is_register_clock {iterm} {
     return [expr {[[$iterm getMTerm] getName] eq "CLK" &&
                   [string match sg13g2_*df* [[[$iterm getInst] getMaster] getName]]}]
 }
 
-proc branch_registers {net} {
-    set found {}
+# the nets below a net through buffers, and the register clock pins on them
+proc branch {net} {
+    set nets {}
+    set registers {}
     set pending [list $net]
     while {[llength $pending]} {
         set pending [lassign $pending current]
+        lappend nets $current
         foreach iterm [$current getITerms] {
             if {![$iterm isInputSignal]} {
                 continue
             }
-            set master_name [[[$iterm getInst] getMaster] getName]
-            if {[string match sg13g2_buf_* $master_name]} {
+            if {[is_buffer [$iterm getInst]]} {
                 set output [[[$iterm getInst] findITerm X] getNet]
                 if {$output ne "NULL"} {
                     lappend pending $output
                 }
             } elseif {[is_register_clock $iterm]} {
-                lappend found $iterm
+                lappend registers $iterm
             }
         }
     }
-    return $found
+    return [list $nets $registers]
 }
 
 proc mean_arrival {iterms} {
     set sum 0.0
     foreach iterm $iterms {
-        set sum [expr {$sum + [get_property [pin_of $iterm] arrival_max_rise]}]
+        set sum [expr {$sum + [arrival $iterm]}]
     }
     return [expr {$sum / [llength $iterms]}]
 }
 
-# {input iterm, registers} of every clock gate and every free leaf buffer
-proc skew_nodes {} {
-    set nodes {}
-    set gated_nets {}
+proc clock_gates {} {
+    set gates {}
     foreach inst [$::block getInsts] {
         if {[string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
-            set output [[$inst findITerm GCLK] getNet]
-            dict set nodes [$inst findITerm CLK] [branch_registers $output]
-            set pending [list $output]
-            while {[llength $pending]} {
-                set pending [lassign $pending current]
-                dict set gated_nets $current 1
-                foreach iterm [$current getITerms] {
-                    if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
-                        set next [[[$iterm getInst] findITerm X] getNet]
-                        if {$next ne "NULL"} {
-                            lappend pending $next
-                        }
-                    }
-                }
-            }
+            lappend gates $inst
         }
     }
-    foreach inst [$::block getInsts] {
-        if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || [string match clk_* [$inst getName]]} {
-            continue
-        }
-        set input [[$inst findITerm A] getNet]
-        set output [[$inst findITerm X] getNet]
-        if {$input eq "NULL" || $output eq "NULL" || [$output getSigType] ne "CLOCK" || [dict exists $gated_nets $input]} {
-            continue
-        }
-        set registers {}
-        foreach iterm [$output getITerms] {
-            if {[$iterm isInputSignal] && [is_register_clock $iterm]} {
-                lappend registers $iterm
-            }
-        }
-        if {[llength $registers]} {
-            dict set nodes [$inst findITerm A] $registers
-        }
-    }
-    return $nodes
+    return $gates
 }
 
-proc balance_skew {round} {
-    set nodes [skew_nodes]
-    set all {}
-    dict for {input registers} $nodes {
-        lappend all {*}$registers
-    }
-    set target [mean_arrival $all]
-    set tolerance $::env(FLOW_SKEW_TOLERANCE)
-    set step $::env(FLOW_SKEW_STEP)
-    set moved 0
-    set delayed 0
-    dict for {input registers} $nodes {
-        set late [expr {[mean_arrival $registers] - $target}]
-        set net [$input getNet]
-        set driver [net_driver $net]
-        if {$driver eq "" || abs($late) < $tolerance} {
-            continue
-        }
-        if {$late > 0} {
-            set start [get_property [pin_of $driver] arrival_max_rise]
-            set best $net
-            set best_error $late
-            while {[string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
-                set net [[[$driver getInst] findITerm A] getNet]
-                set driver [net_driver $net]
-                if {$driver eq ""} {
-                    break
-                }
-                set error [expr {abs($late - ($start - [get_property [pin_of $driver] arrival_max_rise]))}]
-                if {$error < $best_error} {
-                    set best $net
-                    set best_error $error
-                }
-            }
-            if {$best ne [$input getNet]} {
-                $input disconnect
-                $input connect $best
-                incr moved
-            }
-        } else {
-            set count [expr {min(4, int(round(-$late / $step)))}]
-            set box [[$input getInst] getBBox]
-            for {set index 0} {$index < $count} {incr index} {
-                set name "clkskew_${round}_${delayed}"
-                set master [$::db findMaster $::env(FLOW_SKEW_BUFFER)]
-                set inst [odb::dbInst_create $::block $master $name]
-                set output [odb::dbNet_create $::block $name]
-                $output setSigType CLOCK
-                [$inst findITerm A] connect [$input getNet]
-                [$inst findITerm X] connect $output
-                $input disconnect
-                $input connect $output
-                $inst setLocation [$box xMin] [$box yMin]
-                $inst setPlacementStatus PLACED
-                incr delayed
-            }
+proc gated_nets {} {
+    set found {}
+    foreach gate [clock_gates] {
+        foreach net [lindex [branch [[$gate findITerm GCLK] getNet]] 0] {
+            dict set found $net 1
         }
     }
-    puts [format "skew round %d: %d nodes around %.3f ns, %d moved up, %d buffers added" \
-              $round [dict size $nodes] $target $moved $delayed]
+    return $found
+}
+
+proc add_clock_buffer {name master_name x y input_net} {
+    set inst [odb::dbInst_create $::block [$::db findMaster $master_name] $name]
+    set output [odb::dbNet_create $::block $name]
+    $output setSigType CLOCK
+    [$inst findITerm A] connect $input_net
+    [$inst findITerm X] connect $output
+    $inst setLocation [dbu $x] [dbu $y]
+    $inst setPlacementStatus PLACED
+    return $output
+}
+
+proc centre {iterms} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $iterms {
+        set box [[$iterm getInst] getBBox]
+        set sum_x [expr {$sum_x + [mid_x $box]}]
+        set sum_y [expr {$sum_y + [mid_y $box]}]
+    }
+    return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
+}
+
+# groups of at most eight pins, by halving the set across its longer side
+proc groups_of_eight {iterms} {
+    if {[llength $iterms] <= 8} {
+        return [list $iterms]
+    }
+    set keyed {}
+    set xs {}
+    set ys {}
+    foreach iterm $iterms {
+        set box [[$iterm getInst] getBBox]
+        lappend keyed [list [mid_x $box] [mid_y $box] $iterm]
+        lappend xs [mid_x $box]
+        lappend ys [mid_y $box]
+    }
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set keyed [lsort -real -index [expr {$width >= $height ? 0 : 1}] $keyed]
+    # the first half takes a multiple of eight, so that no group is left short
+    set half [expr {8 * int(ceil([llength $iterms] / 16.0))}]
+    set first {}
+    set second {}
+    foreach item [lrange $keyed 0 [expr {$half - 1}]] {
+        lappend first [lindex $item 2]
+    }
+    foreach item [lrange $keyed $half end] {
+        lappend second [lindex $item 2]
+    }
+    return [concat [groups_of_eight $first] [groups_of_eight $second]]
 }
 
 proc remove_idle_buffers {} {
@@ -317,7 +271,7 @@ proc remove_idle_buffers {} {
     while {$again} {
         set again 0
         foreach inst [$::block getInsts] {
-            if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            if {![is_buffer $inst]} {
                 continue
             }
             set output [[$inst findITerm X] getNet]
@@ -335,139 +289,39 @@ proc remove_idle_buffers {} {
     return $removed
 }
 
-for {set round 0} {$round < $::env(FLOW_SKEW_ROUNDS)} {incr round} {
-    balance_skew $round
-    puts "[remove_idle_buffers] idle clock buffers removed"
+proc legalize {} {
     global_connect
     detailed_placement
     estimate_parasitics -placement
 }
 
-# macro clock
-# a root buffer at the end of the trunk feeds one buffer for the sample buffer and one for each
-# half of the east column. Starting from the trunk's last net, the tap moves up the trunk until the
-# macros lead the mean register arrival by the planned advance at the slow corner.
-proc register_mean {} {
-    set sum 0.0
-    set count 0
-    foreach pin [sta::all_registers -clock_pins] {
-        if {[get_name $pin] eq "A_CLK"} {
-            continue
-        }
-        if {[get_name [lindex [get_property $pin clocks] 0]] ne "clk"} {
-            continue
-        }
-        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-        incr count
-    }
-    return [expr {$sum / $count}]
-}
-
-proc macro_mean {} {
-    set sum 0.0
-    foreach iterm $::macro_pins {
-        set pin [get_pins "[[$iterm getInst] getName]/A_CLK"]
-        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-    }
-    return [expr {$sum / [llength $::macro_pins]}]
-}
-
-set groups [dict create sample {} east_north {} east_south {}]
-set column_x ""
-foreach iterm $macro_pins {
-    set inst [$iterm getInst]
-    set name [$inst getName]
-    if {[string match u_sample_buffer* $name]} {
-        dict lappend groups sample $iterm
-    } elseif {[string match u_bank_1_* $name] || [string match u_scch_1* $name]} {
-        dict lappend groups east_north $iterm
-    } else {
-        dict lappend groups east_south $iterm
-    }
-}
-
-set halo $::env(FLOW_MACRO_HALO)
-set root_x [expr {$run_x + 10.0}]
-set root_y $centre_y
-set macro_root [add_buffer clk_macro_root $::env(FLOW_TRUNK_BUFFER) $root_x $root_y [lindex $trunk_nets end] 0]
-
-dict for {group iterms} $groups {
-    set sum_x 0.0
-    set sum_y 0.0
-    set top 0.0
-    foreach iterm $iterms {
-        set box [[$iterm getInst] getBBox]
-        set sum_x [expr {$sum_x + [mid_x $box]}]
-        set sum_y [expr {$sum_y + [mid_y $box]}]
-        set top [expr {max($top, [um [$box yMax]])}]
-        set left [um [$box xMin]]
-    }
-    if {$group eq "sample"} {
-        set x [expr {$sum_x / [llength $iterms]}]
-        set y [expr {$top + $halo + 5.0}]
-    } else {
-        set x [expr {$left - $halo - 10.0}]
-        set y [expr {$sum_y / [llength $iterms]}]
-    }
-    set master [$db findMaster $::env(FLOW_TRUNK_BUFFER)]
-    set inst [odb::dbInst_create $block $master clk_macro_$group]
-    set net [odb::dbNet_create $block clk_macro_$group]
-    $net setSigType CLOCK
-    [$inst findITerm A] connect $macro_root
-    [$inst findITerm X] connect $net
-    foreach iterm $iterms {
-        $iterm connect $net
-    }
-    $inst setLocation [dbu $x] [dbu $y]
-    $inst setPlacementStatus PLACED
-}
-global_connect
-detailed_placement
-estimate_parasitics -placement
-
-# macro tap
-# the macro branch hangs from the tree net whose arrival at the slow corner lets the macros lead the
-# mean register arrival by the planned advance, nearest the trunk's end among equals. The branch's own
-# delay is measured from the trunk's end first, and the choice is made again once with the delay
-# measured from the chosen net.
-proc driver_arrival {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
-        }
-    }
-    return ""
-}
-
-proc choose_tap {target root_x root_y} {
+# the tree net, outside every gated branch and the project's own branches, whose arrival is
+# nearest the target, with nets near the given point preferred among equals
+proc choose_tap {target x y} {
+    set gated [gated_nets]
     set best ""
     set best_cost ""
     foreach net [$::block getNets] {
-        if {[$net getSigType] ne "CLOCK" || [string match clk_macro* [$net getName]]} {
+        if {[$net getSigType] ne "CLOCK" || [dict exists $gated $net] ||
+            [string match clk_acc* [$net getName]] || [string match clk_macro* [$net getName]]} {
             continue
         }
-        set driver ""
+        set driver [net_driver $net]
+        if {$driver eq "" || ![is_buffer [$driver getInst]]} {
+            continue
+        }
         set feeds_buffer 0
         foreach iterm [$net getITerms] {
-            set master_name [[[$iterm getInst] getMaster] getName]
-            if {[$iterm isOutputSignal]} {
-                if {[string match sg13g2_buf_* $master_name]} {
-                    set driver $iterm
-                }
-            } elseif {[string match sg13g2_buf_* $master_name]} {
+            if {[$iterm isInputSignal] && [is_buffer [$iterm getInst]]} {
                 set feeds_buffer 1
             }
         }
-        if {$driver eq "" || !$feeds_buffer} {
-            continue
-        }
-        set arrival [driver_arrival $net]
-        if {$arrival eq "" || [get_name [lindex [get_property [get_pins "[[$driver getInst] getName]/X"] clocks] 0]] ne "clk"} {
+        if {!$feeds_buffer || [get_name [lindex [get_property [pin_of $driver] clocks] 0]] ne "clk"} {
             continue
         }
         set box [[$driver getInst] getBBox]
-        set distance [expr {abs([mid_x $box] - $root_x) + abs([mid_y $box] - $root_y)}]
-        set cost [expr {abs($arrival - $target) + 0.0002 * $distance}]
+        set distance [expr {abs([mid_x $box] - $x) + abs([mid_y $box] - $y)}]
+        set cost [expr {abs([arrival $driver] - $target) + 0.0002 * $distance}]
         if {$best_cost eq "" || $cost < $best_cost} {
             set best_cost $cost
             set best $net
@@ -476,30 +330,266 @@ proc choose_tap {target root_x root_y} {
     return $best
 }
 
-set advance $::env(FLOW_MACRO_CLOCK_ADVANCE)
-set root_inst [$block findInst clk_macro_root]
-set root_iterm [$root_inst findITerm A]
-for {set round 0} {$round < 3} {incr round} {
-    set tap_net [$root_iterm getNet]
-    set lead [expr {[register_mean] - [macro_mean]}]
-    puts [format "macro branch on %s: macros lead the registers by %.3f ns" [$tap_net getName] $lead]
-    if {$round == 2 || abs($lead - $advance) < 0.1} {
-        break
+# moves a branch's root to the tree net that brings its registers' mean arrival to the target
+proc hang_branch {root_iterm registers target} {
+    set net [$root_iterm getNet]
+    set driver [net_driver $net]
+    set shift [expr {$target - [mean_arrival $registers]}]
+    set box [[$root_iterm getInst] getBBox]
+    set tap [choose_tap [expr {[arrival $driver] + $shift}] [mid_x $box] [mid_y $box]]
+    if {$tap ne "" && $tap ne $net} {
+        $root_iterm disconnect
+        $root_iterm connect $tap
     }
-    set branch [expr {[macro_mean] - [driver_arrival $tap_net]}]
-    set target [expr {[register_mean] - $advance - $branch}]
-    set tap_net [choose_tap $target $root_x $root_y]
-    $root_iterm disconnect
-    $root_iterm connect $tap_net
-    foreach iterm [$tap_net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set box [[$iterm getInst] getBBox]
+    return $shift
+}
+
+# clock tree
+# the kit's fanout limit of 8 applies to clock buffers too, so leaves hold eight sinks at most. The
+# builder's own balancing of the clock gates' branches strings up to a dozen delay buffers above a
+# gate from its delay estimates and still misses by several tenths of a nanosecond, so it is left
+# out and the branches are balanced below from their measured arrivals.
+foreach iterm $macro_pins {
+    unset_clock_latency [get_pins "[[$iterm getInst] getName]/A_CLK"]
+}
+clock_tree_synthesis -root_buf $::env(FLOW_TRUNK_BUFFER) \
+    -buf_list $::env(FLOW_CTS_BUFFERS) \
+    -sink_clustering_enable \
+    -sink_clustering_size 8 \
+    -sink_clustering_max_diameter $::env(FLOW_CTS_CLUSTER_DIAMETER) \
+    -distance_between_buffers $::env(FLOW_CTS_BUFFER_DISTANCE) \
+    {*}[expr {$::env(FLOW_CTS_INSERTION_DELAY) ? {} : {-no_insertion_delay}}] \
+    -repair_clock_nets
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# accumulator file clock
+# the accumulator loop runs from any entry to any other, so the entries' clock gates share one
+# branch, in which a root buffer feeds one buffer for each eight gates. The clock paths that the
+# loop's launch and capture do not share then start at that branch and are alike for every entry.
+# Each gate keeps the tree that the builder gave it, or, when asked, drives one buffer for each
+# eight of its registers in its place.
+set acc_gates {}
+set acc_registers {}
+if {$::env(FLOW_ACC_BRANCH)} {
+    foreach gate [clock_gates] {
+        if {[string match $::env(FLOW_ACC_GATES) [$gate getName]]} {
+            lappend acc_gates $gate
         }
     }
-    $root_inst setPlacementStatus PLACED
-    $root_inst setLocation [ord::microns_to_dbu [mid_x $box]] [ord::microns_to_dbu [mid_y $box]]
-    detailed_placement
-    estimate_parasitics -placement
+    set acc_registers {}
+    set index 0
+    foreach gate $acc_gates {
+        set gated [[$gate findITerm GCLK] getNet]
+        lassign [branch $gated] nets registers
+        lappend acc_registers {*}$registers
+        if {!$::env(FLOW_ACC_FLATTEN)} {
+            continue
+        }
+        foreach iterm $registers {
+            $iterm disconnect
+        }
+        foreach net $nets {
+            if {$net eq $gated} {
+                continue
+            }
+            set driver [net_driver $net]
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal] && [is_buffer [$iterm getInst]] &&
+                    [[[$iterm getInst] findITerm X] getNet] eq "NULL"} {
+                    odb::dbInst_destroy [$iterm getInst]
+                }
+            }
+            odb::dbInst_destroy [$driver getInst]
+            odb::dbNet_destroy $net
+        }
+        foreach iterm [$gated getITerms] {
+            if {[$iterm isInputSignal]} {
+                odb::dbInst_destroy [$iterm getInst]
+            }
+        }
+        foreach group [groups_of_eight $registers] {
+            set output [add_clock_buffer clk_acc_leaf_$index $::env(FLOW_ACC_LEAF_BUFFER) {*}[centre $group] $gated]
+            foreach iterm $group {
+                $iterm connect $output
+            }
+            incr index
+        }
+    }
+
+    set gate_pins {}
+    foreach gate $acc_gates {
+        set iterm [$gate findITerm CLK]
+        $iterm disconnect
+        lappend gate_pins $iterm
+    }
+    set acc_root [add_clock_buffer clk_acc_root $::env(FLOW_ACC_ROOT_BUFFER) {*}[centre $gate_pins] [lindex $trunk_nets end]]
+    set index 0
+    foreach group [groups_of_eight $gate_pins] {
+        set output [add_clock_buffer clk_acc_$index $::env(FLOW_ACC_ROOT_BUFFER) {*}[centre $group] $acc_root]
+        foreach iterm $group {
+            $iterm connect $output
+        }
+        incr index
+    }
+    remove_idle_buffers
+    legalize
+    puts [format "accumulator file: %d gates in %d groups, %d registers" [llength $acc_gates] $index [llength $acc_registers]]
+}
+
+# skew
+# without the builder's balancing, a clock gate's registers arrive later than the free registers by
+# the gate and the tree below it, and leaves next to the macros' halos come out late as well. Each
+# clock gate and each leaf buffer of the free tree is a node with the registers below it, and a node
+# whose registers arrive late against the mean of the free registers moves up the chain of buffers
+# above it to the net whose arrival makes up the difference. Early nodes are left as they are, since
+# delay added to the tree costs more in on-chip variation than it gains in skew. The accumulator
+# file's branch, when it is built, is then hung where its registers meet the same mean.
+proc skew_nodes {} {
+    set nodes {}
+    set gated [gated_nets]
+    foreach gate [clock_gates] {
+        if {!$::env(FLOW_ACC_BRANCH) || ![string match $::env(FLOW_ACC_GATES) [$gate getName]]} {
+            dict set nodes [$gate findITerm CLK] [lindex [branch [[$gate findITerm GCLK] getNet]] 1]
+        }
+    }
+    foreach inst [$::block getInsts] {
+        if {![is_buffer $inst] || [string match clk_* [$inst getName]]} {
+            continue
+        }
+        set input [[$inst findITerm A] getNet]
+        set output [[$inst findITerm X] getNet]
+        if {$input eq "NULL" || $output eq "NULL" || [$output getSigType] ne "CLOCK" || [dict exists $gated $input]} {
+            continue
+        }
+        set registers {}
+        foreach iterm [$output getITerms] {
+            if {[$iterm isInputSignal] && [is_register_clock $iterm]} {
+                lappend registers $iterm
+            }
+        }
+        if {[llength $registers] && [get_name [lindex [get_property [pin_of [lindex $registers 0]] clocks] 0]] eq "clk"} {
+            dict set nodes [$inst findITerm A] $registers
+        }
+    }
+    return $nodes
+}
+
+proc balance_skew {round target} {
+    set nodes [skew_nodes]
+    set moved 0
+    dict for {input registers} $nodes {
+        set late [expr {[mean_arrival $registers] - $target}]
+        set net [$input getNet]
+        set driver [net_driver $net]
+        if {$driver eq "" || $late < $::env(FLOW_SKEW_TOLERANCE)} {
+            continue
+        }
+        set start [arrival $driver]
+        set best $net
+        set best_error $late
+        while {[is_buffer [$driver getInst]]} {
+            set net [[[$driver getInst] findITerm A] getNet]
+            set driver [net_driver $net]
+            if {$driver eq ""} {
+                break
+            }
+            set error [expr {abs($late - ($start - [arrival $driver]))}]
+            if {$error < $best_error} {
+                set best $net
+                set best_error $error
+            }
+        }
+        if {$best ne [$input getNet]} {
+            $input disconnect
+            $input connect $best
+            incr moved
+        }
+    }
+    puts [format "skew round %d: %d nodes against %.3f ns, %d moved up" $round [dict size $nodes] $target $moved]
+}
+
+proc free_registers {} {
+    set gated {}
+    foreach gate [clock_gates] {
+        foreach iterm [lindex [branch [[$gate findITerm GCLK] getNet]] 1] {
+            dict set gated $iterm 1
+        }
+    }
+    set found {}
+    dict for {input registers} [skew_nodes] {
+        foreach iterm $registers {
+            if {![dict exists $gated $iterm]} {
+                lappend found $iterm
+            }
+        }
+    }
+    return $found
+}
+
+set target [mean_arrival [free_registers]]
+for {set round 0} {$round < $::env(FLOW_SKEW_ROUNDS)} {incr round} {
+    balance_skew $round $target
+    puts "[remove_idle_buffers] idle clock buffers removed"
+    legalize
+    if {$::env(FLOW_ACC_BRANCH)} {
+        set shift [hang_branch [[$block findInst clk_acc_root] findITerm A] $acc_registers [mean_arrival [free_registers]]]
+        puts [format "accumulator file branch on %s, %+.3f ns from the mean" \
+                  [[[[$block findInst clk_acc_root] findITerm A] getNet] getName] [expr {-$shift}]]
+        legalize
+    }
+}
+
+# macro clock
+# a root buffer feeds one buffer for the sample buffer and one for each half of the east column,
+# and the branch hangs where the macros lead the mean register arrival by the planned advance at the
+# slow corner
+set macro_groups [dict create sample {} east_north {} east_south {}]
+foreach iterm $macro_pins {
+    set name [[$iterm getInst] getName]
+    if {[string match u_sample_buffer* $name]} {
+        dict lappend macro_groups sample $iterm
+    } elseif {[string match u_bank_1_* $name] || [string match u_scch_1* $name]} {
+        dict lappend macro_groups east_north $iterm
+    } else {
+        dict lappend macro_groups east_south $iterm
+    }
+}
+
+set halo $::env(FLOW_MACRO_HALO)
+set macro_root [add_clock_buffer clk_macro_root $::env(FLOW_TRUNK_BUFFER) [expr {$run_x + 10.0}] $centre_y \
+                    [lindex $trunk_nets end]]
+dict for {group iterms} $macro_groups {
+    set top 0.0
+    foreach iterm $iterms {
+        set box [[$iterm getInst] getBBox]
+        set top [expr {max($top, [um [$box yMax]])}]
+        set left [um [$box xMin]]
+    }
+    lassign [centre $iterms] x y
+    if {$group eq "sample"} {
+        set y [expr {$top + $halo + 5.0}]
+    } else {
+        set x [expr {$left - $halo - 10.0}]
+    }
+    set output [add_clock_buffer clk_macro_$group $::env(FLOW_TRUNK_BUFFER) $x $y $macro_root]
+    foreach iterm $iterms {
+        $iterm connect $output
+    }
+}
+legalize
+
+set macro_root_pin [[$block findInst clk_macro_root] findITerm A]
+set advance $::env(FLOW_MACRO_CLOCK_ADVANCE)
+for {set round 0} {$round < 3} {incr round} {
+    set registers [concat [free_registers] $acc_registers]
+    set lead [expr {[mean_arrival $registers] - [mean_arrival $macro_pins]}]
+    puts [format "macro branch on %s: macros lead the registers by %.3f ns" [[$macro_root_pin getNet] getName] $lead]
+    if {abs($lead - $advance) < 0.1} {
+        break
+    }
+    hang_branch $macro_root_pin $macro_pins [expr {[mean_arrival $registers] - $advance}]
+    legalize
 }
 
 # constraints on the built tree

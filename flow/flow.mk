@@ -36,6 +36,7 @@ export FLOW_STRAP_OFFSET := 13.6
 
 # placement
 export FLOW_PLACE_DENSITY := 0.62
+export FLOW_ACC_DENSITY := 0.3
 export FLOW_MAX_UTILIZATION := 70
 export FLOW_MACRO_CLOCK_ADVANCE := 0.8
 
@@ -45,10 +46,14 @@ export FLOW_TRUNK_SPACING := 250
 export FLOW_CTS_BUFFERS := sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export FLOW_CTS_CLUSTER_DIAMETER := 60
 export FLOW_CTS_BUFFER_DISTANCE := 100
+export FLOW_CTS_INSERTION_DELAY := 0
+export FLOW_ACC_BRANCH := 1
+export FLOW_ACC_FLATTEN := 0
+export FLOW_ACC_GATES := u_acc.*u_gate.u_cell
+export FLOW_ACC_ROOT_BUFFER := sg13g2_buf_16
+export FLOW_ACC_LEAF_BUFFER := sg13g2_buf_8
 export FLOW_SKEW_ROUNDS := 3
 export FLOW_SKEW_TOLERANCE := 0.04
-export FLOW_SKEW_STEP := 0.09
-export FLOW_SKEW_BUFFER := sg13g2_buf_4
 export FLOW_SETUP_MARGIN := 0.1
 export FLOW_HOLD_MARGIN := 0.1
 
@@ -65,7 +70,7 @@ export FLOW_SYNC_FIRST_STAGES := *stage1*
 OPENROAD := openroad -no_init -no_splash -exit
 FLOW_SCRIPTS := flow/setup.tcl $(FLOW_SDC)
 
-.PHONY: synth floorplan place cts route final feed-points check-floorplan check-floorplan-bad picture
+.PHONY: synth floorplan place cts route final views feed-points check-floorplan check-floorplan-bad picture
 
 synth: $(FLOW_BUILD)/synth.v
 cts: $(FLOW_BUILD)/8_cts.odb
@@ -130,6 +135,16 @@ $(FLOW_BUILD)/10_detail_route.odb: $(FLOW_BUILD)/9_global_route.odb $(STAMPS)/10
 $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/10_detail_route.odb $(STAMPS)/final.inputs
 	$(OPENROAD) flow/final.tcl > $(FLOW_BUILD)/final.log 2>&1 || (tail -20 $(FLOW_BUILD)/final.log; exit 1)
 	STREAM_BUILD=$(FLOW_BUILD) STREAM_TOP=$(FLOW_TOP) STREAM_MACROS="$(FLOW_MACROS)" klayout -zz -r flow/stream.py > $(FLOW_BUILD)/stream.log 2>&1 || (tail -20 $(FLOW_BUILD)/stream.log; exit 1)
+
+# hand-off views: GDS, LEF, Liberty at both corners, netlist, SPEF and SDC
+views: $(FLOW_BUILD)/final.odb flow/views.tcl
+	VIEW_CORNER=slow $(OPENROAD) flow/views.tcl > $(FLOW_BUILD)/views_slow.log 2>&1 || (tail -20 $(FLOW_BUILD)/views_slow.log; exit 1)
+	VIEW_CORNER=fast $(OPENROAD) flow/views.tcl > $(FLOW_BUILD)/views_fast.log 2>&1 || (tail -20 $(FLOW_BUILD)/views_fast.log; exit 1)
+	cp $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/views/$(FLOW_TOP).gds
+	cp $(FLOW_BUILD)/final.v $(FLOW_BUILD)/views/$(FLOW_TOP).v
+	cp $(FLOW_BUILD)/final.spef $(FLOW_BUILD)/views/$(FLOW_TOP).spef
+	cp $(FLOW_SDC) $(FLOW_BUILD)/views/$(FLOW_TOP).sdc
+	ls $(FLOW_BUILD)/views
 
 check-floorplan: $(FLOW_BUILD)/7_detail_place.odb
 	FLOW_CHECK_DB=$< FLOW_CHECK_STAGE=placed $(OPENROAD) flow/check_floorplan.tcl

@@ -1,5 +1,11 @@
 source $::env(FLOW_DIR)/setup.tcl
 load_stage 5_global_place
+
+# tie cells
+# one tie cell for each constant pin, placed beside it, in place of the single tie cell of each kind
+# that synthesis shares across the die
+repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
+repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
 estimate_parasitics -placement
 
 # port buffers

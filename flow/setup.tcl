@@ -33,8 +33,9 @@ proc set_layers {} {
 # constraints
 # the flow reads the functional constraints with scan_en and test_mode left free, so that the shift
 # paths and the test muxes are timed and repaired too, and scan_en and the scan inputs then arrive
-# with the core clock edge. The macros' clock pins are given the early arrival that the clock tree will build, so the
-# read and hold budgets at the pins come out right before the tree exists.
+# with their clock's edge, at the mean register arrival once the tree is built. Before the tree, the
+# macros' clock pins are given the early arrival that it will build, so that the read and hold
+# budgets at the pins come out right.
 proc read_constraints {} {
     utl::teeStringBegin
     read_sdc $::env(FLOW_SDC)
@@ -43,7 +44,15 @@ proc read_constraints {} {
         error "the constraints name objects that do not exist"
     }
     unset_case_analysis [get_ports {scan_en test_mode}]
-    set_input_delay 0.0 -clock clk [get_ports {scan_en scan_in[*]}]
+    if {[info exists ::clock_tree_built]} {
+        set core_arrival [at_mean_arrival clk]
+        set ring_arrival [at_mean_arrival ring_clk]
+    } else {
+        set core_arrival {-clock clk}
+        set ring_arrival {-clock ring_clk}
+    }
+    set_input_delay 0.0 {*}$core_arrival [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+    set_input_delay 0.0 {*}$ring_arrival [get_ports {scan_in[8]}]
     set macro_clocks {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {[[$inst getMaster] isBlock]} {
