@@ -43,3 +43,15 @@ proc report_clocks {file} {
     }
     close $report
 }
+
+# constraints once the tree is built
+# scan_en is held at a constant in every sign-off mode, so the flow times it only to have it buffered
+# and keeps it at the ideal clock edge: counted from the mean register arrival, the enable's
+# distribution to the ring node's flip-flops would read as a crossing of 9 ns
+proc read_tree_constraints {} {
+    set ::clock_tree_built 1
+    read_constraints
+    set_input_delay 0.0 -clock clk [get_ports scan_en]
+    set_false_path -hold -from [get_ports scan_en]
+    set_propagated_clock [all_clocks]
+}

@@ -594,8 +594,7 @@ for {set round 0} {$round < 3} {incr round} {
 
 # constraints on the built tree
 # port budgets now count from the mean arrival at the registers
-set ::clock_tree_built 1
-read_constraints
+read_tree_constraints
 foreach iterm $macro_pins {
     unset_clock_latency [get_pins "[[$iterm getInst] getName]/A_CLK"]
 }

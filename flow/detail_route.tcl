@@ -2,7 +2,7 @@ source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/clocks.tcl
 set ::clock_tree_built 1
 load_stage 9_global_route
-set_propagated_clock [all_clocks]
+read_tree_constraints
 
 # detailed routing
 detailed_route -bottom_routing_layer $::env(FLOW_MIN_LAYER) -top_routing_layer $::env(FLOW_MAX_LAYER) \

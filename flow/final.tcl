@@ -2,7 +2,7 @@ source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/clocks.tcl
 set ::clock_tree_built 1
 load_stage 10_detail_route
-set_propagated_clock [all_clocks]
+read_tree_constraints
 
 # the database, DEF and netlist are written before extraction, which drops the router's patches
 write_db $build/final.odb

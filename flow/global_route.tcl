@@ -2,7 +2,7 @@ source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/clocks.tcl
 set ::clock_tree_built 1
 load_stage 8_cts
-set_propagated_clock [all_clocks]
+read_tree_constraints
 
 # routing resources
 # Metal2 and Metal3 are kept lighter so that detailed routing has room at the pins, and the clock's
