@@ -193,3 +193,25 @@ Findings during implementation
      - minor
      - Fields hold the last record while valid is low, 0 after reset.
      - bench check on every run
+   * - IR-5
+     - The placer spread the accumulator file over about 800 by 250 um, so each entry's gated clock
+       tree had its own depth and load, and the accumulator loop lost 1.1 to 1.4 ns between placement
+       with ideal clocks and the built tree.
+     - serious
+     - The file's flip-flops are placed as a bit-sliced array and held while the rest is placed
+       around them, and the entries' clock gates share one branch of the tree.
+     - ``runs/r05_clock_tree.rst``; the routed run (``runs/r06_first_full_pass.rst``)
+   * - IR-6
+     - Synthesis shares one tie cell of each kind across the die: the tie-high cell drove 1,071 pins,
+       against the kit's fanout limit of 8.
+     - minor
+     - Each constant pin gets its own tie cell beside it before repair.
+     - sign-off ``electrical`` in the routed run
+   * - IR-7
+     - After scan stitching, the ring chain's swapped scan ports and the scan outputs' old tie drivers
+       left nets named like the ports, which the written netlist merged with them (undriven and
+       fighting drivers on ``scan_in`` and ``scan_out``).
+     - serious
+     - The ring chain's first flip-flops change nets instead of the ports, and the old drivers are
+       removed.
+     - sign-off ``structure``; ``check-scan`` on the final netlist

@@ -4,6 +4,18 @@ set ::clock_tree_built 1
 load_stage 10_detail_route
 read_tree_constraints
 
+# names
+# the clock stage names each net of its own after the buffer that drives it, and a Verilog netlist
+# keeps instances and nets in one name space, so those nets take a suffix
+set renamed 0
+foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+        $net rename "[$net getName]_net"
+        incr renamed
+    }
+}
+puts "$renamed nets renamed"
+
 # the database, DEF and netlist are written before extraction, which drops the router's patches
 write_db $build/final.odb
 write_def $build/final.def

@@ -58,9 +58,9 @@ export FLOW_SETUP_MARGIN := 0.1
 export FLOW_HOLD_MARGIN := 0.1
 
 # routing
-export FLOW_CLOCK_LAYERS := Metal5-TopMetal1
-export FLOW_ADJUST_METAL2 := 0.65
-export FLOW_ADJUST_METAL3 := 0.5
+export FLOW_CLOCK_LAYERS := Metal4-TopMetal1
+export FLOW_ADJUST_METAL2 := 0.4
+export FLOW_ADJUST_METAL3 := 0.3
 export FLOW_ADJUST_UPPER := 0.15
 export FLOW_ROUTE_ITERATIONS := 64
 
@@ -70,7 +70,7 @@ export FLOW_SYNC_FIRST_STAGES := *stage1*
 OPENROAD := openroad -no_init -no_splash -exit
 FLOW_SCRIPTS := flow/setup.tcl $(FLOW_SDC)
 
-.PHONY: synth floorplan place cts route final views feed-points check-floorplan check-floorplan-bad picture
+.PHONY: synth floorplan place cts route final views feed-points check-floorplan check-floorplan-bad picture picture-routed
 
 synth: $(FLOW_BUILD)/synth.v
 cts: $(FLOW_BUILD)/8_cts.odb
@@ -166,3 +166,7 @@ picture: $(FLOW_BUILD)/7_detail_place.odb
 # feed points of the static IR-drop analysis, from the power grid
 feed-points: $(FLOW_BUILD)/4_pdn.odb flow/feed_points.tcl
 	FEED_POINTS=signoff/feed_points.toml $(OPENROAD) flow/feed_points.tcl
+
+# layout picture of the routed design, routing layers only
+picture-routed: $(FLOW_BUILD)/final.odb
+	PICTURE_GDS=$(FLOW_BUILD)/final.gds PICTURE_PNG=$(FLOW_BUILD)/layout_routed.png klayout -zz -r flow/picture_routed.py
