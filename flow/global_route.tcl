@@ -21,12 +21,10 @@ estimate_parasitics -global_routing
 report_stage 9_global_route_before_repair
 
 # repair on the routed estimates
+# electrical and hold repair only: setup repair by sizing made no step in 25 minutes on the first
+# full pass, whose setup misses are left to an ECO on the routed database
 global_route -start_incremental
 repair_design
-# setup repair sizes cells only here, since with buffering it strung thirty rebuffer cells in a row
-# onto an accumulator loop path after the tree
-repair_timing -setup -setup_margin $::env(FLOW_SETUP_MARGIN) -repair_tns 100 -skip_buffering \
-    -max_utilization $::env(FLOW_MAX_UTILIZATION)
 repair_timing -hold -hold_margin $::env(FLOW_HOLD_MARGIN) \
     -max_utilization $::env(FLOW_MAX_UTILIZATION)
 detailed_placement

@@ -1,0 +1,85 @@
+r06: first full pass
+====================
+
+The flow from synthesis to the GDS at commit 32110c4 (RTL commit a457257), eight threads, run by
+``make final THREADS=8`` in stages, with the accumulator file placed as a bit-sliced array and the
+clock tree of ``flow/cts.tcl`` (trunk, accumulator branch, late nodes moved up, macro branch, the tree
+builder's own balancing off). Stages 5 to 8 ran at commits f3acada and f2848de, whose stage scripts
+are the same as 32110c4's.
+
+Placement
+---------
+
+.. code-block:: text
+
+   corner   check      group       wns_ns     tns_ns      (7_detail_place.rpt)
+   slow     setup      all         -0.006     -0.030
+   slow     setup      acc_loop     0.229      0.000
+   slow     hold       all          0.139      0.000
+   fast     hold       all          0.087      0.000
+   utilization_pct    55.74
+
+Clock tree
+----------
+
+.. code-block:: text
+
+   corner   check      group       wns_ns     tns_ns      (8_cts.rpt, after repair)
+   slow     setup      all         -0.728   -122.725
+   slow     setup      acc_loop     -0.549    -20.122
+   slow     hold       all          0.167      0.000
+   fast     setup      all          2.619      0.000
+   fast     hold       all          0.098      0.000
+   fast     hold       acc_loop      0.099      0.000
+   cells              62515
+   utilization_pct    60.57
+
+   clock     corner registers    min_ns   mean_ns    max_ns   skew_ns   (8_cts.clock.rpt)
+   clk       slow       10719     2.782     3.183     3.490     0.708
+   clk       fast       10719     1.235     1.429     1.678     0.443
+   ring_clk  slow          90     0.649     0.657     0.688     0.039
+   ring_clk  fast          90     0.265     0.270     0.287     0.022
+
+The trunk has six buffers over 1,337 um. The accumulator file's 44 gates hang from one branch, and the
+macros lead the mean register arrival by 0.67 to 0.87 ns at the slow corner (0.13 to 0.27 ns at the
+fast corner). Before repair the accumulator loop had -0.297 ns and the whole design -0.695 ns. Setup
+repair (buffering allowed) brought its own estimate to -0.179 ns, and hold repair added 1,385 buffers,
+among them the SRAM inputs that missed hold by up to 0.333 ns at the fast corner. After legalization
+the stage reports -0.728 ns: the worst accumulator path now runs through a string of thirty
+``rebuffer`` cells (``sg13g2_buf_1``, 3.3 ns) that setup repair put on a net which the loop shares with
+another path. The design has 459 rebuffer cells in all. The next run should remove those strings and
+repair by sizing only, which is what the detailed placement and global route stages already do.
+
+The placement picture (``layout_placed.png``, this run) shows the accumulator file (red) not as the
+planned array but packed into a dense mass about 550 by 150 um at the array's south edge, inside an
+empty ring, with only a few sparse rows above it. The cause is in the array script of
+``flow/global_place.tcl``: the file's flip-flops that are not entry bits took one slice each (the sort
+key held the instance name), so there were 229 slices instead of 37, the blocks shrank to 36 um, and
+each entry slice's 44 flip-flops were given seeds on a 3.3 um row pitch, less than a row. Legalization
+then packed them. The trials of run r05 had the same fault, so their placement figures were measured
+on this packed form too.
+
+Global route
+------------
+
+Metal2 and Metal3 at 0.4 and 0.3 of their tracks, the upper layers at 0.15, clock nets on Metal4 and
+above. The first global route needed 25 rounds to clear its overflow and ended with none
+(``r06_congestion.txt``: Metal2 51%, Metal3 58%, Metal4 20%, Metal5 24%, TopMetal1 5% used; 7.72 m of
+wire). With the routed estimates the design read -4.34 ns at the slow corner, and -1.62 ns of hold at
+the fast corner. Setup repair by sizing made no step in 25 minutes and was dropped from the stage (the
+run was restarted from the tree); electrical and hold repair then left:
+
+.. code-block:: text
+
+   corner   check      group       wns_ns     tns_ns      (9_global_route.rpt)
+   slow     setup      all         -4.972  -5519.834
+   slow     setup      acc_loop     -4.972  -3262.065
+   slow     hold       all          0.125      0.000
+   fast     setup      all          1.040      0.000
+   fast     hold       all         -0.158     -0.254
+
+Antenna repair added 303 diodes and ``check_antennas`` then found no violation; 106,623 fill cells
+(no decap cells) were placed before detailed routing. On the worst path
+(``r06_acc_loop_global_route.txt``) an entry flip-flop takes 2.1 ns from clock to output and the first
+read-mux gate 1.9 ns: the packed flip-flops sit away from the read and add logic, which the placer kept
+outside the mass, so every entry output drives a long wire.

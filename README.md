@@ -42,9 +42,25 @@ and placement parasitics; the SRAM views are the kit's Liberty at the slow and f
 
 - `signoff`, the machine's sign-off command, which judges the bench, coverage, mutants, timing, layout
   and decks. Only its SIGNOFF PASS signs the block off.
-- Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator 5, KLayout, Python 3.11 with pytest.
+- Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator 5, Icarus Verilog 13, KLayout, Python 3.11
+  with pytest.
 - The IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2` (standard cells and the
   RM_IHPSG13_1P_256x64_c2_bm_bist and RM_IHPSG13_1P_256x32_c2_bm_bist memories).
+
+## Checks of the project's own
+
+The requirements ask for a few checks that `signoff` does not make. They run on the final layout with
+`make own-checks`, and each has a target that shows it failing on a damaged input.
+
+| Check | Target | Fails on |
+|---|---|---|
+| Scan shift through every chain | `check-scan`, `check-scan-bad` | a chain that cannot be traced, has the wrong length or clock, or does not shift a pseudo-random pattern through in Icarus |
+| Four-state reset | `check-reset-x`, `check-reset-x-bad` | any output unknown after both resets, from an all-unknown start in Icarus |
+| Accumulator loop at both corners, clock insertion and skew, macro clock lead | `check-final`, `check-final-bad` | negative acc_loop slack at either corner, a missing figure, or a macro clock lead outside 0.8 +/- 0.3 ns |
+| Outline, keep-out, macros, pins, scan chains and utilization | `check-outline` | any departure from the floorplan of the specification |
+
+The block is flat, so flat timing across a hierarchy, which the requirements name for partitioned
+designs, has nothing to judge here.
 
 ## Make targets
 
