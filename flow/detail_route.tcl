@@ -5,8 +5,7 @@ load_stage 9_global_route
 read_tree_constraints
 
 # detailed routing
-detailed_route -bottom_routing_layer $::env(FLOW_MIN_LAYER) -top_routing_layer $::env(FLOW_MAX_LAYER) \
-    -droute_end_iter $::env(FLOW_ROUTE_ITERATIONS) -save_guide_updates \
+detailed_route -droute_end_iter $::env(FLOW_ROUTE_ITERATIONS) -save_guide_updates \
     -output_drc $build/10_route_drc.rpt -verbose 1
 
 # antennas
@@ -17,8 +16,7 @@ if {$violations > 0} {
     detailed_placement
     check_placement -verbose
     global_connect
-    detailed_route -bottom_routing_layer $::env(FLOW_MIN_LAYER) -top_routing_layer $::env(FLOW_MAX_LAYER) \
-        -droute_end_iter $::env(FLOW_ROUTE_ITERATIONS) -save_guide_updates \
+    detailed_route -droute_end_iter $::env(FLOW_ROUTE_ITERATIONS) -save_guide_updates \
         -output_drc $build/10_route_drc.rpt -verbose 1
     check_antennas -report_file $build/10_antennas.rpt
 }
