@@ -1,9 +1,9 @@
 Runs
 ====
 
-One row per run of the flow. Timing is at placement with ideal clocks, the macros' clock pins 0.8 ns
-early, scan flip-flops in, 5% derates and 0.22 ns setup uncertainty. Overflow and DRC counts need
-global and detailed routing, which no run has reached yet.
+One row per run of the flow. Up to r04 timing is at placement with ideal clocks and the macros' clock
+pins 0.8 ns early; from r05 it is after the clock tree with propagated clocks. All runs have scan
+flip-flops in, 5% derates and 0.22 ns setup uncertainty.
 
 .. list-table::
    :header-rows: 1
@@ -74,8 +74,30 @@ global and detailed routing, which no run has reached yet.
      - not run
      - 1,149,617
      - this table; it repeats r03 from an empty build folder
+   * - r05
+     - a457257
+     - clock tree trials, stopped before repair (thirteen forms)
+     - -0.515 to -2.037
+     -
+     - -0.297 to -1.385
+     -
+     - not run
+     - not run
+     -
+     - r05_clock_tree.rst
+   * - r06
+     - a457257
+     - global route (detailed route running), flow commit 017766f
+     - -4.972
+     - -5,519.8
+     - -4.972
+     - -0.158
+     - 0
+     - not run
+     - 1,327,974 after the tree
+     - r06_first_full_pass.rst
 
-The layout picture ``layout_placed.png`` is of r03. Flip-flops are coloured by unit (blue cell 0
+The layout picture ``layout_placed.png`` is of r06. Flip-flops are coloured by unit (blue cell 0
 fingers, teal cell 1 fingers, red accumulator file, orange pilot unit, purple combiners, green
 sequencer, brown register file and ring node, yellow sample buffer and timing, dark grey memory pin
 registers); combinational cells lose their unit's name in flat synthesis and are grey. Macros are

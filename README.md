@@ -9,9 +9,10 @@ corner with on-chip variation.
 
 ![Placed design](runs/layout_placed.png)
 
-The placed design (run r03): flip-flops coloured by unit, blue and teal the fingers of cells 0 and 1,
+The placed design of run r06: flip-flops coloured by unit, blue and teal the fingers of cells 0 and 1,
 red the accumulator file, orange the pilot unit, purple the combiners, green the sequencer; the seven
-macros are hatched and the PLL keep-out is the empty north-west corner.
+macros are hatched and the PLL keep-out is the empty north-west corner. The accumulator file is packed
+into one mass at the south of its planned array by a fault in the array script (runs/r06).
 
 The behaviour is defined in [doc/specification.rst](doc/specification.rst), the ports and registers in
 [doc/interface.rst](doc/interface.rst), and the findings of the plan's reviews in
@@ -21,22 +22,27 @@ The behaviour is defined in [doc/specification.rst](doc/specification.rst), the 
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Bench, all twelve runs | pass | pass, 26 to 31 s of simulation | `make bench`, 38c6273 |
+| Bench, all twelve runs | pass | pass | `signoff run --only ...bench`, f28fd42 |
 | Throughput (symbol_cycles) | at most 576 cycles | 512 | bench run `workload`, 38c6273 |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | `make mutants`, 38c6273 |
-| Line and branch coverage | 90% | 99.6% lines, 98.8% branches | `make coverage`, 38c6273 |
+| Line and branch coverage | 90% | pass (99.6% lines, 98.8% branches at 38c6273) | `signoff run --only ...coverage`, f28fd42 |
 | Cells at first synthesis (FINGERS = 3) | nearest 31,000 | 39,972 | runs/synthesis.rst, 74ff6eb |
-| Cells now (flow synthesis) | | 48,312, of which 45,846 logic and 10,809 flip-flops | r02, a457257 |
-| Outline | 3:2 at 53% starting utilization | 2,247.84 x 1,498.56 um, 53.1% | r02, a457257 |
-| Setup at the slow corner, placed | WNS no worse than -0.36 ns | -0.063 ns (TNS -3.0 ns) | r03, a457257 |
-| acc_loop slack | positive at both corners | +0.014 ns slow, +4.07 ns fast (placed, ideal clocks) | r03, a457257 |
-| Hold, placed | positive | +0.113 ns slow, +0.088 ns fast (ideal clocks) | r03, a457257 |
-| Early sign-off (lock, sdc, constrained, exceptions) | pass | pass in func and scan_shift | r02 database, a457257 |
-| Routing, DRC, LVS, IR drop, sign-off timing | clean | not yet run | |
+| Cells now (flow synthesis) | | 48,312, of which 45,846 logic and 10,809 flip-flops | r06, a457257 |
+| Outline | 3:2 at 53% starting utilization | 2,247.84 x 1,498.56 um, 53.1% | r06, a457257 |
+| Setup at the slow corner, placed | | -0.006 ns (TNS -0.03 ns) | r06, 017766f |
+| Setup at the slow corner, after the tree | | -0.728 ns (TNS -122.7 ns) | r06, 017766f |
+| Setup at the slow corner, global route | met | -4.972 ns (TNS -5,520 ns) | r06, 017766f |
+| Hold at the fast corner, global route | met | -0.158 ns (TNS -0.25 ns) | r06, 017766f |
+| acc_loop slack | positive at both corners | +0.229 ns placed; -0.549 ns after the tree; -4.972 ns at global route (slow) | r06, 017766f |
+| Clock skew and insertion (own report) | | core clock 0.71 ns skew, 3.18 ns mean insertion at the slow corner | r06, 017766f |
+| Macro clock lead | about 0.8 ns | 0.67 to 0.87 ns at the slow corner | r06, 017766f |
+| Global route overflow | none | none after 25 rounds | r06, 017766f |
+| Scan shift, four-state reset | pass | pass on the netlist after the tree | `check-scan`, `check-reset-x`, 017766f |
+| Routing, DRC, LVS, IR drop, sign-off timing | clean | detailed routing of r06 in progress | |
 
-The block is not signed off. Clock tree, routing, extraction and the full `signoff run` have not been
-run yet. What is open is listed in `signoff/pending` and in runs/. Placed figures are with ideal clocks
-and placement parasitics; the SRAM views are the kit's Liberty at the slow and fast corners.
+The block is not signed off. Figures before routing use placement or global-route parasitics; the
+SRAM views are the kit's Liberty at the slow and fast corners. What is open is listed in
+`signoff/pending` and in runs/.
 
 ## What is needed
 
