@@ -59,14 +59,18 @@ First review
      - serious
      - Locations are zeroed when consumed, and all seven memories are swept to zero after a core reset.
        Memory enables are off in test mode.
-     - gate-level simulation from random and all-ones starts; ``resets``
+     - ``resets``; sign-off ``gatesim``: all twelve bench runs pass on the synthesized netlist from
+       three random starts and from all ones, memories included (run r06); the final netlist's run is
+       part of the full sign-off run
    * - DR-7
      - SRAM input hold (about 1.0 ns slow, 0.4 ns fast) fails with balanced clocks on 460 to 820 pins.
      - serious
      - Each macro's clock pin is clocked about 0.8 ns ahead of its interface registers.
      - at placement with the 0.8 ns advance applied to the macro clock pins: input hold +0.11 ns slow,
-       +0.51 ns fast, read path +1.54 ns (runs/r03_detail_place.rst); the built tree in the first full
-       pass
+       +0.51 ns fast, read path +1.54 ns (runs/r03_detail_place.rst). The built tree of run r06 hangs
+       the macros where they lead the mean register arrival by 0.67 to 0.87 ns at the slow corner
+       (0.13 to 0.27 ns at the fast corner); hold repair after the tree mended SRAM inputs that
+       missed by up to 0.333 ns at the fast corner (runs/r06_first_full_pass.rst)
    * - DR-8
      - The sample buffer spanned 510.5 chips, not 512.
      - minor
@@ -110,7 +114,10 @@ First review
      - A horizontal clock trunk on TopMetal1 would cross the vertical supply straps.
      - minor
      - Vertical run on TopMetal1 between straps, horizontal legs on Metal5.
-     - first full pass (routed trunk, no shorts)
+     - run r06: the trunk's leg and run are placed as planned, and global routing keeps the clock
+       nets on Metal4 and above, where TopMetal1 carries vertical runs only. With the clock nets on
+       Metal5 and TopMetal1 alone, global routing was still removing overflow after 110 rounds.
+       Shorts are judged by sign-off ``routing`` on the routed run
 
 Second review
 -------------

@@ -579,6 +579,15 @@ and a keep-out of W/5 by H/4 measured from the die corner, the free core area is
 
 These figures come from the run recorded in ``runs/`` and are frozen at RTL freeze.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit a457257 with FINGERS = 3: 48,312 cells after the flow's synthesis (45,846
+logic cells, 10,809 flip-flops). The outline that 53% starting utilization gives is frozen with it:
+die 2,247.84 x 1,498.56 um, core margin 10.08 um (11.34 um at the south edge), keep-out 449.57 x
+374.64 um in the north-west corner. A later change to the RTL needs a reason from a report, a review
+finding or a failing test, and names it.
+
 The macros are placed by the floorplan script from the core edges and the macro sizes, never rotated
 (R0 or MX), with halos of 20 um that are also placement blockages.
 

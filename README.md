@@ -44,6 +44,14 @@ The block is not signed off. Figures before routing use placement or global-rout
 SRAM views are the kit's Liberty at the slow and fast corners. What is open is listed in
 `signoff/pending` and in runs/.
 
+## RTL freeze
+
+The RTL is frozen at commit a457257 with FINGERS = 3: 48,312 cells after synthesis (45,846 logic
+cells, 10,809 flip-flops), die 2,247.84 x 1,498.56 um at 53.1% starting utilization, core margin
+10.08 um, keep-out 449.57 x 374.64 um in the north-west corner. Later RTL changes need a reason from a
+report, a review finding or a failing test. The misses of the first full pass lie in placement and
+the clock tree, and none of them has called for an RTL change so far.
+
 ## What is needed
 
 - `signoff`, the machine's sign-off command, which judges the bench, coverage, mutants, timing, layout
