@@ -62,7 +62,7 @@ export FLOW_CLOCK_LAYERS := Metal4-TopMetal1
 export FLOW_ADJUST_METAL2 := 0.4
 export FLOW_ADJUST_METAL3 := 0.3
 export FLOW_ADJUST_UPPER := 0.15
-export FLOW_ROUTE_ITERATIONS := 64
+export FLOW_ROUTE_ITERATIONS := 6
 
 # checks
 export FLOW_SYNC_FIRST_STAGES := *stage1*

@@ -83,3 +83,36 @@ Antenna repair added 303 diodes and ``check_antennas`` then found no violation; 
 (``r06_acc_loop_global_route.txt``) an entry flip-flop takes 2.1 ns from clock to output and the first
 read-mux gate 1.9 ns: the packed flip-flops sit away from the read and add logic, which the placer kept
 outside the mass, so every entry output drives a long wire.
+
+The seeding with the fault mended
+---------------------------------
+
+With the file's other flip-flops given one common key (37 slices, 83 um blocks, the flip-flops at 30%
+of the array as planned), the same flow was run to detailed placement beside the routing of r06
+(five threads, scripts copied outside the repository):
+
+.. code-block:: text
+
+   corner   check      group       wns_ns     tns_ns      (7_detail_place.rpt)
+   slow     setup      all         -1.634  -2426.451
+   slow     setup      acc_loop     -1.452  -1043.922
+   slow     hold       all          0.128      0.000
+   fast     hold       all          0.086      0.000
+   utilization_pct    55.90
+
+The array as planned is worse at placement than the packed mass (+0.229 ns): a 583 um square puts the
+read mux of each bit in its own block, but the add that follows runs across all 32 bit slices of the
+square, and the write data goes back across it. Neither form serves the loop. The next run needs the
+array dense enough for the add to stay short (the flip-flops at 60 to 70% of a smaller array, with the
+read and add logic interleaved between the slices), judged at global route before the tree. The
+committed flow keeps the seeding that produced r06, so that ``make`` rebuilds this run.
+
+Detailed route
+--------------
+
+The first detailed route (64 iterations allowed) ran for 74 minutes with eight threads: 38,789
+violations after iteration 0, 11,380, 9,632, 284, 21, then 10 and 10 after iterations 5 and 6, each late
+iteration taking about two minutes (``10_detail_route_64.log`` in the build folder). With the same ten
+violations left it would have run to iteration 64, about two hours more, so it was stopped and the
+stage run again with six iterations (``FLOW_ROUTE_ITERATIONS``), to give a routed database whose
+remaining violations sign-off then lists.
