@@ -87,13 +87,13 @@ flip-flops in, 5% derates and 0.22 ns setup uncertainty.
      - r05_clock_tree.rst
    * - r06
      - a457257
-     - global route (detailed route running), flow commit 017766f
+     - detailed route stopped at 10 violations after iteration 5; no GDS (flow commit 017766f)
      - -4.972
      - -5,519.8
      - -4.972
      - -0.158
      - 0
-     - not run
+     - 10 (router)
      - 1,327,974 after the tree
      - r06_first_full_pass.rst
 

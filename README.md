@@ -23,9 +23,10 @@ The behaviour is defined in [doc/specification.rst](doc/specification.rst), the 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Bench, all twelve runs | pass | pass | `signoff run --only ...bench`, f28fd42 |
+| Gate-level simulation of the synthesized netlist | pass | all twelve runs pass from three random starts and from all ones | `signoff run --only gatesim` on the netlist of r06 |
 | Throughput (symbol_cycles) | at most 576 cycles | 512 | bench run `workload`, 38c6273 |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | `make mutants`, 38c6273 |
-| Line and branch coverage | 90% | pass (99.6% lines, 98.8% branches at 38c6273) | `signoff run --only ...coverage`, f28fd42 |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 | `signoff run --only ...mutants`, f28fd42 |
+| Line and branch coverage | 90% | 99.6% lines, 98.8% branches | `signoff run --only ...coverage`, f28fd42 |
 | Cells at first synthesis (FINGERS = 3) | nearest 31,000 | 39,972 | runs/synthesis.rst, 74ff6eb |
 | Cells now (flow synthesis) | | 48,312, of which 45,846 logic and 10,809 flip-flops | r06, a457257 |
 | Outline | 3:2 at 53% starting utilization | 2,247.84 x 1,498.56 um, 53.1% | r06, a457257 |
@@ -38,11 +39,13 @@ The behaviour is defined in [doc/specification.rst](doc/specification.rst), the 
 | Macro clock lead | about 0.8 ns | 0.67 to 0.87 ns at the slow corner | r06, 017766f |
 | Global route overflow | none | none after 25 rounds | r06, 017766f |
 | Scan shift, four-state reset | pass | pass on the netlist after the tree | `check-scan`, `check-reset-x`, 017766f |
-| Routing, DRC, LVS, IR drop, sign-off timing | clean | detailed routing of r06 in progress | |
+| Detailed routing | no violation | 10 violations after iteration 5 of the first route, which was stopped; the rerun capped at six iterations did not finish in the session | r06, df855b3 |
+| GDS, DRC, LVS, IR drop, sign-off timing | clean | not run on a routed database yet | |
 
-The block is not signed off. Figures before routing use placement or global-route parasitics; the
-SRAM views are the kit's Liberty at the slow and fast corners. What is open is listed in
-`signoff/pending` and in runs/.
+The block is not signed off. The first full pass has reached detailed routing; its GDS and the full
+`signoff run` in both modes are still to come, so the pending list does not yet give the violations
+by class. Figures before routing use placement or global-route parasitics; the SRAM views are the
+kit's Liberty at the slow and fast corners. What is open is listed in `signoff/pending` and in runs/.
 
 ## RTL freeze
 
