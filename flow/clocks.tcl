@@ -53,5 +53,8 @@ proc read_tree_constraints {} {
     read_constraints
     set_input_delay 0.0 -clock clk [get_ports scan_en]
     set_false_path -hold -from [get_ports scan_en]
+    # the scan inputs' hold, which the functional constraints leave out, binds in shift mode
+    # (run r07: two misses there), so the flow repairs it as well
+    unset_path_exceptions -hold -from [get_ports {scan_in[*]}]
     set_propagated_clock [all_clocks]
 }

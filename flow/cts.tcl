@@ -1,7 +1,9 @@
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/clocks.tcl
 source $::env(FLOW_DIR)/rebuffer.tcl
+source $::env(FLOW_DIR)/corner_rc.tcl
 load_stage 7_detail_place
+set_corner_rc $::env(FLOW_CLOCK_RC_LAYER)
 set db [ord::get_db]
 
 proc um {value} {
@@ -409,8 +411,13 @@ if {$::env(FLOW_ACC_BRANCH)} {
                 odb::dbInst_destroy [$iterm getInst]
             }
         }
+        # the gate moves to its registers' centre and drives one buffer there, so that every
+        # entry's gate sees the same load and its leaves the same drive
+        lassign [centre $registers] x y
+        $gate setLocation [dbu $x] [dbu $y]
+        set drive [add_clock_buffer clk_acc_drive_[lsearch -exact $acc_gates $gate] $::env(FLOW_ACC_DRIVE_BUFFER) $x $y $gated]
         foreach group [groups_of_eight $registers] {
-            set output [add_clock_buffer clk_acc_leaf_$index $::env(FLOW_ACC_LEAF_BUFFER) {*}[centre $group] $gated]
+            set output [add_clock_buffer clk_acc_leaf_$index $::env(FLOW_ACC_LEAF_BUFFER) {*}[centre $group] $drive]
             foreach iterm $group {
                 $iterm connect $output
             }

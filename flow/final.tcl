@@ -1,7 +1,8 @@
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/clocks.tcl
+source $::env(FLOW_DIR)/corner_rc.tcl
 set ::clock_tree_built 1
-load_stage 10_detail_route
+load_stage 11_eco
 read_tree_constraints
 
 # names
@@ -29,8 +30,9 @@ extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
 write_spef $build/final.spef
 # the extraction leaves its parasitics on its own corner, and the timing corners read none of them
 # (run r06: the stage report read -0.063 ns where sign-off read -5.67 ns on the same layout), so the
-# stage report times the SPEF, read at each corner
-read_spef -corner slow $build/final.spef
-read_spef -corner fast $build/final.spef
+# stage report times the SPEF, scaled and read at each corner
+dict for {corner spef} [write_corner_spefs $build/final.spef] {
+    read_spef -corner $corner $spef
+}
 report_stage final
 report_clocks $build/final.clock.rpt

@@ -46,10 +46,12 @@ export FLOW_CTS_BUFFERS := sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export FLOW_CTS_CLUSTER_DIAMETER := 60
 export FLOW_CTS_BUFFER_DISTANCE := 100
 export FLOW_CTS_INSERTION_DELAY := 0
+export FLOW_CLOCK_RC_LAYER := Metal5
 export FLOW_ACC_BRANCH := 1
-export FLOW_ACC_FLATTEN := 0
+export FLOW_ACC_FLATTEN := 1
 export FLOW_ACC_GATES := u_acc.*u_gate.u_cell
 export FLOW_ACC_ROOT_BUFFER := sg13g2_buf_16
+export FLOW_ACC_DRIVE_BUFFER := sg13g2_buf_16
 export FLOW_ACC_LEAF_BUFFER := sg13g2_buf_8
 export FLOW_SKEW_ROUNDS := 3
 export FLOW_SKEW_TOLERANCE := 0.04
@@ -63,17 +65,23 @@ export FLOW_ADJUST_METAL3 := 0.3
 export FLOW_ADJUST_UPPER := 0.15
 export FLOW_ROUTE_ITERATIONS := 6
 
+# routed-database ECO
+export FLOW_ECO_SETUP_MARGIN := 0.05
+export FLOW_ECO_HOLD_MARGIN := 0.05
+export FLOW_ECO_ANTENNA_ROUNDS := 2
+
 # checks
 export FLOW_SYNC_FIRST_STAGES := *stage1*
 
 OPENROAD := openroad -no_init -no_splash -exit
 FLOW_SCRIPTS := flow/setup.tcl $(FLOW_SDC)
 
-.PHONY: synth floorplan place cts route final views feed-points check-floorplan check-floorplan-bad picture picture-routed
+.PHONY: synth floorplan place cts route eco final views feed-points check-floorplan check-floorplan-bad picture picture-routed
 
 synth: $(FLOW_BUILD)/synth.v
 cts: $(FLOW_BUILD)/8_cts.odb
 route: $(FLOW_BUILD)/10_detail_route.odb
+eco: $(FLOW_BUILD)/11_eco.odb
 final: $(FLOW_BUILD)/final.odb
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
 place: $(FLOW_BUILD)/7_detail_place.odb check-floorplan
@@ -88,10 +96,11 @@ inputs_4_pdn := flow/pdn.tcl $(FLOW_SCRIPTS)
 inputs_5_global_place := flow/global_place.tcl $(FLOW_SCRIPTS)
 inputs_6_repair := flow/repair.tcl $(FLOW_SCRIPTS)
 inputs_7_detail_place := flow/detail_place.tcl $(FLOW_SCRIPTS)
-inputs_8_cts := flow/cts.tcl flow/clocks.tcl flow/rebuffer.tcl $(FLOW_SCRIPTS)
-inputs_9_global_route := flow/global_route.tcl flow/clocks.tcl $(FLOW_SCRIPTS)
+inputs_8_cts := flow/cts.tcl flow/clocks.tcl flow/rebuffer.tcl flow/corner_rc.tcl $(FLOW_SCRIPTS)
+inputs_9_global_route := flow/global_route.tcl flow/clocks.tcl flow/corner_rc.tcl $(FLOW_SCRIPTS)
 inputs_10_detail_route := flow/detail_route.tcl flow/clocks.tcl $(FLOW_SCRIPTS)
-inputs_final := flow/final.tcl flow/clocks.tcl flow/stream.py $(FLOW_SCRIPTS)
+inputs_11_eco := flow/eco.tcl flow/clocks.tcl flow/corner_rc.tcl $(FLOW_SCRIPTS)
+inputs_final := flow/final.tcl flow/clocks.tcl flow/corner_rc.tcl flow/stream.py $(FLOW_SCRIPTS)
 
 .PHONY: FORCE
 FORCE:
@@ -131,7 +140,10 @@ $(FLOW_BUILD)/9_global_route.odb: $(FLOW_BUILD)/8_cts.odb $(STAMPS)/9_global_rou
 $(FLOW_BUILD)/10_detail_route.odb: $(FLOW_BUILD)/9_global_route.odb $(STAMPS)/10_detail_route.inputs
 	$(OPENROAD) flow/detail_route.tcl > $(FLOW_BUILD)/10_detail_route.log 2>&1 || (tail -20 $(FLOW_BUILD)/10_detail_route.log; exit 1)
 
-$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/10_detail_route.odb $(STAMPS)/final.inputs
+$(FLOW_BUILD)/11_eco.odb: $(FLOW_BUILD)/10_detail_route.odb $(STAMPS)/11_eco.inputs
+	$(OPENROAD) flow/eco.tcl > $(FLOW_BUILD)/11_eco.log 2>&1 || (tail -20 $(FLOW_BUILD)/11_eco.log; exit 1)
+
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/11_eco.odb $(STAMPS)/final.inputs
 	$(OPENROAD) flow/final.tcl > $(FLOW_BUILD)/final.log 2>&1 || (tail -20 $(FLOW_BUILD)/final.log; exit 1)
 	STREAM_BUILD=$(FLOW_BUILD) STREAM_TOP=$(FLOW_TOP) STREAM_MACROS="$(FLOW_MACROS)" klayout -zz -r flow/stream.py > $(FLOW_BUILD)/stream.log 2>&1 || (tail -20 $(FLOW_BUILD)/stream.log; exit 1)
 
@@ -141,7 +153,8 @@ views: $(FLOW_BUILD)/final.odb flow/views.tcl
 	VIEW_CORNER=fast $(OPENROAD) flow/views.tcl > $(FLOW_BUILD)/views_fast.log 2>&1 || (tail -20 $(FLOW_BUILD)/views_fast.log; exit 1)
 	cp $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/views/$(FLOW_TOP).gds
 	cp $(FLOW_BUILD)/final.v $(FLOW_BUILD)/views/$(FLOW_TOP).v
-	cp $(FLOW_BUILD)/final.spef $(FLOW_BUILD)/views/$(FLOW_TOP).spef
+	cp $(FLOW_BUILD)/final_slow.spef $(FLOW_BUILD)/views/$(FLOW_TOP)_slow.spef
+	cp $(FLOW_BUILD)/final_fast.spef $(FLOW_BUILD)/views/$(FLOW_TOP)_fast.spef
 	cp $(FLOW_SDC) $(FLOW_BUILD)/views/$(FLOW_TOP).sdc
 	ls $(FLOW_BUILD)/views
 

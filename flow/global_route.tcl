@@ -1,8 +1,10 @@
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/clocks.tcl
+source $::env(FLOW_DIR)/corner_rc.tcl
 set ::clock_tree_built 1
 load_stage 8_cts
 read_tree_constraints
+set_corner_rc $::env(FLOW_CLOCK_RC_LAYER)
 
 # routing resources
 # Metal2 and Metal3 are kept lighter so that detailed routing has room at the pins. The clock's nets

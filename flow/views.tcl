@@ -15,6 +15,6 @@ read_db $build/final.odb
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
-read_spef $build/final.spef
+read_spef $build/final_$corner.spef
 file mkdir $build/views
 write_timing_model -library_name gimpo_rake_$corner -cell_name $::env(FLOW_TOP) $build/views/$::env(FLOW_TOP)_$corner.lib

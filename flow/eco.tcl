@@ -1,0 +1,132 @@
+source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/clocks.tcl
+source $::env(FLOW_DIR)/corner_rc.tcl
+set ::clock_tree_built 1
+load_stage 10_detail_route
+read_tree_constraints
+set_corner_rc $::env(FLOW_CLOCK_RC_LAYER)
+
+# parasitics of the routed layout
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+write_spef $build/11_eco_routed.spef
+dict for {corner spef} [write_corner_spefs $build/11_eco_routed.spef] {
+    read_spef -corner $corner $spef
+}
+report_stage 11_eco_routed
+
+# pins and places before the changes
+# a net whose pins change or whose cells move or change size loses its wires and is routed again;
+# every other net keeps the wires it has
+proc pin_map {} {
+    set map [dict create]
+    foreach inst [$::block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isFiller]} {
+            continue
+        }
+        set place "[$master getName] [$inst getLocation] [$inst getOrient]"
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial]} {
+                continue
+            }
+            dict set map "[$inst getName]/[[$iterm getMTerm] getName]" [list [$net getName] $place]
+        }
+    }
+    return $map
+}
+
+proc changed_nets {before after} {
+    set nets [dict create]
+    dict for {pin value} $before {
+        if {![dict exists $after $pin] || [dict get $after $pin] ne $value} {
+            dict set nets [lindex $value 0] 1
+        }
+    }
+    dict for {pin value} $after {
+        if {![dict exists $before $pin] || [dict get $before $pin] ne $value} {
+            dict set nets [lindex $value 0] 1
+        }
+    }
+    return [dict keys $nets]
+}
+
+proc unroute {names} {
+    set count 0
+    foreach name $names {
+        set net [$::block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr count
+        }
+    }
+    return $count
+}
+
+set before [pin_map]
+set fixed {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isFiller] && [$inst getPlacementStatus] eq "PLACED"} {
+        lappend fixed $inst
+    }
+}
+
+# repair on the extracted parasitics
+# the fill is taken out so that new and resized cells find room next to their old places
+remove_fillers
+set_global_routing_layer_adjustment Metal2 $::env(FLOW_ADJUST_METAL2)
+set_global_routing_layer_adjustment Metal3 $::env(FLOW_ADJUST_METAL3)
+set_global_routing_layer_adjustment Metal4-TopMetal1 $::env(FLOW_ADJUST_UPPER)
+set_routing_layers -signal $::env(FLOW_MIN_LAYER)-$::env(FLOW_MAX_LAYER) -clock $::env(FLOW_CLOCK_LAYERS)
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $::env(FLOW_ECO_SETUP_MARGIN) -repair_tns 100 \
+    -max_utilization $::env(FLOW_MAX_UTILIZATION)
+repair_timing -hold -hold_margin $::env(FLOW_ECO_HOLD_MARGIN) \
+    -max_utilization $::env(FLOW_MAX_UTILIZATION)
+
+# only new and resized cells move in legalization
+foreach inst $fixed {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+detailed_placement
+foreach inst $fixed {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+    }
+}
+check_placement -verbose
+
+set changed [changed_nets $before [pin_map]]
+puts [format "eco: %d nets changed, %d of them unrouted" [llength $changed] [unroute $changed]]
+global_route -end_incremental -allow_congestion -congestion_report_file $build/11_eco_congestion.rpt
+
+# routing
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+detailed_route -droute_end_iter $::env(FLOW_ROUTE_ITERATIONS) -save_guide_updates \
+    -output_drc $build/11_eco_drc.rpt -verbose 1
+
+# antennas
+# each round takes the fill out for the diodes and routes again, as in detailed routing
+for {set round 0} {$round < $::env(FLOW_ECO_ANTENNA_ROUNDS)} {incr round} {
+    set violations [check_antennas -report_file $build/11_eco_antennas_$round.rpt]
+    puts "eco: antenna round $round, $violations nets"
+    if {$violations == 0} {
+        break
+    }
+    remove_fillers
+    repair_antennas -ratio_margin 30 -iterations 1
+    detailed_placement
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    check_placement -verbose
+    global_connect
+    detailed_route -droute_end_iter $::env(FLOW_ROUTE_ITERATIONS) -save_guide_updates \
+        -output_drc $build/11_eco_drc.rpt -verbose 1
+}
+check_antennas -report_file $build/11_eco_antennas.rpt
+
+write_db $build/11_eco.odb
