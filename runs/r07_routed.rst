@@ -92,9 +92,9 @@ gained the clock crossing's bound:
    electrical   FAIL   7 slew (macro data pins), 12 capacitance and 1 fanout (the ring clock's root
                        buffer, 16 loads) misses at the slow corner; 1 capacitance at fast
    lvs          pass   11 of 11 (the kit's memories as black boxes)
-   drc          not judged: the six parts of the maximal rule set (three at a time, 14 to 72 minutes
-                       each) found 0 errors, and so did the tiled front-end and well parts; the tiled back-end
-                       part had not finished when the session closed
+   drc          pass   0 errors in 862 rules, run again on its own (build/signoff/drc_r07, seven parts
+                       side by side, 81 minutes) after the first run had not finished its tiled back-end
+                       part; the memories are black boxes and density is not checked (the tool's notes)
    record       n/a    written to runs/signoff.csv by --record
 
 The worst setup path (``r07_worst_paths.txt``) runs from the read-select register

@@ -115,7 +115,7 @@ flip-flops in, 5% derates and 0.22 ns setup uncertainty.
      - -1.511 (own SPEF)
      - -0.036 (own SPEF)
      - 0
-     - 0 (router)
+     - 0 (router); sign-off DRC pass
      - 1,306,662 (final stage)
      - r07_routed.rst
 

@@ -50,11 +50,11 @@ commit (build/signoff/full_*). Flow figures name their report.
 | Placement, macros, grid, structure, crossings, equiv, size, SDC, corners, parasitics, clocks | pass | pass | sign-off of r07 |
 | RTL against the final netlist (rtl) | pass | fails: 2,155 registers and 310 macro inputs differ; under diagnosis | sign-off of r07 |
 | LVS | clean | pass (the kit's memories as black boxes) | sign-off of r07 |
-| DRC | clean | not judged yet: the six parts of the maximal rule set and the tiled front-end and well parts found 0 errors; the tiled back-end part had not finished when the session closed | sign-off of r07 |
+| DRC | clean | pass: 0 errors in 862 rules of the kit's deck (81 minutes at seven parts side by side); the memories are black boxes and density is not checked, as the tool notes | sign-off DRC run of r07 (build/signoff/drc_r07) |
 | Scan shift, four-state reset, outline | pass | pass on the final netlist and database | `check-scan`, `check-reset-x`, `check-outline`, r07 |
 
 The block is not signed off. The full design is routed clean to the GDS and has been through
-`signoff run` in both modes, DRC aside, whose run had not finished; every miss is in `signoff/pending` with its figure and cause, and the
+`signoff run` in both modes, DRC included; every miss is in `signoff/pending` with its figure and cause, and the
 project's own misses under keys without a colon. The slow-corner setup miss sits in the accumulator
 file's loop and its gated entry clocks; the run records in runs/ give the diagnosis and the next
 steps. No `signoff` result has been found wrong so far, so no row is a `tool:` row.
@@ -102,7 +102,7 @@ designs, has nothing to judge here.
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make mutants`, `make coverage` | the mutant and coverage checks of `signoff` |
 | `make synth`, `make floorplan`, `make place` | the flow, one script per stage, databases in build/flow |
-| `make cts`, `make route`, `make final` | clock tree and its repair, global and detailed routing, and the final database, netlist, DEF, SPEF and GDS |
+| `make cts`, `make route`, `make eco`, `make final` | clock tree and its repair, global and detailed routing, the timing and electrical repair on the extracted routed database with its incremental routing and antenna rounds, and the final database, netlist, DEF, SPEF at both corners and GDS |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make early` | `signoff run --early` on the placed database |
 | `make feed-points` | regenerates signoff/feed_points.toml, the IR-drop feed points, from the power grid |
