@@ -2,14 +2,42 @@ source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/clocks.tcl
 source $::env(FLOW_DIR)/corner_rc.tcl
 set ::clock_tree_built 1
+
+# names
+# the clock stage names each net of its own after the buffer that drives it. A SPEF shares one name
+# map between nets and instances, and such a net read back from it kept under half its capacitance
+# (clk_trunk_1 of r07: 17.3 fF against 38.6 fF from sign-off's extraction of the renamed net), so
+# those nets take a suffix before extraction
+proc rename_tree_nets {} {
+    set renamed 0
+    foreach net [$::block getNets] {
+        if {[$::block findInst [$net getName]] ne "NULL"} {
+            $net rename "[$net getName]_net"
+            incr renamed
+        }
+    }
+    puts "$renamed nets renamed"
+}
+
+# parasitics of the routed layout
+# extraction changes the routed wires, whose patches detailed routing then refuses as non-orthogonal
+# wires (DRT-1010), so it runs in a session of its own
+if {[info exists ::env(FLOW_ECO_EXTRACT)]} {
+    read_db $build/10_detail_route.odb
+    set ::block [ord::get_db_block]
+    rename_tree_nets
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+    write_spef $build/11_eco_routed.spef
+    exit
+}
+exec env FLOW_ECO_EXTRACT=1 openroad -no_init -no_splash -exit $::env(FLOW_DIR)/eco.tcl \
+    > $build/11_eco_extract.log 2>@1
+
 load_stage 10_detail_route
 read_tree_constraints
 set_corner_rc $::env(FLOW_CLOCK_RC_LAYER)
-
-# parasitics of the routed layout
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-write_spef $build/11_eco_routed.spef
+rename_tree_nets
 dict for {corner spef} [write_corner_spefs $build/11_eco_routed.spef] {
     read_spef -corner $corner $spef
 }
@@ -65,10 +93,10 @@ proc unroute {names} {
 }
 
 set before [pin_map]
-set fixed {}
+set masters [dict create]
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isFiller] && [$inst getPlacementStatus] eq "PLACED"} {
-        lappend fixed $inst
+        dict set masters [$inst getName] [[$inst getMaster] getName]
     }
 }
 
@@ -87,16 +115,17 @@ repair_timing -hold -hold_margin $::env(FLOW_ECO_HOLD_MARGIN) \
     -max_utilization $::env(FLOW_MAX_UTILIZATION)
 
 # only new and resized cells move in legalization
-foreach inst $fixed {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
+set locked {}
+dict for {name master} $masters {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [[$inst getMaster] getName] eq $master && [$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
+        lappend locked $inst
     }
 }
 detailed_placement
-foreach inst $fixed {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-        $inst setPlacementStatus PLACED
-    }
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
 }
 check_placement -verbose
 
