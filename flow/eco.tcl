@@ -2,6 +2,8 @@ source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/clocks.tcl
 source $::env(FLOW_DIR)/corner_rc.tcl
 set ::clock_tree_built 1
+set start $::env(FLOW_ECO_START)
+set stage $::env(FLOW_ECO_STAGE)
 
 # names
 # the clock stage names each net of its own after the buffer that drives it. A SPEF shares one name
@@ -23,25 +25,25 @@ proc rename_tree_nets {} {
 # extraction changes the routed wires, whose patches detailed routing then refuses as non-orthogonal
 # wires (DRT-1010), so it runs in a session of its own
 if {[info exists ::env(FLOW_ECO_EXTRACT)]} {
-    read_db $build/10_detail_route.odb
+    read_db $build/$start.odb
     set ::block [ord::get_db_block]
     rename_tree_nets
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-    write_spef $build/11_eco_routed.spef
+    write_spef $build/${stage}_routed.spef
     exit
 }
 exec env FLOW_ECO_EXTRACT=1 openroad -no_init -no_splash -exit $::env(FLOW_DIR)/eco.tcl \
-    > $build/11_eco_extract.log 2>@1
+    > $build/${stage}_extract.log 2>@1
 
-load_stage 10_detail_route
+load_stage $start
 read_tree_constraints
 set_corner_rc $::env(FLOW_CLOCK_RC_LAYER)
 rename_tree_nets
-dict for {corner spef} [write_corner_spefs $build/11_eco_routed.spef] {
+dict for {corner spef} [write_corner_spefs $build/${stage}_routed.spef] {
     read_spef -corner $corner $spef
 }
-report_stage 11_eco_routed
+report_stage ${stage}_routed
 
 # pins and places before the changes
 # a net whose pins change or whose cells move or change size loses its wires and is routed again;
@@ -93,10 +95,14 @@ proc unroute {names} {
 }
 
 set before [pin_map]
-set masters [dict create]
+proc cell_place {inst} {
+    return "[[$inst getMaster] getName] [$inst getLocation]"
+}
+
+set places [dict create]
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isFiller] && [$inst getPlacementStatus] eq "PLACED"} {
-        dict set masters [$inst getName] [[$inst getMaster] getName]
+        dict set places [$inst getName] [cell_place $inst]
     }
 }
 
@@ -108,17 +114,70 @@ set_global_routing_layer_adjustment Metal3 $::env(FLOW_ADJUST_METAL3)
 set_global_routing_layer_adjustment Metal4-TopMetal1 $::env(FLOW_ADJUST_UPPER)
 set_routing_layers -signal $::env(FLOW_MIN_LAYER)-$::env(FLOW_MAX_LAYER) -clock $::env(FLOW_CLOCK_LAYERS)
 global_route -start_incremental
+
+# buffers far from their drivers
+# on the worst setup paths, a buffer that is the only load of a gate's output and lies far from it
+# moves next to the gate, so that the long wire hangs on the buffer's drive (r08: a sg13g2_a221oi_1
+# of the accumulator loop took 0.99 ns into 51 fF of wire to the one buffer it drives)
+proc move_far_buffers {paths distance} {
+    set moved 0
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
+    set drivers {}
+    foreach end [find_timing_paths -path_delay max -scenes slow -group_path_count $paths -endpoint_path_count 1 \
+                     -sort_by_slack -slack_max 0] {
+        foreach pin [[$end path] pins] {
+            if {![sta::Pin_is_top_level_port $pin] && [$pin is_driver]} {
+                lappend drivers [sta::sta_to_db_pin $pin]
+            }
+        }
+    }
+    # the paths are read before the case analysis changes again, which frees them
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    set done [dict create]
+    foreach iterm $drivers {
+        set driver [$iterm getInst]
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [dict exists $done [$net getName]] ||
+            [string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+            continue
+        }
+        dict set done [$net getName] 1
+        set loads {}
+        foreach other [$net getITerms] {
+            if {[$other isInputSignal]} {
+                lappend loads [$other getInst]
+            }
+        }
+        if {[llength $loads] != 1 || [llength [$net getBTerms]] ||
+            ![string match sg13g2_buf_* [[[lindex $loads 0] getMaster] getName]]} {
+            continue
+        }
+        set buffer [lindex $loads 0]
+        lassign [$driver getLocation] driver_x driver_y
+        lassign [$buffer getLocation] buffer_x buffer_y
+        set gap [ord::dbu_to_microns [expr {abs($driver_x - $buffer_x) + abs($driver_y - $buffer_y)}]]
+        if {$gap > $distance} {
+            $buffer setLocation $driver_x $driver_y
+            incr moved
+        }
+    }
+    return $moved
+}
+
+if {$::env(FLOW_ECO_MOVE_PATHS) > 0} {
+    puts "eco: [move_far_buffers $::env(FLOW_ECO_MOVE_PATHS) $::env(FLOW_ECO_MOVE_DISTANCE)] buffers moved to their drivers"
+}
 repair_design
 repair_timing -setup -setup_margin $::env(FLOW_ECO_SETUP_MARGIN) -repair_tns 100 \
     -max_utilization $::env(FLOW_MAX_UTILIZATION)
 repair_timing -hold -hold_margin $::env(FLOW_ECO_HOLD_MARGIN) \
     -max_utilization $::env(FLOW_MAX_UTILIZATION)
 
-# only new and resized cells move in legalization
+# only new, resized and moved cells move in legalization
 set locked {}
-dict for {name master} $masters {
+dict for {name place} $places {
     set inst [$block findInst $name]
-    if {$inst ne "NULL" && [[$inst getMaster] getName] eq $master && [$inst getPlacementStatus] eq "PLACED"} {
+    if {$inst ne "NULL" && [cell_place $inst] eq $place && [$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
@@ -131,18 +190,18 @@ check_placement -verbose
 
 set changed [changed_nets $before [pin_map]]
 puts [format "eco: %d nets changed, %d of them unrouted" [llength $changed] [unroute $changed]]
-global_route -end_incremental -allow_congestion -congestion_report_file $build/11_eco_congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $build/${stage}_congestion.rpt
 
 # routing
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 detailed_route -droute_end_iter $::env(FLOW_ROUTE_ITERATIONS) -save_guide_updates \
-    -output_drc $build/11_eco_drc.rpt -verbose 1
+    -output_drc $build/${stage}_drc.rpt -verbose 1
 
 # antennas
 # each round takes the fill out for the diodes and routes again, as in detailed routing
 for {set round 0} {$round < $::env(FLOW_ECO_ANTENNA_ROUNDS)} {incr round} {
-    set violations [check_antennas -report_file $build/11_eco_antennas_$round.rpt]
+    set violations [check_antennas -report_file $build/${stage}_antennas_$round.rpt]
     puts "eco: antenna round $round, $violations nets"
     if {$violations == 0} {
         break
@@ -154,8 +213,8 @@ for {set round 0} {$round < $::env(FLOW_ECO_ANTENNA_ROUNDS)} {incr round} {
     check_placement -verbose
     global_connect
     detailed_route -droute_end_iter $::env(FLOW_ROUTE_ITERATIONS) -save_guide_updates \
-        -output_drc $build/11_eco_drc.rpt -verbose 1
+        -output_drc $build/${stage}_drc.rpt -verbose 1
 }
-check_antennas -report_file $build/11_eco_antennas.rpt
+check_antennas -report_file $build/${stage}_antennas.rpt
 
-write_db $build/11_eco.odb
+write_db $build/$stage.odb

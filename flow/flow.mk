@@ -66,6 +66,7 @@ export FLOW_ADJUST_UPPER := 0.15
 export FLOW_ROUTE_ITERATIONS := 6
 
 # routed-database ECO
+export FLOW_ECO_MOVE_DISTANCE := 30
 export FLOW_ECO_SETUP_MARGIN := 0.05
 export FLOW_ECO_HOLD_MARGIN := 0.05
 export FLOW_ECO_ANTENNA_ROUNDS := 2
@@ -81,7 +82,7 @@ FLOW_SCRIPTS := flow/setup.tcl $(FLOW_SDC)
 synth: $(FLOW_BUILD)/synth.v
 cts: $(FLOW_BUILD)/8_cts.odb
 route: $(FLOW_BUILD)/10_detail_route.odb
-eco: $(FLOW_BUILD)/11_eco.odb
+eco: $(FLOW_BUILD)/12_eco.odb
 final: $(FLOW_BUILD)/final.odb
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
 place: $(FLOW_BUILD)/7_detail_place.odb check-floorplan
@@ -100,6 +101,7 @@ inputs_8_cts := flow/cts.tcl flow/clocks.tcl flow/rebuffer.tcl flow/corner_rc.tc
 inputs_9_global_route := flow/global_route.tcl flow/clocks.tcl flow/corner_rc.tcl $(FLOW_SCRIPTS)
 inputs_10_detail_route := flow/detail_route.tcl flow/clocks.tcl $(FLOW_SCRIPTS)
 inputs_11_eco := flow/eco.tcl flow/clocks.tcl flow/corner_rc.tcl $(FLOW_SCRIPTS)
+inputs_12_eco := $(inputs_11_eco)
 inputs_final := flow/final.tcl flow/clocks.tcl flow/corner_rc.tcl flow/stream.py $(FLOW_SCRIPTS)
 
 .PHONY: FORCE
@@ -140,10 +142,17 @@ $(FLOW_BUILD)/9_global_route.odb: $(FLOW_BUILD)/8_cts.odb $(STAMPS)/9_global_rou
 $(FLOW_BUILD)/10_detail_route.odb: $(FLOW_BUILD)/9_global_route.odb $(STAMPS)/10_detail_route.inputs
 	$(OPENROAD) flow/detail_route.tcl > $(FLOW_BUILD)/10_detail_route.log 2>&1 || (tail -20 $(FLOW_BUILD)/10_detail_route.log; exit 1)
 
+# two rounds on the routed database, the second with the buffers of the worst paths moved to their
+# drivers first
 $(FLOW_BUILD)/11_eco.odb: $(FLOW_BUILD)/10_detail_route.odb $(STAMPS)/11_eco.inputs
-	$(OPENROAD) flow/eco.tcl > $(FLOW_BUILD)/11_eco.log 2>&1 || (tail -20 $(FLOW_BUILD)/11_eco.log; exit 1)
+	FLOW_ECO_START=10_detail_route FLOW_ECO_STAGE=11_eco FLOW_ECO_MOVE_PATHS=0 \
+		$(OPENROAD) flow/eco.tcl > $(FLOW_BUILD)/11_eco.log 2>&1 || (tail -20 $(FLOW_BUILD)/11_eco.log; exit 1)
 
-$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/11_eco.odb $(STAMPS)/final.inputs
+$(FLOW_BUILD)/12_eco.odb: $(FLOW_BUILD)/11_eco.odb $(STAMPS)/12_eco.inputs
+	FLOW_ECO_START=11_eco FLOW_ECO_STAGE=12_eco FLOW_ECO_MOVE_PATHS=500 \
+		$(OPENROAD) flow/eco.tcl > $(FLOW_BUILD)/12_eco.log 2>&1 || (tail -20 $(FLOW_BUILD)/12_eco.log; exit 1)
+
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/12_eco.odb $(STAMPS)/final.inputs
 	$(OPENROAD) flow/final.tcl > $(FLOW_BUILD)/final.log 2>&1 || (tail -20 $(FLOW_BUILD)/final.log; exit 1)
 	STREAM_BUILD=$(FLOW_BUILD) STREAM_TOP=$(FLOW_TOP) STREAM_MACROS="$(FLOW_MACROS)" klayout -zz -r flow/stream.py > $(FLOW_BUILD)/stream.log 2>&1 || (tail -20 $(FLOW_BUILD)/stream.log; exit 1)
 
