@@ -397,10 +397,13 @@ if {$::env(FLOW_ACC_BRANCH)} {
                 continue
             }
             set driver [net_driver $net]
+            # the builder's dummy loads (clkload inverters and buffers) go with their net, or their
+            # inputs are left undriven (run r08: three of them failed the structure check)
             foreach iterm [$net getITerms] {
-                if {[$iterm isInputSignal] && [is_buffer [$iterm getInst]] &&
-                    [[[$iterm getInst] findITerm X] getNet] eq "NULL"} {
-                    odb::dbInst_destroy [$iterm getInst]
+                set load [$iterm getInst]
+                if {[$iterm isInputSignal] && ([string match clkload* [$load getName]] ||
+                    ([is_buffer $load] && [[$load findITerm X] getNet] eq "NULL"))} {
+                    odb::dbInst_destroy $load
                 }
             }
             odb::dbInst_destroy [$driver getInst]
