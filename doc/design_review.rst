@@ -61,7 +61,8 @@ First review
        Memory enables are off in test mode.
      - ``resets``; sign-off ``gatesim``: all twelve bench runs pass on the synthesized netlist from
        three random starts and from all ones, memories included (run r06); on run r07 all 24 runs
-       pass on the synthesized and the final netlist (runs/r07_routed.rst)
+       pass on the synthesized and the final netlist (runs/r07_routed.rst), and so do all 24 on run r08
+       (runs/r08_closure.rst)
    * - DR-7
      - SRAM input hold (about 1.0 ns slow, 0.4 ns fast) fails with balanced clocks on 460 to 820 pins.
      - serious
@@ -72,7 +73,8 @@ First review
        (0.13 to 0.27 ns at the fast corner); hold repair after the tree mended SRAM inputs that
        missed by up to 0.333 ns at the fast corner (runs/r06_first_full_pass.rst). Run r07: leads of
        0.70 to 0.79 ns after the tree, and sign-off on the routed design finds no SRAM input among
-       its hold misses (runs/r07_routed.rst)
+       its hold misses (runs/r07_routed.rst). Run r08: leads of 0.79 to 0.91 ns on the extracted layout,
+       and sign-off finds no hold miss in either mode (runs/r08_closure.rst)
    * - DR-8
      - The sample buffer spanned 510.5 chips, not 512.
      - minor
@@ -120,7 +122,8 @@ First review
        nets on Metal4 and above, where TopMetal1 carries vertical runs only. With the clock nets on
        Metal5 and TopMetal1 alone, global routing was still removing overflow after 110 rounds.
        Run r06's routed design had one Metal5 short between a macro clock net and an SRAM data net
-       (sign-off ``routing`` and ``lvs``); run r07 routed with no violation and passes ``routing``
+       (sign-off ``routing`` and ``lvs``); runs r07 and r08 routed with no violation and pass ``routing``
+       and ``lvs``, r08 with its two ECO rounds rerouting 150 and 118 nets
 
 Second review
 -------------

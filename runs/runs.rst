@@ -118,8 +118,30 @@ flip-flops in, 5% derates and 0.22 ns setup uncertainty.
      - 0 (router); sign-off DRC pass
      - 1,306,662 (final stage)
      - r07_routed.rst
+   * - r08 trials
+     - a457257
+     - tree, ECO and placement trials on r07's databases
+     - -0.927 (tree) to -2.058 (ECO)
+     -
+     - -0.880 (tree)
+     - +0.050 (ECO)
+     -
+     - not run
+     -
+     - r08_closure.rst
+   * - r08
+     - a457257
+     - routed clean to the GDS with two ECO rounds (flow commits e710093, 49caa46, e657477); sign-off run on it
+     - -1.131 (own SPEF)
+     - -805.9 (own SPEF)
+     - -0.779 (own SPEF)
+     - +0.057 (own SPEF)
+     - 0
+     - 0 (router); sign-off DRC running
+     - 1,274,044 (final stage)
+     - r08_closure.rst
 
-The layout pictures ``layout_placed.png`` and ``layout_routed.png`` are of r07. Flip-flops are coloured by unit (blue cell 0
+The placed picture ``layout_placed.png`` is of r07, whose placement r08 reuses, and ``layout_routed.png`` is of r08. Flip-flops are coloured by unit (blue cell 0
 fingers, teal cell 1 fingers, red accumulator file, orange pilot unit, purple combiners, green
 sequencer, brown register file and ring node, yellow sample buffer and timing, dark grey memory pin
 registers); combinational cells lose their unit's name in flat synthesis and are grey. Macros are

@@ -9,9 +9,9 @@ corner with on-chip variation.
 
 ![Routed design](runs/layout_routed.png)
 
-The routed design of run r07 (all metal layers; the seven macros are the striped blocks on the east
+The routed design of run r08 (all metal layers; the seven macros are the striped blocks on the east
 side and in the south-west, the PLL keep-out is the empty north-west corner).
-[runs/layout_placed.png](runs/layout_placed.png) shows the same run placed, flip-flops coloured by
+[runs/layout_placed.png](runs/layout_placed.png) shows its placement (that of run r07, which r08 reuses), flip-flops coloured by
 unit: blue and teal the fingers of cells 0 and 1, red the accumulator file, orange the pilot unit,
 purple the combiners, green the sequencer.
 
@@ -21,51 +21,54 @@ The behaviour is defined in [doc/specification.rst](doc/specification.rst), the 
 
 ## Targets and results
 
-Figures of the sign-off run are from `signoff run` on run r07 (flow commit 7ff8760, RTL a457257),
-in five parts side by side, and its timing checks again with the shift-mode constraints of this
-commit (build/signoff/full_*). Flow figures name their report.
+Figures of the sign-off run are from `signoff run` on run r08 (flow commits e710093, 49caa46 and
+e657477, RTL a457257), in six parts side by side (build/signoff/r08_*). Flow figures name their
+report.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Bench, all twelve runs | pass | pass; 512 symbol cycles | sign-off of r07 |
-| Gate-level simulation, synthesized and final netlists | pass | 24 of 24 runs pass (three random starts and all ones each) | sign-off of r07 |
-| Throughput (symbol_cycles) | at most 576 cycles | 512 | sign-off of r07 |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 | sign-off of r07 |
-| Line and branch coverage | 90% | 99.6% lines, 98.8% branches | sign-off of r07 |
+| Bench, all twelve runs | pass | pass; 512 symbol cycles | sign-off of r08 |
+| Gate-level simulation, synthesized and final netlists | pass | 24 of 24 runs pass (three random starts and all ones each) | sign-off of r08 |
+| Throughput (symbol_cycles) | at most 576 cycles | 512 | sign-off of r08 |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 | sign-off of r08 |
+| Line and branch coverage | 90% | 99.6% lines, 98.8% branches | sign-off of r08 |
 | Cells at first synthesis (FINGERS = 3) | nearest 31,000 | 39,972 | runs/synthesis.rst, 74ff6eb |
-| Cells now (flow synthesis) | | 48,305 standard cells (45,839 logic, 10,809 flip-flops) besides the seven macros; 61,337 placed after the tree, repair and diodes | sign-off of r07 |
-| Outline | 3:2 at 53% starting utilization | 2,247.84 x 1,498.56 um, 53.1%; 57.0% after routing | sign-off of r07 |
-| Setup at the slow corner | met | -1.810 ns, 1,354 endpoints, TNS -1,184 ns | sign-off of r07 |
-| Setup at the typical and fast corners | met | +1.753 ns and +2.502 ns | sign-off of r07 |
-| Hold, functional mode | met | +0.301 ns slow, +0.102 ns typical, -0.027 ns fast (one endpoint) | sign-off of r07 |
-| Hold, shift mode | met | -0.049 ns fast on two scan-input paths; slow and typical met | sign-off timing rerun of r07 |
-| acc_loop slack | positive at both corners | -1.511 ns slow, +3.493 ns fast (flow's extracted SPEF); -1.779 ns slow in sign-off | r07, 7ff8760 |
-| Clock skew and insertion (own report) | | core clock 0.89 ns skew, 2.72 ns mean insertion at the slow corner (extracted) | r07 final.clock.rpt |
-| Macro clock lead | about 0.8 ns | 0.70 to 0.79 ns at the slow corner after the tree | r07 8_cts.clock.rpt |
-| Global route overflow | none | none, first pass | r07 |
-| Detailed routing, routing check | no violation | 0 router violations; routing check pass | r07 |
-| Antenna | none | 4 nets over the ratio (213.7 to 279.2 against 200) | sign-off of r07 |
-| Electrical | within Liberty and SDC limits | 7 slew, 12 capacitance and 1 fanout misses at the slow corner | sign-off of r07 |
-| Power on the workload, IR drop | 3% per rail | 91.4 mW; 0.22% (2.6 mV) from the feed points | sign-off of r07 |
-| Placement, macros, grid, structure, crossings, equiv, size, SDC, corners, parasitics, clocks | pass | pass | sign-off of r07 |
-| RTL against the final netlist (rtl) | pass | fails: 2,155 registers and 310 macro inputs differ; under diagnosis | sign-off of r07 |
-| LVS | clean | pass (the kit's memories as black boxes) | sign-off of r07 |
-| DRC | clean | pass: 0 errors in 862 rules of the kit's deck (81 minutes at seven parts side by side); the memories are black boxes and density is not checked, as the tool notes | sign-off DRC run of r07 (build/signoff/drc_r07) |
-| Scan shift, four-state reset, outline | pass | pass on the final netlist and database | `check-scan`, `check-reset-x`, `check-outline`, r07 |
+| Cells now (flow synthesis) | | 48,305 standard cells (45,839 logic, 10,809 flip-flops) besides the seven macros; 60,250 placed after the tree, repair, ECO and diodes | sign-off of r08, final.rpt |
+| Outline | 3:2 at 53% starting utilization | 2,247.84 x 1,498.56 um, 53.1%; 56.0% after routing | sign-off of r08 |
+| Setup at the slow corner | met | -0.953 ns, 720 endpoints, TNS -322.3 ns (r07: -1.810 ns) | sign-off of r08 |
+| Setup at the typical and fast corners | met | +2.212 ns and +2.574 ns | sign-off of r08 |
+| Hold, functional mode | met | +0.284 ns slow, +0.153 ns typical, +0.072 ns fast | sign-off of r08 |
+| Hold, shift mode | met | +0.284 ns slow, +0.153 ns typical, +0.072 ns fast | sign-off of r08 |
+| acc_loop slack | positive at both corners | -0.779 ns slow, +3.993 ns fast (flow's extracted SPEF); -0.598 ns slow in sign-off | r08 final.rpt |
+| Clock skew and insertion (own report) | | core clock 0.53 ns skew, 2.77 ns mean insertion at the slow corner (extracted) | r08 final.clock.rpt |
+| Macro clock lead | about 0.8 ns | 0.79 to 0.91 ns at the slow corner (extracted) | r08 check_final.log |
+| Global route overflow | none | none, first pass | r08 |
+| Detailed routing, routing check | no violation | 0 router violations after routing and both ECO rounds; routing check pass | r08 |
+| Antenna | none | pass | sign-off of r08 |
+| Electrical | within Liberty and SDC limits | 3 slew (macro inputs), 12 capacitance and 1 fanout (the ring clock's root buffer) misses at the slow corner, 1 capacitance at typical | sign-off of r08 |
+| Power on the workload, IR drop | 3% per rail | 91.2 mW (43.3 mW of it in the clock); 0.22% (2.6 mV) from the feed points | sign-off of r08 |
+| Structure | no undriven pin | 3 dummy clock loads left with undriven inputs by the tree stage | sign-off of r08 |
+| Placement, macros, grid, routing, crossings, equiv, size, SDC, corners, parasitics, clocks, constrained, exceptions | pass | pass | sign-off of r08 |
+| RTL against the final netlist (rtl) | pass | fails: 2,154 registers and 310 macro inputs differ; causes found (state machines recoded and registers merged by synthesis), fix measured on scratch syntheses only | sign-off of r08 |
+| LVS | clean | pass (the kit's memories as black boxes) | sign-off of r08 |
+| DRC | clean | not judged yet on r08: the run was still going at this commit (r07: pass, 0 errors in 862 rules) | sign-off of r08 |
+| Scan shift, four-state reset, outline | pass | pass on the final netlist and database | `check-scan`, `check-reset-x`, `check-outline`, r08 |
 
 The block is not signed off. The full design is routed clean to the GDS and has been through
-`signoff run` in both modes, DRC included; every miss is in `signoff/pending` with its figure and cause, and the
+`signoff run` in both modes; every miss is in `signoff/pending` with its figure and cause, and the
 project's own misses under keys without a colon. The slow-corner setup miss sits in the accumulator
-file's loop and its gated entry clocks; the run records in runs/ give the diagnosis and the next
-steps. No `signoff` result has been found wrong so far, so no row is a `tool:` row.
+file's read, add and saturation, whose data path on the routed layout is about 0.8 ns longer than the
+period allows; the run records in runs/ give the diagnosis and the next steps. No `signoff` result has
+been found wrong so far, so no row is a `tool:` row.
 
 ## RTL freeze
 
 The RTL is frozen at commit a457257 with FINGERS = 3: 48,312 cells after synthesis (45,846 logic
 cells, 10,809 flip-flops), die 2,247.84 x 1,498.56 um at 53.1% starting utilization, core margin
 10.08 um, keep-out 449.57 x 374.64 um in the north-west corner. Later RTL changes need a reason from a
-report, a review finding or a failing test. None of the misses of runs r06 and r07 has called for an
-RTL change so far; the rtl check's misses are read so far as synthesis merging unreset registers.
+report, a review finding or a failing test. None of the misses of runs r06 to r08 has called for an
+RTL change so far; the rtl check's misses trace to synthesis (recoded state machines and merged
+registers), not to the RTL.
 
 ## What is needed
 
