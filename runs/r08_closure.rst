@@ -142,7 +142,8 @@ Sign-off
    gatesim      pass   24 of 24 runs on the synthesized and the final netlist
    size, equiv, crossings                       pass   (48,305 cells, 57 crossings)
    structure    FAIL   3 dummy clock loads with undriven inputs (clkload470 to clkload472), left by the
-                       tree stage's rebuilt entry trees; fixed in the tree stage after this run
+                       tree stage's rebuilt entry trees; fixed in the tree stage after this run (a
+                       trial of the fixed stage on the same placement left none, at the same timing)
    rtl          FAIL   2,154 of 10,852 registers and 310 of 1,718 macro inputs differ (same netlist as r07)
    placement, grid, routing, macros, power, ir  pass   (56.0% utilization; 0 router violations; 91.2 mW
                        on the workload, 43.3 mW of it in the clock; IR drop 0.22%, 2.6 mV)
@@ -154,7 +155,8 @@ Sign-off
    electrical   FAIL   3 slew (macro inputs) and 12 capacitance misses at the slow corner, 1 capacitance
                        at typical, and the ring clock's root buffer with 16 loads at every corner
    lvs          pass   11 of 11 (the kit's memories as black boxes)
-   drc          not judged yet at this commit (the run takes about 80 minutes)
+   drc          pass   0 errors (76 minutes at seven parts); the memories are black boxes and density is
+                       not checked (the tool's notes)
 
 Against r07 the slow-corner setup miss fell from -1.810 to -0.953 ns and its endpoints from 1,354 to
 720; both hold misses and the antenna misses are gone, and the slew misses fell from 7 to 3. The worst

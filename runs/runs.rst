@@ -137,7 +137,7 @@ flip-flops in, 5% derates and 0.22 ns setup uncertainty.
      - -0.779 (own SPEF)
      - +0.057 (own SPEF)
      - 0
-     - 0 (router); sign-off DRC running
+     - 0 (router); sign-off DRC pass
      - 1,274,044 (final stage)
      - r08_closure.rst
 

@@ -48,10 +48,10 @@ report.
 | Electrical | within Liberty and SDC limits | 3 slew (macro inputs), 12 capacitance and 1 fanout (the ring clock's root buffer) misses at the slow corner, 1 capacitance at typical | sign-off of r08 |
 | Power on the workload, IR drop | 3% per rail | 91.2 mW (43.3 mW of it in the clock); 0.22% (2.6 mV) from the feed points | sign-off of r08 |
 | Structure | no undriven pin | 3 dummy clock loads left with undriven inputs by the tree stage | sign-off of r08 |
-| Placement, macros, grid, routing, crossings, equiv, size, SDC, corners, parasitics, clocks, constrained, exceptions | pass | pass | sign-off of r08 |
+| Placement, macros, grid, routing, crossings, equiv, size, SDC, corners, parasitics, clocks, constrained, exceptions, LVS, DRC | pass | pass | sign-off of r08 |
 | RTL against the final netlist (rtl) | pass | fails: 2,154 registers and 310 macro inputs differ; causes found (state machines recoded and registers merged by synthesis), fix measured on scratch syntheses only | sign-off of r08 |
 | LVS | clean | pass (the kit's memories as black boxes) | sign-off of r08 |
-| DRC | clean | not judged yet on r08: the run was still going at this commit (r07: pass, 0 errors in 862 rules) | sign-off of r08 |
+| DRC | clean | pass: 0 errors in the kit's deck (76 minutes at seven parts side by side); the memories are black boxes and density is not checked, as the tool notes | sign-off of r08 |
 | Scan shift, four-state reset, outline | pass | pass on the final netlist and database | `check-scan`, `check-reset-x`, `check-outline`, r08 |
 
 The block is not signed off. The full design is routed clean to the GDS and has been through
