@@ -1,7 +1,8 @@
 r08: balanced entry clocks, corner parasitics and the routed-database ECO
 =========================================================================
 
-RTL commit a457257 (FINGERS 3), flow at commit 49caa46, run from the detailed placement of r07
+RTL commit a457257 (FINGERS 3), flow at commits e710093 (stages 8 to 10), 49caa46 (stage 11) and
+e657477 (stage 12 and the final stage), run from the detailed placement of r07
 (stages up to 7 unchanged, so their stamps held). Four threads for the tree and global route, eight
 from detailed routing on. Changes from r07:
 
@@ -13,7 +14,7 @@ from detailed routing on. Changes from r07:
   less, in the estimates and on the extracted SPEF, as the sign-off extraction scales them;
 - the scan inputs' hold is repaired in the flow (the functional constraints leave it out, and r07
   missed it by 0.049 ns in shift mode);
-- a new stage ``11_eco`` on the routed database: extraction in a session of its own, electrical,
+- two new stages, ``11_eco`` and ``12_eco``, on the routed database: extraction in a session of its own, electrical,
   setup and hold repair on the extracted parasitics, legalization of the new and resized cells only,
   incremental global routing of the nets whose pins changed, detailed routing, and up to two antenna
   rounds.
@@ -50,12 +51,13 @@ Each ran outside the flow (scripts copied outside the repository, four threads) 
    E7     routed database       first ECO round, extracted parasitics          -1.999 to -2.058 ns after
                                                                                routing; fast hold -0.077 to +0.050
    E7g    routed database       ECO with global-route estimates                stopped, RSZ-0074
-   T      floorplan             placer's timing weights 5 (for 1.9) on 20%     identical to r07 to the last
-                                (for 10%) of the nets                          digit; the placer reports a
-                                                                               worst slack of 0 (GPL-0106)
+   T      power grid            placer's timing weights 5 (for 1.9) on 20%     equal to r07's trial N to the
+                                (for 10%) of the nets                          last digit at global route;
+                                                                               the placer reports a worst
+                                                                               slack of 0 (GPL-0106)
 
-The placer's timing-driven passes read a worst slack of 0 where the stage report reads -1.16 ns, so
-its net weights have had no effect on any run so far. That is not diagnosed.
+The placer's timing-driven passes read a worst slack of 0 where the stage report reads -1.16 ns, and
+raising their weights changed nothing. Whether they act at all is not diagnosed.
 
 Stage figures
 -------------
