@@ -3,8 +3,9 @@ PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/gimpo_rake.toml
 FINGERS := $(shell sed -n 's/.*parameter *int *FINGERS *= *\([0-9]\).*/\1/p' rtl/gimpo_rake.sv | head -1)
 THREADS ?= 4
+SIGNOFF_JOBS ?= $(THREADS)
 
-.PHONY: all ci cases check-cases model-test bench mutants coverage early signoff own-checks check-final check-final-bad check-outline clean
+.PHONY: all ci cases check-cases model-test bench mutants coverage early signoff own-checks check-final check-final-bad check-outline check-outline-bad clean
 
 all: place
 
@@ -51,14 +52,20 @@ check-final-bad: $(FLOW_BUILD)/final.odb
 check-outline: $(FLOW_BUILD)/final.odb
 	FLOW_CHECK_DB=$< FLOW_CHECK_STAGE=final $(OPENROAD) flow/check_floorplan.tcl
 
-OWN_CHECKS := check-outline check-final check-final-bad check-scan check-scan-bad check-reset-x check-reset-x-bad
+# the check must fail on a final layout whose die is wider than the frozen outline
+check-outline-bad: $(FLOW_BUILD)/final.odb
+	$(OPENROAD) flow/damage_outline.tcl > $(FLOW_BUILD)/damaged_outline.log 2>&1 || (tail -20 $(FLOW_BUILD)/damaged_outline.log; exit 1)
+	! FLOW_CHECK_DB=$(FLOW_BUILD)/damaged_outline.odb FLOW_CHECK_STAGE=final $(OPENROAD) flow/check_floorplan.tcl > $(FLOW_BUILD)/check_outline_bad.log 2>&1
+	grep -q "not the frozen" $(FLOW_BUILD)/check_outline_bad.log
+
+OWN_CHECKS := check-outline check-outline-bad check-final check-final-bad check-scan check-scan-bad check-reset-x check-reset-x-bad
 
 own-checks: $(OWN_CHECKS)
 
 # everything from the sources to the GDS, the project's own checks, then the sign-off run
 signoff: final views
 	-$(MAKE) -k own-checks 2>&1 | tee $(FLOW_BUILD)/own_checks.log
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
 
 clean:
 	rm -rf build/flow build/signoff build/tb build/rtl

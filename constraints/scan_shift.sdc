@@ -15,10 +15,9 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # shift mode
-# test_mode high bypasses the reset synchronizers, holds the macros disabled and opens every
-# clock gate
+# test_mode high bypasses the reset synchronizers and holds the macros disabled
 set_case_analysis 1 [get_ports test_mode]
-# scan_en high selects the scan input of every scan flip-flop
+# scan_en high selects the scan input of every scan flip-flop and opens every clock gate
 set_case_analysis 1 [get_ports scan_en]
 
 # drivers and loads

@@ -501,6 +501,12 @@ The read takes about 5.2 ns of the period at the slow corner, so every read is c
 at the macro's pins, and the inputs come from registers at the pins too. The BIST port is tied off and
 ``A_DLY`` is tied high.
 
+The pin registers (request, write, address, write data and byte mask) and the read capture have no
+reset. Whatever they hold at power-up can write one word or capture one read before the controllers'
+first request, and the sweep after the core reset writes every word before any sum is read, so no
+output depends on it. The byte-mask registers of a wrapper hold equal values once loaded, but each
+bit can power up apart, so synthesis keeps them apart and every ``A_BM`` pin has its own register.
+
 Accumulator loop
 ~~~~~~~~~~~~~~~~
 

@@ -29,9 +29,16 @@ proc overlaps {box x0 y0 x1 y1} {
 # targets
 set target_utilization 53.0
 set utilization_growth 7.0
+# the outline is frozen, so synthesis changes after the freeze (state machines kept in their encoding,
+# unreset registers kept apart, the loop's own mapping, spare cells) raise the starting utilization
+set synthesis_growth 2.0
 # the clock tree, hold buffers and antenna diodes add to the placed area
 set final_growth 12.0
 set min_halo 20.0
+# the outline frozen with the RTL
+set frozen_die {2247.84 1498.56}
+# the rows snap the core's 10.08 um margin to the row height in y
+set frozen_core {10.08 11.34 2237.76 1485.54}
 set top_layer TopMetal1
 set core_chains 8
 set orientations {
@@ -62,7 +69,19 @@ set die_height [um [$die dy]]
 if {abs($die_width / $die_height - 1.5) > 0.001} {
     miss [format "die is %.2f x %.2f um, not 3:2" $die_width $die_height]
 }
+if {[$die xMin] != 0 || [$die yMin] != 0 || abs($die_width - [lindex $frozen_die 0]) > 0.001 ||
+    abs($die_height - [lindex $frozen_die 1]) > 0.001} {
+    miss [format "die is %.2f x %.2f um from (%.2f, %.2f), not the frozen %.2f x %.2f um from the origin" \
+              $die_width $die_height [um [$die xMin]] [um [$die yMin]] {*}$frozen_die]
+}
 set core [$block getCoreArea]
+set core_box [list [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]]]
+foreach value $core_box frozen $frozen_core {
+    if {abs($value - $frozen) > 0.001} {
+        miss [format "core is (%.2f, %.2f) to (%.2f, %.2f) um, not the frozen (%.2f, %.2f) to (%.2f, %.2f) um" {*}$core_box {*}$frozen_core]
+        break
+    }
+}
 
 # utilization
 # before scan replacement each flip-flop counts at the size of its scan twin, as the floorplan does
@@ -89,7 +108,7 @@ set keepout_y0 [expr {$die_height * 3.0 / 4.0}]
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set keepout_core [expr {max(0.0, $keepout_x1 - [um [$core xMin]]) * max(0.0, [um [$core yMax]] - $keepout_y0)}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_area - $keepout_core)}]
-set highest [expr {$placed ? $target_utilization + $utilization_growth : $target_utilization + 0.5}]
+set highest [expr {$placed ? $target_utilization + $utilization_growth : $target_utilization + $synthesis_growth}]
 if {$::env(FLOW_CHECK_STAGE) eq "final"} {
     set highest [expr {$target_utilization + $final_growth}]
 }

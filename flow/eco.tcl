@@ -167,7 +167,7 @@ proc move_far_buffers {paths distance} {
 if {$::env(FLOW_ECO_MOVE_PATHS) > 0} {
     puts "eco: [move_far_buffers $::env(FLOW_ECO_MOVE_PATHS) $::env(FLOW_ECO_MOVE_DISTANCE)] buffers moved to their drivers"
 }
-repair_design
+repair_design -slew_margin $::env(FLOW_ECO_SLEW_MARGIN) -cap_margin $::env(FLOW_ECO_CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(FLOW_ECO_SETUP_MARGIN) -repair_tns 100 \
     -max_utilization $::env(FLOW_MAX_UTILIZATION)
 repair_timing -hold -hold_margin $::env(FLOW_ECO_HOLD_MARGIN) \

@@ -29,21 +29,11 @@ foreach inst [$block getInsts] {
 }
 
 # outline
-# the die is 3:2 and the keep-out takes a fifth of its width by a quarter of its height, so the
-# free core area is (W - 2m)(2W/3 - 2m) - (W/5 - m)(W/6 - m) for a core margin m. Solving that
-# quadratic for the starting utilization gives the width.
-set utilization $::env(FLOW_UTILIZATION)
+# the outline is the one frozen with the RTL, so a change of synthesis moves the utilization and
+# never the die
 set margin $::env(FLOW_CORE_MARGIN)
-set free_area [expr {($cell_area + $macro_area) / $utilization}]
-if {$::env(FLOW_DIE_WIDTH) ne ""} {
-    set die_width $::env(FLOW_DIE_WIDTH)
-} else {
-    set b [expr {-89.0 * $margin}]
-    set c [expr {90.0 * $margin * $margin - 30.0 * $free_area}]
-    set die_width [expr {(-$b + sqrt($b * $b - 4.0 * 19.0 * $c)) / 38.0}]
-    set die_width [expr {ceil($die_width / 1.44) * 1.44}]
-}
-set die_height [expr {$die_width * 2.0 / 3.0}]
+set die_width $::env(FLOW_DIE_WIDTH)
+set die_height $::env(FLOW_DIE_HEIGHT)
 puts [format "cell area %.0f um2, macro area %.0f um2, die %.2f x %.2f um" $cell_area $macro_area $die_width $die_height]
 
 initialize_floorplan -site CoreSite \
@@ -143,6 +133,9 @@ foreach inst [$block getInsts] {
 }
 
 # rows under the keep-out
+# the rows beside it start three sites east of its edge, since a cell's n-well reaches past the cell
+# (r08: the wells of the first cells east of it lay 0.05 um inside)
+set keepout_gap [ord::microns_to_dbu 1.44]
 foreach row [$block getRows] {
     set box [$row getBBox]
     if {[$box yMax] <= [lindex $keepout 1] || [$box xMin] >= [lindex $keepout 2]} {
@@ -150,7 +143,7 @@ foreach row [$block getRows] {
     }
     set site [$row getSite]
     set site_width [$site getWidth]
-    set x [expr {max([$box xMin], [lindex $keepout 2])}]
+    set x [expr {max([$box xMin], [lindex $keepout 2] + $keepout_gap)}]
     set x [expr {[$box xMin] + ($x - [$box xMin] + $site_width - 1) / $site_width * $site_width}]
     set sites [expr {([$box xMax] - $x) / $site_width}]
     set name [$row getName]

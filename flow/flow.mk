@@ -19,9 +19,10 @@ export FLOW_SDC := constraints/func.sdc
 export FLOW_PERIOD_PS := 7234
 
 # floorplan
-# an empty die width lets the floorplan size the 3:2 outline from the synthesized area
+# the outline frozen with the RTL: 3:2 at 53% starting utilization on the netlist of the freeze
 export FLOW_UTILIZATION := 0.53
-export FLOW_DIE_WIDTH ?=
+export FLOW_DIE_WIDTH := 2247.84
+export FLOW_DIE_HEIGHT := 1498.56
 export FLOW_CORE_MARGIN := 10.08
 export FLOW_MACRO_HALO := 20
 export FLOW_BANK_CHANNEL := 100
@@ -38,6 +39,22 @@ export FLOW_STRAP_OFFSET := 13.6
 export FLOW_PLACE_DENSITY := 0.62
 export FLOW_MAX_UTILIZATION := 70
 export FLOW_MACRO_CLOCK_ADVANCE := 0.8
+export FLOW_ACC_ENTRIES := u_acc.*entry_*
+export FLOW_ACC_PLACE_MARGIN := 0.8
+export FLOW_ACC_REGION_CENTER := 920 750
+export FLOW_ACC_REGION_DENSITY := 0.60
+export FLOW_ACC_REGION_ASPECT := 1.5
+export FLOW_ACC_REGION_TYPE := EXCLUSIVE
+
+# spare cells
+# a group at each point of a 10 by 7 grid over the core, left out where it would reach the keep-out,
+# a macro or its halo
+export FLOW_SPARE_ROWS := 7
+export FLOW_SPARE_COLUMNS := 10
+export FLOW_SPARE_MARGIN := 10
+export FLOW_SPARE_GROUP := sg13g2_inv_2 2 sg13g2_nand2_2 2 sg13g2_nor2_2 2 sg13g2_dfrbpq_1 1
+export FLOW_SPARE_TIE := sg13g2_tielo/L_LO
+export FLOW_SPARE_CLOCK := clk
 
 # clock tree
 export FLOW_TRUNK_BUFFER := sg13g2_buf_16
@@ -56,6 +73,8 @@ export FLOW_ACC_LEAF_BUFFER := sg13g2_buf_8
 export FLOW_SKEW_ROUNDS := 3
 export FLOW_SKEW_TOLERANCE := 0.04
 export FLOW_SETUP_MARGIN := 0.1
+export FLOW_SLEW_MARGIN := 20
+export FLOW_CAP_MARGIN := 20
 export FLOW_HOLD_MARGIN := 0.1
 
 # routing
@@ -69,6 +88,8 @@ export FLOW_ROUTE_ITERATIONS := 6
 export FLOW_ECO_MOVE_DISTANCE := 30
 export FLOW_ECO_SETUP_MARGIN := 0.05
 export FLOW_ECO_HOLD_MARGIN := 0.05
+export FLOW_ECO_SLEW_MARGIN := 10
+export FLOW_ECO_CAP_MARGIN := 10
 export FLOW_ECO_ANTENNA_ROUNDS := 2
 
 # checks
@@ -94,9 +115,9 @@ inputs_synth := flow/synth.tcl $(DESIGN) $(FLOW_FILES)
 inputs_2_floorplan := flow/floorplan.tcl $(FLOW_SCRIPTS)
 inputs_3_scan := flow/scan.tcl $(FLOW_SCRIPTS)
 inputs_4_pdn := flow/pdn.tcl $(FLOW_SCRIPTS)
-inputs_5_global_place := flow/global_place.tcl $(FLOW_SCRIPTS)
+inputs_5_global_place := flow/global_place.tcl flow/regions.tcl $(FLOW_SCRIPTS)
 inputs_6_repair := flow/repair.tcl $(FLOW_SCRIPTS)
-inputs_7_detail_place := flow/detail_place.tcl $(FLOW_SCRIPTS)
+inputs_7_detail_place := flow/detail_place.tcl flow/regions.tcl flow/spare.tcl $(FLOW_SCRIPTS)
 inputs_8_cts := flow/cts.tcl flow/clocks.tcl flow/rebuffer.tcl flow/corner_rc.tcl $(FLOW_SCRIPTS)
 inputs_9_global_route := flow/global_route.tcl flow/clocks.tcl flow/corner_rc.tcl $(FLOW_SCRIPTS)
 inputs_10_detail_route := flow/detail_route.tcl flow/clocks.tcl $(FLOW_SCRIPTS)

@@ -1,17 +1,19 @@
 source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/regions.tcl
 load_stage 4_pdn
+
+# accumulator file region
+create_accumulator_region
 
 # global placement
 # scan_en is held low while the cells are spread, because its net reaches every flip-flop
 # unbuffered until repair and would otherwise take the timing-driven net weights
 set_case_analysis 0 [get_ports scan_en]
+set blockages [lift_placement_blockages]
 global_placement -density $::env(FLOW_PLACE_DENSITY) -timing_driven -routability_driven \
     -pad_left 1 -pad_right 1
+restore_placement_blockages $blockages
 unset_case_analysis [get_ports scan_en]
-
-# the accumulator file is placed by the timing-driven placer alone. Drawn into a bit-sliced array
-# first, its loop read better at placement but worse at global route than placed freely (runs r06
-# and r07)
 
 # scan chains
 # eight chains in the core domain and one in the ring domain, ordered by placement. The ring

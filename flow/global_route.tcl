@@ -26,7 +26,7 @@ report_stage 9_global_route_before_repair
 # electrical and hold repair only: setup repair by sizing made no step in 25 minutes on the first
 # full pass, whose setup misses are left to an ECO on the routed database
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $::env(FLOW_SLEW_MARGIN) -cap_margin $::env(FLOW_CAP_MARGIN)
 repair_timing -hold -hold_margin $::env(FLOW_HOLD_MARGIN) \
     -max_utilization $::env(FLOW_MAX_UTILIZATION)
 detailed_placement

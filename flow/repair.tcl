@@ -12,7 +12,10 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs
 
 # electrical repair
-repair_design
+# slew and capacitance are repaired with margins, since routing and the antenna diodes add load
+# after the last repair that can still buffer (r08: 13 combiner sums over 300 fF and 3 macro inputs
+# over 0.595 ns of slew at sign-off)
+repair_design -slew_margin $::env(FLOW_SLEW_MARGIN) -cap_margin $::env(FLOW_CAP_MARGIN)
 
 # setup repair
 # hold waits for the clock tree, since ideal clocks would have it repaired against the wrong skew

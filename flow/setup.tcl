@@ -5,12 +5,16 @@ set macros $::env(FLOW_MACROS)
 set_thread_count $::env(FLOW_THREADS)
 
 # corners
+# the standard cells are timed with the platform's Liberty, as sign-off times them, and the macros
+# with the kit's, whose views equal the platform's but for a quoted max_capacitance that reads as zero
+set stdcell_lib $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
+set sram_lib $kit/sg13g2_sram/lib
 define_corners slow fast
-read_liberty -corner slow $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty -corner fast $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+read_liberty -corner slow $stdcell_lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner fast $stdcell_lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 foreach macro $macros {
-    read_liberty -corner slow $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
-    read_liberty -corner fast $kit/sg13g2_sram/lib/${macro}_fast_1p32V_m55C.lib
+    read_liberty -corner slow $sram_lib/${macro}_slow_1p08V_125C.lib
+    read_liberty -corner fast $sram_lib/${macro}_fast_1p32V_m55C.lib
 }
 
 proc read_physical {} {
@@ -61,6 +65,19 @@ proc read_constraints {} {
     }
     if {![info exists ::clock_tree_built] && [llength $macro_clocks]} {
         set_clock_latency -[expr {$::env(FLOW_MACRO_CLOCK_ADVANCE)}] $macro_clocks
+    }
+
+    # placement margin of the accumulator loop
+    # with ideal clocks the loop loses about 0.8 ns more by the routed layout (r08: +0.014 ns at
+    # detailed placement, -0.779 ns routed), and only placement can still buffer it. Until the tree
+    # is built, the entries' capture clock takes that much more setup uncertainty than the core clock.
+    if {![info exists ::clock_tree_built] && $::env(FLOW_ACC_PLACE_MARGIN) > 0} {
+        set sdc [read [set file [open $::env(FLOW_SDC)]]]
+        close $file
+        regexp {set_clock_uncertainty -setup ([0-9.]+) \[get_clocks clk\]} $sdc -> uncertainty
+        set entries [get_cells $::env(FLOW_ACC_ENTRIES)]
+        set clock_pins [get_pins -of_objects $entries -filter "direction == input && is_clock"]
+        set_clock_uncertainty -setup [expr {$uncertainty + $::env(FLOW_ACC_PLACE_MARGIN)}] $clock_pins
     }
 }
 

@@ -2,7 +2,8 @@ yosys -import
 
 set top $::env(FLOW_TOP)
 set build $::env(FLOW_BUILD)
-set stdcell_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+# the platform's standard-cell Liberty, which sign-off reads
+set stdcell_lib $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 
 # kit cells and macros as black boxes
@@ -19,9 +20,20 @@ foreach dir $::env(FLOW_INCLUDES) {
 read_slang {*}$slang_args {*}$::env(FLOW_FILES)
 hierarchy -check -top $top
 
+# register marks
+# the frontend flattens the design, so a register's net also carries the names of its aliases in
+# other modules and at the top. Each register's own wire is marked while its flip-flops still drive
+# it, so that the clean-up after synthesis keeps that name and the flip-flops are named after it.
+setattr -set register_name 1 {t:$*dff*} {%co1:+[Q]} w:* %i
+
+# the write-mask registers of a memory wrapper hold equal values and have no reset. They are kept
+# apart, because one merged flip-flop cannot stand for 32 that may power up apart.
+setattr -set keep 1 w:*wmask_q {%ci1:+[Q]} {t:$*dff*} %i
+
 # generic synthesis
 # the Kogge-Stone carry map keeps the accumulator adders logarithmic in depth
-synth -top $top -flatten -booth -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+# state registers keep their rtl encoding, so that the netlist can be compared with the rtl bit by bit
+synth -top $top -flatten -booth -noabc -nofsm -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 opt_clean -purge
 
 # register names
@@ -43,6 +55,24 @@ set constraints [open $build/abc.constr w]
 puts $constraints "set_driving_cell sg13g2_buf_4"
 puts $constraints "set_load 0.010"
 close $constraints
+
+# accumulator loop
+# the loop from the entry registers back to their inputs is mapped first and on its own, for delay,
+# without the complex gates that the kit has in one drive only, so that repair can size or buffer
+# every stage of the adder and saturation. Only a22oi_1 is kept, since it forms the read mux's first
+# level, next to the entry registers, with one load each.
+set loop_cells {c:u_acc.g_entry*entry_* %ci*:-[CLK,RESET_B,Q,Q_N] c:u_acc.g_entry*entry_* %d}
+select -assert-min 1000 {*}$loop_cells
+set loop_delay 3000
+set loop_dont_use_args $dont_use_args
+foreach cell {sg13g2_a221oi_1 sg13g2_nand3_1 sg13g2_nand3b_1 sg13g2_nand4_1 sg13g2_o21ai_1 sg13g2_mux4_1 sg13g2_xor2_1 sg13g2_xnor2_1} {
+    lappend loop_dont_use_args -dont_use $cell
+}
+set loop_script "+strash;&get,-n;&st;&syn2;&if,-g;&st;&synch2;&if,-g;&st;&dch,-f;&nf,-D,$loop_delay;&put;buffer,-p;upsize,-D,$loop_delay;dnsize,-D,$loop_delay;stime,-p"
+abc -D $loop_delay -liberty $stdcell_lib -constr $build/abc.constr -script $loop_script {*}$loop_dont_use_args {*}$loop_cells
+opt_clean -purge
+
+# rest of the design
 abc -D $::env(FLOW_PERIOD_PS) -liberty $stdcell_lib -constr $build/abc.constr {*}$dont_use_args
 opt_clean -purge
 

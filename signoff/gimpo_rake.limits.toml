@@ -83,3 +83,8 @@ output_ns = [0.0, 10.0]
 [[goal]]
 figure = "bench_symbol_cycles"
 max = 576
+
+[[goal]]
+figure = "die_area_um2"
+min = 3368522
+max = 3368524
