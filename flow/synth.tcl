@@ -30,10 +30,19 @@ setattr -set register_name 1 {t:$*dff*} {%co1:+[Q]} w:* %i
 # apart, because one merged flip-flop cannot stand for 32 that may power up apart.
 setattr -set keep 1 w:*wmask_q {%ci1:+[Q]} {t:$*dff*} %i
 
+# equal registers
+# opt_merge joins flip-flops that always hold equal values (the step pulse of each finger), and
+# wreduce joins the copies of a sign bit within one cell, so the comparison with the rtl finds no
+# partner for the bits that go. Every flip-flop is split into single bits, which wreduce leaves
+# alone, and kept while synthesis runs. Unread ones are removed after it.
+simplemap {t:$*dff*}
+setattr -set keep 1 {t:$_*DFF*}
+
 # generic synthesis
 # the Kogge-Stone carry map keeps the accumulator adders logarithmic in depth
 # state registers keep their rtl encoding, so that the netlist can be compared with the rtl bit by bit
 synth -top $top -flatten -booth -noabc -nofsm -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+setattr -unset keep {t:$_*DFF*}
 opt_clean -purge
 
 # register names
