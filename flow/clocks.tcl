@@ -58,3 +58,112 @@ proc read_tree_constraints {} {
     unset_path_exceptions -hold -from [get_ports {scan_in[*]}]
     set_propagated_clock [all_clocks]
 }
+
+# clock arrival by branch
+# the trunk counts to the pins on its last net, the accumulator file's branch holds the registers
+# below its entry gates, and the free tree every other core register
+proc branch_registers {net} {
+    set registers {}
+    set pending [list $net]
+    while {[llength $pending]} {
+        set pending [lassign $pending current]
+        foreach iterm [$current getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match sg13g2_buf_* $master]} {
+                set output [[$inst findITerm X] getNet]
+                if {$output ne "NULL"} {
+                    lappend pending $output
+                }
+            } elseif {[string match sg13g2_*df* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+                dict set registers $iterm 1
+            }
+        }
+    }
+    return $registers
+}
+
+proc branch_pins {} {
+    set block [ord::get_db_block]
+    set last -1
+    foreach inst [$block getInsts] {
+        if {[regexp {^clk_trunk_([0-9]+)$} [$inst getName] -> index] && $index > $last} {
+            set last $index
+            set trunk_end $inst
+        }
+    }
+    set trunk {}
+    if {$last >= 0} {
+        foreach iterm [[[$trunk_end findITerm X] getNet] getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend trunk [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            }
+        }
+    }
+
+    set acc_registers {}
+    foreach inst [$block getInsts] {
+        if {[string match sg13g2_slgcp_* [[$inst getMaster] getName]] &&
+            [string match $::env(FLOW_ACC_GATES) [$inst getName]]} {
+            set acc_registers [dict merge $acc_registers [branch_registers [[$inst findITerm GCLK] getNet]]]
+        }
+    }
+
+    set branches [dict create trunk $trunk accumulator {} macros {} free {} ring {}]
+    foreach pin [sta::all_registers -clock_pins] {
+        set clock [get_name [lindex [get_property $pin clocks] 0]]
+        if {[get_name $pin] eq "A_CLK"} {
+            dict lappend branches macros $pin
+        } elseif {$clock eq "ring_clk"} {
+            dict lappend branches ring $pin
+        } elseif {[dict exists $acc_registers [sta::sta_to_db_pin $pin]]} {
+            dict lappend branches accumulator $pin
+        } else {
+            dict lappend branches free $pin
+        }
+    }
+    return $branches
+}
+
+proc report_branches {file} {
+    set report [open $file w]
+    puts $report [format "%-12s %-6s %6s %9s %9s %9s %9s %12s" branch corner pins min_ns mean_ns max_ns skew_ns below_trunk_ns]
+    set branches [branch_pins]
+    foreach {corner property} {slow arrival_max_rise fast arrival_min_rise} {
+        set trunk_mean ""
+        dict for {branch pins} $branches {
+            if {![llength $pins]} {
+                puts $report [format "%-12s %-6s %6d" $branch $corner 0]
+                continue
+            }
+            set values {}
+            foreach pin $pins {
+                lappend values [get_property $pin $property]
+            }
+            set minimum [tcl::mathfunc::min {*}$values]
+            set maximum [tcl::mathfunc::max {*}$values]
+            set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+            if {$branch eq "trunk"} {
+                set trunk_mean $mean
+            }
+            set below -
+            if {$branch ne "ring" && $trunk_mean ne ""} {
+                set below [format %.3f [expr {$mean - $trunk_mean}]]
+            }
+            puts $report [format "%-12s %-6s %6d %9.3f %9.3f %9.3f %9.3f %12s" $branch $corner [llength $pins] \
+                              $minimum $mean $maximum [expr {$maximum - $minimum}] $below]
+        }
+    }
+
+    # clock network power at the slow corner, with the default activity on data nets
+    set power [sta::design_power [sta::find_scene slow]]
+    set total [lindex $power 3]
+    set clock [lindex $power 15]
+    puts $report ""
+    puts $report [format "clock power %.2f mW of %.2f mW (%.1f%%) at the slow corner" \
+                      [expr {$clock * 1e3}] [expr {$total * 1e3}] [expr {100.0 * $clock / $total}]]
+    close $report
+}

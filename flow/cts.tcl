@@ -366,6 +366,58 @@ clock_tree_synthesis -root_buf $::env(FLOW_TRUNK_BUFFER) \
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# fanout of the built tree
+# the builder puts no buffer on a branch shorter than the buffer distance, so a compact clock such
+# as ring_clk came out with one root buffer driving all sixteen of its leaf buffers (run r08).
+# Every clock net with more than eight loads is split into groups of eight under new buffers of
+# its driver's kind. The new buffers are legalized with the accumulator file's branch: legalizing
+# the builder's buffers before its entry-gate trees are taken out moved the file's cells further,
+# and its loop read 0.4 ns worse before repair.
+proc split_clock_nets {} {
+    set added 0
+    while {1} {
+        set crowded {}
+        foreach net [$::block getNets] {
+            if {[$net getSigType] ne "CLOCK"} {
+                continue
+            }
+            set driver [net_driver $net]
+            if {$driver eq ""} {
+                continue
+            }
+            set loads {}
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal]} {
+                    lappend loads $iterm
+                }
+            }
+            if {[llength $loads] > 8} {
+                lappend crowded [list $net $driver $loads]
+            }
+        }
+        if {![llength $crowded]} {
+            break
+        }
+        foreach item $crowded {
+            lassign $item net driver loads
+            set master [expr {[is_buffer [$driver getInst]] ? [[[$driver getInst] getMaster] getName] : $::env(FLOW_TRUNK_BUFFER)}]
+            puts [format "%s drives %d loads" [$net getName] [llength $loads]]
+            foreach group [groups_of_eight $loads] {
+                set output [add_clock_buffer clk_split_$added $master {*}[centre $group] $net]
+                foreach iterm $group {
+                    $iterm disconnect
+                    $iterm connect $output
+                }
+                incr added
+            }
+        }
+    }
+    puts "$added clock buffers added to split nets of more than eight loads"
+    return $added
+}
+
+split_clock_nets
+
 # accumulator file clock
 # the accumulator loop runs from any entry to any other, so the entries' clock gates share one
 # branch, in which a root buffer feeds one buffer for each eight gates. The clock paths that the
@@ -603,6 +655,11 @@ for {set round 0} {$round < 3} {incr round} {
     legalize
 }
 
+# the skew and macro steps move loads between nets, so the fanout is checked once more
+if {[split_clock_nets]} {
+    legalize
+}
+
 # constraints on the built tree
 # port budgets now count from the mean arrival at the registers
 read_tree_constraints
@@ -612,6 +669,7 @@ foreach iterm $macro_pins {
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_stage 8_cts_before_repair
+report_branches $build/8_cts_before_repair.branches.rpt
 
 # timing repair
 # setup at the slow corner and hold at the fast one, with scan_en left free so that the shift
@@ -636,3 +694,4 @@ check_constrained
 estimate_parasitics -placement
 report_stage 8_cts
 report_clocks $build/8_cts.clock.rpt
+report_branches $build/8_cts.branches.rpt

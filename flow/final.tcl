@@ -21,8 +21,6 @@ puts "$renamed nets renamed"
 write_db $build/final.odb
 write_def $build/final.def
 write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $build/final.v
-file mkdir $build/views
-write_abstract_lef -bloat_occupied_layers $build/views/$::env(FLOW_TOP).lef
 
 # parasitics and timing on the extracted layout
 define_process_corner -ext_model_index 0 X
@@ -36,3 +34,4 @@ dict for {corner spef} [write_corner_spefs $build/final.spef] {
 }
 report_stage final
 report_clocks $build/final.clock.rpt
+report_branches $build/final.branches.rpt
