@@ -58,7 +58,7 @@ check-outline-bad: $(FLOW_BUILD)/final.odb
 	! FLOW_CHECK_DB=$(FLOW_BUILD)/damaged_outline.odb FLOW_CHECK_STAGE=final $(OPENROAD) flow/check_floorplan.tcl > $(FLOW_BUILD)/check_outline_bad.log 2>&1
 	grep -q "not the frozen" $(FLOW_BUILD)/check_outline_bad.log
 
-OWN_CHECKS := check-outline check-outline-bad check-final check-final-bad check-scan check-scan-bad check-reset-x check-reset-x-bad
+OWN_CHECKS := check-outline check-outline-bad check-final check-final-bad check-scan check-scan-bad check-reset-x check-reset-x-bad check-views
 
 own-checks: $(OWN_CHECKS)
 

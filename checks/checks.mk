@@ -27,3 +27,62 @@ check-reset-x-bad: $(CHECK_NETLIST)
 	$(CHECK_PYTHON) checks/damage.py reset $< $(CHECK_RESET_X_BAD)/damaged.v --expect $(CHECK_RESET_X_BAD)/expected.txt
 	! $(CHECK_PYTHON) checks/reset_x.py $(CHECK_RESET_X_BAD)/damaged.v --build $(CHECK_RESET_X_BAD) > $(CHECK_RESET_X_BAD)/check.log 2>&1
 	$(CHECK_PYTHON) checks/damage.py verify $(CHECK_RESET_X_BAD)/expected.txt $(CHECK_RESET_X_BAD)/check.log
+
+# hand-off views
+VIEW_CHECKS = $(FLOW_BUILD)/views_checks
+
+.PHONY: check-views check-views-gds check-views-gds-bad check-views-lef check-views-lef-bad check-views-pins \
+	check-views-pins-bad check-views-lib check-views-lib-bad check-views-sdc
+
+check-views: check-views-gds check-views-gds-bad check-views-lef check-views-lef-bad check-views-pins check-views-pins-bad \
+	check-views-lib check-views-lib-bad check-views-sdc
+
+check-views-gds: $(VIEWS)/$(FLOW_TOP).gds
+	VIEW_GDS=$< VIEW_TOP=$(FLOW_TOP) VIEW_MACROS="$(FLOW_MACROS)" VIEW_DEF=$(FLOW_BUILD)/final.def klayout -zz -r checks/views_gds.py
+
+# the check must fail on the sign-off stream, which carries the memories' own layout
+check-views-gds-bad: $(FLOW_BUILD)/final.odb
+	mkdir -p $(VIEW_CHECKS)
+	! VIEW_GDS=$(FLOW_BUILD)/final.gds VIEW_TOP=$(FLOW_TOP) VIEW_MACROS="$(FLOW_MACROS)" VIEW_DEF=$(FLOW_BUILD)/final.def \
+		klayout -zz -r checks/views_gds.py > $(VIEW_CHECKS)/gds_bad.log 2>&1
+	grep -q "the GDS embeds its layout" $(VIEW_CHECKS)/gds_bad.log
+
+check-views-lef: $(VIEWS)/$(FLOW_TOP).lef
+	$(CHECK_PYTHON) checks/views_lef.py $< --def $(FLOW_BUILD)/final.def
+
+# the check must fail on an abstract with an obstruction and a pin moved into the keep-out
+check-views-lef-bad: $(VIEWS)/$(FLOW_TOP).lef
+	mkdir -p $(VIEW_CHECKS)
+	$(CHECK_PYTHON) checks/views_damage.py lef $< $(VIEW_CHECKS)/damaged.lef
+	! $(CHECK_PYTHON) checks/views_lef.py $(VIEW_CHECKS)/damaged.lef --def $(FLOW_BUILD)/final.def > $(VIEW_CHECKS)/lef_bad.log 2>&1
+	grep -q "obstruction on Metal3 in the keep-out" $(VIEW_CHECKS)/lef_bad.log
+	grep -q "pin clk in the keep-out" $(VIEW_CHECKS)/lef_bad.log
+
+check-views-pins: $(VIEWS)/$(FLOW_TOP)_pins.txt $(VIEWS)/$(FLOW_TOP).lef
+	$(CHECK_PYTHON) checks/views_pins.py $< --lef $(VIEWS)/$(FLOW_TOP).lef
+
+# the check must fail on a pin order with two sample pins swapped
+check-views-pins-bad: $(VIEWS)/$(FLOW_TOP)_pins.txt $(VIEWS)/$(FLOW_TOP).lef
+	mkdir -p $(VIEW_CHECKS)
+	$(CHECK_PYTHON) checks/views_damage.py pins $< $(VIEW_CHECKS)/damaged_pins.txt
+	! $(CHECK_PYTHON) checks/views_pins.py $(VIEW_CHECKS)/damaged_pins.txt --lef $(VIEWS)/$(FLOW_TOP).lef > $(VIEW_CHECKS)/pins_bad.log 2>&1
+	grep -q "smp_i\[0\] at" $(VIEW_CHECKS)/pins_bad.log
+	grep -q "smp_i\[1\] at" $(VIEW_CHECKS)/pins_bad.log
+
+check-views-lib: $(VIEWS)/$(FLOW_TOP)_slow.lib $(VIEWS)/$(FLOW_TOP)_fast.lib $(VIEWS)/$(FLOW_TOP)_func.sdc $(VIEWS)/$(FLOW_TOP).v
+	$(CHECK_PYTHON) checks/views_lib.py --build $(FLOW_BUILD) --top $(FLOW_TOP) \
+		--sdc $(VIEWS)/$(FLOW_TOP)_func.sdc --work $(VIEW_CHECKS)/lib --jobs $(CHECK_THREADS)
+
+# the check must fail on a slow model with one hold arc removed and one clock-to-output arc scaled
+check-views-lib-bad: $(VIEWS)/$(FLOW_TOP)_slow.lib $(VIEWS)/$(FLOW_TOP)_func.sdc $(VIEWS)/$(FLOW_TOP).v
+	mkdir -p $(VIEW_CHECKS)/lib_bad_models
+	$(CHECK_PYTHON) checks/views_damage.py lib $< $(VIEW_CHECKS)/lib_bad_models/$(FLOW_TOP)_slow.lib
+	! $(CHECK_PYTHON) checks/views_lib.py --build $(FLOW_BUILD) --top $(FLOW_TOP) \
+		--sdc $(VIEWS)/$(FLOW_TOP)_func.sdc --corners slow --models $(VIEW_CHECKS)/lib_bad_models \
+		--work $(VIEW_CHECKS)/lib_bad --jobs 1 > $(VIEW_CHECKS)/lib_bad.log 2>&1
+	grep -q "slow smp_valid clk hold: the block has it, the model not" $(VIEW_CHECKS)/lib_bad.log
+	grep -q "slow sym_valid clk output_max: model" $(VIEW_CHECKS)/lib_bad.log
+
+check-views-sdc: $(VIEWS)/$(FLOW_TOP)_func.sdc $(VIEWS)/$(FLOW_TOP)_scan_shift.sdc
+	$(CHECK_PYTHON) checks/views_sdc.py --build $(FLOW_BUILD) --top $(FLOW_TOP) \
+		--work $(VIEW_CHECKS)/sdc --jobs $(CHECK_THREADS)

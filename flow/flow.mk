@@ -177,16 +177,45 @@ $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/12_eco.odb $(STAMPS)/final.inputs
 	$(OPENROAD) flow/final.tcl > $(FLOW_BUILD)/final.log 2>&1 || (tail -20 $(FLOW_BUILD)/final.log; exit 1)
 	STREAM_BUILD=$(FLOW_BUILD) STREAM_TOP=$(FLOW_TOP) STREAM_MACROS="$(FLOW_MACROS)" klayout -zz -r flow/stream.py > $(FLOW_BUILD)/stream.log 2>&1 || (tail -20 $(FLOW_BUILD)/stream.log; exit 1)
 
-# hand-off views: GDS, LEF, Liberty at both corners, netlist, SPEF and SDC
-views: $(FLOW_BUILD)/final.odb flow/views.tcl
-	VIEW_CORNER=slow $(OPENROAD) flow/views.tcl > $(FLOW_BUILD)/views_slow.log 2>&1 || (tail -20 $(FLOW_BUILD)/views_slow.log; exit 1)
-	VIEW_CORNER=fast $(OPENROAD) flow/views.tcl > $(FLOW_BUILD)/views_fast.log 2>&1 || (tail -20 $(FLOW_BUILD)/views_fast.log; exit 1)
-	cp $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/views/$(FLOW_TOP).gds
-	cp $(FLOW_BUILD)/final.v $(FLOW_BUILD)/views/$(FLOW_TOP).v
-	cp $(FLOW_BUILD)/final_slow.spef $(FLOW_BUILD)/views/$(FLOW_TOP)_slow.spef
-	cp $(FLOW_BUILD)/final_fast.spef $(FLOW_BUILD)/views/$(FLOW_TOP)_fast.spef
-	cp $(FLOW_SDC) $(FLOW_BUILD)/views/$(FLOW_TOP).sdc
-	ls $(FLOW_BUILD)/views
+# hand-off views: GDS, LEF, Liberty at both corners, netlists, SPEF, SDC by mode and the pin order
+VIEWS := $(FLOW_BUILD)/views
+VIEW_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+VIEW_LEFS := $(VIEW_KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(VIEW_KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+	$(foreach macro,$(FLOW_MACROS),$(VIEW_KIT)/sg13g2_sram/lef/$(macro).lef)
+VIEW_FILES := $(addprefix $(VIEWS)/$(FLOW_TOP),.gds .lef _pins.txt .v _physical.v _slow.lib _fast.lib \
+	_func.sdc _scan_shift.sdc _slow.spef _fast.spef)
+
+views: $(VIEW_FILES)
+	ls -l $(VIEWS)
+
+$(VIEWS)/$(FLOW_TOP).gds: $(FLOW_BUILD)/final.odb flow/views_gds.py
+	mkdir -p $(VIEWS)
+	STREAM_BUILD=$(FLOW_BUILD) STREAM_TOP=$(FLOW_TOP) STREAM_MACROS="$(FLOW_MACROS)" klayout -zz -r flow/views_gds.py \
+		> $(FLOW_BUILD)/views_gds.log 2>&1 || (tail -20 $(FLOW_BUILD)/views_gds.log; exit 1)
+
+$(VIEWS)/$(FLOW_TOP).lef: $(FLOW_BUILD)/final.odb flow/views_lef.py
+	mkdir -p $(VIEWS)
+	$(PYTHON) flow/views_lef.py --def $(FLOW_BUILD)/final.def --lef $(VIEW_LEFS) --output $@ \
+		> $(FLOW_BUILD)/views_lef.log 2>&1 || (tail -20 $(FLOW_BUILD)/views_lef.log; exit 1)
+
+$(VIEWS)/$(FLOW_TOP)_pins.txt: $(FLOW_BUILD)/final.odb flow/views_pins.py
+	mkdir -p $(VIEWS)
+	$(PYTHON) flow/views_pins.py --def $(FLOW_BUILD)/final.def --output $@ \
+		> $(FLOW_BUILD)/views_pins.log 2>&1 || (tail -20 $(FLOW_BUILD)/views_pins.log; exit 1)
+
+$(VIEWS)/$(FLOW_TOP).v $(VIEWS)/$(FLOW_TOP)_physical.v &: $(FLOW_BUILD)/final.odb flow/views_netlist.tcl
+	$(OPENROAD) flow/views_netlist.tcl > $(FLOW_BUILD)/views_netlist.log 2>&1 || (tail -20 $(FLOW_BUILD)/views_netlist.log; exit 1)
+
+# one session for each corner
+$(VIEWS)/$(FLOW_TOP)_%.lib: $(FLOW_BUILD)/final.odb flow/views.tcl $(FLOW_SDC)
+	VIEW_CORNER=$* $(OPENROAD) flow/views.tcl > $(FLOW_BUILD)/views_$*.log 2>&1 || (tail -20 $(FLOW_BUILD)/views_$*.log; exit 1)
+
+$(VIEWS)/$(FLOW_TOP)_%.sdc: $(FLOW_BUILD)/final.odb flow/views_sdc.tcl constraints/%.sdc
+	VIEW_MODE=$* $(OPENROAD) flow/views_sdc.tcl > $(FLOW_BUILD)/views_sdc_$*.log 2>&1 || (tail -20 $(FLOW_BUILD)/views_sdc_$*.log; exit 1)
+
+$(VIEWS)/$(FLOW_TOP)_%.spef: $(FLOW_BUILD)/final.odb
+	mkdir -p $(VIEWS)
+	cp $(FLOW_BUILD)/final_$*.spef $@
 
 check-floorplan: $(FLOW_BUILD)/7_detail_place.odb
 	FLOW_CHECK_DB=$< FLOW_CHECK_STAGE=placed $(OPENROAD) flow/check_floorplan.tcl
