@@ -502,10 +502,12 @@ at the macro's pins, and the inputs come from registers at the pins too. The BIS
 ``A_DLY`` is tied high.
 
 The pin registers (request, write, address, write data and byte mask) and the read capture have no
-reset. Whatever they hold at power-up can write one word or capture one read before the controllers'
-first request, and the sweep after the core reset writes every word before any sum is read, so no
-output depends on it. The byte-mask registers of a wrapper hold equal values once loaded, but each
-bit can power up apart, so synthesis keeps them apart and every ``A_BM`` pin has its own register.
+reset. They load at every clock edge and carry nothing from one cycle to the next. In core reset the
+sweep requests word 0 with every mask bit set, and after the release it writes every word before any
+sum is read, so what they hold at power-up reaches no output. A reset on them would only stop the
+writes to word 0 during reset. The byte-mask registers of a wrapper hold equal values once loaded,
+but each bit can power up apart, so synthesis keeps them apart and every ``A_BM`` pin has its own
+register.
 
 Accumulator loop
 ~~~~~~~~~~~~~~~~

@@ -45,6 +45,20 @@ dict for {corner spef} [write_corner_spefs $build/${stage}_routed.spef] {
 }
 report_stage ${stage}_routed
 
+# a round with nothing to repair
+# each round routes its changed nets and its antenna diodes again, so a layout that already meets
+# setup and hold at both corners with the round's margins and has no slew or capacitance miss goes
+# on unchanged
+set setup_slack [expr {min([lindex [group_slack slow max all] 0], [lindex [group_slack fast max all] 0])}]
+set hold_slack [expr {min([lindex [group_slack slow min all] 0], [lindex [group_slack fast min all] 0])}]
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts [format "eco: setup %.3f ns, hold %.3f ns, %d slew and capacitance misses" $setup_slack $hold_slack $electrical]
+if {$setup_slack >= $::env(FLOW_ECO_SETUP_MARGIN) && $hold_slack >= $::env(FLOW_ECO_HOLD_MARGIN) && $electrical == 0} {
+    puts "eco: nothing to repair"
+    write_db $build/$stage.odb
+    exit
+}
+
 # pins and places before the changes
 # a net whose pins change or whose cells move or change size loses its wires and is routed again;
 # every other net keeps the wires it has
