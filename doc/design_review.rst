@@ -61,8 +61,8 @@ First review
        Memory enables are off in test mode.
      - ``resets``; sign-off ``gatesim``: all twelve bench runs pass on the synthesized netlist from
        three random starts and from all ones, memories included (run r06); on run r07 all 24 runs
-       pass on the synthesized and the final netlist (runs/r07_routed.rst), and so do all 24 on run r08
-       (runs/r08_closure.rst)
+       pass on the synthesized and the final netlist (runs/r07_routed.rst), and so do all 24 on runs r08
+       and r09 (runs/r08_closure.rst, runs/r09_closure.rst)
    * - DR-7
      - SRAM input hold (about 1.0 ns slow, 0.4 ns fast) fails with balanced clocks on 460 to 820 pins.
      - serious
@@ -74,7 +74,8 @@ First review
        missed by up to 0.333 ns at the fast corner (runs/r06_first_full_pass.rst). Run r07: leads of
        0.70 to 0.79 ns after the tree, and sign-off on the routed design finds no SRAM input among
        its hold misses (runs/r07_routed.rst). Run r08: leads of 0.79 to 0.91 ns on the extracted layout,
-       and sign-off finds no hold miss in either mode (runs/r08_closure.rst)
+       and sign-off finds no hold miss in either mode (runs/r08_closure.rst). Run r09: leads of 0.885 to
+       0.944 ns, and no hold miss at sign-off (fast corner +0.057 ns)
    * - DR-8
      - The sample buffer spanned 510.5 chips, not 512.
      - minor
@@ -211,9 +212,12 @@ Findings during implementation
        tree had its own depth and load, and the accumulator loop lost 1.1 to 1.4 ns between placement
        with ideal clocks and the built tree.
      - serious
-     - The file's flip-flops are placed as a bit-sliced array and held while the rest is placed
-       around them, and the entries' clock gates share one branch of the tree.
-     - ``runs/r05_clock_tree.rst``; the routed run (``runs/r06_first_full_pass.rst``)
+     - The entries' clock gates share one branch of the tree. The bit-sliced array of r05 and r06
+       read worse at global route than free placement (r07), so runs r07 and r08 placed the file
+       freely. From run r09 the file and its loop logic are placed in a fence in the west centre
+       (CR-2).
+     - ``runs/r05_clock_tree.rst``; the routed run (``runs/r06_first_full_pass.rst``); run r09
+       (``runs/r09_closure.rst``)
    * - IR-6
      - Synthesis shares one tie cell of each kind across the die: the tie-high cell drove 1,071 pins,
        against the kit's fanout limit of 8.
@@ -228,3 +232,85 @@ Findings during implementation
      - The ring chain's first flip-flops change nets instead of the ports, and the old drivers are
        removed.
      - sign-off ``structure``; ``check-scan`` on the final netlist
+
+Closure review
+--------------
+
+The routed layout and the sign-off reports of run r08 were read once more after that run. Each finding
+is stated here with its fix and the run that shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 10 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CR-1
+     - The floorplan derived the die from the synthesized area whenever no width was set, and none
+       was, so any change of synthesis moved the frozen outline.
+     - serious
+     - The flow pins the die and core of the RTL freeze, and the outline check fails on any other
+       die or core.
+     - ``check-outline``, and ``check-outline-bad`` on a die 4.8 um wider; run r09 keeps the frozen
+       outline at 53.94% starting utilization
+   * - CR-2
+     - The accumulator loop had 0.014 ns at detailed placement with ideal clocks and missed by
+       0.6 to 0.8 ns on the routed layouts of r07 and r08. Its adder and saturation were mapped to
+       cells that the kit has in one drive only, the file was spread over 840 by 280 um with wires of
+       200 um inside the loop, and placement reserved nothing for the loss to come. The flow also
+       timed with the kit's Liberty, 0.19 ns more pessimistic on that path than the one that
+       sign-off reads.
+     - serious
+     - The loop is mapped first and on its own for delay without the single-drive complex gates.
+       The file and its loop logic are fenced in the west centre at 60% density. Until the tree is
+       repaired, the entries' capture clock takes 0.8 ns more setup uncertainty. The flow times with
+       the platform's standard-cell Liberty.
+     - run r09: the loop takes 13 stages and 3.36 ns without wires (21 and 4.42 ns before), +1.13 ns
+       at detailed placement, +0.49 ns at global route and +0.87 ns on the extracted final layout at
+       the slow corner; sign-off setup +0.054 ns at the slow corner (``runs/r09_closure.rst``)
+   * - CR-3
+     - The figures of r08 came from two commits' scripts, and make would have run its first ECO round
+       again.
+     - serious
+     - Every figure of the closing run comes from one commit's flow through make, started from an
+       empty build folder, and the inputs of every stage are unchanged since it ran.
+     - run r09 (``runs/r09_closure.rst``)
+   * - CR-4
+     - The clock tree had 2.8 ns of insertion at the slow corner and 43.3 of 91.2 mW in the clock, and
+       no report gave insertion by branch.
+     - minor
+     - The tree and final stages report insertion and skew for the trunk, the accumulator file, the
+       macros, the free tree and the ring clock at both corners.
+     - run r09 (``8_cts.branches.rpt``, ``final.branches.rpt``). A trunk of two stages 700 um apart
+       cut 0.31 ns of insertion with equal skew on r08's placement, before repair only; it is not yet
+       in the flow (``runs/r09_closure.rst``)
+   * - CR-5
+     - The ring clock's root buffer drove 16 loads against the kit's limit of 8.
+     - minor
+     - Clock nets of more than eight loads are split into groups of eight after the builder and after
+       the skew and macro steps.
+     - run r09: the ring clock's root was split into two groups of eight, and sign-off finds no
+       fanout miss
+   * - CR-6
+     - Three macro inputs missed their 0.595 ns slew limit and thirteen combiner sums the 300 fF
+       capacitance limit at sign-off, although the ECO's electrical repair had found them. Repair
+       before routing met the limits with nothing to spare, and routing and antenna diodes added the
+       rest.
+     - minor
+     - Electrical repair keeps 20% slew and capacitance margins before routing and 10% in the ECO.
+     - not yet: run r09 still has 13 slew and 15 capacitance misses at sign-off, because the ECO's
+       repair times the nets it changes without parasitics until the next extraction (pending list)
+   * - CR-7
+     - The rtl check found 2,154 registers and 310 macro inputs different from the RTL. Synthesis
+       recoded state machines, merged the 32 or 64 unreset byte-mask registers of each memory
+       wrapper into one, and merged equal registers across fingers and within cells.
+     - serious
+     - State machines keep their encoding, every flip-flop is split into single bits and kept while
+       synthesis runs, and unread ones are removed after it. The specification gives the reason the
+       pin registers have no reset.
+     - run r09: sign-off ``rtl`` passes, 10,922 of 11,055 registers proved and the multiplier
+       registers on random runs; ``equiv`` and ``structure`` pass
+

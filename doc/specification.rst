@@ -585,7 +585,11 @@ and a keep-out of W/5 by H/4 measured from the die corner, the free core area is
    * - Starting utilization
      - 53.1%
 
-These figures come from the run recorded in ``runs/`` and are frozen at RTL freeze.
+These figures come from the run recorded in ``runs/`` and are frozen at RTL freeze. The flow pins the
+die and core to them, and the outline check fails on any other. Synthesis changes made after the
+freeze (state machines kept in their encoding, equal registers kept apart, the accumulator loop mapped
+on its own) and the spare cells raise the starting utilization on the frozen outline to 53.94% (run
+r09).
 
 RTL freeze
 ----------
@@ -617,8 +621,26 @@ The macros are placed by the floorplan script from the core edges and the macro 
      - ``clk`` and ``rst_n`` just east of the keep-out
    * - South edge between the sample buffer and the column
      - Ring ports, then test ports, then CQI, TPC and HARQ ports
+   * - West region, centre
+     - The accumulator file with its loop logic (read mux, adder, saturation, write select), in a fence
+       centred on (920, 750) um and sized for 60% density, between the fingers that update it and
+       the east column
 
 Signals and clocks route on Metal2 to TopMetal1. TopMetal2 belongs to the chip.
+
+The accumulator file's fence holds its own cells and the unnamed loop logic between its entries, found
+as the cells that lie both in the fan-out of the entries' outputs and in the fan-in of their inputs.
+Global and detailed placement keep them inside it, and buffers that repair puts among them join it. The
+fence is removed after detailed placement, so that the tree's buffers and the hold and ECO buffers
+are legalized next to their loads. Until the clock tree is repaired, the entries' capture clock takes
+0.8 ns more setup uncertainty than the rest of the core clock, which is what the loop lost from
+placement with ideal clocks to the routed layout in run r08, so that placement and its repair still
+buffer and size the loop where later stages can no longer.
+
+Spare cells stand at the points of a 10 by 7 grid over the core, wherever a group clears the keep-out
+and the macros' halos by 10 um: two inverters, two NAND2 and two NOR2 gates and one flip-flop, named
+``spare_<row>_<column>_<kind>_<n>``, with their inputs held low by a tie cell of their own. The
+flip-flops take the core clock so that the tree reaches them, and are held in reset.
 
 Power grid
 ----------
@@ -650,6 +672,8 @@ tree from measured arrivals at the slow corner:
 * Every other clock gate and every leaf buffer of the free tree whose registers arrive late against
   that mean moves up the chain of buffers above it to the net that makes up the difference. Nothing
   is delayed, since added tree delay costs more in on-chip variation than it gains in skew.
+* A clock net with more than eight loads, such as the ring clock's root when the builder leaves it
+  with sixteen, is split into groups of eight under buffers of its driver's kind.
 * The seven macros hang from a branch of their own, a root buffer and one buffer each for the sample
   buffer and the two halves of the east column, taken from the tree net that makes the macros' clock
   pins lead the mean register arrival by 0.8 ns at the slow corner (DR-7).

@@ -30,10 +30,21 @@ foreach inst [$block getInsts] {
     }
 }
 set spares 0
+foreach net [$block getNets] {
+    if {[string match spare_* [$net getName]]} {
+        $net setDoNotTouch 0
+    }
+}
 foreach inst [$block getInsts] {
     if {[string match spare_* [$inst getName]]} {
+        $inst setDoNotTouch 0
         odb::dbInst_destroy $inst
         incr spares
+    }
+}
+foreach net [$block getNets] {
+    if {[string match spare_* [$net getName]]} {
+        odb::dbNet_destroy $net
     }
 }
 write_verilog -remove_cells [dict keys $physical] $build/views/$top.v

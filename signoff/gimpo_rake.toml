@@ -38,17 +38,17 @@ reason = "test_mode bypasses the reset synchronizers so that the tester controls
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["hs_req", "hs_ack"]
+from = ["u_ring.hs_req", "u_regs.hs_ack"]
 reason = "four-phase request and acknowledge of the register ring handshake"
 
 [[crossing]]
 scheme = "reset"
-from = ["u_rst_core.released"]
+from = ["u_rst_core.u_sync.stage2"]
 reason = "the released core reset reaches the ring node through a two-stage synchronizer, so that the ring answers with an error while the core is in reset"
 
 [[crossing]]
 scheme = "qualified"
-from = ["hs_write", "hs_addr", "hs_wdata", "hs_rdata", "hs_error"]
+from = ["u_ring.hs_write", "u_ring.hs_addr", "u_ring.hs_wdata", "u_regs.hs_rdata", "u_regs.hs_error"]
 reason = "held by the sending side from before its request or acknowledge rises until the other side's answer is seen"
 
 [power]
