@@ -1,0 +1,195 @@
+Gimpo-RAKE ECO on the routed database
+=====================================
+
+Gimpo-RAKE's routed database is changed in two ways. The flow's two repair rounds work on the
+extracted routed layout before release. They add, resize and move cells, so they may change every
+layer. After release, a change of function is made in the metal layers alone, with spare cells, and
+the base layers stay as they were released.
+
+Repair rounds
+-------------
+
+Stages ``11_eco`` and ``12_eco`` run the same script (``flow/eco.tcl``) on the database of the stage
+before, ``10_detail_route`` and ``11_eco``. The second round differs only in that it first moves
+buffers on the worst setup paths. Each round takes these steps:
+
+1. The routed database is extracted in an OpenROAD session of its own, with the clock stage's nets
+   renamed first (suffix ``_net``). Extraction turns the router's patches into non-orthogonal wires,
+   which detailed routing in the same session then refuses (DRT-1010). A net named like the buffer
+   that drives it kept under half its capacitance when read back from the SPEF, whose name map nets
+   and instances share.
+2. The SPEF is scaled to 1.12 times the capacitance for the slow corner and 0.88 times for the fast
+   corner, read at each corner, and the state before the changes is reported (``STAGE_routed.rpt``).
+3. A round with nothing to repair writes the routed database on unchanged and stops. That is the case
+   when setup and hold slack at both corners are at least the round's margins and no pin misses its
+   slew or capacitance limit. Every round that changes anything routes its changed nets and its
+   antenna diodes again, so a clean layout is not put through that.
+4. The pins and places of every cell are recorded. The fill cells are taken out so that new and
+   resized cells find room beside their old places, and incremental global routing starts with the
+   layer settings of global routing.
+5. In the second round, on the 500 worst setup paths, a buffer that is the only load of a gate's
+   output and lies more than 30 um from it is moved next to the gate, so that the long wire hangs on
+   the buffer's drive.
+6. Electrical repair with 10% slew and capacitance margins, then setup repair of every failing
+   endpoint with a margin of 0.05 ns, then hold repair with a margin of 0.05 ns, all on the extracted
+   parasitics and within 70% utilization.
+7. Every cell that neither changed nor moved is locked, so that legalization moves only new, resized
+   and moved cells.
+8. Every net whose pins changed or whose cells moved or changed size loses its wires and is routed
+   again by incremental global routing. Every other net keeps its wires.
+9. The fill cells go back, supplies are connected, and detailed routing runs its six iterations.
+10. Up to two antenna rounds follow, each taking the fill out for the diodes and routing again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Value
+     - Use
+   * - ``FLOW_ECO_MOVE_PATHS``
+     - 0, then 500
+     - worst setup paths searched for far buffers, in the first and second round
+   * - ``FLOW_ECO_MOVE_DISTANCE``
+     - 30 um
+     - least distance from the gate at which a buffer is moved
+   * - ``FLOW_ECO_SLEW_MARGIN``, ``FLOW_ECO_CAP_MARGIN``
+     - 10%
+     - slew and capacitance margins of electrical repair
+   * - ``FLOW_ECO_SETUP_MARGIN``
+     - 0.05 ns
+     - setup repair margin, and the least setup slack of a round with nothing to repair
+   * - ``FLOW_ECO_HOLD_MARGIN``
+     - 0.05 ns
+     - hold repair margin, and the least hold slack of a round with nothing to repair
+   * - ``FLOW_MAX_UTILIZATION``
+     - 70%
+     - utilization that repair may reach
+   * - ``FLOW_ECO_ANTENNA_ROUNDS``
+     - 2
+     - antenna rounds after routing
+   * - ``FLOW_ROUTE_ITERATIONS``
+     - 6
+     - detailed routing iterations
+
+Repair in a round reads the SPEF, which covers only the nets that existed at extraction. A buffer that
+electrical repair inserts has no parasitics on the nets that it splits (``EST-0027 no estimated
+parasitics. Using wire load models``), so it is timed as without wire until the next extraction, which
+is that of the following round or of the final stage. Setup repair in the same round therefore times
+the new buffers and the paths through them without their wires.
+
+The two rounds of run r09 did the following (``11_eco.log``, ``12_eco.log``, ``11_eco_routed.rpt``,
+``12_eco_routed.rpt`` and ``final.rpt`` of r09). The setup figures are at the slow corner and hold at
+the fast corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Found on the extracted layout
+     - Changes
+     - Changed nets
+     - Diodes
+   * - ``11_eco``
+     - setup -0.022 ns (TNS -0.060 ns), hold +0.017 ns, 46 slew and capacitance misses
+     - 25 buffers in 93 nets and 6 cells resized by electrical repair, 3 cells sized up and 2 pin swaps
+       by setup repair (-0.121 to +0.056 ns on 11 endpoints), 5 hold buffers (+0.017 to +0.055 ns)
+     - 85, of which 55 lost their wires
+     - 14 in two rounds (7 nets, then 1)
+   * - ``12_eco``
+     - setup -0.596 ns (TNS -5.130 ns), hold +0.058 ns, 28 slew and capacitance misses
+     - 3 buffers moved to their drivers, 2 buffers in 67 nets by electrical repair, 6 cells sized up
+       and 1 pin swap by setup repair (-0.596 to +0.054 ns on 14 endpoints), no hold repair needed
+     - 22, of which 20 lost their wires
+     - none needed
+   * - after (``final``)
+     - setup +0.054 ns, hold +0.057 ns, ``acc_loop`` +0.868 ns
+     -
+     -
+     -
+
+The first round made setup worse, from -0.022 to -0.596 ns, because the 25 buffers that its electrical
+repair inserted in the routed database got no parasitics (EST-0027) and were timed as without wire until
+the second round's extraction. On that view its own setup repair had ended at +0.056 ns. The worst path
+that the second round found, to ``u_timing_1.largest[0]``, passes one of them (``fanout24447``, an
+``sg13g2_buf_1`` of 0.767 ns). The second round repaired that path by sizing, which keeps the extracted
+wires, and the final stage's extraction confirmed +0.054 ns. The accumulator loop stayed at +0.868 to
++0.870 ns through both rounds. Detailed routing ended with no violation after both rounds, and the
+antenna check found none after them. Setup repair could not buffer one driver in each round
+(``RSZ-0075 makeBufferedNet failed``).
+
+The same cause leaves slew and capacitance misses behind. The second round's electrical repair found
+22 slew and 45 capacitance misses at its 10% margins and changed 67 nets, timed without the wires of
+what it changed, and no repair reads those nets again after their reroute. Sign-off of r09 found 13
+slew and 15 capacitance misses at the slow corner, none of them at a port (Gimpo-RAKE integration
+notes, Open items).
+
+Metal-only change
+-----------------
+
+Once the layout has been released, a change of function is made as an ECO in the metal layers alone.
+The frozen design's RTL and scripts stay as they are, so that ``make`` still rebuilds the released
+database. The change is a script that works on that database, any change to the RTL or the bench is a
+patch in ``eco/`` that ``make`` applies to a copy, and the ECO has its own sign-off configuration with
+the same limits, a ``[frozen]`` table and its own targets. No metal-only change has been made on this
+block so far.
+
+Spare cells
+~~~~~~~~~~~
+
+The layout of r09 holds 42 groups of spare cells, 336 cells in all, inserted by ``flow/spare.tcl``
+before detailed placement at the points of a 10 by 7 grid over the core that keep 10 um from the
+keep-out, the macro halos and the macros. Each group holds two ``sg13g2_inv_2``, two
+``sg13g2_nand2_2``, two ``sg13g2_nor2_2``, one ``sg13g2_dfrbpq_1`` and one ``sg13g2_tielo``, named
+``spare_<row>_<column>_<kind>_<n>`` (``spare_3_4_nand2_1``) with the tie cell
+``spare_<row>_<column>_tielo``. The places of the groups are listed in the Gimpo-RAKE integration notes
+(Spare cells).
+
+The tie cell drives the group's tie net ``spare_<row>_<column>_tie``, which holds every gate input
+and the flip-flop's ``D`` and ``RESET_B`` low. Every output is open. The flip-flop's clock pin is on a
+net of the core clock tree (``clk``), so the flip-flop is held in reset with its clock running, and a
+change that uses it reconnects only its data, its reset and its output. The spare flip-flops are not
+scan flip-flops and are on no chain.
+
+Every spare cell except the flip-flops, and every tie net, carries the do-not-touch mark, so that
+repair and the ECO rounds leave them alone. The flip-flops are not marked, because the tree
+stage has to move their clock pins onto its own nets and the pins of a marked cell cannot be
+reconnected (``ODB-0369``). For the same reason a metal-only change must clear the mark on each cell
+and tie net that it reconnects.
+
+Making the change
+~~~~~~~~~~~~~~~~~
+
+1. The patched RTL is synthesized in a copy of the build. No tool computes the functional patch, so
+   the fan-in cones of the registers that change are compared between the new and the released
+   netlist, and the gates that differ make up the patch.
+2. Each new gate is mapped onto spares near the logic that it joins, as inverters, two-input NAND
+   and NOR gates and reset flip-flops. A long new net gets two spare inverters in series, since the
+   groups hold no buffer. A change that needs a cell that no spare within reach provides, a diode or
+   a larger cell cannot be made in the metal layers.
+3. In the released routed database, each used spare and the tie net of its group lose the
+   do-not-touch mark. The spare's inputs are then taken off the tie net and connected to the patch's
+   nets, and its output to its loads. The unused spares of the group stay on the tie net. Gates that
+   the patch makes dead stay in place, and an input that loses its driver is tied to a tie cell,
+   since a floating input would draw current. The hand-off script leaves every instance named
+   ``spare_*`` out of the netlist for simulation and timing, so it must be made to keep the used
+   spares before the views of a change are written.
+4. No cell is added, removed, moved or resized and the fill cells stay, so there is no legalization
+   and no repair by the resizer. Every net whose pins changed loses its wires, and incremental global
+   and detailed routing route those nets on Metal2 to TopMetal1. An antenna violation on a new net is
+   mended by routing, since a new diode would change the base layers.
+5. The final stage runs as for the release: the netlists, DEF and database are written, the layout is
+   extracted at both corners, the GDS is streamed again, and the hand-off views are written.
+
+Checks of the change
+~~~~~~~~~~~~~~~~~~~~
+
+The ECO's sign-off configuration names the released final database in its ``[frozen]`` table and keeps
+the base layers (the same cells in the same places, fill included), the pins, the pin order and the
+outline. Its layers list holds only the metal and via layers, Metal1 to TopMetal1 and Via1 to TopVia1,
+and the used spares are listed as exceptions with the reason. The synthesized netlist that equivalence
+compares against is the netlist of the patched RTL. The ECO then passes the same checks as the block,
+timing at every corner and mode on its own extraction, DRC and LVS included.
+
+For chip integration a metal-only change keeps the outline, the pins and the abstract LEF as they
+were. The chip receives a new GDS, netlists, Liberty models and SPEF, and repeats its own LVS, DRC and
+timing with them. Its base-layer masks do not change.
