@@ -140,8 +140,32 @@ flip-flops in, 5% derates and 0.22 ns setup uncertainty.
      - 0 (router); sign-off DRC pass
      - 1,274,044 (final stage)
      - r08_closure.rst
+   * - r09 trials
+     - a457257
+     - mapping, fence, rtl-check synthesis, spare cells and tree trials on scratch syntheses and r08's
+       databases
+     -
+     -
+     - +0.235 (fence, detailed placement)
+     -
+     -
+     - not run
+     -
+     - r09_closure.rst
+   * - r09
+     - a457257
+     - routed clean to the GDS from an empty build folder (flow commits 5011bfa, c2788bc, af42134);
+       sign-off run on it
+     - +0.054 (sign-off)
+     - 0 (sign-off)
+     - +0.868 (own SPEF)
+     - +0.057 (sign-off)
+     - 0
+     - 0 (router); sign-off DRC pass
+     - 1,327,208 (final stage)
+     - r09_closure.rst
 
-The placed picture ``layout_placed.png`` is of r07, whose placement r08 reuses, and ``layout_routed.png`` is of r08. Flip-flops are coloured by unit (blue cell 0
+The pictures ``layout_placed.png`` and ``layout_routed.png`` are of r09. Flip-flops are coloured by unit (blue cell 0
 fingers, teal cell 1 fingers, red accumulator file, orange pilot unit, purple combiners, green
 sequencer, brown register file and ring node, yellow sample buffer and timing, dark grey memory pin
 registers); combinational cells lose their unit's name in flat synthesis and are grey. Macros are

@@ -51,5 +51,8 @@ scheme = "qualified"
 from = ["u_ring.hs_write", "u_ring.hs_addr", "u_ring.hs_wdata", "u_regs.hs_rdata", "u_regs.hs_error"]
 reason = "held by the sending side from before its request or acknowledge rises until the other side's answer is seen"
 
+# the spare cells (spare_*), with tied inputs and open outputs, raise no structure finding (run r09),
+# and [[allow]] entries naming them failed as matching nothing on a scratch run, so none is listed
+
 [power]
 workload = "test=workload"

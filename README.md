@@ -9,66 +9,67 @@ corner with on-chip variation.
 
 ![Routed design](runs/layout_routed.png)
 
-The routed design of run r08 (all metal layers; the seven macros are the striped blocks on the east
+The routed design of run r09 (all metal layers; the seven macros are the striped blocks on the east
 side and in the south-west, the PLL keep-out is the empty north-west corner).
-[runs/layout_placed.png](runs/layout_placed.png) shows its placement (that of run r07, which r08 reuses), flip-flops coloured by
-unit: blue and teal the fingers of cells 0 and 1, red the accumulator file, orange the pilot unit,
-purple the combiners, green the sequencer.
+[runs/layout_placed.png](runs/layout_placed.png) shows its placement, flip-flops coloured by unit:
+blue and teal the fingers of cells 0 and 1, red the accumulator file in its fence in the west centre,
+orange the pilot unit, purple the combiners, green the sequencer.
 
 The behaviour is defined in [doc/specification.rst](doc/specification.rst), the ports and registers in
-[doc/interface.rst](doc/interface.rst), and the findings of the plan's reviews in
-[doc/design_review.rst](doc/design_review.rst).
+[doc/interface.rst](doc/interface.rst), the findings of the reviews in
+[doc/design_review.rst](doc/design_review.rst), what chip integration needs in
+[doc/integration.rst](doc/integration.rst) and the ECO stages in [doc/eco.rst](doc/eco.rst).
 
 ## Targets and results
 
-Figures of the sign-off run are from `signoff run` on run r08 (flow commits e710093, 49caa46 and
-e657477, RTL a457257), in six parts side by side (build/signoff/r08_*). Flow figures name their
-report.
+Every figure below is from run r09: the flow through make from an empty build folder with the scripts
+of commits 5011bfa, c2788bc and af42134 (RTL a457257), and `signoff run` on its files in parts side by
+side (build/signoff/r09_*). Flow figures name their report.
 
-| Target | Limit | Measured | Run, commit |
+| Target | Limit | Measured | Run, report |
 |---|---|---|---|
-| Bench, all twelve runs | pass | pass; 512 symbol cycles | sign-off of r08 |
-| Gate-level simulation, synthesized and final netlists | pass | 24 of 24 runs pass (three random starts and all ones each) | sign-off of r08 |
-| Throughput (symbol_cycles) | at most 576 cycles | 512 | sign-off of r08 |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 | sign-off of r08 |
-| Line and branch coverage | 90% | 99.6% lines, 98.8% branches | sign-off of r08 |
+| Bench, all twelve runs | pass | pass; 512 symbol cycles | r09, sign-off |
+| Gate-level simulation, synthesized and final netlists | pass | 24 of 24 runs pass (three random starts and all ones each) | r09, sign-off |
+| Throughput (symbol_cycles) | at most 576 cycles | 512 | r09, sign-off |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 | r09, sign-off |
+| Line and branch coverage | 90% | 99.6% lines, 98.8% branches | r09, sign-off |
 | Cells at first synthesis (FINGERS = 3) | nearest 31,000 | 39,972 | runs/synthesis.rst, 74ff6eb |
-| Cells now (flow synthesis) | | 48,305 standard cells (45,839 logic, 10,809 flip-flops) besides the seven macros; 60,250 placed after the tree, repair, ECO and diodes | sign-off of r08, final.rpt |
-| Outline | 3:2 at 53% starting utilization | 2,247.84 x 1,498.56 um, 53.1%; 56.0% after routing | sign-off of r08 |
-| Setup at the slow corner | met | -0.953 ns, 720 endpoints, TNS -322.3 ns (r07: -1.810 ns) | sign-off of r08 |
-| Setup at the typical and fast corners | met | +2.212 ns and +2.574 ns | sign-off of r08 |
-| Hold, functional mode | met | +0.284 ns slow, +0.153 ns typical, +0.072 ns fast | sign-off of r08 |
-| Hold, shift mode | met | +0.284 ns slow, +0.153 ns typical, +0.072 ns fast | sign-off of r08 |
-| acc_loop slack | positive at both corners | -0.779 ns slow, +3.993 ns fast (flow's extracted SPEF); -0.598 ns slow in sign-off | r08 final.rpt |
-| Clock skew and insertion (own report) | | core clock 0.53 ns skew, 2.77 ns mean insertion at the slow corner (extracted) | r08 final.clock.rpt |
-| Macro clock lead | about 0.8 ns | 0.79 to 0.91 ns at the slow corner (extracted) | r08 check_final.log |
-| Global route overflow | none | none, first pass | r08 |
-| Detailed routing, routing check | no violation | 0 router violations after routing and both ECO rounds; routing check pass | r08 |
-| Antenna | none | pass | sign-off of r08 |
-| Electrical | within Liberty and SDC limits | 3 slew (macro inputs), 12 capacitance and 1 fanout (the ring clock's root buffer) misses at the slow corner, 1 capacitance at typical | sign-off of r08 |
-| Power on the workload, IR drop | 3% per rail | 91.2 mW (43.3 mW of it in the clock); 0.22% (2.6 mV) from the feed points | sign-off of r08 |
-| Structure | no undriven pin | 3 dummy clock loads left with undriven inputs by the tree stage | sign-off of r08 |
-| Placement, macros, grid, routing, crossings, equiv, size, SDC, corners, parasitics, clocks, constrained, exceptions, LVS, DRC | pass | pass | sign-off of r08 |
-| RTL against the final netlist (rtl) | pass | fails: 2,154 registers and 310 macro inputs differ; causes found (state machines recoded and registers merged by synthesis), fix measured on scratch syntheses only | sign-off of r08 |
-| LVS | clean | pass (the kit's memories as black boxes) | sign-off of r08 |
-| DRC | clean | pass: 0 errors in the kit's deck (76 minutes at seven parts side by side); the memories are black boxes and density is not checked, as the tool notes | sign-off of r08 |
-| Scan shift, four-state reset, outline | pass | pass on the final netlist and database | `check-scan`, `check-reset-x`, `check-outline`, r08 |
+| Cells now (flow synthesis) | | 49,134 standard cells (46,686 logic, 11,133 flip-flops) besides the seven macros; 62,569 placed after the tree, repair, ECO, spare cells and diodes | r09, 1_synth.rpt and final.rpt |
+| Outline | the frozen die, 2,247.84 x 1,498.56 um | the frozen die; 53.94% starting utilization on it, 60.54% after routing (flow, core less keep-out), 57.6% of the whole core (sign-off) | r09, check-outline, final.rpt, sign-off |
+| Setup at the slow corner | met | +0.054 ns in functional mode (r08: -0.953 ns), +23.698 ns in shift mode | r09, sign-off |
+| Setup at the typical and fast corners | met | +2.007 ns and +2.443 ns | r09, sign-off |
+| Hold, functional mode | met | +0.231 ns slow, +0.147 ns typical, +0.057 ns fast | r09, sign-off |
+| Hold, shift mode | met | +0.263 ns slow, +0.147 ns typical, +0.057 ns fast | r09, sign-off |
+| acc_loop slack | positive at both corners | +0.868 ns slow, +4.711 ns fast on the flow's extracted SPEF | r09, final.rpt, check-final |
+| Clock skew and insertion | | core clock 0.550 ns skew and 2.683 ns mean arrival at the slow corner (sign-off); accumulator file 0.110 ns skew (final.branches.rpt) | r09 |
+| Macro clock lead | about 0.8 ns | 0.885 to 0.944 ns at the slow corner (extracted) | r09, check_final.log |
+| Global route overflow | none | none, first pass | r09, runs/r09_congestion.txt |
+| Detailed routing, routing check | no violation | 0 router violations after routing and both ECO rounds; routing check pass | r09 |
+| Antenna | none | pass | r09, sign-off |
+| Electrical | within Liberty and SDC limits | 13 slew misses (macro address inputs and one NOR input) and 15 capacitance misses (read-mux cells of 300 fF) at the slow corner, 1 slew and 4 capacitance at typical, 1 slew at fast; no fanout miss | r09, sign-off |
+| Power on the workload, IR drop | 3% per rail | 103.2 mW (53.1 mW of it in the clock); 0.23% (2.8 mV) from the feed points | r09, sign-off |
+| Structure, equiv, rtl, crossings, size | pass | pass (rtl: 10,922 of 11,055 registers proved, the rest on random runs) | r09, sign-off |
+| Placement, macros, grid, routing, SDC, corners, parasitics, clocks, constrained, exceptions | pass | pass | r09, sign-off |
+| LVS | clean | pass (the kit's memories as black boxes) | r09, sign-off |
+| DRC | clean | pass: 0 errors in the kit's deck (76 minutes at eight jobs); the memories are black boxes and density is not checked, as the tool notes | r09, sign-off |
+| Scan shift, four-state reset, outline, views | pass | pass: check-scan (9 chains, 11,133 flip-flops), check-reset-x, check-outline and check-outline-bad, check-final, check-views with its four -bad targets | `make own-checks`, r09 |
 
-The block is not signed off. The full design is routed clean to the GDS and has been through
-`signoff run` in both modes; every miss is in `signoff/pending` with its figure and cause, and the
-project's own misses under keys without a colon. The slow-corner setup miss sits in the accumulator
-file's read, add and saturation, whose data path on the routed layout is about 0.8 ns longer than the
-period allows; the run records in runs/ give the diagnosis and the next steps. No `signoff` result has
-been found wrong so far, so no row is a `tool:` row.
+The block is not signed off. Run r09 meets setup and hold in both modes at every corner, the
+accumulator loop has 0.87 ns at the slow corner, and the rtl check passes; the one check of `signoff`
+that it misses is `electrical`, with 13 slew and 15 capacitance misses that the ECO's repair, which
+times the nets it changes without parasitics, left behind. They stand in `signoff/pending` with their
+figures and cause, and runs/r09_closure.rst gives the diagnosis and the next steps. No `signoff`
+result has been found wrong so far, so no row is a `tool:` row.
 
 ## RTL freeze
 
-The RTL is frozen at commit a457257 with FINGERS = 3: 48,312 cells after synthesis (45,846 logic
-cells, 10,809 flip-flops), die 2,247.84 x 1,498.56 um at 53.1% starting utilization, core margin
-10.08 um, keep-out 449.57 x 374.64 um in the north-west corner. Later RTL changes need a reason from a
-report, a review finding or a failing test. None of the misses of runs r06 to r08 has called for an
-RTL change so far; the rtl check's misses trace to synthesis (recoded state machines and merged
-registers), not to the RTL.
+The RTL is frozen at commit a457257 with FINGERS = 3: 48,312 cells after the flow's synthesis of the
+time (45,846 logic cells, 10,809 flip-flops), die 2,247.84 x 1,498.56 um at 53.1% starting
+utilization, core margin 10.08 um, keep-out 449.57 x 374.64 um in the north-west corner. The flow
+pins that outline. Later RTL changes need a reason from a report, a review finding or a failing test;
+none has been made. The synthesis changes since the freeze (state machines kept in their encoding,
+equal registers kept apart, the accumulator loop mapped on its own) give 49,134 cells and 11,133
+flip-flops and a starting utilization of 53.94% on the frozen outline (run r09).
 
 ## What is needed
 
@@ -89,7 +90,8 @@ The requirements ask for a few checks that `signoff` does not make. They run on 
 | Scan shift through every chain | `check-scan`, `check-scan-bad` | a chain that cannot be traced, has the wrong length or clock, or does not shift a pseudo-random pattern through in Icarus |
 | Four-state reset | `check-reset-x`, `check-reset-x-bad` | any output unknown after both resets, from an all-unknown start in Icarus |
 | Accumulator loop at both corners, clock insertion and skew, macro clock lead | `check-final`, `check-final-bad` | negative acc_loop slack at either corner, a missing figure, or a macro clock lead outside 0.8 +/- 0.3 ns |
-| Outline, keep-out, macros, pins, scan chains and utilization | `check-outline` | any departure from the floorplan of the specification |
+| Outline, keep-out, macros, pins, scan chains and utilization | `check-outline`, `check-outline-bad` | any departure from the floorplan of the specification, a die or core other than the frozen ones |
+| Hand-off views | `check-views` (with `-bad` targets for the GDS, LEF, pin order and Liberty models) | a GDS that embeds the memories' layout, an abstract with an obstruction or pin in the keep-out or anything on TopMetal2, a pin order that differs from the abstract, a Liberty model whose port arcs differ from the flat block's timing by more than 5 ps, a hand-off SDC that sources a file or names a path of this machine or times differently from the original |
 
 The block is flat, so flat timing across a hierarchy, which the requirements name for partitioned
 designs, has nothing to judge here.
@@ -109,8 +111,9 @@ designs, has nothing to judge here.
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make early` | `signoff run --early` on the placed database |
 | `make feed-points` | regenerates signoff/feed_points.toml, the IR-drop feed points, from the power grid |
-| `make own-checks` | the project's own checks of the final layout and their failing demonstrations: outline and scan chains (`check-outline`), accumulator loop slack at both corners and clock arrivals (`check-final`), scan shift simulation through every chain (`check-scan`), four-state reset simulation in Icarus (`check-reset-x`) |
-| `make signoff` | rebuilds everything to the GDS, runs the project's own checks, then every check of `signoff` |
+| `make views` | the hand-off views in build/flow/views: GDS with the memories by reference, abstract LEF, netlists with and without physical-only cells, Liberty at the slow and fast corners, SPEF at both corners, SDC for each mode, pin order |
+| `make own-checks` | the project's own checks of the final layout and their failing demonstrations: outline and scan chains (`check-outline`), accumulator loop slack at both corners and clock arrivals (`check-final`), scan shift simulation through every chain (`check-scan`), four-state reset simulation in Icarus (`check-reset-x`), hand-off views (`check-views`) |
+| `make signoff` | rebuilds everything to the GDS and the views, runs the project's own checks, then every check of `signoff` (`SIGNOFF_JOBS` jobs) |
 
 Stages are rebuilt when the contents of their scripts or sources change, not their dates, so a fresh
 checkout reuses a build folder whose inputs are the same.
@@ -128,5 +131,5 @@ checkout reuses a build folder whose inputs are the same.
 | constraints/ | SDC by mode |
 | flow/ | Yosys and OpenROAD scripts, one per stage |
 | signoff/ | the sign-off configuration, the locked limits and the pending list |
-| doc/ | specification, interface, design review |
+| doc/ | specification, interface, design review, integration notes, ECO stages |
 | runs/ | the table of runs, run records, the layout picture and report excerpts |
