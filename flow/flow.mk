@@ -103,7 +103,7 @@ FLOW_SCRIPTS := flow/setup.tcl $(FLOW_SDC)
 synth: $(FLOW_BUILD)/synth.v
 cts: $(FLOW_BUILD)/8_cts.odb
 route: $(FLOW_BUILD)/10_detail_route.odb
-eco: $(FLOW_BUILD)/12_eco.odb
+eco: $(FLOW_BUILD)/14_eco.odb
 final: $(FLOW_BUILD)/final.odb
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
 place: $(FLOW_BUILD)/7_detail_place.odb check-floorplan
@@ -123,6 +123,8 @@ inputs_9_global_route := flow/global_route.tcl flow/clocks.tcl flow/corner_rc.tc
 inputs_10_detail_route := flow/detail_route.tcl flow/clocks.tcl $(FLOW_SCRIPTS)
 inputs_11_eco := flow/eco.tcl flow/clocks.tcl flow/corner_rc.tcl $(FLOW_SCRIPTS)
 inputs_12_eco := $(inputs_11_eco)
+inputs_13_eco := flow/eco_electrical.tcl $(inputs_11_eco)
+inputs_14_eco := $(inputs_13_eco)
 inputs_final := flow/final.tcl flow/clocks.tcl flow/corner_rc.tcl flow/stream.py $(FLOW_SCRIPTS)
 
 .PHONY: FORCE
@@ -173,7 +175,17 @@ $(FLOW_BUILD)/12_eco.odb: $(FLOW_BUILD)/11_eco.odb $(STAMPS)/12_eco.inputs
 	FLOW_ECO_START=11_eco FLOW_ECO_STAGE=12_eco FLOW_ECO_MOVE_PATHS=500 \
 		$(OPENROAD) flow/eco.tcl > $(FLOW_BUILD)/12_eco.log 2>&1 || (tail -20 $(FLOW_BUILD)/12_eco.log; exit 1)
 
-$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/12_eco.odb $(STAMPS)/final.inputs
+# two electrical rounds, each on the layout extracted after the round before it; a round that finds
+# no slew or capacitance miss passes the database on
+$(FLOW_BUILD)/13_eco.odb: $(FLOW_BUILD)/12_eco.odb $(STAMPS)/13_eco.inputs
+	FLOW_ECO_START=12_eco FLOW_ECO_STAGE=13_eco \
+		$(OPENROAD) flow/eco_electrical.tcl > $(FLOW_BUILD)/13_eco.log 2>&1 || (tail -20 $(FLOW_BUILD)/13_eco.log; exit 1)
+
+$(FLOW_BUILD)/14_eco.odb: $(FLOW_BUILD)/13_eco.odb $(STAMPS)/14_eco.inputs
+	FLOW_ECO_START=13_eco FLOW_ECO_STAGE=14_eco \
+		$(OPENROAD) flow/eco_electrical.tcl > $(FLOW_BUILD)/14_eco.log 2>&1 || (tail -20 $(FLOW_BUILD)/14_eco.log; exit 1)
+
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/14_eco.odb $(STAMPS)/final.inputs
 	$(OPENROAD) flow/final.tcl > $(FLOW_BUILD)/final.log 2>&1 || (tail -20 $(FLOW_BUILD)/final.log; exit 1)
 	STREAM_BUILD=$(FLOW_BUILD) STREAM_TOP=$(FLOW_TOP) STREAM_MACROS="$(FLOW_MACROS)" klayout -zz -r flow/stream.py > $(FLOW_BUILD)/stream.log 2>&1 || (tail -20 $(FLOW_BUILD)/stream.log; exit 1)
 

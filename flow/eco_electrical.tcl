@@ -1,0 +1,306 @@
+# electrical rounds on the routed database
+# repair_design judges a net by the extracted parasitics but sizes its repair on a Steiner estimate
+# of the wire, which lies under the routed wire's capacitance (run r09: the second timing round of
+# flow/eco.tcl found 22 slew and 45 capacitance misses at its margin, inserted 2 buffers, and 28
+# misses remained on the extracted layout, the worst a sg13g2_mux4_1 into 368 fF, which the kit has
+# in one drive only). A round here reads every slew and capacitance miss at both corners from the
+# extracted layout and mends the net that carries it; the routing steps are those of flow/eco.tcl,
+# whose session also extracts the layout.
+source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/clocks.tcl
+source $::env(FLOW_DIR)/corner_rc.tcl
+set ::clock_tree_built 1
+set start $::env(FLOW_ECO_START)
+set stage $::env(FLOW_ECO_STAGE)
+
+exec env FLOW_ECO_EXTRACT=1 openroad -no_init -no_splash -exit $::env(FLOW_DIR)/eco.tcl \
+    > $build/${stage}_extract.log 2>@1
+
+# names
+# the clock stage names each net of its own after the buffer that drives it, which a SPEF reads
+# badly (see flow/eco.tcl), so those nets take a suffix before extraction
+proc rename_tree_nets {} {
+    set renamed 0
+    foreach net [$::block getNets] {
+        if {[$::block findInst [$net getName]] ne "NULL"} {
+            $net rename "[$net getName]_net"
+            incr renamed
+        }
+    }
+    puts "$renamed nets renamed"
+}
+
+load_stage $start
+read_tree_constraints
+set_corner_rc $::env(FLOW_CLOCK_RC_LAYER)
+rename_tree_nets
+dict for {corner spef} [write_corner_spefs $build/${stage}_routed.spef] {
+    read_spef -corner $corner $spef
+}
+report_stage ${stage}_routed
+
+# a round with nothing to repair passes the database on
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts [format "eco: %d slew and capacitance misses" $electrical]
+if {$electrical == 0} {
+    puts "eco: nothing to repair"
+    write_db $build/$stage.odb
+    exit
+}
+
+# pins and places before the changes
+# a net whose pins change or whose cells move or change size loses its wires and is routed again;
+# every other net keeps the wires it has
+proc pin_map {} {
+    set map [dict create]
+    foreach inst [$::block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isFiller]} {
+            continue
+        }
+        set place "[$master getName] [$inst getLocation] [$inst getOrient]"
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial]} {
+                continue
+            }
+            dict set map "[$inst getName]/[[$iterm getMTerm] getName]" [list [$net getName] $place]
+        }
+    }
+    return $map
+}
+
+proc changed_nets {before after} {
+    set nets [dict create]
+    dict for {pin value} $before {
+        if {![dict exists $after $pin] || [dict get $after $pin] ne $value} {
+            dict set nets [lindex $value 0] 1
+        }
+    }
+    dict for {pin value} $after {
+        if {![dict exists $before $pin] || [dict get $before $pin] ne $value} {
+            dict set nets [lindex $value 0] 1
+        }
+    }
+    return [dict keys $nets]
+}
+
+proc unroute {names} {
+    set count 0
+    foreach name $names {
+        set net [$::block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr count
+        }
+    }
+    return $count
+}
+
+set before [pin_map]
+proc cell_place {inst} {
+    return "[[$inst getMaster] getName] [$inst getLocation]"
+}
+
+set places [dict create]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isFiller] && [$inst getPlacementStatus] eq "PLACED"} {
+        dict set places [$inst getName] [cell_place $inst]
+    }
+}
+
+# repair on the extracted parasitics
+# the fill is taken out so that new and resized cells find room next to their old places
+remove_fillers
+set_global_routing_layer_adjustment Metal2 $::env(FLOW_ADJUST_METAL2)
+set_global_routing_layer_adjustment Metal3 $::env(FLOW_ADJUST_METAL3)
+set_global_routing_layer_adjustment Metal4-TopMetal1 $::env(FLOW_ADJUST_UPPER)
+set_routing_layers -signal $::env(FLOW_MIN_LAYER)-$::env(FLOW_MAX_LAYER) -clock $::env(FLOW_CLOCK_LAYERS)
+global_route -start_incremental
+
+# the repair
+# each slew and capacitance miss at either corner is read from the extracted layout; on its net, a
+# buffer driving more than one load is sized up to sg13g2_buf_4 (sg13g2_buf_8 if it already is one),
+# and any other net gets a sg13g2_buf_4, as near halfway to its one load as a free place allows, or
+# next to a driver of several loads, so that each part of the wire hangs on a stronger drive
+proc electrical_misses {} {
+    set pins {}
+    foreach scene {slow fast} {
+        utl::teeStringBegin
+        report_check_types -max_slew -max_capacitance -violators -scenes $scene -digits 3
+        set text [utl::teeStringEnd]
+        foreach line [split $text "\n"] {
+            if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> pin]} {
+                lappend pins $pin
+            } elseif {[regexp {VIOLATED} $line]} {
+                error "eco: unparsed line of the electrical report: $line"
+            }
+        }
+    }
+    return [lsort -unique $pins]
+}
+
+proc obstacle_boxes {} {
+    set boxes {}
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    foreach blockage [$::block getBlockages] {
+        set box [$blockage getBBox]
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    return $boxes
+}
+
+proc inside_macro_or_blockage {x y} {
+    foreach box $::obstacles {
+        lassign $box x0 y0 x1 y1
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# the point of the line from a driver to its load that is nearest the middle and lies on no macro
+# and in no blockage (the read and write nets of the memories run over the macros of the east
+# stack, where their middles fall). A weak driver takes a buffer in its own half of the line, so
+# that it drives at most half the wire; a buffer of four drives or more, whose wire is long rather
+# than heavy for it, may have the new one anywhere along the line. The driver's own place is the
+# last choice.
+proc free_point_near_middle {x0 y0 x1 y1 last} {
+    set best [list 0.0 $x0 $y0]
+    set best_distance 1.0
+    for {set step 0} {$step <= 64 * $last} {incr step} {
+        set fraction [expr {$step / 64.0}]
+        set x [expr {round($x0 + $fraction * ($x1 - $x0))}]
+        set y [expr {round($y0 + $fraction * ($y1 - $y0))}]
+        set distance [expr {abs($fraction - 0.5)}]
+        if {$distance < $best_distance && ![inside_macro_or_blockage $x $y]} {
+            set best [list $fraction $x $y]
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+
+proc repair_electrical {stage} {
+    set lib [[ord::get_db] findMaster sg13g2_buf_4]
+    set nets [dict create]
+    foreach name [electrical_misses] {
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+            error "eco: no pin $name"
+        }
+        set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+        dict set nets [$net getName] $net
+    }
+    set sized 0
+    set inserted 0
+    set skipped 0
+    dict for {name net} $nets {
+        set driver ""
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } elseif {[$iterm isInputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        if {$driver eq "" || [$net getSigType] eq "CLOCK" || [$net isSpecial] || [llength [$net getBTerms]]} {
+            puts "eco: electrical miss on $name left: no driving cell, a port or a clock net"
+            incr skipped
+            continue
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[llength $loads] > 1 && [regexp {^sg13g2_buf_([1248])$} $master -> size]} {
+            set bigger [expr {$size < 4 ? "sg13g2_buf_4" : "sg13g2_buf_[expr {2 * $size}]"}]
+            $inst swapMaster [[ord::get_db] findMaster $bigger]
+            puts "eco: $name: [$inst getName] $master -> $bigger ([llength $loads] loads)"
+            incr sized
+            continue
+        }
+        lassign [$driver getAvgXY] found x y
+        if {!$found} {
+            lassign [$inst getLocation] x y
+        }
+        set where "next to the driver"
+        if {[llength $loads] == 1} {
+            lassign [[lindex $loads 0] getAvgXY] found load_x load_y
+            if {$found} {
+                set last [expr {[regexp {^sg13g2_buf_(4|8|16)$} $master] ? 1.0 : 0.5}]
+                lassign [free_point_near_middle $x $y $load_x $load_y $last] fraction x y
+                set where [format "%.0f%% of the way to the load" [expr {100.0 * $fraction}]]
+            }
+        }
+        set buffer_name "eco_${stage}_buf_$inserted"
+        set buffer [odb::dbInst_create $::block $lib $buffer_name]
+        set input_net [odb::dbNet_create $::block "eco_${stage}_net_$inserted"]
+        $driver disconnect
+        $driver connect $input_net
+        [$buffer findITerm A] connect $input_net
+        [$buffer findITerm X] connect $net
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        puts "eco: $name: $buffer_name $where, driver [$inst getName] ($master), [llength $loads] loads"
+        incr inserted
+    }
+    puts "eco: electrical repair: [dict size $nets] nets, $sized drivers sized up, $inserted buffers inserted, $skipped left"
+    if {$skipped} {
+        error "eco: $skipped electrical misses this repair cannot mend"
+    }
+}
+
+set ::obstacles [obstacle_boxes]
+repair_electrical $stage
+
+# only new, resized and moved cells move in legalization
+set locked {}
+dict for {name place} $places {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [cell_place $inst] eq $place && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+set changed [changed_nets $before [pin_map]]
+puts [format "eco: %d nets changed, %d of them unrouted" [llength $changed] [unroute $changed]]
+global_route -end_incremental -allow_congestion -congestion_report_file $build/${stage}_congestion.rpt
+
+# routing
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+detailed_route -droute_end_iter $::env(FLOW_ROUTE_ITERATIONS) -save_guide_updates \
+    -output_drc $build/${stage}_drc.rpt -verbose 1
+
+# antennas
+# each round takes the fill out for the diodes and routes again, as in detailed routing
+for {set round 0} {$round < $::env(FLOW_ECO_ANTENNA_ROUNDS)} {incr round} {
+    set violations [check_antennas -report_file $build/${stage}_antennas_$round.rpt]
+    puts "eco: antenna round $round, $violations nets"
+    if {$violations == 0} {
+        break
+    }
+    remove_fillers
+    repair_antennas -ratio_margin 30 -iterations 1
+    detailed_placement
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    check_placement -verbose
+    global_connect
+    detailed_route -droute_end_iter $::env(FLOW_ROUTE_ITERATIONS) -save_guide_updates \
+        -output_drc $build/${stage}_drc.rpt -verbose 1
+}
+check_antennas -report_file $build/${stage}_antennas.rpt
+
+write_db $build/$stage.odb
