@@ -62,10 +62,14 @@ OWN_CHECKS := check-outline check-outline-bad check-final check-final-bad check-
 
 own-checks: $(OWN_CHECKS)
 
-# everything from the sources to the GDS, the project's own checks, then the sign-off run
+# everything from the sources to the GDS and the views, then the project's own checks and the
+# sign-off run side by side; the own checks' log is printed at the end, and the target's status is
+# that of the sign-off run
 signoff: final views
-	-$(MAKE) -k own-checks 2>&1 | tee $(FLOW_BUILD)/own_checks.log
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+	$(MAKE) -k own-checks > $(FLOW_BUILD)/own_checks.log 2>&1 & own=$$!; \
+		signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS); status=$$?; \
+		wait $$own && echo "own checks: all passed" >> $(FLOW_BUILD)/own_checks.log || echo "own checks: some failed" >> $(FLOW_BUILD)/own_checks.log; \
+		cat $(FLOW_BUILD)/own_checks.log; exit $$status
 
 clean:
 	rm -rf build/flow build/signoff build/tb build/rtl
