@@ -15,8 +15,8 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # functional mode
-# test_mode low selects the synchronized resets, enables the macros and leaves the clock gates to
-# their functional enables
+# test_mode low selects the synchronized resets and enables the macros; the clock gates' test
+# enable is scan_en, held low below, so they follow their functional enables
 set_case_analysis 0 [get_ports test_mode]
 # scan_en low selects the functional data input of every scan flip-flop
 set_case_analysis 0 [get_ports scan_en]

@@ -373,6 +373,8 @@ estimate_parasitics -placement
 # its driver's kind. The new buffers are legalized with the accumulator file's branch: legalizing
 # the builder's buffers before its entry-gate trees are taken out moved the file's cells further,
 # and its loop read 0.4 ns worse before repair.
+# the split buffers are numbered across every call, so that a second call cannot reuse a name
+set split_index 0
 proc split_clock_nets {} {
     set added 0
     while {1} {
@@ -403,11 +405,12 @@ proc split_clock_nets {} {
             set master [expr {[is_buffer [$driver getInst]] ? [[[$driver getInst] getMaster] getName] : $::env(FLOW_TRUNK_BUFFER)}]
             puts [format "%s drives %d loads" [$net getName] [llength $loads]]
             foreach group [groups_of_eight $loads] {
-                set output [add_clock_buffer clk_split_$added $master {*}[centre $group] $net]
+                set output [add_clock_buffer clk_split_$::split_index $master {*}[centre $group] $net]
                 foreach iterm $group {
                     $iterm disconnect
                     $iterm connect $output
                 }
+                incr ::split_index
                 incr added
             }
         }

@@ -279,9 +279,22 @@ puts [format "eco: %d nets changed, %d of them unrouted" [llength $changed] [unr
 global_route -end_incremental -allow_congestion -congestion_report_file $build/${stage}_congestion.rpt
 
 # routing
+# a round routes only the nets it changed, and their violations are local, so the router may take
+# more iterations than in the full routing stage: r10's second round, limited to the full stage's
+# six, stopped with nine shorts and spacing faults over the macro bank_0_1 (stuck at nine in the
+# last two iterations), and a trial on that database reached none in its sixth. A round that
+# still leaves a violation fails.
+set route_iterations 20
+proc route_violations {report} {
+    set file [open $report]
+    set count [regexp -all -line {^violation type:} [read $file]]
+    close $file
+    return $count
+}
+
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
-detailed_route -droute_end_iter $::env(FLOW_ROUTE_ITERATIONS) -save_guide_updates \
+detailed_route -droute_end_iter $route_iterations -save_guide_updates \
     -output_drc $build/${stage}_drc.rpt -verbose 1
 
 # antennas
@@ -298,9 +311,15 @@ for {set round 0} {$round < $::env(FLOW_ECO_ANTENNA_ROUNDS)} {incr round} {
     filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
     check_placement -verbose
     global_connect
-    detailed_route -droute_end_iter $::env(FLOW_ROUTE_ITERATIONS) -save_guide_updates \
+    detailed_route -droute_end_iter $route_iterations -save_guide_updates \
         -output_drc $build/${stage}_drc.rpt -verbose 1
 }
 check_antennas -report_file $build/${stage}_antennas.rpt
+set violations [route_violations $build/${stage}_drc.rpt]
+puts "eco: $violations routing violations"
+if {$violations > 0} {
+    write_db $build/${stage}_failed.odb
+    error "eco: $violations routing violations remain ($build/${stage}_drc.rpt)"
+}
 
 write_db $build/$stage.odb

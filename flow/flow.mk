@@ -96,7 +96,7 @@ export FLOW_ECO_ANTENNA_ROUNDS := 2
 export FLOW_SYNC_FIRST_STAGES := *stage1*
 
 OPENROAD := openroad -no_init -no_splash -exit
-FLOW_SCRIPTS := flow/setup.tcl $(FLOW_SDC)
+FLOW_SCRIPTS := flow/setup.tcl flow/flow.mk $(FLOW_SDC)
 
 .PHONY: synth floorplan place cts route eco final views feed-points check-floorplan check-floorplan-bad picture picture-routed
 
@@ -111,7 +111,7 @@ place: $(FLOW_BUILD)/7_detail_place.odb check-floorplan
 # stage inputs
 # each stage depends on a stamp of its scripts' contents rather than on their dates
 STAMPS := $(FLOW_BUILD)/stamps
-inputs_synth := flow/synth.tcl $(DESIGN) $(FLOW_FILES)
+inputs_synth := flow/synth.tcl flow/flow.mk $(DESIGN) $(FLOW_FILES)
 inputs_2_floorplan := flow/floorplan.tcl $(FLOW_SCRIPTS)
 inputs_3_scan := flow/scan.tcl $(FLOW_SCRIPTS)
 inputs_4_pdn := flow/pdn.tcl $(FLOW_SCRIPTS)

@@ -71,6 +71,9 @@ proc read_constraints {} {
     # with ideal clocks the loop loses about 0.8 ns more by the routed layout (r08: +0.014 ns at
     # detailed placement, -0.779 ns routed), and only placement can still buffer it. Until the tree
     # is built, the entries' capture clock takes that much more setup uncertainty than the core clock.
+    # The uncertainty is set on pins, and reading the constraints again after the tree clears only
+    # the clock's own, so the tree stage's repair still aims at the margin; the stages after it
+    # start new sessions with the tree built and read it no more.
     if {![info exists ::clock_tree_built] && $::env(FLOW_ACC_PLACE_MARGIN) > 0} {
         set sdc [read [set file [open $::env(FLOW_SDC)]]]
         close $file
