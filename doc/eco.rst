@@ -1,8 +1,8 @@
 Gimpo-RAKE ECO on the routed database
 =====================================
 
-Gimpo-RAKE's routed database is changed in two ways. The flow's two repair rounds work on the
-extracted routed layout before release. They add, resize and move cells, so they may change every
+Gimpo-RAKE's routed database is changed in two ways. The flow's repair rounds, two for timing and
+two for slew and capacitance, work on the extracted routed layout before release. They add, resize and move cells, so they may change every
 layer. After release, a change of function is made in the metal layers alone, with spare cells, and
 the base layers stay as they were released.
 
@@ -122,6 +122,68 @@ The same cause leaves slew and capacitance misses behind. The second round's ele
 what it changed, and no repair reads those nets again after their reroute. Sign-off of r09 found 13
 slew and 15 capacitance misses at the slow corner, none of them at a port (Gimpo-RAKE integration
 notes, Open items).
+
+Electrical rounds
+-----------------
+
+Stages ``13_eco`` and ``14_eco`` run ``flow/eco_electrical.tcl`` on the database of the stage before,
+``12_eco`` and ``13_eco``; the final stage reads ``14_eco``. They exist because the timing rounds'
+electrical repair (``repair_design``) judges a net by the extracted parasitics but sizes the repair on
+a Steiner estimate of the wire, which lies under the capacitance of the routed wire, coupling
+included. Each electrical round takes these steps:
+
+1. The database is extracted in a session of its own (the extraction branch of ``flow/eco.tcl``), and
+   the SPEF is scaled and read at both corners as in a timing round.
+2. A round that finds no slew or capacitance miss at either corner writes the database on unchanged.
+3. Every pin that misses its slew or capacitance limit at either corner is read from the timing
+   report (a report line that the round cannot read stops it), and its net is mended. A buffer
+   driving more than one load is sized up (``sg13g2_buf_1`` and ``sg13g2_buf_2`` to ``sg13g2_buf_4``,
+   ``sg13g2_buf_4`` to ``sg13g2_buf_8``). Any other net gets a new ``sg13g2_buf_4``, named
+   ``eco_<stage>_buf_<n>`` and driving the net's loads from a new net ``eco_<stage>_net_<n>``. For a
+   net of one load it goes on the straight line from the driver to the load, at the point nearest the
+   middle that lies on no macro and in no blockage; a weak driver (anything but a buffer of four
+   drives or more) takes it in its own half of the line, so that it drives at most half the wire. For
+   a net of several loads it goes next to the driver. A net driven by a port or a clock net stops the
+   round.
+4. Legalization, rerouting of the changed nets and the antenna rounds are those of a timing round,
+   except that detailed routing may take up to 20 iterations. A round that ends with a routing
+   violation fails.
+
+The rounds do no timing repair. The nets that the first round of r10 mended had 0.4 ns of setup
+slack or more at the slow corner on r09's layout (the least, 0.408 ns, through an ``sg13g2_a22oi_1``
+with a 2.6 ns output slew), so a buffer there costs no setup; the next extraction shows the result.
+
+The two rounds of run r10 (``13_eco.log``, ``14_eco.log``, ``14_eco_routed.rpt`` and ``final.rpt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Found on the extracted layout
+     - Changes
+     - Changed nets
+   * - ``13_eco``
+     - 28 slew and capacitance misses on 24 nets (the 13 slew and 15 capacitance misses that
+       sign-off read on r09)
+     - 22 buffers: 12 after the bank read multiplexers (``sg13g2_mux4_1``), 4 after ``sg13g2_a22oi_1``
+       cells, 1 after a ``sg13g2_nor2_2``, 3 after hold delay cells and 2 on memory
+       pin nets driven by buffers; 2 buffers sized up; 13 antenna diodes in one antenna round
+     - 48, of which 26 lost their wires
+   * - ``14_eco``
+     - 7 misses on 5 nets, neighbours of the first round's nets that its rerouting pushed over their
+       limits
+     - 4 buffers, 1 buffer sized up
+     - 10, of which 6 lost their wires
+   * - after (``final``)
+     - no slew or capacitance miss in the flow's timing; setup +0.054 ns, fast hold +0.065 ns,
+       ``acc_loop`` +0.869 ns
+     -
+     -
+
+A first attempt at the same rounds limited detailed routing to the routing stage's six iterations;
+its second round stopped with nine shorts and spacing faults over the macro ``u_bank_0_1``, which
+sign-off's LVS then found as a short between three nets. Given more iterations on that database, the
+router reached none in its sixth optimization pass, hence the limit of 20 and the failing check.
 
 Metal-only change
 -----------------
