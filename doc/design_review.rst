@@ -301,8 +301,13 @@ is stated here with its fix and the run that shows it.
        rest.
      - minor
      - Electrical repair keeps 20% slew and capacitance margins before routing and 10% in the ECO.
-     - not yet: run r09 still has 13 slew and 15 capacitance misses at sign-off, because the ECO's
-       repair times the nets it changes without parasitics until the next extraction (pending list)
+       The ECO's repair sized its fixes on Steiner estimates below the routed wires' capacitance, so
+       two electrical rounds after the timing rounds read every miss from the extracted layout and
+       buffer or size up its net (``flow/eco_electrical.tcl``); their routing fails on any violation
+       left.
+     - run r09 still had 13 slew and 15 capacitance misses at sign-off; run r10 (the electrical
+       rounds on r09's layout) has none: sign-off ``electrical`` passes all 19 items
+       (runs/r10_closure.rst)
    * - CR-7
      - The rtl check found 2,154 registers and 310 macro inputs different from the RTL. Synthesis
        recoded state machines, merged the 32 or 64 unreset byte-mask registers of each memory

@@ -7,12 +7,14 @@ clock domains, the core at 138.24 MHz (``clk``) and the register ring at 19.2 MH
 routes on Metal2 to TopMetal1 and leaves TopMetal2 to the chip. What the block computes is defined in
 the Gimpo-RAKE specification, and its ports and registers in the Gimpo-RAKE interface description.
 
-The block is not signed off. Figures are from run r09, the latest run routed to the GDS, unless another
-run is named. "Sign-off" figures come from the parts of r09's sign-off run (``signoff run`` on its
-final files) whose reports were complete, "flow" figures from the flow's own reports of r09
-(``final.rpt``, ``final.clock.rpt``, ``final.branches.rpt``), and "final database" figures were read
-from r09's ``final.odb``. Which sign-off parts had reported is given under `What sign-off checked`_,
-and the misses are listed under `Open items`_.
+Figures are from run r09 unless another run is named. Run r10 is r09's layout with the two
+electrical rounds of the ECO on top (26 buffers added and 3 sized up, their nets rerouted); its
+whole sign-off run is given under `What sign-off checked`_, and where it re-measured a figure of r09
+the r10 figure is named. "Sign-off" figures come from ``signoff run`` on the final files, "flow"
+figures from the flow's own reports (``final.rpt``, ``final.clock.rpt``, ``final.branches.rpt``), and
+"final database" figures were read from ``final.odb``. The open rows of the pending list are under
+`Open items`_. The closing run r11, ``make signoff`` from an empty build folder at one commit, had
+not finished when these notes were last brought up to date.
 
 Outline
 -------
@@ -734,45 +736,46 @@ chip timing on these models.
 What sign-off checked
 ---------------------
 
-Sign-off of r09 ran in parts, each ``signoff run`` on the final files of r09 in both modes at the slow,
-typical and fast corners, with parasitics that it extracted itself and 5% on-chip variation. A part
-marked as not reported had not written its report when these notes were last brought up to date, and
-the figure of r08 is given beside it.
+Sign-off of r10 was one whole ``signoff run`` on the final files of r10, in both modes at the slow,
+typical and fast corners, with parasitics that it extracted itself and 5% on-chip variation
+(``build/signoff/r10``; runs/r10_closure.rst).
 
 .. list-table::
    :header-rows: 1
 
    * - Group
-     - Result (r09)
+     - Result (r10)
    * - Bench on the RTL, coverage, mutants
      - pass (twelve runs, 99.6% of lines, 98.8% of branches, 28 of 30 and 18 of 20 mutants)
    * - Gate-level simulation, synthesized and final netlists
      - pass (24 runs, from three random starts and from all ones)
    * - Equivalence of the final and synthesized netlists
-     - pass (11,133 registers, 1,718 macro inputs)
+     - pass
    * - Final netlist against the RTL
      - pass (every output and macro input, 10,922 of 11,055 registers proved, the other 133 compare
        points with no difference in 64 random runs of 20,000 cycles)
-   * - Structure
-     - pass
+   * - Structure, size
+     - pass (46,679 logic cells)
    * - Crossings
-     - pass (57) in a run of its own, after the configuration's crossing entries were given the
-       registers' hierarchical names. The logic part's run before it failed on the short names
+     - pass (57)
    * - Setup and hold
-     - pass in both modes at every corner. Setup at the slow corner +0.054 ns, ``acc_loop`` +0.868 ns,
-       hold at the fast corner +0.057 ns
-   * - Clocks, port skew, SDC, constraints, exceptions
-     - pass
+     - pass in both modes at every corner. Setup at the slow corner +0.054 ns, ``acc_loop`` +0.869 ns
+       (flow), hold at the fast corner +0.065 ns
+   * - Clocks, port skew, SDC, constraints, exceptions, goals
+     - pass (core clock skew 0.556 ns, mean arrival 2.684 ns at the slow corner; port skew 0.275 ns)
    * - Electrical
-     - fail (slew and capacitance, open items), fanout passes
+     - pass (slew, capacitance and fanout at every corner in both modes)
    * - Placement, macros, grid, routing, antenna
-     - pass
+     - pass (0 router violations)
    * - Power and static IR drop
-     - pass (103.2 mW, 0.23%)
+     - pass (103.2 mW, 0.23% on VDD and 0.22% on VSS)
    * - LVS
-     - pass (170,251 instances, 62,852 nets, 133 ports)
+     - pass (170,269 instances, 62,878 nets, 133 ports)
    * - DRC, the kit's main and extra rules
-     - pass, 0 errors
+     - pass, 0 errors in 862 rules
+   * - Record
+     - fail: runs/signoff.csv then lacked three figures that r09's partial record run had not
+       written; recorded from r10 after the run
 
 Sign-off left the following out:
 
@@ -788,30 +791,21 @@ Sign-off left the following out:
 Open items
 ----------
 
-Every row of the pending list of r09 is given below with its figure.
+Every row of the pending list is given below with its figure.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Figure (r09 unless named)
+     - Figure
      - Effect at the chip
-   * - Slew
-     - 13 pins over at the slow corner in both modes, worst ``u_bank_1_0.u_macro/A_ADDR[7]`` 0.827 ns
-       against the pin's 0.595 ns and ``_62296_/B`` 2.738 ns against 2.507 ns. 1 pin over at the
-       typical and at the fast corner (``A_ADDR[7]``, 0.545 and 0.386 ns). r08 had 3
-     - inside the block, none at the ports
-   * - Capacitance
-     - 15 pins over 300 fF at the slow corner in both modes, worst ``_51606_/X`` 367.8 fF, an
-       ``sg13g2_mux4_1`` that selects among the read data of banks 0_0 and 0_1. 4 pins over at the
-       typical corner (328.9 fF). r08 had 12 and 1
-     - inside the block, none at the ports
    * - Planned size in the limits
      - 62,000 cells against the requirements' 31,000. 39,972 cells at the first synthesis (run r00),
-       46,679 logic cells in r09
+       46,679 logic cells in r10
      - none
 
-Both electrical rows are put down to the ECO rounds, whose electrical repair on the routed database
-times the nets that it changes without parasitics until the next extraction (see the Gimpo-RAKE ECO
-description, Repair rounds). The misses of r08 in setup, in the accumulator loop, in the ring clock's
-fanout and in the undriven dummy clock loads do not recur in r09, and their rows have left the list.
+The slew and capacitance misses of r09 (13 and 15 pins inside the block, none at a port) are gone in
+r10: two electrical rounds after the ECO's timing rounds mend every miss read from the extracted
+layout (see the Gimpo-RAKE ECO description, Electrical rounds). The block is not signed off until
+the closing run from an empty build folder prints SIGNOFF PASS; until then the sign-off figures here
+are those of r10.

@@ -165,7 +165,33 @@ flip-flops in, 5% derates and 0.22 ns setup uncertainty.
      - 1,327,208 (final stage)
      - r09_closure.rst
 
-The pictures ``layout_placed.png`` and ``layout_routed.png`` are of r09. Flip-flops are coloured by unit (blue cell 0
+   * - r10
+     - a457257
+     - r09's build to ``12_eco`` reused (stamps equal at 5e517db), then the electrical rounds
+       ``13_eco`` and ``14_eco``, final stage, GDS and views with the scripts of commit 49e004e; one
+       whole sign-off run on it
+     - +0.054 (sign-off)
+     - 0 (sign-off)
+     - +0.869 (own SPEF)
+     - +0.065 (sign-off)
+     - 0
+     - 0 (router); sign-off DRC pass
+     - 1,327,678 (final stage)
+     - r10_closure.rst
+   * - r11
+     - a457257
+     - the closing run: ``make signoff`` at commit 3aea1ca from an empty build folder; STATUS_R11
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - r10_closure.rst
+
+The picture ``layout_placed.png`` is of r09 and ``layout_routed.png`` of r10; r10 placed the same
+cells as r09 but for the 26 buffers of its electrical rounds. Flip-flops are coloured by unit (blue cell 0
 fingers, teal cell 1 fingers, red accumulator file, orange pilot unit, purple combiners, green
 sequencer, brown register file and ring node, yellow sample buffer and timing, dark grey memory pin
 registers); combinational cells lose their unit's name in flat synthesis and are grey. Macros are
