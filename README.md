@@ -9,11 +9,12 @@ corner with on-chip variation.
 
 ![Routed design](runs/layout_routed.png)
 
-The routed design of run r09 (all metal layers; the seven macros are the striped blocks on the east
+The routed design of run r10 (all metal layers; the seven macros are the striped blocks on the east
 side and in the south-west, the PLL keep-out is the empty north-west corner).
-[runs/layout_placed.png](runs/layout_placed.png) shows its placement, flip-flops coloured by unit:
-blue and teal the fingers of cells 0 and 1, red the accumulator file in its fence in the west centre,
-orange the pilot unit, purple the combiners, green the sequencer.
+[runs/layout_placed.png](runs/layout_placed.png) shows the placement of run r09, which r10 keeps but
+for 26 buffers, flip-flops coloured by unit: blue and teal the fingers of cells 0 and 1, red the
+accumulator file in its fence in the west centre, orange the pilot unit, purple the combiners, green
+the sequencer.
 
 The behaviour is defined in [doc/specification.rst](doc/specification.rst), the ports and registers in
 [doc/interface.rst](doc/interface.rst), the findings of the reviews in
@@ -22,44 +23,51 @@ The behaviour is defined in [doc/specification.rst](doc/specification.rst), the 
 
 ## Targets and results
 
-Every figure below is from run r09: the flow through make from an empty build folder with the scripts
-of commits 5011bfa, c2788bc and af42134 (RTL a457257), and `signoff run` on its files in parts side by
-side (build/signoff/r09_*). Flow figures name their report.
+Every figure below is from run r10 unless the row names another run. r10 is r09's build (the flow
+through make from an empty build folder, RTL a457257) up to the second timing round of the ECO,
+reused because every input of those stages was unchanged, followed by the two electrical rounds, the
+final stage and the views with the scripts of commit 49e004e, and one whole `signoff run` on its files
+(build/signoff/r10). Flow figures name their report. r10 is not a run from an empty build folder;
+that run, r11 below, had not finished when this table was written.
 
 | Target | Limit | Measured | Run, report |
 |---|---|---|---|
-| Bench, all twelve runs | pass | pass; 512 symbol cycles | r09, sign-off |
-| Gate-level simulation, synthesized and final netlists | pass | 24 of 24 runs pass (three random starts and all ones each) | r09, sign-off |
-| Throughput (symbol_cycles) | at most 576 cycles | 512 | r09, sign-off |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 | r09, sign-off |
-| Line and branch coverage | 90% | 99.6% lines, 98.8% branches | r09, sign-off |
+| Bench, all twelve runs | pass | pass; 512 symbol cycles | r10, sign-off |
+| Gate-level simulation, synthesized and final netlists | pass | 24 of 24 runs pass (three random starts and all ones each) | r10, sign-off |
+| Throughput (symbol_cycles) | at most 576 cycles | 512 | r10, sign-off |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 | r10, sign-off |
+| Line and branch coverage | 90% | 99.6% lines, 98.8% branches | r10, sign-off |
 | Cells at first synthesis (FINGERS = 3) | nearest 31,000 | 39,972 | runs/synthesis.rst, 74ff6eb |
-| Cells now (flow synthesis) | | 49,134 standard cells (46,686 logic, 11,133 flip-flops) besides the seven macros; 62,569 placed after the tree, repair, ECO, spare cells and diodes | r09, 1_synth.rpt and final.rpt |
-| Outline | the frozen die, 2,247.84 x 1,498.56 um | the frozen die; 53.94% starting utilization on it, 60.54% after routing (flow, core less keep-out), 57.6% of the whole core (sign-off) | r09, check-outline, final.rpt, sign-off |
-| Setup at the slow corner | met | +0.054 ns in functional mode (r08: -0.953 ns), +23.698 ns in shift mode | r09, sign-off |
-| Setup at the typical and fast corners | met | +2.007 ns and +2.443 ns | r09, sign-off |
-| Hold, functional mode | met | +0.231 ns slow, +0.147 ns typical, +0.057 ns fast | r09, sign-off |
-| Hold, shift mode | met | +0.263 ns slow, +0.147 ns typical, +0.057 ns fast | r09, sign-off |
-| acc_loop slack | positive at both corners | +0.868 ns slow, +4.711 ns fast on the flow's extracted SPEF | r09, final.rpt, check-final |
-| Clock skew and insertion | | core clock 0.550 ns skew and 2.683 ns mean arrival at the slow corner (sign-off); accumulator file 0.110 ns skew (final.branches.rpt) | r09 |
-| Macro clock lead | about 0.8 ns | 0.885 to 0.944 ns at the slow corner (extracted) | r09, check_final.log |
+| Cells now (flow synthesis) | | 49,134 standard cells (46,679 logic cells by sign-off's count, 11,133 flip-flops) besides the seven macros; 62,608 placed after the tree, repair, ECO, spare cells and diodes | r09, 1_synth.rpt; r10, final.rpt and sign-off |
+| Outline | the frozen die, 2,247.84 x 1,498.56 um | the frozen die; 53.94% starting utilization on it (r09), 60.56% after routing (flow, core less keep-out), 57.6% of the whole core (sign-off) | r10, check-outline, final.rpt, sign-off |
+| Setup at the slow corner | met | +0.054 ns in functional mode, +23.697 ns in shift mode | r10, sign-off |
+| Setup at the typical and fast corners | met | +2.007 ns and +2.443 ns | r10, sign-off |
+| Hold, functional mode | met | +0.232 ns slow, +0.147 ns typical, +0.065 ns fast | r10, sign-off |
+| Hold, shift mode | met | +0.263 ns slow, +0.147 ns typical, +0.065 ns fast | r10, sign-off |
+| acc_loop slack | positive at both corners | +0.869 ns slow, +4.711 ns fast on the flow's extracted SPEF | r10, final.rpt, check-final |
+| Clock skew and insertion | | core clock 0.556 ns skew and 2.684 ns mean arrival at the slow corner (sign-off); 0.584 ns over 11,085 registers in the flow's own extraction | r10, sign-off, check_final.log |
+| Macro clock lead | about 0.8 ns | 0.890 to 0.944 ns at the slow corner (extracted) | r10, check_final.log |
 | Global route overflow | none | none, first pass | r09, runs/r09_congestion.txt |
-| Detailed routing, routing check | no violation | 0 router violations after routing and both ECO rounds; routing check pass | r09 |
-| Antenna | none | pass | r09, sign-off |
-| Electrical | within Liberty and SDC limits | 13 slew misses (macro address inputs and one NOR input) and 15 capacitance misses (read-mux cells of 300 fF) at the slow corner, 1 slew and 4 capacitance at typical, 1 slew at fast; no fanout miss | r09, sign-off |
-| Power on the workload, IR drop | 3% per rail | 103.2 mW (53.1 mW of it in the clock); 0.23% (2.8 mV) from the feed points | r09, sign-off |
-| Structure, equiv, rtl, crossings, size | pass | pass (rtl: 10,922 of 11,055 registers proved, the rest on random runs) | r09, sign-off |
-| Placement, macros, grid, routing, SDC, corners, parasitics, clocks, constrained, exceptions | pass | pass | r09, sign-off |
-| LVS | clean | pass (the kit's memories as black boxes) | r09, sign-off |
-| DRC | clean | pass: 0 errors in the kit's deck (76 minutes at eight jobs); the memories are black boxes and density is not checked, as the tool notes | r09, sign-off |
-| Scan shift, four-state reset, outline, views | pass | pass: check-scan (9 chains, 11,133 flip-flops), check-reset-x, check-outline and check-outline-bad, check-final, check-views with its four -bad targets | `make own-checks`, r09 |
+| Detailed routing, routing check | no violation | 0 router violations after routing and after every ECO round; routing check pass | r10, sign-off |
+| Antenna | none | pass | r10, sign-off |
+| Electrical | within Liberty and SDC limits | pass at every corner in both modes: no slew, capacitance or fanout miss (r09: 13 slew and 15 capacitance misses) | r10, sign-off |
+| Power on the workload, IR drop | 3% per rail | 103.2 mW (53.1 mW of it in the clock); 0.23% (2.8 mV) on VDD and 0.22% on VSS from the feed points | r10, sign-off |
+| Structure, equiv, rtl, crossings, size | pass | pass (rtl: 10,922 of 11,055 registers proved, the rest on random runs; 57 crossings) | r10, sign-off |
+| Placement, macros, grid, routing, SDC, corners, parasitics, clocks, constrained, exceptions, goals | pass | pass | r10, sign-off |
+| LVS | clean | pass: 170,269 instances, 62,878 nets, 133 ports (the kit's memories as black boxes) | r10, sign-off |
+| DRC | clean | pass: 0 errors in the kit's 862 rules (83 minutes in a run of 14 jobs); the memories are black boxes and density is not checked, as the tool notes | r10, sign-off |
+| Record | main figures within 2% of runs/signoff.csv | fail in the whole run: r09's record, made by a partial run, lacked three figures (power, synthesized cells, wire length); recorded from r10 since | r10, sign-off |
+| Scan shift, four-state reset, outline, views | pass | pass: check-scan (9 chains, 11,133 flip-flops), check-reset-x, check-outline and check-outline-bad, check-final, check-views with its four -bad targets | `make own-checks`, r10 |
 
-The block is not signed off. Run r09 meets setup and hold in both modes at every corner, the
-accumulator loop has 0.87 ns at the slow corner, and the rtl check passes; the one check of `signoff`
-that it misses is `electrical`, with 13 slew and 15 capacitance misses that the ECO's repair, which
-times the nets it changes without parasitics, left behind. They stand in `signoff/pending` with their
-figures and cause, and runs/r09_closure.rst gives the diagnosis and the next steps. No `signoff`
-result has been found wrong so far, so no row is a `tool:` row.
+Run r10's whole sign-off run passed 29 checks and failed one, `record`, because runs/signoff.csv
+then held only the figures of r09's partial record run; it was recorded again from r10 afterwards
+(`--record` on the checks that give the figures). `frozen`, `rebuilt`, `levels` and `faults` have
+nothing to judge. The block is therefore not yet signed off: SIGNOFF PASS is still to be printed, by
+the closing run r11, `make signoff` at commit 3aea1ca from an empty build folder, whose databases
+were byte for byte those of r09 up to the first timing round of the ECO (`11_eco.odb`) when this was
+written. The only row of `signoff/pending`
+is the planned size in the locked limits (62,000 cells against the requirements' 31,000). No
+`signoff` result has been found wrong, so no row is a `tool:` row.
 
 ## RTL freeze
 
@@ -107,16 +115,16 @@ designs, has nothing to judge here.
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make mutants`, `make coverage` | the mutant and coverage checks of `signoff` |
 | `make synth`, `make floorplan`, `make place` | the flow, one script per stage, databases in build/flow |
-| `make cts`, `make route`, `make eco`, `make final` | clock tree and its repair, global and detailed routing, the timing and electrical repair on the extracted routed database with its incremental routing and antenna rounds, and the final database, netlist, DEF, SPEF at both corners and GDS |
+| `make cts`, `make route`, `make eco`, `make final` | clock tree and its repair, global and detailed routing, the two timing and two electrical rounds on the extracted routed database with their incremental routing and antenna rounds, and the final database, netlist, DEF, SPEF at both corners and GDS |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make early` | `signoff run --early` on the placed database |
 | `make feed-points` | regenerates signoff/feed_points.toml, the IR-drop feed points, from the power grid |
 | `make views` | the hand-off views in build/flow/views: GDS with the memories by reference, abstract LEF, netlists with and without physical-only cells, Liberty at the slow and fast corners, SPEF at both corners, SDC for each mode, pin order |
 | `make own-checks` | the project's own checks of the final layout and their failing demonstrations: outline and scan chains (`check-outline`), accumulator loop slack at both corners and clock arrivals (`check-final`), scan shift simulation through every chain (`check-scan`), four-state reset simulation in Icarus (`check-reset-x`), hand-off views (`check-views`) |
-| `make signoff` | rebuilds everything to the GDS and the views, runs the project's own checks, then every check of `signoff` (`SIGNOFF_JOBS` jobs) |
+| `make signoff` | rebuilds everything to the GDS and the views, then runs the project's own checks and every check of `signoff` (`SIGNOFF_JOBS` jobs) side by side; its status is the sign-off run's, and the own checks' log (`build/flow/own_checks.log`) ends with whether they all passed |
 
-Stages are rebuilt when the contents of their scripts or sources change, not their dates, so a fresh
-checkout reuses a build folder whose inputs are the same.
+Stages are rebuilt when the contents of their scripts, sources or flow settings (flow/flow.mk) change,
+not their dates, so a fresh checkout reuses a build folder whose inputs are the same.
 
 `build/` may be a link to a folder outside the checkout; every result is rebuilt from committed files.
 
