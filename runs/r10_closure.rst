@@ -121,4 +121,21 @@ check-scan-bad, check-reset-x and check-reset-x-bad, and check-views with its fo
 The closing run r11
 -------------------
 
-RESULTS_R11
+r11 is ``make signoff THREADS=8 SIGNOFF_JOBS=14`` in a clean clone of commit 3aea1ca with an empty
+build folder, the run that the closure has to pass. Its stage inputs differ from those that r09 and
+r10 ran with only by comments (the loop margin in the timing set-up, the clock gates' test enable in
+the functional constraints), the split buffers' numbering across calls (r09 made no second split)
+and flow/flow.mk joining every stamp. Compared with ``cmp`` as it went:
+
+.. code-block:: text
+
+   synth.v, 10_detail_route.odb, 11_eco.odb, 12_eco.odb       byte for byte those of r09
+   9_global_route.rpt, 8_cts.rpt, 11_eco_routed.rpt,
+   10_antennas.rpt, 10_antennas_first.rpt                      equal to r09's
+   13_eco.odb                                                 byte for byte that of r10
+
+The session ended with r11 in its second electrical round (``14_eco``); the final stage, the views,
+the own checks and the sign-off run had not run. No commit after 3aea1ca changes a stage input
+(``git diff 3aea1ca`` touches only doc/, runs/ and README.md), so ``make signoff`` in a checkout of
+a later commit, with the build link pointing at r11's folder, takes up the run at the stage where it
+stopped. Its sign-off verdict decides the closure.

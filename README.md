@@ -63,9 +63,11 @@ Run r10's whole sign-off run passed 29 checks and failed one, `record`, because 
 then held only the figures of r09's partial record run; it was recorded again from r10 afterwards
 (`--record` on the checks that give the figures). `frozen`, `rebuilt`, `levels` and `faults` have
 nothing to judge. The block is therefore not yet signed off: SIGNOFF PASS is still to be printed, by
-the closing run r11, `make signoff` at commit 3aea1ca from an empty build folder, whose databases
-were byte for byte those of r09 up to the first timing round of the ECO (`11_eco.odb`) when this was
-written. The only row of `signoff/pending`
+the closing run r11, `make signoff` at commit 3aea1ca from an empty build folder. Its databases were
+byte for byte those of r09 through `12_eco.odb` and that of r10 at `13_eco.odb`; the session ended
+in its second electrical round, before its sign-off run. No later commit changes a stage input, so
+`make signoff` with the build link on r11's folder takes it up where it stopped
+(runs/r10_closure.rst). The only row of `signoff/pending`
 is the planned size in the locked limits (62,000 cells against the requirements' 31,000). No
 `signoff` result has been found wrong, so no row is a `tool:` row.
 
