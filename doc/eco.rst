@@ -129,8 +129,9 @@ Electrical rounds
 Stages ``13_eco`` and ``14_eco`` run ``flow/eco_electrical.tcl`` on the database of the stage before,
 ``12_eco`` and ``13_eco``; the final stage reads ``14_eco``. They exist because the timing rounds'
 electrical repair (``repair_design``) judges a net by the extracted parasitics but sizes the repair on
-a Steiner estimate of the wire, which lies under the capacitance of the routed wire, coupling
-included. Each electrical round takes these steps:
+its own estimate of the wire, which lies under the capacitance of the routed wire, coupling
+included (read from the result of r09's rounds, runs/r10_closure.rst). Each electrical round takes
+these steps:
 
 1. The database is extracted in a session of its own (the extraction branch of ``flow/eco.tcl``), and
    the SPEF is scaled and read at both corners as in a timing round.

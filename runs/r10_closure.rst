@@ -17,11 +17,13 @@ capacitance misses (twelve ``sg13g2_mux4_1`` bank read multiplexers at up to 368
 final layout read the same 28 pins (``report_check_types -violators``), so the flow could see them.
 
 The second timing round of r09 had found them too (22 slew and 45 capacitance misses at its 10%
-margins) and ``repair_design`` reported 67 nets repaired with 2 buffers. ``repair_design`` judges a net
-by the parasitics that timing reads, here the extracted ones, but sizes its repair on a Steiner
-estimate of the wire from the set wire resistance and capacitance, and the routed wire with its
-coupling lies well above that estimate (the ``A_ADDR[7]`` net: 339 fF on a 461 um half-perimeter). By
-the estimate the nets needed at most a resize, and a ``sg13g2_mux4_1`` has no larger size.
+margins) and ``repair_design`` reported 67 nets repaired with 2 buffers. ``repair_design`` finds a
+miss with the parasitics that timing reads, here the extracted ones, but chooses its repair with its
+own estimate of the wire from the set wire resistance and capacitance (its buffering works on a
+Steiner tree of the pins), and the routed wire with its coupling lies well above such an estimate
+(the ``A_ADDR[7]`` net: 339 fF on a 461 um half-perimeter). That reading comes from the tool's
+documented method and from the result (two buffers for 67 nets, the misses still there at the next
+extraction); the resizer's code was not traced. A ``sg13g2_mux4_1`` has no larger size to take.
 
 Each failing net had at least 0.4 ns of setup slack (the least, 0.408 ns, through an
 ``sg13g2_a22oi_1`` with an output slew of 2.61 ns) and 0.28 ns of fast hold slack, so a buffer in it
@@ -34,7 +36,7 @@ The fix
 both corners from the extracted layout and mends its net: a buffer that drives several loads is
 sized up, and any other net gets an ``sg13g2_buf_4`` on the line to its one load, nearest the middle
 off the macros and blockages, within the driver's half for a weak driver. The read-mux nets cross the
-macros of the east stack, so their buffers went next to the multiplexers (2 to 16% of the way); the
+macros of the east stack, so their buffers went next to the multiplexers (6 to 16% of the way); the
 buffer of the ``A_ADDR[7]`` net, whose driver is an ``sg13g2_buf_4`` 461 um away, went into the channel
 below the macro, 81% of the way.
 
