@@ -134,10 +134,10 @@ and flow/flow.mk joining every stamp. Compared with ``cmp`` as it went:
    synth.v, 10_detail_route.odb, 11_eco.odb, 12_eco.odb       byte for byte those of r09
    9_global_route.rpt, 8_cts.rpt, 11_eco_routed.rpt,
    10_antennas.rpt, 10_antennas_first.rpt                      equal to r09's
-   13_eco.odb                                                 byte for byte that of r10
+   13_eco.odb, 14_eco.odb                                     byte for byte those of r10
 
-The session ended with r11 in its second electrical round (``14_eco``); the final stage, the views,
-the own checks and the sign-off run had not run. No commit after 3aea1ca changes a stage input
+The session ended with r11 in its final stage; the GDS, the views, the own checks and the sign-off
+run had not run. No commit after 3aea1ca changes a stage input
 (``git diff 3aea1ca`` touches only doc/, runs/ and README.md), so ``make signoff`` in a checkout of
 a later commit, with the build link pointing at r11's folder, takes up the run at the stage where it
 stopped. Its sign-off verdict decides the closure.

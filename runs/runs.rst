@@ -181,7 +181,8 @@ flip-flops in, 5% derates and 0.22 ns setup uncertainty.
    * - r11
      - a457257
      - the closing run: ``make signoff`` at commit 3aea1ca from an empty build folder; databases byte for
-       byte r09's through ``12_eco`` and r10's at ``13_eco``; not finished (stopped in ``14_eco``)
+       byte r09's through ``12_eco`` and r10's at ``13_eco`` and ``14_eco``; not finished (stopped in
+       the final stage)
      -
      -
      -

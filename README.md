@@ -64,8 +64,8 @@ then held only the figures of r09's partial record run; it was recorded again fr
 (`--record` on the checks that give the figures). `frozen`, `rebuilt`, `levels` and `faults` have
 nothing to judge. The block is therefore not yet signed off: SIGNOFF PASS is still to be printed, by
 the closing run r11, `make signoff` at commit 3aea1ca from an empty build folder. Its databases were
-byte for byte those of r09 through `12_eco.odb` and that of r10 at `13_eco.odb`; the session ended
-in its second electrical round, before its sign-off run. No later commit changes a stage input, so
+byte for byte those of r09 through `12_eco.odb` and those of r10 at `13_eco.odb` and `14_eco.odb`;
+the session ended in its final stage, before its sign-off run. No later commit changes a stage input, so
 `make signoff` with the build link on r11's folder takes it up where it stopped
 (runs/r10_closure.rst). The only row of `signoff/pending`
 is the planned size in the locked limits (62,000 cells against the requirements' 31,000). No
