@@ -13,8 +13,10 @@ whole sign-off run is given under `What sign-off checked`_, and where it re-meas
 the r10 figure is named. "Sign-off" figures come from ``signoff run`` on the final files, "flow"
 figures from the flow's own reports (``final.rpt``, ``final.clock.rpt``, ``final.branches.rpt``), and
 "final database" figures were read from ``final.odb``. The open rows of the pending list are under
-`Open items`_. The closing run r11, ``make signoff`` from an empty build folder at one commit, had
-not finished when these notes were last brought up to date.
+`Open items`_. The released files are those of run r12, ``make signoff`` from an empty build folder
+at commit 430ab46. Run r11, the same command, rebuilt r10's final database, DEF, netlist and views
+byte for byte, and r12 gave the same sign-off figures, worst paths and layout picture, so the
+figures of r10 given here hold for the release.
 
 Outline
 -------
@@ -736,15 +738,19 @@ chip timing on these models.
 What sign-off checked
 ---------------------
 
-Sign-off of r10 was one whole ``signoff run`` on the final files of r10, in both modes at the slow,
-typical and fast corners, with parasitics that it extracted itself and 5% on-chip variation
-(``build/signoff/r10``; runs/r10_closure.rst).
+Sign-off of the release is the ``signoff run`` of r12, run by ``make signoff`` on the final files of
+r12, in both modes at the slow, typical and fast corners, with parasitics that it extracted itself
+and 5% on-chip variation. It printed ``SIGNOFF PASS gimpo_rake: 29 passed; not applicable: lock,
+frozen, rebuilt, levels, faults`` (``lock`` has nothing to compare in a clean checkout without the
+locked limits file beside it). ``signoff run --release`` on the same files, from the project's
+checkout, printed SIGNOFF PASS with 30 checks passed, ``lock`` among them (runs/r12_release.rst). Its
+figures equal r10's, which are given below.
 
 .. list-table::
    :header-rows: 1
 
    * - Group
-     - Result (r10)
+     - Result (r12, equal to r10)
    * - Bench on the RTL, coverage, mutants
      - pass (twelve runs, 99.6% of lines, 98.8% of branches, 28 of 30 and 18 of 20 mutants)
    * - Gate-level simulation, synthesized and final netlists
@@ -772,10 +778,10 @@ typical and fast corners, with parasitics that it extracted itself and 5% on-chi
    * - LVS
      - pass (170,269 instances, 62,878 nets, 133 ports)
    * - DRC, the kit's main and extra rules
-     - pass, 0 errors in 862 rules
+     - pass, 0 errors in 862 rules (the release run ran the 590 main rules only, the tool leaving the
+       extra rules out for a release of over 10,000 cells; 0 errors)
    * - Record
-     - fail: runs/signoff.csv then lacked three figures that r09's partial record run had not
-       written; recorded from r10 after the run
+     - pass, 17 of 17 figures within their tolerance of runs/signoff.csv
 
 Sign-off left the following out:
 
@@ -806,6 +812,6 @@ Every row of the pending list is given below with its figure.
 
 The slew and capacitance misses of r09 (13 and 15 pins inside the block, none at a port) are gone in
 r10: two electrical rounds after the ECO's timing rounds mend every miss read from the extracted
-layout (see the Gimpo-RAKE ECO description, Electrical rounds). The block is not signed off until
-the closing run from an empty build folder prints SIGNOFF PASS; until then the sign-off figures here
-are those of r10.
+layout (see the Gimpo-RAKE ECO description, Electrical rounds). The block is signed off by run r12,
+``make signoff`` from an empty build folder at one commit, which printed SIGNOFF PASS; release 1.0 is
+made of its files.

@@ -5,7 +5,7 @@ RTL commit a457257 (FINGERS 3, unchanged). Run r10 reused r09's build folder up 
 commit 5e517db every input of those stages had the digest of its stamp in r09's folder, so make
 rebuilt nothing before the new stages. It then ran the two electrical rounds ``13_eco`` and ``14_eco``
 (``flow/eco_electrical.tcl``), the final stage, the GDS, the views and the sign-off run, at eight
-threads. r10 is therefore not a run from an empty build folder; the closing run r11 is (below).
+threads. r10 is therefore not a run from an empty build folder; the closing runs r11 and r12 are (below).
 
 Diagnosis
 ---------
@@ -120,24 +120,11 @@ check-outline and its -bad target, check-final (``acc_loop`` +0.869 ns slow and 
 macros leading by 0.890 to 0.944 ns), check-final-bad, check-scan (9 chains, 11,133 flip-flops) and
 check-scan-bad, check-reset-x and check-reset-x-bad, and check-views with its four -bad targets.
 
-The closing run r11
--------------------
+The closing runs r11 and r12
+----------------------------
 
-r11 is ``make signoff THREADS=8 SIGNOFF_JOBS=14`` in a clean clone of commit 3aea1ca with an empty
-build folder, the run that the closure has to pass. Its stage inputs differ from those that r09 and
-r10 ran with only by comments (the loop margin in the timing set-up, the clock gates' test enable in
-the functional constraints), the split buffers' numbering across calls (r09 made no second split)
-and flow/flow.mk joining every stamp. Compared with ``cmp`` as it went:
-
-.. code-block:: text
-
-   synth.v, 10_detail_route.odb, 11_eco.odb, 12_eco.odb       byte for byte those of r09
-   9_global_route.rpt, 8_cts.rpt, 11_eco_routed.rpt,
-   10_antennas.rpt, 10_antennas_first.rpt                      equal to r09's
-   13_eco.odb, 14_eco.odb                                     byte for byte those of r10
-
-The session ended with r11 in its final stage; the GDS, the views, the own checks and the sign-off
-run had not run. No commit after 3aea1ca changes a stage input
-(``git diff 3aea1ca`` touches only doc/, runs/ and README.md), so ``make signoff`` in a checkout of
-a later commit, with the build link pointing at r11's folder, takes up the run at the stage where it
-stopped. Its sign-off verdict decides the closure.
+r11 (``make signoff`` from an empty build folder at commit 3aea1ca, taken up at 430ab46 after the
+session ended in its final stage) rebuilt r09's databases through ``12_eco.odb`` and r10's from
+``13_eco.odb`` to the views byte for byte; r12 (the same command at commit 430ab46 in one pass) gave
+the same sign-off figures and worst paths. Each sign-off run printed SIGNOFF PASS;
+runs/r12_release.rst records them and the release run.

@@ -180,19 +180,32 @@ flip-flops in, 5% derates and 0.22 ns setup uncertainty.
      - r10_closure.rst
    * - r11
      - a457257
-     - the closing run: ``make signoff`` at commit 3aea1ca from an empty build folder; databases byte for
-       byte r09's through ``12_eco`` and r10's at ``13_eco`` and ``14_eco``; not finished (stopped in
-       the final stage)
-     -
-     -
-     -
-     -
-     -
-     -
-     -
-     - r10_closure.rst
+     - ``make signoff`` at commit 3aea1ca from an empty build folder, taken up at the final stage at
+       430ab46 (equal stage inputs) after the session ended; databases byte for byte r09's through
+       ``12_eco`` and r10's from ``13_eco`` to the views; SIGNOFF PASS, own checks pass
+     - +0.054 (sign-off)
+     - 0 (sign-off)
+     - +0.869 (own SPEF)
+     - +0.065 (sign-off)
+     - 0
+     - 0 (router); sign-off DRC pass
+     - 1,327,678 (final stage)
+     - r12_release.rst
+   * - r12
+     - a457257
+     - the release run: ``make signoff`` at commit 430ab46 from an empty build folder in one pass
+       (2 h 12 min to the end of sign-off); same sign-off figures and worst paths as r11; SIGNOFF PASS, own
+       checks pass, then ``signoff run --release`` SIGNOFF PASS
+     - +0.054 (sign-off)
+     - 0 (sign-off)
+     - +0.869 (own SPEF)
+     - +0.065 (sign-off)
+     - 0
+     - 0 (router); sign-off DRC pass
+     - 1,327,678 (final stage)
+     - r12_release.rst
 
-The picture ``layout_placed.png`` is of r09 and ``layout_routed.png`` of r10; r10 placed the same
+The picture ``layout_placed.png`` is of r09 and ``layout_routed.png`` of r10 (r12's GDS gives the same picture byte for byte); r10 placed the same
 cells as r09 but for the 26 buffers of its electrical rounds. Flip-flops are coloured by unit (blue cell 0
 fingers, teal cell 1 fingers, red accumulator file, orange pilot unit, purple combiners, green
 sequencer, brown register file and ring node, yellow sample buffer and timing, dark grey memory pin

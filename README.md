@@ -9,10 +9,10 @@ corner with on-chip variation.
 
 ![Routed design](runs/layout_routed.png)
 
-The routed design of run r10 (all metal layers; the seven macros are the striped blocks on the east
+The routed design of release 1.0 (drawn from r10's GDS; r12's GDS gives the same picture byte for byte; all metal layers; the seven macros are the striped blocks on the east
 side and in the south-west, the PLL keep-out is the empty north-west corner).
 [runs/layout_placed.png](runs/layout_placed.png) shows the placement of run r09, which r10 keeps but
-for 26 buffers, flip-flops coloured by unit: blue and teal the fingers of cells 0 and 1, red the
+for 26 buffers; flip-flops coloured by unit: blue and teal the fingers of cells 0 and 1, red the
 accumulator file in its fence in the west centre, orange the pilot unit, purple the combiners, green
 the sequencer.
 
@@ -23,53 +23,86 @@ The behaviour is defined in [doc/specification.rst](doc/specification.rst), the 
 
 ## Targets and results
 
-Every figure below is from run r10 unless the row names another run. r10 is r09's build (the flow
-through make from an empty build folder, RTL a457257) up to the second timing round of the ECO,
-reused because every input of those stages was unchanged, followed by the two electrical rounds, the
-final stage and the views with the scripts of commit 49e004e, and one whole `signoff run` on its files
-(build/signoff/r10). Flow figures name their report. r10 is not a run from an empty build folder;
-that run, r11 below, had not finished when this table was written.
+Every figure below is from run r12, the release run, unless the row names another run: `make signoff
+THREADS=8 SIGNOFF_JOBS=14` in a clean checkout of commit 430ab46 with an empty build folder, in one
+pass (2 h 12 min), followed by `signoff run signoff/gimpo_rake.toml --release` on its files
+(runs/r12_release.rst). Its sign-off figures, worst paths and layout picture equal those of r10 and
+r11, whose databases were equal byte for byte; r12's own files could not be compared by `cmp`, since
+the earlier build folders were lost between sessions, so runs/r12_digests.txt keeps their digests.
+Flow figures name their report; "sign-off" is r12's `signoff run`.
 
 | Target | Limit | Measured | Run, report |
 |---|---|---|---|
-| Bench, all twelve runs | pass | pass; 512 symbol cycles | r10, sign-off |
-| Gate-level simulation, synthesized and final netlists | pass | 24 of 24 runs pass (three random starts and all ones each) | r10, sign-off |
-| Throughput (symbol_cycles) | at most 576 cycles | 512 | r10, sign-off |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 | r10, sign-off |
-| Line and branch coverage | 90% | 99.6% lines, 98.8% branches | r10, sign-off |
+| Bench, all twelve runs | pass | pass; 512 symbol cycles | r12, sign-off |
+| Gate-level simulation, synthesized and final netlists | pass | 24 of 24 runs pass (three random starts and all ones each) | r12, sign-off |
+| Throughput (symbol_cycles) | at most 576 cycles | 512 | r12, sign-off |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 | r12, sign-off |
+| Line and branch coverage | 90% | 99.6% lines, 98.8% branches | r12, sign-off |
 | Cells at first synthesis (FINGERS = 3) | nearest 31,000 | 39,972 | runs/synthesis.rst, 74ff6eb |
-| Cells now (flow synthesis) | | 49,134 standard cells (46,679 logic cells by sign-off's count, 11,133 flip-flops) besides the seven macros; 62,608 placed after the tree, repair, ECO, spare cells and diodes | r09, 1_synth.rpt; r10, final.rpt and sign-off |
-| Outline | the frozen die, 2,247.84 x 1,498.56 um | the frozen die; 53.94% starting utilization on it (r09), 60.56% after routing (flow, core less keep-out), 57.6% of the whole core (sign-off) | r10, check-outline, final.rpt, sign-off |
-| Setup at the slow corner | met | +0.054 ns in functional mode, +23.697 ns in shift mode | r10, sign-off |
-| Setup at the typical and fast corners | met | +2.007 ns and +2.443 ns | r10, sign-off |
-| Hold, functional mode | met | +0.232 ns slow, +0.147 ns typical, +0.065 ns fast | r10, sign-off |
-| Hold, shift mode | met | +0.263 ns slow, +0.147 ns typical, +0.065 ns fast | r10, sign-off |
-| acc_loop slack | positive at both corners | +0.869 ns slow, +4.711 ns fast on the flow's extracted SPEF | r10, final.rpt, check-final |
-| Clock skew and insertion | | core clock 0.556 ns skew and 2.684 ns mean arrival at the slow corner (sign-off); 0.584 ns over 11,085 registers in the flow's own extraction | r10, sign-off, check_final.log |
-| Macro clock lead | about 0.8 ns | 0.890 to 0.944 ns at the slow corner (extracted) | r10, check_final.log |
-| Global route overflow | none | none, first pass | r09, runs/r09_congestion.txt |
-| Detailed routing, routing check | no violation | 0 router violations after routing and after every ECO round; routing check pass | r10, sign-off |
-| Antenna | none | pass | r10, sign-off |
-| Electrical | within Liberty and SDC limits | pass at every corner in both modes: no slew, capacitance or fanout miss (r09: 13 slew and 15 capacitance misses) | r10, sign-off |
-| Power on the workload, IR drop | 3% per rail | 103.2 mW (53.1 mW of it in the clock); 0.23% (2.8 mV) on VDD and 0.22% on VSS from the feed points | r10, sign-off |
-| Structure, equiv, rtl, crossings, size | pass | pass (rtl: 10,922 of 11,055 registers proved, the rest on random runs; 57 crossings) | r10, sign-off |
-| Placement, macros, grid, routing, SDC, corners, parasitics, clocks, constrained, exceptions, goals | pass | pass | r10, sign-off |
-| LVS | clean | pass: 170,269 instances, 62,878 nets, 133 ports (the kit's memories as black boxes) | r10, sign-off |
-| DRC | clean | pass: 0 errors in the kit's 862 rules (83 minutes in a run of 14 jobs); the memories are black boxes and density is not checked, as the tool notes | r10, sign-off |
-| Record | main figures within 2% of runs/signoff.csv | fail in the whole run: r09's record, made by a partial run, lacked three figures (power, synthesized cells, wire length); recorded from r10 since | r10, sign-off |
-| Scan shift, four-state reset, outline, views | pass | pass: check-scan (9 chains, 11,133 flip-flops), check-reset-x, check-outline and check-outline-bad, check-final, check-views with its four -bad targets | `make own-checks`, r10 |
+| Cells now (flow synthesis) | | 49,134 standard cells (46,679 logic cells by sign-off's count, 11,133 flip-flops) besides the seven macros; 62,608 placed after the tree, repair, ECO, spare cells and diodes | r09 and r12, 1_synth.rpt; r12, final.rpt and sign-off |
+| Outline | the frozen die, 2,247.84 x 1,498.56 um | the frozen die; 53.94% starting utilization on it (r09), 60.56% after routing (flow, core less keep-out), 57.6% of the whole core (sign-off) | r12, check-outline, final.rpt, sign-off |
+| Setup at the slow corner | met | +0.054 ns in functional mode, +23.697 ns in shift mode | r12, sign-off |
+| Setup at the typical and fast corners | met | +2.007 ns and +2.443 ns | r12, sign-off |
+| Hold, functional mode | met | +0.232 ns slow, +0.147 ns typical, +0.065 ns fast | r12, sign-off |
+| Hold, shift mode | met | +0.263 ns slow, +0.147 ns typical, +0.065 ns fast | r12, sign-off |
+| acc_loop slack | positive at both corners | +0.869 ns slow, +4.711 ns fast on the flow's extracted SPEF | r12, final.rpt, check-final |
+| Clock skew and insertion | | core clock 0.556 ns skew and 2.684 ns mean arrival at the slow corner (sign-off); 0.584 ns over 11,085 registers in the flow's own extraction | r12, sign-off, check_final.log |
+| Macro clock lead | about 0.8 ns | 0.890 to 0.944 ns at the slow corner (extracted) | r12, check_final.log |
+| Global route overflow | none | none on any layer (r09's map: runs/r09_congestion.txt) | r12, 9_global_route.log |
+| Detailed routing, routing check | no violation | 0 router violations after routing and after every ECO round; routing check pass | r12, sign-off |
+| Antenna | none | pass | r12, sign-off |
+| Electrical | within Liberty and SDC limits | pass at every corner in both modes: no slew, capacitance or fanout miss (r09: 13 slew and 15 capacitance misses) | r12, sign-off |
+| Power on the workload, IR drop | 3% per rail | 103.2 mW (53.1 mW of it in the clock); 0.23% (2.8 mV) on VDD and 0.22% on VSS from the feed points | r12, sign-off |
+| Structure, equiv, rtl, crossings, size | pass | pass (rtl: 10,922 of 11,055 registers proved, the rest on random runs; 57 crossings) | r12, sign-off |
+| Placement, macros, grid, routing, SDC, corners, parasitics, clocks, constrained, exceptions, goals | pass | pass | r12, sign-off |
+| LVS | clean | pass: 170,269 instances, 62,878 nets, 133 ports (the kit's memories as black boxes) | r12, sign-off |
+| DRC | clean | pass: 0 errors in the kit's 862 rules (2,096 s in a run of 14 jobs); the memories are black boxes and density is not checked, as the tool notes. The release run ran 590 of them (the tool leaves the extra rules out of a release of over 10,000 cells): 0 errors | r12, sign-off and release run |
+| Record | main figures within 2% of runs/signoff.csv | pass, 17 of 17 (runs/signoff.csv recorded from r10 and again from r11, unchanged) | r12, sign-off |
+| Scan shift, four-state reset, outline, views | pass | pass: check-scan (9 chains, 11,133 flip-flops), check-reset-x, check-outline and check-outline-bad, check-final, check-views with its four -bad targets | `make own-checks` in `make signoff`, r12 |
 
-Run r10's whole sign-off run passed 29 checks and failed one, `record`, because runs/signoff.csv
-then held only the figures of r09's partial record run; it was recorded again from r10 afterwards
-(`--record` on the checks that give the figures). `frozen`, `rebuilt`, `levels` and `faults` have
-nothing to judge. The block is therefore not yet signed off: SIGNOFF PASS is still to be printed, by
-the closing run r11, `make signoff` at commit 3aea1ca from an empty build folder. Its databases were
-byte for byte those of r09 through `12_eco.odb` and those of r10 at `13_eco.odb` and `14_eco.odb`;
-the session ended in its final stage, before its sign-off run. No later commit changes a stage input, so
-`make signoff` with the build link on r11's folder takes it up where it stopped
-(runs/r10_closure.rst). The only row of `signoff/pending`
-is the planned size in the locked limits (62,000 cells against the requirements' 31,000). No
-`signoff` result has been found wrong, so no row is a `tool:` row.
+r12's sign-off run printed `SIGNOFF PASS gimpo_rake: 29 passed; not applicable: lock, frozen,
+rebuilt, levels, faults` (`lock` has nothing to compare in a clean checkout without the locked limits
+file beside it), and the own checks all passed (runs/r12_signoff.txt). The release run, from the
+project's checkout on r12's files, printed `SIGNOFF PASS gimpo_rake: 30 passed; not applicable:
+frozen, rebuilt, levels, faults`, with `lock` passing. `frozen`, `rebuilt`, `levels` and `faults`
+have nothing to judge in this block.
+
+## Release 1.0
+
+| | |
+|---|---|
+| Commit | the commit tagged `v1.0`; its flow inputs (RTL, constraints, synthesis and flow scripts, flow/flow.mk, sign-off configuration) are those of commit 430ab46, from which run r12 was built; later commits change only README.md, doc/ and runs/ |
+| Run | r12, `make signoff THREADS=8 SIGNOFF_JOBS=14` from an empty build folder, 2026-12-22 |
+| Verdict | `make signoff`: SIGNOFF PASS, 29 passed; own checks all passed. `signoff run signoff/gimpo_rake.toml --release`: SIGNOFF PASS, 30 passed |
+| Views | build/flow/views: GDS, abstract LEF, netlists with and without physical-only cells, Liberty and SPEF at the slow and fast corners, SDC for each mode, pin order (Gimpo-RAKE integration notes, Hand-off views) |
+
+To reproduce: in a clean checkout of `v1.0`, with `build/` empty, `make signoff THREADS=8
+SIGNOFF_JOBS=14`, then `signoff run signoff/gimpo_rake.toml --release --out build/signoff/release`.
+At eight threads the flow has repeated byte for byte (r11 against r09 and r10); runs/r12_digests.txt
+gives the digests of r12's databases and views to compare against.
+
+## What is closed and what is open
+
+Closed: every target in the table above, by `signoff` and the own checks, on one commit's files from
+an empty build folder.
+
+Open:
+
+- `limits_cells` in signoff/pending: the locked limits plan 62,000 cells, twice the requirements'
+  31,000, so the size check allows up to 93,000 synthesized cells. The block has 46,679 logic cells
+  by sign-off's count (39,972 at the first synthesis, runs/synthesis.rst). It is the only row of
+  the pending list; no `signoff` result has been found wrong, so no row is a `tool:` row.
+- The ECO's timing rounds (flow/eco.tcl) do not fail on violations that the router leaves after
+  their incremental routing, as the electrical rounds do; the router's reports of r12 list none after
+  any round, and the routing check of `signoff` passes.
+- A shallower clock trunk of two stages (Design review, CR-4: 0.31 ns less insertion on an earlier
+  placement, before repair) is not in the flow; the core clock's mean arrival is 2.684 ns at the
+  slow corner.
+- The netlist without physical-only cells leaves the spare cells out; a metal-only change that uses
+  spares has to keep the used ones in it (Gimpo-RAKE ECO on the routed database, Metal-only change).
+- Why the ECO's timing rounds' electrical repair left the slews and capacitances that the
+  electrical rounds mend is read from its results, not traced in the repair code (Gimpo-RAKE ECO on
+  the routed database, Electrical rounds).
 
 ## RTL freeze
 
