@@ -284,12 +284,13 @@ Global registers
    * - 0x0001
      - INFO
      - RO
-     - [3:0] FINGERS, [7:4] LEAK_SHIFT
+     - [3:0] FINGERS, [7:4] LEAK_SHIFT, [11:8] revision (1 in release 1.1, 0 in release 1.0)
    * - 0x0002
      - STATUS
      - RO
      - [0] sweep in progress, [1] ``serving``, [2] ``owner``, [3] activation armed, [4] first target
-       subframe awaited, [5] activation cancelled (cleared by the next accepted ACT_CTRL write)
+       subframe awaited, [5] activation cancelled, [6] activation completed (set at the handoff of a
+       serving-cell change). Bits 5 and 6 are cleared by the next accepted ACT_CTRL write
    * - 0x0004
      - SERVING
      - RW
@@ -490,6 +491,8 @@ few symbols before an event with its earlier history in place.
    * - Sequencer and output engines
      - SERVING, ACT_TIME, ACT_CTRL, SEQ_STATE, ENG_SUBFRAME, ENG_INDEX, FATES
 
+The cancelled and completed bits of STATUS are not part of the state, and they read 0 after a load.
+
 A load is made after a core reset and its sweep, with no samples offered, in this order: configuration,
 memories and sample buffer, cell counters, engines and fates, sequencer, accumulator entries and sums,
 and the finger assignments last. Each finger then starts at its start position, which is its next SF16
@@ -528,6 +531,19 @@ Where two requests can meet on one register, entry, word or resource, the outcom
    * - State-load write (accumulator entry, memory word, engine) while the cell's fingers run
      - The order against the datapath is free. Software loads only with the fingers stopped and no
        samples offered
+   * - Register access and the records of earlier chip steps
+     - An accepted access other than a memory word write waits until the datapath is quiet and holds
+       new chip steps meanwhile. Every symbol, TPC and HARQ record of the chip steps before it has left
+       the block when it is answered
+   * - Handoff of a serving-cell change and an accepted ACT_CTRL write in one cycle
+     - The write wins, and STATUS[6] reads 0 afterwards. The bit's next state is then
+       NOR(write, NOR(handoff, bit)), two two-input gates, where a winning handoff would need
+       handoff OR (bit AND NOT write) and two more gates, the inverters, from the spare cells. It also
+       matches STATUS[5], which the same write clears. The two cannot meet at the ports, because the
+       write takes effect only with the datapath quiet, between chip steps, and the handoff is made by
+       an output engine within a chip step
+   * - CQI_THR write while a CQI report is counted out (about 540 cycles after its chip step)
+     - Which thresholds the report uses is free
    * - OUT_SHIFT write while records are pending
      - Which records use the new shift is free
    * - Ring frame for the block while a request is pending

@@ -336,6 +336,24 @@ target subframe, whose sums were held meanwhile, follows. The engine of a cell i
 subframe behind its latest boundary, which the memory sizes above allow for. A state in which an
 engine has fallen further behind is outside the specification.
 
+Activation status
+~~~~~~~~~~~~~~~~~
+
+The cycle in which ``owner`` takes the value of ``serving`` at the end of the owner's subframe, and so
+changes, is the handoff. It sets the activation-completed bit (STATUS[6]), which tells software after
+the fact that an armed activation ended in a switch. Polling ``owner`` cannot tell this reliably,
+because the read races with the handoff. The next accepted ACT_CTRL write, arm or disarm, clears the
+bit, as it clears the cancelled bit (STATUS[5]). A refused write clears nothing.
+
+A SERVING or SEQ_STATE write sets ``owner`` without a handoff and leaves the bit as it is. A SEQ_STATE
+write that leaves ``owner`` unequal to ``serving`` does lead to a handoff by the rule above, at the end
+of a later subframe of the owner, and that handoff sets the bit. A cancelled activation changes no
+owner, so after it the bit reads 0 with the cancelled bit set. A handoff and an accepted ACT_CTRL write
+never fall in one cycle, because a register write takes effect only while the datapath is quiet,
+between chip steps, and a handoff is made by an output engine within a chip step. The outcome that the
+logic gives if they did is stated in the interface description (Gimpo-RAKE interface, Concurrent
+requests).
+
 TPC and CQI
 -----------
 
@@ -381,6 +399,14 @@ depend on their order:
    cell 1).
 
 Each output stream keeps this order. The streams are independent of one another.
+
+A register access takes effect between two chip steps, with the datapath quiet: no chip step in flight
+and no output engine with work left from the steps before. New chip steps wait while an access is
+pending. A memory word write of the state load and a refused access need not wait. Every symbol, TPC
+and HARQ record of the chip steps before an access has therefore left the block when the access is
+answered. A CQI report is the exception. The block counts it out from the sums taken at its chip step
+over about 540 cycles, one threshold every 18 cycles, while later steps and accesses go on, and it
+reads each threshold register as it reaches it.
 
 Clocks, resets and modes
 ------------------------
@@ -477,6 +503,39 @@ Units
    * - Clock gates, synchronizers
      - ``clock_gate``, ``sync_2ff``, ``reset_sync``
      -
+
+Size
+~~~~
+
+The requirements estimate 31,000 standard cells at four fingers per cell. The planned size of the block
+is 46,679 logic cells at FINGERS = 3, the smallest value allowed, besides the seven macros. This is the
+count of the sign-off size check in run r10, and run r12 gives the same. The first synthesis (run r00)
+measured the units at FINGERS = 4 against the estimates that the plan started from, and three of them
+exceed it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Estimate (cells)
+     - First synthesis, FINGERS = 4 (cells)
+   * - Combiner, each of two
+     - 2,000
+     - 4,590
+   * - Register file
+     - 2,200
+     - 4,950
+   * - Pilot unit
+     - 2,000
+     - 4,120
+
+The eight fingers (about 13,100 cells against 16,000) and the accumulator file (4,780 against 5,000)
+stay within their estimates. At FINGERS = 3 the flow's own synthesis of the same RTL gave 40,297 logic
+cells, the RTL at its freeze 45,846, and the synthesis settings added after the freeze (see
+`RTL freeze`_) the planned 46,679.
+
+The locked limits give 62,000 cells. That figure is a ceiling at twice the requirements' estimate,
+because synthesis settings alone move the count by up to a half, and it is not the planned size.
 
 Memories
 ~~~~~~~~

@@ -6,13 +6,13 @@ from pathlib import Path
 
 from channel import Transmitter, antenna, code_state, x_initial
 from gimpo_model import (ACC_BASE, ACT_CTRL, ACT_TIME, CELL_CHIP, CELL_CTRL, CELL_FRAME, CELL_X0_HI,
-                         CELL_X0_LO, CODE_X_HI, CODE_X_LO, CODE_Y_HI, CODE_Y_LO, CQI_THR0, ENG_INDEX,
+                         CELL_X0_LO, CODE_X_HI, CODE_X_LO, CODE_Y_HI, CODE_Y_LO, CQI_THR0, DISCARD, ENG_INDEX,
                          ENG_SUBFRAME, ESTIMATE, FATES, FDPCH_CODE, FINGER_CTRL, FINGER_DELAY, FINGER_LAG,
                          FINGER_START, FRAME_CHIPS, ID, INFO, LAMBDA, MAX_DELAY, MAX_LAG, MEM_ADDR, MEM_DATA0,
-                         OUT_SHIFT, OUTPUT, PDSCH_CODE0, PDSCH_OFFSET, POSITIONS, SCCH_CODE0, SERVING,
+                         OUT_SHIFT, OUTPUT, PDSCH_CODE0, PDSCH_OFFSET, POSITIONS, SCCH_CODE0, SEQ_STATE, SERVING,
                          NOISE_HI, SIGNAL_HI, SIGNAL_LO, SLOT_CHIPS, SMP_PACK0, SMP_POS, STATUS, STATUS_ERROR,
-                         STATUS_WRITE_DONE, SUBFRAME_CHIPS, TPC_I, TPC_POS, TPC_Q, GimpoModel, ModelError,
-                         cell_register, finger_register, signed8)
+                         STATUS_WRITE_DONE, SUBFRAMES, SUBFRAME_CHIPS, TPC_I, TPC_POS, TPC_Q, GimpoModel,
+                         ModelError, cell_register, finger_register, signed8)
 
 ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
@@ -113,6 +113,7 @@ class Case:
         self.chip_steps = 0
         self.ring_writes = 0
         self.ring_reads = 0
+        self.settled = [0] * len(STREAMS)
 
     def _command(self, *words):
         self.samples_header = None
@@ -120,6 +121,19 @@ class Case:
             self.stim.extend(words)
 
     # ring and samples
+
+    def _settled(self, address, status):
+        # an accepted access waits for a quiet datapath, so every record of the chip steps before it
+        # has left the block when it is answered. A memory word write and a refused access need not
+        # wait. The positions are given only when they have moved.
+        if status == STATUS_ERROR or MEM_DATA0 <= address < MEM_DATA0 + 4:
+            return 0, []
+        positions = [len(self.expected[stream]) + len(self.model.records[stream]) - self.taken[stream]
+                     for stream in STREAMS]
+        if positions == self.settled:
+            return 0, []
+        self.settled = positions
+        return 1, positions
 
     def write(self, address, data, status=STATUS_WRITE_DONE):
         for c in range(2):
@@ -132,7 +146,8 @@ class Case:
         if self.shadow is not None:
             self.shadow.write(address, data)
         self.ring_writes += 1
-        self._command(WRITE << 28 | result << 16 | address, data & 0xFFFF)
+        settled, positions = self._settled(address, result)
+        self._command(WRITE << 28 | settled << 20 | result << 16 | address, data & 0xFFFF, *positions)
         return result
 
     def writes(self, pairs):
@@ -155,7 +170,8 @@ class Case:
         if status == STATUS_ERROR:
             mask = 0
         self.ring_reads += 1
-        self._command(READ << 28 | status << 16 | address, mask << 16 | (data & mask))
+        settled, positions = self._settled(address, status)
+        self._command(READ << 28 | settled << 20 | status << 16 | address, mask << 16 | (data & mask), *positions)
         return data
 
     def b2b_writes(self, first, second):
@@ -522,8 +538,14 @@ SOURCE_FINGERS = [on_path(0, 1), on_path(5, 37), on_path(14, 90), on_path(0, 134
 TARGET_FINGERS = [on_path(0, 2), on_path(3, 23), on_path(0, 70), on_path(3, 101), on_path(0, 155)]
 
 
+def next_boundary(cell):
+    latest = ((cell.rho - PDSCH_OFFSET) % POSITIONS) // SUBFRAME_CHIPS
+    frame, subframe = divmod((latest + 1) % SUBFRAMES, 5)
+    return frame << 3 | subframe
+
+
 def change(name, fingers, offset, arm_ahead=None, far_finger=False, finger_off=False, cell_off=False,
-           noise_write=False, seed=30):
+           rejoin=False, cancel=False, noise_write=False, seed=30):
     activation = boundary(20, 1)
     first = 2 * SUBFRAME_CHIPS + 600
     rho0 = activation - first
@@ -565,7 +587,7 @@ def change(name, fingers, offset, arm_ahead=None, far_finger=False, finger_off=F
         case.run_to(first - arm_ahead)
         case.write(ACT_TIME, activation_time)
         case.write(ACT_CTRL, 1 | 1 << 1)
-        case.read(STATUS, 0x0018)
+    case.read(STATUS)
     if noise_write:
         # written between the chip step of a CQI report and the next one, the noise sum must last
         # until the following report
@@ -581,10 +603,36 @@ def change(name, fingers, offset, arm_ahead=None, far_finger=False, finger_off=F
         case.pace(40)
         case.samples(4)
         case.pace(0)
-    case.run_until(lambda: case.model.owner == 1, 4000)
+    if rejoin:
+        # the source comes back just after the activation with its earliest finger first, so its
+        # frontier jumps past the activation time and the rest of its discarded last subframe is
+        # zeroed in one burst that ends in the handoff
+        case.run_to(first + 11)
+        case.write(cell_register(0, CELL_CTRL), 1)
+        case.model.lag_log = []
+    case.run_until(lambda: case.model.owner == 1, 4000, chunk=1)
+    if rejoin:
+        lags = [lag for c, lag in case.model.lag_log if c == 0]
+        if len(lags) < 2 or lags[-2] - lags[-1] < 400:
+            raise ModelError("%s: the source frontier did not jump at the handoff (lags %s)" % (name, lags[-2:]))
+        case.model.lag_log = None
+    case.read(STATUS)
+    if case.model.awaited:
+        case.write(ACT_CTRL, 1, status=STATUS_ERROR)
+        case.read(STATUS)
     case.mark()
     target_pdsch = lambda: count_records(case.model, "sym", lambda word: word >> 28 == 3)
     case.run_until(lambda: target_pdsch() >= 100, 14000)
+
+    # a new arm clears the completed bit, and a cancelled activation does not set it
+    if cancel:
+        case.write(cell_register(0, CELL_CTRL), 0)
+    case.write(ACT_TIME, next_boundary(case.model.cells[1]))
+    case.write(ACT_CTRL, 1)
+    case.read(STATUS)
+    if cancel:
+        case.run_until(lambda: case.model.cancelled, case.chip_steps + SUBFRAME_CHIPS)
+        case.read(STATUS)
     case.end()
 
     records = [sym_fields(word) for word in case.model.records["sym"] if word >> 29 & 1]
@@ -756,7 +804,16 @@ def ring_b2b(fingers):
     case.write(ACT_CTRL, 1, status=STATUS_ERROR)
     case.write(SERVING, 1)
     case.read(STATUS)
+    case.write(SEQ_STATE, 0)
+    case.read(STATUS)
     case.write(SERVING, 0)
+
+    # the engine of cell 0 waits at the end of a discarded subframe, and both cells are disabled before
+    # its next boundary, so the subframe ends with the output kept by cell 0 and no handoff
+    latest = ((case.model.cells[0].rho - PDSCH_OFFSET) % POSITIONS) // SUBFRAME_CHIPS
+    frame, subframe = divmod(latest, 5)
+    case.writes([(cell_register(0, ENG_SUBFRAME), frame << 3 | subframe), (cell_register(0, ENG_INDEX), 2 << 14),
+                 (cell_register(0, FATES), DISCARD)])
 
     assign(case, 0, 0, on_path(0, 5))
     assign(case, 0, 1, on_path(5, 41))
@@ -794,12 +851,16 @@ def ring_b2b(fingers):
     for c in range(2):
         for f in range(fingers):
             case.read(finger_register(c, f, FINGER_CTRL), 0x0073)
+    case.samples(16)
+    case.read(STATUS)
     case.end()
 
     for c in range(2):
         for f, finger in enumerate(case.model.finger[c]):
             if finger.armed or finger.running:
                 raise ModelError("ring_b2b: finger %d of cell %d still armed or running after its disable" % (f, c))
+    if case.model.cells[0].engine_subframe != latest + 1 or case.model.owner != 0:
+        raise ModelError("ring_b2b: the discarded subframe of cell 0 did not end with the output kept")
     return case
 
 
@@ -1017,7 +1078,7 @@ RUNS = [
     ("change_under", lambda fingers: change("change_under", fingers, SUBFRAME_CHIPS - 24, finger_off=True,
                                              noise_write=True, seed=120)),
     ("change_over", lambda fingers: change("change_over", fingers, SUBFRAME_CHIPS // 2, cell_off=True,
-                                            seed=130)),
+                                            rejoin=True, cancel=True, seed=130)),
     ("resets", resets),
     ("ring_b2b", ring_b2b),
     ("finger_moves", finger_moves),

@@ -41,6 +41,7 @@ SMP_POS = 0x0018
 SMP_PACK0 = 0x0019
 CQI_THR0 = 0x0020
 ID_VALUE = 0x4752
+REVISION = 1
 
 CELL_CTRL = 0x00
 CELL_X0_LO = 0x01
@@ -274,6 +275,7 @@ class GimpoModel:
         self.target = 0
         self.awaited = False
         self.cancelled = False
+        self.completed = False
         self.cqi_thr = [0] * 30
         self.mem_select = 0
         self.mem_word = 0
@@ -601,8 +603,9 @@ class GimpoModel:
                     last = 1 if following == DISCARD_AFTER_SWITCH else 0
                     first = 1 if fate == OUTPUT_FIRST else 0
                     self.records["harq"].append(c << 5 | (subframe % 5) << 2 | last << 1 | first)
-                if self.owner == c and following < OUTPUT:
+                if self.owner == c and following < OUTPUT and self.owner != self.serving:
                     self.owner = self.serving
+                    self.completed = True
                 self._next_subframe(cell)
 
     def _next_subframe(self, cell):
@@ -712,6 +715,7 @@ class GimpoModel:
             self.armed = bool(arm)
             self.target = target
             self.cancelled = False
+            self.completed = False
         elif address == SEQ_STATE:
             self.awaited = bool(data & 1)
             self.owner = (data >> 1) & 1
@@ -869,10 +873,10 @@ class GimpoModel:
         if address == ID:
             return ID_VALUE
         if address == INFO:
-            return LEAK_SHIFT << 4 | self.fingers
+            return REVISION << 8 | LEAK_SHIFT << 4 | self.fingers
         if address == STATUS:
             return (self.serving << 1 | self.owner << 2 | int(self.armed) << 3
-                    | int(self.awaited) << 4 | int(self.cancelled) << 5)
+                    | int(self.awaited) << 4 | int(self.cancelled) << 5 | int(self.completed) << 6)
         if address == SERVING:
             return self.serving
         if address == OUT_SHIFT:

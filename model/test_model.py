@@ -435,6 +435,91 @@ def test_owner_waits_for_the_end_of_its_own_subframe():
     assert model.records["harq"] == [0]
 
 
+def completed(model):
+    return model.read(STATUS)[1] >> 6 & 1
+
+
+@pytest.mark.parametrize("source_enable", [0, 1])
+def test_completed_set_at_the_handoff_and_cleared_by_an_accepted_arm(source_enable):
+    model, activation = owner_run(source_enable)
+    while model.owner == 0:
+        assert completed(model) == 0
+        model.step(0, 0)
+    assert completed(model) == 1 and model.read(STATUS)[1] & 0x3F == 0b10110
+
+    # still awaited, so the arm is refused and clears nothing
+    model.write(ACT_TIME, 1 << 3 | 2)
+    assert model.write(ACT_CTRL, 0b01) == STATUS_ERROR
+    assert completed(model) == 1
+    while model.awaited:
+        model.step(0, 0)
+    assert completed(model) == 1
+    assert model.write(ACT_TIME, 1 << 3 | 2) == STATUS_WRITE_DONE
+    assert model.write(ACT_CTRL, 0b01) == STATUS_WRITE_DONE
+    assert completed(model) == 0
+
+
+def test_completed_cleared_by_a_disarm():
+    model, activation = owner_run(1)
+    while model.owner == 0:
+        model.step(0, 0)
+    while model.awaited:
+        model.step(0, 0)
+    assert completed(model) == 1
+    assert model.write(ACT_CTRL, 0b00) == STATUS_WRITE_DONE
+    assert completed(model) == 0
+
+
+def test_cancelled_activation_leaves_completed_clear():
+    activation = boundary(0, 2)
+    model = GimpoModel(3)
+    model.write(cell_register(0, CELL_CTRL), 1)
+    model.write(cell_register(0, CELL_CHIP), activation - 600)
+    model.write(ACT_TIME, 2)
+    assert model.write(ACT_CTRL, 0b11) == STATUS_WRITE_DONE
+    for _ in range(2000):
+        model.step(0, 0)
+    assert model.read(STATUS) == (STATUS_READ_DATA, 1 << 5)
+
+
+def test_serving_and_sequencer_writes_leave_completed_alone():
+    model = GimpoModel(3)
+    model.write(SERVING, 1)
+    model.write(SEQ_STATE, 0)
+    model.write(SEQ_STATE, 1 << 1)
+    assert model.read(STATUS) == (STATUS_READ_DATA, 0b110)
+
+    # after a handoff they leave the bit set
+    model, _ = owner_run(1)
+    while model.owner == 0 or model.awaited:
+        model.step(0, 0)
+    assert model.write(SERVING, 0) == STATUS_WRITE_DONE
+    assert model.write(SEQ_STATE, 1 << 1) == STATUS_WRITE_DONE
+    assert completed(model) == 1
+
+
+def test_handoff_left_by_a_sequencer_write_sets_completed():
+    model = GimpoModel(3)
+    model.write(cell_register(0, CELL_CTRL), 1)
+    model.write(cell_register(0, CELL_CHIP), 12200)
+    model.write(cell_register(1, CELL_CHIP), 12600)
+    for c in range(2):
+        model.write(cell_register(c, ENG_SUBFRAME), 0)
+        model.write(cell_register(c, ENG_INDEX), 1 << 14 | 470 << 3)
+    model.write(cell_register(0, FATES), OUTPUT)
+    model.write(SERVING, 1)
+    model.write(SEQ_STATE, 0)
+    while model.owner == 0:
+        assert completed(model) == 0
+        model.step(0, 0)
+    assert completed(model) == 1
+
+
+@pytest.mark.parametrize("fingers", [3, 4, 5])
+def test_info_carries_the_revision(fingers):
+    assert GimpoModel(fingers).read(INFO) == (STATUS_READ_DATA, 0x0130 | fingers)
+
+
 # counters written while the cell's sums may still be pending were seen to pass without this check
 def test_counters_written_only_when_no_sum_is_pending():
     case = two_cell_run()

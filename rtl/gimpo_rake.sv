@@ -136,6 +136,7 @@ module gimpo_rake #(
   logic             act_armed;
   logic             act_awaited;
   logic             act_cancelled;
+  logic             act_completed;
 
   reg_file #(
     .FINGERS    (FINGERS),
@@ -187,6 +188,7 @@ module gimpo_rake #(
     .status_armed     (act_armed),
     .status_awaited   (act_awaited),
     .status_cancelled (act_cancelled),
+    .status_completed (act_completed),
     .datapath_quiet   (datapath_quiet),
     .config_hold      (config_hold)
   );
@@ -870,6 +872,7 @@ module gimpo_rake #(
     .armed             (act_armed),
     .awaited           (act_awaited),
     .cancelled         (act_cancelled),
+    .completed         (act_completed),
     .cfg_valid         (cfg_valid),
     .cfg_write         (cfg_write),
     .cfg_addr          (cfg_addr),

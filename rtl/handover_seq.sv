@@ -44,6 +44,7 @@ module handover_seq (
   output logic                  armed,
   output logic                  awaited,
   output logic                  cancelled,
+  output logic                  completed,
 
   input  logic                  cfg_valid,
   input  logic                  cfg_write,
@@ -371,6 +372,7 @@ module handover_seq (
   logic        serving_write;
   logic        time_write;
   logic        control_write;
+  logic        handoff;
   logic        state_write;
   logic        past;
   logic        act_borrow;
@@ -461,6 +463,16 @@ module handover_seq (
     end
   end
 
+  // handoff of a serving-cell change
+  always_comb begin
+    handoff = 1'b0;
+    for (int c = 0; c < 2; c++) begin
+      if (subframe_end[c] && (owner == 1'(c)) && (fate_latest[c] < 2'd2) && (serving != owner)) begin
+        handoff = 1'b1;
+      end
+    end
+  end
+
   // sequencer state
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -504,6 +516,18 @@ module handover_seq (
           owner <= serving;
         end
       end
+    end
+  end
+
+  // activation completed
+  // an accepted ACT_CTRL write in the cycle of a handoff wins, which takes the fewest spare gates
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      completed <= 1'b0;
+    end else if (control_write) begin
+      completed <= 1'b0;
+    end else if (handoff) begin
+      completed <= 1'b1;
     end
   end
 

@@ -55,13 +55,15 @@ module reg_file #(
   input  logic              status_armed,
   input  logic              status_awaited,
   input  logic              status_cancelled,
+  input  logic              status_completed,
 
   input  logic              datapath_quiet,
   output logic              config_hold
 );
 
   localparam logic [15:0] ID_VALUE = 16'h4752;
-  localparam logic [15:0] INFO_VALUE = {8'd0, 4'(LEAK_SHIFT), 4'(FINGERS)};
+  localparam logic [3:0] REVISION = 4'd1;
+  localparam logic [15:0] INFO_VALUE = {4'd0, REVISION, 4'(LEAK_SHIFT), 4'(FINGERS)};
   localparam logic [10:0] DELAY_LIMIT = 11'd1025;
   localparam logic [9:0] LAG_LIMIT = 10'd512;
   localparam logic [15:0] CHIPS_PER_FRAME = 16'd38400;
@@ -581,8 +583,8 @@ module reg_file #(
     case (target)
       REG_ID: read_value = ID_VALUE;
       REG_INFO: read_value = INFO_VALUE;
-      REG_STATUS: read_value = {10'd0, status_cancelled, status_awaited, status_armed, status_owner,
-                                status_serving, status_sweep};
+      REG_STATUS: read_value = {9'd0, status_completed, status_cancelled, status_awaited, status_armed,
+                                status_owner, status_serving, status_sweep};
       REG_OUT_SHIFT: read_value = {12'd0, out_shift_q};
       REG_MEM_ADDR: read_value = {1'b0, mem_select_q, 4'd0, mem_word_q};
       REG_CQI_THR: read_value = cqi_thr_q[item];

@@ -7,6 +7,7 @@ module gimpo_rake_tb;
   localparam logic [15:0] ID_VALUE = 16'h4752;
   localparam logic [15:0] INFO_ADDRESS = 16'h0001;
   localparam logic [3:0] LEAK_SHIFT = 4'd3;
+  localparam logic [3:0] REVISION = 4'd1;
 
   localparam logic [1:0] KIND_WRITE = 2'd1;
   localparam logic [1:0] KIND_READ = 2'd2;
@@ -247,7 +248,8 @@ module gimpo_rake_tb;
   function automatic int extra_words(input logic [31:0] word);
     case (int'(word[31:28]))
       OP_SAMPLES: return int'(word[23:0]);
-      OP_WRITE, OP_READ, OP_RESET_IN_WRITE, OP_WRITE_NOW: return 1;
+      OP_WRITE, OP_READ: return word[20] ? 5 : 1;
+      OP_RESET_IN_WRITE, OP_WRITE_NOW: return 1;
       OP_B2B_WRITES: return 4;
       default: return 0;
     endcase
@@ -895,7 +897,8 @@ module gimpo_rake_tb;
     logic [3:0] status;
     logic [15:0] data;
     ring_access(1'b0, INFO_ADDRESS, 16'h0, 1'b0, status, data);
-    if (status != STATUS_READ_DATA || data[7:4] != LEAK_SHIFT || data[3:0] < 4'd3 || data[3:0] > 4'd5) begin
+    if (status != STATUS_READ_DATA || data[15:8] != {4'd0, REVISION} || data[7:4] != LEAK_SHIFT || data[3:0] < 4'd3
+        || data[3:0] > 4'd5) begin
       fail($sformatf("read of INFO gave status %0d data %04h", status, data));
     end
   endtask
@@ -929,6 +932,22 @@ module gimpo_rake_tb;
     end
     if (status == STATUS_READ_DATA && ((data ^ expected) & mask) != 16'h0) begin
       fail($sformatf("read of %04h gave %04h, expected %04h under mask %04h", address, data, expected, mask));
+    end
+  endtask
+
+  // an access waits until the datapath is quiet, so when it is answered every record of the chip
+  // steps before it has left the block. A CQI report is left out, because it is counted out over
+  // about 540 cycles after its step while accesses go on.
+  task automatic check_settled(input logic [31:0] word, input int first);
+    if (!word[20]) begin
+      return;
+    end
+    for (int stream = 0; stream < 4; stream++) begin
+      if (stream != 2 && next_word[stream] < int'(stim[first + stream])) begin
+        fail($sformatf("access to %04h answered before %s record %0d of segment %0d left the block, %s",
+                       word[15:0], stream_name[stream], next_word[stream] - segment[stream], segment[stream],
+                       describe(stream, expected_word(stream, next_word[stream]))));
+      end
     end
   endtask
 
@@ -1216,12 +1235,14 @@ module gimpo_rake_tb;
         OP_WRITE: begin
           wait_access_gap();
           check_write(word[15:0], stim[index][15:0], {2'b00, word[17:16]});
-          index++;
+          check_settled(word, index + 1);
+          index += word[20] ? 5 : 1;
         end
         OP_READ: begin
           wait_access_gap();
           check_read(word[15:0], {2'b00, word[17:16]}, stim[index][15:0], stim[index][31:16]);
-          index++;
+          check_settled(word, index + 1);
+          index += word[20] ? 5 : 1;
         end
         OP_WRITE_NOW: begin
           check_write(word[15:0], stim[index][15:0], {2'b00, word[17:16]});
