@@ -5,7 +5,7 @@ FINGERS := $(shell sed -n 's/.*parameter *int *FINGERS *= *\([0-9]\).*/\1/p' rtl
 THREADS ?= 4
 SIGNOFF_JOBS ?= $(THREADS)
 
-.PHONY: all ci cases check-cases model-test bench mutants coverage early signoff own-checks check-final check-final-bad check-outline check-outline-bad clean
+.PHONY: all ci cases check-cases model-test bench mutants coverage early signoff signoff-run own-checks check-final check-final-bad check-outline check-outline-bad check-abstract check-abstract-bad clean
 
 all: place
 
@@ -58,17 +58,38 @@ check-outline-bad: $(FLOW_BUILD)/final.odb
 	! FLOW_CHECK_DB=$(FLOW_BUILD)/damaged_outline.odb FLOW_CHECK_STAGE=final $(OPENROAD) flow/check_floorplan.tcl > $(FLOW_BUILD)/check_outline_bad.log 2>&1
 	grep -q "not the frozen" $(FLOW_BUILD)/check_outline_bad.log
 
-OWN_CHECKS := check-outline check-outline-bad check-final check-final-bad check-scan check-scan-bad check-reset-x check-reset-x-bad check-views
+# a metal-only change keeps the released abstract and pin order
+check-abstract: $(VIEWS)/$(FLOW_TOP).lef $(VIEWS)/$(FLOW_TOP)_pins.txt $(RELEASE_10_FLOW)/final.odb
+	cmp $(VIEWS)/$(FLOW_TOP).lef $(RELEASE_10_FLOW)/views/$(FLOW_TOP).lef
+	cmp $(VIEWS)/$(FLOW_TOP)_pins.txt $(RELEASE_10_FLOW)/views/$(FLOW_TOP)_pins.txt
+	@echo "abstract and pin order equal to release 1.0's"
+
+# the check must fail on an abstract with one pin moved by a grid step
+check-abstract-bad: $(VIEWS)/$(FLOW_TOP).lef $(RELEASE_10_FLOW)/final.odb
+	mkdir -p $(FLOW_BUILD)/views_checks
+	awk '/^ *PIN / && !done {pin = 1} pin && /RECT/ && !done {$$2 = $$2 + 0.48; $$4 = $$4 + 0.48; done = 1} {print}' \
+		$(VIEWS)/$(FLOW_TOP).lef > $(FLOW_BUILD)/views_checks/moved_pin.lef
+	! cmp -s $(FLOW_BUILD)/views_checks/moved_pin.lef $(RELEASE_10_FLOW)/views/$(FLOW_TOP).lef
+
+OWN_CHECKS := check-outline check-outline-bad check-final check-final-bad check-scan check-scan-bad check-reset-x check-reset-x-bad check-views \
+	check-abstract check-abstract-bad
 
 own-checks: $(OWN_CHECKS)
 
 # everything from the sources to the GDS and the views, then the project's own checks and the
-# sign-off run side by side; the own checks' log is printed at the end, and the target's status is
-# that of the sign-off run
+# sign-off run side by side; the own checks' log is printed at the end, and the target fails when
+# either fails
+SIGNOFF_COMMAND ?= signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+
 signoff: final views
-	$(MAKE) -k own-checks > $(FLOW_BUILD)/own_checks.log 2>&1 & own=$$!; \
-		signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS); status=$$?; \
-		wait $$own && echo "own checks: all passed" >> $(FLOW_BUILD)/own_checks.log || echo "own checks: some failed" >> $(FLOW_BUILD)/own_checks.log; \
+	$(MAKE) signoff-run
+
+signoff-run:
+	mkdir -p $(FLOW_BUILD)
+	$(MAKE) -k $(OWN_CHECKS) > $(FLOW_BUILD)/own_checks.log 2>&1 & own=$$!; \
+		$(SIGNOFF_COMMAND); status=$$?; \
+		if wait $$own; then echo "own checks: all passed" >> $(FLOW_BUILD)/own_checks.log; \
+		else echo "own checks: some failed" >> $(FLOW_BUILD)/own_checks.log; status=1; fi; \
 		cat $(FLOW_BUILD)/own_checks.log; exit $$status
 
 clean:

@@ -13,7 +13,8 @@ check-scan: $(CHECK_NETLIST)
 check-reset-x: $(CHECK_NETLIST)
 	$(CHECK_PYTHON) checks/reset_x.py $< --build $(CHECK_BUILD)/reset_x
 
-# the check must fail on a netlist with one chain cut and one scan enable held low
+# the check must fail on a netlist with one chain cut and one scan enable held low, and with the
+# multiplexer of a stage through a flip-flop without scan turned to its functional input
 check-scan-bad: $(CHECK_NETLIST)
 	mkdir -p $(CHECK_SCAN_BAD)
 	$(CHECK_PYTHON) checks/damage.py scan $< $(CHECK_SCAN_BAD)/damaged.v --expect $(CHECK_SCAN_BAD)/expected.txt

@@ -4,7 +4,8 @@ import re
 import sys
 from pathlib import Path
 
-from netlist import CheckError, Netlist, clock_domain, macro_models, read_kit_cells, scan_chains
+from netlist import CheckError, Netlist, ShiftLogic, clock_domain, macro_models, read_kit_cells, scan_chains
+from scan_shift import CHAINS
 
 CUT_CHAIN = 3
 HELD_CHAIN = 5
@@ -28,25 +29,42 @@ def port_driver(netlist, cells, port):
 
 
 def scan_damage(netlist, cells):
-    chains = scan_chains(netlist, cells, HELD_CHAIN + 1, clock_domain(netlist, cells))
+    chains = scan_chains(netlist, cells, CHAINS, clock_domain(netlist, cells))
+    staged = [chain for chain in chains if chain["stages"] and not chain["problem"]]
+    order = dict.fromkeys([CUT_CHAIN, HELD_CHAIN] + list(range(CHAINS)))
+    cut_chain, held_chain = [index for index in order if index not in {chain["index"] for chain in staged}][:2]
     edits = {}
     expected = []
 
     # one link cut
-    cut = chains[CUT_CHAIN]["flops"]
+    cut = chains[cut_chain]["flops"]
     if len(cut) < 2:
-        raise CheckError(f"chain {CUT_CHAIN} cannot be traced far enough to cut a link")
+        raise CheckError(f"chain {cut_chain} cannot be traced far enough to cut a link")
     flop = cut[len(cut) // 2]
-    edits[flop] = [("SCD", "1'b0")]
-    expected.append(f"error: chain {CUT_CHAIN} cannot be traced: {re.escape(flop)}/SCD is tied to 1'b0")
+    edits.setdefault(flop, []).append(("SCD", "1'b0"))
+    expected.append(f"error: chain {cut_chain} cannot be traced: {re.escape(flop)}/SCD is tied to 1'b0")
 
     # one scan enable held low, which only the shift can show
-    held = chains[HELD_CHAIN]["flops"]
+    held = chains[held_chain]["flops"]
     if len(held) < 2:
-        raise CheckError(f"chain {HELD_CHAIN} cannot be traced far enough to hold a scan enable")
+        raise CheckError(f"chain {held_chain} cannot be traced far enough to hold a scan enable")
     flop = held[len(held) // 2]
-    edits[flop] = [("SCE", "1'b0")]
-    expected.append(f"error: chain {HELD_CHAIN} FAIL \\(\\d+ (unknown|wrong) bits")
+    edits.setdefault(flop, []).append(("SCE", "1'b0"))
+    expected.append(f"error: chain {held_chain} FAIL \\(\\d+ (unknown|wrong) bits")
+
+    # one stage through a flip-flop without scan, its multiplexer turned to the functional input
+    if not staged:
+        print("no chain passes a flip-flop without scan, so no stage is damaged")
+        return edits, [], expected
+    chain = staged[0]
+    name = chain["stages"][0][0]
+    instance = netlist.instances[name]
+    selects = ShiftLogic(netlist, cells).selects(instance, cells[instance.cell].data_pin())
+    if not selects:
+        raise CheckError(f"no select input found in the D cone of {name}")
+    for driver, pin, value in selects:
+        edits.setdefault(driver.name, []).append((pin, f"1'b{1 - value}"))
+    expected.append(f"error: chain {chain['index']} (cannot be traced|FAIL)")
     return edits, [], expected
 
 

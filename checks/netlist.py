@@ -33,6 +33,8 @@ LIBERTY_TOKEN = re.compile(
     r'|[A-Za-z_]\w*\s*\((?:[^()"]|"[^"]*")*\)\s*;',
     re.S)
 
+STORAGE_GROUPS = ("ff", "latch", "ff_bank", "latch_bank")
+
 
 @dataclass
 class Cell:
@@ -42,10 +44,18 @@ class Cell:
     attributes: dict = field(default_factory=dict)
     pin_attributes: dict = field(default_factory=dict)
     state: tuple = ()
+    storage: str = ""
+    storage_attributes: dict = field(default_factory=dict)
     sequential: bool = False
 
     def is_scan_flop(self):
         return self.sequential and {"SCD", "SCE", "CLK"} <= self.inputs
+
+    def data_pin(self):
+        if self.storage != "ff":
+            return None
+        pin = re.sub(r"[\s()]", "", self.storage_attributes.get("next_state", ""))
+        return pin if pin in self.inputs else None
 
     def is_clock_gate(self):
         return "clock_gating_integrated_cell" in self.attributes
@@ -86,9 +96,10 @@ def read_liberty(path, cells):
             elif kind in ("pin", "bus") and depth == 3 and cell:
                 pin = args[0]
                 cell.pin_attributes[pin] = {}
-            elif kind in ("ff", "latch", "ff_bank", "latch_bank") and depth == 3 and cell:
+            elif kind in STORAGE_GROUPS and depth == 3 and cell:
                 cell.sequential = True
                 cell.state = tuple(args)
+                cell.storage = kind
         elif match.group("close"):
             if stack:
                 if stack[-1] == "cell" and len(stack) == 2:
@@ -102,6 +113,8 @@ def read_liberty(path, cells):
             depth = len(stack)
             if cell and depth == 2:
                 cell.attributes[name] = value
+            elif cell and depth == 3 and stack[-1] in STORAGE_GROUPS:
+                cell.storage_attributes[name] = value
             elif cell and pin and depth == 3:
                 cell.pin_attributes[pin][name] = value
                 if name == "direction":
@@ -122,6 +135,105 @@ def read_kit_cells(macros=()):
             raise CheckError(f"no Liberty model of macro {macro} in {SRAM / 'lib'}")
         read_liberty(matches[0], cells)
     return cells
+
+
+# logic functions
+
+FUNCTION_TOKEN = re.compile(r"\s*(?:([A-Za-z_][\w\[\]]*)|([01])\b|(.))")
+
+
+def parse_function(text):
+    tokens = [match.group(1) or match.group(2) or match.group(3) for match in FUNCTION_TOKEN.finditer(text)
+              if match.group(0).strip()]
+    position = 0
+
+    def peek():
+        return tokens[position] if position < len(tokens) else None
+
+    def take(expected=None):
+        nonlocal position
+        token = peek()
+        if token is None or (expected and token != expected):
+            raise CheckError(f"cannot read the Liberty function {text!r}")
+        position += 1
+        return token
+
+    def primary():
+        token = take()
+        if token == "(":
+            tree = disjunction()
+            take(")")
+        elif token == "!":
+            tree = ("not", primary())
+        elif token in ("0", "1"):
+            tree = ("const", int(token))
+        elif re.match(r"[A-Za-z_]", token):
+            tree = ("pin", token)
+        else:
+            raise CheckError(f"cannot read the Liberty function {text!r}")
+        while peek() == "'":
+            take()
+            tree = ("not", tree)
+        return tree
+
+    def exclusive():
+        tree = primary()
+        while peek() == "^":
+            take()
+            tree = ("xor", tree, primary())
+        return tree
+
+    # juxtaposition is an and, as in Liberty
+    def conjunction():
+        tree = exclusive()
+        while peek() is not None and peek() not in ("+", "|", ")"):
+            if peek() in ("*", "&"):
+                take()
+            tree = ("and", tree, exclusive())
+        return tree
+
+    def disjunction():
+        tree = conjunction()
+        while peek() in ("+", "|"):
+            take()
+            tree = ("or", tree, conjunction())
+        return tree
+
+    tree = disjunction()
+    if peek() is not None:
+        raise CheckError(f"cannot read the Liberty function {text!r}")
+    return tree
+
+
+def function_pins(tree):
+    if tree[0] == "pin":
+        return {tree[1]}
+    return set().union(*(function_pins(branch) for branch in tree[1:] if isinstance(branch, tuple)))
+
+
+# every value is a truth table, one bit per row, and mask has a bit in every row
+def evaluate(tree, values, mask):
+    kind = tree[0]
+    if kind == "pin":
+        return values[tree[1]]
+    if kind == "const":
+        return mask if tree[1] else 0
+    if kind == "not":
+        return ~evaluate(tree[1], values, mask) & mask
+    left = evaluate(tree[1], values, mask)
+    right = evaluate(tree[2], values, mask)
+    if kind == "and":
+        return left & right
+    if kind == "or":
+        return left | right
+    return left ^ right
+
+
+def variable(index, count):
+    rows = 1 << count
+    half = 1 << index
+    block = ((1 << half) - 1) << half
+    return block * (((1 << rows) - 1) // ((1 << (2 * half)) - 1))
 
 
 # verilog netlist
@@ -445,10 +557,163 @@ def write_cone(netlist, cells, kept, path):
     Path(path).write_text("".join(parts))
 
 
-def scan_chains(netlist, cells, count, domain_of):
+# scan stages on flip-flops without scan
+# a flip-flop without scan can sit on a chain behind a multiplexer of gates. Its D cone is evaluated
+# a few gate levels deep with the shift mode's port values, buffers and inverters counting as no
+# level, and in shift it must follow exactly one net, which the chain then continues from.
+
+SHIFT_MODE = {"scan_en": 1, "test_mode": 1}
+STAGE_LEVELS = 4
+STAGE_NETS = 12
+
+
+class ShiftLogic:
+    def __init__(self, netlist, cells, constants=None, levels=STAGE_LEVELS):
+        self.netlist = netlist
+        self.cells = cells
+        self.constants = SHIFT_MODE if constants is None else constants
+        self.levels = levels
+        self.functions = {}
+        self.values = {}
+
+    def source(self, net):
+        for _ in range(1024):
+            if is_constant(net):
+                return ("constant", int(net[3])) if net[3] in "01" else ("leaf",)
+            found = self.netlist.drivers.get(net, [])
+            if len(found) != 1:
+                return ("leaf",)
+            driver, pin = found[0]
+            if driver == "port":
+                return ("constant", self.constants[net]) if net in self.constants else ("leaf",)
+            if driver == "assign":
+                net = pin
+                continue
+            cell = self.cells[driver.cell]
+            function = cell.outputs.get(pin, "")
+            if cell.sequential or not function or "three_state" in cell.pin_attributes.get(pin, {}):
+                return ("leaf",)
+            key = (cell.name, pin)
+            if key not in self.functions:
+                tree = parse_function(function)
+                self.functions[key] = (tree, sorted(function_pins(tree)))
+            tree, pins = self.functions[key]
+            inputs = {name: self.netlist.net_of(driver, name) or f"{driver.name}/{name}" for name in pins}
+            return ("gate", driver, tree, inputs, 1 if len(pins) > 1 else 0)
+        raise CheckError(f"loop of assignments behind net {net}")
+
+    def held(self, net, budget):
+        key = (net, budget)
+        if key in self.values:
+            return self.values[key]
+        self.values[key] = None
+        found = self.source(net)
+        value = None
+        if found[0] == "constant":
+            value = found[1]
+        elif found[0] == "gate" and budget >= found[4]:
+            _, _, tree, inputs, cost = found
+            known = {pin: self.held(input_net, budget - cost) for pin, input_net in inputs.items()}
+            unknown = [pin for pin, held in known.items() if held is None]
+            mask = (1 << (1 << len(unknown))) - 1
+            table = {pin: mask if held else 0 for pin, held in known.items() if held is not None}
+            table.update({pin: variable(index, len(unknown)) for index, pin in enumerate(unknown)})
+            result = evaluate(tree, table, mask)
+            value = 0 if result == 0 else 1 if result == mask else None
+        self.values[key] = value
+        return value
+
+    def follow(self, instance, pin):
+        full = (1 << (1 << STAGE_NETS)) - 1
+        leaves = []
+        cut = {}
+        tables = {}
+        busy = set()
+
+        def leaf(net, reason=None):
+            if net not in leaves:
+                if len(leaves) == STAGE_NETS:
+                    raise OverflowError
+                leaves.append(net)
+            if reason:
+                cut.setdefault(net, reason)
+            return variable(leaves.index(net), STAGE_NETS)
+
+        def table(net, budget):
+            held = self.held(net, budget)
+            if held is not None:
+                return full if held else 0
+            key = (net, budget)
+            if key in tables:
+                return tables[key]
+            found = self.source(net)
+            if key in busy:
+                return leaf(net, "a gate output on a loop")
+            if found[0] != "gate":
+                return leaf(net)
+            if budget < found[4]:
+                return leaf(net, f"a gate output beyond {self.levels} gate levels")
+            busy.add(key)
+            _, _, tree, inputs, cost = found
+            result = evaluate(tree, {name: table(input_net, budget - cost) for name, input_net in inputs.items()},
+                              full)
+            busy.discard(key)
+            tables[key] = result
+            return result
+
+        net = self.netlist.net_of(instance, pin)
+        if net is None:
+            return None, False, "is unconnected"
+        try:
+            result = table(net, self.levels)
+        except OverflowError:
+            return None, False, f"reaches more than {STAGE_NETS} nets within {self.levels} gate levels"
+        if result in (0, full):
+            return None, False, f"is held at {int(result == full)}"
+        for index, name in enumerate(leaves):
+            pattern = variable(index, STAGE_NETS)
+            if result not in (pattern, full & ~pattern):
+                continue
+            if name in cut:
+                return None, False, f"follows {name}, {cut[name]}"
+            return name, result != pattern, None
+        support = [name for index, name in enumerate(leaves) if depends(result, index)]
+        shown = ", ".join(support[:3]) + (", ..." if len(support) > 3 else "")
+        return None, False, f"depends on {len(support)} nets ({shown})"
+
+    # the gate inputs of a D cone that the shift mode's ports hold, through buffers and inverters
+    def selects(self, instance, pin):
+        found_pins = []
+        seen = set()
+        pending = [(self.netlist.net_of(instance, pin), self.levels)]
+        while pending:
+            net, budget = pending.pop()
+            if net is None or (net, budget) in seen:
+                continue
+            seen.add((net, budget))
+            found = self.source(net)
+            if found[0] != "gate" or budget < found[4]:
+                continue
+            _, driver, _, inputs, cost = found
+            for name, input_net in sorted(inputs.items()):
+                kind, origin, inverted = self.netlist.trace_back(input_net, self.cells)
+                if kind == "port" and origin in self.constants:
+                    found_pins.append((driver, name, self.constants[origin] ^ inverted))
+                else:
+                    pending.append((input_net, budget - cost))
+        return found_pins
+
+
+def depends(table, index):
+    pattern = variable(index, STAGE_NETS)
+    return (table & pattern) >> (1 << index) != table & ~pattern
+
+
+def scan_chains(netlist, cells, count, domain_of, constants=None):
+    logic = ShiftLogic(netlist, cells, constants)
     chains = []
     for index in range(count):
-        chain = {"index": index, "flops": [], "inverted": False, "clocks": set(), "problem": None}
+        chain = {"index": index, "flops": [], "inverted": False, "clocks": set(), "problem": None, "stages": []}
         chains.append(chain)
         where = net = f"scan_out[{index}]"
         visited = set()
@@ -471,7 +736,8 @@ def scan_chains(netlist, cells, count, domain_of):
                 break
             instance, pin = found
             cell = cells[instance.cell]
-            if not cell.is_scan_flop():
+            data = "SCD" if cell.is_scan_flop() else cell.data_pin()
+            if data is None:
                 chain["problem"] = f"{where} is driven by {instance.cell} {instance.name}/{pin}"
                 break
             if instance.name in visited:
@@ -482,12 +748,23 @@ def scan_chains(netlist, cells, count, domain_of):
             chain["inverted"] ^= len(cell.state) > 1 and function.strip("()") == cell.state[1]
             chain["flops"].append(instance.name)
             chain["clocks"].add(domain_of(instance))
-            where = f"{instance.name}/SCD"
-            net = netlist.net_of(instance, "SCD")
-            if net is None:
-                chain["problem"] = f"{where} is unconnected"
+            if data == "SCD":
+                where = f"{instance.name}/SCD"
+                net = netlist.net_of(instance, "SCD")
+                if net is None:
+                    chain["problem"] = f"{where} is unconnected"
+                    break
+                continue
+            net, inverted, problem = logic.follow(instance, data)
+            if problem:
+                chain["problem"] = (f"{where} is driven by {instance.cell} {instance.name}/{pin}, "
+                                    f"whose {data} in scan shift {problem}")
                 break
+            chain["inverted"] ^= inverted
+            chain["stages"].append((instance.name, net, inverted))
+            where = f"{instance.name}/{data}"
         chain["flops"].reverse()
+        chain["stages"].reverse()
     return chains
 
 

@@ -56,7 +56,9 @@ def groups_of(chains, count):
 def shift(netlist, cells, group, build, cycles, timeout):
     # each group of chains runs on its own copy of the shift logic, which leaves out the logic behind
     # the D pins and the flip-flops of other groups; a flip-flop whose scan enable is high ignores
-    # them, and any other sees an unknown value and fails, so the reduction can only add failures
+    # them, and any other sees an unknown value and fails, so the reduction can only add failures.
+    # A flip-flop without scan keeps the cone of its D, so a chain through it shifts through the
+    # multiplexer as built.
     flops = {name for chain in group for name in chain["flops"]}
     outputs = [f"scan_out[{chain['index']}]" for chain in group]
     kept = shift_cone(netlist, cells, flops, outputs)
@@ -149,6 +151,12 @@ def main():
             failures.append(f"chain {index} {result}")
         inverted = "yes" if chain["inverted"] else "no"
         report.append(f"{index:>5}  {clock:<8}  {lengths[index]:>6}  {inverted:<8}  {result}")
+    for chain in chains:
+        for name, net, inverted in chain["stages"]:
+            cell = cells[netlist.instances[name].cell]
+            follows = "is the inverse of" if inverted else "follows"
+            report.append(f"chain {chain['index']} passes {cell.name} {name}, "
+                          f"whose {cell.data_pin()} in scan shift {follows} {net}")
 
     report += ["error: " + failure for failure in failures]
     status = "PASS" if not failures else "FAIL"

@@ -396,6 +396,38 @@ proc scan_loads {net} {
     return $found
 }
 
+# a flip-flop without scan that a metal-only change puts on a chain is reached through the gates of
+# its scan multiplexer; check-scan proves that its data input follows the chain in shift mode
+proc stage_flops {net} {
+    set found {}
+    set pending [list $net 0]
+    set seen {}
+    while {[llength $pending]} {
+        set pending [lassign $pending net depth]
+        if {[dict exists $seen [$net getName]]} {
+            continue
+        }
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match sg13g2_dfrbp* $master] && [[$iterm getMTerm] getName] eq "D"} {
+                dict set found [$inst getName] $inst
+            } elseif {$depth < 4 && [regexp {^sg13g2_(inv|nand2|nor2|buf)_} $master]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend pending [$output getNet] [expr {$depth + 1}]
+                    }
+                }
+            }
+        }
+    }
+    return [dict values $found]
+}
+
 if {$placed} {
     set scan_flops {}
     foreach inst [$block getInsts] {
@@ -421,6 +453,14 @@ if {$placed} {
             }
             if {$ended} {
                 break
+            }
+            if {$next eq "NULL"} {
+                set stages [stage_flops $net]
+                if {[llength $stages] == 1} {
+                    set stage [lindex $stages 0]
+                    puts "scan chain $index passes [$stage getName], a flip-flop without scan"
+                    set next [[$stage findITerm Q] getNet]
+                }
             }
             set net $next
         }

@@ -207,6 +207,14 @@ puts [format "eco: %d nets changed, %d of them unrouted" [llength $changed] [unr
 global_route -end_incremental -allow_congestion -congestion_report_file $build/${stage}_congestion.rpt
 
 # routing
+# a round that still leaves a violation fails
+proc route_violations {report} {
+    set file [open $report]
+    set count [regexp -all -line {^violation type:} [read $file]]
+    close $file
+    return $count
+}
+
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 detailed_route -droute_end_iter $::env(FLOW_ROUTE_ITERATIONS) -save_guide_updates \
@@ -230,5 +238,11 @@ for {set round 0} {$round < $::env(FLOW_ECO_ANTENNA_ROUNDS)} {incr round} {
         -output_drc $build/${stage}_drc.rpt -verbose 1
 }
 check_antennas -report_file $build/${stage}_antennas.rpt
+set violations [route_violations $build/${stage}_drc.rpt]
+puts "eco: $violations routing violations"
+if {$violations > 0} {
+    write_db $build/${stage}_failed.odb
+    error "eco: $violations routing violations remain ($build/${stage}_drc.rpt)"
+}
 
 write_db $build/$stage.odb

@@ -2,7 +2,7 @@ source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/clocks.tcl
 source $::env(FLOW_DIR)/corner_rc.tcl
 set ::clock_tree_built 1
-load_stage 14_eco
+load_stage $::env(FLOW_FINAL_START)
 read_tree_constraints
 
 # names

@@ -29,24 +29,60 @@ foreach inst [$block getInsts] {
         dict set physical [$master getName] 1
     }
 }
-set spares 0
-foreach net [$block getNets] {
-    if {[string match spare_* [$net getName]]} {
-        $net setDoNotTouch 0
+# a spare that a metal-only change has taken into use drives a load, and stays in both netlists
+proc spare_used {inst} {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] && $net ne "NULL"
+            && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set used {}
+set unused {}
+foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]] || [string match *_tielo [$inst getName]]} {
+        continue
+    }
+    if {[spare_used $inst]} {
+        lappend used [$inst getName]
+    } else {
+        lappend unused $inst
     }
 }
+set spares 0
+foreach inst $unused {
+    $inst setDoNotTouch 0
+    odb::dbInst_destroy $inst
+    incr spares
+}
 foreach inst [$block getInsts] {
-    if {[string match spare_* [$inst getName]]} {
+    if {![string match spare_*_tielo [$inst getName]]} {
+        continue
+    }
+    set loaded 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] > 1} {
+            set loaded 1
+        }
+    }
+    if {!$loaded} {
         $inst setDoNotTouch 0
         odb::dbInst_destroy $inst
         incr spares
     }
 }
 foreach net [$block getNets] {
-    if {[string match spare_* [$net getName]]} {
+    if {[string match spare_* [$net getName]] && [llength [$net getITerms]] == 0} {
+        $net setDoNotTouch 0
         odb::dbNet_destroy $net
     }
 }
+puts "spare cells in use, kept: [llength $used] ([join [lsort $used] {, }])"
 write_verilog -remove_cells [dict keys $physical] $build/views/$top.v
-stamp $build/views/$top.v "without [join [lsort [dict keys $physical]] {, }] and $spares spare cells"
-puts "physical-only cells: [lsort [dict keys $physical]], $spares spare cells"
+stamp $build/views/$top.v "without [join [lsort [dict keys $physical]] {, }] and $spares unused spare cells"
+puts "physical-only cells: [lsort [dict keys $physical]], $spares unused spare cells"

@@ -10,6 +10,15 @@ synth = "build/flow/synth.v"
 odb = "build/flow/$stage.odb"
 gds = "build/flow/final.gds"
 
+# release 1.1 is a metal-only change of release 1.0, whose final database make rebuilds from the
+# release commit; the change reconnects spare cells and routes the changed nets on Metal1 to Metal3
+[frozen]
+start = "build/release-1.0/build/flow/final.odb"
+keep = ["ports", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
+layers = ["Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2", "Via3"]
+except = []
+reason = "the spare cells listed take the new status register, its logic, the read logic of STATUS[6] and INFO[11:8] and the scan multiplexer of the new register, each reconnected in the metal layers alone"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]

@@ -1,0 +1,37 @@
+# release 1.1 on the release 1.0 layout: activation completed (STATUS[6]) and revision 1 (INFO[11:8])
+# read by flow/metal_patch.tcl; names are the database's, new nets start with eco_
+#
+#   gate <spare cell> <function> <pin>=<net> ...
+#   move <released cell> <input pin> <net>
+
+# handoff: serving and owner differ, and the owner's subframe ends (_30899_ low selects serving for
+# the owner register)
+gate spare_1_5_nand2_0  NAND2  A=u_seq.serving  B=u_seq.owner  Y=eco_owner_nand
+gate spare_1_5_nor2_0   NOR2   A=u_seq.serving  B=u_seq.owner  Y=eco_owner_nor
+gate spare_1_5_inv_0    INV    A=eco_owner_nor  Y=eco_owner_or
+gate spare_1_5_nand2_1  NAND2  A=eco_owner_nand  B=eco_owner_or  Y=eco_owner_same
+gate spare_1_5_nor2_1   NOR2   A=_30899_  B=eco_owner_same  Y=eco_handoff
+
+# activation completed register: set by the handoff, cleared by an accepted ACT_CTRL write (_30882_)
+gate spare_1_4_nor2_0   NOR2   A=eco_handoff  B=eco_completed  Y=eco_completed_hold_n
+gate spare_1_4_nor2_1   NOR2   A=_30882_  B=eco_completed_hold_n  Y=eco_completed_next
+gate spare_1_4_dfrbpq_0 DFFR   D=eco_completed_d  RESET_B=net15009  Q=eco_completed
+
+# scan multiplexer: the register joins the chain between u_timing_1.cqi_clear_kept[1] and [0]
+gate spare_1_4_inv_0    INV    A=net21707  Y=eco_scan_en_n
+gate spare_1_4_nand2_0  NAND2  A=u_timing_1.cqi_clear_kept\[1\]  B=net21707  Y=eco_scan_shift_n
+gate spare_1_4_nand2_1  NAND2  A=eco_completed_next  B=eco_scan_en_n  Y=eco_scan_capture_n
+gate spare_2_4_nand2_0  NAND2  A=eco_scan_shift_n  B=eco_scan_capture_n  Y=eco_completed_d
+move u_timing_1.cqi_clear_kept\[0\]$_DFFE_PN0P_  SCD  eco_completed
+
+# STATUS[6]: read data bit 6 of the local registers gains the register when STATUS is read (_35791_)
+gate spare_1_3_inv_0    INV    A=_35723_  Y=eco_status_other_n
+gate spare_1_3_nand2_0  NAND2  A=_35791_  B=eco_completed  Y=eco_status_completed_n
+gate spare_1_3_nand2_1  NAND2  A=eco_status_other_n  B=eco_status_completed_n  Y=eco_status_bit6
+move _73452_  B1  eco_status_bit6
+
+# INFO[8]: the response's bit 8 is also set when INFO (_35795_) is read locally (net15572)
+gate spare_2_3_nand2_0  NAND2  A=_35795_  B=net15572  Y=eco_info_read_n
+gate spare_2_3_nand2_1  NAND2  A=_35584_  B=eco_info_read_n  Y=eco_info_bit8_n
+gate spare_1_3_inv_1    INV    A=eco_info_bit8_n  Y=eco_info_bit8
+move place12220  A  eco_info_bit8
