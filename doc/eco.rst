@@ -39,6 +39,8 @@ buffers on the worst setup paths. Each round takes these steps:
    again by incremental global routing. Every other net keeps its wires.
 9. The fill cells go back, supplies are connected, and detailed routing runs its six iterations.
 10. Up to two antenna rounds follow, each taking the fill out for the diodes and routing again.
+11. A round whose last detailed routing leaves a violation fails. It writes ``STAGE_failed.odb`` and
+    no ``STAGE.odb``, as the electrical rounds do.
 
 .. list-table::
    :header-rows: 1

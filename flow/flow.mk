@@ -221,7 +221,12 @@ release-1.0: $(RELEASE_10_FLOW)/final.odb
 # routed again on the lower metals with every other wire held
 FLOW_METAL_PATCH := eco/release-1.1/patch.txt
 inputs_15_metal_patch := flow/metal_patch.tcl $(FLOW_METAL_PATCH) flow/setup.tcl flow/flow.mk
-inputs_16_metal_route := flow/metal_route.tcl flow/setup.tcl flow/flow.mk
+inputs_16_metal_route := flow/metal_route.tcl flow/metal_splice.py $(FLOW_SCRIPTS)
+# the routing stage keeps its own thread count, so that its routing repeats whatever THREADS is
+export FLOW_METAL_BOTTOM_LAYER := Metal1
+export FLOW_METAL_TOP_LAYER := Metal3
+export FLOW_METAL_ROUTE_ITERATIONS := 20
+export FLOW_METAL_THREADS := 8
 
 $(FLOW_BUILD)/15_metal_patch.odb: $(RELEASE_10_FLOW)/final.odb $(STAMPS)/15_metal_patch.inputs
 	mkdir -p $(FLOW_BUILD)
@@ -229,7 +234,7 @@ $(FLOW_BUILD)/15_metal_patch.odb: $(RELEASE_10_FLOW)/final.odb $(STAMPS)/15_meta
 		$(OPENROAD) flow/metal_patch.tcl > $(FLOW_BUILD)/15_metal_patch.log 2>&1 || (tail -20 $(FLOW_BUILD)/15_metal_patch.log; exit 1)
 
 $(FLOW_BUILD)/16_metal_route.odb: $(FLOW_BUILD)/15_metal_patch.odb $(STAMPS)/16_metal_route.inputs
-	FLOW_METAL_NETS=$(FLOW_BUILD)/15_metal_patch.nets \
+	FLOW_METAL_START=15_metal_patch FLOW_METAL_STAGE=16_metal_route FLOW_METAL_NETS=$(FLOW_BUILD)/15_metal_patch.nets \
 		$(OPENROAD) flow/metal_route.tcl > $(FLOW_BUILD)/16_metal_route.log 2>&1 || (tail -20 $(FLOW_BUILD)/16_metal_route.log; exit 1)
 
 # hand-off views: GDS, LEF, Liberty at both corners, netlists, SPEF, SDC by mode and the pin order

@@ -162,7 +162,7 @@ foreach name [dict keys $changed] {
     }
 }
 
-# the changed nets lose their wires, and the layers that they used are reported
+# the layers of the changed nets' released wires, which the routing stage replaces
 set list [open $build/$stage.nets w]
 foreach name [lsort [dict keys $changed]] {
     set net [$block findNet $name]
@@ -178,7 +178,6 @@ foreach name [lsort [dict keys $changed]] {
                 dict set layers [$layer getName] 1
             }
         }
-        odb::dbWire_destroy $wire
     }
     puts $list $name
     puts [format "changed net %-28s %2d pins  released wire on %s" $name [llength [$net getITerms]] \

@@ -11,13 +11,15 @@ odb = "build/flow/$stage.odb"
 gds = "build/flow/final.gds"
 
 # release 1.1 is a metal-only change of release 1.0, whose final database make rebuilds from the
-# release commit; the change reconnects spare cells and routes the changed nets on Metal1 to Metal3
+# release commit; the change reconnects spare cells and routes the changed nets on Metal1 to Metal3.
+# The spare cells in use (eco/release-1.1/patch.txt) keep their masters and places, so they change
+# nothing that [frozen] keeps, and the check refuses except entries that match no change
 [frozen]
 start = "build/release-1.0/build/flow/final.odb"
 keep = ["ports", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
-layers = ["Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2", "Via3"]
+layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 except = []
-reason = "the spare cells listed take the new status register, its logic, the read logic of STATUS[6] and INFO[11:8] and the scan multiplexer of the new register, each reconnected in the metal layers alone"
+reason = "20 spare cells of groups 1_3, 1_4, 1_5, 2_3 and 2_4 take the activation completed register, its logic and scan multiplexer, and the read logic of STATUS[6] and INFO[8], reconnected in Metal1 to Metal3 and their vias alone"
 
 [[mode]]
 name = "func"
