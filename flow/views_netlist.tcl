@@ -41,6 +41,11 @@ proc spare_used {inst} {
     return 0
 }
 
+foreach net [$block getNets] {
+    if {[string match spare_* [$net getName]]} {
+        $net setDoNotTouch 0
+    }
+}
 set used {}
 set unused {}
 foreach inst [$block getInsts] {
