@@ -19,7 +19,7 @@ start = "build/release-1.0/build/flow/final.odb"
 keep = ["ports", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
 layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 except = []
-reason = "20 spare cells of groups 1_3, 1_4, 1_5, 2_3 and 2_4 take the activation completed register, its logic and scan multiplexer, and the read logic of STATUS[6] and INFO[8], reconnected in Metal1 to Metal3 and their vias alone"
+reason = "22 spare cells of groups 1_3, 1_4, 1_5, 2_3 and 2_4 take the activation completed register, its logic and scan multiplexer, and the read logic of STATUS[6] and INFO[8], reconnected in Metal1 to Metal3 and their vias alone"
 
 [[mode]]
 name = "func"
