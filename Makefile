@@ -5,7 +5,7 @@ FINGERS := $(shell sed -n 's/.*parameter *int *FINGERS *= *\([0-9]\).*/\1/p' rtl
 THREADS ?= 4
 SIGNOFF_JOBS ?= $(THREADS)
 
-.PHONY: all ci cases check-cases model-test bench mutants coverage early signoff signoff-run own-checks check-final check-final-bad check-outline check-outline-bad check-abstract check-abstract-bad clean
+.PHONY: all ci cases check-cases model-test bench mutants coverage early signoff signoff-run own-checks check-final check-final-bad check-outline check-outline-bad check-abstract check-abstract-bad mask-diff eco-paths clean
 
 all: place
 
@@ -70,6 +70,21 @@ check-abstract-bad: $(VIEWS)/$(FLOW_TOP).lef $(RELEASE_10_FLOW)/final.odb
 	awk '/^ *PIN / && !done {pin = 1} pin && /RECT/ && !done {$$2 = $$2 + 0.48; $$4 = $$4 + 0.48; done = 1} {print}' \
 		$(VIEWS)/$(FLOW_TOP).lef > $(FLOW_BUILD)/views_checks/moved_pin.lef
 	! cmp -s $(FLOW_BUILD)/views_checks/moved_pin.lef $(RELEASE_10_FLOW)/views/$(FLOW_TOP).lef
+
+# the masks that the metal-only change alters, from a comparison of every layer of the stream with
+# release 1.0's, and a picture of the changed shapes around the change
+mask-diff: $(FLOW_BUILD)/final.odb $(RELEASE_10_FLOW)/final.odb
+	MASK_BEFORE=$(RELEASE_10_FLOW)/final.gds MASK_AFTER=$(FLOW_BUILD)/final.gds MASK_TOP=$(FLOW_TOP) \
+		MASK_REPORT=$(FLOW_BUILD)/mask_diff.txt MASK_PNG=$(FLOW_BUILD)/layout_change.png MASK_BOX="740 300 1260 570" \
+		klayout -zz -r flow/mask_diff.py
+
+# setup and hold slack through every changed net, on release 1.0's layout and on this one
+eco-paths: $(FLOW_BUILD)/final.odb $(RELEASE_10_FLOW)/final.odb
+	ECO_PATHS_BUILD=$(RELEASE_10_FLOW) ECO_PATHS_NETS=$(FLOW_BUILD)/15_metal_patch.nets \
+		ECO_PATHS_REPORT=$(FLOW_BUILD)/eco_paths/release-1.0.txt $(OPENROAD) flow/eco_paths.tcl > $(FLOW_BUILD)/eco_paths_10.log 2>&1
+	ECO_PATHS_BUILD=$(FLOW_BUILD) ECO_PATHS_NETS=$(FLOW_BUILD)/15_metal_patch.nets \
+		ECO_PATHS_REPORT=$(FLOW_BUILD)/eco_paths/release-1.1.txt $(OPENROAD) flow/eco_paths.tcl > $(FLOW_BUILD)/eco_paths_11.log 2>&1
+	paste -d' ' $(FLOW_BUILD)/eco_paths/release-1.0.txt $(FLOW_BUILD)/eco_paths/release-1.1.txt
 
 OWN_CHECKS := check-outline check-outline-bad check-final check-final-bad check-scan check-scan-bad check-reset-x check-reset-x-bad check-views \
 	check-abstract check-abstract-bad
