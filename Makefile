@@ -96,7 +96,9 @@ own-checks: $(OWN_CHECKS)
 # either fails
 SIGNOFF_COMMAND ?= signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
 
-signoff: final views
+# the sign-off run's equivalence and size checks read the synthesized netlist of the current RTL,
+# which no layout stage of a metal-only change needs
+signoff: synth final views
 	$(MAKE) signoff-run
 
 signoff-run:
