@@ -191,12 +191,13 @@ router reached none in its sixth optimization pass, hence the limit of 20 and th
 Metal-only change
 -----------------
 
-Once the layout has been released, a change of function is made as an ECO in the metal layers alone.
-The frozen design's RTL and scripts stay as they are, so that ``make`` still rebuilds the released
-database. The change is a script that works on that database, any change to the RTL or the bench is a
-patch in ``eco/`` that ``make`` applies to a copy, and the ECO has its own sign-off configuration with
-the same limits, a ``[frozen]`` table and its own targets. No metal-only change has been made on this
-block so far.
+After release, a change of function is made in the metal layers alone. Release 1.1 (STATUS[6] and the
+revision in INFO, Gimpo-RAKE interface, Register map) is the first such change. It starts from release
+1.0's final database, which ``make`` rebuilds from the files of the release commit 8412d79 in a folder
+of its own (``build/release-1.0``) and compares with the digests of run r12 before anything uses it.
+The RTL, bench and model of 1.1 are those of the current tree, so 1.0 is kept by its commit rather
+than by a patch applied to a copy. The change has its own sign-off configuration, the project's, with
+the same locked limits and a ``[frozen]`` table.
 
 Spare cells
 ~~~~~~~~~~~
@@ -224,36 +225,95 @@ and tie net that it reconnects.
 Making the change
 ~~~~~~~~~~~~~~~~~
 
-1. The patched RTL is synthesized in a copy of the build. No tool computes the functional patch, so
-   the fan-in cones of the registers that change are compared between the new and the released
-   netlist, and the gates that differ make up the patch.
-2. Each new gate is mapped onto spares near the logic that it joins, as inverters, two-input NAND
-   and NOR gates and reset flip-flops. A long new net gets two spare inverters in series, since the
-   groups hold no buffer. A change that needs a cell that no spare within reach provides, a diode or
-   a larger cell cannot be made in the metal layers.
-3. In the released routed database, each used spare and the tie net of its group lose the
-   do-not-touch mark. The spare's inputs are then taken off the tie net and connected to the patch's
-   nets, and its output to its loads. The unused spares of the group stay on the tie net. Gates that
-   the patch makes dead stay in place, and an input that loses its driver is tied to a tie cell,
-   since a floating input would draw current. The hand-off script leaves every instance named
-   ``spare_*`` out of the netlist for simulation and timing, so it must be made to keep the used
-   spares before the views of a change are written.
-4. No cell is added, removed, moved or resized and the fill cells stay, so there is no legalization
-   and no repair by the resizer. Every net whose pins changed loses its wires, and incremental global
-   and detailed routing route those nets on Metal2 to TopMetal1. An antenna violation on a new net is
-   mended by routing, since a new diode would change the base layers.
-5. The final stage runs as for the release: the netlists, DEF and database are written, the layout is
-   extracted at both corners, the GDS is streamed again, and the hand-off views are written.
+1. The changed RTL is synthesized by the flow's synthesis stage, and that netlist is the one that
+   equivalence compares against. No tool computes the functional patch, so the fan-in cones of the
+   registers that change are read in the released netlist, and the patch is written by hand from
+   nets that exist there. ``signoff``'s equiv check on the patched database is its proof.
+2. Each new gate is mapped onto a spare near the logic that it joins, as an inverter, a two-input NAND
+   or NOR gate or the reset flip-flop. A change that needs a cell that no spare within reach provides,
+   a diode or a larger cell cannot be made in the metal layers. A late signal should pass as few
+   spare gates and long wires as possible, and a gate put in series with it is better moved to an
+   early input of the same function (see below).
+3. The patch file ``eco/release-1.1/patch.txt`` lists each spare used with its function and nets, and
+   each released input pin that moves to a new net. Stage ``15_metal_patch`` (``flow/metal_patch.tcl``)
+   applies it. It checks that every spare is on its group's tie net before the change and off it
+   afterwards, that every net has one driver and a load, clears the do-not-touch mark of the cells
+   and tie nets that it reconnects, and writes the list of changed nets with the layers of their
+   released wires. No cell is added, removed, moved or resized, and the fill stays.
+4. Stage ``16_metal_route`` (``flow/metal_route.tcl``) routes the changed nets alone. It stops if a
+   changed net has a released wire above Metal3, since rerouting it would change a held mask. A
+   scratch session reads the patched DEF and turns every other signal net into a special net whose
+   wires, vias and patches are fixed shapes of type core wiring, so that the router keeps them as
+   they are. Global routing, antenna repair by jumpers only and 20 iterations of detailed routing
+   then route the changed nets on Metal1 to Metal3. The new wires are encoded into the patched
+   database, which keeps everything else, do-not-touch marks included. A check session fails the
+   stage on a router or antenna violation, a changed net in more than one piece or with a shape above
+   Via2, a design-rule fault around a changed net, or any other net whose DEF entry differs from the
+   start. Metal1 must be open to the change, because a spare's output pin can lie under a held
+   Metal2 wire.
+5. The final stage starts from ``16_metal_route`` and runs as for the release: the netlists, DEF and
+   database are written, the layout is extracted at both corners and the GDS is streamed again. The
+   hand-off netlist without physical-only cells keeps the spares in use and leaves the others out.
+
+Release 1.1
+~~~~~~~~~~~
+
+The patch uses 22 spares of five groups and moves four released pins, and 39 nets change (run r13,
+``15_metal_patch.log``). Every one of those nets was routed on Metal1 to Metal3 in release 1.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Spares
+     - Logic
+   * - Handoff
+     - group 1_5: two inverters, one NAND2, two NOR2; group 2_4: one NOR2
+     - ``serving`` XNOR ``owner``, then NOR with ``_30899_``, the low-active select of ``serving`` for
+       the ``owner`` register. ``owner`` is read once, through an inverter
+   * - Activation completed register
+     - group 1_4: two NOR2, the flip-flop
+     - next state NOR(ACT_CTRL accepted, NOR(handoff, bit)), reset by the core reset buffer of the
+       sequencer's ``serving`` register (``net15207``)
+   * - Scan multiplexer
+     - group 1_4: two NAND2, one inverter; group 2_4: one NAND2
+     - NAND form. The register sits between ``u_timing_1.cqi_clear_kept[1]`` and ``[0]`` on chain 1,
+       and its scan enable comes from two buffers of the enable with four loads each
+   * - Local read enable
+     - group 1_3: two inverters
+     - read once from ``net15572``, which drives eight loads, and copied back for the B2 input of bit
+       8's read gate ``_73310_``
+   * - STATUS[6]
+     - group 1_3: one NAND2, two NOR2; group 2_3: one inverter
+     - the clear input C1 of bit 6's read gate ``_73452_`` gets the term STATUS read locally and the
+       register set
+   * - INFO[8]
+     - group 2_3: two NAND2, one inverter
+     - the clear input C1 of bit 8's read gate ``_73310_`` gets the term INFO read locally
+
+The first patch put the INFO gates in series with the read data of bit 8, which arrives late and
+crosses the block from the west. The read gate then drove a 200 um wire to the spares, and the flow's
+timing read -0.972 ns at the slow corner. The read gate's output is the read data ANDed with the
+inverse of its clear input, so forcing the bit through the clear input gives the same function from
+early signals, and the late path keeps its released wires. STATUS[6] was moved the same way, since
+its read data is also late (+0.04 ns in series). The register's next state was brought into one
+group, because the accepted ACT_CTRL write arrives at 8.55 ns. The second patch then failed
+sign-off's electrical check on fanout: three released nets that already drove eight loads (the
+library's limit) had been given one or two more. Each such signal is now read once through a spare
+inverter, or taken from another buffer of the same signal with fewer loads.
 
 Checks of the change
 ~~~~~~~~~~~~~~~~~~~~
 
-The ECO's sign-off configuration names the released final database in its ``[frozen]`` table and keeps
-the base layers (the same cells in the same places, fill included), the pins, the pin order and the
-outline. Its layers list holds only the metal and via layers, Metal1 to TopMetal1 and Via1 to TopVia1,
-and the used spares are listed as exceptions with the reason. The synthesized netlist that equivalence
-compares against is the netlist of the patched RTL. The ECO then passes the same checks as the block,
-timing at every corner and mode on its own extraction, DRC and LVS included.
+The ``[frozen]`` table names the rebuilt release 1.0 database and keeps the ports, the base layers
+(the same cells in the same places, fill included), the clock tree, the pins, the pin order and the
+outline, and its layers list holds Via3 to TopMetal2, which the change must leave as they were. The
+spares in use keep their masters and places, so they change nothing that the table keeps, and the
+check refuses ``except`` entries that match no change; the table lists none and names the spares in
+its reason. The ECO then passes the same checks as the block, timing at every corner and mode on its
+own extraction, DRC and LVS included. ``make mask-diff`` compares every layer of the new stream with
+release 1.0's, and ``make eco-paths`` gives the setup and hold slack through each changed net on both
+layouts.
 
 For chip integration a metal-only change keeps the outline, the pins and the abstract LEF as they
 were. The chip receives a new GDS, netlists, Liberty models and SPEF, and repeats its own LVS, DRC and

@@ -664,8 +664,10 @@ clock tree stage had to move their clock pins onto its own nets. A metal-only ch
 on the cells and tie nets that it uses before it can reconnect them. How it uses them is described in
 the Gimpo-RAKE ECO description (Metal-only change).
 
-The spare cells are in the layout, the DEF and the netlist with physical-only cells, and are left out
-of the netlist for simulation and timing.
+The spare cells are in the layout, the DEF and the netlist with physical-only cells. Release 1.1 uses
+22 of them, in groups 1_3, 1_4, 1_5, 2_3 and 2_4 (`Release 1.1`_). Those stay in the netlist for
+simulation and timing, and the unused spare and tie cells are left out of it. 37 groups are
+untouched, and the five groups in use keep 13 unused gates and flip-flops between them.
 
 Hand-off views
 --------------
@@ -696,7 +698,8 @@ SDC of each mode times as the original, within 4.4 ps of port slack with one cor
        cells included, for the chip's LVS.
    * - Netlist without physical-only cells
      - The netlist for simulation and timing. It leaves out the filler cells, the antenna diodes (152 in
-       r09) and the 336 spare cells with their tie nets. The tie cells of the logic stay.
+       r09) and the unused spare cells with their tie cells and nets (314 in release 1.1, every one of
+       the 336 in release 1.0). The spares in use and the tie cells of the logic stay.
    * - Liberty, slow and fast
      - A timing model of the block's ports in the functional mode, written from the extracted layout
        at the slow corner (1.08 V, 125 C, maximum RC) and at the fast corner (1.32 V, -40 C, minimum
@@ -735,35 +738,72 @@ SDC of each mode times as the original, within 4.4 ps of port slack with one cor
 The Liberty models hold only the paths that cross the ports. Paths inside the block are not seen by
 chip timing on these models.
 
+Release 1.1
+-----------
+
+Release 1.1 adds STATUS[6], activation completed, and reads revision 1 in INFO[11:8] (Gimpo-RAKE
+interface, Register map). It is a metal-only change of release 1.0: 22 spare cells are reconnected and
+39 nets routed again on Metal1 to Metal3 with Via1 and Via2, and nothing else of the layout moves
+(Gimpo-RAKE ECO on the routed database, Metal-only change). A comparison of every layer of the two
+streams finds differences on Metal1, Via1, Metal2, Via2 and Metal3 alone (``make mask-diff``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1 against 1.0
+   * - Masks
+     - new Metal1, Via1, Metal2, Via2 and Metal3. Every base layer, Via3, Metal4, Via4, Metal5,
+       TopVia1, TopMetal1 and TopMetal2 stay, and so do the memories
+   * - Outline, pins, pin order, abstract LEF
+     - unchanged. The chip keeps the 1.0 abstract and pin order, which ``check-abstract`` holds equal
+       byte for byte
+   * - GDS
+     - replaced
+   * - Netlists with and without physical-only cells
+     - replaced. The netlist without physical-only cells now holds the 22 spares in use
+   * - Liberty, SPEF
+     - replaced. No cell on a path that crosses a port changed, and the Liberty values of 1.1 lie
+       within 0.9 ps (slow) and 0.3 ps (fast) of 1.0's, from the new extraction around the changed
+       wires (development build of the r13 commit against the release 1.0 rebuild)
+   * - SDC
+     - unchanged, equal byte for byte to 1.0's
+   * - Scan
+     - the new register is on core chain 1, which grows by one flip-flop. Its multiplexer is made of
+       spare gates, so the register is not a scan cell. ATPG models of the chain must include it
+
+The chip repeats its LVS, DRC and timing with the new views. Its base-layer masks do not change.
+
 What sign-off checked
 ---------------------
 
-Sign-off of the release is the ``signoff run`` of r12, run by ``make signoff`` on the final files of
-r12, in both modes at the slow, typical and fast corners, with parasitics that it extracted itself
-and 5% on-chip variation. It printed ``SIGNOFF PASS gimpo_rake: 29 passed; not applicable: lock,
-frozen, rebuilt, levels, faults`` (``lock`` has nothing to compare in a clean checkout without the
-locked limits file beside it). ``signoff run --release`` on the same files, from the project's
-checkout, printed SIGNOFF PASS with 30 checks passed, ``lock`` among them (runs/r12_release.rst). Its
-figures equal r10's, which are given below.
+Sign-off of release 1.1 is the ``signoff run`` of r13, run by ``make signoff`` on the final files of
+r13, in both modes at the slow, typical and fast corners, with parasitics that it extracted itself
+and 5% on-chip variation. It printed ``SIGNOFF PASS gimpo_rake: 30 passed; not applicable: lock, rebuilt, levels, faults``, and ``signoff run --release`` on the same files,
+from the project's checkout, printed ``SIGNOFF PASS gimpo_rake: 31 passed; not applicable: rebuilt, levels, faults``, with ``lock`` and ``frozen`` passing (590 DRC rules there, the tool leaving the kit's extra rules out of a release of over 10,000 cells; runs/r13_release_signoff.txt) (runs/r13_release_1_1.rst). Release 1.0's sign-off,
+run r12, is in runs/r12_release.rst; its figures differ from these by a few picoseconds at most.
 
 .. list-table::
    :header-rows: 1
 
    * - Group
-     - Result (r12, equal to r10)
+     - Result (r13)
    * - Bench on the RTL, coverage, mutants
-     - pass (twelve runs, 99.6% of lines, 98.8% of branches, 28 of 30 and 18 of 20 mutants)
+     - pass (twelve runs, 99.6% of lines, 98.9% of branches, 29 of 30 and 19 of 20 mutants)
    * - Gate-level simulation, synthesized and final netlists
      - pass (24 runs, from three random starts and from all ones)
-   * - Equivalence of the final and synthesized netlists
+   * - Equivalence of the final netlist and the 1.1 synthesis
      - pass
    * - Final netlist against the RTL
-     - pass (every output and macro input, 10,922 of 11,055 registers proved, the other 133 compare
+     - pass (every output and macro input, 10,925 of 11,056 registers proved, the other compare
        points with no difference in 64 random runs of 20,000 cycles)
    * - Structure, size
-     - pass (46,679 logic cells)
+     - pass (46,745 logic cells)
    * - Crossings
      - pass (57)
+   * - Frozen against release 1.0
+     - pass (0 cells added, removed, resized or moved, 39 nets rerouted, base layers, pins, pin order,
+       outline, clock tree and Via3 to TopMetal2 unchanged)
    * - Setup and hold
      - pass in both modes at every corner. Setup at the slow corner +0.054 ns, ``acc_loop`` +0.869 ns
        (flow), hold at the fast corner +0.065 ns
@@ -774,12 +814,11 @@ figures equal r10's, which are given below.
    * - Placement, macros, grid, routing, antenna
      - pass (0 router violations)
    * - Power and static IR drop
-     - pass (103.2 mW, 0.23% on VDD and 0.22% on VSS)
+     - pass (103.2 mW, 0.23% on VDD)
    * - LVS
      - pass (170,269 instances, 62,878 nets, 133 ports)
    * - DRC, the kit's main and extra rules
-     - pass, 0 errors in 862 rules (the release run ran the 590 main rules only, the tool leaving the
-       extra rules out for a release of over 10,000 cells; 0 errors)
+     - pass, 0 errors in 862 rules
    * - Record
      - pass, 17 of 17 figures within their tolerance of runs/signoff.csv
 
@@ -797,21 +836,12 @@ Sign-off left the following out:
 Open items
 ----------
 
-Every row of the pending list is given below with its figure.
+The pending list is empty. The locked cell limit (62,000) is a ceiling, not the planned size, which
+the Gimpo-RAKE specification (Size) gives from measurement. Two weaknesses matter at the chip. A
+CQI_THR write while a CQI report is counted out changes that report's thresholds (Gimpo-RAKE
+interface, Concurrent requests), in both releases. The new register of release 1.1 is on scan chain 1
+through a multiplexer of spare gates and is not a scan cell, so the chip's ATPG model must include it.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - Figure
-     - Effect at the chip
-   * - Planned size in the limits
-     - 62,000 cells against the requirements' 31,000. 39,972 cells at the first synthesis (run r00),
-       46,679 logic cells in r10
-     - none
-
-The slew and capacitance misses of r09 (13 and 15 pins inside the block, none at a port) are gone in
-r10: two electrical rounds after the ECO's timing rounds mend every miss read from the extracted
-layout (see the Gimpo-RAKE ECO description, Electrical rounds). The block is signed off by run r12,
-``make signoff`` from an empty build folder at one commit, which printed SIGNOFF PASS; release 1.0 is
-made of its files.
+Release 1.1 is made of the files of run r13, ``make signoff`` from an empty build folder, which
+rebuilt release 1.0 and applied the change in two invocations at commits with the same flow inputs
+(runs/r13_release_1_1.rst). A single pass at one commit has not been run for release 1.1.

@@ -204,8 +204,22 @@ flip-flops in, 5% derates and 0.22 ns setup uncertainty.
      - 0 (router); sign-off DRC pass
      - 1,327,678 (final stage)
      - r12_release.rst
+   * - r13
+     - fbf62df (release 1.1)
+     - release 1.1: ``make signoff`` at commit 7cf9378 from an empty build folder: release 1.0
+       rebuilt from 8412d79 (18 of 18 digests equal), the metal-only patch (22 spares, 39 nets on
+       Metal1 to Metal3), final stage, views; sign-off ERROR in size and equiv (no 1.1 synthesis
+       built), then ``make signoff`` at 8b7155a in the same folder: SIGNOFF PASS, 30 passed, own checks pass
+     - +0.054 (sign-off)
+     - 0 (sign-off)
+     - +0.869 (own SPEF)
+     - +0.065 (sign-off)
+     - 0
+     - 0 (router); sign-off DRC pass
+     - 1,327,678 (sign-off)
+     - r13_release_1_1.rst
 
-The picture ``layout_placed.png`` is of r09 and ``layout_routed.png`` of r10 (r12's GDS gives the same picture byte for byte); r10 placed the same
+The picture ``layout_change.png`` is of r13 (the changed shapes in red, from ``make mask-diff``), ``layout_placed.png`` of r09 and ``layout_routed.png`` of r10 (r12's GDS gives the same picture byte for byte); r10 placed the same
 cells as r09 but for the 26 buffers of its electrical rounds. Flip-flops are coloured by unit (blue cell 0
 fingers, teal cell 1 fingers, red accumulator file, orange pilot unit, purple combiners, green
 sequencer, brown register file and ring node, yellow sample buffer and timing, dark grey memory pin

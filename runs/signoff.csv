@@ -9,8 +9,8 @@ gimpo_rake,exceptions,18
 gimpo_rake,hold_slack_ns,0.064617
 gimpo_rake,max_delays_ns,47.234
 gimpo_rake,period_ns,7.234
-gimpo_rake,power_mw,103.154
+gimpo_rake,power_mw,103.155
 gimpo_rake,setup_slack_ns,0.053628
-gimpo_rake,synth_cells,49127
-gimpo_rake,timed_endpoints,65256
-gimpo_rake,wire_length_um,4.56344e+06
+gimpo_rake,synth_cells,49186
+gimpo_rake,timed_endpoints,65260
+gimpo_rake,wire_length_um,4.56803e+06

@@ -5,7 +5,8 @@ It demodulates the serving cell and the target cell of a change at once (three f
 accumulator file, a pilot unit, two maximal-ratio combiners and a handover sequencer) and hands the
 serving cell's HS-SCCH and HS-PDSCH symbols, HARQ status, TPC and CQI to the decoder chain. It is one
 flat hard macro on IHP SG13G2 with seven SRAM macros, built for 138.24 MHz (7.234 ns) at the slow
-corner with on-chip variation.
+corner with on-chip variation. Release 1.1 is the current one: release 1.0's layout with a status bit
+and a revision field added in the metal layers alone.
 
 ![Routed design](runs/layout_routed.png)
 
@@ -20,97 +21,139 @@ The behaviour is defined in [doc/specification.rst](doc/specification.rst), the 
 [doc/interface.rst](doc/interface.rst), the findings of the reviews in
 [doc/design_review.rst](doc/design_review.rst), what chip integration needs in
 [doc/integration.rst](doc/integration.rst) and the ECO stages in [doc/eco.rst](doc/eco.rst).
+[runs/layout_change.png](runs/layout_change.png) shows release 1.1's changed shapes in red over the
+lower metals, in the window of the five spare groups that it uses (run r13).
 
 ## Targets and results
 
-Every figure below is from run r12, the release run, unless the row names another run: `make signoff
-THREADS=8 SIGNOFF_JOBS=14` in a clean checkout of commit 430ab46 with an empty build folder, in one
-pass (2 h 12 min), followed by `signoff run signoff/gimpo_rake.toml --release` on its files
-(runs/r12_release.rst). Its sign-off figures, worst paths and layout picture equal those of r10 and
-r11, whose databases were equal byte for byte; r12's own files could not be compared by `cmp`, since
-the earlier build folders were lost between sessions, so runs/r12_digests.txt keeps their digests.
-Flow figures name their report; "sign-off" is r12's `signoff run`.
+Every figure below is from run r13, the closing run of release 1.1, unless the row names another run:
+`make signoff THREADS=8 SIGNOFF_JOBS=14` in a clean checkout with an empty build folder, which rebuilt
+release 1.0, applied the metal-only change and signed it off, in two invocations at commits with
+the same flow inputs (runs/r13_release_1_1.rst, and Release 1.1 below). Release 1.0's own figures, from run r12, are in runs/r12_release.rst; the
+change moved none of the figures below by more than a few picoseconds. Flow figures name their report;
+"sign-off" is r13's `signoff run`.
 
 | Target | Limit | Measured | Run, report |
 |---|---|---|---|
-| Bench, all twelve runs | pass | pass; 512 symbol cycles | r12, sign-off |
-| Gate-level simulation, synthesized and final netlists | pass | 24 of 24 runs pass (three random starts and all ones each) | r12, sign-off |
-| Throughput (symbol_cycles) | at most 576 cycles | 512 | r12, sign-off |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 | r12, sign-off |
-| Line and branch coverage | 90% | 99.6% lines, 98.8% branches | r12, sign-off |
+| Bench, all twelve runs | pass | pass, with STATUS[6] checked through the ring in every cell-change run and the INFO revision at start-up; 512 symbol cycles | r13, sign-off |
+| Gate-level simulation, synthesized and final netlists | pass | 24 of 24 runs pass (three random starts and all ones each) | r13, sign-off |
+| Throughput (symbol_cycles) | at most 576 cycles | 512 | r13, sign-off |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | r13, sign-off |
+| Line and branch coverage | 90% | 99.6% lines, 98.9% branches | r13, sign-off |
 | Cells at first synthesis (FINGERS = 3) | nearest 31,000 | 39,972 | runs/synthesis.rst, 74ff6eb |
-| Cells now (flow synthesis) | | 49,134 standard cells (46,679 logic cells by sign-off's count, 11,133 flip-flops) besides the seven macros; 62,608 placed after the tree, repair, ECO, spare cells and diodes | r09 and r12, 1_synth.rpt; r12, final.rpt and sign-off |
+| Cells now (flow synthesis) | planned 46,679 logic cells (Gimpo-RAKE specification, Size) | 49,186 standard cells (46,745 logic cells by sign-off's count, 11,134 flip-flops) in the 1.1 synthesis; the layout is release 1.0's, 62,608 placed cells with the 22 spares now in use | r13, sign-off |
 | Outline | the frozen die, 2,247.84 x 1,498.56 um | the frozen die; 53.94% starting utilization on it (r09), 60.56% after routing (flow, core less keep-out), 57.6% of the whole core (sign-off) | r12, check-outline, final.rpt, sign-off |
-| Setup at the slow corner | met | +0.054 ns in functional mode, +23.697 ns in shift mode | r12, sign-off |
-| Setup at the typical and fast corners | met | +2.007 ns and +2.443 ns | r12, sign-off |
-| Hold, functional mode | met | +0.232 ns slow, +0.147 ns typical, +0.065 ns fast | r12, sign-off |
-| Hold, shift mode | met | +0.263 ns slow, +0.147 ns typical, +0.065 ns fast | r12, sign-off |
-| acc_loop slack | positive at both corners | +0.869 ns slow, +4.711 ns fast on the flow's extracted SPEF | r12, final.rpt, check-final |
-| Clock skew and insertion | | core clock 0.556 ns skew and 2.684 ns mean arrival at the slow corner (sign-off); 0.584 ns over 11,085 registers in the flow's own extraction | r12, sign-off, check_final.log |
+| Setup at the slow corner | met | +0.054 ns in functional mode, +23.679 ns in shift mode | r13, sign-off |
+| Setup at the typical and fast corners | met | +2.007 ns and +2.443 ns | r13, sign-off |
+| Hold, functional mode | met | +0.232 ns slow, +0.147 ns typical, +0.065 ns fast | r13, sign-off |
+| Hold, shift mode | met | +0.263 ns slow, +0.147 ns typical, +0.065 ns fast | r13, sign-off |
+| acc_loop slack | positive at both corners | +0.869 ns slow, +4.711 ns fast on the flow's extracted SPEF | r13, final.rpt, check-final |
+| Clock skew and insertion | | core clock 0.556 ns skew and 2.684 ns mean arrival at the slow corner (sign-off) | r13, sign-off |
 | Macro clock lead | about 0.8 ns | 0.890 to 0.944 ns at the slow corner (extracted) | r12, check_final.log |
-| Global route overflow | none | none on any layer (r09's map: runs/r09_congestion.txt) | r12, 9_global_route.log |
-| Detailed routing, routing check | no violation | 0 router violations after routing and after every ECO round; routing check pass | r12, sign-off |
-| Antenna | none | pass | r12, sign-off |
-| Electrical | within Liberty and SDC limits | pass at every corner in both modes: no slew, capacitance or fanout miss (r09: 13 slew and 15 capacitance misses) | r12, sign-off |
-| Power on the workload, IR drop | 3% per rail | 103.2 mW (53.1 mW of it in the clock); 0.23% (2.8 mV) on VDD and 0.22% on VSS from the feed points | r12, sign-off |
-| Structure, equiv, rtl, crossings, size | pass | pass (rtl: 10,922 of 11,055 registers proved, the rest on random runs; 57 crossings) | r12, sign-off |
-| Placement, macros, grid, routing, SDC, corners, parasitics, clocks, constrained, exceptions, goals | pass | pass | r12, sign-off |
-| LVS | clean | pass: 170,269 instances, 62,878 nets, 133 ports (the kit's memories as black boxes) | r12, sign-off |
-| DRC | clean | pass: 0 errors in the kit's 862 rules (2,096 s in a run of 14 jobs); the memories are black boxes and density is not checked, as the tool notes. The release run ran 590 of them (the tool leaves the extra rules out of a release of over 10,000 cells): 0 errors | r12, sign-off and release run |
-| Record | main figures within 2% of runs/signoff.csv | pass, 17 of 17 (runs/signoff.csv recorded from r10 and again from r11, unchanged) | r12, sign-off |
-| Scan shift, four-state reset, outline, views | pass | pass: check-scan (9 chains, 11,133 flip-flops), check-reset-x, check-outline and check-outline-bad, check-final, check-views with its four -bad targets | `make own-checks` in `make signoff`, r12 |
+| Global route overflow | none | none, in release 1.0's global route and in the change's | r13, 9_global_route.log of release 1.0, 16_metal_route_route.log |
+| Detailed routing, routing check | no violation | 0 router violations; routing check pass | r13, sign-off |
+| Antenna | none | pass | r13, sign-off |
+| Electrical | within Liberty and SDC limits | pass at every corner in both modes, fanout included (the second patch had three nets at 9 and 10 loads) | r13, sign-off |
+| Power on the workload, IR drop | 3% per rail | 103.2 mW (53.1 mW of it in the clock); 0.23% (2.8 mV) on VDD | r13, sign-off |
+| Structure, equiv, rtl, crossings, size | pass | pass (equiv against the 1.1 synthesis; rtl: 10,925 of 11,056 registers proved, the rest on random runs; 57 crossings) | r13, sign-off |
+| Placement, macros, grid, routing, SDC, corners, parasitics, clocks, constrained, exceptions, goals | pass | pass | r13, sign-off |
+| LVS | clean | pass: 170,269 instances, 62,878 nets, 133 ports (the kit's memories as black boxes) | r13, sign-off |
+| DRC | clean | pass: 0 errors in the kit's 862 rules; the memories are black boxes and density is not checked, as the tool notes | r13, sign-off |
+| Frozen (metal-only change) | base layers, pins, pin order, outline, clock tree, ports and Via3 to TopMetal2 as in release 1.0 | 0 cells added, removed, resized or moved, 39 nets rerouted, 0 changes in every kept item and layer | r13, sign-off |
+| Record | main figures within 2% of runs/signoff.csv | pass, 17 of 17 | r13, sign-off |
+| Scan shift, four-state reset, outline, views, abstract | pass | pass: check-scan (9 chains, 11,134 flip-flops, chain 1 through the new register), check-reset-x, check-outline, check-final, check-views, check-abstract, each with its -bad target | `make own-checks` in `make signoff`, r13 |
 
-r12's sign-off run printed `SIGNOFF PASS gimpo_rake: 29 passed; not applicable: lock, frozen,
-rebuilt, levels, faults` (`lock` has nothing to compare in a clean checkout without the locked limits
-file beside it), and the own checks all passed (runs/r12_signoff.txt). The release run, from the
-project's checkout on r12's files, printed `SIGNOFF PASS gimpo_rake: 30 passed; not applicable:
-frozen, rebuilt, levels, faults`, with `lock` passing. `frozen`, `rebuilt`, `levels` and `faults`
-have nothing to judge in this block.
+r13's sign-off run printed `SIGNOFF PASS gimpo_rake: 30 passed; not applicable: lock, rebuilt, levels, faults` (`lock` has nothing to compare in a clean checkout without
+the locked limits file beside it), and the own checks all passed (runs/r13_signoff.txt). The release
+run, from the project's checkout on r13's files, printed `SIGNOFF PASS gimpo_rake: 31 passed; not applicable: rebuilt, levels, faults`, with `lock` and `frozen` passing (590 DRC rules there, the tool leaving the kit's extra rules out of a release of over 10,000 cells; runs/r13_release_signoff.txt). `rebuilt`, `levels` and
+`faults` have nothing to judge in this block.
 
 ## Release 1.0
 
 | | |
 |---|---|
-| Commit | the commit tagged `v1.0`; its flow inputs (RTL, constraints, synthesis and flow scripts, flow/flow.mk, sign-off configuration) are those of commit 430ab46, from which run r12 was built; later commits change only README.md, doc/ and runs/ |
+| Commit | 8412d79 (tagged `v1.0` in the project's repository; a fresh clone of main holds the commit but not the tag); its flow inputs (RTL, constraints, synthesis and flow scripts, flow/flow.mk, sign-off configuration) are those of commit 430ab46, from which run r12 was built; later commits change only README.md, doc/ and runs/ |
 | Run | r12, `make signoff THREADS=8 SIGNOFF_JOBS=14` from an empty build folder, 2026-12-22 |
 | Verdict | `make signoff`: SIGNOFF PASS, 29 passed; own checks all passed. `signoff run signoff/gimpo_rake.toml --release`: SIGNOFF PASS, 30 passed |
 | Views | build/flow/views: GDS, abstract LEF, netlists with and without physical-only cells, Liberty and SPEF at the slow and fast corners, SDC for each mode, pin order (Gimpo-RAKE integration notes, Hand-off views) |
 
-To reproduce: in a clean checkout of `v1.0`, with `build/` empty, `make signoff THREADS=8
+To reproduce: in a clean checkout of 8412d79, with `build/` empty, `make signoff THREADS=8
 SIGNOFF_JOBS=14`, then `signoff run signoff/gimpo_rake.toml --release --out build/signoff/release`.
-At eight threads the flow has repeated byte for byte (r11 against r09 and r10); runs/r12_digests.txt
-gives the digests of r12's databases and views to compare against.
+At eight threads the flow has repeated byte for byte (r11 against r09 and r10, r13's rebuild against
+r12); runs/r12_digests.txt gives the digests of r12's databases and views, and `make release-1.0`
+rebuilds them from this tree.
+
+## Release 1.1
+
+Release 1.1 adds STATUS[6], activation completed, and the revision field INFO[11:8] = 1 (Gimpo-RAKE
+interface, Register map) as a metal-only change of release 1.0. Its base layers are release 1.0's:
+22 spare cells are reconnected and 39 nets routed again on Metal1 to Metal3, and every other wire,
+Via3 and every layer above it are unchanged (Gimpo-RAKE ECO on the routed database, Metal-only
+change; runs/r13_release_1_1.rst).
+
+| | |
+|---|---|
+| Commit | 8b7155a, whose flow inputs are those of r13; later commits change only README.md, doc/ and runs/ |
+| Run | r13: `make signoff THREADS=8 SIGNOFF_JOBS=14` at commit 7cf9378 from an empty build folder, 2026-12-22 22:04 to 23:48, rebuilt release 1.0 from commit 8412d79 (18 of 18 undated digests of r12 equal), applied the patch, routed the changed nets and wrote the final database and views. Its sign-off run then ended `size` and `equiv` in ERROR, since the target did not build the 1.1 synthesis that they read; the target was fixed (8b7155a, Makefile only) and `make signoff` at 8b7155a in the same build folder built that netlist, reused every other stage (their input digests unchanged) and ran the own checks and the sign-off |
+| Verdict | `make signoff`: SIGNOFF PASS, 30 passed; own checks all passed. `signoff run signoff/gimpo_rake.toml --release`: SIGNOFF PASS, 31 passed, `lock` and `frozen` among them |
+| Frozen | 0 cells added, removed, resized or moved; 39 nets rerouted; ports, base layers, clock tree, pins, pin order and outline unchanged; Via3 to TopMetal2 unchanged (sign-off `frozen`) |
+| Masks that change | Metal1, Via1, Metal2, Via2, Metal3 (`make mask-diff`, runs/r13_mask_diff.txt) |
+| Views | new GDS, netlists, Liberty and SPEF; abstract LEF, pin order and SDC equal to release 1.0's (check-abstract) |
+
+To reproduce: in a clean clone of main (the repository's history must hold commit 8412d79), with
+`build/` empty, `make signoff THREADS=8 SIGNOFF_JOBS=14`, then `signoff run signoff/gimpo_rake.toml
+--release --out build/signoff/release`. That single pass at one commit has not been run: r13 needed
+the second invocation described above, and a run from an empty folder takes 2 h 15 min.
 
 ## What is closed and what is open
 
-Closed: every target in the table above, by `signoff` and the own checks, on one commit's files from
-an empty build folder.
+Closed: every target in the table above, by `signoff` and the own checks, for release 1.1 on r13's
+files. Release 1.0 was signed off by a single pass at one commit from an empty build folder (r12);
+release 1.1's run r13 started from an empty build folder but needed a second invocation at a commit
+with the same flow inputs, and that single pass is still to be run. Also closed since release 1.0: `make
+signoff` fails when an own check fails (shown with a damaged case file: sign-off passing, `own checks:
+some failed`, make exit 2); the ECO's timing rounds fail on violations that their routing leaves (shown
+with 396 violations at one router iteration); the two mutants once described as untestable are caught
+by the bench's check on when a register access is answered; the hand-off netlist keeps the spares in
+use; the planned size is stated in the specification from measurement, and the pending list is empty.
 
 Open:
 
-- `limits_cells` in signoff/pending: the locked limits plan 62,000 cells, twice the requirements'
-  31,000, so the size check allows up to 93,000 synthesized cells. The block has 46,679 logic cells
-  by sign-off's count (39,972 at the first synthesis, runs/synthesis.rst). It is the only row of
-  the pending list; no `signoff` result has been found wrong, so no row is a `tool:` row.
-- The ECO's timing rounds (flow/eco.tcl) do not fail on violations that the router leaves after
-  their incremental routing, as the electrical rounds do; the router's reports of r12 list none after
-  any round, and the routing check of `signoff` passes.
+- A single `make signoff` pass at one commit from an empty build folder for release 1.1: r13 built
+  everything from an empty folder but its sign-off ran in a second invocation after the target's
+  fix, at a commit with the same flow inputs (Release 1.1 above).
+- CQI threshold writes (found while the bench's new check on register accesses was written): a CQI
+  report is counted out for about 540 cycles after its chip step, and the pilot unit's busy signal
+  does not cover that time, so a CQI_THR write in that window changes the thresholds of the report
+  being counted. Release 1.0 behaves the same. The interface now gives the outcome as free (Gimpo-RAKE
+  interface, Concurrent requests) and the bench leaves CQI records out of that check; an RTL fix
+  (the count held in the pilot unit's busy signal) is not part of the metal-only change.
+- The frozen table lists no `except` entries, although the change request asked for each used spare
+  there: the spares keep their masters and places, so they change nothing that `frozen` keeps, and
+  `signoff` fails an entry that matches no change ("frozen.except names that match no change").
+  The spares are named in the table's reason and in the patch file.
+- The new register is not a scan cell; it is on chain 1 through a multiplexer of spare gates, which
+  check-scan traces and shifts through. ATPG has not been run on the block.
 - A shallower clock trunk of two stages (Design review, CR-4: 0.31 ns less insertion on an earlier
   placement, before repair) is not in the flow; the core clock's mean arrival is 2.684 ns at the
   slow corner.
-- The netlist without physical-only cells leaves the spare cells out; a metal-only change that uses
-  spares has to keep the used ones in it (Gimpo-RAKE ECO on the routed database, Metal-only change).
 - Why the ECO's timing rounds' electrical repair left the slews and capacitances that the
   electrical rounds mend is read from its results, not traced in the repair code (Gimpo-RAKE ECO on
   the routed database, Electrical rounds).
+- The metal-only routing stage cannot change a net whose released wiring reaches Metal4 or above
+  (8.7% of the nets); a patch must tap such signals elsewhere, as release 1.1's does.
 
 ## RTL freeze
 
 The RTL is frozen at commit a457257 with FINGERS = 3: 48,312 cells after the flow's synthesis of the
 time (45,846 logic cells, 10,809 flip-flops), die 2,247.84 x 1,498.56 um at 53.1% starting
 utilization, core margin 10.08 um, keep-out 449.57 x 374.64 um in the north-west corner. The flow
-pins that outline. Later RTL changes need a reason from a report, a review finding or a failing test;
-none has been made. The synthesis changes since the freeze (state machines kept in their encoding,
+pins that outline. Later RTL changes need a reason from a report, a review finding or a failing test.
+One has been made since, for release 1.1: the change request for an activation-completed status bit
+(STATUS[6]) and a revision field (INFO[11:8] = 1), so that software can tell that an armed activation
+ended in a handoff and tell 1.1 silicon from 1.0. It adds one register in the handover sequencer and
+two read terms in the register file, and is made in the released layout as a metal-only change
+(Gimpo-RAKE ECO on the routed database, Metal-only change). The synthesis changes since the freeze (state machines kept in their encoding,
 equal registers kept apart, the accumulator loop mapped on its own) give 49,134 cells and 11,133
 flip-flops and a starting utilization of 53.94% on the frozen outline (run r09).
 
@@ -130,10 +173,11 @@ The requirements ask for a few checks that `signoff` does not make. They run on 
 
 | Check | Target | Fails on |
 |---|---|---|
-| Scan shift through every chain | `check-scan`, `check-scan-bad` | a chain that cannot be traced, has the wrong length or clock, or does not shift a pseudo-random pattern through in Icarus |
+| Scan shift through every chain | `check-scan`, `check-scan-bad` | a chain that cannot be traced, has the wrong length or clock, or does not shift a pseudo-random pattern through in Icarus; a flip-flop without scan passes only where its data input follows one net of the chain in shift mode |
 | Four-state reset | `check-reset-x`, `check-reset-x-bad` | any output unknown after both resets, from an all-unknown start in Icarus |
 | Accumulator loop at both corners, clock insertion and skew, macro clock lead | `check-final`, `check-final-bad` | negative acc_loop slack at either corner, a missing figure, or a macro clock lead outside 0.8 +/- 0.3 ns |
 | Outline, keep-out, macros, pins, scan chains and utilization | `check-outline`, `check-outline-bad` | any departure from the floorplan of the specification, a die or core other than the frozen ones |
+| Abstract and pin order of a metal-only change | `check-abstract`, `check-abstract-bad` | an abstract LEF or pin order that differs from release 1.0's |
 | Hand-off views | `check-views` (with `-bad` targets for the GDS, LEF, pin order and Liberty models) | a GDS that embeds the memories' layout, an abstract with an obstruction or pin in the keep-out or anything on TopMetal2, a pin order that differs from the abstract, a Liberty model whose port arcs differ from the flat block's timing by more than 5 ps, a hand-off SDC that sources a file or names a path of this machine or times differently from the original |
 
 The block is flat, so flat timing across a hierarchy, which the requirements name for partitioned
@@ -150,13 +194,16 @@ designs, has nothing to judge here.
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make mutants`, `make coverage` | the mutant and coverage checks of `signoff` |
 | `make synth`, `make floorplan`, `make place` | the flow, one script per stage, databases in build/flow |
-| `make cts`, `make route`, `make eco`, `make final` | clock tree and its repair, global and detailed routing, the two timing and two electrical rounds on the extracted routed database with their incremental routing and antenna rounds, and the final database, netlist, DEF, SPEF at both corners and GDS |
+| `make cts`, `make route`, `make eco` | clock tree and its repair, global and detailed routing, the two timing and two electrical rounds on the extracted routed database with their incremental routing and antenna rounds; release 1.0 was built so, and release 1.1 does not use them |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make early` | `signoff run --early` on the placed database |
 | `make feed-points` | regenerates signoff/feed_points.toml, the IR-drop feed points, from the power grid |
 | `make views` | the hand-off views in build/flow/views: GDS with the memories by reference, abstract LEF, netlists with and without physical-only cells, Liberty at the slow and fast corners, SPEF at both corners, SDC for each mode, pin order |
 | `make own-checks` | the project's own checks of the final layout and their failing demonstrations: outline and scan chains (`check-outline`), accumulator loop slack at both corners and clock arrivals (`check-final`), scan shift simulation through every chain (`check-scan`), four-state reset simulation in Icarus (`check-reset-x`), hand-off views (`check-views`) |
-| `make signoff` | rebuilds everything to the GDS and the views, then runs the project's own checks and every check of `signoff` (`SIGNOFF_JOBS` jobs) side by side; its status is the sign-off run's, and the own checks' log (`build/flow/own_checks.log`) ends with whether they all passed |
+| `make release-1.0` | rebuilds release 1.0's final database and views from the files of its commit 8412d79 in build/release-1.0, at eight threads, and fails unless they match run r12's digests (runs/r12_digests.txt) but for the dated GDS and SPEF; needs the repository's history |
+| `make final` | release 1.1: release 1.0 rebuilt, the patch applied to it (`15_metal_patch`), the changed nets routed on Metal1 to Metal3 (`16_metal_route`), then the final database, netlist, DEF, SPEF and GDS |
+| `make mask-diff`, `make eco-paths` | the layers of the stream that differ from release 1.0's, with a picture of the change, and the setup and hold slack through each changed net on both layouts |
+| `make signoff` | rebuilds everything to the GDS and the views, then runs the project's own checks and every check of `signoff` (`SIGNOFF_JOBS` jobs) side by side; it fails when either fails, and the own checks' log (`build/flow/own_checks.log`) ends with whether they all passed |
 
 Stages are rebuilt when the contents of their scripts, sources or flow settings (flow/flow.mk) change,
 not their dates, so a fresh checkout reuses a build folder whose inputs are the same.
@@ -175,4 +222,5 @@ not their dates, so a fresh checkout reuses a build folder whose inputs are the 
 | flow/ | Yosys and OpenROAD scripts, one per stage |
 | signoff/ | the sign-off configuration, the locked limits and the pending list |
 | doc/ | specification, interface, design review, integration notes, ECO stages |
+| eco/ | the patch file of each metal-only change |
 | runs/ | the table of runs, run records, the layout picture and report excerpts |
