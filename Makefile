@@ -33,7 +33,7 @@ coverage:
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early build/flow/7_detail_place.odb --out build/signoff/early -j $(THREADS)
 
-CI_STEPS := model-test check-cases bench coverage mutants place check-floorplan check-floorplan-bad early
+CI_STEPS := model-test check-cases check-meeting check-meeting-bad bench coverage mutants place check-floorplan check-floorplan-bad early
 
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
@@ -87,7 +87,7 @@ eco-paths: $(FLOW_BUILD)/final.odb $(RELEASE_10_FLOW)/final.odb
 	paste -d' ' $(FLOW_BUILD)/eco_paths/release-1.0.txt $(FLOW_BUILD)/eco_paths/release-1.1.txt
 
 OWN_CHECKS := check-outline check-outline-bad check-final check-final-bad check-scan check-scan-bad check-reset-x check-reset-x-bad check-views \
-	check-abstract check-abstract-bad
+	check-abstract check-abstract-bad check-meeting check-meeting-bad
 
 own-checks: $(OWN_CHECKS)
 

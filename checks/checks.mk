@@ -4,8 +4,24 @@ CHECK_PYTHON = $(or $(PYTHON),python3)
 CHECK_THREADS = $(or $(THREADS),4)
 CHECK_SCAN_BAD := $(CHECK_BUILD)/scan_bad
 CHECK_RESET_X_BAD := $(CHECK_BUILD)/reset_x_bad
+CHECK_MEETING_RTL := rtl/handover_seq.sv rtl/round_sat.sv
+CHECK_MEETING_BAD := $(CHECK_BUILD)/meeting_bad
 
-.PHONY: check-scan check-scan-bad check-reset-x check-reset-x-bad
+.PHONY: check-scan check-scan-bad check-reset-x check-reset-x-bad check-meeting check-meeting-bad
+
+# a handoff and an accepted ACT_CTRL write in one cycle: the write wins (Gimpo-RAKE interface,
+# Concurrent requests), proved on the sequencer, since the two cannot meet at the ports
+check-meeting:
+	$(CHECK_PYTHON) checks/meeting.py prove --rtl $(CHECK_MEETING_RTL) --build $(CHECK_BUILD)/meeting
+
+# the check must fail on a sequencer that gives the handoff priority
+check-meeting-bad:
+	mkdir -p $(CHECK_MEETING_BAD)
+	$(CHECK_PYTHON) checks/meeting.py damage --rtl rtl/handover_seq.sv --out $(CHECK_MEETING_BAD)/handover_seq.sv
+	! $(CHECK_PYTHON) checks/meeting.py prove --rtl $(CHECK_MEETING_BAD)/handover_seq.sv rtl/round_sat.sv \
+	    --build $(CHECK_MEETING_BAD) > $(CHECK_MEETING_BAD)/check.log 2>&1
+	grep -q "FAIL  write wins, owner 0 to 1: STATUS\[6\] can be 1" $(CHECK_MEETING_BAD)/check.log
+	grep -q "FAIL  write wins, owner 1 to 0: STATUS\[6\] can be 1" $(CHECK_MEETING_BAD)/check.log
 
 check-scan: $(CHECK_NETLIST)
 	$(CHECK_PYTHON) checks/scan_shift.py $< --build $(CHECK_BUILD)/scan --threads $(CHECK_THREADS)
