@@ -307,10 +307,12 @@ Checks of the change
 
 The ``[frozen]`` table names the rebuilt release 1.0 database and keeps the ports, the base layers
 (the same cells in the same places, fill included), the clock tree, the pins, the pin order and the
-outline, and its layers list holds Via3 to TopMetal2, which the change must leave as they were. The
-spares in use keep their masters and places, so they change nothing that the table keeps, and the
-check refuses ``except`` entries that match no change; the table lists none and names the spares in
-its reason. The ECO then passes the same checks as the block, timing at every corner and mode on its
+outline, and its layers list holds Via3 to TopMetal2, which the change must leave as they were. It
+keeps the netlist too, every cell and connection, except the cells that the patch reconnects: the
+22 spare cells in use and the three released cells whose input pin moves, each named in ``except``,
+with the change request as the reason. The check refuses an ``except`` entry that matches no change,
+and fails a reconnected cell that the list leaves out: with the spares alone listed, it failed on the
+three released cells with their old and new connections (on run r13's files; runs/r14_release_1_1.rst). The ECO then passes the same checks as the block, timing at every corner and mode on its
 own extraction, DRC and LVS included. ``make mask-diff`` compares every layer of the new stream with
 release 1.0's, and ``make eco-paths`` gives the setup and hold slack through each changed net on both
 layouts.

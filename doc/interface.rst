@@ -541,7 +541,8 @@ Where two requests can meet on one register, entry, word or resource, the outcom
        handoff OR (bit AND NOT write) and two more gates, the inverters, from the spare cells. It also
        matches STATUS[5], which the same write clears. The two cannot meet at the ports, because the
        write takes effect only with the datapath quiet, between chip steps, and the handoff is made by
-       an output engine within a chip step
+       an output engine within a chip step. In the sequencer alone they can, and ``make check-meeting``
+       proves the outcome there for either cell, from any register state
    * - CQI_THR write while a CQI report is counted out (about 540 cycles after its chip step)
      - Which thresholds the report uses is free
    * - OUT_SHIFT write while records are pending

@@ -352,7 +352,8 @@ owner, so after it the bit reads 0 with the cancelled bit set. A handoff and an 
 never fall in one cycle, because a register write takes effect only while the datapath is quiet,
 between chip steps, and a handoff is made by an output engine within a chip step. The outcome that the
 logic gives if they did is stated in the interface description (Gimpo-RAKE interface, Concurrent
-requests).
+requests); since the bench cannot make the two meet, it is proved on the handover sequencer alone,
+where they can (``make check-meeting``).
 
 TPC and CQI
 -----------

@@ -128,10 +128,6 @@ Open:
   being counted. Release 1.0 behaves the same. The interface now gives the outcome as free (Gimpo-RAKE
   interface, Concurrent requests) and the bench leaves CQI records out of that check; an RTL fix
   (the count held in the pilot unit's busy signal) is not part of the metal-only change.
-- The frozen table lists no `except` entries, although the change request asked for each used spare
-  there: the spares keep their masters and places, so they change nothing that `frozen` keeps, and
-  `signoff` fails an entry that matches no change ("frozen.except names that match no change").
-  The spares are named in the table's reason and in the patch file.
 - The new register is not a scan cell; it is on chain 1 through a multiplexer of spare gates, which
   check-scan traces and shifts through. ATPG has not been run on the block.
 - A shallower clock trunk of two stages (Design review, CR-4: 0.31 ns less insertion on an earlier
@@ -142,6 +138,11 @@ Open:
   the routed database, Electrical rounds).
 - The metal-only routing stage cannot change a net whose released wiring reaches Metal4 or above
   (8.7% of the nets); a patch must tap such signals elsewhere, as release 1.1's does.
+- The form of the ECO differs from the requirements' one (the frozen design's RTL and scripts kept as
+  they are, the RTL change a patch in eco/ applied to a copy). Release 1.1 changes rtl/ itself, as its
+  change request asked, and release 1.0 is rebuilt from the files of its commit through the
+  repository's history (`make release-1.0`), so a copy of the tree without that history cannot
+  rebuild the start of the change.
 
 ## RTL freeze
 
@@ -168,8 +169,9 @@ flip-flops and a starting utilization of 53.94% on the frozen outline (run r09).
 
 ## Checks of the project's own
 
-The requirements ask for a few checks that `signoff` does not make. They run on the final layout with
-`make own-checks`, and each has a target that shows it failing on a damaged input.
+The requirements ask for a few checks that `signoff` does not make. They run with `make own-checks`,
+on the final layout but for `check-meeting`, which reads the RTL, and each has a target that shows it
+failing on a damaged input.
 
 | Check | Target | Fails on |
 |---|---|---|
@@ -178,6 +180,7 @@ The requirements ask for a few checks that `signoff` does not make. They run on 
 | Accumulator loop at both corners, clock insertion and skew, macro clock lead | `check-final`, `check-final-bad` | negative acc_loop slack at either corner, a missing figure, or a macro clock lead outside 0.8 +/- 0.3 ns |
 | Outline, keep-out, macros, pins, scan chains and utilization | `check-outline`, `check-outline-bad` | any departure from the floorplan of the specification, a die or core other than the frozen ones |
 | Abstract and pin order of a metal-only change | `check-abstract`, `check-abstract-bad` | an abstract LEF or pin order that differs from release 1.0's |
+| A handoff and an accepted ACT_CTRL write in one cycle | `check-meeting`, `check-meeting-bad` | a handover sequencer in which STATUS[6] is not 0 after such a cycle, or not 1 after a handoff without an access, for either cell, from any register state (Yosys SAT proof over two cycles); or a premise that cannot be met. The two cannot meet at the ports, so the bench cannot show it |
 | Hand-off views | `check-views` (with `-bad` targets for the GDS, LEF, pin order and Liberty models) | a GDS that embeds the memories' layout, an abstract with an obstruction or pin in the keep-out or anything on TopMetal2, a pin order that differs from the abstract, a Liberty model whose port arcs differ from the flat block's timing by more than 5 ps, a hand-off SDC that sources a file or names a path of this machine or times differently from the original |
 
 The block is flat, so flat timing across a hierarchy, which the requirements name for partitioned
@@ -187,7 +190,7 @@ designs, has nothing to judge here.
 
 | Target | What it does |
 |---|---|
-| `make ci` | the test command that CI runs: model tests, case check, bench, coverage, mutants, flow through placement, floorplan check, early sign-off |
+| `make ci` | the test command that CI runs: model tests, case check, the handoff and ACT_CTRL proof (`check-meeting`, `check-meeting-bad`), bench, coverage, mutants, flow through placement, floorplan check, early sign-off |
 | `make cases` | regenerates tests/cases from the reference model |
 | `make check-cases` | fails if the committed cases differ from the model's |
 | `make model-test` | the reference model's own tests |
@@ -199,7 +202,7 @@ designs, has nothing to judge here.
 | `make early` | `signoff run --early` on the placed database |
 | `make feed-points` | regenerates signoff/feed_points.toml, the IR-drop feed points, from the power grid |
 | `make views` | the hand-off views in build/flow/views: GDS with the memories by reference, abstract LEF, netlists with and without physical-only cells, Liberty at the slow and fast corners, SPEF at both corners, SDC for each mode, pin order |
-| `make own-checks` | the project's own checks of the final layout and their failing demonstrations: outline and scan chains (`check-outline`), accumulator loop slack at both corners and clock arrivals (`check-final`), scan shift simulation through every chain (`check-scan`), four-state reset simulation in Icarus (`check-reset-x`), hand-off views (`check-views`) |
+| `make own-checks` | the project's own checks of the final layout and their failing demonstrations: outline and scan chains (`check-outline`), accumulator loop slack at both corners and clock arrivals (`check-final`), scan shift simulation through every chain (`check-scan`), four-state reset simulation in Icarus (`check-reset-x`), hand-off views (`check-views`), abstract and pin order against release 1.0 (`check-abstract`), the outcome of a handoff and an accepted ACT_CTRL write in one cycle (`check-meeting`) |
 | `make release-1.0` | rebuilds release 1.0's final database and views from the files of its commit 8412d79 in build/release-1.0, at eight threads, and fails unless they match run r12's digests (runs/r12_digests.txt) but for the dated GDS and SPEF; needs the repository's history |
 | `make final` | release 1.1: release 1.0 rebuilt, the patch applied to it (`15_metal_patch`), the changed nets routed on Metal1 to Metal3 (`16_metal_route`), then the final database, netlist, DEF, SPEF and GDS |
 | `make mask-diff`, `make eco-paths` | the layers of the stream that differ from release 1.0's, with a picture of the change, and the setup and hold slack through each changed net on both layouts |
