@@ -777,17 +777,22 @@ The chip repeats its LVS, DRC and timing with the new views. Its base-layer mask
 What sign-off checked
 ---------------------
 
-Sign-off of release 1.1 is the ``signoff run`` of r13, run by ``make signoff`` on the final files of
-r13, in both modes at the slow, typical and fast corners, with parasitics that it extracted itself
-and 5% on-chip variation. It printed ``SIGNOFF PASS gimpo_rake: 30 passed; not applicable: lock, rebuilt, levels, faults``, and ``signoff run --release`` on the same files,
-from the project's checkout, printed ``SIGNOFF PASS gimpo_rake: 31 passed; not applicable: rebuilt, levels, faults``, with ``lock`` and ``frozen`` passing (590 DRC rules there, the tool leaving the kit's extra rules out of a release of over 10,000 cells; runs/r13_release_signoff.txt) (runs/r13_release_1_1.rst). Release 1.0's sign-off,
+Sign-off of release 1.1 is the ``signoff run`` of r14, which ``make signoff`` ran in one pass from an
+empty build folder at commit a69a7a0, after it had rebuilt release 1.0 and applied the change, in both
+modes at the slow, typical and fast corners, with parasitics that it extracted itself and 5% on-chip
+variation. It printed ``SIGNOFF PASS gimpo_rake: 30 passed; not applicable: lock, rebuilt, levels,
+faults`` and the own checks all passed. ``signoff run --release`` on the same files, from the
+project's checkout, printed ``SIGNOFF PASS gimpo_rake: 31 passed; not applicable: rebuilt, levels,
+faults``, with ``lock`` and ``frozen`` passing (590 DRC rules there, the tool leaving the kit's extra
+rules out of a release of over 10,000 cells; runs/r14_release_signoff.txt, runs/r14_release_1_1.rst).
+r14's databases and views are those of the first run of the change, r13, byte for byte. Release 1.0's sign-off,
 run r12, is in runs/r12_release.rst; its figures differ from these by a few picoseconds at most.
 
 .. list-table::
    :header-rows: 1
 
    * - Group
-     - Result (r13)
+     - Result (r14)
    * - Bench on the RTL, coverage, mutants
      - pass (twelve runs, 99.6% of lines, 98.9% of branches, 29 of 30 and 19 of 20 mutants)
    * - Gate-level simulation, synthesized and final netlists
@@ -803,7 +808,8 @@ run r12, is in runs/r12_release.rst; its figures differ from these by a few pico
      - pass (57)
    * - Frozen against release 1.0
      - pass (0 cells added, removed, resized or moved, 39 nets rerouted, base layers, pins, pin order,
-       outline, clock tree and Via3 to TopMetal2 unchanged)
+       outline, clock tree and Via3 to TopMetal2 unchanged, the netlist unchanged but for the 22 spares
+       in use and the three released cells whose input pin moves)
    * - Setup and hold
      - pass in both modes at every corner. Setup at the slow corner +0.054 ns, ``acc_loop`` +0.869 ns
        (flow), hold at the fast corner +0.065 ns
@@ -842,6 +848,5 @@ CQI_THR write while a CQI report is counted out changes that report's thresholds
 interface, Concurrent requests), in both releases. The new register of release 1.1 is on scan chain 1
 through a multiplexer of spare gates and is not a scan cell, so the chip's ATPG model must include it.
 
-Release 1.1 is made of the files of run r13, ``make signoff`` from an empty build folder, which
-rebuilt release 1.0 and applied the change in two invocations at commits with the same flow inputs
-(runs/r13_release_1_1.rst). A single pass at one commit has not been run for release 1.1.
+Release 1.1 is made of the files of run r14, a single ``make signoff`` pass at commit a69a7a0 from an
+empty build folder, which rebuilt release 1.0 and applied the change (runs/r14_release_1_1.rst).

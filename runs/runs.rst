@@ -218,6 +218,20 @@ flip-flops in, 5% derates and 0.22 ns setup uncertainty.
      - 0 (router); sign-off DRC pass
      - 1,327,678 (sign-off)
      - r13_release_1_1.rst
+   * - r14
+     - fbf62df (release 1.1)
+     - release 1.1, the closing run: ``make signoff`` at commit a69a7a0 from an empty build folder in
+       one pass (2 h 22 min): release 1.0 rebuilt (18 of 18 digests equal), patch, metal routing,
+       final stage and views equal by SHA-256 to r13's; SIGNOFF PASS, 30 passed, ``frozen`` keeping
+       the netlist; own checks pass; then ``signoff run --release`` SIGNOFF PASS
+     - +0.054 (sign-off)
+     - 0 (sign-off)
+     - +0.869 (own SPEF)
+     - +0.065 (sign-off)
+     - 0
+     - 0 (router); sign-off DRC pass
+     - 1,327,678 (sign-off)
+     - r14_release_1_1.rst
 
 The picture ``layout_change.png`` is of r13 (the changed shapes in red, from ``make mask-diff``), ``layout_placed.png`` of r09 and ``layout_routed.png`` of r10 (r12's GDS gives the same picture byte for byte); r10 placed the same
 cells as r09 but for the 26 buffers of its electrical rounds. Flip-flops are coloured by unit (blue cell 0

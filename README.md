@@ -22,51 +22,56 @@ The behaviour is defined in [doc/specification.rst](doc/specification.rst), the 
 [doc/design_review.rst](doc/design_review.rst), what chip integration needs in
 [doc/integration.rst](doc/integration.rst) and the ECO stages in [doc/eco.rst](doc/eco.rst).
 [runs/layout_change.png](runs/layout_change.png) shows release 1.1's changed shapes in red over the
-lower metals, in the window of the five spare groups that it uses (run r13).
+lower metals, in the window of the five spare groups that it uses (run r13; r14's is the same byte for
+byte).
 
 ## Targets and results
 
-Every figure below is from run r13, the closing run of release 1.1, unless the row names another run:
-`make signoff THREADS=8 SIGNOFF_JOBS=14` in a clean checkout with an empty build folder, which rebuilt
-release 1.0, applied the metal-only change and signed it off, in two invocations at commits with
-the same flow inputs (runs/r13_release_1_1.rst, and Release 1.1 below). Release 1.0's own figures, from run r12, are in runs/r12_release.rst; the
-change moved none of the figures below by more than a few picoseconds. Flow figures name their report;
-"sign-off" is r13's `signoff run`.
+Every figure below is from run r14, the closing run of release 1.1, unless the row names another run:
+`make signoff THREADS=8 SIGNOFF_JOBS=14` in a clean clone of commit a69a7a0 with an empty build
+folder, which rebuilt release 1.0, applied the metal-only change and signed it off in one pass
+(runs/r14_release_1_1.rst, and Release 1.1 below). Its databases and views are those of the earlier
+run r13 byte for byte (runs/r13_release_1_1.rst has the change in full). Release 1.0's own figures,
+from run r12, are in runs/r12_release.rst; the change moved none of the figures below by more than a
+few picoseconds. Flow figures name their report; "sign-off" is r14's `signoff run`.
 
 | Target | Limit | Measured | Run, report |
 |---|---|---|---|
-| Bench, all twelve runs | pass | pass, with STATUS[6] checked through the ring in every cell-change run and the INFO revision at start-up; 512 symbol cycles | r13, sign-off |
-| Gate-level simulation, synthesized and final netlists | pass | 24 of 24 runs pass (three random starts and all ones each) | r13, sign-off |
-| Throughput (symbol_cycles) | at most 576 cycles | 512 | r13, sign-off |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | r13, sign-off |
-| Line and branch coverage | 90% | 99.6% lines, 98.9% branches | r13, sign-off |
+| Bench, all twelve runs | pass | pass, with STATUS[6] checked through the ring in every cell-change run and the INFO revision at start-up; 512 symbol cycles | r14, sign-off |
+| Gate-level simulation, synthesized and final netlists | pass | 24 of 24 runs pass (three random starts and all ones each) | r14, sign-off |
+| Throughput (symbol_cycles) | at most 576 cycles | 512 | r14, sign-off |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | r14, sign-off |
+| Line and branch coverage | 90% | 99.6% lines, 98.9% branches | r14, sign-off |
 | Cells at first synthesis (FINGERS = 3) | nearest 31,000 | 39,972 | runs/synthesis.rst, 74ff6eb |
-| Cells now (flow synthesis) | planned 46,679 logic cells (Gimpo-RAKE specification, Size) | 49,186 standard cells (46,745 logic cells by sign-off's count, 11,134 flip-flops) in the 1.1 synthesis; the layout is release 1.0's, 62,608 placed cells with the 22 spares now in use | r13, sign-off |
+| Cells now (flow synthesis) | planned 46,679 logic cells (Gimpo-RAKE specification, Size) | 49,186 standard cells (46,745 logic cells by sign-off's count, 11,134 flip-flops) in the 1.1 synthesis; the layout is release 1.0's, 62,608 placed cells with the 22 spares now in use | r14, sign-off |
 | Outline | the frozen die, 2,247.84 x 1,498.56 um | the frozen die; 53.94% starting utilization on it (r09), 60.56% after routing (flow, core less keep-out), 57.6% of the whole core (sign-off) | r12, check-outline, final.rpt, sign-off |
-| Setup at the slow corner | met | +0.054 ns in functional mode, +23.679 ns in shift mode | r13, sign-off |
-| Setup at the typical and fast corners | met | +2.007 ns and +2.443 ns | r13, sign-off |
-| Hold, functional mode | met | +0.232 ns slow, +0.147 ns typical, +0.065 ns fast | r13, sign-off |
-| Hold, shift mode | met | +0.263 ns slow, +0.147 ns typical, +0.065 ns fast | r13, sign-off |
-| acc_loop slack | positive at both corners | +0.869 ns slow, +4.711 ns fast on the flow's extracted SPEF | r13, final.rpt, check-final |
-| Clock skew and insertion | | core clock 0.556 ns skew and 2.684 ns mean arrival at the slow corner (sign-off) | r13, sign-off |
+| Setup at the slow corner | met | +0.054 ns in functional mode, +23.679 ns in shift mode | r14, sign-off |
+| Setup at the typical and fast corners | met | +2.007 ns and +2.443 ns | r14, sign-off |
+| Hold, functional mode | met | +0.232 ns slow, +0.147 ns typical, +0.065 ns fast | r14, sign-off |
+| Hold, shift mode | met | +0.263 ns slow, +0.147 ns typical, +0.065 ns fast | r14, sign-off |
+| acc_loop slack | positive at both corners | +0.869 ns slow, +4.711 ns fast on the flow's extracted SPEF | r14, final.rpt, check-final |
+| Clock skew and insertion | | core clock 0.556 ns skew and 2.684 ns mean arrival at the slow corner (sign-off) | r14, sign-off |
 | Macro clock lead | about 0.8 ns | 0.890 to 0.944 ns at the slow corner (extracted) | r12, check_final.log |
-| Global route overflow | none | none, in release 1.0's global route and in the change's | r13, 9_global_route.log of release 1.0, 16_metal_route_route.log |
-| Detailed routing, routing check | no violation | 0 router violations; routing check pass | r13, sign-off |
-| Antenna | none | pass | r13, sign-off |
-| Electrical | within Liberty and SDC limits | pass at every corner in both modes, fanout included (the second patch had three nets at 9 and 10 loads) | r13, sign-off |
-| Power on the workload, IR drop | 3% per rail | 103.2 mW (53.1 mW of it in the clock); 0.23% (2.8 mV) on VDD | r13, sign-off |
-| Structure, equiv, rtl, crossings, size | pass | pass (equiv against the 1.1 synthesis; rtl: 10,925 of 11,056 registers proved, the rest on random runs; 57 crossings) | r13, sign-off |
-| Placement, macros, grid, routing, SDC, corners, parasitics, clocks, constrained, exceptions, goals | pass | pass | r13, sign-off |
-| LVS | clean | pass: 170,269 instances, 62,878 nets, 133 ports (the kit's memories as black boxes) | r13, sign-off |
-| DRC | clean | pass: 0 errors in the kit's 862 rules; the memories are black boxes and density is not checked, as the tool notes | r13, sign-off |
-| Frozen (metal-only change) | base layers, pins, pin order, outline, clock tree, ports and Via3 to TopMetal2 as in release 1.0 | 0 cells added, removed, resized or moved, 39 nets rerouted, 0 changes in every kept item and layer | r13, sign-off |
-| Record | main figures within 2% of runs/signoff.csv | pass, 17 of 17 | r13, sign-off |
-| Scan shift, four-state reset, outline, views, abstract | pass | pass: check-scan (9 chains, 11,134 flip-flops, chain 1 through the new register), check-reset-x, check-outline, check-final, check-views, check-abstract, each with its -bad target | `make own-checks` in `make signoff`, r13 |
+| Global route overflow | none | none, in release 1.0's global route and in the change's | r14, 9_global_route.log of release 1.0, 16_metal_route_route.log |
+| Detailed routing, routing check | no violation | 0 router violations; routing check pass | r14, sign-off |
+| Antenna | none | pass | r14, sign-off |
+| Electrical | within Liberty and SDC limits | pass at every corner in both modes, fanout included (the second patch had three nets at 9 and 10 loads) | r14, sign-off |
+| Power on the workload, IR drop | 3% per rail | 103.2 mW (53.1 mW of it in the clock); 0.23% (2.8 mV) on VDD | r14, sign-off |
+| Structure, equiv, rtl, crossings, size | pass | pass (equiv against the 1.1 synthesis; rtl: 10,925 of 11,056 registers proved, the rest on random runs; 57 crossings) | r14, sign-off |
+| Placement, macros, grid, routing, SDC, corners, parasitics, clocks, constrained, exceptions, goals | pass | pass | r14, sign-off |
+| LVS | clean | pass: 170,269 instances, 62,878 nets, 133 ports (the kit's memories as black boxes) | r14, sign-off |
+| DRC | clean | pass: 0 errors in the kit's 862 rules; the memories are black boxes and density is not checked, as the tool notes | r14, sign-off |
+| Frozen (metal-only change) | base layers, pins, pin order, outline, clock tree, ports, netlist but for the reconnected cells, and Via3 to TopMetal2 as in release 1.0 | 0 cells added, removed, resized or moved, 39 nets rerouted, 0 changes in every kept item and layer; 25 cells excepted (22 spares, 3 released cells with a moved pin) | r14, sign-off |
+| Record | main figures within 2% of runs/signoff.csv | pass, 17 of 17 | r14, sign-off |
+| Scan shift, four-state reset, outline, views, abstract, handoff and ACT_CTRL in one cycle | pass | pass: check-scan (9 chains, 11,134 flip-flops, chain 1 through the new register), check-reset-x, check-outline, check-final, check-views, check-abstract, check-meeting (4 of 4 proved), each with its -bad target | `make own-checks` in `make signoff`, r14 |
 
-r13's sign-off run printed `SIGNOFF PASS gimpo_rake: 30 passed; not applicable: lock, rebuilt, levels, faults` (`lock` has nothing to compare in a clean checkout without
-the locked limits file beside it), and the own checks all passed (runs/r13_signoff.txt). The release
-run, from the project's checkout on r13's files, printed `SIGNOFF PASS gimpo_rake: 31 passed; not applicable: rebuilt, levels, faults`, with `lock` and `frozen` passing (590 DRC rules there, the tool leaving the kit's extra rules out of a release of over 10,000 cells; runs/r13_release_signoff.txt). `rebuilt`, `levels` and
-`faults` have nothing to judge in this block.
+r14's sign-off run printed `SIGNOFF PASS gimpo_rake: 30 passed; not applicable: lock, rebuilt, levels,
+faults` (`lock` has nothing to compare in a clean checkout without the locked limits file beside it),
+the own checks all passed and make ended with exit 0 (runs/r14_signoff.txt). The release run, from the
+project's checkout on r14's files, printed `SIGNOFF PASS gimpo_rake: 31 passed; not applicable:
+rebuilt, levels, faults`, with `lock`, `frozen` and `record` passing (590 DRC rules there, the tool
+leaving the kit's extra rules out of a release of over 10,000 cells; runs/r14_release_signoff.txt).
+`rebuilt`, `levels` and `faults` have nothing to judge in this block.
 
 ## Release 1.0
 
@@ -79,7 +84,7 @@ run, from the project's checkout on r13's files, printed `SIGNOFF PASS gimpo_rak
 
 To reproduce: in a clean checkout of 8412d79, with `build/` empty, `make signoff THREADS=8
 SIGNOFF_JOBS=14`, then `signoff run signoff/gimpo_rake.toml --release --out build/signoff/release`.
-At eight threads the flow has repeated byte for byte (r11 against r09 and r10, r13's rebuild against
+At eight threads the flow has repeated byte for byte (r11 against r09 and r10, the rebuilds of r13 and r14 against
 r12); runs/r12_digests.txt gives the digests of r12's databases and views, and `make release-1.0`
 rebuilds them from this tree.
 
@@ -89,28 +94,29 @@ Release 1.1 adds STATUS[6], activation completed, and the revision field INFO[11
 interface, Register map) as a metal-only change of release 1.0. Its base layers are release 1.0's:
 22 spare cells are reconnected and 39 nets routed again on Metal1 to Metal3, and every other wire,
 Via3 and every layer above it are unchanged (Gimpo-RAKE ECO on the routed database, Metal-only
-change; runs/r13_release_1_1.rst).
+change; runs/r13_release_1_1.rst, runs/r14_release_1_1.rst).
 
 | | |
 |---|---|
-| Commit | 8b7155a, whose flow inputs are those of r13; later commits change only README.md, doc/ and runs/ |
-| Run | r13: `make signoff THREADS=8 SIGNOFF_JOBS=14` at commit 7cf9378 from an empty build folder, 2026-12-22 22:04 to 23:48, rebuilt release 1.0 from commit 8412d79 (18 of 18 undated digests of r12 equal), applied the patch, routed the changed nets and wrote the final database and views. Its sign-off run then ended `size` and `equiv` in ERROR, since the target did not build the 1.1 synthesis that they read; the target was fixed (8b7155a, Makefile only) and `make signoff` at 8b7155a in the same build folder built that netlist, reused every other stage (their input digests unchanged) and ran the own checks and the sign-off |
-| Verdict | `make signoff`: SIGNOFF PASS, 30 passed; own checks all passed. `signoff run signoff/gimpo_rake.toml --release`: SIGNOFF PASS, 31 passed, `lock` and `frozen` among them |
-| Frozen | 0 cells added, removed, resized or moved; 39 nets rerouted; ports, base layers, clock tree, pins, pin order and outline unchanged; Via3 to TopMetal2 unchanged (sign-off `frozen`) |
-| Masks that change | Metal1, Via1, Metal2, Via2, Metal3 (`make mask-diff`, runs/r13_mask_diff.txt) |
+| Commit | a69a7a0, from which run r14 was built; later commits change only README.md, doc/ and runs/ |
+| Run | r14: `make signoff THREADS=8 SIGNOFF_JOBS=14` in a clean clone of a69a7a0 with an empty build folder, in one pass on 2026-12-23 from 01:29 to 03:51 UTC: release 1.0 rebuilt from commit 8412d79 (18 of 18 undated digests of r12 equal), the patch applied, the changed nets routed, the final database and views written, then the own checks and the sign-off. Its databases and views equal r13's by SHA-256 |
+| Verdict | `make signoff`: SIGNOFF PASS, 30 passed; own checks all passed; make exit 0. `signoff run signoff/gimpo_rake.toml --release`: SIGNOFF PASS, 31 passed, `lock` and `frozen` among them |
+| Frozen | 0 cells added, removed, resized or moved; 39 nets rerouted; ports, base layers, clock tree, pins, pin order and outline unchanged; the netlist unchanged but for the 22 spares in use and the three released cells whose input pin moves, which `except` names; Via3 to TopMetal2 unchanged (sign-off `frozen`, 16 of 16 items) |
+| Masks that change | Metal1, Via1, Metal2, Via2, Metal3 (`make mask-diff`, runs/r14_mask_diff.txt) |
 | Views | new GDS, netlists, Liberty and SPEF; abstract LEF, pin order and SDC equal to release 1.0's (check-abstract) |
 
 To reproduce: in a clean clone of main (the repository's history must hold commit 8412d79), with
-`build/` empty, `make signoff THREADS=8 SIGNOFF_JOBS=14`, then `signoff run signoff/gimpo_rake.toml
---release --out build/signoff/release`. That single pass at one commit has not been run: r13 needed
-the second invocation described above, and a run from an empty folder takes 2 h 15 min.
+`build/` empty, `make signoff THREADS=8 SIGNOFF_JOBS=14` (2 h 22 min in r14), then `signoff run
+signoff/gimpo_rake.toml --release --out build/signoff/release`. r13, the first run of the change,
+needed a second invocation after a fix of the target (runs/r13_release_1_1.rst); r14 ran in one.
 
 ## What is closed and what is open
 
-Closed: every target in the table above, by `signoff` and the own checks, for release 1.1 on r13's
-files. Release 1.0 was signed off by a single pass at one commit from an empty build folder (r12);
-release 1.1's run r13 started from an empty build folder but needed a second invocation at a commit
-with the same flow inputs, and that single pass is still to be run. Also closed since release 1.0: `make
+Closed: every target in the table above, by `signoff` and the own checks, for release 1.1 by a single
+pass at one commit from an empty build folder (r14), as release 1.0 was (r12). `frozen` keeps the
+netlist and names each reconnected cell under `except`. The outcome of a handoff and an accepted
+ACT_CTRL write in one cycle, which the ports cannot produce, is proved on the sequencer
+(`check-meeting`). Also closed since release 1.0: `make
 signoff` fails when an own check fails (shown with a damaged case file: sign-off passing, `own checks:
 some failed`, make exit 2); the ECO's timing rounds fail on violations that their routing leaves (shown
 with 396 violations at one router iteration); the two mutants once described as untestable are caught
@@ -119,9 +125,6 @@ use; the planned size is stated in the specification from measurement, and the p
 
 Open:
 
-- A single `make signoff` pass at one commit from an empty build folder for release 1.1: r13 built
-  everything from an empty folder but its sign-off ran in a second invocation after the target's
-  fix, at a commit with the same flow inputs (Release 1.1 above).
 - CQI threshold writes (found while the bench's new check on register accesses was written): a CQI
   report is counted out for about 540 cycles after its chip step, and the pilot unit's busy signal
   does not cover that time, so a CQI_THR write in that window changes the thresholds of the report
