@@ -98,7 +98,7 @@ change; runs/r13_release_1_1.rst, runs/r14_release_1_1.rst).
 
 | | |
 |---|---|
-| Commit | a69a7a0, from which run r14 was built; later commits change only README.md, doc/ and runs/ |
+| Commit | a69a7a0, from which run r14 was built; later commits change only README.md, tb/README.rst, doc/ and runs/ |
 | Run | r14: `make signoff THREADS=8 SIGNOFF_JOBS=14` in a clean clone of a69a7a0 with an empty build folder, in one pass on 2026-12-23 from 01:29 to 03:51 UTC: release 1.0 rebuilt from commit 8412d79 (18 of 18 undated digests of r12 equal), the patch applied, the changed nets routed, the final database and views written, then the own checks and the sign-off. Its databases and views equal r13's by SHA-256 |
 | Verdict | `make signoff`: SIGNOFF PASS, 30 passed; own checks all passed; make exit 0. `signoff run signoff/gimpo_rake.toml --release`: SIGNOFF PASS, 31 passed, `lock` and `frozen` among them |
 | Frozen | 0 cells added, removed, resized or moved; 39 nets rerouted; ports, base layers, clock tree, pins, pin order and outline unchanged; the netlist unchanged but for the 22 spares in use and the three released cells whose input pin moves, which `except` names; Via3 to TopMetal2 unchanged (sign-off `frozen`, 16 of 16 items) |
