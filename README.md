@@ -116,12 +116,12 @@ Closed: every target in the table above, by `signoff` and the own checks, for re
 pass at one commit from an empty build folder (r14), as release 1.0 was (r12). `frozen` keeps the
 netlist and names each reconnected cell under `except`. The outcome of a handoff and an accepted
 ACT_CTRL write in one cycle, which the ports cannot produce, is proved on the sequencer
-(`check-meeting`). Also closed since release 1.0: `make
-signoff` fails when an own check fails (shown with a damaged case file: sign-off passing, `own checks:
-some failed`, make exit 2); the ECO's timing rounds fail on violations that their routing leaves (shown
-with 396 violations at one router iteration); the two mutants once described as untestable are caught
-by the bench's check on when a register access is answered; the hand-off netlist keeps the spares in
-use; the planned size is stated in the specification from measurement, and the pending list is empty.
+(`check-meeting`). Also closed since release 1.0: `make signoff` fails when an own check fails (shown
+with a damaged case file: sign-off passing, `own checks: some failed`, make exit 2); the ECO's timing
+rounds fail on violations that their routing leaves (shown with 396 violations at one router
+iteration); the two mutants once described as untestable are caught by the bench's check on when a
+register access is answered; the hand-off netlist keeps the spares in use; the planned size is stated
+in the specification from measurement, and the pending list is empty.
 
 Open:
 
