@@ -94,3 +94,9 @@ reason = "held by the sending side from before its request or acknowledge rises 
 
 [power]
 workload = "test=workload"
+
+# release 1.2's target: the workload's power at the typical corner in the functional mode, by the
+# sign-off power check on the same [power] table as release 1.1 (103.15 mW in run r14)
+[[goal]]
+figure = "power_mw"
+max = 85.0
