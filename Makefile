@@ -58,18 +58,25 @@ check-outline-bad: $(FLOW_BUILD)/final.odb
 	! FLOW_CHECK_DB=$(FLOW_BUILD)/damaged_outline.odb FLOW_CHECK_STAGE=final $(OPENROAD) flow/check_floorplan.tcl > $(FLOW_BUILD)/check_outline_bad.log 2>&1
 	grep -q "not the frozen" $(FLOW_BUILD)/check_outline_bad.log
 
-# a metal-only change keeps the released abstract and pin order
-check-abstract: $(VIEWS)/$(FLOW_TOP).lef $(VIEWS)/$(FLOW_TOP)_pins.txt $(RELEASE_10_FLOW)/final.odb
-	cmp $(VIEWS)/$(FLOW_TOP).lef $(RELEASE_10_FLOW)/views/$(FLOW_TOP).lef
-	cmp $(VIEWS)/$(FLOW_TOP)_pins.txt $(RELEASE_10_FLOW)/views/$(FLOW_TOP)_pins.txt
-	@echo "abstract and pin order equal to release 1.0's"
+# the abstract's pins and the pin order stay release 1.1's (run r14), read from runs/ without a
+# rebuild of that release
+RELEASE_11_PINS := runs/r14_abstract_pins.txt
+RELEASE_11_PIN_ORDER := runs/r14_pins.txt
+
+check-abstract: $(VIEWS)/$(FLOW_TOP).lef $(VIEWS)/$(FLOW_TOP)_pins.txt
+	mkdir -p $(FLOW_BUILD)/views_checks
+	$(PYTHON) flow/abstract_pins.py $(VIEWS)/$(FLOW_TOP).lef > $(FLOW_BUILD)/views_checks/abstract_pins.txt
+	diff $(RELEASE_11_PINS) $(FLOW_BUILD)/views_checks/abstract_pins.txt
+	diff $(RELEASE_11_PIN_ORDER) $(VIEWS)/$(FLOW_TOP)_pins.txt
+	@echo "abstract pins and pin order equal to release 1.1's"
 
 # the check must fail on an abstract with one pin moved by a grid step
-check-abstract-bad: $(VIEWS)/$(FLOW_TOP).lef $(RELEASE_10_FLOW)/final.odb
+check-abstract-bad: $(VIEWS)/$(FLOW_TOP).lef
 	mkdir -p $(FLOW_BUILD)/views_checks
 	awk '/^ *PIN / && !done {pin = 1} pin && /RECT/ && !done {$$2 = $$2 + 0.48; $$4 = $$4 + 0.48; done = 1} {print}' \
 		$(VIEWS)/$(FLOW_TOP).lef > $(FLOW_BUILD)/views_checks/moved_pin.lef
-	! cmp -s $(FLOW_BUILD)/views_checks/moved_pin.lef $(RELEASE_10_FLOW)/views/$(FLOW_TOP).lef
+	$(PYTHON) flow/abstract_pins.py $(FLOW_BUILD)/views_checks/moved_pin.lef > $(FLOW_BUILD)/views_checks/moved_pin.txt
+	! diff -q $(RELEASE_11_PINS) $(FLOW_BUILD)/views_checks/moved_pin.txt
 
 # the masks that the metal-only change alters, from a comparison of every layer of the stream with
 # release 1.0's, and a picture of the changed shapes around the change

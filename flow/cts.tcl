@@ -357,6 +357,8 @@ foreach iterm $macro_pins {
 }
 clock_tree_synthesis -root_buf $::env(FLOW_TRUNK_BUFFER) \
     -buf_list $::env(FLOW_CTS_BUFFERS) \
+    -tree_buf $::env(FLOW_CTS_TREE_BUFFER) \
+    -sink_clustering_buffer $::env(FLOW_CTS_SINK_BUFFER) \
     -sink_clustering_enable \
     -sink_clustering_size 8 \
     -sink_clustering_max_diameter $::env(FLOW_CTS_CLUSTER_DIAMETER) \
@@ -420,6 +422,40 @@ proc split_clock_nets {} {
 }
 
 split_clock_nets
+
+# gate drivers
+# the gate cell drives at unit strength, and eight register clock pins on its own output miss the
+# 150 ps clock slew limit at the typical corner, so a gate whose branch the builder left unbuffered
+# drives one buffer that takes its registers
+set gate_buffers 0
+foreach gate [clock_gates] {
+    if {[string match $::env(FLOW_ACC_GATES) [$gate getName]]} {
+        continue
+    }
+    set gated [[$gate findITerm GCLK] getNet]
+    set registers {}
+    foreach iterm [$gated getITerms] {
+        if {[$iterm isInputSignal] && [is_register_clock $iterm]} {
+            lappend registers $iterm
+        }
+    }
+    if {![llength $registers]} {
+        continue
+    }
+    set loads {}
+    foreach iterm [$gated getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    set output [add_clock_buffer clk_gate_$gate_buffers $::env(FLOW_GATE_BUFFER) {*}[centre $loads] $gated]
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $output
+    }
+    incr gate_buffers
+}
+puts "$gate_buffers clock gates given a buffer below them"
 
 # accumulator file clock
 # the accumulator loop runs from any entry to any other, so the entries' clock gates share one
