@@ -2,6 +2,7 @@ module fht16 (
   input  logic        clk,
   input  logic        bank_clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        capture,
   input  logic [3:0]  chip_index,
   input  logic [8:0]  chip_i,
@@ -39,31 +40,120 @@ module fht16 (
   assign term_i = {{4{chip_hold_i[8]}}, chip_hold_i};
   assign term_q = {{4{chip_hold_q[8]}}, chip_hold_q};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // chip registers, each gated on its own capture
+  logic first_load;
+  logic chip_load;
+  logic count_load;
+  logic first_i_clk;
+  logic first_q_clk;
+  logic chip_hold_i_clk;
+  logic chip_hold_q_clk;
+  logic index_clk;
+  logic count_clk;
+
+  assign first_load = capture && (chip_index == 4'd0);
+  assign chip_load = capture && (chip_index != 4'd0);
+  assign count_load = chip_load || (!capture && busy);
+
+  clock_gate u_gate_first_i (
+    .clk        (clk),
+    .enable     (first_load),
+    .test_enable(test_enable),
+    .gated_clk  (first_i_clk)
+  );
+
+  always_ff @(posedge first_i_clk or negedge rst_n) begin
     if (!rst_n) begin
       first_i <= '0;
+    end else begin
+      first_i <= chip_i;
+    end
+  end
+
+  clock_gate u_gate_first_q (
+    .clk        (clk),
+    .enable     (first_load),
+    .test_enable(test_enable),
+    .gated_clk  (first_q_clk)
+  );
+
+  always_ff @(posedge first_q_clk or negedge rst_n) begin
+    if (!rst_n) begin
       first_q <= '0;
+    end else begin
+      first_q <= chip_q;
+    end
+  end
+
+  clock_gate u_gate_chip_hold_i (
+    .clk        (clk),
+    .enable     (chip_load),
+    .test_enable(test_enable),
+    .gated_clk  (chip_hold_i_clk)
+  );
+
+  always_ff @(posedge chip_hold_i_clk or negedge rst_n) begin
+    if (!rst_n) begin
       chip_hold_i <= '0;
+    end else begin
+      chip_hold_i <= chip_i;
+    end
+  end
+
+  clock_gate u_gate_chip_hold_q (
+    .clk        (clk),
+    .enable     (chip_load),
+    .test_enable(test_enable),
+    .gated_clk  (chip_hold_q_clk)
+  );
+
+  always_ff @(posedge chip_hold_q_clk or negedge rst_n) begin
+    if (!rst_n) begin
       chip_hold_q <= '0;
+    end else begin
+      chip_hold_q <= chip_q;
+    end
+  end
+
+  clock_gate u_gate_index (
+    .clk        (clk),
+    .enable     (chip_load),
+    .test_enable(test_enable),
+    .gated_clk  (index_clk)
+  );
+
+  always_ff @(posedge index_clk or negedge rst_n) begin
+    if (!rst_n) begin
       index <= '0;
+    end else begin
+      index <= chip_index;
+    end
+  end
+
+  clock_gate u_gate_count (
+    .clk        (clk),
+    .enable     (count_load),
+    .test_enable(test_enable),
+    .gated_clk  (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n) begin
       count <= '0;
-      busy <= 1'b0;
     end else if (capture) begin
-      if (chip_index == 4'd0) begin
-        first_i <= chip_i;
-        first_q <= chip_q;
-      end else begin
-        chip_hold_i <= chip_i;
-        chip_hold_q <= chip_q;
-        index <= chip_index;
-        count <= '0;
-        busy <= 1'b1;
-      end
-    end else if (busy) begin
+      count <= '0;
+    end else begin
       count <= count + 4'd1;
-      if (count == 4'd15) begin
-        busy <= 1'b0;
-      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+    end else if (chip_load) begin
+      busy <= 1'b1;
+    end else if (!capture && busy && (count == 4'd15)) begin
+      busy <= 1'b0;
     end
   end
 

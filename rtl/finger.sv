@@ -139,14 +139,15 @@ module finger (
   assign now_active = (chip == 4'd0) ? cell_enable : active;
 
   gold_code u_gold (
-    .clk    (clk),
-    .rst_n  (rst_n),
-    .load   ((step_begin && start_now) || (work && frame_end)),
-    .advance(work),
-    .load_x (work ? cell_x0 : cfg_code_x),
-    .load_y (work ? 18'h3FFFF : cfg_code_y),
-    .code_a (gold_a),
-    .code_b (gold_b)
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .test_enable(test_enable),
+    .load       ((step_begin && start_now) || (work && frame_end)),
+    .advance    (work),
+    .load_x     (work ? cell_x0 : cfg_code_x),
+    .load_y     (work ? 18'h3FFFF : cfg_code_y),
+    .code_a     (gold_a),
+    .code_b     (gold_b)
   );
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -154,11 +155,6 @@ module finger (
       running <= 1'b0;
       armed <= 1'b0;
       active <= 1'b0;
-      delay <= '0;
-      lag <= '0;
-      symbol <= '0;
-      chip <= '0;
-      frame <= '0;
       processing <= 1'b0;
       starting <= 1'b0;
       resume <= 1'b0;
@@ -174,11 +170,6 @@ module finger (
         end
         if (start_now) begin
           running <= 1'b1;
-          delay <= cfg_delay;
-          lag <= cfg_lag;
-          symbol <= cfg_start[15:4];
-          chip <= 4'd0;
-          frame <= cell_frame - {3'd0, start_borrow};
           resume <= cfg_resume;
         end
         if (start_now || disarm_now) begin
@@ -203,15 +194,6 @@ module finger (
             sweep256 <= sweep256 && cell_enable;
           end
         end
-        chip <= chip + 4'd1;
-        if (chip == 4'd15) begin
-          if (frame_end) begin
-            symbol <= '0;
-            frame <= frame + 4'd1;
-          end else begin
-            symbol <= symbol + 12'd1;
-          end
-        end
       end
       // an arm written in the cycle of a step start counts for the next step
       if (cfg_arm) begin
@@ -220,7 +202,112 @@ module finger (
     end
   end
 
+  // position registers, each gated on its own load
+  logic start_load;
+  logic chip_load;
+  logic symbol_load;
+  logic frame_load;
+  logic delay_clk;
+  logic lag_clk;
+  logic chip_clk;
+  logic symbol_clk;
+  logic frame_clk;
+
+  assign start_load = step_begin && start_now;
+  assign chip_load = start_load || (!step_begin && work);
+  assign symbol_load = start_load || (!step_begin && work && (chip == 4'd15));
+  assign frame_load = start_load || (!step_begin && work && frame_end);
+
+  clock_gate u_gate_delay (
+    .clk        (clk),
+    .enable     (start_load),
+    .test_enable(test_enable),
+    .gated_clk  (delay_clk)
+  );
+
+  always_ff @(posedge delay_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      delay <= '0;
+    end else begin
+      delay <= cfg_delay;
+    end
+  end
+
+  clock_gate u_gate_lag (
+    .clk        (clk),
+    .enable     (start_load),
+    .test_enable(test_enable),
+    .gated_clk  (lag_clk)
+  );
+
+  always_ff @(posedge lag_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lag <= '0;
+    end else begin
+      lag <= cfg_lag;
+    end
+  end
+
+  clock_gate u_gate_chip (
+    .clk        (clk),
+    .enable     (chip_load),
+    .test_enable(test_enable),
+    .gated_clk  (chip_clk)
+  );
+
+  always_ff @(posedge chip_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      chip <= '0;
+    end else if (step_begin) begin
+      chip <= 4'd0;
+    end else begin
+      chip <= chip + 4'd1;
+    end
+  end
+
+  clock_gate u_gate_symbol (
+    .clk        (clk),
+    .enable     (symbol_load),
+    .test_enable(test_enable),
+    .gated_clk  (symbol_clk)
+  );
+
+  always_ff @(posedge symbol_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      symbol <= '0;
+    end else if (step_begin) begin
+      symbol <= cfg_start[15:4];
+    end else if (frame_end) begin
+      symbol <= '0;
+    end else begin
+      symbol <= symbol + 12'd1;
+    end
+  end
+
+  clock_gate u_gate_frame (
+    .clk        (clk),
+    .enable     (frame_load),
+    .test_enable(test_enable),
+    .gated_clk  (frame_clk)
+  );
+
+  always_ff @(posedge frame_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame <= '0;
+    end else if (step_begin) begin
+      frame <= cell_frame - {3'd0, start_borrow};
+    end else begin
+      frame <= frame + 4'd1;
+    end
+  end
+
   // finished symbol held for the combiner
+  logic done_load;
+  logic symbol_done_clk;
+  logic frame_done_clk;
+
+  assign done_load = work && (chip == 4'd15) && now_active;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pending <= 1'b0;
@@ -228,18 +315,44 @@ module finger (
       add_ok <= 1'b0;
       valid128 <= 1'b0;
       valid256 <= 1'b0;
-      symbol_done <= '0;
-      frame_done <= '0;
-    end else if (work && (chip == 4'd15) && now_active) begin
+    end else if (done_load) begin
       pending <= 1'b1;
       pending_parity <= step_parity;
       add_ok <= (lag <= lambda);
       valid128 <= sweep128;
       valid256 <= sweep256;
-      symbol_done <= symbol;
-      frame_done <= frame;
     end else if (service_done) begin
       pending <= 1'b0;
+    end
+  end
+
+  clock_gate u_gate_symbol_done (
+    .clk        (clk),
+    .enable     (done_load),
+    .test_enable(test_enable),
+    .gated_clk  (symbol_done_clk)
+  );
+
+  always_ff @(posedge symbol_done_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      symbol_done <= '0;
+    end else begin
+      symbol_done <= symbol;
+    end
+  end
+
+  clock_gate u_gate_frame_done (
+    .clk        (clk),
+    .enable     (done_load),
+    .test_enable(test_enable),
+    .gated_clk  (frame_done_clk)
+  );
+
+  always_ff @(posedge frame_done_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_done <= '0;
+    end else begin
+      frame_done <= frame;
     end
   end
 
@@ -255,17 +368,18 @@ module finger (
   );
 
   fht16 u_fht (
-    .clk       (clk),
-    .bank_clk  (bank_clk),
-    .rst_n     (rst_n),
-    .capture   (work),
-    .chip_index(chip),
-    .chip_i    (chip_i),
-    .chip_q    (chip_q),
-    .read_code (read_code),
-    .read_i    (read_i),
-    .read_q    (read_q),
-    .busy      (fht_busy)
+    .clk        (clk),
+    .bank_clk   (bank_clk),
+    .rst_n      (rst_n),
+    .test_enable(test_enable),
+    .capture    (work),
+    .chip_index (chip),
+    .chip_i     (chip_i),
+    .chip_q     (chip_q),
+    .read_code  (read_code),
+    .read_i     (read_i),
+    .read_q     (read_q),
+    .busy       (fht_busy)
   );
 
 endmodule
