@@ -28,10 +28,10 @@ module pilot_unit (
 
   // one waiting symbol per combiner chain
   logic [1:0]       slot_valid;
-  logic [1:0][15:0] slot_h_i;
-  logic [1:0][15:0] slot_h_q;
-  logic [1:0][15:0] slot_x_i;
-  logic [1:0][15:0] slot_x_q;
+  logic [1:0][15:0] cell_slot_h_i;
+  logic [1:0][15:0] cell_slot_h_q;
+  logic [1:0][15:0] cell_slot_x_i;
+  logic [1:0][15:0] cell_slot_x_q;
 
   // a job feeds its four operands to the squarer in consecutive cycles, and the next job may
   // follow at once
@@ -48,23 +48,95 @@ module pilot_unit (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_valid <= '0;
-      slot_h_i <= '0;
-      slot_h_q <= '0;
-      slot_x_i <= '0;
-      slot_x_q <= '0;
     end else begin
       for (int c = 0; c < 2; c++) begin
         if (request[c]) begin
           slot_valid[c] <= 1'b1;
-          slot_h_i[c] <= h_i[c];
-          slot_h_q[c] <= h_q[c];
-          slot_x_i[c] <= x_i[c];
-          slot_x_q[c] <= x_q[c];
         end else if (take && (take_cell == 1'(c))) begin
           slot_valid[c] <= 1'b0;
         end
       end
     end
+  end
+
+  // slot symbols, gated on their chain's request
+  for (genvar c = 0; c < 2; c++) begin : g_slot
+    logic [15:0] slot_h_i;
+    logic [15:0] slot_h_q;
+    logic [15:0] slot_x_i;
+    logic [15:0] slot_x_q;
+    logic        slot_h_i_clk;
+    logic        slot_h_q_clk;
+    logic        slot_x_i_clk;
+    logic        slot_x_q_clk;
+
+    clock_gate u_gate_slot_h_i (
+      .clk        (clk),
+      .enable     (request[c]),
+      .test_enable(test_enable),
+      .gated_clk  (slot_h_i_clk)
+    );
+
+    always_ff @(posedge slot_h_i_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        slot_h_i <= '0;
+      end else begin
+        slot_h_i <= h_i[c];
+      end
+    end
+
+    assign cell_slot_h_i[c] = slot_h_i;
+
+    clock_gate u_gate_slot_h_q (
+      .clk        (clk),
+      .enable     (request[c]),
+      .test_enable(test_enable),
+      .gated_clk  (slot_h_q_clk)
+    );
+
+    always_ff @(posedge slot_h_q_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        slot_h_q <= '0;
+      end else begin
+        slot_h_q <= h_q[c];
+      end
+    end
+
+    assign cell_slot_h_q[c] = slot_h_q;
+
+    clock_gate u_gate_slot_x_i (
+      .clk        (clk),
+      .enable     (request[c]),
+      .test_enable(test_enable),
+      .gated_clk  (slot_x_i_clk)
+    );
+
+    always_ff @(posedge slot_x_i_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        slot_x_i <= '0;
+      end else begin
+        slot_x_i <= x_i[c];
+      end
+    end
+
+    assign cell_slot_x_i[c] = slot_x_i;
+
+    clock_gate u_gate_slot_x_q (
+      .clk        (clk),
+      .enable     (request[c]),
+      .test_enable(test_enable),
+      .gated_clk  (slot_x_q_clk)
+    );
+
+    always_ff @(posedge slot_x_q_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        slot_x_q <= '0;
+      end else begin
+        slot_x_q <= x_q[c];
+      end
+    end
+
+    assign cell_slot_x_q[c] = slot_x_q;
   end
 
   // operands h_i, h_q and the two errors
@@ -73,32 +145,48 @@ module pilot_unit (
   logic [15:0] take_x_i;
   logic [15:0] take_x_q;
 
-  assign take_h_i = slot_h_i[take_cell];
-  assign take_h_q = slot_h_q[take_cell];
-  assign take_x_i = slot_x_i[take_cell];
-  assign take_x_q = slot_x_q[take_cell];
+  assign take_h_i = cell_slot_h_i[take_cell];
+  assign take_h_q = cell_slot_h_q[take_cell];
+  assign take_x_i = cell_slot_x_i[take_cell];
+  assign take_x_q = cell_slot_x_q[take_cell];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       job <= 1'b0;
       job_cell <= 1'b0;
       job_step <= '0;
-      job_operand <= '0;
     end else begin
       if (take) begin
         job <= 1'b1;
         job_cell <= take_cell;
         job_step <= '0;
-        job_operand[0] <= {take_h_i[15], take_h_i};
-        job_operand[1] <= {take_h_q[15], take_h_q};
-        job_operand[2] <= {take_x_i[15], take_x_i} - {take_h_i[15], take_h_i};
-        job_operand[3] <= {take_x_q[15], take_x_q} - {take_h_q[15], take_h_q};
       end else if (job) begin
         job_step <= job_step + 2'd1;
         if (job_step == 2'd3) begin
           job <= 1'b0;
         end
       end
+    end
+  end
+
+  // job operands, gated on the take
+  logic job_operand_clk;
+
+  clock_gate u_gate_job_operand (
+    .clk        (clk),
+    .enable     (take),
+    .test_enable(test_enable),
+    .gated_clk  (job_operand_clk)
+  );
+
+  always_ff @(posedge job_operand_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      job_operand <= '0;
+    end else begin
+      job_operand[0] <= {take_h_i[15], take_h_i};
+      job_operand[1] <= {take_h_q[15], take_h_q};
+      job_operand[2] <= {take_x_i[15], take_x_i} - {take_h_i[15], take_h_i};
+      job_operand[3] <= {take_x_q[15], take_x_q} - {take_h_q[15], take_h_q};
     end
   end
 
@@ -272,8 +360,8 @@ module pilot_unit (
   assign busy = job || (|slot_valid) || busy_pipe || (|total_kind);
 
   // cqi counts the thresholds with 16 x signal > threshold x noise, one threshold bit per cycle
-  logic [1:0][31:0] kept_signal;
-  logic [1:0][31:0] kept_noise;
+  logic [1:0][31:0] cell_kept_signal;
+  logic [1:0][31:0] cell_kept_noise;
   logic             report_cell;
   logic [31:0]      report_signal;
   logic [31:0]      report_noise;
@@ -292,19 +380,57 @@ module pilot_unit (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       report_waiting <= '0;
-      kept_signal <= '0;
-      kept_noise <= '0;
     end else begin
       for (int c = 0; c < 2; c++) begin
         if (cqi_due[c] && cqi_report[c]) begin
           report_waiting[c] <= 1'b1;
-          kept_signal[c] <= signal[c];
-          kept_noise[c] <= noise[c];
         end else if (start_report && (report_waiting[0] ? 1'b0 : 1'b1) == 1'(c)) begin
           report_waiting[c] <= 1'b0;
         end
       end
     end
+  end
+
+  // kept sums, gated on their cell's report
+  for (genvar c = 0; c < 2; c++) begin : g_kept
+    logic [31:0] kept_signal;
+    logic [31:0] kept_noise;
+    logic        kept_signal_clk;
+    logic        kept_noise_clk;
+
+    clock_gate u_gate_kept_signal (
+      .clk        (clk),
+      .enable     (cqi_due[c] && cqi_report[c]),
+      .test_enable(test_enable),
+      .gated_clk  (kept_signal_clk)
+    );
+
+    always_ff @(posedge kept_signal_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        kept_signal <= '0;
+      end else begin
+        kept_signal <= signal[c];
+      end
+    end
+
+    assign cell_kept_signal[c] = kept_signal;
+
+    clock_gate u_gate_kept_noise (
+      .clk        (clk),
+      .enable     (cqi_due[c] && cqi_report[c]),
+      .test_enable(test_enable),
+      .gated_clk  (kept_noise_clk)
+    );
+
+    always_ff @(posedge kept_noise_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        kept_noise <= '0;
+      end else begin
+        kept_noise <= noise[c];
+      end
+    end
+
+    assign cell_kept_noise[c] = kept_noise;
   end
 
   // per threshold: load it, sixteen shift-and-add cycles, then the comparison
@@ -325,8 +451,8 @@ module pilot_unit (
     end else if (start_report) begin
       cqi_running <= 1'b1;
       report_cell <= !report_waiting[0];
-      report_signal <= kept_signal[!report_waiting[0]];
-      report_noise <= kept_noise[!report_waiting[0]];
+      report_signal <= cell_kept_signal[!report_waiting[0]];
+      report_noise <= cell_kept_noise[!report_waiting[0]];
       threshold_index <= '0;
       bit_count <= '0;
       compared <= 1'b0;
