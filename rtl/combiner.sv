@@ -239,24 +239,96 @@ module combiner #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      j256 <= '0;
-      row_base <= '0;
-      scch_row <= '0;
       add <= 1'b0;
       scch_add <= 1'b0;
       pilot <= 1'b0;
       tpc <= 1'b0;
-      entry_base <= '0;
-      last_tick <= '0;
     end else if (choose) begin
-      j256 <= found_j256;
-      row_base <= finger_base[found_index];
-      scch_row <= finger_scch_row[found_index];
       add <= finger_add_ok[found_index];
       scch_add <= found_scch_add;
       pilot <= found_pilot;
       tpc <= found_tpc;
+    end
+  end
+
+  // selected finger fields, gated on the choice
+  logic j256_clk;
+  logic row_base_clk;
+  logic scch_row_clk;
+  logic entry_base_clk;
+  logic last_tick_clk;
+
+  clock_gate u_gate_j256 (
+    .clk        (clk),
+    .enable     (choose),
+    .test_enable(test_enable),
+    .gated_clk  (j256_clk)
+  );
+
+  always_ff @(posedge j256_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      j256 <= '0;
+    end else begin
+      j256 <= found_j256;
+    end
+  end
+
+  clock_gate u_gate_row_base (
+    .clk        (clk),
+    .enable     (choose),
+    .test_enable(test_enable),
+    .gated_clk  (row_base_clk)
+  );
+
+  always_ff @(posedge row_base_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      row_base <= '0;
+    end else begin
+      row_base <= finger_base[found_index];
+    end
+  end
+
+  clock_gate u_gate_scch_row (
+    .clk        (clk),
+    .enable     (choose),
+    .test_enable(test_enable),
+    .gated_clk  (scch_row_clk)
+  );
+
+  always_ff @(posedge scch_row_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scch_row <= '0;
+    end else begin
+      scch_row <= finger_scch_row[found_index];
+    end
+  end
+
+  clock_gate u_gate_entry_base (
+    .clk        (clk),
+    .enable     (choose),
+    .test_enable(test_enable),
+    .gated_clk  (entry_base_clk)
+  );
+
+  always_ff @(posedge entry_base_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_base <= '0;
+    end else begin
       entry_base <= 7'(CELL * FINGERS * 7) + 7'(found_index) * 7'd7;
+    end
+  end
+
+  clock_gate u_gate_last_tick (
+    .clk        (clk),
+    .enable     (choose),
+    .test_enable(test_enable),
+    .gated_clk  (last_tick_clk)
+  );
+
+  always_ff @(posedge last_tick_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_tick <= '0;
+    end else begin
       last_tick <= found_scch_add ? 4'd10 : (found_tpc ? 4'd8 : (found_pilot ? 4'd7 : 4'd5));
     end
   end
@@ -302,7 +374,6 @@ module combiner #(
     if (!rst_n) begin
       state <= CHAIN_IDLE;
       index <= '0;
-      tick <= '0;
       parity <= 1'b0;
       tpc_mask <= '0;
     end else begin
@@ -319,7 +390,6 @@ module combiner #(
             if (found) begin
               state <= CHAIN_PROGRAM;
               index <= found_index;
-              tick <= '0;
             end else begin
               state <= CHAIN_DRAIN;
             end
@@ -331,14 +401,11 @@ module combiner #(
           end
           if (!slot_a) begin
             if (program_end) begin
-              tick <= '0;
               if (found) begin
                 index <= found_index;
               end else begin
                 state <= CHAIN_DRAIN;
               end
-            end else begin
-              tick <= tick + 4'd1;
             end
           end
         end
@@ -407,6 +474,27 @@ module combiner #(
 
   assign tick_next = ((state == CHAIN_PROGRAM) && !program_end) ? tick + 4'd1 : 4'd0;
 
+  // tick of the chain, gated on the b clocks of a selection or a program
+  logic tick_load;
+  logic tick_clk;
+
+  assign tick_load = !slot_a && (((state == CHAIN_SELECT) && found) || (state == CHAIN_PROGRAM));
+
+  clock_gate u_gate_tick (
+    .clk        (clk),
+    .enable     (tick_load),
+    .test_enable(test_enable),
+    .gated_clk  (tick_clk)
+  );
+
+  always_ff @(posedge tick_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tick <= '0;
+    end else begin
+      tick <= tick_next;
+    end
+  end
+
   always_comb begin
     code_next = '0;
     if (slot_a && stage_due) begin
@@ -447,12 +535,38 @@ module combiner #(
   assign rotate_sum = {acc_result_i[15], acc_result_i} + {acc_result_q[15], acc_result_q};
   assign rotate_difference = {acc_result_q[15], acc_result_q} - {acc_result_i[15], acc_result_i};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic derotate_load;
+  logic derotated_i_clk;
+  logic derotated_q_clk;
+
+  assign derotate_load = program_a && (tick == 4'd6);
+
+  clock_gate u_gate_derotated_i (
+    .clk        (clk),
+    .enable     (derotate_load),
+    .test_enable(test_enable),
+    .gated_clk  (derotated_i_clk)
+  );
+
+  always_ff @(posedge derotated_i_clk or negedge rst_n) begin
     if (!rst_n) begin
       derotated_i <= '0;
-      derotated_q <= '0;
-    end else if (program_a && (tick == 4'd6)) begin
+    end else begin
       derotated_i <= 16'($signed(rotate_sum) >>> 1);
+    end
+  end
+
+  clock_gate u_gate_derotated_q (
+    .clk        (clk),
+    .enable     (derotate_load),
+    .test_enable(test_enable),
+    .gated_clk  (derotated_q_clk)
+  );
+
+  always_ff @(posedge derotated_q_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      derotated_q <= '0;
+    end else begin
       derotated_q <= 16'($signed(rotate_difference) >>> 1);
     end
   end
@@ -699,37 +813,95 @@ module combiner #(
     if (!rst_n) begin
       pipe1_valid <= 1'b0;
       pipe1_memory <= '0;
-      pipe1_word <= '0;
       pipe1_half <= 1'b0;
       pipe2_valid <= 1'b0;
       pipe2_memory <= '0;
-      pipe2_word <= '0;
       pipe2_half <= 1'b0;
       pipe3_valid <= 1'b0;
       pipe3_memory <= '0;
-      pipe3_word <= '0;
       pipe3_half <= 1'b0;
       pipe4_valid <= 1'b0;
       pipe4_memory <= '0;
-      pipe4_word <= '0;
       pipe4_half <= 1'b0;
     end else if (!slot_a) begin
       pipe1_valid <= issue;
       pipe1_memory <= issue_memory;
-      pipe1_word <= issue_word;
       pipe1_half <= issue_half;
       pipe2_valid <= pipe1_valid;
       pipe2_memory <= pipe1_memory;
-      pipe2_word <= pipe1_word;
       pipe2_half <= pipe1_half;
       pipe3_valid <= pipe2_valid;
       pipe3_memory <= pipe2_memory;
-      pipe3_word <= pipe2_word;
       pipe3_half <= pipe2_half;
       pipe4_valid <= pipe3_valid;
       pipe4_memory <= pipe3_memory;
-      pipe4_word <= pipe3_word;
       pipe4_half <= pipe3_half;
+    end
+  end
+
+  // memory words of the pipeline, gated on the b clocks
+  logic pipe1_word_clk;
+  logic pipe2_word_clk;
+  logic pipe3_word_clk;
+  logic pipe4_word_clk;
+
+  clock_gate u_gate_pipe1_word (
+    .clk        (clk),
+    .enable     (!slot_a),
+    .test_enable(test_enable),
+    .gated_clk  (pipe1_word_clk)
+  );
+
+  always_ff @(posedge pipe1_word_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pipe1_word <= '0;
+    end else begin
+      pipe1_word <= issue_word;
+    end
+  end
+
+  clock_gate u_gate_pipe2_word (
+    .clk        (clk),
+    .enable     (!slot_a),
+    .test_enable(test_enable),
+    .gated_clk  (pipe2_word_clk)
+  );
+
+  always_ff @(posedge pipe2_word_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pipe2_word <= '0;
+    end else begin
+      pipe2_word <= pipe1_word;
+    end
+  end
+
+  clock_gate u_gate_pipe3_word (
+    .clk        (clk),
+    .enable     (!slot_a),
+    .test_enable(test_enable),
+    .gated_clk  (pipe3_word_clk)
+  );
+
+  always_ff @(posedge pipe3_word_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pipe3_word <= '0;
+    end else begin
+      pipe3_word <= pipe2_word;
+    end
+  end
+
+  clock_gate u_gate_pipe4_word (
+    .clk        (clk),
+    .enable     (!slot_a),
+    .test_enable(test_enable),
+    .gated_clk  (pipe4_word_clk)
+  );
+
+  always_ff @(posedge pipe4_word_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pipe4_word <= '0;
+    end else begin
+      pipe4_word <= pipe3_word;
     end
   end
 
@@ -751,10 +923,19 @@ module combiner #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic old_sum_clk;
+
+  clock_gate u_gate_old_sum (
+    .clk        (clk),
+    .enable     (slot_a && pipe2_valid),
+    .test_enable(test_enable),
+    .gated_clk  (old_sum_clk)
+  );
+
+  always_ff @(posedge old_sum_clk or negedge rst_n) begin
     if (!rst_n) begin
       old_sum <= '0;
-    end else if (slot_a && pipe2_valid) begin
+    end else begin
       old_sum <= old_now;
     end
   end
@@ -774,11 +955,19 @@ module combiner #(
   // the new sum is formed on the a clock after the pair is complete and written on the next one
   logic        retire;
   logic [31:0] new_sum;
+  logic        new_sum_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_gate_new_sum (
+    .clk        (clk),
+    .enable     (slot_a && pipe3_valid),
+    .test_enable(test_enable),
+    .gated_clk  (new_sum_clk)
+  );
+
+  always_ff @(posedge new_sum_clk or negedge rst_n) begin
     if (!rst_n) begin
       new_sum <= '0;
-    end else if (slot_a && pipe3_valid) begin
+    end else begin
       new_sum <= {add_sat(old_sum[31:16], pair_q), add_sat(old_sum[15:0], pair_i)};
     end
   end
