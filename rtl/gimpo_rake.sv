@@ -834,6 +834,7 @@ module gimpo_rake #(
   handover_seq u_seq (
     .clk               (clk),
     .rst_n             (core_rst_n),
+    .test_enable       (scan_en),
     .step_start        (step_start),
     .enable            (cell_enable),
     .chip              (cell_chip),

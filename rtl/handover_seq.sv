@@ -1,6 +1,7 @@
 module handover_seq (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  test_enable,
 
   input  logic                  step_start,
   input  logic [1:0]            enable,
@@ -80,15 +81,15 @@ module handover_seq (
   logic        target;
 
   // engines and fates
-  logic [1:0][7:0] engine_frame;
+  logic [1:0][7:0] cell_engine_frame;
   logic [1:0][2:0] engine_subframe;
   logic [1:0][1:0] engine_phase;
-  logic [1:0][8:0] engine_symbol;
+  logic [1:0][8:0] cell_engine_symbol;
   logic [1:0][2:0] engine_code;
   logic [1:0]      engine_read;
   logic [1:0][1:0] fate_latest;
   logic [1:0][1:0] fate_before;
-  logic [1:0][7:0] latest_frame;
+  logic [1:0][7:0] cell_latest_frame;
   logic [1:0][2:0] latest_subframe;
   logic [1:0]      engine_reset;
   logic            loaded;
@@ -98,9 +99,9 @@ module handover_seq (
 
   // engine position counters: the memory location of the current sum (word of the HS-SCCH
   // buffer, or HS-PDSCH sum index) and the running end of its symbol
-  logic [1:0][9:0]  location;
-  logic [1:0][15:0] end_chip;
-  logic [1:0][7:0]  end_frame;
+  logic [1:0][9:0]  cell_location;
+  logic [1:0][15:0] cell_end_chip;
+  logic [1:0][7:0]  cell_end_frame;
 
   // engine view of its subframe
   logic [1:0][7:0]  before_frame;
@@ -117,21 +118,22 @@ module handover_seq (
   always_comb begin
     for (int c = 0; c < 2; c++) begin
       if (latest_subframe[c] == 3'd0) begin
-        before_frame[c] = latest_frame[c] - 8'd1;
+        before_frame[c] = cell_latest_frame[c] - 8'd1;
         before_subframe[c] = 3'd4;
       end else begin
-        before_frame[c] = latest_frame[c];
+        before_frame[c] = cell_latest_frame[c];
         before_subframe[c] = latest_subframe[c] - 3'd1;
       end
-      is_latest[c] = (engine_frame[c] == latest_frame[c]) && (engine_subframe[c] == latest_subframe[c]);
-      is_before[c] = (engine_frame[c] == before_frame[c]) && (engine_subframe[c] == before_subframe[c]);
+      is_latest[c] = (cell_engine_frame[c] == cell_latest_frame[c])
+                   && (engine_subframe[c] == latest_subframe[c]);
+      is_before[c] = (cell_engine_frame[c] == before_frame[c]) && (engine_subframe[c] == before_subframe[c]);
       fate[c] = is_latest[c] ? fate_latest[c] : fate_before[c];
       allowed[c] = (is_latest[c] || is_before[c]) && ((fate[c] < 2'd2) || (owner == 1'(c)));
-      lead[c] = phi_frame[c] - end_frame[c] - {7'd0, (phi_chip[c] < end_chip[c])};
+      lead[c] = phi_frame[c] - cell_end_frame[c] - {7'd0, (phi_chip[c] < cell_end_chip[c])};
       complete[c] = (lead[c] < 8'd128);
       last_code[c] = (engine_phase[c] == PHASE_SCCH) ? (engine_code[c] == 3'd3) : (engine_code[c] == 3'd4);
-      last_symbol[c] = (engine_phase[c] == PHASE_SCCH) ? (engine_symbol[c] == 9'd59)
-                                                       : (engine_symbol[c] == 9'd479);
+      last_symbol[c] = (engine_phase[c] == PHASE_SCCH) ? (cell_engine_symbol[c] == 9'd59)
+                                                       : (cell_engine_symbol[c] == 9'd479);
     end
   end
 
@@ -181,13 +183,13 @@ module handover_seq (
       engine_scch[c] = (engine_phase[c] == PHASE_SCCH);
       engine_zero[c] = !outputs[c] || engine_read[c];
       if (engine_phase[c] == PHASE_SCCH) begin
-        engine_word[c] = location[c][7:0];
+        engine_word[c] = cell_location[c][7:0];
         engine_bank[c] = 1'b0;
         engine_half[c] = 1'b0;
       end else begin
-        engine_word[c] = location[c][8:1];
-        engine_bank[c] = location[c][9];
-        engine_half[c] = location[c][0];
+        engine_word[c] = cell_location[c][8:1];
+        engine_bank[c] = cell_location[c][9];
+        engine_half[c] = cell_location[c][0];
       end
     end
   end
@@ -229,15 +231,16 @@ module handover_seq (
       end_frame_c <= '0;
     end else begin
       for (int c = 0; c < 2; c++) begin
-        scch_row_a[c] <= 6'(engine_frame[c]) * 6'd44 + 6'(engine_subframe[c]) * 6'd60 + 6'(engine_symbol[c]);
-        pdsch_base_a[c] <= 10'(engine_subframe[c]) * 10'd80 + {1'b0, engine_symbol[c]};
+        scch_row_a[c] <= 6'(cell_engine_frame[c]) * 6'd44 + 6'(engine_subframe[c]) * 6'd60
+                       + 6'(cell_engine_symbol[c]);
+        pdsch_base_a[c] <= 10'(engine_subframe[c]) * 10'd80 + {1'b0, cell_engine_symbol[c]};
         if (engine_phase[c] == PHASE_SCCH) begin
-          end_raw_a[c] <= subframe_chip(engine_subframe[c]) + ((16'(engine_symbol[c]) + 16'd1) << 7);
+          end_raw_a[c] <= subframe_chip(engine_subframe[c]) + ((16'(cell_engine_symbol[c]) + 16'd1) << 7);
         end else begin
           end_raw_a[c] <= subframe_chip(engine_subframe[c]) + PDSCH_OFFSET
-                        + {3'd0, engine_symbol[c] + 9'd1, 4'd0};
+                        + {3'd0, cell_engine_symbol[c] + 9'd1, 4'd0};
         end
-        frame_a[c] <= engine_frame[c];
+        frame_a[c] <= cell_engine_frame[c];
         code_a[c] <= engine_code[c];
         scch_a[c] <= (engine_phase[c] == PHASE_SCCH);
 
@@ -275,9 +278,6 @@ module handover_seq (
   // sequential steps of the counters, and reloads while the stages settle after a jump
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      location <= '0;
-      end_chip <= {16'd128, 16'd128};
-      end_frame <= '0;
       fresh <= '0;
       settle <= '0;
     end else begin
@@ -288,29 +288,87 @@ module handover_seq (
         end else if (settle[c] != 3'd0) begin
           settle[c] <= settle[c] - 3'd1;
         end
-        if (settle[c] != 3'd0) begin
-          location[c] <= location_c[c];
-          end_chip[c] <= end_chip_c[c];
-          end_frame[c] <= end_frame_c[c];
-        end else if (advance[c]) begin
-          if ((engine_phase[c] == PHASE_PDSCH) && (location[c] == 10'd999)) begin
-            location[c] <= '0;
-          end else if (engine_phase[c] == PHASE_SCCH) begin
-            location[c] <= {2'd0, location[c][7:0] + 8'd1};
-          end else begin
-            location[c] <= location[c] + 10'd1;
-          end
-          if (last_code[c]) begin
-            if (end_chip[c] + symbol_chips(engine_phase[c]) >= FRAME_CHIPS) begin
-              end_chip[c] <= end_chip[c] + symbol_chips(engine_phase[c]) - FRAME_CHIPS;
-              end_frame[c] <= end_frame[c] + 8'd1;
-            end else begin
-              end_chip[c] <= end_chip[c] + symbol_chips(engine_phase[c]);
-            end
-          end
-        end
       end
     end
+  end
+
+  // position counters, each gated on its own step or reload
+  for (genvar c = 0; c < 2; c++) begin : g_position
+    logic [9:0]  location;
+    logic [15:0] end_chip;
+    logic [7:0]  end_frame;
+    logic        reload;
+    logic        symbol_step;
+    logic        frame_wrap;
+    logic        location_clk;
+    logic        end_chip_clk;
+    logic        end_frame_clk;
+
+    assign reload = (settle[c] != 3'd0);
+    assign symbol_step = advance[c] && last_code[c];
+    assign frame_wrap = (end_chip + symbol_chips(engine_phase[c]) >= FRAME_CHIPS);
+
+    clock_gate u_gate_location (
+      .clk        (clk),
+      .enable     (reload || advance[c]),
+      .test_enable(test_enable),
+      .gated_clk  (location_clk)
+    );
+
+    always_ff @(posedge location_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        location <= '0;
+      end else if (reload) begin
+        location <= location_c[c];
+      end else if ((engine_phase[c] == PHASE_PDSCH) && (location == 10'd999)) begin
+        location <= '0;
+      end else if (engine_phase[c] == PHASE_SCCH) begin
+        location <= {2'd0, location[7:0] + 8'd1};
+      end else begin
+        location <= location + 10'd1;
+      end
+    end
+
+    clock_gate u_gate_end_chip (
+      .clk        (clk),
+      .enable     (reload || symbol_step),
+      .test_enable(test_enable),
+      .gated_clk  (end_chip_clk)
+    );
+
+    always_ff @(posedge end_chip_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        end_chip <= 16'd128;
+      end else if (reload) begin
+        end_chip <= end_chip_c[c];
+      end else if (frame_wrap) begin
+        end_chip <= end_chip + symbol_chips(engine_phase[c]) - FRAME_CHIPS;
+      end else begin
+        end_chip <= end_chip + symbol_chips(engine_phase[c]);
+      end
+    end
+
+    // the frame moves only when the symbol end wraps, so the wrap compare is part of the enable
+    clock_gate u_gate_end_frame (
+      .clk        (clk),
+      .enable     (reload || (symbol_step && frame_wrap)),
+      .test_enable(test_enable),
+      .gated_clk  (end_frame_clk)
+    );
+
+    always_ff @(posedge end_frame_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        end_frame <= '0;
+      end else if (reload) begin
+        end_frame <= end_frame_c[c];
+      end else begin
+        end_frame <= end_frame + 8'd1;
+      end
+    end
+
+    assign cell_location[c] = location;
+    assign cell_end_chip[c] = end_chip;
+    assign cell_end_frame[c] = end_frame;
   end
 
   // first subframe whose boundary lies after a newly written counter
@@ -482,7 +540,6 @@ module handover_seq (
       awaited <= 1'b0;
       cancelled <= 1'b0;
       target <= 1'b0;
-      act_frame <= '0;
       act_subframe <= '0;
     end else begin
       if (step_start) begin
@@ -498,7 +555,6 @@ module handover_seq (
         owner <= cfg_wdata[0];
       end
       if (time_write) begin
-        act_frame <= cfg_wdata[10:3];
         act_subframe <= cfg_wdata[2:0];
       end
       if (control_write) begin
@@ -516,6 +572,24 @@ module handover_seq (
           owner <= serving;
         end
       end
+    end
+  end
+
+  // activation frame, gated on its write
+  logic act_frame_clk;
+
+  clock_gate u_gate_act_frame (
+    .clk        (clk),
+    .enable     (time_write),
+    .test_enable(test_enable),
+    .gated_clk  (act_frame_clk)
+  );
+
+  always_ff @(posedge act_frame_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      act_frame <= '0;
+    end else begin
+      act_frame <= cfg_wdata[10:3];
     end
   end
 
@@ -546,15 +620,12 @@ module handover_seq (
   // engines
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      engine_frame <= '0;
       engine_subframe <= '0;
       engine_phase <= '0;
-      engine_symbol <= '0;
       engine_code <= '0;
       engine_read <= '0;
       fate_latest <= '0;
       fate_before <= '0;
-      latest_frame <= {8'd255, 8'd255};
       latest_subframe <= {3'd4, 3'd4};
       engine_reset <= '0;
     end else begin
@@ -563,7 +634,6 @@ module handover_seq (
         if (step_start && pdsch_boundary[c]) begin
           fate_before[c] <= fate_latest[c];
           fate_latest[c] <= new_fate[c];
-          latest_frame[c] <= frame[c];
           latest_subframe[c] <= boundary_subframe[c];
         end
         if (consume[c] && engine_accept[c]) begin
@@ -574,14 +644,11 @@ module handover_seq (
             if (last_code[c]) begin
               engine_code[c] <= '0;
               if (last_symbol[c]) begin
-                engine_symbol[c] <= '0;
                 if (engine_phase[c] == PHASE_SCCH) begin
                   engine_phase[c] <= PHASE_PDSCH;
                 end else begin
                   engine_phase[c] <= PHASE_HARQ;
                 end
-              end else begin
-                engine_symbol[c] <= engine_symbol[c] + 9'd1;
               end
             end else begin
               engine_code[c] <= engine_code[c] + 3'd1;
@@ -592,35 +659,28 @@ module handover_seq (
           engine_phase[c] <= PHASE_SCCH;
           if (engine_subframe[c] == 3'd4) begin
             engine_subframe[c] <= '0;
-            engine_frame[c] <= engine_frame[c] + 8'd1;
           end else begin
             engine_subframe[c] <= engine_subframe[c] + 3'd1;
           end
         end
         if (engine_reset[c]) begin
-          engine_frame[c] <= reset_frame[c];
           engine_subframe[c] <= reset_subframe[c];
           engine_phase[c] <= PHASE_SCCH;
-          engine_symbol[c] <= '0;
           engine_code[c] <= '0;
           engine_read[c] <= 1'b0;
           fate_latest[c] <= DISCARD;
           fate_before[c] <= DISCARD;
           if (reset_subframe[c] == 3'd0) begin
-            latest_frame[c] <= reset_frame[c] - 8'd1;
             latest_subframe[c] <= 3'd4;
           end else begin
-            latest_frame[c] <= reset_frame[c];
             latest_subframe[c] <= reset_subframe[c] - 3'd1;
           end
         end
         if (subframe_write[c]) begin
-          engine_frame[c] <= cfg_wdata[10:3];
           engine_subframe[c] <= cfg_wdata[2:0];
         end
         if (index_write[c]) begin
           engine_phase[c] <= cfg_wdata[15:14];
-          engine_symbol[c] <= cfg_wdata[11:3];
           engine_code[c] <= cfg_wdata[2:0];
           engine_read[c] <= 1'b0;
         end
@@ -630,6 +690,80 @@ module handover_seq (
         end
       end
     end
+  end
+
+  // engine symbol and frames, each gated on its own step, reset or write
+  for (genvar c = 0; c < 2; c++) begin : g_engine
+    logic [8:0] engine_symbol;
+    logic [7:0] engine_frame;
+    logic [7:0] latest_frame;
+    logic       frame_step;
+    logic       engine_symbol_clk;
+    logic       engine_frame_clk;
+    logic       latest_frame_clk;
+
+    assign frame_step = subframe_end[c] && (engine_subframe[c] == 3'd4);
+
+    clock_gate u_gate_engine_symbol (
+      .clk        (clk),
+      .enable     (next_symbol[c] || engine_reset[c] || index_write[c]),
+      .test_enable(test_enable),
+      .gated_clk  (engine_symbol_clk)
+    );
+
+    always_ff @(posedge engine_symbol_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        engine_symbol <= '0;
+      end else if (index_write[c]) begin
+        engine_symbol <= cfg_wdata[11:3];
+      end else if (engine_reset[c] || last_symbol[c]) begin
+        engine_symbol <= '0;
+      end else begin
+        engine_symbol <= engine_symbol + 9'd1;
+      end
+    end
+
+    clock_gate u_gate_engine_frame (
+      .clk        (clk),
+      .enable     (frame_step || engine_reset[c] || subframe_write[c]),
+      .test_enable(test_enable),
+      .gated_clk  (engine_frame_clk)
+    );
+
+    always_ff @(posedge engine_frame_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        engine_frame <= '0;
+      end else if (subframe_write[c]) begin
+        engine_frame <= cfg_wdata[10:3];
+      end else if (engine_reset[c]) begin
+        engine_frame <= reset_frame[c];
+      end else begin
+        engine_frame <= engine_frame + 8'd1;
+      end
+    end
+
+    clock_gate u_gate_latest_frame (
+      .clk        (clk),
+      .enable     ((step_start && pdsch_boundary[c]) || engine_reset[c]),
+      .test_enable(test_enable),
+      .gated_clk  (latest_frame_clk)
+    );
+
+    always_ff @(posedge latest_frame_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        latest_frame <= 8'd255;
+      end else if (!engine_reset[c]) begin
+        latest_frame <= frame[c];
+      end else if (reset_subframe[c] == 3'd0) begin
+        latest_frame <= reset_frame[c] - 8'd1;
+      end else begin
+        latest_frame <= reset_frame[c];
+      end
+    end
+
+    assign cell_engine_symbol[c] = engine_symbol;
+    assign cell_engine_frame[c] = engine_frame;
+    assign cell_latest_frame[c] = latest_frame;
   end
 
   // symbol records follow the memory read by four cycles, and rounding takes two more
@@ -661,7 +795,7 @@ module handover_seq (
       line_cell <= {line_cell[3:0], read_cell};
       line_chan <= {line_chan[3:0], (engine_phase[read_cell] == PHASE_PDSCH)};
       line_code <= {line_code[3:0], engine_code[read_cell]};
-      line_index <= {line_index[3:0], engine_symbol[read_cell]};
+      line_index <= {line_index[3:0], cell_engine_symbol[read_cell]};
     end
   end
 
