@@ -310,12 +310,36 @@ module acc_file #(
     assign stored_q[e] = entry_q;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // results, gated on the update
+  logic result_i_clk;
+  logic result_q_clk;
+
+  clock_gate u_gate_result_i (
+    .clk        (clk),
+    .enable     (update),
+    .test_enable(test_enable),
+    .gated_clk  (result_i_clk)
+  );
+
+  always_ff @(posedge result_i_clk or negedge rst_n) begin
     if (!rst_n) begin
       result_i <= '0;
-      result_q <= '0;
-    end else if (update) begin
+    end else begin
       result_i <= leaky[1] ? leaked_i : accumulated_i;
+    end
+  end
+
+  clock_gate u_gate_result_q (
+    .clk        (clk),
+    .enable     (update),
+    .test_enable(test_enable),
+    .gated_clk  (result_q_clk)
+  );
+
+  always_ff @(posedge result_q_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      result_q <= '0;
+    end else begin
       result_q <= leaky[1] ? leaked_q : accumulated_q;
     end
   end
