@@ -4,7 +4,7 @@ CHECK_PYTHON = $(or $(PYTHON),python3)
 CHECK_THREADS = $(or $(THREADS),4)
 CHECK_SCAN_BAD := $(CHECK_BUILD)/scan_bad
 CHECK_RESET_X_BAD := $(CHECK_BUILD)/reset_x_bad
-CHECK_MEETING_RTL := rtl/handover_seq.sv rtl/round_sat.sv
+CHECK_MEETING_RTL := rtl/handover_seq.sv rtl/round_sat.sv checks/clock_gate_free.sv
 CHECK_MEETING_BAD := $(CHECK_BUILD)/meeting_bad
 
 .PHONY: check-scan check-scan-bad check-reset-x check-reset-x-bad check-meeting check-meeting-bad
@@ -18,7 +18,7 @@ check-meeting:
 check-meeting-bad:
 	mkdir -p $(CHECK_MEETING_BAD)
 	$(CHECK_PYTHON) checks/meeting.py damage --rtl rtl/handover_seq.sv --out $(CHECK_MEETING_BAD)/handover_seq.sv
-	! $(CHECK_PYTHON) checks/meeting.py prove --rtl $(CHECK_MEETING_BAD)/handover_seq.sv rtl/round_sat.sv \
+	! $(CHECK_PYTHON) checks/meeting.py prove --rtl $(CHECK_MEETING_BAD)/handover_seq.sv rtl/round_sat.sv checks/clock_gate_free.sv \
 	    --build $(CHECK_MEETING_BAD) > $(CHECK_MEETING_BAD)/check.log 2>&1
 	grep -q "FAIL  write wins, owner 0 to 1: STATUS\[6\] can be 1" $(CHECK_MEETING_BAD)/check.log
 	grep -q "FAIL  write wins, owner 1 to 0: STATUS\[6\] can be 1" $(CHECK_MEETING_BAD)/check.log

@@ -13,7 +13,10 @@ over two cycles from any register state of the sequencer, that
                 to 1, for either cell;
 
 and, for each of the four, that the cycle's conditions can be met at all, so that no proof holds
-only because its premise is impossible. The handoff is seen from the ports: the owner output takes
+only because its premise is impossible. The proof reads the clock gates as passing the clock
+(checks/clock_gate_free.sv): STATUS[6] and the owner after the cycle follow from the free register
+state before it, so no gated register can change them, and the check fails if either of the two
+registers is clocked by anything but clk. The handoff is seen from the ports: the owner output takes
 the other value without a SERVING or SEQ_STATE write.
 
   meeting.py prove --rtl FILE... --build DIR
@@ -86,6 +89,19 @@ def run_yosys(build, sources, command, tag, timeout):
     return outcome, result.returncode, log
 
 
+def free_clock(sources):
+    """Both registers of the proof must load on clk itself, not on a gated clock."""
+    sequencer = [s for s in sources if re.search(rf"\bmodule\s+{TOP}\b", s.read_text())]
+    if len(sequencer) != 1:
+        raise CheckError(f"the {TOP} module was not found in exactly one file")
+    blocks = re.split(r"\balways_ff\s*@\s*\(", sequencer[0].read_text())[1:]
+    for register in ("owner", "completed"):
+        clocks = {re.match(r"\s*posedge\s+(\w+)", block).group(1) for block in blocks
+                  if re.search(rf"\b{register}\s*<=", block)}
+        if clocks != {"clk"}:
+            raise CheckError(f"{register} is clocked by {sorted(clocks) or 'nothing'}, not by clk alone")
+
+
 def prove(args):
     build = Path(args.build).resolve()
     build.mkdir(parents=True, exist_ok=True)
@@ -93,6 +109,7 @@ def prove(args):
     for source in sources:
         if not source.exists():
             raise CheckError(f"no file {source}")
+    free_clock(sources)
     started = time.monotonic()
     failed = 0
     for index, (name, step1, before, after, value) in enumerate(cases()):
