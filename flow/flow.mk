@@ -88,8 +88,8 @@ export FLOW_ADJUST_UPPER := 0.15
 export FLOW_ROUTE_ITERATIONS := 6
 
 # final database
-# release 1.1 is the metal-only change of release 1.0, so the final stage starts from its routing
-FLOW_FINAL_START := 16_metal_route
+# release 1.2 is a full-layer revision, so the final stage starts from the routed-database ECO
+FLOW_FINAL_START := 14_eco
 
 # routed-database ECO
 export FLOW_ECO_MOVE_DISTANCE := 30

@@ -10,44 +10,6 @@ synth = "build/flow/synth.v"
 odb = "build/flow/$stage.odb"
 gds = "build/flow/final.gds"
 
-# release 1.1 is a metal-only change of release 1.0, whose final database make rebuilds from the
-# release commit; the change reconnects spare cells and routes the changed nets on Metal1 to Metal3.
-# [frozen] keeps the netlist too: only the cells listed under except may change their connections,
-# the 22 spare cells in use (eco/release-1.1/patch.txt, gate lines) and the three released cells
-# whose input pins the patch moves (its move lines). The check refuses an entry that matches no change.
-[frozen]
-start = "build/release-1.0/build/flow/final.odb"
-keep = ["ports", "netlist", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
-layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-except = [
-    "spare_1_5_inv_0",
-    "spare_1_5_nor2_0",
-    "spare_1_5_nand2_0",
-    "spare_1_5_inv_1",
-    "spare_1_5_nor2_1",
-    "spare_2_4_nor2_0",
-    "spare_1_4_nor2_0",
-    "spare_1_4_nor2_1",
-    "spare_1_4_dfrbpq_0",
-    "spare_1_4_inv_0",
-    "spare_1_4_nand2_1",
-    "spare_2_4_nand2_0",
-    "spare_1_4_nand2_0",
-    "spare_1_3_inv_0",
-    "spare_1_3_inv_1",
-    "spare_1_3_nand2_0",
-    "spare_1_3_nor2_0",
-    "spare_1_3_nor2_1",
-    "spare_2_3_inv_0",
-    "spare_2_3_nand2_0",
-    "spare_2_3_inv_1",
-    "spare_2_3_nand2_1",
-    "_73310_",
-    "_73452_",
-    "u_timing_1.cqi_clear_kept[0]$_DFFE_PN0P_",
-]
-reason = "release 1.1 (activation completed, STATUS[6], and revision 1, INFO[11:8]) as a metal-only change: 22 spare cells of groups 1_3, 1_4, 1_5, 2_3 and 2_4 take the activation completed register, its logic and scan multiplexer, and the read logic of STATUS[6] and INFO[8]; the read gates _73310_ and _73452_ and the scan flip-flop u_timing_1.cqi_clear_kept[0] take one moved input each; all are reconnected in Metal1 to Metal3 and their vias alone"
-
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]

@@ -5,8 +5,15 @@ It demodulates the serving cell and the target cell of a change at once (three f
 accumulator file, a pilot unit, two maximal-ratio combiners and a handover sequencer) and hands the
 serving cell's HS-SCCH and HS-PDSCH symbols, HARQ status, TPC and CQI to the decoder chain. It is one
 flat hard macro on IHP SG13G2 with seven SRAM macros, built for 138.24 MHz (7.234 ns) at the slow
-corner with on-chip variation. Release 1.1 is the current one: release 1.0's layout with a status bit
-and a revision field added in the metal layers alone.
+corner with on-chip variation. Release 1.1 is the signed-off one: release 1.0's layout with a status
+bit and a revision field added in the metal layers alone, signed off from commit a69a7a0 by run r14.
+
+Release 1.2 is in progress on main: a full-layer revision of release 1.1 with the same function,
+clock, outline and pins that gates the clock of every bank that loads on an enable and builds the
+tree from smaller buffers, against a power target of 85 mW (Gimpo-RAKE specification, Clock gating
+and Clock tree). Until its closing run, the figures below are release 1.1's, and main's RTL and flow
+are not the signed-off ones. Release 1.1 is rebuilt and signed off from its own commit: check out
+f6b5cd9 and run `make signoff` there with an empty build folder (about 2.5 hours at eight threads).
 
 ![Routed design](runs/layout_routed.png)
 
