@@ -4,6 +4,7 @@ module cell_timing #(
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     test_enable,
 
   input  logic                     step_start,
   input  logic                     step_update,
@@ -224,61 +225,147 @@ module cell_timing #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      chip <= '0;
-      frame <= '0;
-      lambda <= NO_LAG;
       enable_step <= 1'b0;
-      advance_kept <= '0;
       tpc_emit_kept <= '0;
       tpc_clear_kept <= '0;
       cqi_emit_kept <= '0;
       cqi_clear_kept <= '0;
-      phi_frame <= 8'd255;
-      phi_chip <= 16'd37888;
     end else begin
       if (step_start) begin
         enable_step <= enable;
       end
       if (step_update) begin
-        lambda <= next_lambda;
-        advance_kept[step_parity] <= advance;
         tpc_clear_kept[step_parity] <= tpc_due;
         tpc_emit_kept[step_parity] <= tpc_due && enable_step;
         cqi_clear_kept[step_parity] <= frame_boundary;
         cqi_emit_kept[step_parity] <= frame_boundary && enable_step;
-        if (chip == FRAME_CHIPS - 16'd1) begin
-          chip <= '0;
-          frame <= frame + 8'd1;
-        end else begin
-          chip <= chip + 16'd1;
-        end
       end
-      if (chip_write) begin
-        chip <= cfg_wdata;
+    end
+  end
+
+  // kept advance, one gate for each step parity
+  for (genvar p = 0; p < 2; p++) begin : g_kept
+    logic kept_clk;
+
+    clock_gate u_gate_advance_kept (
+      .clk        (clk),
+      .enable     (step_update && step_parity == 1'(p)),
+      .test_enable(test_enable),
+      .gated_clk  (kept_clk)
+    );
+
+    always_ff @(posedge kept_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        advance_kept[p] <= '0;
+      end else begin
+        advance_kept[p] <= advance;
       end
-      if (frame_write) begin
-        frame <= cfg_wdata[7:0];
-      end
-      if (lambda_write) begin
-        lambda <= cfg_wdata[9:0];
-      end
-      if (frontier_advance) begin
-        if (moved >= {1'b0, FRAME_CHIPS}) begin
-          phi_chip <= 16'(moved - {1'b0, FRAME_CHIPS});
-          phi_frame <= phi_frame + 8'd1;
-        end else begin
-          phi_chip <= moved[15:0];
-        end
-      end
-      if (rebase) begin
-        if (base_raw[16]) begin
-          phi_chip <= base_raw[15:0] + FRAME_CHIPS;
-          phi_frame <= frame - 8'd1;
-        end else begin
-          phi_chip <= base_raw[15:0];
-          phi_frame <= frame;
-        end
-      end
+    end
+  end
+
+  // counters, stepped on each update and loaded by register writes
+  logic frame_wrap;
+  logic chip_clk;
+  logic frame_clk;
+  logic lambda_clk;
+
+  assign frame_wrap = step_update && (chip == FRAME_CHIPS - 16'd1);
+
+  clock_gate u_gate_chip (
+    .clk        (clk),
+    .enable     (step_update || chip_write),
+    .test_enable(test_enable),
+    .gated_clk  (chip_clk)
+  );
+
+  always_ff @(posedge chip_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      chip <= '0;
+    end else if (chip_write) begin
+      chip <= cfg_wdata;
+    end else if (chip == FRAME_CHIPS - 16'd1) begin
+      chip <= '0;
+    end else begin
+      chip <= chip + 16'd1;
+    end
+  end
+
+  clock_gate u_gate_frame (
+    .clk        (clk),
+    .enable     (frame_wrap || frame_write),
+    .test_enable(test_enable),
+    .gated_clk  (frame_clk)
+  );
+
+  always_ff @(posedge frame_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame <= '0;
+    end else if (frame_write) begin
+      frame <= cfg_wdata[7:0];
+    end else begin
+      frame <= frame + 8'd1;
+    end
+  end
+
+  clock_gate u_gate_lambda (
+    .clk        (clk),
+    .enable     (step_update || lambda_write),
+    .test_enable(test_enable),
+    .gated_clk  (lambda_clk)
+  );
+
+  always_ff @(posedge lambda_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lambda <= NO_LAG;
+    end else if (lambda_write) begin
+      lambda <= cfg_wdata[9:0];
+    end else begin
+      lambda <= next_lambda;
+    end
+  end
+
+  // frontier position
+  // The frame register loads only when the advance crosses a frame end, so its enable carries the
+  // 17-bit sum of the position and the kept advance.
+  logic phi_wrap;
+  logic phi_chip_clk;
+  logic phi_frame_clk;
+
+  assign phi_wrap = moved >= {1'b0, FRAME_CHIPS};
+
+  clock_gate u_gate_phi_chip (
+    .clk        (clk),
+    .enable     (frontier_advance || rebase),
+    .test_enable(test_enable),
+    .gated_clk  (phi_chip_clk)
+  );
+
+  always_ff @(posedge phi_chip_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phi_chip <= 16'd37888;
+    end else if (rebase) begin
+      phi_chip <= base_raw[16] ? base_raw[15:0] + FRAME_CHIPS : base_raw[15:0];
+    end else if (phi_wrap) begin
+      phi_chip <= 16'(moved - {1'b0, FRAME_CHIPS});
+    end else begin
+      phi_chip <= moved[15:0];
+    end
+  end
+
+  clock_gate u_gate_phi_frame (
+    .clk        (clk),
+    .enable     ((frontier_advance && phi_wrap) || rebase),
+    .test_enable(test_enable),
+    .gated_clk  (phi_frame_clk)
+  );
+
+  always_ff @(posedge phi_frame_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phi_frame <= 8'd255;
+    end else if (rebase) begin
+      phi_frame <= base_raw[16] ? frame - 8'd1 : frame;
+    end else begin
+      phi_frame <= phi_frame + 8'd1;
     end
   end
 

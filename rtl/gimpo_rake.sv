@@ -144,6 +144,7 @@ module gimpo_rake #(
   ) u_regs (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .test_enable      (scan_en),
     .hs_req           (hs_req),
     .hs_write         (hs_write),
     .hs_addr          (hs_addr),
@@ -245,6 +246,7 @@ module gimpo_rake #(
   ) u_step (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .test_enable      (scan_en),
     .sweep            (sweep),
     .sweep_word       (sweep_word),
     .samples_ready    (samples_ready),
@@ -330,6 +332,7 @@ module gimpo_rake #(
   ) u_smp (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .test_enable   (scan_en),
     .smp_valid     (smp_valid),
     .smp_i         (smp_i),
     .smp_q         (smp_q),
@@ -362,14 +365,15 @@ module gimpo_rake #(
   );
 
   sram_256x64 u_sample_buffer (
-    .clk       (clk),
-    .test_mode (test_mode),
-    .req       (smp_ram_req),
-    .write     (smp_ram_write),
-    .addr      (smp_ram_addr),
-    .wdata     (smp_ram_wdata),
-    .wmask     (smp_ram_wmask),
-    .rdata     (smp_ram_rdata)
+    .clk         (clk),
+    .test_mode   (test_mode),
+    .test_enable (scan_en),
+    .req         (smp_ram_req),
+    .write       (smp_ram_write),
+    .addr        (smp_ram_addr),
+    .wdata       (smp_ram_wdata),
+    .wmask       (smp_ram_wmask),
+    .rdata       (smp_ram_rdata)
   );
 
   // cell timing
@@ -394,6 +398,7 @@ module gimpo_rake #(
   ) u_timing_0 (
     .clk               (clk),
     .rst_n             (core_rst_n),
+    .test_enable       (scan_en),
     .step_start        (step_start),
     .step_update       (step_update),
     .step_parity       (step_parity),
@@ -431,6 +436,7 @@ module gimpo_rake #(
   ) u_timing_1 (
     .clk               (clk),
     .rst_n             (core_rst_n),
+    .test_enable       (scan_en),
     .step_start        (step_start),
     .step_update       (step_update),
     .step_parity       (step_parity),
@@ -760,69 +766,75 @@ module gimpo_rake #(
   );
 
   sram_256x64 u_bank_0_0 (
-    .clk       (clk),
-    .test_mode (test_mode),
-    .req       (bank_req[0][0]),
-    .write     (bank_write[0][0]),
-    .addr      (bank_addr[0][0]),
-    .wdata     (bank_wdata[0][0]),
-    .wmask     (bank_wmask[0][0]),
-    .rdata     (bank_rdata[0][0])
+    .clk         (clk),
+    .test_mode   (test_mode),
+    .test_enable (scan_en),
+    .req         (bank_req[0][0]),
+    .write       (bank_write[0][0]),
+    .addr        (bank_addr[0][0]),
+    .wdata       (bank_wdata[0][0]),
+    .wmask       (bank_wmask[0][0]),
+    .rdata       (bank_rdata[0][0])
   );
 
   sram_256x64 u_bank_0_1 (
-    .clk       (clk),
-    .test_mode (test_mode),
-    .req       (bank_req[0][1]),
-    .write     (bank_write[0][1]),
-    .addr      (bank_addr[0][1]),
-    .wdata     (bank_wdata[0][1]),
-    .wmask     (bank_wmask[0][1]),
-    .rdata     (bank_rdata[0][1])
+    .clk         (clk),
+    .test_mode   (test_mode),
+    .test_enable (scan_en),
+    .req         (bank_req[0][1]),
+    .write       (bank_write[0][1]),
+    .addr        (bank_addr[0][1]),
+    .wdata       (bank_wdata[0][1]),
+    .wmask       (bank_wmask[0][1]),
+    .rdata       (bank_rdata[0][1])
   );
 
   sram_256x64 u_bank_1_0 (
-    .clk       (clk),
-    .test_mode (test_mode),
-    .req       (bank_req[1][0]),
-    .write     (bank_write[1][0]),
-    .addr      (bank_addr[1][0]),
-    .wdata     (bank_wdata[1][0]),
-    .wmask     (bank_wmask[1][0]),
-    .rdata     (bank_rdata[1][0])
+    .clk         (clk),
+    .test_mode   (test_mode),
+    .test_enable (scan_en),
+    .req         (bank_req[1][0]),
+    .write       (bank_write[1][0]),
+    .addr        (bank_addr[1][0]),
+    .wdata       (bank_wdata[1][0]),
+    .wmask       (bank_wmask[1][0]),
+    .rdata       (bank_rdata[1][0])
   );
 
   sram_256x64 u_bank_1_1 (
-    .clk       (clk),
-    .test_mode (test_mode),
-    .req       (bank_req[1][1]),
-    .write     (bank_write[1][1]),
-    .addr      (bank_addr[1][1]),
-    .wdata     (bank_wdata[1][1]),
-    .wmask     (bank_wmask[1][1]),
-    .rdata     (bank_rdata[1][1])
+    .clk         (clk),
+    .test_mode   (test_mode),
+    .test_enable (scan_en),
+    .req         (bank_req[1][1]),
+    .write       (bank_write[1][1]),
+    .addr        (bank_addr[1][1]),
+    .wdata       (bank_wdata[1][1]),
+    .wmask       (bank_wmask[1][1]),
+    .rdata       (bank_rdata[1][1])
   );
 
   sram_256x32 u_scch_0 (
-    .clk       (clk),
-    .test_mode (test_mode),
-    .req       (scch_req[0]),
-    .write     (scch_write[0]),
-    .addr      (scch_addr[0]),
-    .wdata     (scch_wdata[0]),
-    .wmask     (scch_wmask[0]),
-    .rdata     (scch_rdata[0])
+    .clk         (clk),
+    .test_mode   (test_mode),
+    .test_enable (scan_en),
+    .req         (scch_req[0]),
+    .write       (scch_write[0]),
+    .addr        (scch_addr[0]),
+    .wdata       (scch_wdata[0]),
+    .wmask       (scch_wmask[0]),
+    .rdata       (scch_rdata[0])
   );
 
   sram_256x32 u_scch_1 (
-    .clk       (clk),
-    .test_mode (test_mode),
-    .req       (scch_req[1]),
-    .write     (scch_write[1]),
-    .addr      (scch_addr[1]),
-    .wdata     (scch_wdata[1]),
-    .wmask     (scch_wmask[1]),
-    .rdata     (scch_rdata[1])
+    .clk         (clk),
+    .test_mode   (test_mode),
+    .test_enable (scan_en),
+    .req         (scch_req[1]),
+    .write       (scch_write[1]),
+    .addr        (scch_addr[1]),
+    .wdata       (scch_wdata[1]),
+    .wmask       (scch_wmask[1]),
+    .rdata       (scch_rdata[1])
   );
 
   // handover sequencer and output engines

@@ -6,6 +6,7 @@ module reg_file #(
 ) (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              test_enable,
 
   input  logic              hs_req,
   input  logic              hs_write,
@@ -267,11 +268,26 @@ module reg_file #(
 
   // the request is copied because after a ring reset the ring node can take a new frame into its
   // held registers while this request is still being completed
+  logic command_load;
+  logic command_clk;
+
+  assign command_load = state == STATE_IDLE && req_sync;
+
+  clock_gate u_gate_command (
+    .clk        (clk),
+    .enable     (command_load),
+    .test_enable(test_enable),
+    .gated_clk  (command_clk)
+  );
+
+  always_ff @(posedge command_clk) begin
+    cmd_addr <= hs_addr;
+    cmd_wdata <= hs_wdata;
+  end
+
   always_ff @(posedge clk) begin
-    if (state == STATE_IDLE && req_sync) begin
+    if (command_load) begin
       cmd_write <= hs_write;
-      cmd_addr <= hs_addr;
-      cmd_wdata <= hs_wdata;
     end
   end
 
@@ -447,11 +463,24 @@ module reg_file #(
     end
   end
 
+  // decoded request
+  logic decode_clk;
+
+  clock_gate u_gate_decode (
+    .clk        (clk),
+    .enable     (state == STATE_DECODE),
+    .test_enable(test_enable),
+    .gated_clk  (decode_clk)
+  );
+
+  always_ff @(posedge decode_clk) begin
+    target <= decode_target;
+    item <= decode_item;
+  end
+
   always_ff @(posedge clk) begin
     if (state == STATE_DECODE) begin
       access_kind <= decode_access;
-      target <= decode_target;
-      item <= decode_item;
       cell_index <= decode_cell_index;
       finger_index <= decode_finger_index;
     end
@@ -465,114 +494,350 @@ module reg_file #(
   // starting meanwhile, so it only affects steps that start after it
   assign config_hold = (state == STATE_DECODE) || (state == STATE_ACCESS && access_kind == ACCESS_LOCAL);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // output shift and memory address
+  logic out_shift_clk;
+  logic mem_address_write;
+  logic mem_word_step;
+  logic mem_word_clk;
+
+  clock_gate u_gate_out_shift (
+    .clk        (clk),
+    .enable     (local_write && target == REG_OUT_SHIFT),
+    .test_enable(test_enable),
+    .gated_clk  (out_shift_clk)
+  );
+
+  always_ff @(posedge out_shift_clk or negedge rst_n) begin
     if (!rst_n) begin
       out_shift_q <= 4'd8;
-      mem_select_q <= '0;
-      mem_word_q <= '0;
-      for (int l = 0; l < 4; l++) begin
-        mem_lane_q[l] <= '0;
-      end
-      for (int k = 0; k < 30; k++) begin
-        cqi_thr_q[k] <= '0;
-      end
     end else begin
-      if (local_write && target == REG_OUT_SHIFT) begin
-        out_shift_q <= cmd_wdata[3:0];
-      end
-      if (local_write && target == REG_MEM_ADDR) begin
-        mem_select_q <= cmd_wdata[14:12];
-        mem_word_q <= cmd_wdata[7:0];
-      end
-      if (state == STATE_MEM_WAIT && mem_done) begin
-        mem_word_q <= mem_word_q + 8'd1;
-      end
-      for (int l = 0; l < 4; l++) begin
-        if (local_write && target == REG_MEM_DATA && item[1:0] == 2'(l)) begin
-          mem_lane_q[l] <= cmd_wdata;
-        end
-      end
-      for (int k = 0; k < 30; k++) begin
-        if (local_write && target == REG_CQI_THR && item == 5'(k)) begin
-          cqi_thr_q[k] <= cmd_wdata;
-        end
+      out_shift_q <= cmd_wdata[3:0];
+    end
+  end
+
+  assign mem_address_write = local_write && target == REG_MEM_ADDR;
+  assign mem_word_step = state == STATE_MEM_WAIT && mem_done;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mem_select_q <= '0;
+    end else if (mem_address_write) begin
+      mem_select_q <= cmd_wdata[14:12];
+    end
+  end
+
+  // the word address also steps on after each memory access
+  clock_gate u_gate_mem_word (
+    .clk        (clk),
+    .enable     (mem_address_write || mem_word_step),
+    .test_enable(test_enable),
+    .gated_clk  (mem_word_clk)
+  );
+
+  always_ff @(posedge mem_word_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mem_word_q <= '0;
+    end else if (mem_word_step) begin
+      mem_word_q <= mem_word_q + 8'd1;
+    end else begin
+      mem_word_q <= cmd_wdata[7:0];
+    end
+  end
+
+  // memory data lanes
+  for (genvar l = 0; l < 4; l++) begin : g_lane
+    logic lane_clk;
+
+    clock_gate u_gate_mem_lane (
+      .clk        (clk),
+      .enable     (local_write && target == REG_MEM_DATA && item[1:0] == 2'(l)),
+      .test_enable(test_enable),
+      .gated_clk  (lane_clk)
+    );
+
+    always_ff @(posedge lane_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        mem_lane_q[l] <= '0;
+      end else begin
+        mem_lane_q[l] <= cmd_wdata;
       end
     end
   end
 
+  // threshold entries
+  for (genvar k = 0; k < 30; k++) begin : g_threshold
+    logic threshold_clk;
+
+    clock_gate u_gate_cqi_thr (
+      .clk        (clk),
+      .enable     (local_write && target == REG_CQI_THR && item == 5'(k)),
+      .test_enable(test_enable),
+      .gated_clk  (threshold_clk)
+    );
+
+    always_ff @(posedge threshold_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        cqi_thr_q[k] <= '0;
+      end else begin
+        cqi_thr_q[k] <= cmd_wdata;
+      end
+    end
+  end
+
+  // cell enables
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cell_enable_q <= '0;
-      for (int c = 0; c < 2; c++) begin
-        cell_x0_q[c] <= '0;
-        fdpch_code_q[c] <= '0;
-        tpc_pos_q[c] <= '0;
-        for (int k = 0; k < 4; k++) begin
-          scch_code_q[c][k] <= '0;
-        end
-        for (int k = 0; k < 5; k++) begin
-          pdsch_code_q[c][k] <= '0;
-        end
-      end
     end else begin
       for (int c = 0; c < 2; c++) begin
-        if (local_write && cell_index == 1'(c)) begin
-          case (target)
-            REG_CELL_CTRL: cell_enable_q[c] <= cmd_wdata[0];
-            REG_CELL_X0_LO: cell_x0_q[c][15:0] <= cmd_wdata;
-            REG_CELL_X0_HI: cell_x0_q[c][17:16] <= cmd_wdata[1:0];
-            REG_FDPCH_CODE: fdpch_code_q[c] <= cmd_wdata[7:0];
-            REG_TPC_POS: tpc_pos_q[c] <= cmd_wdata[3:0];
-            default: begin
-            end
-          endcase
-          for (int k = 0; k < 4; k++) begin
-            if (target == REG_SCCH_CODE && item == 5'(k)) begin
-              scch_code_q[c][k] <= cmd_wdata[6:0];
-            end
-          end
-          for (int k = 0; k < 5; k++) begin
-            if (target == REG_PDSCH_CODE && item == 5'(k)) begin
-              pdsch_code_q[c][k] <= cmd_wdata[3:0];
-            end
-          end
+        if (local_write && cell_index == 1'(c) && target == REG_CELL_CTRL) begin
+          cell_enable_q[c] <= cmd_wdata[0];
         end
       end
     end
   end
 
+  // cell configuration, one gate for each register and each half
+  for (genvar c = 0; c < 2; c++) begin : g_cell_config
+    logic cell_write;
+    logic x0_low_clk;
+    logic x0_high_clk;
+    logic fdpch_clk;
+    logic tpc_pos_clk;
+
+    assign cell_write = local_write && cell_index == 1'(c);
+
+    clock_gate u_gate_x0_low (
+      .clk        (clk),
+      .enable     (cell_write && target == REG_CELL_X0_LO),
+      .test_enable(test_enable),
+      .gated_clk  (x0_low_clk)
+    );
+
+    always_ff @(posedge x0_low_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        cell_x0_q[c][15:0] <= '0;
+      end else begin
+        cell_x0_q[c][15:0] <= cmd_wdata;
+      end
+    end
+
+    clock_gate u_gate_x0_high (
+      .clk        (clk),
+      .enable     (cell_write && target == REG_CELL_X0_HI),
+      .test_enable(test_enable),
+      .gated_clk  (x0_high_clk)
+    );
+
+    always_ff @(posedge x0_high_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        cell_x0_q[c][17:16] <= '0;
+      end else begin
+        cell_x0_q[c][17:16] <= cmd_wdata[1:0];
+      end
+    end
+
+    clock_gate u_gate_fdpch_code (
+      .clk        (clk),
+      .enable     (cell_write && target == REG_FDPCH_CODE),
+      .test_enable(test_enable),
+      .gated_clk  (fdpch_clk)
+    );
+
+    always_ff @(posedge fdpch_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        fdpch_code_q[c] <= '0;
+      end else begin
+        fdpch_code_q[c] <= cmd_wdata[7:0];
+      end
+    end
+
+    clock_gate u_gate_tpc_pos (
+      .clk        (clk),
+      .enable     (cell_write && target == REG_TPC_POS),
+      .test_enable(test_enable),
+      .gated_clk  (tpc_pos_clk)
+    );
+
+    always_ff @(posedge tpc_pos_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        tpc_pos_q[c] <= '0;
+      end else begin
+        tpc_pos_q[c] <= cmd_wdata[3:0];
+      end
+    end
+
+    for (genvar k = 0; k < 4; k++) begin : g_scch
+      logic scch_clk;
+
+      clock_gate u_gate_scch_code (
+        .clk        (clk),
+        .enable     (cell_write && target == REG_SCCH_CODE && item == 5'(k)),
+        .test_enable(test_enable),
+        .gated_clk  (scch_clk)
+      );
+
+      always_ff @(posedge scch_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          scch_code_q[c][k] <= '0;
+        end else begin
+          scch_code_q[c][k] <= cmd_wdata[6:0];
+        end
+      end
+    end
+
+    for (genvar k = 0; k < 5; k++) begin : g_pdsch
+      logic pdsch_clk;
+
+      clock_gate u_gate_pdsch_code (
+        .clk        (clk),
+        .enable     (cell_write && target == REG_PDSCH_CODE && item == 5'(k)),
+        .test_enable(test_enable),
+        .gated_clk  (pdsch_clk)
+      );
+
+      always_ff @(posedge pdsch_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          pdsch_code_q[c][k] <= '0;
+        end else begin
+          pdsch_code_q[c][k] <= cmd_wdata[3:0];
+        end
+      end
+    end
+  end
+
+  // finger control
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       finger_enable_q <= '0;
       finger_resume_q <= '0;
       finger_arm_q <= '0;
-      for (int g = 0; g < G; g++) begin
-        finger_delay_q[g] <= '0;
-        finger_lag_q[g] <= '0;
-        finger_start_q[g] <= '0;
-        finger_code_x_q[g] <= '0;
-        finger_code_y_q[g] <= '0;
-      end
     end else begin
       for (int g = 0; g < G; g++) begin
         finger_arm_q[g] <= local_write && finger_index == FINGER_BITS'(g) && target == REG_FINGER_CTRL;
-        if (local_write && finger_index == FINGER_BITS'(g)) begin
-          case (target)
-            REG_FINGER_CTRL: begin
-              finger_enable_q[g] <= cmd_wdata[0];
-              finger_resume_q[g] <= cmd_wdata[1];
-            end
-            REG_FINGER_DELAY: finger_delay_q[g] <= cmd_wdata[10:0];
-            REG_FINGER_LAG: finger_lag_q[g] <= cmd_wdata[9:0];
-            REG_FINGER_START: finger_start_q[g] <= cmd_wdata;
-            REG_CODE_X_LO: finger_code_x_q[g][15:0] <= cmd_wdata;
-            REG_CODE_X_HI: finger_code_x_q[g][17:16] <= cmd_wdata[1:0];
-            REG_CODE_Y_LO: finger_code_y_q[g][15:0] <= cmd_wdata;
-            REG_CODE_Y_HI: finger_code_y_q[g][17:16] <= cmd_wdata[1:0];
-            default: begin
-            end
-          endcase
+        if (local_write && finger_index == FINGER_BITS'(g) && target == REG_FINGER_CTRL) begin
+          finger_enable_q[g] <= cmd_wdata[0];
+          finger_resume_q[g] <= cmd_wdata[1];
         end
+      end
+    end
+  end
+
+  // finger configuration, one gate for each register and each half
+  for (genvar g = 0; g < G; g++) begin : g_finger_config
+    logic finger_write;
+    logic delay_clk;
+    logic lag_clk;
+    logic start_clk;
+    logic code_x_low_clk;
+    logic code_x_high_clk;
+    logic code_y_low_clk;
+    logic code_y_high_clk;
+
+    assign finger_write = local_write && finger_index == FINGER_BITS'(g);
+
+    clock_gate u_gate_delay (
+      .clk        (clk),
+      .enable     (finger_write && target == REG_FINGER_DELAY),
+      .test_enable(test_enable),
+      .gated_clk  (delay_clk)
+    );
+
+    always_ff @(posedge delay_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        finger_delay_q[g] <= '0;
+      end else begin
+        finger_delay_q[g] <= cmd_wdata[10:0];
+      end
+    end
+
+    clock_gate u_gate_lag (
+      .clk        (clk),
+      .enable     (finger_write && target == REG_FINGER_LAG),
+      .test_enable(test_enable),
+      .gated_clk  (lag_clk)
+    );
+
+    always_ff @(posedge lag_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        finger_lag_q[g] <= '0;
+      end else begin
+        finger_lag_q[g] <= cmd_wdata[9:0];
+      end
+    end
+
+    clock_gate u_gate_start (
+      .clk        (clk),
+      .enable     (finger_write && target == REG_FINGER_START),
+      .test_enable(test_enable),
+      .gated_clk  (start_clk)
+    );
+
+    always_ff @(posedge start_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        finger_start_q[g] <= '0;
+      end else begin
+        finger_start_q[g] <= cmd_wdata;
+      end
+    end
+
+    clock_gate u_gate_code_x_low (
+      .clk        (clk),
+      .enable     (finger_write && target == REG_CODE_X_LO),
+      .test_enable(test_enable),
+      .gated_clk  (code_x_low_clk)
+    );
+
+    always_ff @(posedge code_x_low_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        finger_code_x_q[g][15:0] <= '0;
+      end else begin
+        finger_code_x_q[g][15:0] <= cmd_wdata;
+      end
+    end
+
+    clock_gate u_gate_code_x_high (
+      .clk        (clk),
+      .enable     (finger_write && target == REG_CODE_X_HI),
+      .test_enable(test_enable),
+      .gated_clk  (code_x_high_clk)
+    );
+
+    always_ff @(posedge code_x_high_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        finger_code_x_q[g][17:16] <= '0;
+      end else begin
+        finger_code_x_q[g][17:16] <= cmd_wdata[1:0];
+      end
+    end
+
+    clock_gate u_gate_code_y_low (
+      .clk        (clk),
+      .enable     (finger_write && target == REG_CODE_Y_LO),
+      .test_enable(test_enable),
+      .gated_clk  (code_y_low_clk)
+    );
+
+    always_ff @(posedge code_y_low_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        finger_code_y_q[g][15:0] <= '0;
+      end else begin
+        finger_code_y_q[g][15:0] <= cmd_wdata;
+      end
+    end
+
+    clock_gate u_gate_code_y_high (
+      .clk        (clk),
+      .enable     (finger_write && target == REG_CODE_Y_HI),
+      .test_enable(test_enable),
+      .gated_clk  (code_y_high_clk)
+    );
+
+    always_ff @(posedge code_y_high_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        finger_code_y_q[g][17:16] <= '0;
+      end else begin
+        finger_code_y_q[g][17:16] <= cmd_wdata[1:0];
       end
     end
   end
@@ -610,27 +875,51 @@ module reg_file #(
   end
 
   // response data, held while the acknowledge is raised
+  logic response_load;
+  logic response_clk;
+
+  assign response_load = (state == STATE_START && settled[1] && req_sync) || state == STATE_ACCESS
+                         || (state == STATE_BUS_WAIT && bus_done) || (state == STATE_MEM_WAIT && mem_done);
+
+  clock_gate u_gate_response (
+    .clk        (clk),
+    .enable     (response_load),
+    .test_enable(test_enable),
+    .gated_clk  (response_clk)
+  );
+
+  // the error answer after a reset and a finished memory access both return zero
+  always_ff @(posedge response_clk) begin
+    case (state)
+      STATE_ACCESS: begin
+        hs_rdata <= cmd_write || access_kind == ACCESS_REFUSE ? '0 : read_value;
+      end
+      STATE_BUS_WAIT: begin
+        hs_rdata <= cmd_write ? '0 : bus_rdata;
+      end
+      default: begin
+        hs_rdata <= '0;
+      end
+    endcase
+  end
+
   always_ff @(posedge clk) begin
     case (state)
       STATE_START: begin
         if (settled[1] && req_sync) begin
-          hs_rdata <= '0;
           hs_error <= 1'b1;
         end
       end
       STATE_ACCESS: begin
-        hs_rdata <= cmd_write || access_kind == ACCESS_REFUSE ? '0 : read_value;
         hs_error <= access_kind == ACCESS_REFUSE;
       end
       STATE_BUS_WAIT: begin
         if (bus_done) begin
-          hs_rdata <= cmd_write ? '0 : bus_rdata;
           hs_error <= bus_error;
         end
       end
       STATE_MEM_WAIT: begin
         if (mem_done) begin
-          hs_rdata <= '0;
           hs_error <= 1'b0;
         end
       end

@@ -3,6 +3,7 @@ module sample_buffer #(
 ) (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         test_enable,
 
   input  logic                         smp_valid,
   input  logic [7:0]                   smp_i,
@@ -76,18 +77,31 @@ module sample_buffer #(
   assign samples_ready = (held >= 3'd2);
   assign held_next = held + {2'd0, accepted} - (step_start ? 3'd2 : 3'd0);
 
+  for (genvar k = 0; k < 4; k++) begin : g_place
+    logic place_clk;
+
+    clock_gate u_gate_place (
+      .clk        (clk),
+      .enable     (accepted && tail == 2'(k)),
+      .test_enable(test_enable),
+      .gated_clk  (place_clk)
+    );
+
+    always_ff @(posedge place_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        place[k] <= '0;
+      end else begin
+        place[k] <= {port_q, port_i};
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int k = 0; k < 4; k++) begin
-        place[k] <= '0;
-      end
       head <= '0;
       held <= '0;
       smp_ready <= 1'b0;
     end else begin
-      if (accepted) begin
-        place[tail] <= {port_q, port_i};
-      end
       if (step_start) begin
         head <= head + 2'd2;
       end
@@ -120,21 +134,37 @@ module sample_buffer #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pack <= '0;
-      pos <= '0;
     end else begin
       if (step_start) begin
         pack[{pos[0], 1'b0}] <= place[head];
         pack[{pos[0], 1'b1}] <= place[head + 2'd1];
       end
-      if (phase == 6'(G + 1)) begin
-        pos <= pos + 9'd1;
-      end
       if (pack_hit && cfg_write) begin
         pack[pack_lane] <= cfg_wdata;
       end
-      if (pos_hit && cfg_write) begin
-        pos <= cfg_wdata[8:0];
-      end
+    end
+  end
+
+  // write position, stepped after the last finger read of each chip step
+  logic pos_write;
+  logic pos_clk;
+
+  assign pos_write = pos_hit && cfg_write;
+
+  clock_gate u_gate_pos (
+    .clk        (clk),
+    .enable     ((phase == 6'(G + 1)) || pos_write),
+    .test_enable(test_enable),
+    .gated_clk  (pos_clk)
+  );
+
+  always_ff @(posedge pos_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pos <= '0;
+    end else if (pos_write) begin
+      pos <= cfg_wdata[8:0];
+    end else begin
+      pos <= pos + 9'd1;
     end
   end
 

@@ -1,6 +1,7 @@
 module sram_256x64 (
   input  logic        clk,
   input  logic        test_mode,
+  input  logic        test_enable,
   input  logic        req,
   input  logic        write,
   input  logic [7:0]  addr,
@@ -50,12 +51,22 @@ module sram_256x64 (
     .A_BIST_BM  ('0)
   );
 
-  // read capture
+  // read capture, clocked only in the cycle after a read
+  logic capture_clk;
+
   always_ff @(posedge clk) begin
     read_q <= macro_enable & ~write_q;
-    if (read_q) begin
-      rdata <= macro_dout;
-    end
+  end
+
+  clock_gate u_gate_rdata (
+    .clk        (clk),
+    .enable     (read_q),
+    .test_enable(test_enable),
+    .gated_clk  (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    rdata <= macro_dout;
   end
 
 endmodule

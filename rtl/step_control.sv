@@ -4,6 +4,7 @@ module step_control #(
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  test_enable,
 
   output logic                  sweep,
   output logic [7:0]            sweep_word,
@@ -104,19 +105,35 @@ module step_control #(
   // the step results wait for a free slot while three steps are open
   assign step_update = (phase >= UPDATE_PHASE) && !update_done && (open_steps <= 2'd2);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // the phase counts up to 63 and rests there until the next start
+  logic phase_clk;
+
+  clock_gate u_gate_phase (
+    .clk        (clk),
+    .enable     (step_start || phase != 6'h3F),
+    .test_enable(test_enable),
+    .gated_clk  (phase_clk)
+  );
+
+  always_ff @(posedge phase_clk or negedge rst_n) begin
     if (!rst_n) begin
       phase <= 6'h3F;
+    end else if (step_start) begin
+      phase <= '0;
+    end else begin
+      phase <= phase + 6'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       step_parity <= 1'b1;
       update_done <= 1'b1;
       open_steps <= '0;
     end else begin
       if (step_start) begin
-        phase <= '0;
         step_parity <= !step_parity;
         update_done <= 1'b0;
-      end else if (phase != 6'h3F) begin
-        phase <= phase + 6'd1;
       end
       if (step_update) begin
         update_done <= 1'b1;
@@ -164,11 +181,33 @@ module step_control #(
   assign fdpch_finger = tpc_finger;
   assign step_done = (serve == SERVE_EMIT1);
 
+  logic chains_done;
+  logic tpc_left_clk;
+
+  assign chains_done = (serve == SERVE_CHAINS) && chains_seen && (chain_busy == 2'b00);
+
+  // fingers left for the tpc adds, loaded when the chains are done and cleared one by one
+  clock_gate u_gate_tpc_left (
+    .clk        (clk),
+    .enable     (chains_done || (serve == SERVE_TPC)),
+    .test_enable(test_enable),
+    .gated_clk  (tpc_left_clk)
+  );
+
+  always_ff @(posedge tpc_left_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tpc_left <= '0;
+    end else if (serve == SERVE_TPC) begin
+      tpc_left <= tpc_left & ~tpc_pick;
+    end else begin
+      tpc_left <= {tpc_mask[1], tpc_mask[0]};
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       serve <= SERVE_IDLE;
       chains_seen <= 1'b0;
-      tpc_left <= '0;
     end else begin
       case (serve)
         SERVE_IDLE: begin
@@ -179,13 +218,11 @@ module step_control #(
         end
         SERVE_CHAINS: begin
           chains_seen <= 1'b1;
-          if (chains_seen && (chain_busy == 2'b00)) begin
+          if (chains_done) begin
             serve <= SERVE_TPC;
-            tpc_left <= {tpc_mask[1], tpc_mask[0]};
           end
         end
         SERVE_TPC: begin
-          tpc_left <= tpc_left & ~tpc_pick;
           if (!tpc_any) begin
             serve <= SERVE_SETTLE;
           end
@@ -279,16 +316,31 @@ module step_control #(
     .rounded(tpc_rounded)
   );
 
+  logic tpc_soft_clk;
+
+  clock_gate u_gate_tpc_soft (
+    .clk        (clk),
+    .enable     (round_valid),
+    .test_enable(test_enable),
+    .gated_clk  (tpc_soft_clk)
+  );
+
+  always_ff @(posedge tpc_soft_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tpc_soft <= '0;
+    end else begin
+      tpc_soft <= tpc_rounded;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tpc_valid <= 1'b0;
       tpc_cell <= 1'b0;
-      tpc_soft <= '0;
     end else begin
       tpc_valid <= round_valid;
       if (round_valid) begin
         tpc_cell <= round_cell;
-        tpc_soft <= tpc_rounded;
       end
     end
   end
@@ -359,26 +411,77 @@ module step_control #(
   assign cfg_addr = bus_addr_q;
   assign cfg_wdata = bus_wdata_q;
 
+  // bus request copy, read data and held I value, each gated on its own load
+  logic request_load;
+  logic request_clk;
+  logic rdata_clk;
+  logic held_load;
+  logic held_clk;
+
+  assign request_load = (bus_state == BUS_IDLE) && bus_req;
+  assign held_load = (bus_state == BUS_ACCESS) && bus_write_q && (held_target || tpc_held_target);
+
+  clock_gate u_gate_request (
+    .clk        (clk),
+    .enable     (request_load),
+    .test_enable(test_enable),
+    .gated_clk  (request_clk)
+  );
+
+  always_ff @(posedge request_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bus_addr_q <= '0;
+      bus_wdata_q <= '0;
+    end else begin
+      bus_addr_q <= bus_addr;
+      bus_wdata_q <= bus_wdata;
+    end
+  end
+
+  clock_gate u_gate_bus_rdata (
+    .clk        (clk),
+    .enable     (bus_state == BUS_ACCESS),
+    .test_enable(test_enable),
+    .gated_clk  (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bus_rdata <= '0;
+    end else begin
+      bus_rdata <= cfg_rdata;
+    end
+  end
+
+  clock_gate u_gate_held (
+    .clk        (clk),
+    .enable     (held_load),
+    .test_enable(test_enable),
+    .gated_clk  (held_clk)
+  );
+
+  always_ff @(posedge held_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_i <= '0;
+    end else begin
+      held_i <= bus_wdata_q;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bus_state <= BUS_IDLE;
       bus_write_q <= 1'b0;
-      bus_addr_q <= '0;
-      bus_wdata_q <= '0;
       bus_done <= 1'b0;
       bus_error <= 1'b0;
-      bus_rdata <= '0;
       bus_refused <= 1'b0;
-      held_i <= '0;
     end else begin
       bus_done <= 1'b0;
       case (bus_state)
         BUS_IDLE: begin
-          if (bus_req) begin
+          if (request_load) begin
             bus_state <= BUS_WAIT;
             bus_write_q <= bus_write;
-            bus_addr_q <= bus_addr;
-            bus_wdata_q <= bus_wdata;
           end
         end
         BUS_WAIT: begin
@@ -389,10 +492,6 @@ module step_control #(
         BUS_ACCESS: begin
           bus_state <= BUS_FINISH;
           bus_refused <= !(cfg_hit || own_hit) || cfg_error;
-          bus_rdata <= cfg_rdata;
-          if (bus_write_q && (held_target || tpc_held_target)) begin
-            held_i <= bus_wdata_q;
-          end
         end
         default: begin
           bus_state <= BUS_IDLE;
