@@ -131,16 +131,31 @@ module sample_buffer #(
   assign reader = 4'(phase - 6'd1);
   assign writing = (phase == 6'(G + 1)) && pos[0];
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      pack <= '0;
-    end else begin
-      if (step_start) begin
-        pack[{pos[0], 1'b0}] <= place[head];
-        pack[{pos[0], 1'b1}] <= place[head + 2'd1];
-      end
-      if (pack_hit && cfg_write) begin
-        pack[pack_lane] <= cfg_wdata;
+  // packing lanes, each gated on its chip step half or its register write
+  logic pack_write;
+
+  assign pack_write = pack_hit && cfg_write;
+
+  for (genvar j = 0; j < 4; j++) begin : g_pack
+    logic lane_write;
+    logic lane_clk;
+
+    assign lane_write = pack_write && pack_lane == 2'(j);
+
+    clock_gate u_gate_pack (
+      .clk        (clk),
+      .enable     ((step_start && pos[0] == 1'(j >> 1)) || lane_write),
+      .test_enable(test_enable),
+      .gated_clk  (lane_clk)
+    );
+
+    always_ff @(posedge lane_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        pack[j] <= '0;
+      end else if (lane_write) begin
+        pack[j] <= cfg_wdata;
+      end else begin
+        pack[j] <= place[head + 2'(j % 2)];
       end
     end
   end

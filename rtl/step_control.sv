@@ -73,11 +73,19 @@ module step_control #(
 
   // sweep of every memory word after a core reset
   logic [8:0] sweep_count;
+  logic       sweep_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_gate_sweep (
+    .clk        (clk),
+    .enable     (!sweep_count[8]),
+    .test_enable(test_enable),
+    .gated_clk  (sweep_clk)
+  );
+
+  always_ff @(posedge sweep_clk or negedge rst_n) begin
     if (!rst_n) begin
       sweep_count <= '0;
-    end else if (!sweep_count[8]) begin
+    end else begin
       sweep_count <= sweep_count + 9'd1;
     end
   end
