@@ -319,3 +319,78 @@ is stated here with its fix and the run that shows it.
      - run r09: sign-off ``rtl`` passes, 10,922 of 11,055 registers proved and the multiplier
        registers on random runs; ``equiv`` and ``structure`` pass
 
+Release 1.2 review
+------------------
+
+The clock gating and tree plan of release 1.2 (Gimpo-RAKE specification, Clock gating and Clock tree)
+was reviewed from the requirements, the specification and r14's power attribution alone. The cases
+that hold are listed after the findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 10 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - PR-1
+     - A new gate over a bank of four to eleven bits can be left by the tree builder driving the
+       registers' clock pins itself. At the typical corner an ``sg13g2_slgcp_1`` into eight scan
+       flip-flops and 10 to 15 fF of wire gives 146 to 166 ps of slew against the 150 ps limit.
+     - serious
+     - The tree stage gives every gate whose registers sit on its own output one ``sg13g2_buf_4``
+       that takes them (``flow/cts.tcl``, gate drivers).
+     - sign-off ``clocks`` and ``electrical`` in the closing run
+   * - PR-2
+     - The plan claimed 8 to 10 mW from smaller tree buffers and "a quarter" of a gated branch's cost
+       while open. Driving the leaf net costs the same with any buffer, so an open branch keeps about
+       45%, and the saving is bounded by the buffers left free, about 670 ``buf_16`` equivalents.
+       Gating alone already reaches 66 to 72 mW.
+     - minor
+     - Figures corrected. The tree was still changed, after trials showed no loss of slack at
+       global routing and half the clock power (``runs/r15_tree_trials.rst``); a power run of gating
+       alone on release 1.1's tree was not made.
+     - ``runs/r15_tree_trials.rst``; sign-off ``power`` in the closing run
+   * - PR-3
+     - The plan counted 192 banks, but an enable per register needs at least 261 gates (30 CQI_THR
+       entries, two halves of each 18-bit code).
+     - minor
+     - The specification lists 290 gates by unit, counted in the synthesized netlist (343 with the
+       53 of release 1.1), and their overhead of about 0.8 mW.
+     - synthesis of the release 1.2 RTL (``sg13g2_slgcp_1`` count)
+   * - PR-4
+     - The table gave enables as "its own step or load strobe". Banks with more than one source (the
+       cell counters, the output engines' positions, the Gold code states) would then lose a ring
+       counter write, a counter reset or a finger start.
+     - minor
+     - Every enable is the bank's complete load condition, the union of its sources, with the data
+       multiplexer between sources kept; the specification names the multi-source banks.
+     - the bench's twelve runs at RTL and on both netlists; sign-off ``equiv`` and ``rtl`` (gates
+       proved as enables); an equivalence proof of each changed module against release 1.1's with
+       the test enable at 0 (register file, memory wrappers, sample pipeline, step control, cell
+       timing), run by hand and not committed
+   * - PR-5
+     - Power figures in the plan's text did not match the attribution, and the memory wrappers' row
+       took 32 flops of the last row.
+     - minor
+     - Text and table corrected (macros 2.61 mW, 5.4 uW for a free register with an enable, 384 read
+       data flops).
+     - none (text)
+   * - PR-6
+     - The Memories section said the read capture loads at every edge, and the scan paragraph left
+       the accumulator entries' gates out.
+     - minor
+     - Both corrected.
+     - none (text)
+
+Cases worked that hold: an enable against a gate 0.46 to 0.74 ns earlier than its registers at the
+slow corner (5.7 to 6.0 ns for the enable with 5% OCV, against 6.06 ns for the old multiplexer path);
+a ring write or state load, once every source is in the enable (PR-4); the accumulator entries'
+back-to-back updates, whose gates are unchanged; asynchronous reset of gated registers and capture
+with ``test_mode`` high, as for release 1.1's gates; scan shift with every gate held open by
+``scan_en``; a cell disabled and enabled mid-subframe, whose activity and fate bits stay free; the
+sweep after reset, which writes through the free pin registers; the open gates' cost at the chip
+step's duty (under 1 mW); slew, fanout and skew with ``sg13g2_buf_4`` leaves; the outline, since the
+removed multiplexers and smaller buffers outweigh the gates' area; crossings and equivalence.

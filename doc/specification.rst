@@ -459,9 +459,9 @@ with an error.
 Every flip-flop is a scan flip-flop. Eight chains serve the core domain and one the ring domain
 (``scan_in[8:0]``, ``scan_out[8:0]``). Chains never mix the domains, so no lock-up latch is needed, and
 no chain ends on a synchronizer's first stage. Clock gates are the kit's latch-based gate with a test
-enable, behind ``clock_gate``; they gate each finger, each combiner and the pilot unit, and from
-release 1.2 every bank that loads on an enable (Clock gating). The memory
-enable of every macro is held off while ``test_mode`` is high, so shifting never writes a macro.
+enable, behind ``clock_gate``. In release 1.1 they gate each finger's transform, each combiner, the
+pilot unit and each accumulator entry, and release 1.2 adds a gate to every free bank that loads on
+an enable (Clock gating). The memory enable of every macro is held off while ``test_mode`` is high, so shifting never writes a macro.
 
 Units
 -----
@@ -563,7 +563,8 @@ at the macro's pins, and the inputs come from registers at the pins too. The BIS
 ``A_DLY`` is tied high.
 
 The pin registers (request, write, address, write data and byte mask) and the read capture have no
-reset. They load at every clock edge and carry nothing from one cycle to the next. In core reset the
+reset. The pin registers load at every clock edge and carry nothing from one cycle to the next, and
+the read capture loads in the cycle after each read. In core reset the
 sweep requests word 0 with every mask bit set, and after the release it writes every word before any
 sum is read, so what they hold at power-up reaches no output. A reset on them would only stop the
 writes to word 0 during reset. The byte-mask registers of a wrapper hold equal values once loaded,
@@ -716,88 +717,101 @@ whose limit is 3% on each rail.
 Clock gating
 ------------
 
-Release 1.1 measured 103.15 mW on the workload (run r14), 53.08 mW of it in the clock network and
-43.58 mW in the registers, against 3.89 mW of combinational logic. Of the 11,085 registers on ``clk``,
-4,989 sit behind the 53 gates of the fingers' transforms, the combiners, the pilot unit and the
-accumulator entries; 3,845 run free although the RTL loads them only on an enable, and 2,251 load in
-every cycle. The attribution by unit and bank is ``runs/r14_power_attribution.txt`` (made by
-``flow/power_table.py`` from the sign-off power run: each register's power, its enable multiplexer's,
-and its share of every clock buffer above it). A free register costs about 3.9 uW itself and 6.9 uW of
-clock branch, of which the ``sg13g2_buf_16`` leaf buffers take most.
+Release 1.1 measured 103.15 mW on the workload (run r14): 53.08 mW in the clock network, 43.58 mW in
+the registers, 3.89 mW in combinational logic and 2.61 mW in the macros. Of the 11,085 registers on
+``clk``, 4,989 sit behind the 53 gates of the fingers' transforms, the combiners, the pilot unit and
+the accumulator entries, 3,845 run free although the RTL loads them only on an enable, and 2,251 load
+in every cycle. ``runs/r14_power_attribution.txt`` gives the power by unit and register bank. It is
+made by ``flow/power_table.py`` from the sign-off power run, with each register's power, its enable
+multiplexer's and its share of every clock buffer above it, and its clock and register totals (53.00
+and 43.50 mW) follow the netlist's cells rather than the sign-off's groups. A free register with a
+load enable costs 5.4 uW itself and 6.9 uW of clock branch, most of it in the ``sg13g2_buf_16`` leaf
+buffers.
 
-Release 1.2 gates every free bank whose bits all load on one enable, four bits or more, with a
-``clock_gate`` of its own whose enable is exactly the bank's load condition in the RTL. Each register
-keeps its reset and its value in every cycle: a gated bank loads in the cycles where it loaded before
-and holds where it held, so the enable multiplexer in front of each bit goes. Registers that load in
-every cycle stay free, since gating them would change their value between uses. The gate's test
-enable is ``scan_en``, as for the existing gates, so that shift clocks every bank.
+Release 1.2 puts every free bank that loads on an enable behind a ``clock_gate`` of its own, from four
+bits up, together with the two-bit upper halves of the 18-bit code registers, which are written on
+their own address. The gate's enable is the bank's complete load condition in the RTL, so each
+register keeps its reset and its value in every cycle: the bank loads in exactly the cycles where it
+loaded before and holds where it held, and the hold path of its enable multiplexer goes. A bank with
+several sources keeps the multiplexer between them and is enabled by their union. Examples are the
+cell counters (a chip step or a ring counter write), the output engines' positions (their advance or
+a counter write), the Gold code states (a step, the reload after chip 38,399 or a finger start) and
+the memory address word (a MEM_ADDR write or the step after each memory access). Registers that load
+in every cycle stay free, since gating them would change their value between uses, and so do
+registers of fewer than four bits, synchronizers and the ring domain. The gate's test enable is
+``scan_en``, as for the older gates, so that shift clocks every bank.
 
-.. list-table:: Gated banks and expected savings (from r14's attribution)
+.. list-table:: Gates added in release 1.2 and the expected savings (from r14's attribution)
    :header-rows: 1
 
    * - Unit
      - Banks and enable
+     - Gates
      - Flops
      - Now (mW)
      - Expected saving (mW)
    * - Register file
-     - each configuration register (CQI_THR entries, finger DELAY, LAG, START, CODE_X/Y halves,
-       cell X0 halves, SCCH and PDSCH codes, FDPCH code, memory data lanes) on its own accepted
-       write; the held command address and data on the handshake's capture; the read data on the
-       answer
+     - each configuration register on its own accepted write, the memory data lanes and address
+       word, the held command on the handshake's capture, the read data on the answer
+     - 107
      - 1,208
      - 15.09
      - 13.10
    * - Memory wrappers
      - read data of the four combining banks, the sample buffer and the two HS-SCCH memories on the
        read strobe of the cycle before
-     - 416
-     - 5.06
-     - 4.34
+     - 7
+     - 384
+     - 4.73
+     - 4.04
    * - Pilot unit
-     - job operands, kept signal and noise sums, slot estimates on their job and slot strobes
+     - job operands on the job's take, each cell's slot estimates on its request and kept sums on its
+       CQI report
+     - 13
      - 324
      - 3.90
      - 3.35
    * - Fingers (6)
-     - Gold code states, symbol and symbol-done registers, delay and lag, the transform's first and
-       held chips, each on its own step or load strobe
+     - Gold code states, delay and lag, chip, symbol and frame counts, symbol-done and frame-done
+       flags, the transform's first and held chips, index and count, each on its complete load
+       condition
+     - 90
      - 822
      - 9.90
      - 8.46
    * - Combiners (2)
-     - old and new sums, derotated symbol, pipeline words, row and entry bases on their stage
-       strobes
+     - old and new sums, derotated symbol, pipeline words, selection registers, tick
+     - 28
      - 323
      - 3.86
      - 3.29
-   * - Sequencer, cell timing, step control, sample pipeline, top, accumulator results
-     - each bank on its own load strobe
-     - 503
-     - 6.34
-     - 5.41
+   * - Sequencer, cell timing, step control, sample pipeline, accumulator results
+     - positions, engine counts, activation frame, chip and frame counts, phase registers, bus
+       registers, placement lanes, packing lanes, result registers
+     - 45
+     - 535
+     - 6.66
+     - 5.71
    * - Total
-     - 192 banks
+     - 
+     - 290
      - 3,596
      - 44.14
      - 37.94
 
 The expected saving counts a gated bank's register and multiplexer power in full and three quarters of
-its clock branch: the levels above a gate stay and carry about a quarter of a free register's branch in
-this tree. The gates themselves add about 0.6 mW (192 gates at about 3 uW each with their clock
-toggling). Gating alone is expected to bring the block to about 66 mW; the register file, the memory
-read data and the pilot unit alone would give about 82 mW, too close to the 85 mW target to stand
-without the rest.
+its clock branch, since the levels above a gate stay and carry about a quarter of a free register's
+branch in this tree. The 290 gates add about 0.8 mW with their clock running. Gating alone is
+expected to bring the block to between 66 and 72 mW, the upper figure if a newly gated register costs
+what r14's gated registers do. The register file, the memory read data and the pilot unit alone
+would give about 82 mW.
 
-Reviewed cases that the gating must keep (Gimpo-RAKE design review, release 1.2 rows):
-
-* A gate's enable is timed as a clock gating check at the gate, whose clock arrives earlier than its
-  registers' by the tree below it; enables come from registers through short decodes.
-* A write from the ring, a state load or the sweep after reset reaches a gated register only through
-  its bank's enable, which therefore includes every source that loaded the register before.
-* Reset stays asynchronous at every register; a gated register clears without a clock edge.
-* In shift (``scan_en`` = 1) every gate passes the clock; in capture (``test_mode`` = 1,
-  ``scan_en`` = 0) the gates follow their enables as in function.
+A gate whose registers the tree builder leaves on the gate's own output drives one ``sg13g2_buf_4``
+that takes them, since eight clock pins on the gate's unit-strength output would miss the 150 ps
+clock slew limit. Each enable is timed as a clock gating check at its gate. The longest enables are the
+cell timing's frame-phase enable (an add and a wrap compare, 2.3 ns of slack before placement with
+ideal clocks) and the sequencer's position enables, which pass through the combiner's acceptance
+decode.
 
 Clock tree
 ----------
@@ -828,21 +842,23 @@ tree from measured arrivals at the slow corner:
 After the tree the constraints are read again, so that port budgets count from the mean register
 arrival, and timing is repaired for setup at the slow corner and for hold at the fast corner.
 
-Release 1.2 tree plan
-~~~~~~~~~~~~~~~~~~~~~
+Release 1.2 tree
+~~~~~~~~~~~~~~~~
 
-In release 1.1 every buffer the builder placed is an ``sg13g2_buf_16``: 2,274 of them take 52.07 of the
-53.08 mW in the clock network (``runs/r14_power_attribution.txt``), about 27 uW each while their clock
-runs, 21 uW of it internal. A leaf buffer drives at most eight register clock pins (about 24 fF and
-its wire), which an ``sg13g2_buf_4`` (5.4 uW internal at the clock's rate, 3.7 fF of input against
-17 fF) drives within the slew limit. Release 1.2 builds the tree below the trunk from ``sg13g2_buf_4``
-at the leaves and ``sg13g2_buf_8`` above them, keeping ``sg13g2_buf_16`` for the trunk, the roots of the
-accumulator and macro branches and nets that the slew limit needs it on. With about 500 free leaf
-and branch buffers left after gating, that is expected to save 8 to 10 mW more, and every gated
-branch's buffers cost a quarter of what they do now while their gate is open.
+In release 1.1 every buffer that the builder placed is an ``sg13g2_buf_16``: 2,274 of them take 52.07
+of the 53.08 mW in the clock network (``runs/r14_power_attribution.txt``), about 27 uW each while
+their clock runs, 20 uW of it internal. A leaf drives at most eight register clock pins (about 24 fF
+and its wire), which an ``sg13g2_buf_4`` drives with 50 to 60 ps of slew at the typical corner for
+5.0 uW of internal power, against 19.8 uW, and 3.7 fF of input capacitance against 17 fF. Driving the
+leaf net itself costs the same with either buffer, so an open gated branch with ``sg13g2_buf_4``
+leaves costs about 45% of what it did. After gating, the free registers carry about 18 mW of clock
+branch, some 670 ``sg13g2_buf_16`` equivalents, so smaller leaf and branch buffers can save up to
+about 11 mW more.
 
-The trunk is tried at six stages (as now) and at two stages about 700 um apart (Design review, CR-4),
-and the tree builder's sink buffer at ``sg13g2_buf_4`` and ``sg13g2_buf_8``, judged at the tree stage
-and at global routing by setup and hold slack, skew, mean insertion and clock power
-(``runs/r15_tree_trials.rst``). The skew balancing, the accumulator branch and the macro branch stay
-as above; the new gates are clock gates like the others and are balanced with them.
+Release 1.2 builds the tree below the trunk with ``sg13g2_buf_4`` at the leaves and ``sg13g2_buf_8``
+above them, and keeps ``sg13g2_buf_16`` for the trunk and the roots of the accumulator and macro
+branches. Four trees were tried on release 1.1's placement (``runs/r15_tree_trials.rst``): these
+buffers halve the tree's clock power with every branch running (44.04 to 21.61 mW) with slack at
+global routing within 0.02 ns of release 1.1's tree. The two-stage trunk of CR-4 cut the mean
+insertion by 0.28 ns at the same power but lost 0.39 ns of worst slack at global routing, so the
+six-stage trunk stays.
