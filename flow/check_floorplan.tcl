@@ -32,6 +32,9 @@ set utilization_growth 7.0
 # the outline is frozen, so synthesis changes after the freeze (state machines kept in their encoding,
 # unreset registers kept apart, the loop's own mapping, spare cells) raise the starting utilization
 set synthesis_growth 2.0
+# release 1.2's clock gates take the place of about 1,950 enable multiplexers, so its netlist starts
+# lower on the same outline (52.25% in run r16)
+set synthesis_shrink 1.5
 # the clock tree, hold buffers and antenna diodes add to the placed area
 set final_growth 12.0
 set min_halo 20.0
@@ -112,8 +115,9 @@ set highest [expr {$placed ? $target_utilization + $utilization_growth : $target
 if {$::env(FLOW_CHECK_STAGE) eq "final"} {
     set highest [expr {$target_utilization + $final_growth}]
 }
-if {$utilization < $target_utilization - 0.5 || $utilization > $highest} {
-    miss [format "utilization is %.2f%%, outside %.1f to %.1f%%" $utilization [expr {$target_utilization - 0.5}] $highest]
+set lowest [expr {$target_utilization - 0.5 - $synthesis_shrink}]
+if {$utilization < $lowest || $utilization > $highest} {
+    miss [format "utilization is %.2f%%, outside %.1f to %.1f%%" $utilization $lowest $highest]
 }
 puts [format "utilization %.2f%%" $utilization]
 
