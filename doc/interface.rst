@@ -284,7 +284,8 @@ Global registers
    * - 0x0001
      - INFO
      - RO
-     - [3:0] FINGERS, [7:4] LEAK_SHIFT, [11:8] revision (1 in release 1.1, 0 in release 1.0)
+     - [3:0] FINGERS, [7:4] LEAK_SHIFT, [11:8] register-map revision, which counts changes of this
+       register map (0 in release 1.0, 1 in releases 1.1 and 1.2)
    * - 0x0002
      - STATUS
      - RO
