@@ -5,11 +5,12 @@ FINGERS := $(shell sed -n 's/.*parameter *int *FINGERS *= *\([0-9]\).*/\1/p' rtl
 THREADS ?= 4
 SIGNOFF_JOBS ?= $(THREADS)
 
-.PHONY: all ci cases check-cases model-test bench mutants coverage early signoff signoff-run own-checks check-final check-final-bad check-outline check-outline-bad check-abstract check-abstract-bad mask-diff eco-paths clean
+.PHONY: all ci cases check-cases model-test bench mutants coverage early signoff signoff-run own-checks check-final check-final-bad check-outline check-outline-bad check-abstract check-abstract-bad clean
 
 all: place
 
 -include flow/flow.mk
+-include flow/eco.mk
 -include checks/checks.mk
 
 cases:
@@ -78,21 +79,6 @@ check-abstract-bad: $(VIEWS)/$(FLOW_TOP).lef
 	$(PYTHON) flow/abstract_pins.py $(FLOW_BUILD)/views_checks/moved_pin.lef > $(FLOW_BUILD)/views_checks/moved_pin.txt
 	! diff -q $(RELEASE_11_PINS) $(FLOW_BUILD)/views_checks/moved_pin.txt
 
-# the masks that the metal-only change alters, from a comparison of every layer of the stream with
-# release 1.0's, and a picture of the changed shapes around the change
-mask-diff: $(FLOW_BUILD)/final.odb $(RELEASE_10_FLOW)/final.odb
-	MASK_BEFORE=$(RELEASE_10_FLOW)/final.gds MASK_AFTER=$(FLOW_BUILD)/final.gds MASK_TOP=$(FLOW_TOP) \
-		MASK_REPORT=$(FLOW_BUILD)/mask_diff.txt MASK_PNG=$(FLOW_BUILD)/layout_change.png MASK_BOX="740 300 1260 570" \
-		klayout -zz -r flow/mask_diff.py
-
-# setup and hold slack through every changed net, on release 1.0's layout and on this one
-eco-paths: $(FLOW_BUILD)/final.odb $(RELEASE_10_FLOW)/final.odb
-	ECO_PATHS_BUILD=$(RELEASE_10_FLOW) ECO_PATHS_NETS=$(FLOW_BUILD)/15_metal_patch.nets \
-		ECO_PATHS_REPORT=$(FLOW_BUILD)/eco_paths/release-1.0.txt $(OPENROAD) flow/eco_paths.tcl > $(FLOW_BUILD)/eco_paths_10.log 2>&1
-	ECO_PATHS_BUILD=$(FLOW_BUILD) ECO_PATHS_NETS=$(FLOW_BUILD)/15_metal_patch.nets \
-		ECO_PATHS_REPORT=$(FLOW_BUILD)/eco_paths/release-1.1.txt $(OPENROAD) flow/eco_paths.tcl > $(FLOW_BUILD)/eco_paths_11.log 2>&1
-	paste -d' ' $(FLOW_BUILD)/eco_paths/release-1.0.txt $(FLOW_BUILD)/eco_paths/release-1.1.txt
-
 OWN_CHECKS := check-outline check-outline-bad check-final check-final-bad check-scan check-scan-bad check-reset-x check-reset-x-bad check-views \
 	check-abstract check-abstract-bad check-meeting check-meeting-bad
 
@@ -104,9 +90,13 @@ own-checks: $(OWN_CHECKS)
 SIGNOFF_COMMAND ?= signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
 
 # the sign-off run's equivalence and size checks read the synthesized netlist of the current RTL,
-# which no layout stage of a metal-only change needs
+# which no layout stage of a metal-only change needs. Every metal-only change that has a sign-off
+# configuration of its own (signoff/gimpo_rake_NAME.toml) is signed off after the design itself.
+ECO_NAMES := $(if $(ECO),,$(patsubst signoff/gimpo_rake_%.toml,%,$(wildcard signoff/gimpo_rake_*.toml)))
+
 signoff: synth final views
 	$(MAKE) signoff-run
+	for name in $(ECO_NAMES); do $(MAKE) signoff ECO=$$name || exit 1; done
 
 signoff-run:
 	mkdir -p $(FLOW_BUILD)
@@ -117,4 +107,4 @@ signoff-run:
 		cat $(FLOW_BUILD)/own_checks.log; exit $$status
 
 clean:
-	rm -rf build/flow build/signoff build/tb build/rtl
+	rm -rf build/flow build/eco build/signoff build/tb build/rtl

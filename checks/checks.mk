@@ -1,10 +1,11 @@
 CHECK_NETLIST ?= build/flow/final.v
-CHECK_BUILD := build/checks
+CHECK_BUILD ?= build/checks
 CHECK_PYTHON = $(or $(PYTHON),python3)
 CHECK_THREADS = $(or $(THREADS),4)
 CHECK_SCAN_BAD := $(CHECK_BUILD)/scan_bad
 CHECK_RESET_X_BAD := $(CHECK_BUILD)/reset_x_bad
-CHECK_MEETING_RTL := rtl/handover_seq.sv rtl/round_sat.sv
+CHECK_RTL ?= rtl
+CHECK_MEETING_RTL := $(CHECK_RTL)/handover_seq.sv $(CHECK_RTL)/round_sat.sv
 CHECK_MEETING_BAD := $(CHECK_BUILD)/meeting_bad
 
 .PHONY: check-scan check-scan-bad check-reset-x check-reset-x-bad check-meeting check-meeting-bad
@@ -17,8 +18,8 @@ check-meeting:
 # the check must fail on a sequencer that gives the handoff priority
 check-meeting-bad:
 	mkdir -p $(CHECK_MEETING_BAD)
-	$(CHECK_PYTHON) checks/meeting.py damage --rtl rtl/handover_seq.sv --out $(CHECK_MEETING_BAD)/handover_seq.sv
-	! $(CHECK_PYTHON) checks/meeting.py prove --rtl $(CHECK_MEETING_BAD)/handover_seq.sv rtl/round_sat.sv \
+	$(CHECK_PYTHON) checks/meeting.py damage --rtl $(CHECK_RTL)/handover_seq.sv --out $(CHECK_MEETING_BAD)/handover_seq.sv
+	! $(CHECK_PYTHON) checks/meeting.py prove --rtl $(CHECK_MEETING_BAD)/handover_seq.sv $(CHECK_RTL)/round_sat.sv \
 	    --build $(CHECK_MEETING_BAD) > $(CHECK_MEETING_BAD)/check.log 2>&1
 	grep -q "FAIL  write wins, owner 0 to 1: STATUS\[6\] can be 1" $(CHECK_MEETING_BAD)/check.log
 	grep -q "FAIL  write wins, owner 1 to 0: STATUS\[6\] can be 1" $(CHECK_MEETING_BAD)/check.log

@@ -191,24 +191,43 @@ router reached none in its sixth optimization pass, hence the limit of 20 and th
 Metal-only change
 -----------------
 
-After release, a change of function is made in the metal layers alone. Release 1.1 (STATUS[6] and the
-revision in INFO, Gimpo-RAKE interface, Register map) is the first such change. It starts from release
-1.0's final database, which ``make`` rebuilds from the files of the release commit 8412d79 in a folder
-of its own (``build/release-1.0``) and compares with the digests of run r12 before anything uses it.
-The RTL, bench and model of 1.1 are those of the current tree, so 1.0 is kept by its commit rather
-than by a patch applied to a copy. The change has its own sign-off configuration, the project's, with
-the same locked limits and a ``[frozen]`` table.
+After release, a change of function is made in the metal layers alone, with spare cells, on the final
+database of the release. The released design stays frozen in this checkout: its RTL, constraints,
+flow scripts and ``flow/flow.mk`` are not edited, and ``make`` rebuilds its final database,
+``build/flow/final.odb``, from them. The change is a patch on that database. Any change of RTL or
+tests that goes with it is a second patch, which ``make`` applies to a copy of ``rtl/`` and ``tests/``
+and never to the checkout. The change has its own sign-off configuration, with the locked limits, a
+``[frozen]`` table naming the frozen database and its own goals.
+
+A change is named by the folder that holds it, ``eco/NAME``, and every target of the change is given
+``ECO=NAME``. Its stages, settings and checks are in ``flow/eco.mk``, which is no input of the frozen
+design's stages, so work on the change never makes ``make`` rebuild the frozen design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``eco/NAME/patch.txt``
+     - the netlist patch: the spare cells used, with their functions and nets, and the released input
+       pins that move to new nets
+   * - ``eco/NAME/rtl.patch``
+     - optional: the change of ``rtl/`` and ``tests/`` as a unified diff for ``patch -p1``
+   * - ``signoff/gimpo_rake_NAME.toml``
+     - the sign-off configuration of the change
+   * - ``build/eco/NAME/``
+     - everything that the change builds, the copy of the sources in ``src/`` included
 
 Spare cells
 ~~~~~~~~~~~
 
-The layout of r09 holds 42 groups of spare cells, 336 cells in all, inserted by ``flow/spare.tcl``
-before detailed placement at the points of a 10 by 7 grid over the core that keep 10 um from the
-keep-out, the macro halos and the macros. Each group holds two ``sg13g2_inv_2``, two
-``sg13g2_nand2_2``, two ``sg13g2_nor2_2``, one ``sg13g2_dfrbpq_1`` and one ``sg13g2_tielo``, named
-``spare_<row>_<column>_<kind>_<n>`` (``spare_3_4_nand2_1``) with the tie cell
-``spare_<row>_<column>_tielo``. The places of the groups are listed in the Gimpo-RAKE integration notes
-(Spare cells).
+``flow/spare.tcl`` inserts a group of spare cells before detailed placement at each point of a 10 by
+7 grid over the core that keeps 10 um from the keep-out, the macro halos and the macros. Each group
+holds two ``sg13g2_inv_2``, two ``sg13g2_nand2_2``, two ``sg13g2_nor2_2``, one ``sg13g2_dfrbpq_1``
+and one ``sg13g2_tielo``, named ``spare_<row>_<column>_<kind>_<n>`` (``spare_3_4_nand2_1``) with the
+tie cell ``spare_<row>_<column>_tielo``. The placement log gives the count (``spare cells: 42 groups,
+336 cells`` in release 1.0), and the places of the groups are listed in the Gimpo-RAKE integration
+notes (Spare cells). Every spare of the frozen layout is unused, since the flow inserts them afresh.
 
 The tie cell drives the group's tie net ``spare_<row>_<column>_tie``, which holds every gate input
 and the flip-flop's ``D`` and ``RESET_B`` low. Every output is open. The flip-flop's clock pin is on a
@@ -217,106 +236,280 @@ change that uses it reconnects only its data, its reset and its output. The spar
 scan flip-flops and are on no chain.
 
 Every spare cell except the flip-flops, and every tie net, carries the do-not-touch mark, so that
-repair and the ECO rounds leave them alone. The flip-flops are not marked, because the tree
-stage has to move their clock pins onto its own nets and the pins of a marked cell cannot be
-reconnected (``ODB-0369``). For the same reason a metal-only change must clear the mark on each cell
-and tie net that it reconnects.
+repair and the ECO rounds leave them alone. The flip-flops are not marked, because the tree stage has
+to move their clock pins onto its own nets and the pins of a marked cell cannot be reconnected
+(``ODB-0369``). The patch stage clears the mark on each cell and tie net that it reconnects.
 
-Making the change
-~~~~~~~~~~~~~~~~~
+Netlist patch
+~~~~~~~~~~~~~
 
-1. The changed RTL is synthesized by the flow's synthesis stage, and that netlist is the one that
-   equivalence compares against. No tool computes the functional patch, so the fan-in cones of the
-   registers that change are read in the released netlist, and the patch is written by hand from
-   nets that exist there. ``signoff``'s equiv check on the patched database is its proof.
-2. Each new gate is mapped onto a spare near the logic that it joins, as an inverter, a two-input NAND
-   or NOR gate or the reset flip-flop. A change that needs a cell that no spare within reach provides,
-   a diode or a larger cell cannot be made in the metal layers. A late signal should pass as few
-   spare gates and long wires as possible, and a gate put in series with it is better moved to an
-   early input of the same function (see below).
-3. The patch file ``eco/release-1.1/patch.txt`` lists each spare used with its function and nets, and
-   each released input pin that moves to a new net. Stage ``15_metal_patch`` (``flow/metal_patch.tcl``)
-   applies it. It checks that every spare is on its group's tie net before the change and off it
-   afterwards, that every net has one driver and a load, clears the do-not-touch mark of the cells
-   and tie nets that it reconnects, and writes the list of changed nets with the layers of their
-   released wires. No cell is added, removed, moved or resized, and the fill stays.
-4. Stage ``16_metal_route`` (``flow/metal_route.tcl``) routes the changed nets alone. It stops if a
-   changed net has a released wire above Metal3, since rerouting it would change a held mask. A
-   scratch session reads the patched DEF and turns every other signal net into a special net whose
-   wires, vias and patches are fixed shapes of type core wiring, so that the router keeps them as
-   they are. Global routing, antenna repair by jumpers only and 20 iterations of detailed routing
-   then route the changed nets on Metal1 to Metal3. The new wires are encoded into the patched
-   database, which keeps everything else, do-not-touch marks included. A check session fails the
-   stage on a router or antenna violation, a changed net in more than one piece or with a shape above
-   Via2, a design-rule fault around a changed net, or any other net whose DEF entry differs from the
-   start. Metal1 must be open to the change, because a spare's output pin can lie under a held
-   Metal2 wire.
-5. The final stage starts from ``16_metal_route`` and runs as for the release: the netlists, DEF and
-   database are written, the layout is extracted at both corners and the GDS is streamed again. The
-   hand-off netlist without physical-only cells keeps the spares in use and leaves the others out.
+``eco/NAME/patch.txt`` has one entry a line, and ``#`` starts a comment::
 
-Release 1.1
-~~~~~~~~~~~
-
-The patch uses 22 spares of five groups and moves four released pins, and 39 nets change (run r13,
-``15_metal_patch.log``). Every one of those nets was routed on Metal1 to Metal3 in release 1.0.
+   gate <spare cell> <function> <pin>=<net> ...
+   move <released cell> <input pin> <net>
 
 .. list-table::
    :header-rows: 1
 
    * - Function
-     - Spares
-     - Logic
-   * - Handoff
-     - group 1_5: two inverters, one NAND2, two NOR2; group 2_4: one NOR2
-     - ``serving`` XNOR ``owner``, then NOR with ``_30899_``, the low-active select of ``serving`` for
-       the ``owner`` register. ``owner`` is read once, through an inverter
-   * - Activation completed register
-     - group 1_4: two NOR2, the flip-flop
-     - next state NOR(ACT_CTRL accepted, NOR(handoff, bit)), reset by the core reset buffer of the
-       sequencer's ``serving`` register (``net15207``)
-   * - Scan multiplexer
-     - group 1_4: two NAND2, one inverter; group 2_4: one NAND2
-     - NAND form. The register sits between ``u_timing_1.cqi_clear_kept[1]`` and ``[0]`` on chain 1,
-       and its scan enable comes from two buffers of the enable with four loads each
-   * - Local read enable
-     - group 1_3: two inverters
-     - read once from ``net15572``, which drives eight loads, and copied back for the B2 input of bit
-       8's read gate ``_73310_``
-   * - STATUS[6]
-     - group 1_3: one NAND2, two NOR2; group 2_3: one inverter
-     - the clear input C1 of bit 6's read gate ``_73452_`` gets the term STATUS read locally and the
-       register set
-   * - INFO[8]
-     - group 2_3: two NAND2, one inverter
-     - the clear input C1 of bit 8's read gate ``_73310_`` gets the term INFO read locally
+     - Spare
+     - Pins
+   * - ``INV``
+     - ``spare_*_inv_*``
+     - ``A``, ``Y``
+   * - ``NAND2``
+     - ``spare_*_nand2_*``
+     - ``A``, ``B``, ``Y``
+   * - ``NOR2``
+     - ``spare_*_nor2_*``
+     - ``A``, ``B``, ``Y``
+   * - ``DFFR``
+     - ``spare_*_dfrbpq_*``
+     - ``D``, ``RESET_B``, ``Q``
 
-The first patch put the INFO gates in series with the read data of bit 8, which arrives late and
-crosses the block from the west. The read gate then drove a 200 um wire to the spares, and the flow's
-timing read -0.972 ns at the slow corner. The read gate's output is the read data ANDed with the
-inverse of its clear input, so forcing the bit through the clear input gives the same function from
-early signals, and the late path keeps its released wires. STATUS[6] was moved the same way, since
-its read data is also late (+0.04 ns in series). The register's next state was brought into one
-group, because the accepted ACT_CTRL write arrives at 8.55 ns. The second patch then failed
-sign-off's electrical check on fanout: three released nets that already drove eight loads (the
-library's limit) had been given one or two more. Each such signal is now read once through a spare
-inverter, or taken from another buffer of the same signal with fewer loads.
+Names are those of the frozen database, which ``build/flow/final.v`` and ``build/flow/final.def``
+list, with brackets escaped as the database writes them (``u_timing_1.cqi_clear_kept\[1\]``). A net
+that the change adds starts with ``eco_`` and is created on its first use. Stage ``15_metal_patch``
+(``flow/metal_patch.tcl``) applies the patch and stops on the first of these faults:
+
+* a cell that is not a spare of the frozen database, a function that is not the spare's, or a spare
+  used twice
+* a spare input that is not on its group's tie net before the change, or is left on it afterwards
+* a spare output that already drives a net
+* a moved pin that is not an input of a released cell
+* a changed net without exactly one driver and at least one load
+
+No cell is added, removed, moved or resized, and the fill stays. The stage writes
+``15_metal_patch.nets``, the changed nets, and its log gives each with the layers of its released
+wires. Every change starts from the frozen database, so a change that builds on an earlier one
+repeats that one's entries.
+
+The changed RTL is written first, and its synthesis is the netlist that equivalence compares
+against. No tool computes the functional patch, so the fan-in cones of the registers that change
+are read in the frozen netlist, and the patch is written by hand from nets that exist there. Each new
+gate goes on a spare near the logic that it joins. A late signal should pass as few spare gates and
+long wires as possible, and a function is better built from early inputs. Release 1.1 forces a read
+bit high through the clear input of its read gate, whose output is the read data ANDed with the
+inverse of that input. Its first patch had put the gates in series with the late read data instead,
+and the flow's timing read -0.972 ns at the slow corner. A released net that already drives
+eight loads, the library's fanout limit, is read once through a spare inverter or taken from another
+buffer of the same signal.
+
+RTL and test patch
+~~~~~~~~~~~~~~~~~~
+
+``eco/NAME/rtl.patch`` is a unified diff with paths from the checkout's root, such as
+``a/rtl/reg_file.sv`` and ``b/rtl/reg_file.sv`` (``diff -u`` of two trees, or ``git diff`` of the
+change made in a scratch clone). ``make eco-source ECO=NAME`` copies ``rtl/`` and ``tests/`` to
+``build/eco/NAME/src`` and applies the diff there with ``patch -p1 --batch --forward``. The step fails
+on a hunk that does not apply and on a diff that names a file outside ``rtl/`` and ``tests/``, and it
+runs again when the diff or any file of ``rtl/`` and ``tests/`` changes. The change keeps the file
+list of ``design.json``. ``build/eco/NAME/design.json`` is ``design.json`` with its RTL files taken
+from the copy, and it is the design file of the change's sign-off. The flow's synthesis of the copy
+writes ``build/eco/NAME/synth.v``. A change without ``rtl.patch`` synthesizes an unchanged copy, which
+suits a repair that keeps the function.
+
+The testbench opens its cases as ``tests/cases/`` under the working folder, and sign-off runs it from
+the project's root. The bench of a change therefore reads the checkout's cases, and a changed case in
+the copy does not reach it.
+
+Stages
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Script
+     - Reads
+     - Writes (in ``build/eco/NAME`` unless named in full)
+   * - frozen design
+     - the flow, ``make final`` in a make of its own
+     - this checkout's sources and scripts
+     - ``build/flow/final.odb``, ``final.gds`` and the rest of the frozen build
+   * - ``eco-source``
+     - ``patch``
+     - ``rtl/``, ``tests/``, ``eco/NAME/rtl.patch``
+     - ``src/``, ``design.json``
+   * - ``synth``
+     - ``flow/synth.tcl``
+     - the copy's RTL
+     - ``synth.v``
+   * - ``15_metal_patch``
+     - ``flow/metal_patch.tcl``
+     - ``build/flow/final.odb``, ``eco/NAME/patch.txt``
+     - ``15_metal_patch.odb``, ``15_metal_patch.nets``
+   * - ``16_metal_route``
+     - ``flow/metal_route.tcl``, ``flow/metal_splice.py``
+     - ``15_metal_patch.odb``
+     - ``16_metal_route.odb``, ``16_metal_route.def``
+   * - ``final``
+     - ``flow/final.tcl``, ``flow/stream.py``
+     - ``16_metal_route.odb``
+     - ``final.odb``, ``final.def``, ``final.v``, SPEF, ``final.gds``, ``final.rpt``
+   * - views
+     - the view scripts of the flow
+     - ``final.odb``
+     - ``views/``
+
+Stage ``16_metal_route`` routes the changed nets alone. It stops if a changed net has a released wire
+above Metal3, since rerouting it would change a held mask. A scratch session reads the patched DEF
+and turns every other signal net into a special net whose wires, vias and patches are fixed shapes
+of type core wiring, so that the router keeps them as they are. Global routing, antenna repair by
+jumpers only and 20 iterations of detailed routing then route the changed nets on Metal1 to Metal3.
+The new wires are encoded into the patched database, which keeps everything else, do-not-touch marks
+included. A check session fails the stage on a router or antenna violation, a changed net in more
+than one piece or with a shape above Via2, a design-rule fault around a changed net, or any other net
+whose DEF entry differs from the start. Metal1 must be open to the change, because a spare's output
+pin can lie under a held Metal2 wire.
+
+The final stage then runs as for the release. The hand-off netlist without physical-only cells keeps
+the spares in use and leaves the others out.
+
+The frozen build is rebuilt by a make of its own before the patch stage, and is left as it is when
+its stamps are unchanged. Its flow repeats byte for byte at the thread count of the release run, so
+the change is built with that ``THREADS`` (8 for releases 1.0 and 1.1). With ``ECO_FROZEN_DIGESTS``
+naming the release run's digest file in ``runs/`` (the form of ``runs/r12_digests.txt``), the patch
+stage first checks the frozen databases, netlists and final report against it.
+
+Targets and settings
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it does
+   * - ``make eco-source ECO=NAME``
+     - the copy of ``rtl/`` and ``tests/`` with ``rtl.patch`` applied, and the change's design file
+   * - ``make eco-synth ECO=NAME``
+     - synthesis of the copy, for the equivalence and size checks
+   * - ``make eco-final ECO=NAME``
+     - the frozen database when it is out of date, then ``15_metal_patch``, ``16_metal_route`` and the
+       final stage
+   * - ``make eco-views ECO=NAME``
+     - the hand-off views of the change in ``build/eco/NAME/views``
+   * - ``make eco-signoff ECO=NAME``
+     - synthesis, final database and views of the change, then the project's own checks on it and
+       ``signoff run signoff/gimpo_rake_NAME.toml`` side by side, as ``make signoff`` does for the
+       design
+   * - ``make mask-diff ECO=NAME``
+     - every layer of the change's stream compared with the frozen one's (``mask_diff.txt``), with a
+       picture of the changed shapes (``layout_change.png``)
+   * - ``make eco-paths ECO=NAME``
+     - setup and hold slack at both corners through each changed net, on the frozen layout and on the
+       change's (``eco_paths/frozen.txt``, ``eco_paths/NAME.txt``)
+   * - ``make signoff``
+     - the design's sign-off, then ``eco-signoff`` of every change that has a configuration
+       ``signoff/gimpo_rake_NAME.toml``
+
+The targets of the flow and of the own checks take ``ECO=NAME`` as well (``make check-final
+ECO=NAME``) and then work in the change's folder. Without ``ECO`` the targets above, but for ``make
+signoff``, stop with a message.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Value
+     - Use
+   * - ``ECO``
+     - empty
+     - name of the change; sets the build folder ``build/eco/NAME``, the copy's RTL for synthesis,
+       the sign-off configuration and the final stage's start (``16_metal_route``)
+   * - ``FLOW_FROZEN``
+     - ``build/flow``
+     - build folder of the frozen design, the start of every change
+   * - ``ECO_FROZEN_DIGESTS``
+     - empty
+     - digest file of the release run that the frozen build must match
+   * - ``ECO_MASK_BOX``
+     - empty
+     - window of the ``mask-diff`` picture, two corners in um (release 1.1's was ``740 300 1260
+       570``), or the whole die when empty
+   * - ``FLOW_METAL_BOTTOM_LAYER``, ``FLOW_METAL_TOP_LAYER``
+     - Metal1, Metal3
+     - layers of the changed nets
+   * - ``FLOW_METAL_ROUTE_ITERATIONS``
+     - 20
+     - detailed routing iterations of ``16_metal_route``
+   * - ``FLOW_METAL_THREADS``
+     - 8
+     - threads of ``16_metal_route`` whatever ``THREADS`` is, so that its routing repeats
+
+Sign-off configuration
+~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff/gimpo_rake_NAME.toml`` includes the same locked limits and feed points as
+``signoff/gimpo_rake.toml`` and repeats its modes, ``[[inserted]]``, crossings and ``[power]``. It
+differs in the design file, the files, the ``[frozen]`` table and the goals::
+
+   include = ["signoff/gimpo_rake.limits.toml", "signoff/feed_points.toml"]
+   design = "build/eco/NAME/design.json"
+   patience = 4
+
+   [files]
+   synth = "build/eco/NAME/synth.v"
+   odb = "build/eco/NAME/final.odb"
+   gds = "build/eco/NAME/final.gds"
+
+   [frozen]
+   start = "build/flow/final.odb"
+   keep = ["ports", "netlist", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
+   layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+   except = ["spare_1_4_nor2_0", "spare_1_4_dfrbpq_0", "_73310_"]
+   reason = "the change request, and the spares and moved pins that make it"
+
+``keep`` holds the ports, the base layers (the same cells in the same places, fill included), the
+clock tree, the pins, the pin order and the outline as in the frozen database. It holds the netlist
+too, every cell and connection, except the cells named in ``except``, which must be exactly those
+that the patch reconnects: every spare on a ``gate`` line and every released cell on a ``move``
+line. The check refuses an entry that matches no change and fails a reconnected cell that the list
+leaves out. ``layers`` holds Via3 and every layer above it. The reason cites the change request.
+
+The configuration's own goals replace the design's where the change moves a figure, and the design's
+other goals are repeated. A miss of the change stands in the pending list under the key
+``gimpo_rake_NAME``.
 
 Checks of the change
 ~~~~~~~~~~~~~~~~~~~~
 
-The ``[frozen]`` table names the rebuilt release 1.0 database and keeps the ports, the base layers
-(the same cells in the same places, fill included), the clock tree, the pins, the pin order and the
-outline, and its layers list holds Via3 to TopMetal2, which the change must leave as they were. It
-keeps the netlist too, every cell and connection, except the cells that the patch reconnects: the
-22 spare cells in use and the three released cells whose input pin moves, each named in ``except``,
-with the change request as the reason. The check refuses an ``except`` entry that matches no change,
-and fails a reconnected cell that the list leaves out: with the spares alone listed, it failed on the
-three released cells with their old and new connections (on run r13's files; runs/r14_release_1_1.rst). The ECO then passes the same checks as the block, timing at every corner and mode on its
-own extraction, DRC and LVS included. ``make mask-diff`` compares every layer of the new stream with
-release 1.0's, and ``make eco-paths`` gives the setup and hold slack through each changed net on both
-layouts.
+The change passes the same checks as the design, on its own files: the bench, gate simulation,
+equivalence with the synthesis of the copy, timing at every corner and mode on its own extraction,
+DRC and LVS, and ``frozen`` against the frozen database. Its own checks run on its layout and netlist,
+and ``check-meeting`` on the copy's RTL. ``check-abstract`` holds its abstract and pin order to the
+files in ``runs/``. ``make mask-diff`` must find differences on Metal1, Via1, Metal2, Via2 and Metal3
+alone, and ``make eco-paths`` gives the slack that the change costs on each net it touches.
 
 For chip integration a metal-only change keeps the outline, the pins and the abstract LEF as they
 were. The chip receives a new GDS, netlists, Liberty models and SPEF, and repeats its own LVS, DRC and
 timing with them. Its base-layer masks do not change.
+
+What a metal-only change cannot do
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Change a net whose released wiring reaches Metal4 or above. Such nets are held with the layers
+  above Metal3, so the patch must tap the signal from another net of the same driver, or from a buffer
+  of it, that lies on Metal1 to Metal3 (8.7% of release 1.1's nets reach higher).
+* Use a cell that no spare within reach provides: a larger drive, a complex gate, a diode or a scan
+  flip-flop. A new register is a spare ``sg13g2_dfrbpq_1`` and joins a scan chain only through a
+  multiplexer of spare gates.
+* Repair an antenna with a diode. Antenna repair is by jumpers on Metal1 to Metal3 only.
+* Move, resize or add a cell, or change the clock tree.
+* Add an RTL file, since the change keeps the file list of ``design.json``.
+
+Release 1.1
+~~~~~~~~~~~
+
+Release 1.1 (STATUS[6], activation completed, and the revision in INFO[11:8], Gimpo-RAKE interface,
+Register map) was made in another form. Its change request asked for the change in the current RTL,
+so ``rtl/`` itself was changed and the main sign-off configuration carried the ``[frozen]`` table.
+Release 1.0 was rebuilt from the files of its commit 8412d79 by ``git archive`` in a folder of its own
+and compared with run r12's digests, and the patch ``eco/release-1.1/patch.txt`` was applied to it by
+stages ``15_metal_patch`` and ``16_metal_route`` in the design's own build folder. The patch uses 22
+spares of five groups, moves four pins of three released cells, and changes 39 nets, all routed on
+Metal1 to Metal3 in release 1.0 (runs/r13_release_1_1.rst, runs/r14_release_1_1.rst).
+
+The patch file stays in ``eco/release-1.1`` as the record of the change. The release is reproduced
+by checking out commit f6b5cd9, whose ``flow/flow.mk`` still holds those rules, and running ``make
+signoff`` there with an empty build folder and the repository's history at hand.

@@ -102,10 +102,21 @@ export FLOW_ECO_ANTENNA_ROUNDS := 2
 # checks
 export FLOW_SYNC_FIRST_STAGES := *stage1*
 
+# metal-only change
+# ECO=NAME builds the change in eco/NAME in build/eco/NAME, on the final database of this checkout's
+# own flow, and synthesizes the copy of rtl/ that the change patches. Its stages are in flow/eco.mk,
+# which no stage of the frozen design reads, so that editing them rebuilds nothing of that design.
+FLOW_FROZEN := build/flow
+ifneq ($(ECO),)
+FLOW_BUILD := build/eco/$(ECO)
+FLOW_FILES := $(addprefix $(FLOW_BUILD)/src/,$(FLOW_FILES))
+FLOW_FINAL_START := 16_metal_route
+endif
+
 OPENROAD := openroad -no_init -no_splash -exit
 FLOW_SCRIPTS := flow/setup.tcl flow/flow.mk $(FLOW_SDC)
 
-.PHONY: synth floorplan place cts route eco final views release-1.0 feed-points check-floorplan check-floorplan-bad picture picture-routed
+.PHONY: synth floorplan place cts route eco final views feed-points check-floorplan check-floorplan-bad picture picture-routed
 
 synth: $(FLOW_BUILD)/synth.v
 cts: $(FLOW_BUILD)/8_cts.odb
@@ -195,50 +206,6 @@ $(FLOW_BUILD)/14_eco.odb: $(FLOW_BUILD)/13_eco.odb $(STAMPS)/14_eco.inputs
 $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/$(FLOW_FINAL_START).odb $(STAMPS)/final.inputs
 	FLOW_FINAL_START=$(FLOW_FINAL_START) $(OPENROAD) flow/final.tcl > $(FLOW_BUILD)/final.log 2>&1 || (tail -20 $(FLOW_BUILD)/final.log; exit 1)
 	STREAM_BUILD=$(FLOW_BUILD) STREAM_TOP=$(FLOW_TOP) STREAM_MACROS="$(FLOW_MACROS)" klayout -zz -r flow/stream.py > $(FLOW_BUILD)/stream.log 2>&1 || (tail -20 $(FLOW_BUILD)/stream.log; exit 1)
-
-# release 1.0, rebuilt from the files of its own commit in a folder of its own, at the thread count of
-# its release run, and compared with that run's digests but for the GDS and SPEF, which carry dates
-RELEASE_10_COMMIT := 8412d79b815406f7611e9c7237d300a8f9feb4c2
-RELEASE_10 := build/release-1.0
-RELEASE_10_FLOW := $(RELEASE_10)/build/flow
-RELEASE_10_THREADS := 8
-RELEASE_10_DIGESTS := runs/r12_digests.txt
-
-$(STAMPS)/release-1.0.commit: FORCE
-	@mkdir -p $(STAMPS)
-	@echo $(RELEASE_10_COMMIT) | cmp -s - $@ || echo $(RELEASE_10_COMMIT) > $@
-
-$(RELEASE_10_FLOW)/final.odb: $(STAMPS)/release-1.0.commit
-	rm -rf $(RELEASE_10)
-	mkdir -p $(RELEASE_10)/build
-	git archive $(RELEASE_10_COMMIT) | tar -x -C $(RELEASE_10)
-	env -u MAKEFLAGS -u MAKELEVEL -u MFLAGS $(MAKE) -C $(RELEASE_10) final views THREADS=$(RELEASE_10_THREADS) \
-		> $(RELEASE_10)/make.log 2>&1 || (tail -20 $(RELEASE_10)/make.log; rm -f $@; exit 1)
-	grep -E '^[0-9a-f]{64}  ' $(RELEASE_10_DIGESTS) | grep -v -E '\.(gds|spef)$$' > $(RELEASE_10)/digests.txt
-	test $$(wc -l < $(RELEASE_10)/digests.txt) -eq 18 || (echo "release 1.0: digests not read"; rm -f $@; exit 1)
-	cd $(RELEASE_10_FLOW) && sha256sum -c ../../digests.txt || (rm -f final.odb; exit 1)
-
-release-1.0: $(RELEASE_10_FLOW)/final.odb
-
-# metal-only change of release 1.0: spare cells reconnected by the patch file, and the changed nets
-# routed again on the lower metals with every other wire held
-FLOW_METAL_PATCH := eco/release-1.1/patch.txt
-inputs_15_metal_patch := flow/metal_patch.tcl $(FLOW_METAL_PATCH) flow/setup.tcl flow/flow.mk
-inputs_16_metal_route := flow/metal_route.tcl flow/metal_splice.py $(FLOW_SCRIPTS)
-# the routing stage keeps its own thread count, so that its routing repeats whatever THREADS is
-export FLOW_METAL_BOTTOM_LAYER := Metal1
-export FLOW_METAL_TOP_LAYER := Metal3
-export FLOW_METAL_ROUTE_ITERATIONS := 20
-export FLOW_METAL_THREADS := 8
-
-$(FLOW_BUILD)/15_metal_patch.odb: $(RELEASE_10_FLOW)/final.odb $(STAMPS)/15_metal_patch.inputs
-	mkdir -p $(FLOW_BUILD)
-	FLOW_METAL_START=$< FLOW_METAL_PATCH=$(FLOW_METAL_PATCH) \
-		$(OPENROAD) flow/metal_patch.tcl > $(FLOW_BUILD)/15_metal_patch.log 2>&1 || (tail -20 $(FLOW_BUILD)/15_metal_patch.log; exit 1)
-
-$(FLOW_BUILD)/16_metal_route.odb: $(FLOW_BUILD)/15_metal_patch.odb $(STAMPS)/16_metal_route.inputs
-	FLOW_METAL_START=15_metal_patch FLOW_METAL_STAGE=16_metal_route FLOW_METAL_NETS=$(FLOW_BUILD)/15_metal_patch.nets \
-		$(OPENROAD) flow/metal_route.tcl > $(FLOW_BUILD)/16_metal_route.log 2>&1 || (tail -20 $(FLOW_BUILD)/16_metal_route.log; exit 1)
 
 # hand-off views: GDS, LEF, Liberty at both corners, netlists, SPEF, SDC by mode and the pin order
 VIEWS := $(FLOW_BUILD)/views

@@ -86,7 +86,7 @@ To reproduce: in a clean checkout of 8412d79, with `build/` empty, `make signoff
 SIGNOFF_JOBS=14`, then `signoff run signoff/gimpo_rake.toml --release --out build/signoff/release`.
 At eight threads the flow has repeated byte for byte (r11 against r09 and r10, the rebuilds of r13 and r14 against
 r12); runs/r12_digests.txt gives the digests of r12's databases and views, and `make release-1.0`
-rebuilds them from this tree.
+in a checkout of commit f6b5cd9 rebuilds them there.
 
 ## Release 1.1
 
@@ -105,7 +105,7 @@ change; runs/r13_release_1_1.rst, runs/r14_release_1_1.rst).
 | Masks that change | Metal1, Via1, Metal2, Via2, Metal3 (`make mask-diff`, runs/r14_mask_diff.txt) |
 | Views | new GDS, netlists, Liberty and SPEF; abstract LEF, pin order and SDC equal to release 1.0's (check-abstract) |
 
-To reproduce: in a clean clone of main (the repository's history must hold commit 8412d79), with
+To reproduce: in a checkout of commit f6b5cd9 (the repository's history must hold commit 8412d79), with
 `build/` empty, `make signoff THREADS=8 SIGNOFF_JOBS=14` (2 h 22 min in r14), then `signoff run
 signoff/gimpo_rake.toml --release --out build/signoff/release`. r13, the first run of the change,
 needed a second invocation after a fix of the target (runs/r13_release_1_1.rst); r14 ran in one.
@@ -141,11 +141,11 @@ Open:
   the routed database, Electrical rounds).
 - The metal-only routing stage cannot change a net whose released wiring reaches Metal4 or above
   (8.7% of the nets); a patch must tap such signals elsewhere, as release 1.1's does.
-- The form of the ECO differs from the requirements' one (the frozen design's RTL and scripts kept as
-  they are, the RTL change a patch in eco/ applied to a copy). Release 1.1 changes rtl/ itself, as its
-  change request asked, and release 1.0 is rebuilt from the files of its commit through the
-  repository's history (`make release-1.0`), so a copy of the tree without that history cannot
-  rebuild the start of the change.
+- Release 1.1 was made in another form than the requirements' one (the frozen design's RTL and
+  scripts kept as they are, the RTL change a patch in eco/ applied to a copy). It changed rtl/ itself,
+  as its change request asked, and rebuilt release 1.0 from the files of its commit through the
+  repository's history, so it is reproduced only from commit f6b5cd9. The next metal-only change takes
+  the requirements' form (Gimpo-RAKE ECO on the routed database, Metal-only change).
 
 ## RTL freeze
 
@@ -206,10 +206,11 @@ designs, has nothing to judge here.
 | `make feed-points` | regenerates signoff/feed_points.toml, the IR-drop feed points, from the power grid |
 | `make views` | the hand-off views in build/flow/views: GDS with the memories by reference, abstract LEF, netlists with and without physical-only cells, Liberty at the slow and fast corners, SPEF at both corners, SDC for each mode, pin order |
 | `make own-checks` | the project's own checks of the final layout and their failing demonstrations: outline and scan chains (`check-outline`), accumulator loop slack at both corners and clock arrivals (`check-final`), scan shift simulation through every chain (`check-scan`), four-state reset simulation in Icarus (`check-reset-x`), hand-off views (`check-views`), abstract and pin order against release 1.0 (`check-abstract`), the outcome of a handoff and an accepted ACT_CTRL write in one cycle (`check-meeting`) |
-| `make release-1.0` | rebuilds release 1.0's final database and views from the files of its commit 8412d79 in build/release-1.0, at eight threads, and fails unless they match run r12's digests (runs/r12_digests.txt) but for the dated GDS and SPEF; needs the repository's history |
-| `make final` | release 1.1: release 1.0 rebuilt, the patch applied to it (`15_metal_patch`), the changed nets routed on Metal1 to Metal3 (`16_metal_route`), then the final database, netlist, DEF, SPEF and GDS |
-| `make mask-diff`, `make eco-paths` | the layers of the stream that differ from release 1.0's, with a picture of the change, and the setup and hold slack through each changed net on both layouts |
-| `make signoff` | rebuilds everything to the GDS and the views, then runs the project's own checks and every check of `signoff` (`SIGNOFF_JOBS` jobs) side by side; it fails when either fails, and the own checks' log (`build/flow/own_checks.log`) ends with whether they all passed |
+| `make final` | the final stage on the database that `FLOW_FINAL_START` (flow/flow.mk) names: final database, netlist, DEF, SPEF and GDS |
+| `make signoff` | rebuilds everything to the GDS and the views, then runs the project's own checks and every check of `signoff` (`SIGNOFF_JOBS` jobs) side by side; it fails when either fails, and the own checks' log (`build/flow/own_checks.log`) ends with whether they all passed. Each metal-only change with a configuration signoff/gimpo_rake_NAME.toml is then signed off the same way |
+| `make eco-final ECO=NAME` | the metal-only change in eco/NAME on the frozen final database (build/flow, rebuilt when out of date): patch (`15_metal_patch`), changed nets routed on Metal1 to Metal3 (`16_metal_route`), final stage, all in build/eco/NAME |
+| `make eco-source`, `make eco-synth`, `make eco-views`, `make eco-signoff` (each with `ECO=NAME`) | the copy of rtl/ and tests/ with the change's rtl.patch applied, its synthesis, the change's views, and its sign-off with signoff/gimpo_rake_NAME.toml and the own checks on its layout |
+| `make mask-diff ECO=NAME`, `make eco-paths ECO=NAME` | the layers of the change's stream that differ from the frozen one's, with a picture of the change, and the setup and hold slack through each changed net on both layouts |
 
 Stages are rebuilt when the contents of their scripts, sources or flow settings (flow/flow.mk) change,
 not their dates, so a fresh checkout reuses a build folder whose inputs are the same.
@@ -228,5 +229,5 @@ not their dates, so a fresh checkout reuses a build folder whose inputs are the 
 | flow/ | Yosys and OpenROAD scripts, one per stage |
 | signoff/ | the sign-off configuration, the locked limits and the pending list |
 | doc/ | specification, interface, design review, integration notes, ECO stages |
-| eco/ | the patch file of each metal-only change |
+| eco/ | each metal-only change: its netlist patch and, where the RTL or tests change, its rtl.patch; eco/release-1.1 keeps release 1.1's patch as its record |
 | runs/ | the table of runs, run records, the layout picture and report excerpts |
