@@ -45,6 +45,8 @@ outline_layer = layout.layer(1, 0)
 macro_layer = layout.layer(2, 0)
 unit_layers = [layout.layer(10 + index, 0) for index in range(len(units))]
 other_layer = layout.layer(9, 0)
+gate_layer = layout.layer(3, 0)
+gate_size = 14.0
 
 top.shapes(outline_layer).insert(pya.DBox(die[0], die[1], die[2], die[3]))
 for match in re.finditer(r"- (\S+) (\S+) .*?\+ (?:PLACED|FIXED) \( (\S+) (\S+) \) (\S+)", components):
@@ -60,6 +62,11 @@ for match in re.finditer(r"- (\S+) (\S+) .*?\+ (?:PLACED|FIXED) \( (\S+) (\S+) \
     if master.startswith("RM_"):
         top.shapes(macro_layer).insert(box)
         continue
+    # clock gates are drawn enlarged, so that the 343 of them show at this scale
+    if master.startswith("sg13g2_slgcp"):
+        centre = box.center()
+        top.shapes(gate_layer).insert(pya.DBox(centre.x - gate_size / 2, centre.y - gate_size / 2,
+                                               centre.x + gate_size / 2, centre.y + gate_size / 2))
     layer = other_layer
     for index, (_, pattern, _) in enumerate(units):
         if re.search(pattern, name):
@@ -89,9 +96,11 @@ add_layer(2, 0x404040, 5)
 add_layer(9, 0xbbbbbb, 0)
 for index, (_, _, colour) in enumerate(units):
     add_layer(10 + index, colour, 0)
+add_layer(3, 0x000000, 0)
 view.max_hier()
 view.zoom_fit()
 view.save_image(png_path, 1500, 1000)
 
 for label, _, colour in units:
     print(f"#{colour:06x} {label}")
+print("#000000 clock gates, drawn 14 um square")
