@@ -692,9 +692,10 @@ Signals and clocks route on Metal2 to TopMetal1. TopMetal2 belongs to the chip.
 
 The accumulator file's fence holds its own cells and the unnamed loop logic between its entries, found
 as the cells that lie both in the fan-out of the entries' outputs and in the fan-in of their inputs.
-Global and detailed placement keep them inside it, and buffers that repair puts among them join it. The
-fence is removed after detailed placement, so that the tree's buffers and the hold and ECO buffers
-are legalized next to their loads. Until the clock tree is repaired, the entries' capture clock takes
+Global placement keeps them inside it. The fence is removed before detailed placement, which then
+legalizes every cell next to its global place, and the tree's buffers and the hold and ECO buffers
+of later stages sit next to their loads. Legalized inside the fence, release 1.2's netlist had the
+file's cells pushed outward by 72 um at the median and the loop 5.4 ns worse (run r16). Until the clock tree is repaired, the entries' capture clock takes
 0.8 ns more setup uncertainty than the rest of the core clock, which is what the loop lost from
 placement with ideal clocks to the routed layout in run r08, so that placement and its repair still
 buffer and size the loop where later stages can no longer.

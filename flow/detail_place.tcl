@@ -7,7 +7,12 @@ load_stage 6_repair
 insert_spare_cells
 
 # detailed placement
-join_accumulator_region
+# the file's fence ends here, before legalization. Legalized with the fence and the cells inside it
+# joined to it, release 1.2's netlist had the file's cells moved outward by 72 um at the median
+# (against 3.6 um in release 1.0), and the loop read 5.4 ns worse; without the fence the cells moved
+# 2.7 um on average and the loop kept +0.43 ns (run r16). The tree, hold and ECO buffers of later
+# stages belong to no group either.
+release_accumulator_region
 detailed_placement
 optimize_mirroring
 
@@ -17,13 +22,8 @@ optimize_mirroring
 # to buffer here it strung twenty rebuffer cells in a row onto one side path of the accumulator loop.
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100 -skip_buffering -max_utilization $::env(FLOW_MAX_UTILIZATION)
-join_accumulator_region
 detailed_placement
 check_placement -verbose
-
-# the file's fence ends with placement, since the tree, hold and ECO buffers that later stages put
-# among its cells belong to no group and legalization would push them out of it
-release_accumulator_region
 
 write_db $build/7_detail_place.odb
 check_constrained

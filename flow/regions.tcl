@@ -99,32 +99,6 @@ proc create_accumulator_region {} {
         [llength $cells] $area [expr {100.0 * $area / ([ord::dbu_to_microns [expr {$x_max - $x_min}]] * [ord::dbu_to_microns [expr {$y_max - $y_min}]])}]]
 }
 
-# buffers and sized cells that later stages put inside the region belong to no group, and
-# detailed placement would move them out of it, so they join the region's group first
-proc join_accumulator_region {} {
-    set block [ord::get_db_block]
-    set region [$block findRegion acc_region]
-    if {$region eq "NULL"} {
-        return
-    }
-    set group [$block findGroup acc_group]
-    set box [lindex [$region getBoundaries] 0]
-    set joined 0
-    foreach inst [$block getInsts] {
-        if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} {
-            continue
-        }
-        set bbox [$inst getBBox]
-        set x [expr {([$bbox xMin] + [$bbox xMax]) / 2}]
-        set y [expr {([$bbox yMin] + [$bbox yMax]) / 2}]
-        if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
-            $group addInst $inst
-            incr joined
-        }
-    }
-    utl::info FLW 2 "$joined cells joined the accumulator region"
-}
-
 # the placer counts every placement blockage of the die against the region's own free area, and a
 # region of 0.2 mm2 then has less than none left (GPL-0302, then GPL-0307 divergence). The
 # blockages lie where the rows are already cut, so they are lifted for global placement alone and
