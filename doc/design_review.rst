@@ -232,6 +232,14 @@ Findings during implementation
      - The ring chain's first flip-flops change nets instead of the ports, and the old drivers are
        removed.
      - sign-off ``structure``; ``check-scan`` on the final netlist
+   * - IR-8
+     - With release 1.2's netlist, detailed placement inside the accumulator file's fence, with the
+       cells in its box joined to it, pushed the file's cells outward by 72 um at the median (3.6 um in
+       release 1.0) and left the loop at -5.4 ns; the same global placement was then 2.7 um from legal.
+     - serious
+     - The fence shapes global placement only and is released before detailed placement.
+     - run r16 (stopped at the tree stage) and the detailed placement trials on its global placement;
+       run r17: acc_loop +0.57 ns after the tree, +1.05 ns after global routing
 
 Closure review
 --------------
