@@ -41,8 +41,12 @@ report_stage ${stage}_routed
 
 # a round with nothing to repair passes the database on
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-puts [format "eco: %d slew and capacitance misses" $electrical]
-if {$electrical == 0} {
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+lassign [group_slack slow max all] setup_wns
+unset_case_analysis [get_ports {scan_en test_mode}]
+set setup_miss [expr {$setup_wns ne "-" && $setup_wns < 0}]
+puts [format "eco: %d slew and capacitance misses, worst setup slack %s ns" $electrical $setup_wns]
+if {$electrical == 0 && !$setup_miss} {
     puts "eco: nothing to repair"
     write_db $build/$stage.odb
     exit
@@ -258,6 +262,15 @@ proc repair_electrical {stage} {
 
 set ::obstacles [obstacle_boxes]
 repair_electrical $stage
+
+# setup by sizing
+# the timing rounds can leave an endpoint just short on the extracted layout (run r17: -0.097 ns
+# through an sg13g2_xnor2_1 into a long wire), so the round also sizes cells up, without buffers,
+# so that it adds no net to route
+if {$setup_miss} {
+    repair_timing -setup -setup_margin $::env(FLOW_ECO_SETUP_MARGIN) -skip_buffering \
+        -max_utilization $::env(FLOW_MAX_UTILIZATION)
+}
 
 # only new, resized and moved cells move in legalization
 set locked {}
