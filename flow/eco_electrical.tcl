@@ -39,13 +39,59 @@ dict for {corner spef} [write_corner_spefs $build/${stage}_routed.spef] {
 }
 report_stage ${stage}_routed
 
+# clock pin slew
+# sign-off holds every register clock pin to 150 ps at the typical corner, which the rounds do not
+# load. A pin over 200 ps at the slow corner stands for it (run r17: 247 ps slow for 171 ps typical,
+# on one pin at the end of a long wire from an sg13g2_buf_8), and the buffer that drives it is sized
+# up; sg13g2_buf_16 brought that pin to 185 ps.
+set clock_slew_limit 0.20
+
+proc slow_clock_pins {} {
+    set found {}
+    foreach pin [sta::all_registers -clock_pins] {
+        if {[get_name $pin] ne "A_CLK" && [get_property $pin slew_max] > $::clock_slew_limit} {
+            lappend found $pin
+        }
+    }
+    return $found
+}
+
+proc repair_clock_slew {} {
+    set sized 0
+    foreach pin [slow_clock_pins] {
+        set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq ""} {
+            error "eco: clock pin [get_full_name $pin] has no driving cell"
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {![regexp {^sg13g2_buf_(2|4|8)$} $master -> size]} {
+            error "eco: clock pin [get_full_name $pin] at [get_property $pin slew_max] ns is driven by $master, which this repair cannot size"
+        }
+        set bigger "sg13g2_buf_[expr {2 * $size}]"
+        $inst swapMaster [[ord::get_db] findMaster $bigger]
+        puts [format "eco: clock pin %s at %.3f ns: %s %s -> %s" [get_full_name $pin] [get_property $pin slew_max] \
+                  [$inst getName] $master $bigger]
+        incr sized
+    }
+    return $sized
+}
+
 # a round with nothing to repair passes the database on
-set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+set clock_slew [llength [slow_clock_pins]]
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + $clock_slew}]
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 lassign [group_slack slow max all] setup_wns
 unset_case_analysis [get_ports {scan_en test_mode}]
 set setup_miss [expr {$setup_wns ne "-" && $setup_wns < 0}]
-puts [format "eco: %d slew and capacitance misses, worst setup slack %s ns" $electrical $setup_wns]
+puts [format "eco: %d slew and capacitance misses, %d of them clock pins over %.3f ns, worst setup slack %s ns" \
+          $electrical $clock_slew $clock_slew_limit $setup_wns]
 if {$electrical == 0 && !$setup_miss} {
     puts "eco: nothing to repair"
     write_db $build/$stage.odb
@@ -262,13 +308,14 @@ proc repair_electrical {stage} {
 
 set ::obstacles [obstacle_boxes]
 repair_electrical $stage
+puts "eco: [repair_clock_slew] clock buffers sized up for clock pin slew"
 
-# setup by sizing
+# setup
 # the timing rounds can leave an endpoint just short on the extracted layout (run r17: -0.097 ns
-# through an sg13g2_xnor2_1 into a long wire), so the round also sizes cells up, without buffers,
-# so that it adds no net to route
+# through an sg13g2_xnor2_1 into a long wire, which pin swaps alone brought to -0.044 ns after
+# routing), so the round repairs setup as well, and routes its buffers with its own
 if {$setup_miss} {
-    repair_timing -setup -setup_margin $::env(FLOW_ECO_SETUP_MARGIN) -skip_buffering \
+    repair_timing -setup -setup_margin $::env(FLOW_ECO_SETUP_MARGIN) -repair_tns 100 \
         -max_utilization $::env(FLOW_MAX_UTILIZATION)
 }
 
