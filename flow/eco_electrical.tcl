@@ -237,10 +237,30 @@ proc free_point_near_middle {x0 y0 x1 y1 last} {
     return $best
 }
 
+# setup endpoints at the end of a long wire
+# a data pin of a setup miss at the slow corner whose net has one load and a slew over 0.4 ns is
+# mended like a slew miss: run r17's last miss was an sg13g2_xnor2_1 (no larger drive in the kit)
+# into 1.05 ns of wire and 0.61 ns of setup time, which the setup repair met only with pin swaps
+proc slow_endpoints {} {
+    set pins {}
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
+    foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 100 -endpoint_path_count 1 \
+                      -slack_max 0] {
+        set pin [get_property $path endpoint]
+        if {[get_property $pin slew_max] > 0.4 && [llength [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"]] == 1} {
+            puts [format "eco: setup miss at %s, %.3f ns, slew %.3f ns" [get_full_name $pin] [get_property $path slack] \
+                      [get_property $pin slew_max]]
+            lappend pins [get_full_name $pin]
+        }
+    }
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    return $pins
+}
+
 proc repair_electrical {stage} {
     set lib [[ord::get_db] findMaster sg13g2_buf_4]
     set nets [dict create]
-    foreach name [electrical_misses] {
+    foreach name [concat [electrical_misses] [slow_endpoints]] {
         set pin [get_pins -quiet $name]
         if {$pin eq ""} {
             error "eco: no pin $name"
