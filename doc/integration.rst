@@ -774,6 +774,42 @@ streams finds differences on Metal1, Via1, Metal2, Via2 and Metal3 alone (``make
 
 The chip repeats its LVS, DRC and timing with the new views. Its base-layer masks do not change.
 
+Release 1.2
+-----------
+
+Release 1.2 is a full-layer revision of release 1.1 with the same function, register map, clock,
+outline and pins. It gates the clock of every register bank that loads on an enable and builds the
+clock tree from smaller buffers (Gimpo-RAKE specification, Clock gating and Clock tree), and it is
+built by the whole flow from synthesis. Its figures below are those of run r20.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.2 against 1.1
+   * - Masks
+     - all new; the memories are the same macros in the same places
+   * - Outline, pins, pin order
+     - unchanged: ``check-abstract`` compares every pin's direction, use, layer and shape and the pin
+       order with release 1.1's, read from ``runs/r14_abstract_pins.txt`` and ``runs/r14_pins.txt``
+   * - Abstract LEF
+     - same size and pins; obstructions and antenna values follow the new layout
+   * - Netlists, Liberty, SPEF
+     - replaced. The port arcs of the Liberty models follow the new tree, whose mean insertion at the
+       slow corner is about 0.65 ns longer than release 1.1's
+   * - SDC
+     - same constraints; the hand-off SDC is written from the new netlist
+   * - Scan
+     - nine chains as before, reordered by the new placement, over the same 11,134 flip-flops, now
+       with the release 1.1 activation-completed register a scan cell. 343 clock gates (53 before)
+       pass the clock while ``scan_en`` is high
+   * - Power on the workload
+     - 49.7 mW against 103.2 mW, 18.2 mW of it in the clock network against 53.1 mW
+   * - Static IR drop
+     - lower with the current, within the 3% per rail of release 1.1
+
+The chip repeats its LVS, DRC, timing and power analysis with the new views.
+
 What sign-off checked
 ---------------------
 

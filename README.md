@@ -8,7 +8,9 @@ flat hard macro on IHP SG13G2 with seven SRAM macros, built for 138.24 MHz (7.23
 corner with on-chip variation. Release 1.1 is the signed-off one: release 1.0's layout with a status
 bit and a revision field added in the metal layers alone, signed off from commit a69a7a0 by run r14.
 
-Release 1.2 is in progress on main: a full-layer revision of release 1.1 with the same function,
+Release 1.2 is in progress on main (run r20: every sign-off check passed but the record of the moved
+figures, at 49.73 mW against a target of 85 mW; the closing run is still to come, see tb/pending and
+runs/r20_release_1_2.rst): a full-layer revision of release 1.1 with the same function,
 clock, outline and pins that gates the clock of every bank that loads on an enable and builds the
 tree from smaller buffers, against a power target of 85 mW (Gimpo-RAKE specification, Clock gating
 and Clock tree). Until its closing run, the figures below are release 1.1's, and main's RTL and flow
@@ -234,7 +236,7 @@ not their dates, so a fresh checkout reuses a build folder whose inputs are the 
 | tests/cases/ | generated cases (stimulus and expected records), committed with their generator |
 | constraints/ | SDC by mode |
 | flow/ | Yosys and OpenROAD scripts, one per stage |
-| signoff/ | the sign-off configuration, the locked limits and the pending list |
+| signoff/ | the sign-off configuration and the locked limits; the pending list is tb/pending |
 | doc/ | specification, interface, design review, integration notes, ECO stages |
 | eco/ | each metal-only change: its netlist patch and, where the RTL or tests change, its rtl.patch; eco/release-1.1 keeps release 1.1's patch as its record |
 | runs/ | the table of runs, run records, the layout picture and report excerpts |
