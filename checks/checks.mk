@@ -50,10 +50,10 @@ check-reset-x-bad: $(CHECK_NETLIST)
 VIEW_CHECKS = $(FLOW_BUILD)/views_checks
 
 .PHONY: check-views check-views-gds check-views-gds-bad check-views-lef check-views-lef-bad check-views-pins \
-	check-views-pins-bad check-views-lib check-views-lib-bad check-views-sdc
+	check-views-pins-bad check-views-lib check-views-lib-bad check-views-sdc check-views-sdc-bad
 
 check-views: check-views-gds check-views-gds-bad check-views-lef check-views-lef-bad check-views-pins check-views-pins-bad \
-	check-views-lib check-views-lib-bad check-views-sdc
+	check-views-lib check-views-lib-bad check-views-sdc check-views-sdc-bad
 
 check-views-gds: $(VIEWS)/$(FLOW_TOP).gds
 	VIEW_GDS=$< VIEW_TOP=$(FLOW_TOP) VIEW_MACROS="$(FLOW_MACROS)" VIEW_DEF=$(FLOW_BUILD)/final.def klayout -zz -r checks/views_gds.py
@@ -87,20 +87,32 @@ check-views-pins-bad: $(VIEWS)/$(FLOW_TOP)_pins.txt $(VIEWS)/$(FLOW_TOP).lef
 	grep -q "smp_i\[0\] at" $(VIEW_CHECKS)/pins_bad.log
 	grep -q "smp_i\[1\] at" $(VIEW_CHECKS)/pins_bad.log
 
-check-views-lib: $(VIEWS)/$(FLOW_TOP)_slow.lib $(VIEWS)/$(FLOW_TOP)_fast.lib $(VIEWS)/$(FLOW_TOP)_func.sdc $(VIEWS)/$(FLOW_TOP).v
+check-views-lib: $(VIEWS)/$(FLOW_TOP)_slow.lib $(VIEWS)/$(FLOW_TOP)_fast.lib $(VIEWS)/$(FLOW_TOP)_func_slow.sdc $(VIEWS)/$(FLOW_TOP).v
 	$(CHECK_PYTHON) checks/views_lib.py --build $(FLOW_BUILD) --top $(FLOW_TOP) \
-		--sdc $(VIEWS)/$(FLOW_TOP)_func.sdc --work $(VIEW_CHECKS)/lib --jobs $(CHECK_THREADS)
+		--sdc $(VIEWS)/$(FLOW_TOP)_func_slow.sdc --work $(VIEW_CHECKS)/lib --jobs $(CHECK_THREADS)
 
 # the check must fail on a slow model with one hold arc removed and one clock-to-output arc scaled
-check-views-lib-bad: $(VIEWS)/$(FLOW_TOP)_slow.lib $(VIEWS)/$(FLOW_TOP)_func.sdc $(VIEWS)/$(FLOW_TOP).v
+check-views-lib-bad: $(VIEWS)/$(FLOW_TOP)_slow.lib $(VIEWS)/$(FLOW_TOP)_func_slow.sdc $(VIEWS)/$(FLOW_TOP).v
 	mkdir -p $(VIEW_CHECKS)/lib_bad_models
 	$(CHECK_PYTHON) checks/views_damage.py lib $< $(VIEW_CHECKS)/lib_bad_models/$(FLOW_TOP)_slow.lib
 	! $(CHECK_PYTHON) checks/views_lib.py --build $(FLOW_BUILD) --top $(FLOW_TOP) \
-		--sdc $(VIEWS)/$(FLOW_TOP)_func.sdc --corners slow --models $(VIEW_CHECKS)/lib_bad_models \
+		--sdc $(VIEWS)/$(FLOW_TOP)_func_slow.sdc --corners slow --models $(VIEW_CHECKS)/lib_bad_models \
 		--work $(VIEW_CHECKS)/lib_bad --jobs 1 > $(VIEW_CHECKS)/lib_bad.log 2>&1
 	grep -q "slow smp_valid clk hold: the block has it, the model not" $(VIEW_CHECKS)/lib_bad.log
 	grep -q "slow sym_valid clk output_max: model" $(VIEW_CHECKS)/lib_bad.log
 
-check-views-sdc: $(VIEWS)/$(FLOW_TOP)_func.sdc $(VIEWS)/$(FLOW_TOP)_scan_shift.sdc
+check-views-sdc: $(addprefix $(VIEWS)/$(FLOW_TOP)_,func_slow.sdc func_fast.sdc scan_shift_slow.sdc scan_shift_fast.sdc)
 	$(CHECK_PYTHON) checks/views_sdc.py --build $(FLOW_BUILD) --top $(FLOW_TOP) \
 		--work $(VIEW_CHECKS)/sdc --jobs $(CHECK_THREADS)
+
+# the check must fail where the functional SDC of the slow corner is the fast corner's, whose budgets
+# count from another register
+check-views-sdc-bad: $(VIEWS)/$(FLOW_TOP)_func_fast.sdc
+	rm -rf $(VIEW_CHECKS)/sdc_bad_views
+	mkdir -p $(VIEW_CHECKS)/sdc_bad_views
+	cp $< $(VIEW_CHECKS)/sdc_bad_views/$(FLOW_TOP)_func_slow.sdc
+	cp $< $(VIEW_CHECKS)/sdc_bad_views/$(FLOW_TOP)_func_fast.sdc
+	! $(CHECK_PYTHON) checks/views_sdc.py --build $(FLOW_BUILD) --top $(FLOW_TOP) --modes func \
+		--views $(VIEW_CHECKS)/sdc_bad_views --work $(VIEW_CHECKS)/sdc_bad --jobs $(CHECK_THREADS) > $(VIEW_CHECKS)/sdc_bad.log 2>&1
+	grep -q "^FAIL func slow port smp_i\[0\] setup: hand-off" $(VIEW_CHECKS)/sdc_bad.log
+	! grep -q "^FAIL func fast" $(VIEW_CHECKS)/sdc_bad.log

@@ -6,12 +6,10 @@ import sys
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
-# With both corners in one session, as the flow times them, the hand-off SDC names the same
-# reference registers as the original and the figures agree to the rounding of write_sdc. Sign-off
-# loads one corner at a time, and the original then picks the register nearest the mean at that
-# corner alone, which moves the port slacks by a few picoseconds.
-BOTH_CORNERS_NS = 0.0005
-ONE_CORNER_NS = 0.005
+# The hand-off SDC of each mode and corner is written in a session with that corner alone, as sign-off
+# times the block, so it names the register that the original picks there and its figures agree
+# with the original's to the rounding of write_sdc.
+LIMIT_NS = 0.0005
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--build", required=True, help="flow build folder with final.odb, the SPEF and views/")
@@ -27,7 +25,7 @@ views = Path(arguments.views or build / "views").resolve()
 work = Path(arguments.work).resolve()
 work.mkdir(parents=True, exist_ok=True)
 script = Path(__file__).resolve().parent.parent / "flow" / "views_ports.tcl"
-sessions = ["slow fast", "slow", "fast"]
+corners = ["slow", "fast"]
 failures = []
 
 # stands alone
@@ -35,10 +33,10 @@ machine = {os.getcwd(), str(build), "/opt/", "/var/", "/tmp/", "/home/", "/root/
 for variable in ("FLOW_HOME", "PDK_ROOT", "HOME"):
     if os.environ.get(variable):
         machine.add(os.environ[variable])
-for mode in arguments.modes:
-    path = views / f"{arguments.top}_{mode}.sdc"
+for mode, corner in [(mode, corner) for mode in arguments.modes for corner in corners]:
+    path = views / f"{arguments.top}_{mode}_{corner}.sdc"
     if not path.exists():
-        failures.append(f"{mode}: {path} missing")
+        failures.append(f"{mode} {corner}: {path} missing")
         continue
     for number, line in enumerate(path.read_text().splitlines(), 1):
         if line.lstrip().startswith("#"):
@@ -50,11 +48,11 @@ for mode in arguments.modes:
                 failures.append(f"{path.name}:{number}: names {root}: {line.strip()[:80]}")
 
 
-def run(mode, session, source):
-    sdc = Path("constraints") / f"{mode}.sdc" if source == "original" else views / f"{arguments.top}_{mode}.sdc"
-    name = f"{mode}_{session.replace(' ', '_')}_{source}"
+def run(mode, corner, source):
+    sdc = Path("constraints") / f"{mode}.sdc" if source == "original" else views / f"{arguments.top}_{mode}_{corner}.sdc"
+    name = f"{mode}_{corner}_{source}"
     report = work / f"{name}.txt"
-    environment = dict(os.environ, VIEW_CORNER=session, VIEW_DESIGN="flat", VIEW_SDC=str(sdc), VIEW_ZERO_DELAYS="0",
+    environment = dict(os.environ, VIEW_CORNER=corner, VIEW_DESIGN="flat", VIEW_SDC=str(sdc), VIEW_ZERO_DELAYS="0",
                        VIEW_REPORT=str(report), FLOW_BUILD=str(build), FLOW_THREADS="1")
     with open(work / f"{name}.log", "w") as log:
         status = subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", str(script)], env=environment,
@@ -67,34 +65,32 @@ def run(mode, session, source):
     return status, figures
 
 
-# times alike
+# times alike, one corner for each session
 with ThreadPoolExecutor(arguments.jobs) as pool:
-    runs = {(mode, session, source): pool.submit(run, mode, session, source)
-            for mode in arguments.modes for session in sessions for source in ("original", "handoff")}
+    runs = {(mode, corner, source): pool.submit(run, mode, corner, source)
+            for mode in arguments.modes for corner in corners for source in ("original", "handoff")}
 for mode in arguments.modes:
-    for session in sessions:
-        original_status, original = runs[(mode, session, "original")].result()
-        handoff_status, handoff = runs[(mode, session, "handoff")].result()
-        if original_status or handoff_status or not original:
-            failures.append(f"{mode} {session}: timing did not run (original {original_status}, hand-off {handoff_status})")
+    for corner in corners:
+        original_status, original = runs[(mode, corner, "original")].result()
+        handoff_status, handoff = runs[(mode, corner, "handoff")].result()
+        if original_status or handoff_status or not original or not handoff:
+            failures.append(f"{mode} {corner}: timing did not run (original {original_status}, hand-off {handoff_status})")
             continue
-        tolerance = BOTH_CORNERS_NS if " " in session else ONE_CORNER_NS
-        for corner in session.split():
-            worst = 0.0
-            keys = [key for key in set(original) | set(handoff) if key[0] == corner]
-            for key in sorted(keys):
-                if key not in original or key not in handoff:
-                    failures.append(f"{mode} {' '.join(key)}: only in the {'original' if key in original else 'hand-off'}")
-                    continue
-                difference = abs(handoff[key] - original[key])
-                worst = max(worst, difference)
-                if difference > tolerance:
-                    failures.append(f"{mode} {' '.join(key)} ({session} loaded): hand-off {handoff[key]:.4f}, "
-                                    f"original {original[key]:.4f}")
-            print(f"{mode} {corner} ({session} loaded): setup WNS {handoff[(corner, 'wns', 'setup')]:.3f} "
-                  f"TNS {handoff[(corner, 'tns', 'setup')]:.3f}, hold WNS {handoff[(corner, 'wns', 'hold')]:.3f} "
-                  f"TNS {handoff[(corner, 'tns', 'hold')]:.3f} ns; {len(keys) - 4} port slacks; largest difference "
-                  f"{1000 * worst:.2f} ps (limit {1000 * tolerance:.1f} ps)")
+        worst = 0.0
+        keys = [key for key in set(original) | set(handoff) if key[0] == corner]
+        if len(keys) != len(original) or len(keys) != len(handoff):
+            failures.append(f"{mode} {corner}: figures of another corner in the report")
+        for key in sorted(keys):
+            if key not in original or key not in handoff:
+                failures.append(f"{mode} {' '.join(key)}: only in the {'original' if key in original else 'hand-off'}")
+                continue
+            difference = abs(handoff[key] - original[key])
+            worst = max(worst, difference)
+            if difference > LIMIT_NS:
+                failures.append(f"{mode} {' '.join(key)}: hand-off {handoff[key]:.4f}, original {original[key]:.4f}")
+        print(f"{mode} {corner}: setup WNS {handoff[(corner, 'wns', 'setup')]:.3f} TNS {handoff[(corner, 'tns', 'setup')]:.3f}, "
+              f"hold WNS {handoff[(corner, 'wns', 'hold')]:.3f} TNS {handoff[(corner, 'tns', 'hold')]:.3f} ns; "
+              f"{len(keys) - 4} port slacks; largest difference {1000 * worst:.2f} ps (limit {1000 * LIMIT_NS:.1f} ps)")
 
 for failure in failures:
     print(f"FAIL {failure}")

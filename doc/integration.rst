@@ -677,7 +677,7 @@ folder ``views`` of the build folder, and every one of them describes the same l
 holds them to the final layout: on r09 the GDS references both memories without their layout, the
 abstract leaves the keep-out and TopMetal2 free, the pin order agrees with the abstract, every port arc
 of both Liberty models lies within 0.5 ps of the flat block's timing (the check allows 5 ps), and the
-SDC of each mode times as the original, within 4.4 ps of port slack with one corner loaded. Each of the first four checks fails on a damaged copy (its ``-bad`` target).
+SDC of each mode and corner times as the original with that corner loaded, to the rounding of the written file (0.5 ps allowed; 0.00 ps on r20's layout). Each of the first four checks fails on a damaged copy (its ``-bad`` target), and so does the SDC check, on a slow-corner file that is the fast corner's (``check-views-sdc-bad``).
 
 .. list-table::
    :header-rows: 1
@@ -708,10 +708,13 @@ SDC of each mode times as the original, within 4.4 ps of port slack with one cor
    * - SPEF, slow and fast
      - Parasitics of the final layout, extracted once with the platform's nominal rules and scaled to
        1.12 and 0.88 times the capacitance, as sign-off scales them.
-   * - SDC, one per mode
+   * - SDC, one per mode and corner
      - The functional and shift constraints as stand-alone files, with the reference to the mean
        register arrival written out as a named register clock pin, so that they read without the
-       project's scripts.
+       project's scripts. Each corner has its own file, written with that corner alone loaded: the
+       register nearest the mean arrival is not the same at both corners, and on release 1.2's tree
+       no one register lies within 9 ps of the mean at both (r20: 10.4 ps off at the slow corner,
+       9.3 ps at the fast). Read the slow file for the slow corner and the fast file for the fast.
    * - Pin order
      - For each edge, the signal pins in order, with their interface, position, layer and direction.
 
@@ -731,7 +734,8 @@ SDC of each mode times as the original, within 4.4 ps of port slack with one cor
    * - SPEF
      - ``views/gimpo_rake_slow.spef``, ``views/gimpo_rake_fast.spef``
    * - SDC
-     - ``views/gimpo_rake_func.sdc``, ``views/gimpo_rake_scan_shift.sdc``
+     - ``views/gimpo_rake_func_slow.sdc``, ``views/gimpo_rake_func_fast.sdc``,
+       ``views/gimpo_rake_scan_shift_slow.sdc``, ``views/gimpo_rake_scan_shift_fast.sdc``
    * - Pin order
      - ``views/gimpo_rake_pins.txt``
 
@@ -798,7 +802,10 @@ built by the whole flow from synthesis. Its figures below are those of run r20.
      - replaced. The port arcs of the Liberty models follow the new tree, whose mean insertion at the
        slow corner is about 0.65 ns longer than release 1.1's
    * - SDC
-     - same constraints; the hand-off SDC is written from the new netlist
+     - same constraints, now handed off as one file for each mode and corner
+       (``gimpo_rake_func_slow.sdc`` and so on) in place of one for each mode. Release 1.1's single
+       file named a register within 4.4 ps of the mean at both corners; on the gated tree the best
+       such register is 10.4 ps off, so each corner now names its own
    * - Scan
      - nine chains as before, reordered by the new placement, over the same 11,134 flip-flops, now
        with the release 1.1 activation-completed register a scan cell. 343 clock gates (53 before)

@@ -207,13 +207,13 @@ $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/$(FLOW_FINAL_START).odb $(STAMPS)/final.i
 	FLOW_FINAL_START=$(FLOW_FINAL_START) $(OPENROAD) flow/final.tcl > $(FLOW_BUILD)/final.log 2>&1 || (tail -20 $(FLOW_BUILD)/final.log; exit 1)
 	STREAM_BUILD=$(FLOW_BUILD) STREAM_TOP=$(FLOW_TOP) STREAM_MACROS="$(FLOW_MACROS)" klayout -zz -r flow/stream.py > $(FLOW_BUILD)/stream.log 2>&1 || (tail -20 $(FLOW_BUILD)/stream.log; exit 1)
 
-# hand-off views: GDS, LEF, Liberty at both corners, netlists, SPEF, SDC by mode and the pin order
+# hand-off views: GDS, LEF, Liberty at both corners, netlists, SPEF, SDC by mode and corner and the pin order
 VIEWS := $(FLOW_BUILD)/views
 VIEW_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 VIEW_LEFS := $(VIEW_KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(VIEW_KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
 	$(foreach macro,$(FLOW_MACROS),$(VIEW_KIT)/sg13g2_sram/lef/$(macro).lef)
 VIEW_FILES := $(addprefix $(VIEWS)/$(FLOW_TOP),.gds .lef _pins.txt .v _physical.v _slow.lib _fast.lib \
-	_func.sdc _scan_shift.sdc _slow.spef _fast.spef)
+	_func_slow.sdc _func_fast.sdc _scan_shift_slow.sdc _scan_shift_fast.sdc _slow.spef _fast.spef)
 
 views: $(VIEW_FILES)
 	ls -l $(VIEWS)
@@ -240,8 +240,12 @@ $(VIEWS)/$(FLOW_TOP).v $(VIEWS)/$(FLOW_TOP)_physical.v &: $(FLOW_BUILD)/final.od
 $(VIEWS)/$(FLOW_TOP)_%.lib: $(FLOW_BUILD)/final.odb flow/views.tcl $(FLOW_SDC)
 	VIEW_CORNER=$* $(OPENROAD) flow/views.tcl > $(FLOW_BUILD)/views_$*.log 2>&1 || (tail -20 $(FLOW_BUILD)/views_$*.log; exit 1)
 
-$(VIEWS)/$(FLOW_TOP)_%.sdc: $(FLOW_BUILD)/final.odb flow/views_sdc.tcl constraints/%.sdc
-	VIEW_MODE=$* $(OPENROAD) flow/views_sdc.tcl > $(FLOW_BUILD)/views_sdc_$*.log 2>&1 || (tail -20 $(FLOW_BUILD)/views_sdc_$*.log; exit 1)
+# one session for each mode and corner
+$(VIEWS)/$(FLOW_TOP)_%_slow.sdc: $(FLOW_BUILD)/final.odb flow/views_sdc.tcl constraints/%.sdc
+	VIEW_MODE=$* VIEW_CORNER=slow $(OPENROAD) flow/views_sdc.tcl > $(FLOW_BUILD)/views_sdc_$*_slow.log 2>&1 || (tail -20 $(FLOW_BUILD)/views_sdc_$*_slow.log; exit 1)
+
+$(VIEWS)/$(FLOW_TOP)_%_fast.sdc: $(FLOW_BUILD)/final.odb flow/views_sdc.tcl constraints/%.sdc
+	VIEW_MODE=$* VIEW_CORNER=fast $(OPENROAD) flow/views_sdc.tcl > $(FLOW_BUILD)/views_sdc_$*_fast.log 2>&1 || (tail -20 $(FLOW_BUILD)/views_sdc_$*_fast.log; exit 1)
 
 $(VIEWS)/$(FLOW_TOP)_%.spef: $(FLOW_BUILD)/final.odb
 	mkdir -p $(VIEWS)
