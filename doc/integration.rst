@@ -677,7 +677,7 @@ folder ``views`` of the build folder, and every one of them describes the same l
 holds them to the final layout: on r09 the GDS references both memories without their layout, the
 abstract leaves the keep-out and TopMetal2 free, the pin order agrees with the abstract, every port arc
 of both Liberty models lies within 0.5 ps of the flat block's timing (the check allows 5 ps), and the
-SDC of each mode and corner times as the original with that corner loaded, to the rounding of the written file (0.5 ps allowed; 0.00 ps on r20's layout). Each of the first four checks fails on a damaged copy (its ``-bad`` target), and so does the SDC check, on a slow-corner file that is the fast corner's (``check-views-sdc-bad``).
+SDC of each mode and corner times as the original with that corner loaded, to the rounding of the written file (0.5 ps allowed; 0.00 ps on r20's and r21's layout). Each of the first four checks fails on a damaged copy (its ``-bad`` target), and so does the SDC check, on a slow-corner file that is the fast corner's (``check-views-sdc-bad``).
 
 .. list-table::
    :header-rows: 1
@@ -784,7 +784,8 @@ Release 1.2
 Release 1.2 is a full-layer revision of release 1.1 with the same function, register map, clock,
 outline and pins. It gates the clock of every register bank that loads on an enable and builds the
 clock tree from smaller buffers (Gimpo-RAKE specification, Clock gating and Clock tree), and it is
-built by the whole flow from synthesis. Its figures below are those of run r20.
+built by the whole flow from synthesis. Its figures below are those of run r21, its closing run (run
+r20 gave the same layout).
 
 .. list-table::
    :header-rows: 1

@@ -534,7 +534,9 @@ exceed it.
 The eight fingers (about 13,100 cells against 16,000) and the accumulator file (4,780 against 5,000)
 stay within their estimates. At FINGERS = 3 the flow's own synthesis of the same RTL gave 40,297 logic
 cells, the RTL at its freeze 45,846, and the synthesis settings added after the freeze (see
-`RTL freeze`_) the planned 46,679.
+`RTL freeze`_) the planned 46,679. Release 1.2's clock gates take the place of about 1,950 enable
+multiplexers (`Clock gating`_), and its synthesis gives 42,434 logic cells by the same count (run r21);
+the planned 46,679 stays the figure of releases 1.0 and 1.1.
 
 The locked limits give 62,000 cells. That figure is a ceiling at twice the requirements' estimate,
 because synthesis settings alone move the count by up to a half, and it is not the planned size.

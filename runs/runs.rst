@@ -232,9 +232,86 @@ flip-flops in, 5% derates and 0.22 ns setup uncertainty.
      - 0 (router); sign-off DRC pass
      - 1,327,678 (sign-off)
      - r14_release_1_1.rst
+   * - r15
+     - fbf62df (release 1.1)
+     - clock tree trials for release 1.2 on release 1.1's placement, four trees through global routing
+       (T1 taken: ``buf_4`` leaves under ``buf_8``, 21.61 mW of tree clock power against 44.04)
+     - -0.942 (T1, global route)
+     - -44.66
+     -
+     - +0.100
+     - 0
+     - not run
+     -
+     - r15_tree_trials.rst
+   * - r16
+     - b731950 (release 1.2)
+     - first full run of release 1.2, stopped at the clock tree: the accumulator file's fence pushed its
+       cells outward in legalization (IR-8)
+     -
+     -
+     - -5.4 (detailed placement), -3.1 (tree, before its repair)
+     -
+     - not run
+     - not run
+     -
+     - r17_first_full_run.rst
+   * - r17
+     - b731950 (release 1.2)
+     - full run and sign-off with the fence released before legalization; sign-off failed ``slack``
+       (-0.097 ns, one endpoint) and ``clocks`` (171 ps of slew at the typical corner on one pin); its
+       later checks were stopped
+     - -0.097 (sign-off)
+     - -0.097
+     - +1.170 (own SPEF)
+     - +0.053 (flow)
+     - 0
+     - 0 (router)
+     -
+     - r17_first_full_run.rst
+   * - r18, r19
+     - b731950 (release 1.2)
+     - full runs of the electrical rounds' first fixes, stopped at global routing and at the tree when
+       the next fix came
+     -
+     -
+     -
+     -
+     -
+     - not run
+     -
+     -
+   * - r20
+     - b731950 (release 1.2)
+     - full run and sign-off at 9e5e17d from an empty build folder: 28 passed, ``record`` failed on the
+       moved figures (then re-recorded), ``lock`` not applicable in a clone without the locked files;
+       power 49.73 mW; own checks passed but check-views-sdc (10.4 ps on port slacks)
+     - +0.045 (sign-off)
+     - 0 (sign-off)
+     - +1.170 (own SPEF)
+     - +0.053 (sign-off)
+     - 0
+     - 0 (router); sign-off DRC pass
+     - 1,261,462 (sign-off)
+     - r20_release_1_2.rst
+   * - r21
+     - b731950 (release 1.2)
+     - release 1.2, the closing run: ``make signoff`` at commit 6703d28 from an empty build folder in
+       one pass (2 h 11 min), with the locked files beside the checkout; SIGNOFF PASS, 30
+       passed, ``lock`` and ``record`` among them; own checks pass; then ``signoff run --release``
+       SIGNOFF PASS. Databases equal to r20's
+     - +0.045 (sign-off)
+     - 0 (sign-off)
+     - +1.170 (own SPEF)
+     - +0.053 (sign-off)
+     - 0
+     - 0 (router); sign-off DRC pass
+     - 1,261,462 (sign-off)
+     - r21_release_1_2.rst
 
-The picture ``layout_change.png`` is of r13 (the changed shapes in red, from ``make mask-diff``), ``layout_placed.png`` of r09 and ``layout_routed.png`` of r10 (r12's GDS gives the same picture byte for byte); r10 placed the same
-cells as r09 but for the 26 buffers of its electrical rounds. Flip-flops are coloured by unit (blue cell 0
+The picture ``layout_change.png`` is of r13 (the changed shapes in red, from ``make mask-diff``), ``layout_placed.png`` of r20
+(with the 343 clock gates as black squares) and ``layout_routed.png`` of r21; earlier versions of the
+last two, of releases 1.0 (r09, r10), are in the repository's history. Flip-flops are coloured by unit (blue cell 0
 fingers, teal cell 1 fingers, red accumulator file, orange pilot unit, purple combiners, green
 sequencer, brown register file and ring node, yellow sample buffer and timing, dark grey memory pin
 registers); combinational cells lose their unit's name in flat synthesis and are grey. Macros are

@@ -5,26 +5,23 @@ It demodulates the serving cell and the target cell of a change at once (three f
 accumulator file, a pilot unit, two maximal-ratio combiners and a handover sequencer) and hands the
 serving cell's HS-SCCH and HS-PDSCH symbols, HARQ status, TPC and CQI to the decoder chain. It is one
 flat hard macro on IHP SG13G2 with seven SRAM macros, built for 138.24 MHz (7.234 ns) at the slow
-corner with on-chip variation. Release 1.1 is the signed-off one: release 1.0's layout with a status
-bit and a revision field added in the metal layers alone, signed off from commit a69a7a0 by run r14.
-
-Release 1.2 is in progress on main (run r20: every sign-off check passed but the record of the moved
-figures, at 49.73 mW against a target of 85 mW; the closing run is still to come, see tb/pending and
-runs/r20_release_1_2.rst): a full-layer revision of release 1.1 with the same function,
-clock, outline and pins that gates the clock of every bank that loads on an enable and builds the
-tree from smaller buffers, against a power target of 85 mW (Gimpo-RAKE specification, Clock gating
-and Clock tree). Until its closing run, the figures below are release 1.1's, and main's RTL and flow
-are not the signed-off ones. Release 1.1 is rebuilt and signed off from its own commit: check out
-f6b5cd9 and run `make signoff` there with an empty build folder (about 2.5 hours at eight threads).
+corner with on-chip variation. Release 1.2 is the signed-off one, from commit 6703d28 by run r21: a
+full-layer revision of release 1.1 with the same function, register map, clock, outline and pins,
+which gates the clock of every register bank that loads on an enable and builds the clock tree from
+smaller buffers (Gimpo-RAKE specification, Clock gating and Clock tree), at 49.7 mW on the workload
+against release 1.1's 103.2 mW. Release 1.1, release 1.0's layout with a status bit and a revision
+field added in the metal layers alone, was signed off from commit a69a7a0 by run r14; it is rebuilt
+and signed off from its own commit: check out f6b5cd9 and run `make signoff` there with an empty
+build folder (about 2.5 hours at eight threads).
 
 ![Routed design](runs/layout_routed.png)
 
-The routed design of release 1.0 (drawn from r10's GDS; r12's GDS gives the same picture byte for byte; all metal layers; the seven macros are the striped blocks on the east
-side and in the south-west, the PLL keep-out is the empty north-west corner).
-[runs/layout_placed.png](runs/layout_placed.png) shows the placement of run r09, which r10 keeps but
-for 26 buffers; flip-flops coloured by unit: blue and teal the fingers of cells 0 and 1, red the
-accumulator file in its fence in the west centre, orange the pilot unit, purple the combiners, green
-the sequencer.
+The routed design of release 1.2 (drawn from r21's GDS; all metal layers; the seven macros are the
+striped blocks on the east side and in the south-west, the PLL keep-out is the empty north-west
+corner). [runs/layout_placed.png](runs/layout_placed.png) shows release 1.2's placement (r20, whose
+databases r21 repeats): flip-flops coloured by unit, blue and teal the fingers of cells 0 and 1, red
+the accumulator file in the west centre, orange the pilot unit, purple the combiners, green the
+sequencer, and the 343 clock gates as black squares.
 
 The behaviour is defined in [doc/specification.rst](doc/specification.rst), the ports and registers in
 [doc/interface.rst](doc/interface.rst), the findings of the reviews in
@@ -36,51 +33,50 @@ byte).
 
 ## Targets and results
 
-Every figure below is from run r14, the closing run of release 1.1, unless the row names another run:
-`make signoff THREADS=8 SIGNOFF_JOBS=14` in a clean clone of commit a69a7a0 with an empty build
-folder, which rebuilt release 1.0, applied the metal-only change and signed it off in one pass
-(runs/r14_release_1_1.rst, and Release 1.1 below). Its databases and views are those of the earlier
-run r13 byte for byte (runs/r13_release_1_1.rst has the change in full). Release 1.0's own figures,
-from run r12, are in runs/r12_release.rst; the change moved none of the figures below by more than a
-few picoseconds. Flow figures name their report; "sign-off" is r14's `signoff run`.
+Every figure below is from run r21, the closing run of release 1.2, unless the row names another run:
+`make signoff THREADS=8 SIGNOFF_JOBS=14` in a clean clone of commit 6703d28 with an empty build
+folder, from synthesis to the GDS, the views, the own checks and the sign-off in one pass
+(runs/r21_release_1_2.rst, and Release 1.2 below). Release 1.1's figures, from run r14, are in
+runs/r14_release_1_1.rst and set against release 1.2's in runs/r21_release_1_2.rst, and release 1.0's, from run r12, in
+runs/r12_release.rst. Flow figures name their report; "sign-off" is r21's `signoff run`.
 
 | Target | Limit | Measured | Run, report |
 |---|---|---|---|
-| Bench, all twelve runs | pass | pass, with STATUS[6] checked through the ring in every cell-change run and the INFO revision at start-up; 512 symbol cycles | r14, sign-off |
-| Gate-level simulation, synthesized and final netlists | pass | 24 of 24 runs pass (three random starts and all ones each) | r14, sign-off |
-| Throughput (symbol_cycles) | at most 576 cycles | 512 | r14, sign-off |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | r14, sign-off |
-| Line and branch coverage | 90% | 99.6% lines, 98.9% branches | r14, sign-off |
+| Bench, all twelve runs | pass | pass, with STATUS[6] checked through the ring in every cell-change run and the INFO revision at start-up; 512 symbol cycles | r21, sign-off |
+| Gate-level simulation, synthesized and final netlists | pass | 24 of 24 runs pass (three random starts and all ones each) | r21, sign-off |
+| Throughput (symbol_cycles) | at most 576 cycles | 512 | r21, sign-off |
+| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 19 of 20 (the survivors in tb/README.rst) | r21, sign-off |
+| Line and branch coverage | 90% | 99.7% lines, 99.0% branches | r21, sign-off |
 | Cells at first synthesis (FINGERS = 3) | nearest 31,000 | 39,972 | runs/synthesis.rst, 74ff6eb |
-| Cells now (flow synthesis) | planned 46,679 logic cells (Gimpo-RAKE specification, Size) | 49,186 standard cells (46,745 logic cells by sign-off's count, 11,134 flip-flops) in the 1.1 synthesis; the layout is release 1.0's, 62,608 placed cells with the 22 spares now in use | r14, sign-off |
-| Outline | the frozen die, 2,247.84 x 1,498.56 um | the frozen die; 53.94% starting utilization on it (r09), 60.56% after routing (flow, core less keep-out), 57.6% of the whole core (sign-off) | r12, check-outline, final.rpt, sign-off |
-| Setup at the slow corner | met | +0.054 ns in functional mode, +23.679 ns in shift mode | r14, sign-off |
-| Setup at the typical and fast corners | met | +2.007 ns and +2.443 ns | r14, sign-off |
-| Hold, functional mode | met | +0.232 ns slow, +0.147 ns typical, +0.065 ns fast | r14, sign-off |
-| Hold, shift mode | met | +0.263 ns slow, +0.147 ns typical, +0.065 ns fast | r14, sign-off |
-| acc_loop slack | positive at both corners | +0.869 ns slow, +4.711 ns fast on the flow's extracted SPEF | r14, final.rpt, check-final |
-| Clock skew and insertion | | core clock 0.556 ns skew and 2.684 ns mean arrival at the slow corner (sign-off) | r14, sign-off |
-| Macro clock lead | about 0.8 ns | 0.890 to 0.944 ns at the slow corner (extracted) | r12, check_final.log |
-| Global route overflow | none | none, in release 1.0's global route and in the change's | r14, 9_global_route.log of release 1.0, 16_metal_route_route.log |
-| Detailed routing, routing check | no violation | 0 router violations; routing check pass | r14, sign-off |
-| Antenna | none | pass | r14, sign-off |
-| Electrical | within Liberty and SDC limits | pass at every corner in both modes, fanout included (the second patch had three nets at 9 and 10 loads) | r14, sign-off |
-| Power on the workload, IR drop | 3% per rail | 103.2 mW (53.1 mW of it in the clock); 0.23% (2.8 mV) on VDD | r14, sign-off |
-| Structure, equiv, rtl, crossings, size | pass | pass (equiv against the 1.1 synthesis; rtl: 10,925 of 11,056 registers proved, the rest on random runs; 57 crossings) | r14, sign-off |
-| Placement, macros, grid, routing, SDC, corners, parasitics, clocks, constrained, exceptions, goals | pass | pass | r14, sign-off |
-| LVS | clean | pass: 170,269 instances, 62,878 nets, 133 ports (the kit's memories as black boxes) | r14, sign-off |
-| DRC | clean | pass: 0 errors in the kit's 862 rules; the memories are black boxes and density is not checked, as the tool notes | r14, sign-off |
-| Frozen (metal-only change) | base layers, pins, pin order, outline, clock tree, ports, netlist but for the reconnected cells, and Via3 to TopMetal2 as in release 1.0 | 0 cells added, removed, resized or moved, 39 nets rerouted, 0 changes in every kept item and layer; 25 cells excepted (22 spares, 3 released cells with a moved pin) | r14, sign-off |
-| Record | main figures within 2% of runs/signoff.csv | pass, 17 of 17 | r14, sign-off |
-| Scan shift, four-state reset, outline, views, abstract, handoff and ACT_CTRL in one cycle | pass | pass: check-scan (9 chains, 11,134 flip-flops, chain 1 through the new register), check-reset-x, check-outline, check-final, check-views, check-abstract, check-meeting (4 of 4 proved), each with its -bad target | `make own-checks` in `make signoff`, r14 |
+| Cells now (flow synthesis) | planned 46,679 logic cells (Gimpo-RAKE specification, Size) | 44,272 standard cells after synthesis, 42,434 logic cells by sign-off's count, 11,134 flip-flops and 343 clock gates; 58,489 placed cells | r21, sign-off |
+| Outline | the frozen die, 2,247.84 x 1,498.56 um | the frozen die; 52.25% starting utilization on it (floorplan check), 55.6% of the core after routing (sign-off) | r21, 2_floorplan.log, sign-off |
+| Power on the workload | at most 85 mW (release 1.2's goal) | 49.7 mW: clock 18.2, sequential 25.3, combinational 3.7, macros 2.6 mW (release 1.1: 103.2 mW, 53.1 in the clock) | r21, sign-off |
+| Setup at the slow corner | met | +0.045 ns in functional mode, +23.809 ns in shift mode | r21, sign-off |
+| Setup at the typical and fast corners | met | +2.225 ns and +2.597 ns | r21, sign-off |
+| Hold, functional mode | met | +0.172 ns slow, +0.090 ns typical, +0.053 ns fast | r21, sign-off |
+| Hold, shift mode | met | +0.172 ns slow, +0.090 ns typical, +0.051 ns fast | r21, sign-off |
+| acc_loop slack | positive at both corners | +1.170 ns slow, +4.826 ns fast on the flow's extracted SPEF | r21, final.rpt, check-final |
+| Clock skew, insertion and slew | | core clock 1.305 ns skew and 3.174 ns mean arrival at the slow corner, port registers within 0.358 ns of the mean (at most 0.5); clock slew 144.8 ps at the typical corner (at most 150) | r21, sign-off |
+| Macro clock lead | about 0.8 ns | 0.846 to 0.879 ns at the slow corner (extracted) | r21, check_final.log |
+| Global route overflow | none | none | r21, 9_global_route.log |
+| Detailed routing, routing check | no violation | 0 router violations; routing check pass | r21, sign-off |
+| Antenna | none | pass | r21, sign-off |
+| Electrical | within Liberty and SDC limits | pass at every corner in both modes, fanout included | r21, sign-off |
+| IR drop | 3% per rail | 0.12% (1.44 mV) on VDD, 0.09% on VSS | r21, sign-off |
+| Structure, equiv, rtl, crossings, size | pass | pass (equiv 11,134 of 11,134 registers against the synthesis; rtl: 10,925 of 11,056 registers proved, the rest on 64 random runs; 57 crossings) | r21, sign-off |
+| Placement, macros, grid, routing, SDC, corners, parasitics, clocks, constrained, exceptions, goals | pass | pass | r21, sign-off |
+| LVS | clean | pass: 167,375 instances, 58,638 nets, 133 ports (the kit's memories as black boxes) | r21, sign-off |
+| DRC | clean | pass: 0 errors in the kit's 862 rules; the memories are black boxes and density is not checked, as the tool notes | r21, sign-off |
+| Record | main figures within 2% of runs/signoff.csv | pass, 17 of 17 | r21, sign-off |
+| Scan shift, four-state reset, outline, views, abstract, handoff and ACT_CTRL in one cycle | pass | pass: check-scan (9 chains, 11,134 flip-flops), check-reset-x, check-outline, check-final, check-views, check-abstract (pins and pin order equal to release 1.1's), check-meeting (4 of 4 proved), each with its -bad target | `make own-checks` in `make signoff`, r21 |
 
-r14's sign-off run printed `SIGNOFF PASS gimpo_rake: 30 passed; not applicable: lock, rebuilt, levels,
-faults` (`lock` has nothing to compare in a clean checkout without the locked limits file beside it),
-the own checks all passed and make ended with exit 0 (runs/r14_signoff.txt). The release run, from the
-project's checkout on r14's files, printed `SIGNOFF PASS gimpo_rake: 31 passed; not applicable:
-rebuilt, levels, faults`, with `lock`, `frozen` and `record` passing (590 DRC rules there, the tool
-leaving the kit's extra rules out of a release of over 10,000 cells; runs/r14_release_signoff.txt).
-`rebuilt`, `levels` and `faults` have nothing to judge in this block.
+r21's `make signoff` printed `SIGNOFF PASS gimpo_rake: 30 passed; not applicable: frozen, rebuilt,
+levels, faults`, with `lock` (limits, bench and cases compared with the locked files) and `record`
+passing; the own checks all passed and make ended with exit 0. The release run on r21's files printed
+`SIGNOFF PASS gimpo_rake: 30 passed; not applicable: frozen, rebuilt, levels, faults` (590 DRC rules
+there, the tool leaving the kit's extra rules out of a release of over 10,000 cells;
+runs/r21_signoff.txt). `frozen` has nothing to judge in a full-layer release, and `rebuilt`, `levels`
+and `faults` nothing in this block.
 
 ## Release 1.0
 
@@ -119,42 +115,73 @@ To reproduce: in a checkout of commit f6b5cd9 (the repository's history must hol
 signoff/gimpo_rake.toml --release --out build/signoff/release`. r13, the first run of the change,
 needed a second invocation after a fix of the target (runs/r13_release_1_1.rst); r14 ran in one.
 
+## Release 1.2
+
+Release 1.2 is a full-layer revision of release 1.1 with the same function, register map (INFO[11:8]
+stays 1, the register-map revision), clock, outline, pins and pin order, built by the whole flow from
+synthesis. It puts 290 new clock gates, 343 in all, on every register bank that loads on an enable,
+each gate's enable being the bank's complete load condition, and builds the tree from `buf_4` leaves
+under `buf_8` trunks with a buffer below each gate that drives registers directly (Gimpo-RAKE
+specification, Clock gating and Clock tree; the plan's review is in the design review, Release 1.2
+review). The power table of release 1.1 that the plan came from is runs/r14_power_attribution.txt,
+the plan's expected savings against the measured ones runs/r20_power.txt, and the tree trials
+runs/r15_tree_trials.rst.
+
+| | |
+|---|---|
+| Commit | 6703d28, from which run r21 was built; later commits change only README.md, tb/pending, doc/ and runs/ |
+| Run | r21: `make signoff THREADS=8 SIGNOFF_JOBS=14` in a clean clone of 6703d28 with an empty build folder, the locked files beside it, in one pass on 2026-12-23 from 13:12 to 15:23 UTC |
+| Verdict | `make signoff`: SIGNOFF PASS, 30 passed, `lock` and `record` among them; own checks all passed; make exit 0. `signoff run signoff/gimpo_rake.toml --release`: SIGNOFF PASS, 30 passed. runs/signoff.csv re-recorded from r21 is unchanged |
+| Power | 49.7 mW on the workload against 103.2 mW, target 85 mW (`[[goal]]` in signoff/gimpo_rake.toml) |
+| Views | all new (Gimpo-RAKE integration notes, Release 1.2): GDS, abstract LEF with the same pins, netlists, Liberty and SPEF at both corners, SDC now one file for each mode and corner, pin order |
+
+| Figure (sign-off) | Release 1.1, r14 | Release 1.2, r21 |
+|---|---|---|
+| Power on the workload | 103.15 mW | 49.73 mW |
+| clock / sequential / combinational / macro | 53.08 / 43.58 / 3.89 / 2.61 mW | 18.16 / 25.29 / 3.67 / 2.62 mW |
+| switching / internal / leakage | 20.24 / 82.90 / 0.02 mW | 11.67 / 38.04 / 0.02 mW |
+| Setup slow / typical / fast | +0.054 / +2.007 / +2.443 ns | +0.045 / +2.225 / +2.597 ns |
+| Hold slow / typical / fast (functional) | +0.232 / +0.147 / +0.065 ns | +0.172 / +0.090 / +0.053 ns |
+| Core clock skew, mean arrival (slow) | 0.556, 2.684 ns | 1.305, 3.174 ns |
+| Clock gates | 53 | 343 |
+
+To reproduce: in a clean checkout of 6703d28 with `build/` empty, `make signoff THREADS=8
+SIGNOFF_JOBS=14`, then `signoff run signoff/gimpo_rake.toml --release --out build/signoff/release`.
+At eight threads the flow repeats: r21's final database, GDS and netlist equal r20's (SHA-256; the GDS once its date records are blanked), and so do all of sign-off's figures but a run time (runs/r21_release_1_2.rst).
+`.ci/run` passed on a clean clone of 6703d28 (`ci: 11 passed, 0 failed`, 12 minutes).
+
 ## What is closed and what is open
 
-Closed: every target in the table above, by `signoff` and the own checks, for release 1.1 by a single
-pass at one commit from an empty build folder (r14), as release 1.0 was (r12). `frozen` keeps the
-netlist and names each reconnected cell under `except`. The outcome of a handoff and an accepted
-ACT_CTRL write in one cycle, which the ports cannot produce, is proved on the sequencer
-(`check-meeting`). Also closed since release 1.0: `make signoff` fails when an own check fails (shown
-with a damaged case file: sign-off passing, `own checks: some failed`, make exit 2); the ECO's timing
-rounds fail on violations that their routing leaves (shown with 396 violations at one router
-iteration); the two mutants once described as untestable are caught by the bench's check on when a
-register access is answered; the hand-off netlist keeps the spares in use; the planned size is stated
-in the specification from measurement, and the pending list is empty.
+Closed for release 1.2: every target in the table above, by `signoff` and the own checks, in a single
+pass at one commit from an empty build folder (r21), with the lock compared, the power goal met and
+the release run passing. The hand-off SDC is now written one file a mode and corner, since no single
+register on the gated tree lies within 5 ps of the mean arrival at both corners (check-views-sdc
+failed on r20's single files by 10.4 ps; runs/r20_views_sdc.txt). Release 1.1's activation-completed
+register is a scan cell in release 1.2. The ECO stages now take the requirements' form for the next
+metal-only change, on release 1.2's layout (doc/eco.rst).
 
-Open:
+Open (tb/pending lists each):
 
-- CQI threshold writes (found while the bench's new check on register accesses was written): a CQI
-  report is counted out for about 540 cycles after its chip step, and the pilot unit's busy signal
-  does not cover that time, so a CQI_THR write in that window changes the thresholds of the report
-  being counted. Release 1.0 behaves the same. The interface now gives the outcome as free (Gimpo-RAKE
-  interface, Concurrent requests) and the bench leaves CQI records out of that check; an RTL fix
-  (the count held in the pilot unit's busy signal) is not part of the metal-only change.
-- The new register is not a scan cell; it is on chain 1 through a multiplexer of spare gates, which
-  check-scan traces and shifts through. ATPG has not been run on the block.
-- A shallower clock trunk of two stages (Design review, CR-4: 0.31 ns less insertion on an earlier
-  placement, before repair) is not in the flow; the core clock's mean arrival is 2.684 ns at the
-  slow corner.
+- CQI threshold writes: a CQI report is counted out for about 540 cycles after its chip step, and the
+  pilot unit's busy signal does not cover that time, so a CQI_THR write in that window changes the
+  thresholds of the report being counted. Releases 1.0, 1.1 and 1.2 behave the same, and the interface
+  gives the outcome as free (Gimpo-RAKE interface, Concurrent requests). The fix is a functional
+  change, outside a power release.
+- Core clock skew is 1.305 ns at the slow corner (0.556 ns in release 1.1), from the gated branches,
+  which the tree builder balances coarsely against the free ones. Sign-off's clocks check passes (port
+  registers within 0.358 ns of the mean), and setup closes at +0.045 ns.
+- The two-stage clock trunk (Design review, CR-4) lost 0.39 ns of worst slack in the tree trials and
+  is not in the flow (runs/r15_tree_trials.rst).
+- ATPG has not been run on the block; check-scan shifts every chain.
 - Why the ECO's timing rounds' electrical repair left the slews and capacitances that the
   electrical rounds mend is read from its results, not traced in the repair code (Gimpo-RAKE ECO on
   the routed database, Electrical rounds).
-- The metal-only routing stage cannot change a net whose released wiring reaches Metal4 or above
-  (8.7% of the nets); a patch must tap such signals elsewhere, as release 1.1's does.
-- Release 1.1 was made in another form than the requirements' one (the frozen design's RTL and
-  scripts kept as they are, the RTL change a patch in eco/ applied to a copy). It changed rtl/ itself,
-  as its change request asked, and rebuilt release 1.0 from the files of its commit through the
-  repository's history, so it is reproduced only from commit f6b5cd9. The next metal-only change takes
-  the requirements' form (Gimpo-RAKE ECO on the routed database, Metal-only change).
+- The metal-only routing stage cannot change a net whose wiring reaches Metal4 or above; a patch
+  must tap such signals elsewhere, as release 1.1's does.
+- Release 1.1 was made in another form than the requirements' one: it changed rtl/ itself, as its
+  change request asked, and rebuilt release 1.0 through the repository's history, so it is
+  reproduced only from commit f6b5cd9; its activation-completed register is a spare flip-flop on
+  chain 1 through a multiplexer of spare gates, not a scan cell.
 
 ## RTL freeze
 
@@ -166,7 +193,10 @@ One has been made since, for release 1.1: the change request for an activation-c
 (STATUS[6]) and a revision field (INFO[11:8] = 1), so that software can tell that an armed activation
 ended in a handoff and tell 1.1 silicon from 1.0. It adds one register in the handover sequencer and
 two read terms in the register file, and is made in the released layout as a metal-only change
-(Gimpo-RAKE ECO on the routed database, Metal-only change). The synthesis changes since the freeze (state machines kept in their encoding,
+(Gimpo-RAKE ECO on the routed database, Metal-only change). Release 1.2 changes the RTL for power
+alone, from the power table of release 1.1 and the review of its plan: 290 banks go behind
+`clock_gate` on their complete load condition, and every register keeps its reset and its value at
+every cycle (Gimpo-RAKE specification, Clock gating). The synthesis changes since the freeze (state machines kept in their encoding,
 equal registers kept apart, the accumulator loop mapped on its own) give 49,134 cells and 11,133
 flip-flops and a starting utilization of 53.94% on the frozen outline (run r09).
 
@@ -191,9 +221,9 @@ failing on a damaged input.
 | Four-state reset | `check-reset-x`, `check-reset-x-bad` | any output unknown after both resets, from an all-unknown start in Icarus |
 | Accumulator loop at both corners, clock insertion and skew, macro clock lead | `check-final`, `check-final-bad` | negative acc_loop slack at either corner, a missing figure, or a macro clock lead outside 0.8 +/- 0.3 ns |
 | Outline, keep-out, macros, pins, scan chains and utilization | `check-outline`, `check-outline-bad` | any departure from the floorplan of the specification, a die or core other than the frozen ones |
-| Abstract and pin order of a metal-only change | `check-abstract`, `check-abstract-bad` | an abstract LEF or pin order that differs from release 1.0's |
+| Abstract pins and pin order | `check-abstract`, `check-abstract-bad` | an abstract LEF whose pins (direction, use, layer, shape) or a pin order that differ from release 1.1's, read from runs/r14_abstract_pins.txt and runs/r14_pins.txt |
 | A handoff and an accepted ACT_CTRL write in one cycle | `check-meeting`, `check-meeting-bad` | a handover sequencer in which STATUS[6] is not 0 after such a cycle, or not 1 after a handoff without an access, for either cell, from any register state (Yosys SAT proof over two cycles); or a premise that cannot be met. The two cannot meet at the ports, so the bench cannot show it |
-| Hand-off views | `check-views` (with `-bad` targets for the GDS, LEF, pin order and Liberty models) | a GDS that embeds the memories' layout, an abstract with an obstruction or pin in the keep-out or anything on TopMetal2, a pin order that differs from the abstract, a Liberty model whose port arcs differ from the flat block's timing by more than 5 ps, a hand-off SDC that sources a file or names a path of this machine or times differently from the original |
+| Hand-off views | `check-views` (with `-bad` targets for the GDS, LEF, pin order, Liberty models and SDC) | a GDS that embeds the memories' layout, an abstract with an obstruction or pin in the keep-out or anything on TopMetal2, a pin order that differs from the abstract, a Liberty model whose port arcs differ from the flat block's timing by more than 5 ps, a hand-off SDC that sources a file or names a path of this machine or whose port slacks differ from the original's by more than 0.5 ps at its corner |
 
 The block is flat, so flat timing across a hierarchy, which the requirements name for partitioned
 designs, has nothing to judge here.
@@ -209,12 +239,12 @@ designs, has nothing to judge here.
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make mutants`, `make coverage` | the mutant and coverage checks of `signoff` |
 | `make synth`, `make floorplan`, `make place` | the flow, one script per stage, databases in build/flow |
-| `make cts`, `make route`, `make eco` | clock tree and its repair, global and detailed routing, the two timing and two electrical rounds on the extracted routed database with their incremental routing and antenna rounds; release 1.0 was built so, and release 1.1 does not use them |
+| `make cts`, `make route`, `make eco` | clock tree and its repair, global and detailed routing, the two timing and two electrical rounds on the extracted routed database with their incremental routing and antenna rounds; releases 1.0 and 1.2 were built so, and release 1.1 does not use them |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make early` | `signoff run --early` on the placed database |
 | `make feed-points` | regenerates signoff/feed_points.toml, the IR-drop feed points, from the power grid |
-| `make views` | the hand-off views in build/flow/views: GDS with the memories by reference, abstract LEF, netlists with and without physical-only cells, Liberty at the slow and fast corners, SPEF at both corners, SDC for each mode, pin order |
-| `make own-checks` | the project's own checks of the final layout and their failing demonstrations: outline and scan chains (`check-outline`), accumulator loop slack at both corners and clock arrivals (`check-final`), scan shift simulation through every chain (`check-scan`), four-state reset simulation in Icarus (`check-reset-x`), hand-off views (`check-views`), abstract and pin order against release 1.0 (`check-abstract`), the outcome of a handoff and an accepted ACT_CTRL write in one cycle (`check-meeting`) |
+| `make views` | the hand-off views in build/flow/views: GDS with the memories by reference, abstract LEF, netlists with and without physical-only cells, Liberty at the slow and fast corners, SPEF at both corners, SDC for each mode and corner, pin order |
+| `make own-checks` | the project's own checks of the final layout and their failing demonstrations: outline and scan chains (`check-outline`), accumulator loop slack at both corners and clock arrivals (`check-final`), scan shift simulation through every chain (`check-scan`), four-state reset simulation in Icarus (`check-reset-x`), hand-off views (`check-views`), abstract pins and pin order against release 1.1 (`check-abstract`), the outcome of a handoff and an accepted ACT_CTRL write in one cycle (`check-meeting`) |
 | `make final` | the final stage on the database that `FLOW_FINAL_START` (flow/flow.mk) names: final database, netlist, DEF, SPEF and GDS |
 | `make signoff` | rebuilds everything to the GDS and the views, then runs the project's own checks and every check of `signoff` (`SIGNOFF_JOBS` jobs) side by side; it fails when either fails, and the own checks' log (`build/flow/own_checks.log`) ends with whether they all passed. Each metal-only change with a configuration signoff/gimpo_rake_NAME.toml is then signed off the same way |
 | `make eco-final ECO=NAME` | the metal-only change in eco/NAME on the frozen final database (build/flow, rebuilt when out of date): patch (`15_metal_patch`), changed nets routed on Metal1 to Metal3 (`16_metal_route`), final stage, all in build/eco/NAME |
