@@ -5,7 +5,7 @@ FINGERS := $(shell sed -n 's/.*parameter *int *FINGERS *= *\([0-9]\).*/\1/p' rtl
 THREADS ?= 4
 SIGNOFF_JOBS ?= $(THREADS)
 
-.PHONY: all ci cases check-cases model-test bench mutants coverage early signoff signoff-run own-checks check-final check-final-bad check-outline check-outline-bad check-abstract check-abstract-bad clean
+.PHONY: all ci check-grade-sdc check-grade-sdc-bad cases check-cases model-test bench mutants coverage early signoff signoff-run own-checks check-final check-final-bad check-outline check-outline-bad check-abstract check-abstract-bad clean
 
 all: place
 
@@ -34,7 +34,21 @@ coverage:
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early build/flow/7_detail_place.odb --out build/signoff/early -j $(THREADS)
 
-CI_STEPS := model-test check-cases check-meeting check-meeting-bad bench coverage mutants place check-floorplan check-floorplan-bad early
+# the 153.6 MHz grade's functional constraints are generated from the 138.24 MHz grade's
+GRADE_153P6_SDC := constraints/func_153p6mhz.sdc
+
+check-grade-sdc:
+	$(PYTHON) constraints/grade_sdc.py --period 6.510 --out $(GRADE_153P6_SDC) --check
+
+# the check must fail on a copy whose uncertainty differs from the base grade's
+check-grade-sdc-bad:
+	mkdir -p $(FLOW_BUILD)
+	sed 's/^set_clock_uncertainty -setup 0.22 \[get_clocks clk\]/set_clock_uncertainty -setup 0.12 [get_clocks clk]/' \
+		$(GRADE_153P6_SDC) > $(FLOW_BUILD)/grade_bad.sdc
+	! cmp -s $(GRADE_153P6_SDC) $(FLOW_BUILD)/grade_bad.sdc
+	! $(PYTHON) constraints/grade_sdc.py --period 6.510 --out $(FLOW_BUILD)/grade_bad.sdc --check
+
+CI_STEPS := model-test check-cases check-grade-sdc check-grade-sdc-bad check-meeting check-meeting-bad bench coverage mutants place check-floorplan check-floorplan-bad early
 
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
@@ -80,19 +94,23 @@ check-abstract-bad: $(VIEWS)/$(FLOW_TOP).lef
 	! diff -q $(RELEASE_11_PINS) $(FLOW_BUILD)/views_checks/moved_pin.txt
 
 OWN_CHECKS := check-outline check-outline-bad check-final check-final-bad check-scan check-scan-bad check-reset-x check-reset-x-bad check-views \
-	check-abstract check-abstract-bad check-meeting check-meeting-bad
+	check-abstract check-abstract-bad check-meeting check-meeting-bad check-grade-sdc check-grade-sdc-bad
 
 own-checks: $(OWN_CHECKS)
 
 # everything from the sources to the GDS and the views, then the project's own checks and the
 # sign-off run side by side; the own checks' log is printed at the end, and the target fails when
 # either fails
-SIGNOFF_COMMAND ?= signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+# one layout is signed off at each speed grade, by the grade's configuration (Gimpo-RAKE
+# specification, Speed grades): the 138.24 MHz grade first, then the 153.6 MHz grade
+GRADE_CONFIGS := signoff/gimpo_rake.toml signoff/gimpo_rake_153p6mhz.toml
+SIGNOFF_COMMAND ?= status=0; for config in $(GRADE_CONFIGS); do signoff run $$config -j $(SIGNOFF_JOBS) || status=1; done; test $$status = 0
 
 # the sign-off run's equivalence and size checks read the synthesized netlist of the current RTL,
 # which no layout stage of a metal-only change needs. Every metal-only change that has a sign-off
 # configuration of its own (signoff/gimpo_rake_NAME.toml) is signed off after the design itself.
-ECO_NAMES := $(if $(ECO),,$(patsubst signoff/gimpo_rake_%.toml,%,$(wildcard signoff/gimpo_rake_*.toml)))
+# (a change is a folder eco/NAME; the speed grades' configurations are not changes)
+ECO_NAMES := $(if $(ECO),,$(foreach name,$(notdir $(wildcard eco/*)),$(if $(wildcard signoff/gimpo_rake_$(name).toml),$(name))))
 
 signoff: synth final views
 	$(MAKE) signoff-run

@@ -13,10 +13,12 @@ export FLOW_TOP := $(call design_field,['top'].split())
 export FLOW_FILES := $(call design_field,['files'])
 export FLOW_INCLUDES := $(call design_field,['inc'])
 export FLOW_MACROS := $(call design_field,['macros'])
-export FLOW_SDC := constraints/func.sdc
+# the layout is built for the faster speed grade, 153.6 MHz, and signed off at both (Gimpo-RAKE
+# specification, Speed grades)
+export FLOW_SDC := constraints/func_153p6mhz.sdc
 
 # synthesis
-export FLOW_PERIOD_PS := 7234
+export FLOW_PERIOD_PS := 6510
 
 # floorplan
 # the outline frozen with the RTL: 3:2 at 53% starting utilization on the netlist of the freeze

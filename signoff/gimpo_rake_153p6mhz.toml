@@ -1,0 +1,67 @@
+# release 1.3's 153.6 MHz speed grade: the same layout as signoff/gimpo_rake.toml, timed at the
+# grade's core clock period (Gimpo-RAKE specification, Speed grades); only the functional mode's
+# constraints differ, in the core clock's period alone
+include = ["signoff/gimpo_rake_153p6mhz.limits.toml", "signoff/feed_points.toml"]
+design = "design.json"
+patience = 4
+
+[vars]
+stage = "final"
+
+[files]
+synth = "build/flow/synth.v"
+odb = "build/flow/$stage.odb"
+gds = "build/flow/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func_153p6mhz.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/scan_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in before the power grid and stitched after global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "both resets assert asynchronously and are released through their own two-stage synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["scan_shift"]
+reason = "test_mode bypasses the reset synchronizers so that the tester controls both resets"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.hs_req", "u_regs.hs_ack"]
+reason = "four-phase request and acknowledge of the register ring handshake"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_rst_core.u_sync.stage2"]
+reason = "the released core reset reaches the ring node through a two-stage synchronizer, so that the ring answers with an error while the core is in reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.hs_write", "u_ring.hs_addr", "u_ring.hs_wdata", "u_regs.hs_rdata", "u_regs.hs_error"]
+reason = "held by the sending side from before its request or acknowledge rises until the other side's answer is seen"
+
+# the spare cells (spare_*), with tied inputs and open outputs, raise no structure finding (run r09),
+# and [[allow]] entries naming them failed as matching nothing on a scratch run, so none is listed
+
+[power]
+workload = "test=workload"
+
+# release 1.2's power target, held at this grade too: the workload's power at the typical corner in
+# the functional mode, by the sign-off power check on the same [power] table as release 1.1
+[[goal]]
+figure = "power_mw"
+max = 85.0
