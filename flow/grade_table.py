@@ -46,11 +46,11 @@ def read(path):
     rows = []
     with open(path) as f:
         header = f.readline().rstrip("\n").split("\t")
-        if header != ["check", "slack", "start_clock", "end_clock", "startpoint", "endpoint"]:
+        if header[:6] != ["check", "slack", "start_clock", "end_clock", "startpoint", "endpoint"]:
             raise SystemExit(f"{path}: unexpected header {header}")
         for number, line in enumerate(f, 2):
             fields = line.rstrip("\n").split("\t")
-            if len(fields) != 6 or fields[0] not in ("setup", "hold"):
+            if len(fields) != len(header) or fields[0] not in ("setup", "hold"):
                 raise SystemExit(f"{path}:{number}: line does not parse: {line!r}")
             rows.append((fields[0], float(fields[1]), fields[4], fields[5]))
     if not rows:
@@ -77,6 +77,7 @@ def main():
     ap = argparse.ArgumentParser()
     ap.add_argument("tsv", nargs="+", help="LABEL=FILE")
     ap.add_argument("--bound", type=float, default=0.0)
+    ap.add_argument("--starts", type=int, default=0, help="list the startpoints of most failing endpoints")
     args = ap.parse_args()
     for item in args.tsv:
         label, path = item.split("=", 1)
@@ -101,6 +102,16 @@ def main():
                 for u in units:
                     s = by_unit[(name, u)]
                     print(f"  {'':38s} {u:16s} {len(s):6d} {min(s):+8.3f} {sum(s):+9.3f}")
+            if args.starts:
+                starts = defaultdict(list)
+                for kind, slack, start, end in rows:
+                    if kind == check and slack < args.bound:
+                        starts[re.sub(r"\[\d+\]\$.*|\$.*", "", start)].append(slack)
+                ranked = sorted(starts.items(), key=lambda item: -len(item[1]))[:args.starts]
+                if ranked:
+                    print(f"  {'startpoint register (bits merged)':54s} {'count':>6s} {'worst':>8s}")
+                for name, slacks in ranked:
+                    print(f"  {name:54s} {len(slacks):6d} {min(slacks):+8.3f}")
             print()
     return 0
 

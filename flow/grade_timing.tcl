@@ -30,7 +30,7 @@ proc full {object} {
 }
 
 set out [open $::env(GRADE_OUT) w]
-puts $out "check\tslack\tstart_clock\tend_clock\tstartpoint\tendpoint"
+puts $out "check\tslack\tstart_clock\tend_clock\tstartpoint\tendpoint\tclock_skew\tcapture_latency"
 set count 0
 foreach delay {max min} {
     set check [dict get {max setup min hold} $delay]
@@ -42,7 +42,9 @@ foreach delay {max min} {
         }
         puts $out [join [list $check [format %.4f [sta::time_sta_ui $slack]] \
                              [full [sta::get_property $end startpoint_clock]] [full [$end target_clk]] \
-                             [full [sta::get_property $end startpoint]] [full [$end pin]]] "\t"]
+                             [full [sta::get_property $end startpoint]] [full [$end pin]] \
+                             [format %.4f [sta::time_sta_ui [$end clk_skew]]] \
+                             [format %.4f [sta::time_sta_ui [$end target_clk_delay]]]] "\t"]
         incr count
     }
 }
