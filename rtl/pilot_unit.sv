@@ -38,7 +38,8 @@ module pilot_unit (
   logic             job;
   logic             job_cell;
   logic [1:0]       job_step;
-  logic [3:0][16:0] job_operand;
+  logic [1:0][16:0] job_estimate;
+  logic [1:0][16:0] job_error;
   logic             take;
   logic             take_cell;
 
@@ -169,24 +170,47 @@ module pilot_unit (
     end
   end
 
-  // job operands, gated on the take
-  logic job_operand_clk;
+  // job operands
+  // The take only selects the slot. The errors are formed in the job's first cycle from the held
+  // sample and estimate, in time for their squares in its third and fourth cycles.
+  logic job_estimate_clk;
+  logic job_error_load;
+  logic job_error_clk;
 
-  clock_gate u_gate_job_operand (
+  assign job_error_load = take || (job && (job_step == 2'd0));
+
+  clock_gate u_gate_job_estimate (
     .clk        (clk),
     .enable     (take),
     .test_enable(test_enable),
-    .gated_clk  (job_operand_clk)
+    .gated_clk  (job_estimate_clk)
   );
 
-  always_ff @(posedge job_operand_clk or negedge rst_n) begin
+  always_ff @(posedge job_estimate_clk or negedge rst_n) begin
     if (!rst_n) begin
-      job_operand <= '0;
+      job_estimate <= '0;
     end else begin
-      job_operand[0] <= {take_h_i[15], take_h_i};
-      job_operand[1] <= {take_h_q[15], take_h_q};
-      job_operand[2] <= {take_x_i[15], take_x_i} - {take_h_i[15], take_h_i};
-      job_operand[3] <= {take_x_q[15], take_x_q} - {take_h_q[15], take_h_q};
+      job_estimate[0] <= {take_h_i[15], take_h_i};
+      job_estimate[1] <= {take_h_q[15], take_h_q};
+    end
+  end
+
+  clock_gate u_gate_job_error (
+    .clk        (clk),
+    .enable     (job_error_load),
+    .test_enable(test_enable),
+    .gated_clk  (job_error_clk)
+  );
+
+  always_ff @(posedge job_error_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      job_error <= '0;
+    end else if (take) begin
+      job_error[0] <= {take_x_i[15], take_x_i};
+      job_error[1] <= {take_x_q[15], take_x_q};
+    end else begin
+      job_error[0] <= job_error[0] - job_estimate[0];
+      job_error[1] <= job_error[1] - job_estimate[1];
     end
   end
 
@@ -214,7 +238,9 @@ module pilot_unit (
   logic [1:0]  increment_kind;
   logic        increment_cell;
   logic        busy_pipe;
+  logic [16:0] job_operand;
 
+  assign job_operand = job_step[1] ? job_error[job_step[0]] : job_estimate[job_step[0]];
   assign busy_pipe = square_valid || partial_valid || product_valid || (|increment_kind);
 
   // the operand is held in one copy for each of the three products, which must not be merged
@@ -225,9 +251,9 @@ module pilot_unit (
       square_cross <= '0;
       square_low <= '0;
     end else begin
-      square_high <= job_operand[job_step][16:9];
-      square_cross <= job_operand[job_step];
-      square_low <= job_operand[job_step][8:0];
+      square_high <= job_operand[16:9];
+      square_cross <= job_operand;
+      square_low <= job_operand[8:0];
     end
   end
 
