@@ -320,24 +320,31 @@ module pilot_unit (
     end
   end
 
-  // pilot sums, added in one cycle and saturated and written in the next
-  logic [32:0]      sum_total;
+  // pilot sums
+  // The halves are added in one cycle and the carry between them is taken in the next, with the
+  // saturation and the write.
+  logic [16:0]      total_low;
+  logic [16:0]      total_high;
   logic [1:0]       total_kind;
   logic             total_cell;
+  logic [32:0]      sum_total;
   logic [31:0]      sum_after;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sum_total <= '0;
+      total_low <= '0;
+      total_high <= '0;
       total_kind <= '0;
       total_cell <= 1'b0;
     end else begin
-      sum_total <= {1'b0, sum_before} + 33'(increment);
+      total_low <= {1'b0, sum_before[15:0]} + {1'b0, increment[15:0]};
+      total_high <= {1'b0, sum_before[31:16]} + {10'd0, increment[22:16]};
       total_kind <= increment_kind;
       total_cell <= increment_cell;
     end
   end
 
+  assign sum_total = {total_high + {16'd0, total_low[16]}, total_low[15:0]};
   assign sum_after = sum_total[32] ? SUM_LIMIT : sum_total[31:0];
 
   // register access
