@@ -401,6 +401,8 @@ module pilot_unit (
   logic [4:0]       threshold_index;
   logic [4:0]       bit_count;
   logic [15:0]      threshold;
+  logic [3:0]       multiplier_bit;
+  logic [31:0]      addend;
   logic [47:0]      product;
   logic             above;
   logic             compared;
@@ -466,6 +468,24 @@ module pilot_unit (
     assign cell_kept_noise[c] = kept_noise;
   end
 
+  // threshold bit copies
+  // The bit that the product adds in is held in four copies of eight loads each, which must not
+  // be merged. They load the next bit in every cycle, so none has a hold path.
+  for (genvar k = 0; k < 4; k++) begin : g_addend
+    assign addend[8 * k +: 8] = multiplier_bit[k] ? report_noise[8 * k +: 8] : 8'd0;
+  end
+
+  (* keep *)
+  always_ff @(posedge unit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      multiplier_bit <= '0;
+    end else if (bit_count == 5'd0) begin
+      multiplier_bit <= {4{cqi_thr[16 * threshold_index + 15]}};
+    end else begin
+      multiplier_bit <= {4{threshold[14]}};
+    end
+  end
+
   // per threshold: load it, sixteen shift-and-add cycles, then the comparison
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -503,7 +523,7 @@ module pilot_unit (
         product <= '0;
         bit_count <= 5'd1;
       end else if (bit_count <= 5'd16) begin
-        product <= (product << 1) + (threshold[15] ? {16'd0, report_noise} : 48'd0);
+        product <= (product << 1) + {16'd0, addend};
         threshold <= threshold << 1;
         bit_count <= bit_count + 5'd1;
       end else begin
