@@ -223,6 +223,7 @@ module pilot_unit (
   logic [7:0]  square_high;
   logic [16:0] square_cross;
   logic [8:0]  square_low;
+  logic [8:0]  square_low_copy;
   logic [2:0]  square_tag;
   logic        square_valid;
   logic [14:0] partial_high;
@@ -243,17 +244,20 @@ module pilot_unit (
   assign job_operand = job_step[1] ? job_error[job_step[0]] : job_estimate[job_step[0]];
   assign busy_pipe = square_valid || partial_valid || product_valid || (|increment_kind);
 
-  // the operand is held in one copy for each of the three products, which must not be merged
+  // the operand is held in one copy for each of the three products and a second copy of the low
+  // part for the other side of its square, which must not be merged
   (* keep *)
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       square_high <= '0;
       square_cross <= '0;
       square_low <= '0;
+      square_low_copy <= '0;
     end else begin
       square_high <= job_operand[16:9];
       square_cross <= job_operand;
       square_low <= job_operand[8:0];
+      square_low_copy <= job_operand[8:0];
     end
   end
 
@@ -285,7 +289,7 @@ module pilot_unit (
       square_valid <= job;
       partial_high <= 15'($signed(square_high) * $signed(square_high));
       partial_cross <= 18'($signed(square_cross[16:9]) * $signed({1'b0, square_cross[8:0]}));
-      partial_low <= 18'(square_low * square_low);
+      partial_low <= 18'(square_low * square_low_copy);
       partial_tag <= square_tag;
       partial_valid <= square_valid;
       square <= {1'b0, partial_high, 18'd0} + {{6{partial_cross[17]}}, partial_cross, 10'd0}
