@@ -38,7 +38,8 @@ module pilot_unit (
   logic             job;
   logic             job_cell;
   logic [1:0]       job_step;
-  logic [3:0][16:0] job_operand;
+  logic [1:0][16:0] job_estimate;
+  logic [1:0][16:0] job_error;
   logic             take;
   logic             take_cell;
 
@@ -169,24 +170,47 @@ module pilot_unit (
     end
   end
 
-  // job operands, gated on the take
-  logic job_operand_clk;
+  // job operands
+  // The take only selects the slot. The errors are formed in the job's first cycle from the held
+  // sample and estimate, in time for their squares in its third and fourth cycles.
+  logic job_estimate_clk;
+  logic job_error_load;
+  logic job_error_clk;
 
-  clock_gate u_gate_job_operand (
+  assign job_error_load = take || (job && (job_step == 2'd0));
+
+  clock_gate u_gate_job_estimate (
     .clk        (clk),
     .enable     (take),
     .test_enable(test_enable),
-    .gated_clk  (job_operand_clk)
+    .gated_clk  (job_estimate_clk)
   );
 
-  always_ff @(posedge job_operand_clk or negedge rst_n) begin
+  always_ff @(posedge job_estimate_clk or negedge rst_n) begin
     if (!rst_n) begin
-      job_operand <= '0;
+      job_estimate <= '0;
     end else begin
-      job_operand[0] <= {take_h_i[15], take_h_i};
-      job_operand[1] <= {take_h_q[15], take_h_q};
-      job_operand[2] <= {take_x_i[15], take_x_i} - {take_h_i[15], take_h_i};
-      job_operand[3] <= {take_x_q[15], take_x_q} - {take_h_q[15], take_h_q};
+      job_estimate[0] <= {take_h_i[15], take_h_i};
+      job_estimate[1] <= {take_h_q[15], take_h_q};
+    end
+  end
+
+  clock_gate u_gate_job_error (
+    .clk        (clk),
+    .enable     (job_error_load),
+    .test_enable(test_enable),
+    .gated_clk  (job_error_clk)
+  );
+
+  always_ff @(posedge job_error_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      job_error <= '0;
+    end else if (take) begin
+      job_error[0] <= {take_x_i[15], take_x_i};
+      job_error[1] <= {take_x_q[15], take_x_q};
+    end else begin
+      job_error[0] <= job_error[0] - job_estimate[0];
+      job_error[1] <= job_error[1] - job_estimate[1];
     end
   end
 
@@ -199,6 +223,7 @@ module pilot_unit (
   logic [7:0]  square_high;
   logic [16:0] square_cross;
   logic [8:0]  square_low;
+  logic [8:0]  square_low_copy;
   logic [2:0]  square_tag;
   logic        square_valid;
   logic [14:0] partial_high;
@@ -214,20 +239,25 @@ module pilot_unit (
   logic [1:0]  increment_kind;
   logic        increment_cell;
   logic        busy_pipe;
+  logic [16:0] job_operand;
 
+  assign job_operand = job_step[1] ? job_error[job_step[0]] : job_estimate[job_step[0]];
   assign busy_pipe = square_valid || partial_valid || product_valid || (|increment_kind);
 
-  // the operand is held in one copy for each of the three products, which must not be merged
+  // the operand is held in one copy for each of the three products and a second copy of the low
+  // part for the other side of its square, which must not be merged
   (* keep *)
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       square_high <= '0;
       square_cross <= '0;
       square_low <= '0;
+      square_low_copy <= '0;
     end else begin
-      square_high <= job_operand[job_step][16:9];
-      square_cross <= job_operand[job_step];
-      square_low <= job_operand[job_step][8:0];
+      square_high <= job_operand[16:9];
+      square_cross <= job_operand;
+      square_low <= job_operand[8:0];
+      square_low_copy <= job_operand[8:0];
     end
   end
 
@@ -259,7 +289,7 @@ module pilot_unit (
       square_valid <= job;
       partial_high <= 15'($signed(square_high) * $signed(square_high));
       partial_cross <= 18'($signed(square_cross[16:9]) * $signed({1'b0, square_cross[8:0]}));
-      partial_low <= 18'(square_low * square_low);
+      partial_low <= 18'(square_low * square_low_copy);
       partial_tag <= square_tag;
       partial_valid <= square_valid;
       square <= {1'b0, partial_high, 18'd0} + {{6{partial_cross[17]}}, partial_cross, 10'd0}
@@ -294,24 +324,31 @@ module pilot_unit (
     end
   end
 
-  // pilot sums, added in one cycle and saturated and written in the next
-  logic [32:0]      sum_total;
+  // pilot sums
+  // The halves are added in one cycle and the carry between them is taken in the next, with the
+  // saturation and the write.
+  logic [16:0]      total_low;
+  logic [16:0]      total_high;
   logic [1:0]       total_kind;
   logic             total_cell;
+  logic [32:0]      sum_total;
   logic [31:0]      sum_after;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sum_total <= '0;
+      total_low <= '0;
+      total_high <= '0;
       total_kind <= '0;
       total_cell <= 1'b0;
     end else begin
-      sum_total <= {1'b0, sum_before} + 33'(increment);
+      total_low <= {1'b0, sum_before[15:0]} + {1'b0, increment[15:0]};
+      total_high <= {1'b0, sum_before[31:16]} + {10'd0, increment[22:16]};
       total_kind <= increment_kind;
       total_cell <= increment_cell;
     end
   end
 
+  assign sum_total = {total_high + {16'd0, total_low[16]}, total_low[15:0]};
   assign sum_after = sum_total[32] ? SUM_LIMIT : sum_total[31:0];
 
   // register access
@@ -368,6 +405,8 @@ module pilot_unit (
   logic [4:0]       threshold_index;
   logic [4:0]       bit_count;
   logic [15:0]      threshold;
+  logic [3:0]       multiplier_bit;
+  logic [31:0]      addend;
   logic [47:0]      product;
   logic             above;
   logic             compared;
@@ -433,6 +472,24 @@ module pilot_unit (
     assign cell_kept_noise[c] = kept_noise;
   end
 
+  // threshold bit copies
+  // The bit that the product adds in is held in four copies of eight loads each, which must not
+  // be merged. They load the next bit in every cycle, so none has a hold path.
+  for (genvar k = 0; k < 4; k++) begin : g_addend
+    assign addend[8 * k +: 8] = multiplier_bit[k] ? report_noise[8 * k +: 8] : 8'd0;
+  end
+
+  (* keep *)
+  always_ff @(posedge unit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      multiplier_bit <= '0;
+    end else if (bit_count == 5'd0) begin
+      multiplier_bit <= {4{cqi_thr[16 * threshold_index + 15]}};
+    end else begin
+      multiplier_bit <= {4{threshold[14]}};
+    end
+  end
+
   // per threshold: load it, sixteen shift-and-add cycles, then the comparison
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -470,7 +527,7 @@ module pilot_unit (
         product <= '0;
         bit_count <= 5'd1;
       end else if (bit_count <= 5'd16) begin
-        product <= (product << 1) + (threshold[15] ? {16'd0, report_noise} : 48'd0);
+        product <= (product << 1) + {16'd0, addend};
         threshold <= threshold << 1;
         bit_count <= bit_count + 5'd1;
       end else begin
