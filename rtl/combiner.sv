@@ -134,7 +134,8 @@ module combiner #(
     slot_symbol = rest[3:0];
   endfunction
 
-  function automatic logic [7:0] pdsch_row(input logic [11:0] sf16);
+  // the hs-pdsch row is reduced in two steps, one a clock
+  function automatic logic [11:0] pdsch_rest(input logic [11:0] sf16);
     logic [11:0] shifted;
     logic [8:0]  rest;
     shifted = sf16 + 12'd80;
@@ -145,13 +146,19 @@ module combiner #(
     if (rest >= 9'd100) begin
       rest = rest - 9'd100;
     end
+    pdsch_rest = {rest, shifted[2:0]};
+  endfunction
+
+  function automatic logic [7:0] pdsch_row(input logic [11:0] partial);
+    logic [8:0]  rest;
+    rest = partial[11:3];
     if (rest >= 9'd50) begin
       rest = rest - 9'd50;
     end
     if (rest >= 9'd25) begin
       rest = rest - 9'd25;
     end
-    pdsch_row = {rest[4:0], shifted[2:0]};
+    pdsch_row = {rest[4:0], partial[2:0]};
   endfunction
 
   function automatic logic child_sign3(input logic [2:0] code, input logic [2:0] index128);
@@ -164,7 +171,8 @@ module combiner #(
 
   // Memory rows and the tpc slot of each finger's finished symbol. The symbol is finished at least
   // sixteen cycles before its chain can select it, since service starts after the step update, so
-  // these fields are registered in between.
+  // these fields are registered in between, the row base in three steps.
+  logic [FINGERS-1:0][11:0] finger_rest;
   logic [FINGERS-1:0][7:0] finger_row;
   logic [FINGERS-1:0][9:0] finger_base;
   logic [FINGERS-1:0][5:0] finger_scch_row;
@@ -172,13 +180,15 @@ module combiner #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      finger_rest <= '0;
       finger_row <= '0;
       finger_base <= '0;
       finger_scch_row <= '0;
       finger_tpc_slot <= '0;
     end else begin
       for (int f = 0; f < FINGERS; f++) begin
-        finger_row[f] <= pdsch_row(finger_symbol[f]);
+        finger_rest[f] <= pdsch_rest(finger_symbol[f]);
+        finger_row[f] <= pdsch_row(finger_rest[f]);
         finger_base[f] <= 10'(finger_row[f]) * 10'd5;
         finger_scch_row[f] <= 6'(finger_frame[f]) * 6'd44 + finger_symbol[f][8:3];
         finger_tpc_slot[f] <= (slot_symbol(finger_symbol[f][11:4]) == tpc_pos);
