@@ -670,12 +670,14 @@ module combiner #(
 
   // memory location of the operand, found with it on the a clock and used on the next b clock
   logic [9:0]  sum_index;
+  logic [1:0]  next_memory;
   logic [1:0]  issue_memory;
   logic [7:0]  issue_word;
   logic        issue_half;
   logic        issue;
 
   assign sum_index = row_base + 10'(next_code);
+  assign next_memory = (next_kind == KIND_SCCH) ? 2'd2 : {1'b0, sum_index[9]};
   assign issue = !slot_a && ((z_kind == KIND_PDSCH) || (z_kind == KIND_SCCH));
 
   logic weigh_clk;
@@ -719,12 +721,11 @@ module combiner #(
       end
       if (slot_a) begin
         z_kind <= next_kind;
+        issue_memory <= next_memory;
         if (next_kind == KIND_SCCH) begin
-          issue_memory <= 2'd2;
           issue_word <= {scch_row, next_code[1:0]};
           issue_half <= 1'b0;
         end else begin
-          issue_memory <= {1'b0, sum_index[9]};
           issue_word <= sum_index[8:1];
           issue_half <= sum_index[0];
         end
@@ -963,7 +964,6 @@ module combiner #(
   endfunction
 
   // the new sum is formed on the a clock after the pair is complete and written on the next one
-  logic        retire;
   logic [31:0] new_sum;
   logic        new_sum_clk;
 
@@ -982,52 +982,78 @@ module combiner #(
     end
   end
 
-  assign retire = slot_a && pipe4_valid;
+  // The memory ports are decided from registers alone, since their requests travel to the
+  // wrappers' pin registers and the acceptance back to the sequencer. The chain's read (on a b
+  // clock) or write (on an a clock) and the sweep flag are therefore registered a clock ahead,
+  // and so is a copy of each port's freedom for the output engine.
+  logic        sweeping;
+  logic        sweeping_next;
+  logic [2:0]  issue_use;
+  logic [2:0]  issue_use_next;
+  logic [2:0]  retire_use;
+  logic [2:0]  retire_use_next;
+  logic [2:0]  chain_use;
+  logic [2:0]  engine_free;
 
   // state load words wait for a free port, with word and data held by the register file until done
   logic        load_pending;
+  logic        load_pending_next;
   logic [1:0]  load_target;
 
   // memory ports serve the sweep, the chain, state load and the output engine in that order
-  logic [2:0]  chain_use;
   logic [2:0]  load_use;
   logic [2:0]  engine_want;
   logic [2:0]  engine_use;
 
+  assign sweeping_next = sweep && (sweep_word != 8'hFF);
+
   always_comb begin
-    chain_use = '0;
-    if (issue) begin
-      chain_use[issue_memory] = 1'b1;
+    issue_use_next = '0;
+    retire_use_next = '0;
+    if (slot_a) begin
+      if ((next_kind == KIND_PDSCH) || (next_kind == KIND_SCCH)) begin
+        issue_use_next[next_memory] = 1'b1;
+      end
+    end else if (pipe3_valid) begin
+      retire_use_next[pipe3_memory] = 1'b1;
     end
-    if (retire) begin
-      chain_use[pipe4_memory] = 1'b1;
-    end
+  end
+
+  assign chain_use = issue_use | retire_use;
+
+  always_comb begin
     load_use = '0;
-    if (load_pending && !sweep) begin
+    if (load_pending && !sweeping) begin
       load_use[load_target] = !chain_use[load_target];
     end
     engine_want = '0;
     if (engine_valid) begin
       engine_want[engine_scch ? 2 : {1'b0, engine_bank}] = 1'b1;
     end
-    engine_use = engine_want & ~chain_use & ~load_use & {3{!sweep && !load_pending}};
+    engine_use = engine_want & engine_free;
   end
 
   assign engine_accept = |engine_use;
+  assign load_pending_next = mem_req || (load_pending && !(|load_use));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      sweeping <= 1'b1;
+      issue_use <= '0;
+      retire_use <= '0;
+      engine_free <= '0;
       load_pending <= 1'b0;
       load_target <= '0;
       mem_done <= 1'b0;
     end else begin
-      mem_done <= 1'b0;
+      sweeping <= sweeping_next;
+      issue_use <= issue_use_next;
+      retire_use <= retire_use_next;
+      engine_free <= ~(issue_use_next | retire_use_next) & {3{!sweeping_next && !load_pending_next}};
+      load_pending <= load_pending_next;
+      mem_done <= !mem_req && (|load_use);
       if (mem_req) begin
-        load_pending <= 1'b1;
         load_target <= mem_target;
-      end else if (|load_use) begin
-        load_pending <= 1'b0;
-        mem_done <= 1'b1;
       end
     end
   end
@@ -1039,18 +1065,18 @@ module combiner #(
       bank_addr[b] = '0;
       bank_wdata[b] = '0;
       bank_wmask[b] = '0;
-      if (sweep) begin
+      if (sweeping) begin
         bank_req[b] = 1'b1;
         bank_write[b] = 1'b1;
         bank_addr[b] = sweep_word;
         bank_wmask[b] = '1;
-      end else if (retire && (pipe4_memory == 2'(b))) begin
+      end else if (retire_use[b]) begin
         bank_req[b] = 1'b1;
         bank_write[b] = 1'b1;
         bank_addr[b] = pipe4_word;
         bank_wdata[b] = {new_sum, new_sum};
         bank_wmask[b] = pipe4_half ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
-      end else if (issue && (issue_memory == 2'(b))) begin
+      end else if (issue_use[b]) begin
         bank_req[b] = 1'b1;
         bank_addr[b] = issue_word;
       end else if (load_use[b]) begin
@@ -1071,18 +1097,18 @@ module combiner #(
     scch_addr = '0;
     scch_wdata = '0;
     scch_wmask = '0;
-    if (sweep) begin
+    if (sweeping) begin
       scch_req = 1'b1;
       scch_write = 1'b1;
       scch_addr = sweep_word;
       scch_wmask = '1;
-    end else if (retire && (pipe4_memory == 2'd2)) begin
+    end else if (retire_use[2]) begin
       scch_req = 1'b1;
       scch_write = 1'b1;
       scch_addr = pipe4_word;
       scch_wdata = new_sum;
       scch_wmask = '1;
-    end else if (issue && (issue_memory == 2'd2)) begin
+    end else if (issue_use[2]) begin
       scch_req = 1'b1;
       scch_addr = issue_word;
     end else if (load_use[2]) begin
