@@ -366,7 +366,19 @@ module combiner #(
   logic [7:0]  pipe4_word;
   logic        pipe4_half;
 
-  assign program_end = (state == CHAIN_PROGRAM) && !slot_a && (tick == last_tick);
+  // tick and last_tick change only at b clock edges, so their compare is registered on the a clock
+  // before the b clock that uses it
+  logic tick_final;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tick_final <= 1'b0;
+    end else begin
+      tick_final <= (tick == last_tick);
+    end
+  end
+
+  assign program_end = (state == CHAIN_PROGRAM) && !slot_a && tick_final;
 
   // weighting pipeline registers, clocked while the chain runs
   logic [15:0]  factor_a;
@@ -505,6 +517,16 @@ module combiner #(
     end
   end
 
+  function automatic logic [3:0] tick_code(input logic [3:0] at);
+    if (at <= 4'd3) begin
+      tick_code = scch_code[at[1:0]][6:3];
+    end else if (at == 4'd4) begin
+      tick_code = fdpch_code[7:4];
+    end else begin
+      tick_code = '0;
+    end
+  endfunction
+
   always_comb begin
     code_next = '0;
     if (slot_a && stage_due) begin
@@ -515,12 +537,10 @@ module combiner #(
       end else if (tick == 4'd4) begin
         code_next = fdpch_code[7:4];
       end
+    end else if ((state == CHAIN_PROGRAM) && !program_end) begin
+      code_next = tick_code(tick + 4'd1);
     end else begin
-      if (tick_next <= 4'd3) begin
-        code_next = scch_code[tick_next[1:0]][6:3];
-      end else if (tick_next == 4'd4) begin
-        code_next = fdpch_code[7:4];
-      end
+      code_next = scch_code[0][6:3];
     end
   end
 
