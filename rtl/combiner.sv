@@ -219,7 +219,6 @@ module combiner #(
 
   // selected finger, with its flags registered when it is chosen
   logic [3:0]   j256;
-  logic [2:0]   j128;
   logic [9:0]   row_base;
   logic [5:0]   scch_row;
   logic         add;
@@ -245,6 +244,9 @@ module combiner #(
   assign found_pilot = (found_j256 == 4'd15) && finger_valid256[found_index];
   assign found_tpc = found_pilot && finger_add_ok[found_index] && finger_tpc_slot[found_index];
 
+  logic [6:0]   found_entry_base;
+
+  assign found_entry_base = 7'(CELL * FINGERS * 7) + 7'(found_index) * 7'd7;
   assign choose = found && (((state == CHAIN_SELECT) && !slot_a) || program_end);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -324,7 +326,7 @@ module combiner #(
     if (!rst_n) begin
       entry_base <= '0;
     end else begin
-      entry_base <= 7'(CELL * FINGERS * 7) + 7'(found_index) * 7'd7;
+      entry_base <= found_entry_base;
     end
   end
 
@@ -343,7 +345,6 @@ module combiner #(
     end
   end
 
-  assign j128 = j256[2:0];
   assign global_finger = 4'(CELL * FINGERS) + 4'(index);
   assign read_i = finger_read_i[index];
   assign read_q = finger_read_q[index];
@@ -601,47 +602,59 @@ module combiner #(
     end
   end
 
-  // accumulator requests on the a clocks
+  // Accumulator requests are made on the a clocks from registers, loaded on the b clock before
+  // with the request of the next tick, since the file's request mux and decode follow at once.
+  // Fields are valid, entry, clear, negate, leaky and the operand taken from the derotated
+  // symbol or the weighted f-dpch symbol.
+  function automatic logic [12:0] tick_request(input logic [3:0] at, input logic [3:0] symbol,
+                                               input logic [6:0] base, input logic with_pilot,
+                                               input logic with_tpc);
+    tick_request = {1'b0, base, 5'd0};
+    if (at <= 4'd3) begin
+      tick_request = {1'b1, base + 7'd1 + 7'(at), symbol[2:0] == 3'd0,
+                      child_sign3(scch_code[at[1:0]][2:0], symbol[2:0]), 3'd0};
+    end else if (at == 4'd4) begin
+      tick_request = {1'b1, base + 7'd5, symbol == 4'd0, child_sign4(fdpch_code[3:0], symbol), 3'd0};
+    end else if (at == 4'd5) begin
+      tick_request = {1'b1, base, symbol == 4'd0, 4'd0};
+    end else if (at == 4'd7) begin
+      tick_request = {with_pilot, base + 7'd6, 2'd0, 3'b110};
+    end else if (at == 4'd8) begin
+      // the weighted f-dpch symbol replaces the finished one, ready for the tpc pass
+      tick_request = {with_tpc, base + 7'd5, 5'b10001};
+    end
+  endfunction
+
+  logic [12:0] request_next;
+  logic        request_derotated;
+  logic        request_weighted;
+
   always_comb begin
-    acc_valid = 1'b0;
-    acc_entry = entry_base;
-    acc_clear = 1'b0;
-    acc_negate = 1'b0;
-    acc_leaky = 1'b0;
-    acc_i = {{3{read_i[12]}}, read_i};
-    acc_q = {{3{read_q[12]}}, read_q};
-    if (program_a) begin
-      if (tick <= 4'd3) begin
-        acc_valid = 1'b1;
-        acc_entry = entry_base + 7'd1 + 7'(tick);
-        acc_clear = (j128 == 3'd0);
-        acc_negate = child_sign3(scch_now[2:0], j128);
-      end else if (tick == 4'd4) begin
-        acc_valid = 1'b1;
-        acc_entry = entry_base + 7'd5;
-        acc_clear = (j256 == 4'd0);
-        acc_negate = child_sign4(fdpch_code[3:0], j256);
-      end else if (tick == 4'd5) begin
-        acc_valid = 1'b1;
-        acc_clear = (j256 == 4'd0);
-      end else if (tick == 4'd7) begin
-        acc_valid = pilot;
-        acc_entry = entry_base + 7'd6;
-        acc_leaky = 1'b1;
-        acc_i = derotated_i;
-        acc_q = derotated_q;
-      end else if (tick == 4'd8) begin
-        // the weighted f-dpch symbol replaces the finished one, ready for the tpc pass
-        acc_valid = tpc;
-        acc_entry = entry_base + 7'd5;
-        acc_clear = 1'b1;
-        acc_i = pair_i;
-        acc_q = pair_q;
+    request_next = '0;
+    if (!slot_a) begin
+      if (choose) begin
+        request_next = tick_request(4'd0, found_j256, found_entry_base, found_pilot, found_tpc);
+      end else if ((state == CHAIN_PROGRAM) && !program_end) begin
+        request_next = tick_request(tick + 4'd1, j256, entry_base, pilot, tpc);
       end
     end
   end
 
-  assign pilot_valid = program_a && (tick == 4'd7) && pilot;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      acc_valid <= 1'b0;
+      acc_entry <= '0;
+      acc_clear <= 1'b0;
+      acc_negate <= 1'b0;
+      acc_leaky <= 1'b0;
+      request_derotated <= 1'b0;
+      request_weighted <= 1'b0;
+    end else begin
+      {acc_valid, acc_entry, acc_clear, acc_negate, acc_leaky, request_derotated, request_weighted} <= request_next;
+    end
+  end
+
+  assign pilot_valid = acc_valid && acc_leaky;
   assign pilot_h_i = estimate_i;
   assign pilot_h_q = estimate_q;
   assign pilot_x_i = derotated_i;
@@ -835,6 +848,45 @@ module combiner #(
       end else begin
         weighted_i <= saturate(scaled);
       end
+    end
+  end
+
+  // The tpc request has its own copy of the weighted pair, loaded with the pair on the b clock of
+  // tick 7, so that the pair registers stay beside the bank adders.
+  logic [15:0] tpc_pair_i;
+  logic [15:0] tpc_pair_q;
+  logic        tpc_pair_load;
+  logic        tpc_pair_clk;
+
+  assign tpc_pair_load = (state == CHAIN_PROGRAM) && !slot_a && (tick == 4'd7) && tpc;
+
+  clock_gate u_gate_tpc_pair (
+    .clk        (clk),
+    .enable     (tpc_pair_load),
+    .test_enable(test_enable),
+    .gated_clk  (tpc_pair_clk)
+  );
+
+  always_ff @(posedge tpc_pair_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tpc_pair_i <= '0;
+      tpc_pair_q <= '0;
+    end else begin
+      tpc_pair_i <= weighted_i;
+      tpc_pair_q <= saturate(scaled);
+    end
+  end
+
+  always_comb begin
+    if (request_derotated) begin
+      acc_i = derotated_i;
+      acc_q = derotated_q;
+    end else if (request_weighted) begin
+      acc_i = tpc_pair_i;
+      acc_q = tpc_pair_q;
+    end else begin
+      acc_i = {{3{read_i[12]}}, read_i};
+      acc_q = {{3{read_q[12]}}, read_q};
     end
   end
 
