@@ -258,7 +258,21 @@ module step_control #(
   logic [15:0] held_i;
 
   assign tpc_cell_now = (tpc_finger >= 4'(FINGERS));
-  assign emit_cell = (serve == SERVE_EMIT1);
+
+  // The second emit cycle, which serves cell 1, always follows the first, so the cell is
+  // registered from the state before. The sum's operand select has a copy of its own.
+  logic emit_select;
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      emit_cell <= 1'b0;
+      emit_select <= 1'b0;
+    end else begin
+      emit_cell <= (serve == SERVE_EMIT0);
+      emit_select <= (serve == SERVE_EMIT0);
+    end
+  end
 
   always_comb begin
     acc_valid = 1'b0;
@@ -307,7 +321,7 @@ module step_control #(
     end else begin
       emit_valid <= ((serve == SERVE_EMIT0) || (serve == SERVE_EMIT1)) && tpc_emit[emit_cell];
       emit_cell_q <= emit_cell;
-      emit_total <= {tpc_i[emit_cell][15], tpc_i[emit_cell]} + {tpc_q[emit_cell][15], tpc_q[emit_cell]};
+      emit_total <= {tpc_i[emit_select][15], tpc_i[emit_select]} + {tpc_q[emit_select][15], tpc_q[emit_select]};
       emit_shift <= {1'b0, out_shift} + 5'd1;
       round_valid <= emit_valid;
       round_cell <= emit_cell_q;
