@@ -376,6 +376,7 @@ module step_control #(
   } bus_t;
 
   bus_t        bus_state;
+  logic        access;
   logic        bus_write_q;
   logic [15:0] bus_addr_q;
   logic [15:0] bus_wdata_q;
@@ -414,7 +415,7 @@ module step_control #(
   logic        own_hit;
 
   assign own_hit = acc_target || tpc_target || tpc_held_target;
-  assign bus_acc = (bus_state == BUS_ACCESS) && bus_write_q
+  assign bus_acc = access && bus_write_q
                  && ((acc_target && bus_addr_q[0]) || tpc_target);
 
   // The entry is registered. The address is held for at least one cycle of waiting for a quiet
@@ -428,7 +429,7 @@ module step_control #(
     end
   end
 
-  assign cfg_valid = (bus_state == BUS_ACCESS);
+  assign cfg_valid = access;
   assign cfg_write = bus_write_q;
   assign cfg_addr = bus_addr_q;
   assign cfg_wdata = bus_wdata_q;
@@ -441,7 +442,7 @@ module step_control #(
   logic held_clk;
 
   assign request_load = (bus_state == BUS_IDLE) && bus_req;
-  assign held_load = (bus_state == BUS_ACCESS) && bus_write_q && (held_target || tpc_held_target);
+  assign held_load = access && bus_write_q && (held_target || tpc_held_target);
 
   clock_gate u_gate_request (
     .clk        (clk),
@@ -462,7 +463,7 @@ module step_control #(
 
   clock_gate u_gate_bus_rdata (
     .clk        (clk),
-    .enable     (bus_state == BUS_ACCESS),
+    .enable     (access),
     .test_enable(test_enable),
     .gated_clk  (rdata_clk)
   );
@@ -487,6 +488,15 @@ module step_control #(
       held_i <= '0;
     end else begin
       held_i <= bus_wdata_q;
+    end
+  end
+
+  // the access cycle is flagged from a register of its own, since the flag reaches every unit
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      access <= 1'b0;
+    end else begin
+      access <= (bus_state == BUS_WAIT) && datapath_quiet;
     end
   end
 
