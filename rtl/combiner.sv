@@ -769,7 +769,8 @@ module combiner #(
   // Complex weighting by the conjugate estimate. The real terms of an operand enter the two
   // multipliers on a b clock and its imaginary terms on the next a clock. Each multiplier takes
   // two stages, four byte products and then their sum, and the terms are added in a third stage
-  // and scaled and saturated in a fourth.
+  // and scaled and saturated in a fourth. The third stage adds the low and high halves apart, and
+  // the carry between them is added in the fourth, which has the time for it.
   function automatic logic [15:0] byte_product(input logic [7:0] left, input logic left_signed,
                                                input logic [7:0] right, input logic right_signed);
     logic [8:0] left_wide;
@@ -790,11 +791,14 @@ module combiner #(
   logic [31:0]      product_a;
   logic [31:0]      product_b;
   logic             product_pdsch;
+  logic [16:0]      combined_low;
+  logic [16:0]      combined_high;
   logic [32:0]      combined;
   logic             combined_pdsch;
   logic [32:0]      scaled;
   logic [15:0]      weighted_i;
 
+  assign combined = {combined_high + 17'(combined_low[16]), combined_low[15:0]};
   assign scaled = combined_pdsch ? 33'($signed(combined) >>> 12) : 33'($signed(combined) >>> 15);
 
   function automatic logic [15:0] saturate(input logic [32:0] value);
@@ -815,7 +819,8 @@ module combiner #(
       product_a <= '0;
       product_b <= '0;
       product_pdsch <= 1'b0;
-      combined <= '0;
+      combined_low <= '0;
+      combined_high <= '0;
       combined_pdsch <= 1'b0;
       weighted_i <= '0;
       pair_i <= '0;
@@ -836,9 +841,11 @@ module combiner #(
       product_pdsch <= part_pdsch;
       // real terms are added on a b clock and imaginary terms subtracted on an a clock
       if (slot_weigh) begin
-        combined <= {product_a[31], product_a} - {product_b[31], product_b};
+        combined_low <= {1'b0, product_a[15:0]} + {1'b0, ~product_b[15:0]} + 17'd1;
+        combined_high <= {product_a[31], product_a[31:16]} + ~{product_b[31], product_b[31:16]};
       end else begin
-        combined <= {product_a[31], product_a} + {product_b[31], product_b};
+        combined_low <= {1'b0, product_a[15:0]} + {1'b0, product_b[15:0]};
+        combined_high <= {product_a[31], product_a[31:16]} + {product_b[31], product_b[31:16]};
       end
       combined_pdsch <= product_pdsch;
       // the real part is ready on an a clock and the pair is complete on the next b clock
