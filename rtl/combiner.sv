@@ -134,7 +134,8 @@ module combiner #(
     slot_symbol = rest[3:0];
   endfunction
 
-  function automatic logic [7:0] pdsch_row(input logic [11:0] sf16);
+  // the hs-pdsch row is reduced in two steps, one a clock
+  function automatic logic [11:0] pdsch_rest(input logic [11:0] sf16);
     logic [11:0] shifted;
     logic [8:0]  rest;
     shifted = sf16 + 12'd80;
@@ -145,13 +146,19 @@ module combiner #(
     if (rest >= 9'd100) begin
       rest = rest - 9'd100;
     end
+    pdsch_rest = {rest, shifted[2:0]};
+  endfunction
+
+  function automatic logic [7:0] pdsch_row(input logic [11:0] partial);
+    logic [8:0]  rest;
+    rest = partial[11:3];
     if (rest >= 9'd50) begin
       rest = rest - 9'd50;
     end
     if (rest >= 9'd25) begin
       rest = rest - 9'd25;
     end
-    pdsch_row = {rest[4:0], shifted[2:0]};
+    pdsch_row = {rest[4:0], partial[2:0]};
   endfunction
 
   function automatic logic child_sign3(input logic [2:0] code, input logic [2:0] index128);
@@ -164,7 +171,8 @@ module combiner #(
 
   // Memory rows and the tpc slot of each finger's finished symbol. The symbol is finished at least
   // sixteen cycles before its chain can select it, since service starts after the step update, so
-  // these fields are registered in between.
+  // these fields are registered in between, the row base in three steps.
+  logic [FINGERS-1:0][11:0] finger_rest;
   logic [FINGERS-1:0][7:0] finger_row;
   logic [FINGERS-1:0][9:0] finger_base;
   logic [FINGERS-1:0][5:0] finger_scch_row;
@@ -172,13 +180,15 @@ module combiner #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      finger_rest <= '0;
       finger_row <= '0;
       finger_base <= '0;
       finger_scch_row <= '0;
       finger_tpc_slot <= '0;
     end else begin
       for (int f = 0; f < FINGERS; f++) begin
-        finger_row[f] <= pdsch_row(finger_symbol[f]);
+        finger_rest[f] <= pdsch_rest(finger_symbol[f]);
+        finger_row[f] <= pdsch_row(finger_rest[f]);
         finger_base[f] <= 10'(finger_row[f]) * 10'd5;
         finger_scch_row[f] <= 6'(finger_frame[f]) * 6'd44 + finger_symbol[f][8:3];
         finger_tpc_slot[f] <= (slot_symbol(finger_symbol[f][11:4]) == tpc_pos);
@@ -209,7 +219,6 @@ module combiner #(
 
   // selected finger, with its flags registered when it is chosen
   logic [3:0]   j256;
-  logic [2:0]   j128;
   logic [9:0]   row_base;
   logic [5:0]   scch_row;
   logic         add;
@@ -235,6 +244,9 @@ module combiner #(
   assign found_pilot = (found_j256 == 4'd15) && finger_valid256[found_index];
   assign found_tpc = found_pilot && finger_add_ok[found_index] && finger_tpc_slot[found_index];
 
+  logic [6:0]   found_entry_base;
+
+  assign found_entry_base = 7'(CELL * FINGERS * 7) + 7'(found_index) * 7'd7;
   assign choose = found && (((state == CHAIN_SELECT) && !slot_a) || program_end);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -314,7 +326,7 @@ module combiner #(
     if (!rst_n) begin
       entry_base <= '0;
     end else begin
-      entry_base <= 7'(CELL * FINGERS * 7) + 7'(found_index) * 7'd7;
+      entry_base <= found_entry_base;
     end
   end
 
@@ -333,7 +345,6 @@ module combiner #(
     end
   end
 
-  assign j128 = j256[2:0];
   assign global_finger = 4'(CELL * FINGERS) + 4'(index);
   assign read_i = finger_read_i[index];
   assign read_q = finger_read_q[index];
@@ -356,7 +367,19 @@ module combiner #(
   logic [7:0]  pipe4_word;
   logic        pipe4_half;
 
-  assign program_end = (state == CHAIN_PROGRAM) && !slot_a && (tick == last_tick);
+  // tick and last_tick change only at b clock edges, so their compare is registered on the a clock
+  // before the b clock that uses it
+  logic tick_final;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tick_final <= 1'b0;
+    end else begin
+      tick_final <= (tick == last_tick);
+    end
+  end
+
+  assign program_end = (state == CHAIN_PROGRAM) && !slot_a && tick_final;
 
   // weighting pipeline registers, clocked while the chain runs
   logic [15:0]  factor_a;
@@ -495,6 +518,16 @@ module combiner #(
     end
   end
 
+  function automatic logic [3:0] tick_code(input logic [3:0] at);
+    if (at <= 4'd3) begin
+      tick_code = scch_code[at[1:0]][6:3];
+    end else if (at == 4'd4) begin
+      tick_code = fdpch_code[7:4];
+    end else begin
+      tick_code = '0;
+    end
+  endfunction
+
   always_comb begin
     code_next = '0;
     if (slot_a && stage_due) begin
@@ -505,12 +538,10 @@ module combiner #(
       end else if (tick == 4'd4) begin
         code_next = fdpch_code[7:4];
       end
+    end else if ((state == CHAIN_PROGRAM) && !program_end) begin
+      code_next = tick_code(tick + 4'd1);
     end else begin
-      if (tick_next <= 4'd3) begin
-        code_next = scch_code[tick_next[1:0]][6:3];
-      end else if (tick_next == 4'd4) begin
-        code_next = fdpch_code[7:4];
-      end
+      code_next = scch_code[0][6:3];
     end
   end
 
@@ -571,47 +602,59 @@ module combiner #(
     end
   end
 
-  // accumulator requests on the a clocks
+  // Accumulator requests are made on the a clocks from registers, loaded on the b clock before
+  // with the request of the next tick, since the file's request mux and decode follow at once.
+  // Fields are valid, entry, clear, negate, leaky and the operand taken from the derotated
+  // symbol or the weighted f-dpch symbol.
+  function automatic logic [12:0] tick_request(input logic [3:0] at, input logic [3:0] symbol,
+                                               input logic [6:0] base, input logic with_pilot,
+                                               input logic with_tpc);
+    tick_request = {1'b0, base, 5'd0};
+    if (at <= 4'd3) begin
+      tick_request = {1'b1, base + 7'd1 + 7'(at), symbol[2:0] == 3'd0,
+                      child_sign3(scch_code[at[1:0]][2:0], symbol[2:0]), 3'd0};
+    end else if (at == 4'd4) begin
+      tick_request = {1'b1, base + 7'd5, symbol == 4'd0, child_sign4(fdpch_code[3:0], symbol), 3'd0};
+    end else if (at == 4'd5) begin
+      tick_request = {1'b1, base, symbol == 4'd0, 4'd0};
+    end else if (at == 4'd7) begin
+      tick_request = {with_pilot, base + 7'd6, 2'd0, 3'b110};
+    end else if (at == 4'd8) begin
+      // the weighted f-dpch symbol replaces the finished one, ready for the tpc pass
+      tick_request = {with_tpc, base + 7'd5, 5'b10001};
+    end
+  endfunction
+
+  logic [12:0] request_next;
+  logic        request_derotated;
+  logic        request_weighted;
+
   always_comb begin
-    acc_valid = 1'b0;
-    acc_entry = entry_base;
-    acc_clear = 1'b0;
-    acc_negate = 1'b0;
-    acc_leaky = 1'b0;
-    acc_i = {{3{read_i[12]}}, read_i};
-    acc_q = {{3{read_q[12]}}, read_q};
-    if (program_a) begin
-      if (tick <= 4'd3) begin
-        acc_valid = 1'b1;
-        acc_entry = entry_base + 7'd1 + 7'(tick);
-        acc_clear = (j128 == 3'd0);
-        acc_negate = child_sign3(scch_now[2:0], j128);
-      end else if (tick == 4'd4) begin
-        acc_valid = 1'b1;
-        acc_entry = entry_base + 7'd5;
-        acc_clear = (j256 == 4'd0);
-        acc_negate = child_sign4(fdpch_code[3:0], j256);
-      end else if (tick == 4'd5) begin
-        acc_valid = 1'b1;
-        acc_clear = (j256 == 4'd0);
-      end else if (tick == 4'd7) begin
-        acc_valid = pilot;
-        acc_entry = entry_base + 7'd6;
-        acc_leaky = 1'b1;
-        acc_i = derotated_i;
-        acc_q = derotated_q;
-      end else if (tick == 4'd8) begin
-        // the weighted f-dpch symbol replaces the finished one, ready for the tpc pass
-        acc_valid = tpc;
-        acc_entry = entry_base + 7'd5;
-        acc_clear = 1'b1;
-        acc_i = pair_i;
-        acc_q = pair_q;
+    request_next = '0;
+    if (!slot_a) begin
+      if (choose) begin
+        request_next = tick_request(4'd0, found_j256, found_entry_base, found_pilot, found_tpc);
+      end else if ((state == CHAIN_PROGRAM) && !program_end) begin
+        request_next = tick_request(tick + 4'd1, j256, entry_base, pilot, tpc);
       end
     end
   end
 
-  assign pilot_valid = program_a && (tick == 4'd7) && pilot;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      acc_valid <= 1'b0;
+      acc_entry <= '0;
+      acc_clear <= 1'b0;
+      acc_negate <= 1'b0;
+      acc_leaky <= 1'b0;
+      request_derotated <= 1'b0;
+      request_weighted <= 1'b0;
+    end else begin
+      {acc_valid, acc_entry, acc_clear, acc_negate, acc_leaky, request_derotated, request_weighted} <= request_next;
+    end
+  end
+
+  assign pilot_valid = acc_valid && acc_leaky;
   assign pilot_h_i = estimate_i;
   assign pilot_h_q = estimate_q;
   assign pilot_x_i = derotated_i;
@@ -660,12 +703,14 @@ module combiner #(
 
   // memory location of the operand, found with it on the a clock and used on the next b clock
   logic [9:0]  sum_index;
+  logic [1:0]  next_memory;
   logic [1:0]  issue_memory;
   logic [7:0]  issue_word;
   logic        issue_half;
   logic        issue;
 
   assign sum_index = row_base + 10'(next_code);
+  assign next_memory = (next_kind == KIND_SCCH) ? 2'd2 : {1'b0, sum_index[9]};
   assign issue = !slot_a && ((z_kind == KIND_PDSCH) || (z_kind == KIND_SCCH));
 
   logic weigh_clk;
@@ -709,12 +754,11 @@ module combiner #(
       end
       if (slot_a) begin
         z_kind <= next_kind;
+        issue_memory <= next_memory;
         if (next_kind == KIND_SCCH) begin
-          issue_memory <= 2'd2;
           issue_word <= {scch_row, next_code[1:0]};
           issue_half <= 1'b0;
         end else begin
-          issue_memory <= {1'b0, sum_index[9]};
           issue_word <= sum_index[8:1];
           issue_half <= sum_index[0];
         end
@@ -725,7 +769,8 @@ module combiner #(
   // Complex weighting by the conjugate estimate. The real terms of an operand enter the two
   // multipliers on a b clock and its imaginary terms on the next a clock. Each multiplier takes
   // two stages, four byte products and then their sum, and the terms are added in a third stage
-  // and scaled and saturated in a fourth.
+  // and scaled and saturated in a fourth. The third stage adds the low and high halves apart, and
+  // the carry between them is added in the fourth, which has the time for it.
   function automatic logic [15:0] byte_product(input logic [7:0] left, input logic left_signed,
                                                input logic [7:0] right, input logic right_signed);
     logic [8:0] left_wide;
@@ -746,11 +791,14 @@ module combiner #(
   logic [31:0]      product_a;
   logic [31:0]      product_b;
   logic             product_pdsch;
+  logic [16:0]      combined_low;
+  logic [16:0]      combined_high;
   logic [32:0]      combined;
   logic             combined_pdsch;
   logic [32:0]      scaled;
   logic [15:0]      weighted_i;
 
+  assign combined = {combined_high + 17'(combined_low[16]), combined_low[15:0]};
   assign scaled = combined_pdsch ? 33'($signed(combined) >>> 12) : 33'($signed(combined) >>> 15);
 
   function automatic logic [15:0] saturate(input logic [32:0] value);
@@ -771,7 +819,8 @@ module combiner #(
       product_a <= '0;
       product_b <= '0;
       product_pdsch <= 1'b0;
-      combined <= '0;
+      combined_low <= '0;
+      combined_high <= '0;
       combined_pdsch <= 1'b0;
       weighted_i <= '0;
       pair_i <= '0;
@@ -792,9 +841,11 @@ module combiner #(
       product_pdsch <= part_pdsch;
       // real terms are added on a b clock and imaginary terms subtracted on an a clock
       if (slot_weigh) begin
-        combined <= {product_a[31], product_a} - {product_b[31], product_b};
+        combined_low <= {1'b0, product_a[15:0]} + {1'b0, ~product_b[15:0]} + 17'd1;
+        combined_high <= {product_a[31], product_a[31:16]} + ~{product_b[31], product_b[31:16]};
       end else begin
-        combined <= {product_a[31], product_a} + {product_b[31], product_b};
+        combined_low <= {1'b0, product_a[15:0]} + {1'b0, product_b[15:0]};
+        combined_high <= {product_a[31], product_a[31:16]} + {product_b[31], product_b[31:16]};
       end
       combined_pdsch <= product_pdsch;
       // the real part is ready on an a clock and the pair is complete on the next b clock
@@ -804,6 +855,45 @@ module combiner #(
       end else begin
         weighted_i <= saturate(scaled);
       end
+    end
+  end
+
+  // The tpc request has its own copy of the weighted pair, loaded with the pair on the b clock of
+  // tick 7, so that the pair registers stay beside the bank adders.
+  logic [15:0] tpc_pair_i;
+  logic [15:0] tpc_pair_q;
+  logic        tpc_pair_load;
+  logic        tpc_pair_clk;
+
+  assign tpc_pair_load = (state == CHAIN_PROGRAM) && !slot_a && (tick == 4'd7) && tpc;
+
+  clock_gate u_gate_tpc_pair (
+    .clk        (clk),
+    .enable     (tpc_pair_load),
+    .test_enable(test_enable),
+    .gated_clk  (tpc_pair_clk)
+  );
+
+  always_ff @(posedge tpc_pair_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tpc_pair_i <= '0;
+      tpc_pair_q <= '0;
+    end else begin
+      tpc_pair_i <= weighted_i;
+      tpc_pair_q <= saturate(scaled);
+    end
+  end
+
+  always_comb begin
+    if (request_derotated) begin
+      acc_i = derotated_i;
+      acc_q = derotated_q;
+    end else if (request_weighted) begin
+      acc_i = tpc_pair_i;
+      acc_q = tpc_pair_q;
+    end else begin
+      acc_i = {{3{read_i[12]}}, read_i};
+      acc_q = {{3{read_q[12]}}, read_q};
     end
   end
 
@@ -953,7 +1043,6 @@ module combiner #(
   endfunction
 
   // the new sum is formed on the a clock after the pair is complete and written on the next one
-  logic        retire;
   logic [31:0] new_sum;
   logic        new_sum_clk;
 
@@ -972,52 +1061,78 @@ module combiner #(
     end
   end
 
-  assign retire = slot_a && pipe4_valid;
+  // The memory ports are decided from registers alone, since their requests travel to the
+  // wrappers' pin registers and the acceptance back to the sequencer. The chain's read (on a b
+  // clock) or write (on an a clock) and the sweep flag are therefore registered a clock ahead,
+  // and so is a copy of each port's freedom for the output engine.
+  logic        sweeping;
+  logic        sweeping_next;
+  logic [2:0]  issue_use;
+  logic [2:0]  issue_use_next;
+  logic [2:0]  retire_use;
+  logic [2:0]  retire_use_next;
+  logic [2:0]  chain_use;
+  logic [2:0]  engine_free;
 
   // state load words wait for a free port, with word and data held by the register file until done
   logic        load_pending;
+  logic        load_pending_next;
   logic [1:0]  load_target;
 
   // memory ports serve the sweep, the chain, state load and the output engine in that order
-  logic [2:0]  chain_use;
   logic [2:0]  load_use;
   logic [2:0]  engine_want;
   logic [2:0]  engine_use;
 
+  assign sweeping_next = sweep && (sweep_word != 8'hFF);
+
   always_comb begin
-    chain_use = '0;
-    if (issue) begin
-      chain_use[issue_memory] = 1'b1;
+    issue_use_next = '0;
+    retire_use_next = '0;
+    if (slot_a) begin
+      if ((next_kind == KIND_PDSCH) || (next_kind == KIND_SCCH)) begin
+        issue_use_next[next_memory] = 1'b1;
+      end
+    end else if (pipe3_valid) begin
+      retire_use_next[pipe3_memory] = 1'b1;
     end
-    if (retire) begin
-      chain_use[pipe4_memory] = 1'b1;
-    end
+  end
+
+  assign chain_use = issue_use | retire_use;
+
+  always_comb begin
     load_use = '0;
-    if (load_pending && !sweep) begin
+    if (load_pending && !sweeping) begin
       load_use[load_target] = !chain_use[load_target];
     end
     engine_want = '0;
     if (engine_valid) begin
       engine_want[engine_scch ? 2 : {1'b0, engine_bank}] = 1'b1;
     end
-    engine_use = engine_want & ~chain_use & ~load_use & {3{!sweep && !load_pending}};
+    engine_use = engine_want & engine_free;
   end
 
   assign engine_accept = |engine_use;
+  assign load_pending_next = mem_req || (load_pending && !(|load_use));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      sweeping <= 1'b1;
+      issue_use <= '0;
+      retire_use <= '0;
+      engine_free <= '0;
       load_pending <= 1'b0;
       load_target <= '0;
       mem_done <= 1'b0;
     end else begin
-      mem_done <= 1'b0;
+      sweeping <= sweeping_next;
+      issue_use <= issue_use_next;
+      retire_use <= retire_use_next;
+      engine_free <= ~(issue_use_next | retire_use_next) & {3{!sweeping_next && !load_pending_next}};
+      load_pending <= load_pending_next;
+      mem_done <= !mem_req && (|load_use);
       if (mem_req) begin
-        load_pending <= 1'b1;
         load_target <= mem_target;
-      end else if (|load_use) begin
-        load_pending <= 1'b0;
-        mem_done <= 1'b1;
       end
     end
   end
@@ -1029,18 +1144,18 @@ module combiner #(
       bank_addr[b] = '0;
       bank_wdata[b] = '0;
       bank_wmask[b] = '0;
-      if (sweep) begin
+      if (sweeping) begin
         bank_req[b] = 1'b1;
         bank_write[b] = 1'b1;
         bank_addr[b] = sweep_word;
         bank_wmask[b] = '1;
-      end else if (retire && (pipe4_memory == 2'(b))) begin
+      end else if (retire_use[b]) begin
         bank_req[b] = 1'b1;
         bank_write[b] = 1'b1;
         bank_addr[b] = pipe4_word;
         bank_wdata[b] = {new_sum, new_sum};
         bank_wmask[b] = pipe4_half ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
-      end else if (issue && (issue_memory == 2'(b))) begin
+      end else if (issue_use[b]) begin
         bank_req[b] = 1'b1;
         bank_addr[b] = issue_word;
       end else if (load_use[b]) begin
@@ -1061,18 +1176,18 @@ module combiner #(
     scch_addr = '0;
     scch_wdata = '0;
     scch_wmask = '0;
-    if (sweep) begin
+    if (sweeping) begin
       scch_req = 1'b1;
       scch_write = 1'b1;
       scch_addr = sweep_word;
       scch_wmask = '1;
-    end else if (retire && (pipe4_memory == 2'd2)) begin
+    end else if (retire_use[2]) begin
       scch_req = 1'b1;
       scch_write = 1'b1;
       scch_addr = pipe4_word;
       scch_wdata = new_sum;
       scch_wmask = '1;
-    end else if (issue && (issue_memory == 2'd2)) begin
+    end else if (issue_use[2]) begin
       scch_req = 1'b1;
       scch_addr = issue_word;
     end else if (load_use[2]) begin

@@ -258,7 +258,21 @@ module step_control #(
   logic [15:0] held_i;
 
   assign tpc_cell_now = (tpc_finger >= 4'(FINGERS));
-  assign emit_cell = (serve == SERVE_EMIT1);
+
+  // The second emit cycle, which serves cell 1, always follows the first, so the cell is
+  // registered from the state before. The sum's operand select has a copy of its own.
+  logic emit_select;
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      emit_cell <= 1'b0;
+      emit_select <= 1'b0;
+    end else begin
+      emit_cell <= (serve == SERVE_EMIT0);
+      emit_select <= (serve == SERVE_EMIT0);
+    end
+  end
 
   always_comb begin
     acc_valid = 1'b0;
@@ -307,7 +321,7 @@ module step_control #(
     end else begin
       emit_valid <= ((serve == SERVE_EMIT0) || (serve == SERVE_EMIT1)) && tpc_emit[emit_cell];
       emit_cell_q <= emit_cell;
-      emit_total <= {tpc_i[emit_cell][15], tpc_i[emit_cell]} + {tpc_q[emit_cell][15], tpc_q[emit_cell]};
+      emit_total <= {tpc_i[emit_select][15], tpc_i[emit_select]} + {tpc_q[emit_select][15], tpc_q[emit_select]};
       emit_shift <= {1'b0, out_shift} + 5'd1;
       round_valid <= emit_valid;
       round_cell <= emit_cell_q;
@@ -362,6 +376,7 @@ module step_control #(
   } bus_t;
 
   bus_t        bus_state;
+  logic        access;
   logic        bus_write_q;
   logic [15:0] bus_addr_q;
   logic [15:0] bus_wdata_q;
@@ -400,7 +415,7 @@ module step_control #(
   logic        own_hit;
 
   assign own_hit = acc_target || tpc_target || tpc_held_target;
-  assign bus_acc = (bus_state == BUS_ACCESS) && bus_write_q
+  assign bus_acc = access && bus_write_q
                  && ((acc_target && bus_addr_q[0]) || tpc_target);
 
   // The entry is registered. The address is held for at least one cycle of waiting for a quiet
@@ -414,7 +429,7 @@ module step_control #(
     end
   end
 
-  assign cfg_valid = (bus_state == BUS_ACCESS);
+  assign cfg_valid = access;
   assign cfg_write = bus_write_q;
   assign cfg_addr = bus_addr_q;
   assign cfg_wdata = bus_wdata_q;
@@ -427,7 +442,7 @@ module step_control #(
   logic held_clk;
 
   assign request_load = (bus_state == BUS_IDLE) && bus_req;
-  assign held_load = (bus_state == BUS_ACCESS) && bus_write_q && (held_target || tpc_held_target);
+  assign held_load = access && bus_write_q && (held_target || tpc_held_target);
 
   clock_gate u_gate_request (
     .clk        (clk),
@@ -448,7 +463,7 @@ module step_control #(
 
   clock_gate u_gate_bus_rdata (
     .clk        (clk),
-    .enable     (bus_state == BUS_ACCESS),
+    .enable     (access),
     .test_enable(test_enable),
     .gated_clk  (rdata_clk)
   );
@@ -473,6 +488,15 @@ module step_control #(
       held_i <= '0;
     end else begin
       held_i <= bus_wdata_q;
+    end
+  end
+
+  // the access cycle is flagged from a register of its own, since the flag reaches every unit
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      access <= 1'b0;
+    end else begin
+      access <= (bus_state == BUS_WAIT) && datapath_quiet;
     end
   end
 
