@@ -10,7 +10,7 @@ from gimpo_model import (ACC_BASE, ACT_CTRL, ACT_TIME, CELL_CHIP, CELL_CTRL, CEL
                          ENG_SUBFRAME, ESTIMATE, FATES, FDPCH_CODE, FINGER_CTRL, FINGER_DELAY, FINGER_LAG,
                          FINGER_START, FRAME_CHIPS, ID, INFO, LAMBDA, MAX_DELAY, MAX_LAG, MEM_ADDR, MEM_DATA0,
                          OUT_SHIFT, OUTPUT, PDSCH_CODE0, PDSCH_OFFSET, POSITIONS, SCCH_CODE0, SEQ_STATE, SERVING,
-                         NOISE_HI, SIGNAL_HI, SIGNAL_LO, SLOT_CHIPS, SMP_PACK0, SMP_POS, STATUS, STATUS_ERROR,
+                         NOISE_HI, NOISE_LO, SIGNAL_HI, SIGNAL_LO, SLOT_CHIPS, SMP_PACK0, SMP_POS, STATUS, STATUS_ERROR,
                          STATUS_WRITE_DONE, SUBFRAMES, SUBFRAME_CHIPS, TPC_I, TPC_POS, TPC_Q, GimpoModel,
                          ModelError, cell_register, finger_register, signed8)
 
@@ -1070,6 +1070,75 @@ def limits(fingers):
     return case
 
 
+def frame_start(fingers):
+    # each cell's counters and frontier lag are written a few chips into a frame, so the frontier
+    # restarts in the frame before, which for cell 0 is frame 255
+    later = 800
+    cells = [transmitter(0, 48, 141), transmitter(1, 7 * FRAME_CHIPS + 40 - later, 142)]
+    scenario = Scenario(cells, seed=143)
+    specs = [SOURCE_FINGERS[:fingers], TARGET_FINGERS[:fingers]]
+    values = converged(fingers, scenario, specs)
+
+    def serve(c, earliest):
+        cell = case.model.cells[c]
+        start_output(case, c, largest_lag(specs[c]))
+        if cell.frontier() // FRAME_CHIPS == cell.frame:
+            raise ModelError("frame_start: the frontier of cell %d is in the frame of its counter" % c)
+        order = sorted(range(fingers), key=lambda f: -specs[c][f][0])
+        step = earliest
+        for f in order:
+            load_entry(case, c, f, ESTIMATE, values[c, f])
+            step = assign(case, c, f, specs[c][f], earliest=step)
+
+    case = Case("frame_start", fingers, scenario)
+    configure(case, enables=(1, 0))
+    serve(0, 16)
+    case.samples(later - 16)
+    case.mark()
+
+    # cell 1 has not been enabled, so its counters may be written while cell 0 runs
+    case.write(cell_register(1, CELL_CTRL), 1)
+    for offset in (CELL_CHIP, CELL_FRAME):
+        frame, chip = divmod(scenario.rho(1, case.step), FRAME_CHIPS)
+        case.write(cell_register(1, offset), chip if offset == CELL_CHIP else frame)
+    case.write(SERVING, 1)
+    serve(1, case.step + 16)
+    case.samples(600)
+    case.end()
+
+    for c in range(2):
+        if count_records(case.model, "sym", lambda word: word >> 29 == c) < 150:
+            raise ModelError("frame_start: too few symbols of cell %d" % c)
+    return case
+
+
+def load_reads(fingers):
+    # reads of the state-load registers in mid-traffic return 0 and change nothing, and each leaves
+    # its address on the core's register bus for the chip steps that follow
+    cells = [transmitter(0, boundary(3, 2) + 3000, 151), transmitter(1, boundary(3, 2) + 3000 + 9000, 152)]
+    scenario = Scenario(cells, seed=153)
+    specs = [SOURCE_FINGERS[:fingers], TARGET_FINGERS[:fingers]]
+    values = converged(fingers, scenario, specs)
+
+    case = Case("load_reads", fingers, scenario)
+    configure(case)
+    start_output(case, 0, largest_lag(specs[0]))
+    traffic(case, specs, values, earliest=(16, 16))
+    case.samples(300)
+
+    addresses = [SEQ_STATE, SMP_POS] + [SMP_PACK0 + lane for lane in range(4)] + [MEM_DATA0 + lane for lane in range(4)]
+    addresses += [cell_register(0, offset) for offset in (LAMBDA, SIGNAL_LO, SIGNAL_HI, NOISE_LO, NOISE_HI, TPC_I,
+                                                          TPC_Q, ENG_SUBFRAME, ENG_INDEX, FATES)]
+    addresses += [finger_register(0, fingers - 1, ACC_BASE + offset) for offset in range(14)]
+    for address in addresses:
+        if case.read(address) != 0:
+            raise ModelError("load_reads: 0x%04x does not read 0" % address)
+        case.samples(24)
+    case.samples(200)
+    case.end()
+    return case
+
+
 RUNS = [
     ("workload", workload),
     ("b2b_tpc", b2b_tpc),
@@ -1085,6 +1154,8 @@ RUNS = [
     ("delay_limits", delay_limits),
     ("pacing", pacing),
     ("limits", limits),
+    ("frame_start", frame_start),
+    ("load_reads", load_reads),
 ]
 
 
