@@ -57,6 +57,13 @@ reason = "held by the sending side from before its request or acknowledge rises 
 # the spare cells (spare_*), with tied inputs and open outputs, raise no structure finding (run r09),
 # and [[allow]] entries naming them failed as matching nothing on a scratch run, so none is listed
 
+# the bench check allows twelve runs, which design.json holds, so later runs form a second bench of
+# the same top; the coverage and mutants checks run it, the bench check does not
+[[extra_bench]]
+top = "gimpo_rake_tb"
+files = ["tb/gimpo_rake_tb.sv"]
+plusargs = ["+test=frame_start", "+test=load_reads"]
+
 [power]
 workload = "test=workload"
 
