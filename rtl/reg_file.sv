@@ -130,10 +130,36 @@ module reg_file #(
   logic        decode_cell_index;
   logic [FINGER_BITS-1:0] decode_finger_index;
   access_t     access_kind;
-  target_t     target;
-  logic [4:0]  item;
-  logic        cell_index;
-  logic [FINGER_BITS-1:0] finger_index;
+
+  // one select for each register, so that neither reads nor writes decode the address after the
+  // decode cycle
+  typedef struct packed {
+    logic            id;
+    logic            info;
+    logic            status;
+    logic            out_shift;
+    logic            mem_addr;
+    logic [3:0]      lane;
+    logic [29:0]     threshold;
+    logic [1:0]      cell_ctrl;
+    logic [1:0]      x0_low;
+    logic [1:0]      x0_high;
+    logic [1:0][3:0] scch;
+    logic [1:0][4:0] pdsch;
+    logic [1:0]      fdpch;
+    logic [1:0]      tpc_pos;
+    logic [G-1:0]    finger_ctrl;
+    logic [G-1:0]    delay;
+    logic [G-1:0]    lag;
+    logic [G-1:0]    start;
+    logic [G-1:0]    code_x_low;
+    logic [G-1:0]    code_x_high;
+    logic [G-1:0]    code_y_low;
+    logic [G-1:0]    code_y_high;
+  } select_t;
+
+  select_t     decode_select;
+  select_t     select;
 
   // registers
   logic [1:0]  cell_enable_q;
@@ -473,21 +499,60 @@ module reg_file #(
     .gated_clk  (decode_clk)
   );
 
+  always_comb begin
+    decode_select = '0;
+    case (decode_target)
+      REG_ID: decode_select.id = 1'b1;
+      REG_INFO: decode_select.info = 1'b1;
+      REG_STATUS: decode_select.status = 1'b1;
+      REG_OUT_SHIFT: decode_select.out_shift = 1'b1;
+      REG_MEM_ADDR: decode_select.mem_addr = 1'b1;
+      REG_MEM_DATA: decode_select.lane[decode_item[1:0]] = 1'b1;
+      REG_CQI_THR: decode_select.threshold[decode_item] = 1'b1;
+      REG_CELL_CTRL: decode_select.cell_ctrl[decode_cell_index] = 1'b1;
+      REG_CELL_X0_LO: decode_select.x0_low[decode_cell_index] = 1'b1;
+      REG_CELL_X0_HI: decode_select.x0_high[decode_cell_index] = 1'b1;
+      REG_SCCH_CODE: decode_select.scch[decode_cell_index][decode_item[1:0]] = 1'b1;
+      REG_PDSCH_CODE: decode_select.pdsch[decode_cell_index][decode_item[2:0]] = 1'b1;
+      REG_FDPCH_CODE: decode_select.fdpch[decode_cell_index] = 1'b1;
+      REG_TPC_POS: decode_select.tpc_pos[decode_cell_index] = 1'b1;
+      REG_FINGER_CTRL: decode_select.finger_ctrl[decode_finger_index] = 1'b1;
+      REG_FINGER_DELAY: decode_select.delay[decode_finger_index] = 1'b1;
+      REG_FINGER_LAG: decode_select.lag[decode_finger_index] = 1'b1;
+      REG_FINGER_START: decode_select.start[decode_finger_index] = 1'b1;
+      REG_CODE_X_LO: decode_select.code_x_low[decode_finger_index] = 1'b1;
+      REG_CODE_X_HI: decode_select.code_x_high[decode_finger_index] = 1'b1;
+      REG_CODE_Y_LO: decode_select.code_y_low[decode_finger_index] = 1'b1;
+      REG_CODE_Y_HI: decode_select.code_y_high[decode_finger_index] = 1'b1;
+      default: begin
+      end
+    endcase
+  end
+
   always_ff @(posedge decode_clk) begin
-    target <= decode_target;
-    item <= decode_item;
+    select <= decode_select;
   end
 
   always_ff @(posedge clk) begin
     if (state == STATE_DECODE) begin
       access_kind <= decode_access;
-      cell_index <= decode_cell_index;
-      finger_index <= decode_finger_index;
     end
   end
 
   // register writes
-  assign local_write = state == STATE_ACCESS && cmd_write
+  // The access state is also held in a flag of its own, so that the write enables do not wait for
+  // a decode of the state register.
+  logic in_access;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_access <= 1'b0;
+    end else begin
+      in_access <= state == STATE_DECODE || (in_access && access_kind == ACCESS_LOCAL && !datapath_quiet);
+    end
+  end
+
+  assign local_write = in_access && cmd_write
                        && ((access_kind == ACCESS_LOCAL && datapath_quiet) || access_kind == ACCESS_MEMORY);
 
   // a configuration write waits for the datapath to go quiet and keeps new chip steps from
@@ -502,7 +567,7 @@ module reg_file #(
 
   clock_gate u_gate_out_shift (
     .clk        (clk),
-    .enable     (local_write && target == REG_OUT_SHIFT),
+    .enable     (local_write && select.out_shift),
     .test_enable(test_enable),
     .gated_clk  (out_shift_clk)
   );
@@ -515,7 +580,7 @@ module reg_file #(
     end
   end
 
-  assign mem_address_write = local_write && target == REG_MEM_ADDR;
+  assign mem_address_write = local_write && select.mem_addr;
   assign mem_word_step = state == STATE_MEM_WAIT && mem_done;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -550,7 +615,7 @@ module reg_file #(
 
     clock_gate u_gate_mem_lane (
       .clk        (clk),
-      .enable     (local_write && target == REG_MEM_DATA && item[1:0] == 2'(l)),
+      .enable     (local_write && select.lane[l]),
       .test_enable(test_enable),
       .gated_clk  (lane_clk)
     );
@@ -570,7 +635,7 @@ module reg_file #(
 
     clock_gate u_gate_cqi_thr (
       .clk        (clk),
-      .enable     (local_write && target == REG_CQI_THR && item == 5'(k)),
+      .enable     (local_write && select.threshold[k]),
       .test_enable(test_enable),
       .gated_clk  (threshold_clk)
     );
@@ -590,7 +655,7 @@ module reg_file #(
       cell_enable_q <= '0;
     end else begin
       for (int c = 0; c < 2; c++) begin
-        if (local_write && cell_index == 1'(c) && target == REG_CELL_CTRL) begin
+        if (local_write && select.cell_ctrl[c]) begin
           cell_enable_q[c] <= cmd_wdata[0];
         end
       end
@@ -599,17 +664,14 @@ module reg_file #(
 
   // cell configuration, one gate for each register and each half
   for (genvar c = 0; c < 2; c++) begin : g_cell_config
-    logic cell_write;
     logic x0_low_clk;
     logic x0_high_clk;
     logic fdpch_clk;
     logic tpc_pos_clk;
 
-    assign cell_write = local_write && cell_index == 1'(c);
-
     clock_gate u_gate_x0_low (
       .clk        (clk),
-      .enable     (cell_write && target == REG_CELL_X0_LO),
+      .enable     (local_write && select.x0_low[c]),
       .test_enable(test_enable),
       .gated_clk  (x0_low_clk)
     );
@@ -624,7 +686,7 @@ module reg_file #(
 
     clock_gate u_gate_x0_high (
       .clk        (clk),
-      .enable     (cell_write && target == REG_CELL_X0_HI),
+      .enable     (local_write && select.x0_high[c]),
       .test_enable(test_enable),
       .gated_clk  (x0_high_clk)
     );
@@ -639,7 +701,7 @@ module reg_file #(
 
     clock_gate u_gate_fdpch_code (
       .clk        (clk),
-      .enable     (cell_write && target == REG_FDPCH_CODE),
+      .enable     (local_write && select.fdpch[c]),
       .test_enable(test_enable),
       .gated_clk  (fdpch_clk)
     );
@@ -654,7 +716,7 @@ module reg_file #(
 
     clock_gate u_gate_tpc_pos (
       .clk        (clk),
-      .enable     (cell_write && target == REG_TPC_POS),
+      .enable     (local_write && select.tpc_pos[c]),
       .test_enable(test_enable),
       .gated_clk  (tpc_pos_clk)
     );
@@ -672,7 +734,7 @@ module reg_file #(
 
       clock_gate u_gate_scch_code (
         .clk        (clk),
-        .enable     (cell_write && target == REG_SCCH_CODE && item == 5'(k)),
+        .enable     (local_write && select.scch[c][k]),
         .test_enable(test_enable),
         .gated_clk  (scch_clk)
       );
@@ -691,7 +753,7 @@ module reg_file #(
 
       clock_gate u_gate_pdsch_code (
         .clk        (clk),
-        .enable     (cell_write && target == REG_PDSCH_CODE && item == 5'(k)),
+        .enable     (local_write && select.pdsch[c][k]),
         .test_enable(test_enable),
         .gated_clk  (pdsch_clk)
       );
@@ -714,8 +776,8 @@ module reg_file #(
       finger_arm_q <= '0;
     end else begin
       for (int g = 0; g < G; g++) begin
-        finger_arm_q[g] <= local_write && finger_index == FINGER_BITS'(g) && target == REG_FINGER_CTRL;
-        if (local_write && finger_index == FINGER_BITS'(g) && target == REG_FINGER_CTRL) begin
+        finger_arm_q[g] <= local_write && select.finger_ctrl[g];
+        if (local_write && select.finger_ctrl[g]) begin
           finger_enable_q[g] <= cmd_wdata[0];
           finger_resume_q[g] <= cmd_wdata[1];
         end
@@ -725,7 +787,6 @@ module reg_file #(
 
   // finger configuration, one gate for each register and each half
   for (genvar g = 0; g < G; g++) begin : g_finger_config
-    logic finger_write;
     logic delay_clk;
     logic lag_clk;
     logic start_clk;
@@ -734,11 +795,9 @@ module reg_file #(
     logic code_y_low_clk;
     logic code_y_high_clk;
 
-    assign finger_write = local_write && finger_index == FINGER_BITS'(g);
-
     clock_gate u_gate_delay (
       .clk        (clk),
-      .enable     (finger_write && target == REG_FINGER_DELAY),
+      .enable     (local_write && select.delay[g]),
       .test_enable(test_enable),
       .gated_clk  (delay_clk)
     );
@@ -753,7 +812,7 @@ module reg_file #(
 
     clock_gate u_gate_lag (
       .clk        (clk),
-      .enable     (finger_write && target == REG_FINGER_LAG),
+      .enable     (local_write && select.lag[g]),
       .test_enable(test_enable),
       .gated_clk  (lag_clk)
     );
@@ -768,7 +827,7 @@ module reg_file #(
 
     clock_gate u_gate_start (
       .clk        (clk),
-      .enable     (finger_write && target == REG_FINGER_START),
+      .enable     (local_write && select.start[g]),
       .test_enable(test_enable),
       .gated_clk  (start_clk)
     );
@@ -783,7 +842,7 @@ module reg_file #(
 
     clock_gate u_gate_code_x_low (
       .clk        (clk),
-      .enable     (finger_write && target == REG_CODE_X_LO),
+      .enable     (local_write && select.code_x_low[g]),
       .test_enable(test_enable),
       .gated_clk  (code_x_low_clk)
     );
@@ -798,7 +857,7 @@ module reg_file #(
 
     clock_gate u_gate_code_x_high (
       .clk        (clk),
-      .enable     (finger_write && target == REG_CODE_X_HI),
+      .enable     (local_write && select.code_x_high[g]),
       .test_enable(test_enable),
       .gated_clk  (code_x_high_clk)
     );
@@ -813,7 +872,7 @@ module reg_file #(
 
     clock_gate u_gate_code_y_low (
       .clk        (clk),
-      .enable     (finger_write && target == REG_CODE_Y_LO),
+      .enable     (local_write && select.code_y_low[g]),
       .test_enable(test_enable),
       .gated_clk  (code_y_low_clk)
     );
@@ -828,7 +887,7 @@ module reg_file #(
 
     clock_gate u_gate_code_y_high (
       .clk        (clk),
-      .enable     (finger_write && target == REG_CODE_Y_HI),
+      .enable     (local_write && select.code_y_high[g]),
       .test_enable(test_enable),
       .gated_clk  (code_y_high_clk)
     );
@@ -842,36 +901,42 @@ module reg_file #(
     end
   end
 
-  // read data
+  // read data, an or of the selected registers
   always_comb begin
     read_value = '0;
-    case (target)
-      REG_ID: read_value = ID_VALUE;
-      REG_INFO: read_value = INFO_VALUE;
-      REG_STATUS: read_value = {9'd0, status_completed, status_cancelled, status_awaited, status_armed,
-                                status_owner, status_serving, status_sweep};
-      REG_OUT_SHIFT: read_value = {12'd0, out_shift_q};
-      REG_MEM_ADDR: read_value = {1'b0, mem_select_q, 4'd0, mem_word_q};
-      REG_CQI_THR: read_value = cqi_thr_q[item];
-      REG_CELL_CTRL: read_value = {15'd0, cell_enable_q[cell_index]};
-      REG_CELL_X0_LO: read_value = cell_x0_q[cell_index][15:0];
-      REG_CELL_X0_HI: read_value = {14'd0, cell_x0_q[cell_index][17:16]};
-      REG_SCCH_CODE: read_value = {9'd0, scch_code_q[cell_index][item[1:0]]};
-      REG_PDSCH_CODE: read_value = {12'd0, pdsch_code_q[cell_index][item[2:0]]};
-      REG_FDPCH_CODE: read_value = {8'd0, fdpch_code_q[cell_index]};
-      REG_TPC_POS: read_value = {12'd0, tpc_pos_q[cell_index]};
-      REG_FINGER_CTRL: read_value = {9'd0, finger_active[finger_index], finger_armed[finger_index],
-                                     finger_running[finger_index], 2'd0, finger_resume_q[finger_index],
-                                     finger_enable_q[finger_index]};
-      REG_FINGER_DELAY: read_value = {5'd0, finger_delay_q[finger_index]};
-      REG_FINGER_LAG: read_value = {6'd0, finger_lag_q[finger_index]};
-      REG_FINGER_START: read_value = finger_start_q[finger_index];
-      REG_CODE_X_LO: read_value = finger_code_x_q[finger_index][15:0];
-      REG_CODE_X_HI: read_value = {14'd0, finger_code_x_q[finger_index][17:16]};
-      REG_CODE_Y_LO: read_value = finger_code_y_q[finger_index][15:0];
-      REG_CODE_Y_HI: read_value = {14'd0, finger_code_y_q[finger_index][17:16]};
-      default: read_value = '0;
-    endcase
+    read_value |= {16{select.id}} & ID_VALUE;
+    read_value |= {16{select.info}} & INFO_VALUE;
+    read_value |= {16{select.status}} & {9'd0, status_completed, status_cancelled, status_awaited, status_armed,
+                                         status_owner, status_serving, status_sweep};
+    read_value |= {16{select.out_shift}} & {12'd0, out_shift_q};
+    read_value |= {16{select.mem_addr}} & {1'b0, mem_select_q, 4'd0, mem_word_q};
+    for (int k = 0; k < 30; k++) begin
+      read_value |= {16{select.threshold[k]}} & cqi_thr_q[k];
+    end
+    for (int c = 0; c < 2; c++) begin
+      read_value |= {16{select.cell_ctrl[c]}} & {15'd0, cell_enable_q[c]};
+      read_value |= {16{select.x0_low[c]}} & cell_x0_q[c][15:0];
+      read_value |= {16{select.x0_high[c]}} & {14'd0, cell_x0_q[c][17:16]};
+      for (int k = 0; k < 4; k++) begin
+        read_value |= {16{select.scch[c][k]}} & {9'd0, scch_code_q[c][k]};
+      end
+      for (int k = 0; k < 5; k++) begin
+        read_value |= {16{select.pdsch[c][k]}} & {12'd0, pdsch_code_q[c][k]};
+      end
+      read_value |= {16{select.fdpch[c]}} & {8'd0, fdpch_code_q[c]};
+      read_value |= {16{select.tpc_pos[c]}} & {12'd0, tpc_pos_q[c]};
+    end
+    for (int g = 0; g < G; g++) begin
+      read_value |= {16{select.finger_ctrl[g]}} & {9'd0, finger_active[g], finger_armed[g], finger_running[g],
+                                                    2'd0, finger_resume_q[g], finger_enable_q[g]};
+      read_value |= {16{select.delay[g]}} & {5'd0, finger_delay_q[g]};
+      read_value |= {16{select.lag[g]}} & {6'd0, finger_lag_q[g]};
+      read_value |= {16{select.start[g]}} & finger_start_q[g];
+      read_value |= {16{select.code_x_low[g]}} & finger_code_x_q[g][15:0];
+      read_value |= {16{select.code_x_high[g]}} & {14'd0, finger_code_x_q[g][17:16]};
+      read_value |= {16{select.code_y_low[g]}} & finger_code_y_q[g][15:0];
+      read_value |= {16{select.code_y_high[g]}} & {14'd0, finger_code_y_q[g][17:16]};
+    end
   end
 
   // response data, held while the acknowledge is raised
