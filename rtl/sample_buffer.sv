@@ -193,8 +193,8 @@ module sample_buffer #(
   assign from_pack = (delay <= {9'd0, pos[0], 1'b1});
 
   logic [2:0]       line_valid;
-  logic [2:0]       line_pack;
-  logic [2:0][1:0]  line_lane;
+  logic [1:0]       line_pack;
+  logic [1:0][1:0]  line_lane;
   logic [2:0][3:0]  line_finger;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -205,15 +205,35 @@ module sample_buffer #(
       line_finger <= '0;
     end else begin
       line_valid <= {line_valid[1:0], reading};
-      line_pack <= {line_pack[1:0], from_pack};
-      line_lane <= {line_lane[1:0], sample_index[1:0]};
+      line_pack <= {line_pack[0], from_pack};
+      line_lane <= {line_lane[0], sample_index[1:0]};
       line_finger <= {line_finger[1:0], reader};
+    end
+  end
+
+  // The last stage of the source and lane selects every bit of the sample that all fingers take,
+  // so it is held in one copy for each nibble of the sample. The copies must not be merged.
+  logic [3:0]       deliver_pack;
+  logic [3:0][1:0]  deliver_lane;
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      deliver_pack <= '0;
+      deliver_lane <= '0;
+    end else begin
+      deliver_pack <= {4{line_pack[1]}};
+      deliver_lane <= {4{line_lane[1]}};
     end
   end
 
   logic [15:0] delivered;
 
-  assign delivered = line_pack[2] ? pack[line_lane[2]] : ram_rdata[16 * line_lane[2] +: 16];
+  for (genvar n = 0; n < 4; n++) begin : g_deliver
+    assign delivered[4*n +: 4] = deliver_pack[n] ? pack[deliver_lane[n]][4*n +: 4]
+                                                 : ram_rdata[16 * deliver_lane[n] + 4 * n +: 4];
+  end
+
   assign sample_i = delivered[7:0];
   assign sample_q = delivered[15:8];
 
