@@ -57,14 +57,20 @@ module finger (
 
   // The assignment is taken in the cycle after the step starts, phase 0, which is still ahead of
   // the finger's first sample read at phase 1. The start pulse is registered here so that it does
-  // not fan out from the step control to every finger register.
+  // not fan out from the step control to every finger register, and a second copy drives only the
+  // clock gate enables, which must settle before the gates' earlier clock. The copies must not be
+  // merged.
   logic step_begin;
+  logic step_begin_gate;
 
+  (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       step_begin <= 1'b0;
+      step_begin_gate <= 1'b0;
     end else begin
       step_begin <= step_start;
+      step_begin_gate <= step_start;
     end
   end
 
@@ -213,10 +219,10 @@ module finger (
   logic symbol_clk;
   logic frame_clk;
 
-  assign start_load = step_begin && start_now;
-  assign chip_load = start_load || (!step_begin && work);
-  assign symbol_load = start_load || (!step_begin && work && (chip == 4'd15));
-  assign frame_load = start_load || (!step_begin && work && frame_end);
+  assign start_load = step_begin_gate && start_now;
+  assign chip_load = start_load || (!step_begin_gate && work);
+  assign symbol_load = start_load || (!step_begin_gate && work && (chip == 4'd15));
+  assign frame_load = start_load || (!step_begin_gate && work && frame_end);
 
   clock_gate u_gate_delay (
     .clk        (clk),
