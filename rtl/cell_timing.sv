@@ -75,17 +75,25 @@ module cell_timing #(
   end
 
   // largest lag of the active fingers
-  logic [9:0] active_largest;
+  // Every pair of lags is compared at once and the activity only picks the winner, the lower
+  // finger on a tie, so that the activity from the fingers passes few gates.
+  logic [FINGERS-1:0] largest_pick;
+  logic [9:0]         active_largest;
 
   always_comb begin
-    active_largest = NO_LAG;
-    if (|finger_active) begin
-      active_largest = '0;
-      for (int f = 0; f < FINGERS; f++) begin
-        if (finger_active[f] && (finger_lag[f] > active_largest)) begin
-          active_largest = finger_lag[f];
+    largest_pick = finger_active;
+    for (int f = 1; f < FINGERS; f++) begin
+      for (int g = 0; g < f; g++) begin
+        if (finger_lag[f] > finger_lag[g]) begin
+          largest_pick[g] = largest_pick[g] && !finger_active[f];
+        end else begin
+          largest_pick[f] = largest_pick[f] && !finger_active[g];
         end
       end
+    end
+    active_largest = (|finger_active) ? '0 : NO_LAG;
+    for (int f = 0; f < FINGERS; f++) begin
+      active_largest = active_largest | ({10{largest_pick[f]}} & finger_lag[f]);
     end
   end
 
