@@ -43,18 +43,6 @@ module cell_timing #(
   localparam logic [15:0] FRAME_CHIPS = 16'd38400;
   localparam logic [9:0]  NO_LAG = 10'd512;
 
-  // subframe boundaries of the current chip step
-  always_comb begin
-    pdsch_boundary = 1'b0;
-    boundary_subframe = '0;
-    for (int i = 0; i < 5; i++) begin
-      if (chip == 16'(7680 * i + 5120)) begin
-        pdsch_boundary = 1'b1;
-        boundary_subframe = 3'(i);
-      end
-    end
-  end
-
   // The step results are computed in free-running stages. Their inputs (lags, activity, lambda,
   // chip, enable and tpc_pos) settle by phase G + 4 of a step and hold until its update at
   // phase G + 20 or later, which leaves more cycles than there are stages.
@@ -272,6 +260,8 @@ module cell_timing #(
   end
 
   // counters, stepped on each update and loaded by register writes
+  // The subframe boundary of a chip step is registered with the counter, from the written value or
+  // from the count before the boundary, so that it leaves the block without a compare.
   logic frame_wrap;
   logic chip_clk;
   logic frame_clk;
@@ -289,12 +279,24 @@ module cell_timing #(
   always_ff @(posedge chip_clk or negedge rst_n) begin
     if (!rst_n) begin
       chip <= '0;
-    end else if (chip_write) begin
-      chip <= cfg_wdata;
-    end else if (chip == FRAME_CHIPS - 16'd1) begin
-      chip <= '0;
+      pdsch_boundary <= 1'b0;
+      boundary_subframe <= '0;
     end else begin
-      chip <= chip + 16'd1;
+      if (chip_write) begin
+        chip <= cfg_wdata;
+      end else if (chip == FRAME_CHIPS - 16'd1) begin
+        chip <= '0;
+      end else begin
+        chip <= chip + 16'd1;
+      end
+      pdsch_boundary <= 1'b0;
+      boundary_subframe <= '0;
+      for (int i = 0; i < 5; i++) begin
+        if (chip_write ? (cfg_wdata == 16'(7680 * i + 5120)) : (chip == 16'(7680 * i + 5119))) begin
+          pdsch_boundary <= 1'b1;
+          boundary_subframe <= 3'(i);
+        end
+      end
     end
   end
 
