@@ -219,6 +219,25 @@ module cell_timing #(
 
   assign moved = {1'b0, phi_chip} + {7'd0, advance_kept[info_parity]};
 
+  // The wrap of the position by each kept advance is found a cycle ahead, in free-running registers,
+  // so that the frame's clock gate enable does not carry the sum. Neither input changes in the cycle
+  // before an advance: a counter write comes with no step open, advances are at least five cycles
+  // apart, and a step's advance is kept before its service starts and not rewritten during it.
+  logic [1:0] wrap_kept;
+  logic       phi_wrap;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wrap_kept <= '0;
+    end else begin
+      for (int p = 0; p < 2; p++) begin
+        wrap_kept[p] <= {1'b0, phi_chip} + {7'd0, advance_kept[p]} >= {1'b0, FRAME_CHIPS};
+      end
+    end
+  end
+
+  assign phi_wrap = wrap_kept[info_parity];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       enable_step <= 1'b0;
@@ -336,12 +355,9 @@ module cell_timing #(
 
   // frontier position
   // The frame register loads only when the advance crosses a frame end, so its enable carries the
-  // 17-bit sum of the position and the kept advance.
-  logic phi_wrap;
+  // wrap.
   logic phi_chip_clk;
   logic phi_frame_clk;
-
-  assign phi_wrap = moved >= {1'b0, FRAME_CHIPS};
 
   clock_gate u_gate_phi_chip (
     .clk        (clk),
