@@ -43,18 +43,6 @@ module cell_timing #(
   localparam logic [15:0] FRAME_CHIPS = 16'd38400;
   localparam logic [9:0]  NO_LAG = 10'd512;
 
-  // subframe boundaries of the current chip step
-  always_comb begin
-    pdsch_boundary = 1'b0;
-    boundary_subframe = '0;
-    for (int i = 0; i < 5; i++) begin
-      if (chip == 16'(7680 * i + 5120)) begin
-        pdsch_boundary = 1'b1;
-        boundary_subframe = 3'(i);
-      end
-    end
-  end
-
   // The step results are computed in free-running stages. Their inputs (lags, activity, lambda,
   // chip, enable and tpc_pos) settle by phase G + 4 of a step and hold until its update at
   // phase G + 20 or later, which leaves more cycles than there are stages.
@@ -75,17 +63,25 @@ module cell_timing #(
   end
 
   // largest lag of the active fingers
-  logic [9:0] active_largest;
+  // Every pair of lags is compared at once and the activity only picks the winner, the lower
+  // finger on a tie, so that the activity from the fingers passes few gates.
+  logic [FINGERS-1:0] largest_pick;
+  logic [9:0]         active_largest;
 
   always_comb begin
-    active_largest = NO_LAG;
-    if (|finger_active) begin
-      active_largest = '0;
-      for (int f = 0; f < FINGERS; f++) begin
-        if (finger_active[f] && (finger_lag[f] > active_largest)) begin
-          active_largest = finger_lag[f];
+    largest_pick = finger_active;
+    for (int f = 1; f < FINGERS; f++) begin
+      for (int g = 0; g < f; g++) begin
+        if (finger_lag[f] > finger_lag[g]) begin
+          largest_pick[g] = largest_pick[g] && !finger_active[f];
+        end else begin
+          largest_pick[f] = largest_pick[f] && !finger_active[g];
         end
       end
+    end
+    active_largest = (|finger_active) ? '0 : NO_LAG;
+    for (int f = 0; f < FINGERS; f++) begin
+      active_largest = active_largest | ({10{largest_pick[f]}} & finger_lag[f]);
     end
   end
 
@@ -223,6 +219,25 @@ module cell_timing #(
 
   assign moved = {1'b0, phi_chip} + {7'd0, advance_kept[info_parity]};
 
+  // The wrap of the position by each kept advance is found a cycle ahead, in free-running registers,
+  // so that the frame's clock gate enable does not carry the sum. Neither input changes in the cycle
+  // before an advance: a counter write comes with no step open, advances are at least five cycles
+  // apart, and a step's advance is kept before its service starts and not rewritten during it.
+  logic [1:0] wrap_kept;
+  logic       phi_wrap;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wrap_kept <= '0;
+    end else begin
+      for (int p = 0; p < 2; p++) begin
+        wrap_kept[p] <= {1'b0, phi_chip} + {7'd0, advance_kept[p]} >= {1'b0, FRAME_CHIPS};
+      end
+    end
+  end
+
+  assign phi_wrap = wrap_kept[info_parity];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       enable_step <= 1'b0;
@@ -264,6 +279,8 @@ module cell_timing #(
   end
 
   // counters, stepped on each update and loaded by register writes
+  // The subframe boundary of a chip step is registered with the counter, from the written value or
+  // from the count before the boundary, so that it leaves the block without a compare.
   logic frame_wrap;
   logic chip_clk;
   logic frame_clk;
@@ -281,12 +298,24 @@ module cell_timing #(
   always_ff @(posedge chip_clk or negedge rst_n) begin
     if (!rst_n) begin
       chip <= '0;
-    end else if (chip_write) begin
-      chip <= cfg_wdata;
-    end else if (chip == FRAME_CHIPS - 16'd1) begin
-      chip <= '0;
+      pdsch_boundary <= 1'b0;
+      boundary_subframe <= '0;
     end else begin
-      chip <= chip + 16'd1;
+      if (chip_write) begin
+        chip <= cfg_wdata;
+      end else if (chip == FRAME_CHIPS - 16'd1) begin
+        chip <= '0;
+      end else begin
+        chip <= chip + 16'd1;
+      end
+      pdsch_boundary <= 1'b0;
+      boundary_subframe <= '0;
+      for (int i = 0; i < 5; i++) begin
+        if (chip_write ? (cfg_wdata == 16'(7680 * i + 5120)) : (chip == 16'(7680 * i + 5119))) begin
+          pdsch_boundary <= 1'b1;
+          boundary_subframe <= 3'(i);
+        end
+      end
     end
   end
 
@@ -326,12 +355,9 @@ module cell_timing #(
 
   // frontier position
   // The frame register loads only when the advance crosses a frame end, so its enable carries the
-  // 17-bit sum of the position and the kept advance.
-  logic phi_wrap;
+  // wrap.
   logic phi_chip_clk;
   logic phi_frame_clk;
-
-  assign phi_wrap = moved >= {1'b0, FRAME_CHIPS};
 
   clock_gate u_gate_phi_chip (
     .clk        (clk),
