@@ -101,8 +101,9 @@ check-views-lib-bad: $(VIEWS)/$(FLOW_TOP)_slow.lib $(VIEWS)/$(FLOW_TOP)_func_slo
 	grep -q "slow smp_valid clk hold: the block has it, the model not" $(VIEW_CHECKS)/lib_bad.log
 	grep -q "slow sym_valid clk output_max: model" $(VIEW_CHECKS)/lib_bad.log
 
-check-views-sdc: $(addprefix $(VIEWS)/$(FLOW_TOP)_,func_slow.sdc func_fast.sdc scan_shift_slow.sdc scan_shift_fast.sdc)
-	$(CHECK_PYTHON) checks/views_sdc.py --build $(FLOW_BUILD) --top $(FLOW_TOP) \
+check-views-sdc: $(addprefix $(VIEWS)/$(FLOW_TOP)_,func_slow.sdc func_fast.sdc func_153p6mhz_slow.sdc func_153p6mhz_fast.sdc \
+	scan_shift_slow.sdc scan_shift_fast.sdc)
+	$(CHECK_PYTHON) checks/views_sdc.py --build $(FLOW_BUILD) --top $(FLOW_TOP) --modes func func_153p6mhz scan_shift \
 		--work $(VIEW_CHECKS)/sdc --jobs $(CHECK_THREADS)
 
 # the check must fail where the functional SDC of the slow corner is the fast corner's, whose budgets

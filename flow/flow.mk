@@ -216,7 +216,8 @@ VIEW_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 VIEW_LEFS := $(VIEW_KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(VIEW_KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
 	$(foreach macro,$(FLOW_MACROS),$(VIEW_KIT)/sg13g2_sram/lef/$(macro).lef)
 VIEW_FILES := $(addprefix $(VIEWS)/$(FLOW_TOP),.gds .lef _pins.txt .v _physical.v _slow.lib _fast.lib \
-	_func_slow.sdc _func_fast.sdc _scan_shift_slow.sdc _scan_shift_fast.sdc _slow.spef _fast.spef)
+	_func_slow.sdc _func_fast.sdc _func_153p6mhz_slow.sdc _func_153p6mhz_fast.sdc _scan_shift_slow.sdc _scan_shift_fast.sdc \
+	_slow.spef _fast.spef)
 
 views: $(VIEW_FILES)
 	ls -l $(VIEWS)
