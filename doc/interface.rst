@@ -42,7 +42,7 @@ Every data and handshake input is registered first, and every output comes strai
      - 1
      -
      - north
-     - core clock, 138.24 MHz
+     - core clock, 138.24 MHz or 153.6 MHz by speed grade
    * - ``rst_n``
      - in
      - 1

@@ -4,7 +4,8 @@ Gimpo-RAKE specification
 Gimpo-RAKE is the HSDPA rake demodulator of the WCDMA handset modem. It demodulates two cells at
 once, the serving cell and the target of a serving-cell change, and hands the serving cell's combined
 HS-SCCH and HS-PDSCH symbols, its HARQ status and both cells' TPC and CQI to the decoder chain. It is
-one flat hard macro on IHP SG13G2, closed at 138.24 MHz at the slow corner with on-chip variation.
+one flat hard macro on IHP SG13G2, closed at 153.6 MHz and signed off at 153.6 and 138.24 MHz at the slow
+corner with on-chip variation (Speed grades).
 
 The ports, registers, ring frames and the state-load map are given in the interface description
 (Gimpo-RAKE interface). This document defines what the block computes, in which order, and how it is
@@ -14,13 +15,14 @@ these rules step by step and is bit-exact at every output.
 Rates and pacing
 ----------------
 
-The core clock ``clk`` runs at 36 times the chip rate of 3.84 Mcps. Antenna samples arrive at two
-per chip, as 8-bit two's-complement I and Q, on a valid/ready stream.
+The core clock ``clk`` runs at 36 times the chip rate of 3.84 Mcps (138.24 MHz), or at 40 times it
+(153.6 MHz) in the faster speed grade. Antenna samples arrive at two per chip, as 8-bit
+two's-complement I and Q, on a valid/ready stream.
 
 Processing advances in chip steps. Chip step *n* consumes samples 2\ *n* and 2\ *n*\ +1 (counted
 from the end of the sweep that follows a core reset). A chip step starts when both of its samples
 have been accepted and at least 32 cycles have passed since the previous chip step started. A front
-end at the nominal rate therefore gives one chip step per 36 cycles, and a front end that offers
+end at the nominal rate therefore gives one chip step per 36 cycles (40 in the 153.6 MHz grade), and a front end that offers
 samples back to back is paced at one chip step per 32 cycles, so a backlog drains. A finger's
 finished SF16 symbol is held while the accumulator port and its combiner serve it, which can run into
 the next chip step, so a new step starts only when the step before the previous one has been served.
@@ -419,7 +421,7 @@ Clocks, resets and modes
      - Period
      - Source
    * - ``clk``
-     - 7.234 ns
+     - 7.234 ns, or 6.510 ns in the 153.6 MHz grade
      - baseband PLL, north edge beside the keep-out
    * - ``ring_clk``
      - 52.083 ns
@@ -451,7 +453,7 @@ with an error.
      - Clocks
    * - ``func``
      - ``test_mode`` = 0, ``scan_en`` = 0
-     - ``clk`` 7.234 ns, ``ring_clk`` 52.083 ns
+     - ``clk`` 7.234 ns (6.510 ns in the 153.6 MHz grade), ``ring_clk`` 52.083 ns
    * - ``scan_shift``
      - ``test_mode`` = 1, ``scan_en`` = 1
      - ``clk`` and ``ring_clk`` 40 ns
@@ -865,3 +867,110 @@ buffers halve the tree's clock power with every branch running (44.04 to 21.61 m
 global routing within 0.02 ns of release 1.1's tree. The two-stage trunk of CR-4 cut the mean
 insertion by 0.28 ns at the same power but lost 0.39 ns of worst slack at global routing, so the
 six-stage trunk stays.
+
+Speed grades
+------------
+
+Release 1.3 signs off one layout at two core clock periods. A multi-mode modem clocks the baseband
+from 153.6 MHz, 40 cycles for each chip, so the same hard macro serves either chip. The grades share
+the ring clock, the scan shift clock, the uncertainties, on-chip variation, the corners and the port
+budgets, which stay in nanoseconds because the neighbours' delays do not scale with the clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - ``clk`` period
+     - Cycles a chip
+     - Sign-off configuration
+     - Functional constraints
+   * - 138.24 MHz
+     - 7.234 ns
+     - 36
+     - ``signoff/gimpo_rake.toml``
+     - ``constraints/func.sdc``
+   * - 153.6 MHz
+     - 6.510 ns
+     - 40
+     - ``signoff/gimpo_rake_153p6mhz.toml``
+     - ``constraints/func_153p6mhz.sdc``
+
+The 153.6 MHz constraints are written from the 138.24 MHz file by ``constraints/grade_sdc.py``, which
+changes only the clock's period and the bounds of one core period, and ``make check-grade-sdc`` holds
+the committed file to it. The shift constraints serve both grades. The layout is built for the
+faster grade, so every register-to-register path meets 6.510 ns, and the slower grade keeps 0.724 ns
+more on each.
+
+The chip step needs at least 32 cycles (Rates and pacing), so at 40 cycles a chip the front end paces
+the steps and the function is the same at either grade. The workload of the bench offers a chip
+every 36 cycles at both grades, so at 153.6 MHz it runs 11% faster than the air interface's chip
+rate.
+
+Timing budget
+~~~~~~~~~~~~~
+
+At 6.510 ns a register-to-register path has 6.510 - 0.22 = 6.29 ns at the slow corner, less the clock
+skew between its two registers and the on-chip variation of their unshared clock paths. Below the
+trunk the tree is about 2.1 ns deep, and 5% late on the launch side and 5% early on the capture side
+cost about 0.2 ns between registers on different branches. The plan allows 0.5 ns of core clock
+skew at the slow corner, the spread of the register arrivals, so the data, including clock to Q
+(0.45 ns) and setup (0.33 ns), must fit in (6.29 - 0.5 - 0.2) / 1.05 = 5.32 ns, which leaves
+4.54 ns for logic and wire. The mean insertion below the clock pin stays at about 3.2 ns, its value
+in release 1.2, since a shorter tree helps only through the variation on its unshared part.
+
+Release 1.2's layout timed at 6.510 ns (run r22) missed setup on 884 endpoints at the slow corner,
+worst -0.679 ns, exactly those with less than 0.724 ns of slack at 7.234 ns. Typical and fast setup,
+hold at every corner and the shift mode passed. Of the 884, 795 would pass without the launch-late
+skew of their paths.
+
+.. list-table:: Failing endpoints of release 1.2 at 6.510 ns and their fixes
+   :header-rows: 1
+
+   * - Class (r22 count, worst)
+     - Cause
+     - Fix in release 1.3
+   * - Clock gate enables (12, -0.660 ns)
+     - skew (all 12 pass without it), and enables that run through a decode or a shared pulse
+     - the tree below, and the enables' logic shortened in the register file, the fingers and cell
+       timing
+   * - Register to register within a unit (541, -0.679 ns)
+     - skew in 522 of them; the pilot sums' 32-bit carry chain, the CQI product's multiplier bit on
+       one register, the register file's read multiplexer behind a binary decode
+     - the tree; the pilot sums added in two halves, kept copies of the multiplier bit and of the
+       low square's operand, the errors formed in the job's first cycle; one-hot register selects
+   * - Register to register across units (331, -0.650 ns)
+     - skew in 261 of them; one combiner register (``slot_a``) deciding every memory port and the
+       sequencer's acceptance; the sweep counter reaching the far bank; the finger rows; one sample
+       lane register feeding every finger
+     - the tree; the combiners' port decisions, accumulator requests and end-of-program compare
+       from registers a cycle ahead, a sweep flag in each combiner, the finger rows in two
+       registered steps, kept copies of the sample lane by nibble, the cell timing's largest lag
+       and subframe boundary from registers
+   * - Combiner multipliers and weighting add
+     - the 33-bit add or subtract in one stage
+     - the add in two halves with the carry in the fourth stage
+   * - ``acc_loop`` (+0.446 ns), SRAM read (+0.617 ns), macro inputs (+2.357 ns), ports (+0.855 ns)
+     - pass
+     - none
+
+None of these changes adds a cycle to an output or to a register access. A register access still
+waits for the datapath to be quiet, and the pipelines that the changes deepen (the combiners' finger
+rows and weighting, the pilot unit's job) finish within the steps that the access already waits
+for.
+
+Release 1.3 tree
+~~~~~~~~~~~~~~~~
+
+In release 1.2 the flow moved each late clock gate and leaf up the tree onto the net whose arrival
+made up its lateness. The chosen nets took up to 120 loads, and the split of those nets into groups
+of eight then put the free registers below them 0.4 to 0.8 ns late, so the core clock's registers
+spread from 2.75 to 4.12 ns (r22). Release 1.3 hangs the late nodes that choose one net below new tap
+buffers there (``sg13g2_buf_8``, eight nodes to a buffer), so that the chosen net keeps its own loads
+at the builder's delay, and a net takes tap buffers only up to the fanout limit. The tap buffer's
+own delay, 0.2 ns at the slow corner, is counted when a node chooses its net.
+
+The macro clock lead stays 0.8 ns at the slow corner. At 6.510 ns the SRAM read needs at least
+0.23 ns of lead (its slack was +0.617 ns at a lead of 0.85 ns in r22), and the macro inputs allow up
+to 3.2 ns (+2.357 ns), so 0.8 ns leaves both sides over half a nanosecond. Hold does not depend on the
+period. The two-stage trunk of CR-4 stays out: its 0.28 ns shorter insertion would save about
+0.03 ns of variation, against the 0.39 ns of worst slack that it lost at global routing in r15.
