@@ -341,7 +341,7 @@ module combiner #(
     if (!rst_n) begin
       last_tick <= '0;
     end else begin
-      last_tick <= found_scch_add ? 4'd10 : (found_tpc ? 4'd8 : (found_pilot ? 4'd7 : 4'd5));
+      last_tick <= found_scch_add ? 4'd10 : (found_tpc ? 4'd9 : (found_pilot ? 4'd7 : 4'd5));
     end
   end
 
@@ -389,7 +389,6 @@ module combiner #(
   logic [15:0]  stage_q;
   logic [15:0]  estimate_i;
   logic [15:0]  estimate_q;
-  logic [15:0]  pair_i;
   logic [15:0]  pair_q;
 
   // chain control
@@ -419,7 +418,7 @@ module combiner #(
           end
         end
         CHAIN_PROGRAM: begin
-          if (slot_a && (tick == 4'd8) && tpc) begin
+          if (slot_a && (tick == 4'd9) && tpc) begin
             tpc_mask[index] <= 1'b1;
           end
           if (!slot_a) begin
@@ -619,7 +618,7 @@ module combiner #(
       tick_request = {1'b1, base, symbol == 4'd0, 4'd0};
     end else if (at == 4'd7) begin
       tick_request = {with_pilot, base + 7'd6, 2'd0, 3'b110};
-    end else if (at == 4'd8) begin
+    end else if (at == 4'd9) begin
       // the weighted f-dpch symbol replaces the finished one, ready for the tpc pass
       tick_request = {with_tpc, base + 7'd5, 5'b10001};
     end
@@ -768,37 +767,59 @@ module combiner #(
 
   // Complex weighting by the conjugate estimate. The real terms of an operand enter the two
   // multipliers on a b clock and its imaginary terms on the next a clock. Each multiplier takes
-  // two stages, four byte products and then their sum, and the terms are added in a third stage
-  // and scaled and saturated in a fourth. The third stage adds the low and high halves apart, and
-  // the carry between them is added in the fourth, which has the time for it.
-  function automatic logic [15:0] byte_product(input logic [7:0] left, input logic left_signed,
-                                               input logic [7:0] right, input logic right_signed);
+  // three stages: eight products of an estimate byte and an operand nibble, then the outer and
+  // middle sums of the byte products, then the full product. The terms are added in a fourth stage,
+  // the low half with its carry out and the high half both without and with a carry in, and the
+  // fifth selects the high half by the carry, scales and saturates.
+  function automatic logic [12:0] nibble_product(input logic [7:0] left, input logic left_signed,
+                                                 input logic [3:0] right, input logic right_signed);
     logic [8:0] left_wide;
-    logic [8:0] right_wide;
+    logic [4:0] right_wide;
     left_wide = {left_signed && left[7], left};
-    right_wide = {right_signed && right[7], right};
-    byte_product = 16'($signed(left_wide) * $signed(right_wide));
+    right_wide = {right_signed && right[3], right};
+    nibble_product = 13'($signed(left_wide) * $signed(right_wide));
   endfunction
 
-  function automatic logic [31:0] product_sum(input logic [3:0][15:0] parts);
-    product_sum = {parts[3], 16'd0} + {{8{parts[2][15]}}, parts[2], 8'd0}
-                + {{8{parts[1][15]}}, parts[1], 8'd0} + {16'd0, parts[0]};
+  // estimate byte times operand nibble, the high byte and the top nibble signed
+  function automatic logic [7:0][12:0] nibble_products(input logic [15:0] estimate,
+                                                       input logic [15:0] factor);
+    for (int n = 0; n < 8; n++) begin
+      nibble_products[n] = nibble_product(n[2] ? estimate[15:8] : estimate[7:0], n[2],
+                                          factor[4*(n%4) +: 4], (n%4) == 3);
+    end
   endfunction
 
-  logic [3:0][15:0] part_a;
-  logic [3:0][15:0] part_b;
+  // a byte product from its two nibble products
+  function automatic logic [15:0] byte_sum(input logic [12:0] high, input logic [12:0] low);
+    byte_sum = {high[11:0], 4'd0} + {{3{low[12]}}, low};
+  endfunction
+
+  // high-low plus low-high byte products
+  function automatic logic [16:0] middle_sum(input logic [7:0][12:0] nibbles);
+    middle_sum = {nibbles[5], 4'd0} + {{4{nibbles[4][12]}}, nibbles[4]}
+               + {nibbles[3], 4'd0} + {{4{nibbles[2][12]}}, nibbles[2]};
+  endfunction
+
+  logic [7:0][12:0] nibble_a;
+  logic [7:0][12:0] nibble_b;
+  logic             nibble_pdsch;
+  logic [31:0]      outer_a;
+  logic [31:0]      outer_b;
+  logic [16:0]      middle_a;
+  logic [16:0]      middle_b;
   logic             part_pdsch;
   logic [31:0]      product_a;
   logic [31:0]      product_b;
   logic             product_pdsch;
   logic [16:0]      combined_low;
   logic [16:0]      combined_high;
+  logic [16:0]      combined_high_carried;
   logic [32:0]      combined;
   logic             combined_pdsch;
   logic [32:0]      scaled;
   logic [15:0]      weighted_i;
 
-  assign combined = {combined_high + 17'(combined_low[16]), combined_low[15:0]};
+  assign combined = {combined_low[16] ? combined_high_carried : combined_high, combined_low[15:0]};
   assign scaled = combined_pdsch ? 33'($signed(combined) >>> 12) : 33'($signed(combined) >>> 15);
 
   function automatic logic [15:0] saturate(input logic [32:0] value);
@@ -813,44 +834,55 @@ module combiner #(
 
   always_ff @(posedge weigh_clk or negedge rst_n) begin
     if (!rst_n) begin
-      part_a <= '0;
-      part_b <= '0;
+      nibble_a <= '0;
+      nibble_b <= '0;
+      nibble_pdsch <= 1'b0;
+      outer_a <= '0;
+      outer_b <= '0;
+      middle_a <= '0;
+      middle_b <= '0;
       part_pdsch <= 1'b0;
       product_a <= '0;
       product_b <= '0;
       product_pdsch <= 1'b0;
       combined_low <= '0;
       combined_high <= '0;
+      combined_high_carried <= '0;
       combined_pdsch <= 1'b0;
       weighted_i <= '0;
-      pair_i <= '0;
       pair_q <= '0;
     end else begin
-      // high-high, high-low, low-high and low-low byte products, the high bytes signed
-      part_a[3] <= byte_product(estimate_i[15:8], 1'b1, factor_a[15:8], 1'b1);
-      part_a[2] <= byte_product(estimate_i[15:8], 1'b1, factor_a[7:0], 1'b0);
-      part_a[1] <= byte_product(estimate_i[7:0], 1'b0, factor_a[15:8], 1'b1);
-      part_a[0] <= byte_product(estimate_i[7:0], 1'b0, factor_a[7:0], 1'b0);
-      part_b[3] <= byte_product(estimate_q[15:8], 1'b1, factor_b[15:8], 1'b1);
-      part_b[2] <= byte_product(estimate_q[15:8], 1'b1, factor_b[7:0], 1'b0);
-      part_b[1] <= byte_product(estimate_q[7:0], 1'b0, factor_b[15:8], 1'b1);
-      part_b[0] <= byte_product(estimate_q[7:0], 1'b0, factor_b[7:0], 1'b0);
-      part_pdsch <= (z_kind == KIND_PDSCH);
-      product_a <= product_sum(part_a);
-      product_b <= product_sum(part_b);
+      nibble_a <= nibble_products(estimate_i, factor_a);
+      nibble_b <= nibble_products(estimate_q, factor_b);
+      nibble_pdsch <= (z_kind == KIND_PDSCH);
+
+      // high-high above low-low, and the middle sum at bit 8
+      outer_a <= {byte_sum(nibble_a[7], nibble_a[6]), byte_sum(nibble_a[1], nibble_a[0])};
+      outer_b <= {byte_sum(nibble_b[7], nibble_b[6]), byte_sum(nibble_b[1], nibble_b[0])};
+      middle_a <= middle_sum(nibble_a);
+      middle_b <= middle_sum(nibble_b);
+      part_pdsch <= nibble_pdsch;
+
+      product_a <= outer_a + {{7{middle_a[16]}}, middle_a, 8'd0};
+      product_b <= outer_b + {{7{middle_b[16]}}, middle_b, 8'd0};
       product_pdsch <= part_pdsch;
-      // real terms are added on a b clock and imaginary terms subtracted on an a clock
+
+      // real terms are added on an a clock and imaginary terms subtracted on a b clock
       if (slot_weigh) begin
-        combined_low <= {1'b0, product_a[15:0]} + {1'b0, ~product_b[15:0]} + 17'd1;
-        combined_high <= {product_a[31], product_a[31:16]} + ~{product_b[31], product_b[31:16]};
-      end else begin
         combined_low <= {1'b0, product_a[15:0]} + {1'b0, product_b[15:0]};
         combined_high <= {product_a[31], product_a[31:16]} + {product_b[31], product_b[31:16]};
+        combined_high_carried <= {product_a[31], product_a[31:16]}
+                               + {product_b[31], product_b[31:16]} + 17'd1;
+      end else begin
+        combined_low <= {1'b0, product_a[15:0]} + {1'b0, ~product_b[15:0]} + 17'd1;
+        combined_high <= {product_a[31], product_a[31:16]} + ~{product_b[31], product_b[31:16]};
+        combined_high_carried <= {product_a[31], product_a[31:16]}
+                               + ~{product_b[31], product_b[31:16]} + 17'd1;
       end
       combined_pdsch <= product_pdsch;
-      // the real part is ready on an a clock and the pair is complete on the next b clock
-      if (!slot_weigh) begin
-        pair_i <= weighted_i;
+
+      // the real part is ready on a b clock and the imaginary part on the next a clock
+      if (slot_weigh) begin
         pair_q <= saturate(scaled);
       end else begin
         weighted_i <= saturate(scaled);
@@ -858,14 +890,14 @@ module combiner #(
     end
   end
 
-  // The tpc request has its own copy of the weighted pair, loaded with the pair on the b clock of
-  // tick 7, so that the pair registers stay beside the bank adders.
+  // The tpc request has its own copy of the weighted pair, loaded as the pair completes on the a
+  // clock of tick 8, so that the pair registers stay beside the bank adders.
   logic [15:0] tpc_pair_i;
   logic [15:0] tpc_pair_q;
   logic        tpc_pair_load;
   logic        tpc_pair_clk;
 
-  assign tpc_pair_load = (state == CHAIN_PROGRAM) && !slot_a && (tick == 4'd7) && tpc;
+  assign tpc_pair_load = program_a && (tick == 4'd8) && tpc;
 
   clock_gate u_gate_tpc_pair (
     .clk        (clk),
@@ -1042,24 +1074,50 @@ module combiner #(
     end
   endfunction
 
-  // the new sum is formed on the a clock after the pair is complete and written on the next one
+  // The new sum is added in halves. The I half is added on the a clock that completes the pair,
+  // from the real part ready since the b clock before, and the Q half on the b clock after it. The
+  // old Q half is held for that b clock, because the next read word replaces the old sum on the a
+  // clock.
+  logic [15:0] new_sum_i;
+  logic [15:0] new_sum_q;
+  logic [15:0] held_q;
   logic [31:0] new_sum;
-  logic        new_sum_clk;
+  logic        new_sum_i_clk;
+  logic        new_sum_q_clk;
 
-  clock_gate u_gate_new_sum (
+  clock_gate u_gate_new_sum_i (
     .clk        (clk),
     .enable     (slot_a && pipe3_valid),
     .test_enable(test_enable),
-    .gated_clk  (new_sum_clk)
+    .gated_clk  (new_sum_i_clk)
   );
 
-  always_ff @(posedge new_sum_clk or negedge rst_n) begin
+  always_ff @(posedge new_sum_i_clk or negedge rst_n) begin
     if (!rst_n) begin
-      new_sum <= '0;
+      new_sum_i <= '0;
+      held_q <= '0;
     end else begin
-      new_sum <= {add_sat(old_sum[31:16], pair_q), add_sat(old_sum[15:0], pair_i)};
+      new_sum_i <= add_sat(old_sum[15:0], weighted_i);
+      held_q <= old_sum[31:16];
     end
   end
+
+  clock_gate u_gate_new_sum_q (
+    .clk        (clk),
+    .enable     (!slot_a && pipe3_valid),
+    .test_enable(test_enable),
+    .gated_clk  (new_sum_q_clk)
+  );
+
+  always_ff @(posedge new_sum_q_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      new_sum_q <= '0;
+    end else begin
+      new_sum_q <= add_sat(held_q, pair_q);
+    end
+  end
+
+  assign new_sum = {new_sum_q, new_sum_i};
 
   // The memory ports are decided from registers alone, since their requests travel to the
   // wrappers' pin registers and the acceptance back to the sequencer. The chain's read (on a b
