@@ -83,5 +83,8 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 
 # accumulator loop
 # the read, add and write back of one entry is the path that sets the period, so it is reported and
-# repaired as its own group
-group_path -name acc_loop -from [get_cells {u_acc.*entry_*}] -to [get_cells {u_acc.*entry_*}]
+# repaired as its own group, launched by the entries and by the loop's input registers (read
+# selects, write flags, form selects, addends)
+group_path -name acc_loop \
+    -from [get_cells {u_acc.*entry_* u_acc.select_* u_acc.write_* u_acc.leaky* u_acc.update* u_acc.carry_in* u_acc.addend_*}] \
+    -to [get_cells {u_acc.*entry_*}]

@@ -2,7 +2,7 @@
 """Tabulates the endpoints of flow/grade_timing.tcl's TSV files by path class and unit.
 
 Each failing endpoint (slack below --bound) is counted once, in the class of its worst path:
-acc_loop (an accumulator entry to an accumulator entry), SRAM read (from a macro's read data),
+acc_loop (an accumulator entry or loop input register to an entry), SRAM read (from a macro's read data),
 macro input (to a macro's pin), port (from an input or to an output), clock gate enable (to a gate's
 enable), and register to register within one unit or across two. A TSV with no endpoint, or a line
 that does not parse, fails.
@@ -27,7 +27,8 @@ def unit(name):
 
 
 def classify(start, end):
-    if re.match(r"u_acc\.g_entry\[\d+\]\.entry_", start) and re.match(r"u_acc\.g_entry\[\d+\]\.entry_", end):
+    loop_start = r"u_acc\.(g_entry\[\d+\]\.entry_|select_|write_|leaky|update|carry_in|addend_)"
+    if re.match(loop_start, start) and re.match(r"u_acc\.g_entry\[\d+\]\.entry_", end):
         return "acc_loop"
     if ".u_macro/" in start:
         return "SRAM read"

@@ -149,3 +149,18 @@ under +0.2 ns, from the same files):
      2 zero-skew +0.178 now -0.434  u_comb_1.tick[] -> u_acc.select_q_high[]
      6 zero-skew +0.181 now -0.120  u_comb_1.pair_q[] -> u_comb_1.new_sum[]
      2 zero-skew +0.181 now -0.456  u_comb_1.tick[] -> u_acc.select_i_high[]
+
+The accumulator loop's input registers
+--------------------------------------
+
+The table above counts a path as ``acc_loop`` only from entry to entry, as the release 1.2
+constraints group it. The loop is launched by the read selects, write flags and addends as well,
+which sit on the free tree, later than the entries (design review, Release 1.3 review, SR-2). With
+those registers counted as launch points, ``flow/grade_table.py`` on the same file gives::
+
+  acc_loop                               all                 374   -0.194   -19.226
+                                         u_acc               374   -0.194   -19.226
+
+These 374 endpoints move out of "register to register within a unit". The worst is
+``u_acc.select_q_low[21]`` to ``u_acc.g_entry[34].entry_q[13]``, whose select register's clock
+arrives at 4.10 ns against 3.48 ns at the entry.
