@@ -402,3 +402,107 @@ with ``test_mode`` high, as for release 1.1's gates; scan shift with every gate 
 sweep after reset, which writes through the free pin registers; the open gates' cost at the chip
 step's duty (under 1 mW); slew, fanout and skew with ``sg13g2_buf_4`` leaves; the outline, since the
 removed multiplexers and smaller buffers outweigh the gates' area; crossings and equivalence.
+
+Release 1.3 review
+------------------
+
+Release 1.3 adds the 153.6 MHz grade (Gimpo-RAKE specification, Speed grades). Its change request
+came with five findings from reading release 1.2 (S-1 to S-5). The plan, the measured table of run r22
+and the RTL changes were then reviewed from the requirements, the specification and the plan alone,
+with the RTL and the model read to build cases (SR-1 to SR-5). The reviewer built the locked
+testbench with checkers bound into the design that compare each new register with the release 1.2
+expression it replaces, and ran all fourteen tests at 7.234 ns with no mismatch. Those checkers are
+not part of the repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 10 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S-1
+     - The core clock skew is 1.305 ns at the slow corner, a fifth of 6.510 ns, because the branches
+       below the clock gates are not balanced with the rest of the tree.
+     - serious
+     - Late nodes hang below tap buffers instead of loading the tree nets (Release 1.3 tree), and the
+       accumulator loop's input registers join the file's branch (SR-2). The specification allows
+       0.5 ns of skew; trials reached 0.92 to 0.99 ns at global routing.
+     - ``runs/r22_tree_trials.rst``; the clock report of each run (``final.clock.rpt``), which
+       serves both grades since the tree does not depend on the period
+   * - S-2
+     - Every endpoint with less than 0.724 ns of slack at 7.234 ns fails at 6.510 ns (884 in r22),
+       among them the pilot unit's 32-bit sum and clock gate enables timed to the gate's early clock
+       pin.
+     - serious
+     - The fixes of the Speed grades table, by class.
+     - ``runs/r22_grade_measure.rst``; sign-off ``slack`` of both configurations
+   * - S-3
+     - The SRAM read and the macro inputs' setup depend on the macro clock lead.
+     - minor
+     - Re-derived at 6.510 ns from r22: the read needs at least 0.23 ns and the inputs allow up to
+       3.2 ns, so 0.8 ns is kept (Release 1.3 tree), with SR-4's margin per register.
+     - sign-off ``slack`` of both configurations at both corners; ``check_final.log`` (lead)
+   * - S-4
+     - Hold is +0.053 ns functional and +0.051 ns shift at the fast corner, against 50 ps of
+       uncertainty.
+     - minor
+     - Hold does not depend on the period, so both grades share one figure; the flow repairs hold
+       with a margin of 0.1 ns at the tree stage.
+     - sign-off ``slack`` hold at every corner in both modes, both configurations
+   * - S-5
+     - Two survivors of the mutants check are test gaps: the rebase onto a negative base in
+       ``cell_timing`` and packing lane 1's write in ``sample_buffer`` with lane 1's register last on
+       the bus.
+     - minor
+     - Tests ``frame_start`` and ``load_reads``, a second bench of the locked testbench, since the
+       bench check takes twelve runs; each fails on its mutant applied by hand.
+     - sign-off ``mutants`` and ``coverage`` (tb/README.rst)
+   * - SR-1
+     - The combiners' multiplier input stage (``factor_a`` to ``part_a``) fails at 6.510 ns even
+       without skew (-0.139 ns in r22), and three more of its paths stay under the +0.7 ns that the
+       budget asks at zero skew.
+     - serious
+     - The multipliers take three stages (byte by nibble products, the outer and middle sums, the
+       product), with the F-DPCH request moved from tick 8 to tick 9 and no output latency change.
+     - bench ``b2b_tpc`` and ``workload``; routed timing at 6.510 ns
+   * - SR-2
+     - The loop's read selects, write flags and addends launch the loop from the free tree, up to
+       0.62 ns after the entries, so ``acc_loop`` (+0.446 ns entry to entry in r22) held neither the
+       loop's worst path (-0.194 ns from a select) nor its budget, whose table still worked against
+       7.234 ns.
+     - serious
+     - The loop's input registers hang on the file's branch with as many clock stages as an entry
+       (``flow/cts.tcl``), ``acc_loop`` is launched by them too in both grades' constraints, and the
+       loop table is recomputed at 6.510 ns.
+     - ``check-final`` (``acc_loop`` at both corners); ``runs/r22_grade_measure.rst``
+   * - SR-3
+     - The pilot unit's CQI product (``threshold`` to ``product``) and low square stay under the
+       budget's margin on the plan's own estimates.
+     - serious
+     - The product's addend is registered, and the squares get the summing stage that the
+       requirements allow (pilot unit, second round of changes).
+     - routed timing at 6.510 ns; bench ``workload`` and ``limits``
+   * - SR-4
+     - The macro clock lead is taken against the mean register arrival, but a read capture register
+       0.5 ns early leaves 0.07 ns of the read's margin.
+     - minor
+     - The lead window is stated per pin register, and the clock report gives each wrapper's read
+       capture registers against its macro's clock pin.
+     - ``final.clock.rpt``
+   * - SR-5
+     - The clock gating section gives 290 gates; release 1.3 adds the pilot unit's error gate and a
+       gate for each combiner's TPC pair.
+     - minor
+     - The gate table gives release 1.3's gates.
+     - synthesis (``sg13g2_slgcp_1`` count)
+
+Cases worked that hold: back-to-back updates of one entry, with 108,612 accumulator requests of the
+combiners equal to release 1.2's request of the same cycle; the finger rows, the weighting add, the
+pilot unit's operands and split sums across chip step boundaries, none of which is read half done;
+the quiet condition before a register access, which still takes in the open steps, the service, the
+chain and the pilot unit's busy flag; a refused access, whose read data is still forced to zero; the
+subframe boundary and frontier wrap across counter writes on a boundary and 113,984 frontier
+advances with 8 frame wraps; reset and scan of every new register; and the budget's figures.

@@ -615,6 +615,15 @@ The loop sets the period. Its stages at the slow corner are budgeted as follows,
      - 6.10
      - 6.30
 
+At 6.510 ns the allowance is (6.510 - 0.22) / 1.05 = 5.99 ns, below the table's sums, so the table no
+longer stands as a budget for the faster grade. The routed loop of release 1.2 (r21) measured 5.20 ns
+from the launching clock pin to the capturing data pin at the slow corner: 0.67 ns clock to Q, 1.14 ns
+read mux, 2.14 ns adder, saturation and form select, and 1.25 ns write data and enable fan-out. With
+its launch and capture sharing the file's branch that gave +0.446 ns at 6.510 ns (r22). The loop's
+input registers (read selects, write flags, form selects, addends) launch it as well, and release 1.3
+hangs them on the same branch with as many clock stages as an entry; on the free tree they launched
+up to 0.62 ns later and left -0.194 ns (r22).
+
 The contribution, its sign and the operation arrive from registers outside the loop, and the
 contribution is inverted before the loop, its +1 entering the adder as the carry-in. The saturating
 form reads through a one-hot mux over the channel and TPC entries (38 at FINGERS = 3) and the leaky
@@ -969,8 +978,11 @@ buffers there (``sg13g2_buf_8``, eight nodes to a buffer), so that the chosen ne
 at the builder's delay, and a net takes tap buffers only up to the fanout limit. The tap buffer's
 own delay, 0.2 ns at the slow corner, is counted when a node chooses its net.
 
-The macro clock lead stays 0.8 ns at the slow corner. At 6.510 ns the SRAM read needs at least
-0.23 ns of lead (its slack was +0.617 ns at a lead of 0.85 ns in r22), and the macro inputs allow up
-to 3.2 ns (+2.357 ns), so 0.8 ns leaves both sides over half a nanosecond. Hold does not depend on the
+The macro clock lead stays 0.8 ns at the slow corner, against the mean register arrival. What the
+paths see is the lead of each wrapper's own registers. At 6.510 ns the SRAM read needs its capture
+registers at least 0.23 ns after the macro's clock pin (its slack was +0.617 ns at 0.85 ns in r22),
+and the macro inputs allow the pin registers up to 3.2 ns after it (+2.357 ns). In r21 the capture
+registers sat 0.60 to 0.90 ns and the pin registers 0.65 to 1.29 ns after their macro's pin at the
+slow corner, and the flow's clock report (``final.clock.rpt``) gives both for every wrapper. Hold does not depend on the
 period. The two-stage trunk of CR-4 stays out: its 0.28 ns shorter insertion would save about
 0.03 ns of variation, against the 0.39 ns of worst slack that it lost at global routing in r15.

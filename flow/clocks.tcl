@@ -41,6 +41,42 @@ proc report_clocks {file} {
                               [expr {[dict get $means clk $corner] - $arrival}]]
         }
     }
+
+    # each wrapper's read capture registers against its macro's clock pin (later is more time for
+    # the read), and its pin registers (later is less time for the macro's setup)
+    puts $report ""
+    puts $report [format "%-20s %-6s %12s %12s %12s %12s" wrapper corner capture_min capture_max pins_min pins_max]
+    set wrappers {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend wrappers [regsub {\.u_macro$} [$inst getName] {}]
+        }
+    }
+    foreach {corner property} {slow arrival_max_rise fast arrival_min_rise} {
+        set capture {}
+        set pins {}
+        foreach pin [sta::all_registers -clock_pins] {
+            set name [get_full_name $pin]
+            if {![regexp {^(u_[a-z_0-9]+)\.(rdata|req_q|write_q|addr_q|wdata_q|wmask_q)} $name -> wrapper kind]} {
+                continue
+            }
+            if {$wrapper ni $wrappers} {
+                continue
+            }
+            dict lappend [expr {$kind eq "rdata" ? "capture" : "pins"}] $wrapper [get_property $pin $property]
+        }
+        foreach wrapper $wrappers {
+            set macro [get_property [get_pins "$wrapper.u_macro/A_CLK"] $property]
+            if {![dict exists $capture $wrapper] || ![dict exists $pins $wrapper]} {
+                error "no read capture or pin registers found for $wrapper"
+            }
+            set captured [dict get $capture $wrapper]
+            set launched [dict get $pins $wrapper]
+            puts $report [format "%-20s %-6s %12.3f %12.3f %12.3f %12.3f" $wrapper $corner \
+                              [expr {[tcl::mathfunc::min {*}$captured] - $macro}] [expr {[tcl::mathfunc::max {*}$captured] - $macro}] \
+                              [expr {[tcl::mathfunc::min {*}$launched] - $macro}] [expr {[tcl::mathfunc::max {*}$launched] - $macro}]]
+        }
+    }
     close $report
 }
 
