@@ -405,7 +405,6 @@ module pilot_unit (
   logic [4:0]       threshold_index;
   logic [4:0]       bit_count;
   logic [15:0]      threshold;
-  logic [3:0]       multiplier_bit;
   logic [31:0]      addend;
   logic [47:0]      product;
   logic             above;
@@ -472,21 +471,16 @@ module pilot_unit (
     assign cell_kept_noise[c] = kept_noise;
   end
 
-  // threshold bit copies
-  // The bit that the product adds in is held in four copies of eight loads each, which must not
-  // be merged. They load the next bit in every cycle, so none has a hold path.
-  for (genvar k = 0; k < 4; k++) begin : g_addend
-    assign addend[8 * k +: 8] = multiplier_bit[k] ? report_noise[8 * k +: 8] : 8'd0;
-  end
-
-  (* keep *)
+  // addend of the next shift-and-add cycle
+  // The noise is gated by the next threshold bit a cycle early, so the product's adder starts from
+  // a register and the bit's fanout stays off that path.
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
-      multiplier_bit <= '0;
+      addend <= '0;
     end else if (bit_count == 5'd0) begin
-      multiplier_bit <= {4{cqi_thr[16 * threshold_index + 15]}};
+      addend <= cqi_thr[16 * threshold_index + 15] ? report_noise : '0;
     end else begin
-      multiplier_bit <= {4{threshold[14]}};
+      addend <= threshold[14] ? report_noise : '0;
     end
   end
 
