@@ -214,23 +214,34 @@ module pilot_unit (
     end
   end
 
-  // squarer in two stages, the operand split at bit 9 into a signed high part a and an unsigned
-  // low part b, with a^2, ab and b^2 formed first and added in the second stage; each square is
-  // tagged by its cell and its place in the job
+  // squarer in three stages
+  // The operand is split into a signed high part a (bits 16:12) and unsigned parts m (11:6) and
+  // l (5:0). The six products come first, then the squares on the diagonal with 2ml and the other
+  // two cross terms are summed apart, and the last stage adds the two. Each square is tagged by its
+  // cell and its place in the job.
   logic        unit_clk;
   logic        cqi_running;
   logic [1:0]  report_waiting;
-  logic [7:0]  square_high;
-  logic [16:0] square_cross;
-  logic [8:0]  square_low;
-  logic [8:0]  square_low_copy;
+  logic [4:0]  square_high;
+  logic [4:0]  square_high_copy;
+  logic [5:0]  square_middle;
+  logic [5:0]  square_middle_copy;
+  logic [5:0]  square_low;
+  logic [5:0]  square_low_copy;
   logic [2:0]  square_tag;
   logic        square_valid;
-  logic [14:0] partial_high;
-  logic [17:0] partial_cross;
-  logic [17:0] partial_low;
+  logic [8:0]  partial_high;
+  logic [11:0] partial_middle;
+  logic [11:0] partial_low;
+  logic [10:0] partial_high_middle;
+  logic [10:0] partial_high_low;
+  logic [11:0] partial_middle_low;
   logic [2:0]  partial_tag;
   logic        partial_valid;
+  logic [33:0] diagonal_sum;
+  logic [17:0] cross_sum;
+  logic [2:0]  sum_tag;
+  logic        sum_valid;
   logic [33:0] square;
   logic [2:0]  product_tag;
   logic        product_valid;
@@ -242,22 +253,27 @@ module pilot_unit (
   logic [16:0] job_operand;
 
   assign job_operand = job_step[1] ? job_error[job_step[0]] : job_estimate[job_step[0]];
-  assign busy_pipe = square_valid || partial_valid || product_valid || (|increment_kind);
+  assign busy_pipe = square_valid || partial_valid || sum_valid || product_valid
+                   || (|increment_kind);
 
-  // the operand is held in one copy for each of the three products and a second copy of the low
-  // part for the other side of its square, which must not be merged
+  // Each part is held in two copies, each copy feeding two products, so the copies must not be
+  // merged.
   (* keep *)
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       square_high <= '0;
-      square_cross <= '0;
+      square_high_copy <= '0;
+      square_middle <= '0;
+      square_middle_copy <= '0;
       square_low <= '0;
       square_low_copy <= '0;
     end else begin
-      square_high <= job_operand[16:9];
-      square_cross <= job_operand;
-      square_low <= job_operand[8:0];
-      square_low_copy <= job_operand[8:0];
+      square_high <= job_operand[16:12];
+      square_high_copy <= job_operand[16:12];
+      square_middle <= job_operand[11:6];
+      square_middle_copy <= job_operand[11:6];
+      square_low <= job_operand[5:0];
+      square_low_copy <= job_operand[5:0];
     end
   end
 
@@ -273,10 +289,17 @@ module pilot_unit (
       square_tag <= '0;
       square_valid <= 1'b0;
       partial_high <= '0;
-      partial_cross <= '0;
+      partial_middle <= '0;
       partial_low <= '0;
+      partial_high_middle <= '0;
+      partial_high_low <= '0;
+      partial_middle_low <= '0;
       partial_tag <= '0;
       partial_valid <= 1'b0;
+      diagonal_sum <= '0;
+      cross_sum <= '0;
+      sum_tag <= '0;
+      sum_valid <= 1'b0;
       square <= '0;
       product_tag <= '0;
       product_valid <= 1'b0;
@@ -287,15 +310,28 @@ module pilot_unit (
     end else begin
       square_tag <= {job_cell, job_step};
       square_valid <= job;
-      partial_high <= 15'($signed(square_high) * $signed(square_high));
-      partial_cross <= 18'($signed(square_cross[16:9]) * $signed({1'b0, square_cross[8:0]}));
-      partial_low <= 18'(square_low * square_low_copy);
+
+      // products
+      partial_high <= 9'($signed(square_high) * $signed(square_high_copy));
+      partial_middle <= square_middle * square_middle_copy;
+      partial_low <= square_low * square_low_copy;
+      partial_high_middle <= 11'($signed(square_high) * $signed({1'b0, square_middle}));
+      partial_high_low <= 11'($signed(square_high_copy) * $signed({1'b0, square_low}));
+      partial_middle_low <= square_middle_copy * square_low_copy;
       partial_tag <= square_tag;
       partial_valid <= square_valid;
-      square <= {1'b0, partial_high, 18'd0} + {{6{partial_cross[17]}}, partial_cross, 10'd0}
-              + {16'd0, partial_low};
-      product_tag <= partial_tag;
-      product_valid <= partial_valid;
+
+      // a^2, m^2 and l^2 do not overlap, so they are placed side by side
+      diagonal_sum <= {1'b0, partial_high, partial_middle, partial_low}
+                    + {15'd0, partial_middle_low, 7'd0};
+      cross_sum <= {partial_high_middle[10], partial_high_middle, 6'd0}
+                 + {{7{partial_high_low[10]}}, partial_high_low};
+      sum_tag <= partial_tag;
+      sum_valid <= partial_valid;
+
+      square <= diagonal_sum + {{3{cross_sum[17]}}, cross_sum, 13'd0};
+      product_tag <= sum_tag;
+      product_valid <= sum_valid;
       if (product_valid && !product_tag[0]) begin
         first_square <= square;
       end
