@@ -274,13 +274,21 @@ module step_control #(
     end
   end
 
+  // A bus write of an entry comes only with the datapath quiet, when no tpc pass or emit cycle can
+  // be under way, so it is tested first and reaches the accumulator file from its own register.
   always_comb begin
     acc_valid = 1'b0;
     acc_entry = 7'(7 * G) + {6'd0, tpc_cell_now};
     acc_clear = 1'b0;
     acc_i = fdpch_i;
     acc_q = fdpch_q;
-    if ((serve == SERVE_TPC) && tpc_any) begin
+    if (bus_acc) begin
+      acc_valid = 1'b1;
+      acc_entry = bus_acc_entry;
+      acc_clear = 1'b1;
+      acc_i = held_i;
+      acc_q = cfg_wdata;
+    end else if ((serve == SERVE_TPC) && tpc_any) begin
       acc_valid = 1'b1;
     end else if ((serve == SERVE_EMIT0) || (serve == SERVE_EMIT1)) begin
       acc_valid = tpc_clear[emit_cell];
@@ -288,12 +296,6 @@ module step_control #(
       acc_clear = 1'b1;
       acc_i = '0;
       acc_q = '0;
-    end else if (bus_acc) begin
-      acc_valid = 1'b1;
-      acc_entry = bus_acc_entry;
-      acc_clear = 1'b1;
-      acc_i = held_i;
-      acc_q = cfg_wdata;
     end
   end
 
@@ -415,15 +417,16 @@ module step_control #(
   logic        own_hit;
 
   assign own_hit = acc_target || tpc_target || tpc_held_target;
-  assign bus_acc = access && bus_write_q
-                 && ((acc_target && bus_addr_q[0]) || tpc_target);
 
-  // The entry is registered. The address is held for at least one cycle of waiting for a quiet
-  // datapath before the access, so the entry is current then.
+  // The entry write flag and the entry number are registered. The address is held for at least
+  // one cycle of waiting for a quiet datapath before the access, so both are current then.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      bus_acc <= 1'b0;
       bus_acc_entry <= '0;
     end else begin
+      bus_acc <= (bus_state == BUS_WAIT) && datapath_quiet && bus_write_q
+               && ((acc_target && bus_addr_q[0]) || tpc_target);
       bus_acc_entry <= tpc_target ? 7'(7 * G) + {6'd0, bus_addr_q[6]}
                                   : 7'(acc_finger) * 7'd7 + 7'(acc_slot);
     end
