@@ -1130,6 +1130,7 @@ module combiner #(
   logic [2:0]  retire_use;
   logic [2:0]  retire_use_next;
   logic [2:0]  chain_use;
+  logic [2:0]  chain_use_next;
   logic [2:0]  engine_free;
 
   // state load words wait for a free port, with word and data held by the register file until done
@@ -1139,6 +1140,7 @@ module combiner #(
 
   // memory ports serve the sweep, the chain, state load and the output engine in that order
   logic [2:0]  load_use;
+  logic [1:0]  load_target_next;
   logic [2:0]  engine_want;
   logic [2:0]  engine_use;
 
@@ -1157,6 +1159,7 @@ module combiner #(
   end
 
   assign chain_use = issue_use | retire_use;
+  assign chain_use_next = issue_use_next | retire_use_next;
 
   always_comb begin
     load_use = '0;
@@ -1172,6 +1175,31 @@ module combiner #(
 
   assign engine_accept = |engine_use;
   assign load_pending_next = mem_req || (load_pending && !(|load_use));
+  assign load_target_next = mem_req ? mem_target : load_target;
+
+  // Each memory has its own copies of the sweep, chain write and load selects, loaded a clock ahead
+  // from shallow logic, so that placement can put them beside its pin registers. The load copy
+  // leaves out the chain's read, which the address and write enable exclude instead. The data and
+  // mask pins then carry the load's word in such a read cycle, which the macro ignores.
+  logic [2:0]  port_sweep;
+  logic [2:0]  port_retire;
+  logic [2:0]  port_load;
+
+  for (genvar m = 0; m < 3; m++) begin : g_port
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        port_sweep[m] <= 1'b1;
+        port_retire[m] <= 1'b0;
+        port_load[m] <= 1'b0;
+      end else begin
+        port_sweep[m] <= sweeping_next;
+        port_retire[m] <= retire_use_next[m] && !sweeping_next;
+        port_load[m] <= load_pending_next && !sweeping_next && (load_target_next == 2'(m))
+                     && !retire_use_next[m];
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1186,7 +1214,7 @@ module combiner #(
       sweeping <= sweeping_next;
       issue_use <= issue_use_next;
       retire_use <= retire_use_next;
-      engine_free <= ~(issue_use_next | retire_use_next) & {3{!sweeping_next && !load_pending_next}};
+      engine_free <= ~chain_use_next & {3{!sweeping_next && !load_pending_next}};
       load_pending <= load_pending_next;
       mem_done <= !mem_req && (|load_use);
       if (mem_req) begin
@@ -1195,71 +1223,45 @@ module combiner #(
     end
   end
 
+  // port fields, an and-or of selects that are one-hot once the load gives way to a chain read
+  logic [2:0]  load_write;
+  logic [1:0]  mask_high;
+  logic [1:0]  mask_low;
+
+  assign load_write = port_load & ~issue_use;
+
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      bank_req[b] = 1'b0;
-      bank_write[b] = 1'b0;
-      bank_addr[b] = '0;
-      bank_wdata[b] = '0;
-      bank_wmask[b] = '0;
-      if (sweeping) begin
-        bank_req[b] = 1'b1;
-        bank_write[b] = 1'b1;
-        bank_addr[b] = sweep_word;
-        bank_wmask[b] = '1;
-      end else if (retire_use[b]) begin
-        bank_req[b] = 1'b1;
-        bank_write[b] = 1'b1;
-        bank_addr[b] = pipe4_word;
-        bank_wdata[b] = {new_sum, new_sum};
-        bank_wmask[b] = pipe4_half ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
-      end else if (issue_use[b]) begin
-        bank_req[b] = 1'b1;
-        bank_addr[b] = issue_word;
-      end else if (load_use[b]) begin
-        bank_req[b] = 1'b1;
-        bank_write[b] = 1'b1;
-        bank_addr[b] = mem_word;
-        bank_wdata[b] = mem_data;
-        bank_wmask[b] = '1;
-      end else if (engine_use[b]) begin
-        bank_req[b] = 1'b1;
-        bank_write[b] = engine_zero;
-        bank_addr[b] = engine_word;
-        bank_wmask[b] = engine_half ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
-      end
+      mask_high[b] = port_sweep[b] || port_load[b] || (port_retire[b] && pipe4_half)
+                   || (engine_use[b] && engine_half);
+      mask_low[b] = port_sweep[b] || port_load[b] || (port_retire[b] && !pipe4_half)
+                  || (engine_use[b] && !engine_half);
     end
-    scch_req = 1'b0;
-    scch_write = 1'b0;
-    scch_addr = '0;
-    scch_wdata = '0;
-    scch_wmask = '0;
-    if (sweeping) begin
-      scch_req = 1'b1;
-      scch_write = 1'b1;
-      scch_addr = sweep_word;
-      scch_wmask = '1;
-    end else if (retire_use[2]) begin
-      scch_req = 1'b1;
-      scch_write = 1'b1;
-      scch_addr = pipe4_word;
-      scch_wdata = new_sum;
-      scch_wmask = '1;
-    end else if (issue_use[2]) begin
-      scch_req = 1'b1;
-      scch_addr = issue_word;
-    end else if (load_use[2]) begin
-      scch_req = 1'b1;
-      scch_write = 1'b1;
-      scch_addr = mem_word;
-      scch_wdata = mem_data[31:0];
-      scch_wmask = '1;
-    end else if (engine_use[2]) begin
-      scch_req = 1'b1;
-      scch_write = engine_zero;
-      scch_addr = engine_word;
-      scch_wmask = '1;
+  end
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      bank_req[b] = port_sweep[b] || port_retire[b] || issue_use[b] || port_load[b] || engine_use[b];
+      bank_write[b] = port_sweep[b] || port_retire[b] || load_write[b] || (engine_use[b] && engine_zero);
+      bank_addr[b] = ({8{port_sweep[b]}} & sweep_word)
+                   | ({8{port_retire[b]}} & pipe4_word)
+                   | ({8{issue_use[b]}} & issue_word)
+                   | ({8{load_write[b]}} & mem_word)
+                   | ({8{engine_use[b]}} & engine_word);
+      bank_wdata[b] = ({64{port_retire[b]}} & {new_sum, new_sum})
+                    | ({64{port_load[b]}} & mem_data);
+      bank_wmask[b] = {{32{mask_high[b]}}, {32{mask_low[b]}}};
     end
+    scch_req = port_sweep[2] || port_retire[2] || issue_use[2] || port_load[2] || engine_use[2];
+    scch_write = port_sweep[2] || port_retire[2] || load_write[2] || (engine_use[2] && engine_zero);
+    scch_addr = ({8{port_sweep[2]}} & sweep_word)
+              | ({8{port_retire[2]}} & pipe4_word)
+              | ({8{issue_use[2]}} & issue_word)
+              | ({8{load_write[2]}} & mem_word)
+              | ({8{engine_use[2]}} & engine_word);
+    scch_wdata = ({32{port_retire[2]}} & new_sum)
+               | ({32{port_load[2]}} & mem_data[31:0]);
+    scch_wmask = {32{port_sweep[2] || port_retire[2] || port_load[2] || engine_use[2]}};
   end
 
   // output engine reads return three cycles after acceptance and are passed on in the fourth
