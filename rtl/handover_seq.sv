@@ -112,6 +112,7 @@ module handover_seq (
   logic [1:0]       allowed;
   logic [1:0][7:0]  lead;
   logic [1:0]       complete;
+  logic [1:0]       ready_next;
   logic [1:0]       last_code;
   logic [1:0]       last_symbol;
 
@@ -131,6 +132,7 @@ module handover_seq (
       allowed[c] = (is_latest[c] || is_before[c]) && ((fate[c] < 2'd2) || (owner == 1'(c)));
       lead[c] = phi_frame[c] - cell_end_frame[c] - {7'd0, (phi_chip[c] < cell_end_chip[c])};
       complete[c] = (lead[c] < 8'd128);
+      ready_next[c] = allowed[c] && (engine_phase[c] != PHASE_HARQ) && complete[c];
       last_code[c] = (engine_phase[c] == PHASE_SCCH) ? (engine_code[c] == 3'd3) : (engine_code[c] == 3'd4);
       last_symbol[c] = (engine_phase[c] == PHASE_SCCH) ? (cell_engine_symbol[c] == 9'd59)
                                                        : (cell_engine_symbol[c] == 9'd479);
@@ -161,7 +163,7 @@ module handover_seq (
       first <= '0;
     end else begin
       for (int c = 0; c < 2; c++) begin
-        ready[c] <= allowed[c] && (engine_phase[c] != PHASE_HARQ) && complete[c];
+        ready[c] <= ready_next[c];
         finish[c] <= allowed[c] && (engine_phase[c] == PHASE_HARQ) && is_before[c];
         outputs[c] <= (fate[c] >= 2'd2);
         first[c] <= (fate[c] == OUTPUT_FIRST);
@@ -171,7 +173,6 @@ module handover_seq (
 
   always_comb begin
     for (int c = 0; c < 2; c++) begin
-      consume[c] = ready[c] && fresh[c] && (settle[c] == 3'd0) && !loaded;
       subframe_end[c] = finish[c] && fresh[c] && (settle[c] == 3'd0) && !loaded;
       harq_now[c] = subframe_end[c] && outputs[c];
       advance[c] = consume[c] && engine_accept[c] && !(outputs[c] && !engine_read[c]);
@@ -179,7 +180,6 @@ module handover_seq (
       jump[c] = (next_symbol[c] && last_symbol[c]) || subframe_end[c] || engine_reset[c]
               || subframe_write[c] || index_write[c];
 
-      engine_valid[c] = consume[c];
       engine_scch[c] = (engine_phase[c] == PHASE_SCCH);
       engine_zero[c] = !outputs[c] || engine_read[c];
       if (engine_phase[c] == PHASE_SCCH) begin
@@ -191,6 +191,33 @@ module handover_seq (
         engine_bank[c] = cell_location[c][9];
         engine_half[c] = cell_location[c][0];
       end
+    end
+  end
+
+  // The request comes from a register that feeds only the combiner, so that it can be placed there,
+  // because the combiner decides its memory ports and the wrappers' pin registers from it in the same
+  // cycle. The sequencer keeps its own copy, and the two must not be merged. Both load what ready,
+  // fresh, settle and loaded give in the next cycle. The acceptance arrives late from the combiner,
+  // so it enters last, through next_symbol.
+  logic [1:0] consume_next;
+
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      consume_next[c] = ready_next[c] && !step_start && !frontier_advance && !(cfg_valid && cfg_write)
+                      && !loaded && (settle[c] <= 3'd1)
+                      && !(subframe_end[c] || engine_reset[c] || subframe_write[c] || index_write[c])
+                      && !next_symbol[c];
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      consume <= '0;
+      engine_valid <= '0;
+    end else begin
+      consume <= consume_next;
+      engine_valid <= consume_next;
     end
   end
 
