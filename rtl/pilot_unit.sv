@@ -361,10 +361,11 @@ module pilot_unit (
   end
 
   // pilot sums
-  // The halves are added in one cycle and the carry between them is taken in the next, with the
-  // saturation and the write.
+  // The halves are added in one cycle, the high half both with and without a carry in. The low
+  // half's carry picks one of them in the next cycle, with the saturation and the write.
   logic [16:0]      total_low;
   logic [16:0]      total_high;
+  logic [16:0]      total_high_carried;
   logic [1:0]       total_kind;
   logic             total_cell;
   logic [32:0]      sum_total;
@@ -374,17 +375,19 @@ module pilot_unit (
     if (!rst_n) begin
       total_low <= '0;
       total_high <= '0;
+      total_high_carried <= '0;
       total_kind <= '0;
       total_cell <= 1'b0;
     end else begin
       total_low <= {1'b0, sum_before[15:0]} + {1'b0, increment[15:0]};
       total_high <= {1'b0, sum_before[31:16]} + {10'd0, increment[22:16]};
+      total_high_carried <= 17'(({1'b0, sum_before[31:16], 1'b1} + {10'd0, increment[22:16], 1'b1}) >> 1);
       total_kind <= increment_kind;
       total_cell <= increment_cell;
     end
   end
 
-  assign sum_total = {total_high + {16'd0, total_low[16]}, total_low[15:0]};
+  assign sum_total = {total_low[16] ? total_high_carried : total_high, total_low[15:0]};
   assign sum_after = sum_total[32] ? SUM_LIMIT : sum_total[31:0];
 
   // register access
