@@ -240,6 +240,16 @@ for {set round 0} {$round < $::env(FLOW_ECO_ANTENNA_ROUNDS)} {incr round} {
 check_antennas -report_file $build/${stage}_antennas.rpt
 set violations [route_violations $build/${stage}_drc.rpt]
 puts "eco: $violations routing violations"
+
+# a round that ends with violations routes once more without the iteration limit, since the limit
+# that keeps a round short can leave a few shorts (run r23: three on Metal4 beside a VDD strap after
+# the second timing round)
+if {$violations > 0} {
+    detailed_route -save_guide_updates -output_drc $build/${stage}_drc.rpt -verbose 1
+    check_antennas -report_file $build/${stage}_antennas.rpt
+    set violations [route_violations $build/${stage}_drc.rpt]
+    puts "eco: $violations routing violations after a route without the iteration limit"
+}
 if {$violations > 0} {
     write_db $build/${stage}_failed.odb
     error "eco: $violations routing violations remain ($build/${stage}_drc.rpt)"
