@@ -32,6 +32,10 @@ set utilization_growth 7.0
 # the outline is frozen, so synthesis changes after the freeze (state machines kept in their encoding,
 # unreset registers kept apart, the loop's own mapping, spare cells) raise the starting utilization
 set synthesis_growth 2.0
+# release 1.3 adds about 800 pipeline and copy registers for the 153.6 MHz grade and maps the logic
+# outside the accumulator loop for delay (Gimpo-RAKE specification, Speed grades), which raise the
+# starting utilization on the same outline (55.32% in trial t9)
+set grade_growth 1.5
 # release 1.2's clock gates take the place of about 1,950 enable multiplexers, so its netlist starts
 # lower on the same outline (52.25% in run r16)
 set synthesis_shrink 1.5
@@ -111,7 +115,7 @@ set keepout_y0 [expr {$die_height * 3.0 / 4.0}]
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set keepout_core [expr {max(0.0, $keepout_x1 - [um [$core xMin]]) * max(0.0, [um [$core yMax]] - $keepout_y0)}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_area - $keepout_core)}]
-set highest [expr {$placed ? $target_utilization + $utilization_growth : $target_utilization + $synthesis_growth}]
+set highest [expr {$placed ? $target_utilization + $utilization_growth : $target_utilization + $synthesis_growth + $grade_growth}]
 if {$::env(FLOW_CHECK_STAGE) eq "final"} {
     set highest [expr {$target_utilization + $final_growth}]
 }

@@ -309,9 +309,75 @@ if {$::env(FLOW_ACC_BRANCH)} {
         }
         incr index
     }
+
+    # loop input registers
+    # the read selects, write flags, form selects and addends launch the loop that the entries
+    # capture, so they hang on the same branch. Their clock passes a buffer beside the gates' group
+    # buffers, a stand-in for the gate, a drive buffer and a leaf, four leaves to a drive as for an
+    # entry, and so the same number of stages as the entries' clock. On the free tree (release 1.2)
+    # they launched up to 1.25 ns after the entries captured (run r22).
+    set input_pins {}
+    foreach inst [$block getInsts] {
+        if {![string match sg13g2_*df* [[$inst getMaster] getName]]} {
+            continue
+        }
+        foreach pattern $::env(FLOW_ACC_INPUTS) {
+            if {[string match $pattern [$inst getName]]} {
+                lappend input_pins [$inst findITerm CLK]
+                break
+            }
+        }
+    }
+    foreach iterm $input_pins {
+        $iterm disconnect
+    }
+    set leaves {}
+    set leaf_index 0
+    foreach group [groups_of_eight $input_pins] {
+        set leaf [odb::dbInst_create $block [$db findMaster $::env(FLOW_ACC_LEAF_BUFFER)] clk_acc_input_leaf_$leaf_index]
+        lassign [centre $group] x y
+        $leaf setLocation [dbu $x] [dbu $y]
+        $leaf setPlacementStatus PLACED
+        set output [odb::dbNet_create $block clk_acc_input_leaf_$leaf_index]
+        $output setSigType CLOCK
+        [$leaf findITerm X] connect $output
+        foreach iterm $group {
+            $iterm connect $output
+        }
+        lappend leaves [$leaf findITerm A]
+        incr leaf_index
+    }
+    set stand_ins {}
+    set drive_index 0
+    foreach group [groups_of_four $leaves] {
+        lassign [centre $group] x y
+        set stand_in [odb::dbInst_create $block [$db findMaster $::env(FLOW_ACC_GATE_STAND_IN)] clk_acc_input_gate_$drive_index]
+        $stand_in setLocation [dbu $x] [dbu $y]
+        $stand_in setPlacementStatus PLACED
+        set gated [odb::dbNet_create $block clk_acc_input_gate_$drive_index]
+        $gated setSigType CLOCK
+        [$stand_in findITerm X] connect $gated
+        set drive [add_clock_buffer clk_acc_input_drive_$drive_index $::env(FLOW_ACC_DRIVE_BUFFER) $x $y $gated]
+        foreach iterm $group {
+            $iterm connect $drive
+        }
+        lappend stand_ins [$stand_in findITerm A]
+        incr drive_index
+    }
+    set group_index 0
+    foreach group [groups_of_eight $stand_ins] {
+        set output [add_clock_buffer clk_acc_input_$group_index $::env(FLOW_ACC_ROOT_BUFFER) {*}[centre $group] $acc_root]
+        foreach iterm $group {
+            $iterm connect $output
+        }
+        incr group_index
+    }
+    lappend acc_registers {*}$input_pins
+
     remove_idle_buffers
     legalize
-    puts [format "accumulator file: %d gates in %d groups, %d registers" [llength $acc_gates] $index [llength $acc_registers]]
+    puts [format "accumulator file: %d gates in %d groups, %d registers, %d loop input registers on %d leaves" \
+              [llength $acc_gates] $index [llength $acc_registers] [llength $input_pins] $leaf_index]
 }
 
 # skew
@@ -322,9 +388,11 @@ if {$::env(FLOW_ACC_BRANCH)} {
 # above it to the net whose arrival makes up the difference. Early nodes are left as they are, since
 # delay added to the tree costs more in on-chip variation than it gains in skew. The accumulator
 # file's branch, when it is built, is then hung where its registers meet the same mean.
-set target [mean_arrival [free_registers]]
+# the target is the free registers' mean at the start of each round, since the tap buffers of a
+# round load the nets above them and make the whole tree later: against the first round's mean,
+# 737 of 762 nodes read late in the second round (trial t6)
 for {set round 0} {$round < $::env(FLOW_SKEW_ROUNDS)} {incr round} {
-    balance_skew $round $target
+    balance_skew $round [mean_arrival [free_registers]]
     puts "[remove_idle_buffers] idle clock buffers removed"
     legalize
     if {$::env(FLOW_ACC_BRANCH)} {

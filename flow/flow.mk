@@ -18,7 +18,7 @@ export FLOW_MACROS := $(call design_field,['macros'])
 export FLOW_SDC := constraints/func_153p6mhz.sdc
 
 # synthesis
-export FLOW_PERIOD_PS := 6510
+export FLOW_ABC_DELAY_PS := 3500
 
 # floorplan
 # the outline frozen with the RTL: 3:2 at 53% starting utilization on the netlist of the freeze
@@ -75,6 +75,8 @@ export FLOW_ACC_GATES := u_acc.*u_gate.u_cell
 export FLOW_ACC_ROOT_BUFFER := sg13g2_buf_16
 export FLOW_ACC_DRIVE_BUFFER := sg13g2_buf_16
 export FLOW_ACC_LEAF_BUFFER := sg13g2_buf_8
+export FLOW_ACC_INPUTS := u_acc.select_* u_acc.write_* u_acc.leaky* u_acc.update* u_acc.carry_in* u_acc.addend_*
+export FLOW_ACC_GATE_STAND_IN := sg13g2_buf_2
 export FLOW_SKEW_ROUNDS := 3
 export FLOW_SKEW_TOLERANCE := 0.04
 export FLOW_TAP_DELAY := 0.2

@@ -146,6 +146,25 @@ proc groups_of_eight {iterms} {
     return [concat [groups_of_eight $first] [groups_of_eight $second]]
 }
 
+# groups of at most four pins, as the halves of groups of eight
+proc groups_of_four {iterms} {
+    set groups {}
+    foreach group [groups_of_eight $iterms] {
+        if {[llength $group] <= 4} {
+            lappend groups $group
+            continue
+        }
+        set keyed {}
+        foreach iterm $group {
+            set box [[$iterm getInst] getBBox]
+            lappend keyed [list [mid_x $box] $iterm]
+        }
+        set keyed [lsort -real -index 0 $keyed]
+        lappend groups [lmap item [lrange $keyed 0 3] {lindex $item 1}] [lmap item [lrange $keyed 4 end] {lindex $item 1}]
+    }
+    return $groups
+}
+
 proc remove_idle_buffers {} {
     set removed 0
     set again 1

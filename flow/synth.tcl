@@ -82,7 +82,13 @@ abc -D $loop_delay -liberty $stdcell_lib -constr $build/abc.constr -script $loop
 opt_clean -purge
 
 # rest of the design
-abc -D $::env(FLOW_PERIOD_PS) -liberty $stdcell_lib -constr $build/abc.constr {*}$dont_use_args
+# mapped for delay as well, against the logic that the 6.510 ns budget leaves once wire, clock to Q,
+# setup, skew and variation are taken off (Gimpo-RAKE specification, Speed grades). With the stock
+# script at the clock period ABC recovers area on every cone that meets it without wires, and wide
+# adders come out as ripple chains: the pilot unit's CQI product mapped to 5.1 ns, and to 3.2 ns
+# with this script at 3.5 ns.
+set rest_script "+strash;&get,-n;&st;&syn2;&if,-g;&st;&synch2;&if,-g;&st;&dch,-f;&nf,-D,$::env(FLOW_ABC_DELAY_PS);&put;buffer,-p;upsize,-D,$::env(FLOW_ABC_DELAY_PS);dnsize,-D,$::env(FLOW_ABC_DELAY_PS);stime,-p"
+abc -D $::env(FLOW_ABC_DELAY_PS) -liberty $stdcell_lib -constr $build/abc.constr -script $rest_script {*}$dont_use_args
 opt_clean -purge
 
 # ties and port buffers
