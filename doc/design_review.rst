@@ -429,7 +429,8 @@ not part of the repository.
      - serious
      - Late nodes hang below tap buffers instead of loading the tree nets (Release 1.3 tree), and the
        accumulator loop's input registers join the file's branch (SR-2). The specification allows
-       0.5 ns of skew; trials reached 0.92 to 0.99 ns at global routing.
+       0.5 ns of skew; trials and r23 reached 0.92 to 1.16 ns at global routing, so the allowance is
+       not met and stays open (tb/pending, clock_skew_1_3).
      - ``runs/r22_tree_trials.rst``; the clock report of each run (``final.clock.rpt``), which
        serves both grades since the tree does not depend on the period
    * - S-2
@@ -482,9 +483,12 @@ not part of the repository.
      - The pilot unit's CQI product (``threshold`` to ``product``) and low square stay under the
        budget's margin on the plan's own estimates.
      - serious
-     - The product's addend is registered, and the squares get the summing stage that the
-       requirements allow (pilot unit, second round of changes).
-     - routed timing at 6.510 ns; bench ``workload`` and ``limits``
+     - The product's 32-bit addend is registered every cycle, and the square takes three stages
+       (six small products, the diagonal and cross sums, the square), one more cycle inside the pilot
+       pipeline that its busy flag covers. Logic outside the loop is mapped for delay, without which
+       the product's adder mapped to 5.1 ns.
+     - routed timing at 6.510 ns (trial t9: every path within a unit passes before the ECO rounds);
+       bench ``workload`` and ``limits``
    * - SR-4
      - The macro clock lead is taken against the mean register arrival, but a read capture register
        0.5 ns early leaves 0.07 ns of the read's margin.
@@ -496,8 +500,8 @@ not part of the repository.
      - The clock gating section gives 290 gates; release 1.3 adds the pilot unit's error gate and a
        gate for each combiner's TPC pair.
      - minor
-     - The gate table gives release 1.3's gates.
-     - synthesis (``sg13g2_slgcp_1`` count)
+     - The clock gating section gives release 1.3's gates, 348 in all.
+     - synthesis (``sg13g2_slgcp_1`` count, 348 on the RTL at commit eb29ecf)
 
 Cases worked that hold: back-to-back updates of one entry, with 108,612 accumulator requests of the
 combiners equal to release 1.2's request of the same cycle; the finger rows, the weighting add, the

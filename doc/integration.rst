@@ -708,8 +708,8 @@ SDC of each mode and corner times as the original with that corner loaded, to th
    * - SPEF, slow and fast
      - Parasitics of the final layout, extracted once with the platform's nominal rules and scaled to
        1.12 and 0.88 times the capacitance, as sign-off scales them.
-   * - SDC, one per mode and corner
-     - The functional and shift constraints as stand-alone files, with the reference to the mean
+   * - SDC, one per grade, mode and corner
+     - The functional constraints of each speed grade and the shift constraints as stand-alone files, with the reference to the mean
        register arrival written out as a named register clock pin, so that they read without the
        project's scripts. Each corner has its own file, written with that corner alone loaded: the
        register nearest the mean arrival is not the same at both corners, and on release 1.2's tree
@@ -734,8 +734,10 @@ SDC of each mode and corner times as the original with that corner loaded, to th
    * - SPEF
      - ``views/gimpo_rake_slow.spef``, ``views/gimpo_rake_fast.spef``
    * - SDC
-     - ``views/gimpo_rake_func_slow.sdc``, ``views/gimpo_rake_func_fast.sdc``,
-       ``views/gimpo_rake_scan_shift_slow.sdc``, ``views/gimpo_rake_scan_shift_fast.sdc``
+     - ``views/gimpo_rake_func_slow.sdc``, ``views/gimpo_rake_func_fast.sdc`` (138.24 MHz grade),
+       ``views/gimpo_rake_func_153p6mhz_slow.sdc``, ``views/gimpo_rake_func_153p6mhz_fast.sdc``
+       (153.6 MHz grade), ``views/gimpo_rake_scan_shift_slow.sdc``,
+       ``views/gimpo_rake_scan_shift_fast.sdc`` (both grades)
    * - Pin order
      - ``views/gimpo_rake_pins.txt``
 

@@ -813,6 +813,12 @@ registers of fewer than four bits, synchronizers and the ring domain. The gate's
      - 44.14
      - 37.94
 
+Release 1.3 has 348 gates by the synthesis of its RTL. The pilot unit's job operands became two
+banks, the estimates on the take and the errors on the take or in the job's first cycle. Each
+combiner's new sum became two banks, its I and Q halves, which are added in different cycles, and each
+combiner has a gate for its TPC pair, which loads on the b clock of tick 7 of a program with a TPC
+symbol.
+
 The expected saving counts a gated bank's register and multiplexer power in full and three quarters of
 its clock branch, since the levels above a gate stay and carry about a quarter of a free register's
 branch in this tree. The 290 gates add about 0.8 mW with their clock running. Gating alone is
@@ -945,8 +951,9 @@ skew of their paths.
    * - Register to register within a unit (541, -0.679 ns)
      - skew in 522 of them; the pilot sums' 32-bit carry chain, the CQI product's multiplier bit on
        one register, the register file's read multiplexer behind a binary decode
-     - the tree; the pilot sums added in two halves, kept copies of the multiplier bit and of the
-       low square's operand, the errors formed in the job's first cycle; one-hot register selects
+     - the tree; the pilot sums added in two halves with the high half's carry formed in the add
+       cycle, the CQI product's addend registered, the SINR square in three stages, the errors formed
+       in the job's first cycle; one-hot register selects
    * - Register to register across units (331, -0.650 ns)
      - skew in 261 of them; one combiner register (``slot_a``) deciding every memory port and the
        sequencer's acceptance; the sweep counter reaching the far bank; the finger rows; one sample
@@ -956,11 +963,22 @@ skew of their paths.
        registered steps, kept copies of the sample lane by nibble, the cell timing's largest lag
        and subframe boundary from registers
    * - Combiner multipliers and weighting add
-     - the 33-bit add or subtract in one stage
-     - the add in two halves with the carry in the fourth stage
+     - the multiplier input stage behind a long operand net, and the 33-bit add or subtract in one
+       stage
+     - the multipliers in three stages (byte by nibble products, the outer and middle sums, the
+       product), the F-DPCH request moved from tick 8 to tick 9, and the add in two halves
    * - ``acc_loop`` (+0.446 ns), SRAM read (+0.617 ns), macro inputs (+2.357 ns), ports (+0.855 ns)
      - pass
      - none
+
+The first layout at 6.510 ns (run r23) failed on 56 endpoints before its ECO rounds, all of them
+registers whose loads lie across the die: step control's register bus request into the accumulator
+file, the combiners' memory selects to the far banks and the sequencer's request to combiner 0. Each
+is now a register loaded a cycle ahead or a kept copy beside its loads. The logic outside the
+accumulator loop is mapped for delay at 3.5 ns, as the loop itself is at 3.0 ns: mapped at the clock
+period, wide adders came out as ripple chains (the pilot unit's CQI product at 5.1 ns). With that
+mapping and the loop's input registers on the file's branch (trial t9), every path within a unit
+passed on the routed layout before the ECO rounds.
 
 None of these changes adds a cycle to an output or to a register access. A register access still
 waits for the datapath to be quiet, and the pipelines that the changes deepen (the combiners' finger

@@ -1,0 +1,103 @@
+Run r23: the first layout at 6.510 ns
+=====================================
+
+r23 is ``make signoff THREADS=8 SIGNOFF_JOBS=8`` in a clean clone of commit 94aa474 with an empty
+build folder and the locked files beside it, started at 19:06 UTC. Its RTL has the first round of
+release 1.3's changes (pilot unit, combiners and step control, register file, sample buffer, fingers
+and cell timing) and its tree the tap buffers of trial t2. It was a deciding run, not a closing one:
+the changes that it showed to be needed were made while it ran.
+
+The second timing round of the routed-database ECO (``12_eco``) stopped with three Metal4 shorts
+beside a VDD strap (``eco: 3 routing violations remain``), so ``make signoff`` ended with exit 2 at
+20:51. The round's database was routed once more by hand without the router's iteration limit
+(a scratch script on ``12_eco_failed.odb``: 0 violations, 0 antenna violations) and written as
+``12_eco.odb``, and ``make views`` then carried the run on from the electrical rounds. The flow
+now does that route itself (commit 7584fd5).
+
+Routed timing before the ECO rounds
+-----------------------------------
+
+On the routed database with its extracted parasitics (``10_detail_route.odb``, slow corner, the
+153.6 MHz constraints), only 56 endpoints fail, against 884 on release 1.2's layout (r22). The clock
+skew at global routing was 1.163 ns, the mean arrival 3.325 ns. ``flow/grade_timing.tcl`` and
+``flow/grade_table.py`` give (the ``acc_loop`` class counts the loop's input registers as launch
+points)::
+
+  r23 routed before the ECO rounds, slow setup: 56 endpoints below +0.000 ns of 34209
+    path class                             unit (endpoint)   count    worst     total
+    acc_loop                               all                   0   +0.486    +0.000
+    SRAM read                              all                   0   +0.735    +0.000
+    macro input                            all                   0   +2.536    +0.000
+    port                                   all                   0   +0.957    +0.000
+    clock gate enable                      all                   0   +0.117    +0.000
+    register to register, within a unit    all                   2   -0.035    -0.045
+                                           u_pilot               2   -0.035    -0.045
+    register to register, across units     all                  54   -0.766   -12.657
+                                           u_bank_1_0            8   -0.766    -3.716
+                                           u_acc                23   -0.659    -4.003
+                                           u_bank_1_1            2   -0.642    -1.102
+                                           u_bank_0_1           19   -0.411    -3.710
+                                           u_timing_1            2   -0.122    -0.125
+    startpoint register (bits merged)                       count    worst
+    u_step.bus_addr_q                                          22   -0.659
+    u_seq.settle                                               19   -0.411
+    u_comb_1.retire_use                                         8   -0.766
+    u_comb_1.load_target                                        2   -0.642
+    u_step.step_parity                                          2   -0.122
+    u_pilot.total_low                                           2   -0.035
+    u_step.tpc_left                                             1   -0.017
+  
+
+Every failing group is a register whose loads lie far across the die, reached through chains of
+``sg13g2_buf_1`` placement buffers. Each has been fixed in the RTL since (ideal-clock arrival on the
+synthesized netlist, before and after):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group (r23 endpoints, worst)
+     - Cause
+     - Fix
+   * - ``u_step.bus_addr_q`` to the accumulator file's request registers (22, -0.659 ns)
+     - the register bus's entry decode in front of the file's pick and group decode
+     - the bus request registered in the wait cycle and first in the request mux (3.42 to 1.96 ns)
+   * - ``u_comb_1.retire_use`` and ``load_target`` to the far banks' write data (10, -0.766 ns)
+     - one select register for the data of every memory, and load arbitration in front of the data
+       multiplexer
+     - kept copies of each memory's selects, loaded a cycle ahead (1.80 to 0.94 ns)
+   * - ``u_seq.settle`` to ``u_bank_0_1``'s mask pin registers (19, -0.411 ns)
+     - the sequencer's request to combiner 0 was a gate driving 590 um of wire
+     - the request from a register beside the combiner, with a kept copy for the sequencer
+       (2.43 to 1.74 ns)
+   * - ``u_pilot.total_low`` to the sums' write (2, -0.035 ns)
+     - the low half's carry through a 16-bit increment and the saturation
+     - the high half formed with a carry in, in the add cycle (3.77 to 1.64 ns)
+   * - ``u_step.step_parity`` and ``tpc_left`` (3, -0.122 ns)
+     - not changed
+     - left to the ECO rounds
+
+ECO rounds
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage report (slow setup)
+     - WNS (ns)
+     - TNS (ns)
+   * - global routing (``9_global_route.rpt``)
+     - -0.747
+     - -98.8
+   * - routed, before the ECO (``11_eco_routed.rpt``)
+     - -0.792
+     - -9.42
+   * - after the first timing round (``12_eco_routed.rpt``)
+     - -0.378
+     - -0.96
+   * - after the second timing round (``13_eco_routed.rpt``)
+     - -0.824
+     - -8.23
+
+The second round, which moves the buffers of the worst paths to their drivers, made the layout worse.
+Its worst path after it is ``u_regs.out_shift_q[0]`` to ``u_seq.u_round_q.biased[15]`` (-0.824 ns), a
+configuration register whose output crosses the die through ``sg13g2_buf_1`` fanout buffers.
