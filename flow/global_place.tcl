@@ -76,6 +76,52 @@ for {set index 0} {$index < 8} {incr index} {
     }
 }
 
+# no chain ends on a synchronizer's first stage
+# the chains are ordered by placement, so a reset synchronizer's first stage can come last (trial t9:
+# chain 2 ended on u_rst_core.u_sync.stage1), and sign-off's crossing check fails a chain that ends
+# there. Such a stage changes places with the flip-flop before it.
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+for {set index 0} {$index <= 8} {incr index} {
+    set port [$block findBTerm "scan_out\[$index\]"]
+    set last_net [$port getNet]
+    set last [driver_of $last_net]
+    if {$last eq ""} {
+        error "scan_out\[$index\] has no driving flip-flop"
+    }
+    set first_stage 0
+    foreach pattern $::env(FLOW_SYNC_FIRST_STAGES) {
+        if {[string match $pattern [$last getName]]} {
+            set first_stage 1
+        }
+    }
+    if {!$first_stage} {
+        continue
+    }
+    set last_scan [$last findITerm SCD]
+    set before_net [$last_scan getNet]
+    set before [driver_of $before_net]
+    if {$before eq "" || [$before findITerm SCD] eq "NULL"} {
+        error "scan chain $index ends on [$last getName] with no scan flip-flop before it"
+    }
+    set before_scan [$before findITerm SCD]
+    set earlier_net [$before_scan getNet]
+    $last_scan disconnect
+    $before_scan disconnect
+    $last_scan connect $earlier_net
+    $before_scan connect $last_net
+    $port disconnect
+    $port connect $before_net
+    puts "scan chain $index: [$last getName] moved ahead of [$before getName] at the chain's end"
+}
+
 # tied scan outputs
 # the netlist drove each scan output low until the chains were stitched, and those drivers now feed
 # nets without loads, named like the ports, which the written netlist would merge with them

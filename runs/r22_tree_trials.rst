@@ -68,3 +68,50 @@ Two trials were stopped and are not in the table:
 In every trial the skew grows by 0.15 to 0.4 ns from the tree stage to global routing, where the
 clock's routes replace the placement estimates. The specification's allowance of 0.5 ns is not met
 by these trees. The deciding figures are those of the routed layout, in run r23.
+
+Trials t6 to t9, after r23's placement
+--------------------------------------
+
+t6 and t8 reran the tree stage and global routing on r23's placement (same RTL as r23). t9 ran the
+whole flow to the routed layout on the RTL with the pilot unit's and combiners' second rounds of
+changes. The routed figures are from ``flow/grade_timing.tcl`` on ``10_detail_route.odb`` with the
+first ECO stage's extracted parasitics, before any ECO round.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Tree stage skew (ns)
+     - Global route WNS, TNS (ns), skew (ns)
+     - Routed before the ECO: failing endpoints, WNS, TNS (ns)
+   * - r23
+     - tap buffers (t2's tree)
+     - 0.886
+     - -0.747, -98.8, 1.163
+     - 56, -0.766, -12.7
+   * - t6
+     - the loop's input registers on the file's branch
+     - 0.886
+     - -0.784, -112.7, 1.143
+     - not routed
+   * - t8
+     - t6, with the skew target the free registers' mean at each round
+     - 0.793
+     - -0.930, -139.3, 1.042
+     - not routed
+   * - t9
+     - t8, with the logic outside the loop mapped for delay at 3.5 ns, on newer RTL
+     - 0.923
+     - -0.601, -22.3, 1.064
+     - 22, -0.866, -4.5
+
+In t6 the tree stage placed the loop's input registers on 28 leaves below the file's branch (217
+registers). In t8 the free registers' mean moved from 2.892 to 3.144 ns in the first round, as the tap
+buffers loaded the nets above them, and the second round, measured against the new mean, moved 134
+nodes where t6's moved 714. In t9 every path within a unit passes routed before the ECO rounds, and
+the 22 failing endpoints are cross-die paths to the far banks and the accumulator file that the RTL
+has since registered or copied (runs/r23_first_grade_run.rst). t9's synthesis has 49,241 cells against
+47,127 with the stock mapping (+4.5%), and its starting utilization is 55.32% on the frozen outline.
+t7 estimated the clock wires on Metal3 in place of Metal5 at the tree stage; the tree stage's skew
+rose to 2.54 ns and the trial was stopped.

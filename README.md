@@ -150,6 +150,29 @@ SIGNOFF_JOBS=14`, then `signoff run signoff/gimpo_rake.toml --release --out buil
 At eight threads the flow repeats: r21's final database, GDS and netlist equal r20's (SHA-256; the GDS once its date records are blanked), and so do all of sign-off's figures but a run time (runs/r21_release_1_2.rst).
 `.ci/run` passed on a clean clone of 6703d28 (`ci: 11 passed, 0 failed`, 12 minutes).
 
+## Release 1.3 (in progress)
+
+Release 1.3 adds a 153.6 MHz speed grade (6.510 ns) to the 138.24 MHz one: one full-layer layout,
+with the same function, register map, outline, pins and pin order, signed off at both periods
+(`signoff/gimpo_rake.toml` and `signoff/gimpo_rake_153p6mhz.toml`; Gimpo-RAKE specification, Speed
+grades). It is not signed off yet. Release 1.2 stays the signed-off release, from commit 6703d28 by
+run r21, at 138.24 MHz. The main branch now builds the layout for 6.510 ns, and `make signoff` there
+signs off both grades.
+
+| Step | State | Record |
+|---|---|---|
+| Release 1.2's layout timed at 6.510 ns | 884 endpoints fail at the slow corner, worst -0.679 ns, 795 of them from clock skew | runs/r22_grade_measure.rst |
+| Plan and review | specification, Speed grades; design review, Release 1.3 review (S-1 to S-5, SR-1 to SR-5) | doc/specification.rst, doc/design_review.rst |
+| RTL | cross-die and deep paths registered, copied or pipelined in the pilot unit, combiners, step control, register file, sample buffer, fingers, cell timing and sequencer; no latency change at any output or register access; bench 16 of 16 items, mutants 29 of 30 and 20 of 20, coverage over 99.6% of lines on each branch | commit messages |
+| Tests | `frame_start` and `load_reads`, a second bench, catch two survivors of release 1.2's draw | tb/README.rst |
+| Flow trials | tap-buffer tree, the loop's input registers on the accumulator file's branch, logic mapped for delay | runs/r22_tree_trials.rst |
+| First layout at 6.510 ns (r23) | 56 endpoints fail routed before the ECO rounds (all since fixed in the RTL); the ECO's second round stopped on three shorts, now routed again by the flow | runs/r23_first_grade_run.rst |
+| Trial t9 (flow changes) | 22 endpoints fail routed before the ECO rounds, every path within a unit passes | runs/r22_tree_trials.rst |
+| Closing run | not made | |
+
+Open for release 1.3: its closing run, the 0.5 ns skew allowance (0.92 to 1.16 ns in the trials), and
+the ECO's second timing round, which made r23 worse (tb/pending).
+
 ## What is closed and what is open
 
 Closed for release 1.2: every target in the table above, by `signoff` and the own checks, in a single
