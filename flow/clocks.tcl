@@ -92,6 +92,10 @@ proc read_tree_constraints {} {
     # the scan inputs' hold, which the functional constraints leave out, binds in shift mode
     # (run r07: two misses there), so the flow repairs it as well
     unset_path_exceptions -hold -from [get_ports {scan_in[*]}]
+    # so does the removal of a reset driven from its port while test_mode bypasses the
+    # synchronizers (run r23: rst_n to u_rst_core.u_sync.stage2, -0.036 ns at the fast corner in
+    # shift mode), so the reset ports arrive with the clock's edge and keep their removal checks
+    unset_path_exceptions -hold -from [get_ports {rst_n ring_rst_n}]
     set_propagated_clock [all_clocks]
 }
 

@@ -55,8 +55,8 @@ proc read_constraints {} {
         set core_arrival {-clock clk}
         set ring_arrival {-clock ring_clk}
     }
-    set_input_delay 0.0 {*}$core_arrival [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-    set_input_delay 0.0 {*}$ring_arrival [get_ports {scan_in[8]}]
+    set_input_delay 0.0 {*}$core_arrival [get_ports {scan_en rst_n scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+    set_input_delay 0.0 {*}$ring_arrival [get_ports {ring_rst_n scan_in[8]}]
     set macro_clocks {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {[[$inst getMaster] isBlock]} {
