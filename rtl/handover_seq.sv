@@ -826,6 +826,18 @@ module handover_seq (
     end
   end
 
+  // The shift is copied beside the rounding and follows the register a cycle later. A write of
+  // it waits for a quiet datapath with no record in this pipeline, so the lag is never rounded with.
+  logic [3:0] round_shift;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      round_shift <= 4'd8;
+    end else begin
+      round_shift <= out_shift;
+    end
+  end
+
   logic [7:0] rounded_i;
   logic [7:0] rounded_q;
 
@@ -835,7 +847,7 @@ module handover_seq (
     .clk    (clk),
     .rst_n  (rst_n),
     .value  (engine_data_i[line_cell[3]]),
-    .shift  ({1'b0, out_shift}),
+    .shift  ({1'b0, round_shift}),
     .rounded(rounded_i)
   );
 
@@ -845,7 +857,7 @@ module handover_seq (
     .clk    (clk),
     .rst_n  (rst_n),
     .value  (engine_data_q[line_cell[3]]),
-    .shift  ({1'b0, out_shift}),
+    .shift  ({1'b0, round_shift}),
     .rounded(rounded_q)
   );
 
