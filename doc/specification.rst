@@ -978,7 +978,11 @@ is now a register loaded a cycle ahead or a kept copy beside its loads. The logi
 accumulator loop is mapped for delay at 3.5 ns, as the loop itself is at 3.0 ns: mapped at the clock
 period, wide adders came out as ripple chains (the pilot unit's CQI product at 5.1 ns). With that
 mapping and the loop's input registers on the file's branch (trial t9), every path within a unit
-passed on the routed layout before the ECO rounds.
+passed on the routed layout before the ECO rounds. The final layout of r23 failed on one group, the
+output shift register across the die into the sequencer's rounding (-0.116 ns). The rounding now
+takes the shift from a copy in the sequencer that follows the register a cycle later. An OUT_SHIFT
+write takes effect only with the datapath quiet, so no symbol is in the rounding stage in the cycle
+that the copy lags.
 
 None of these changes adds a cycle to an output or to a register access. A register access still
 waits for the datapath to be quiet, and the pipelines that the changes deepen (the combiners' finger
