@@ -99,5 +99,58 @@ ECO rounds
      - -8.23
 
 The second round, which moves the buffers of the worst paths to their drivers, made the layout worse.
-Its worst path after it is ``u_regs.out_shift_q[0]`` to ``u_seq.u_round_q.biased[15]`` (-0.824 ns), a
+Its worst path after it was ``u_regs.out_shift_q[0]`` to ``u_seq.u_round_q.biased[15]`` (-0.824 ns), a
 configuration register whose output crosses the die through ``sg13g2_buf_1`` fanout buffers.
+
+The two electrical rounds then mended the slews and capacitances on those paths, and the final
+database reads (``final.rpt``, the flow's extraction, 6.510 ns)::
+
+  corner   check      group       wns_ns     tns_ns
+  slow     setup      all         -0.116     -0.240
+  slow     setup      acc_loop      0.874      0.000
+  slow     hold       all          0.127      0.000
+  fast     setup      all          1.942      0.000
+  fast     hold       all          0.046      0.000
+
+The one failing group left is ``u_regs.out_shift_q`` to ``u_seq.u_round_q.biased`` (the OUT_SHIFT
+register's fan-out across the die, -0.116 ns). The clock report (``final.clock.rpt``) gives the core
+clock 1.247 ns of skew at the slow corner (2.623 to 3.869 ns, mean 3.257 ns) and 0.440 ns at the fast
+corner, and the macros lead the mean register arrival by 0.772 to 0.817 ns at the slow corner. The
+final database has 60,450 cells, 1,304,096 um2 of cell area, 59.80% of the core.
+
+Own checks and sign-off
+-----------------------
+
+``make -k own-checks`` on r23's final files passed every check (check-final, check-scan with 9 chains
+and 11,460 flip-flops, check-reset-x, check-views with both grades' SDC, check-abstract against
+release 1.1's pins and pin order, check-meeting, check-grade-sdc, and each ``-bad`` target). The two
+sign-off configurations were run side by side by hand (``signoff run ... -j 5``), not by
+``make signoff``. Their results, as far as they had come when this record was written:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - 138.24 MHz grade
+     - 153.6 MHz grade
+   * - lock, design, size, structure, crossings, grid, equiv, antenna, placement, bench, parasitics,
+       corners, coverage, exceptions, constrained, clocks, sdc, routing, lvs, macros, rtl
+     - pass
+     - pass
+   * - slack
+     - fails: removal in shift mode, ``rst_n`` to ``u_rst_core.u_sync.stage2``, -0.036 ns fast, -0.007 ns
+       typical
+     - fails: setup at the slow corner, -0.116 ns on 5 endpoints (``u_regs.out_shift_q`` to
+       ``u_seq.u_round_q.biased``), and the same removal
+   * - electrical
+     - fails: one pin at 300.1 fF against 300 fF (``place15394/X``, slow corner)
+     - the same
+   * - power, ir
+     - pass
+     - not judged: the workload ran the bench at 7.234 ns, which sign-off refuses for a 6.510 ns mode
+       (``period/clk``)
+
+Each failure has its fix on main since: the output shift copy in the sequencer (commit 08d83eb), the
+reset ports' removal timed and repaired by the flow (c6630bb), and the grade's workload at 6.510 ns
+(98bf4a1). The one capacitance miss, 0.1 fF over after the electrical rounds, has no fix yet. DRC
+had not finished when this record was written.

@@ -166,12 +166,13 @@ signs off both grades.
 | RTL | cross-die and deep paths registered, copied or pipelined in the pilot unit, combiners, step control, register file, sample buffer, fingers, cell timing and sequencer; no latency change at any output or register access; bench 16 of 16 items, mutants 29 of 30 and 20 of 20, coverage over 99.6% of lines on each branch | commit messages |
 | Tests | `frame_start` and `load_reads`, a second bench, catch two survivors of release 1.2's draw | tb/README.rst |
 | Flow trials | tap-buffer tree, the loop's input registers on the accumulator file's branch, logic mapped for delay | runs/r22_tree_trials.rst |
-| First layout at 6.510 ns (r23) | 56 endpoints fail routed before the ECO rounds (all since fixed in the RTL); the ECO's second round stopped on three shorts, now routed again by the flow | runs/r23_first_grade_run.rst |
+| First layout at 6.510 ns (r23, commit 94aa474) | 56 endpoints fail routed before the ECO rounds, all since fixed in the RTL; the ECO's second round stopped on three shorts, now routed again by the flow; the final layout misses setup by -0.116 ns at the slow corner on one group (fixed since), shift-mode reset removal by -0.036 ns (now repaired by the flow) and one capacitance limit by 0.1 fF; every own check passes | runs/r23_first_grade_run.rst |
 | Trial t9 (flow changes) | 22 endpoints fail routed before the ECO rounds, every path within a unit passes | runs/r22_tree_trials.rst |
 | Closing run | not made | |
 
-Open for release 1.3: its closing run, the 0.5 ns skew allowance (0.92 to 1.16 ns in the trials), and
-the ECO's second timing round, which made r23 worse (tb/pending).
+Open for release 1.3: its closing run, the 0.5 ns skew allowance (0.92 to 1.16 ns in the trials, 1.247
+ns on r23's final layout), the ECO's second timing round, which made r23 worse, and r23's 0.1 fF
+capacitance miss (tb/pending).
 
 ## What is closed and what is open
 
