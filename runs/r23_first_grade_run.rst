@@ -154,3 +154,7 @@ Each failure has its fix on main since: the output shift copy in the sequencer (
 reset ports' removal timed and repaired by the flow (c6630bb), and the grade's workload at 6.510 ns
 (98bf4a1). The one capacitance miss, 0.1 fF over after the electrical rounds, has no fix yet. DRC
 had not finished when this record was written.
+
+``runs/r23_layout_routed.png`` is r23's final GDS drawn by ``flow/picture_routed.py`` (all metal layers;
+the macros are the striped blocks in the east and south-west, the keep-out the empty north-west
+corner).
