@@ -66,7 +66,7 @@ plusargs = ["+test=frame_start", "+test=load_reads"]
 
 [power]
 # the workload runs the bench's core clock at this grade's period; its chips still come every 36 cycles
-workload = "test=workload period_ns=6.510"
+workload = "+test=workload +period_ns=6.510"
 
 # release 1.2's power target, held at this grade too: the workload's power at the typical corner in
 # the functional mode, by the sign-off power check on the same [power] table as release 1.1
