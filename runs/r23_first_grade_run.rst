@@ -152,8 +152,13 @@ sign-off configurations were run side by side by hand (``signoff run ... -j 5``)
 
 Each failure has its fix on main since: the output shift copy in the sequencer (commit 08d83eb), the
 reset ports' removal timed and repaired by the flow (c6630bb), and the grade's workload at 6.510 ns
-(98bf4a1). The one capacitance miss, 0.1 fF over after the electrical rounds, has no fix yet. DRC
-had not finished when this record was written.
+(98bf4a1, with the plusargs' form in 90062d4). The one capacitance miss, 0.1 fF over after the
+electrical rounds, has no fix yet. DRC had not finished when this record was written.
+
+With the corrected workload, ``signoff run signoff/gimpo_rake_153p6mhz.toml --only power`` on r23's
+files passed with ``power_mw=58.706``: the bench at 6.510 ns, whose front end still offers a chip every
+36 cycles, 11% faster than the air interface's rate at this grade, so the figure overstates the
+grade's power in use by about that much in its switching and clock parts.
 
 ``runs/r23_layout_routed.png`` is r23's final GDS drawn by ``flow/picture_routed.py`` (all metal layers;
 the macros are the striped blocks in the east and south-west, the keep-out the empty north-west
