@@ -157,8 +157,9 @@ electrical rounds, has no fix yet. DRC had not finished when this record was wri
 
 With the corrected workload, ``signoff run signoff/gimpo_rake_153p6mhz.toml --only power`` on r23's
 files passed with ``power_mw=58.706``: the bench at 6.510 ns, whose front end still offers a chip every
-36 cycles, 11% faster than the air interface's rate at this grade, so the figure overstates the
-grade's power in use by about that much in its switching and clock parts.
+36 cycles. At the air interface's rate a chip comes every 40 cycles at this grade, so the datapath and
+its gated clocks work about a tenth less often than in the workload, while the free clock tree runs
+every cycle either way; the figure is therefore an upper bound for the grade in use.
 
 ``runs/r23_layout_routed.png`` is r23's final GDS drawn by ``flow/picture_routed.py`` (all metal layers;
 the macros are the striped blocks in the east and south-west, the keep-out the empty north-west
