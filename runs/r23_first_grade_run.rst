@@ -153,7 +153,15 @@ sign-off configurations were run side by side by hand (``signoff run ... -j 5``)
 Each failure has its fix on main since: the output shift copy in the sequencer (commit 08d83eb), the
 reset ports' removal timed and repaired by the flow (c6630bb), and the grade's workload at 6.510 ns
 (98bf4a1, with the plusargs' form in 90062d4). The one capacitance miss, 0.1 fF over after the
-electrical rounds, has no fix yet. DRC had not finished when this record was written.
+electrical rounds, has no fix yet.
+
+The 138.24 MHz run ended ``SIGNOFF FAIL gimpo_rake (not signed off): 27 passed; failed: slack,
+electrical, record``, with DRC passing (3 of 3 items), the power goal met (``power_mw=53.081`` against
+at most 85) and setup +0.608 ns at 7.234 ns. ``record`` failed because the figures moved from release
+1.2's (wire length 4.559e+06 against 4.2264e+06 um, timed endpoints 67,591 against 65,260, and
+others). The 153.6 MHz run ended ``24 passed; failed: power, ir, slack, electrical, goals, record``:
+power, IR drop and the goal followed from the refused workload, and ``record`` found no row for the
+grade in runs/signoff.csv, which the closing run is to write with ``--record``.
 
 With the corrected workload, ``signoff run signoff/gimpo_rake_153p6mhz.toml --only power`` on r23's
 files passed with ``power_mw=58.706``: the bench at 6.510 ns, whose front end still offers a chip every
