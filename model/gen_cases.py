@@ -338,11 +338,11 @@ class Case:
 
 # configuration helpers
 
-def configure(case, enables=(1, 1), out_shift=3, tpc_positions=TPC_POSITIONS):
+def configure(case, enables=(1, 1), out_shift=3, tpc_positions=TPC_POSITIONS, table=None):
     writes = []
     if out_shift != 8:
         writes.append((OUT_SHIFT, out_shift))
-    writes += [(CQI_THR0 + k, value) for k, value in enumerate(thresholds())]
+    writes += [(CQI_THR0 + k, value) for k, value in enumerate(thresholds() if table is None else table)]
     for c, source in enumerate(case.scenario.transmitters):
         x0 = x_initial(source.code_number)
         writes += [(cell_register(c, CELL_CTRL), enables[c]), (cell_register(c, CELL_X0_LO), x0 & 0xFFFF),
@@ -1139,6 +1139,62 @@ def load_reads(fingers):
     return case
 
 
+def cqi_count(signal, noise, table):
+    return sum(1 for threshold in table if 16 * signal > threshold * noise)
+
+
+def write_thresholds(case, table, clear=48):
+    # a report reads each threshold as its count reaches it, for about 540 cycles after its chip step,
+    # and the outcome of a write in that time is free, so the writes stay clear of it
+    for c, cell in enumerate(case.model.cells):
+        if cell.enable and (cell.chip - 1) % SUBFRAME_CHIPS < clear:
+            raise ModelError("%s: thresholds written within %d chip steps of a report of cell %d" % (
+                case.name, clear, c))
+    case.writes([(CQI_THR0 + k, value) for k, value in enumerate(table)])
+
+
+def cqi_high_thresholds(fingers):
+    # cell 0 reports its own pilot sums, and cell 1, which runs no finger, reports exactly the sums
+    # written to it
+    reports = (1000, 1300)
+    cells = [transmitter(0, 2 * FRAME_CHIPS + 4 * SUBFRAME_CHIPS - reports[0], 161),
+             transmitter(1, 5 * FRAME_CHIPS + 2 * SUBFRAME_CHIPS - reports[1], 162)]
+    scenario = Scenario(cells, seed=163)
+    specs = [SOURCE_FINGERS[:fingers], []]
+    values = converged(fingers, scenario, specs)
+
+    low = thresholds()[:20] + [0x8000, 0x8020, 0x8080, 0x8200, 0x8800, 0x9000, 0xA000, 0xC000, 0xE000, 0xFFFF]
+    high = [0x8000 + 0x400 * k for k in range(29)] + [0xFFFF]
+    # 16 x signal equals 0xC000 x noise, so the threshold 0xC000 is not counted
+    signal = 0xFFFFF000
+    noise = 0x00155554
+
+    case = Case("cqi_high_thresholds", fingers, scenario)
+    configure(case, table=low)
+    start_output(case, 0, largest_lag(specs[0]))
+    traffic(case, specs, values, earliest=(16, 16))
+    case.run_to(reports[0] + 64)
+    case.mark()
+
+    write_thresholds(case, high)
+    case.writes([(cell_register(1, SIGNAL_LO), signal & 0xFFFF), (cell_register(1, SIGNAL_HI), signal >> 16),
+                 (cell_register(1, NOISE_LO), noise & 0xFFFF), (cell_register(1, NOISE_HI), noise >> 16)])
+    case.read(CQI_THR0 + 16)
+    case.read(CQI_THR0 + 29)
+    case.run_to(reports[1] + 48)
+    case.end()
+
+    records = [word for word in case.expected["cqi"] if word != MARKER]
+    if len(records) != 2 or [word >> 5 for word in records] != [0, 1]:
+        raise ModelError("cqi_high_thresholds: expected one report of each cell, got %s" % records)
+    first, second = (word & 31 for word in records)
+    if not 1 <= first <= 20:
+        raise ModelError("cqi_high_thresholds: cell 0 reported %d" % first)
+    if second != cqi_count(signal, noise, high) or second == cqi_count(signal, noise, [t & 0x7FFF for t in high]):
+        raise ModelError("cqi_high_thresholds: cell 1 reported %d" % second)
+    return case
+
+
 RUNS = [
     ("workload", workload),
     ("b2b_tpc", b2b_tpc),
@@ -1156,6 +1212,7 @@ RUNS = [
     ("limits", limits),
     ("frame_start", frame_start),
     ("load_reads", load_reads),
+    ("cqi_high_thresholds", cqi_high_thresholds),
 ]
 
 

@@ -59,7 +59,7 @@ reason = "held by the sending side from before its request or acknowledge rises 
 [[extra_bench]]
 top = "gimpo_rake_tb"
 files = ["tb/gimpo_rake_tb.sv"]
-plusargs = ["+test=frame_start", "+test=load_reads"]
+plusargs = ["+test=frame_start", "+test=load_reads", "+test=cqi_high_thresholds"]
 
 [power]
 workload = "test=workload"

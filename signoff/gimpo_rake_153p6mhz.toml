@@ -62,7 +62,7 @@ reason = "held by the sending side from before its request or acknowledge rises 
 [[extra_bench]]
 top = "gimpo_rake_tb"
 files = ["tb/gimpo_rake_tb.sv"]
-plusargs = ["+test=frame_start", "+test=load_reads"]
+plusargs = ["+test=frame_start", "+test=load_reads", "+test=cqi_high_thresholds"]
 
 [power]
 # the workload runs the bench's core clock at this grade's period; its chips still come every 36 cycles
