@@ -164,7 +164,7 @@ signs off both grades.
 | Release 1.2's layout timed at 6.510 ns | 884 endpoints fail at the slow corner, worst -0.679 ns, 795 of them from clock skew | runs/r22_grade_measure.rst |
 | Plan and review | specification, Speed grades; design review, Release 1.3 review (S-1 to S-5, SR-1 to SR-5) | doc/specification.rst, doc/design_review.rst |
 | RTL | cross-die and deep paths registered, copied or pipelined in the pilot unit, combiners, step control, register file, sample buffer, fingers, cell timing and sequencer; no latency change at any output or register access; bench 16 of 16 items, mutants 29 of 30 and 20 of 20, coverage over 99.6% of lines on each branch | commit messages |
-| Tests | `frame_start` and `load_reads`, a second bench, catch two survivors of release 1.2's draw | tb/README.rst |
+| Tests | `frame_start` and `load_reads`, a second bench, catch two survivors of release 1.2's draw; `cqi_high_thresholds` in the same bench writes CQI thresholds with bit 15 set (branch coverage 99.04% to 99.14%) | tb/README.rst |
 | Flow trials | tap-buffer tree, the loop's input registers on the accumulator file's branch, logic mapped for delay | runs/r22_tree_trials.rst |
 | First layout at 6.510 ns (r23, commit 94aa474) | 56 endpoints fail routed before the ECO rounds, all since fixed in the RTL; the ECO's second round stopped on three shorts, now routed again by the flow; the final layout misses setup by -0.116 ns at the slow corner on one group (fixed since), shift-mode reset removal by -0.036 ns (now repaired by the flow) and one capacitance limit by 0.1 fF; every own check passes | runs/r23_first_grade_run.rst |
 | Trial t9 (flow changes) | 22 endpoints fail routed before the ECO rounds, every path within a unit passes | runs/r22_tree_trials.rst |
