@@ -102,9 +102,14 @@ own-checks: $(OWN_CHECKS)
 # sign-off run side by side; the own checks' log is printed at the end, and the target fails when
 # either fails
 # one layout is signed off at each speed grade, by the grade's configuration (Gimpo-RAKE
-# specification, Speed grades): the 138.24 MHz grade first, then the 153.6 MHz grade
+# specification, Speed grades), both at once, each with SIGNOFF_JOBS jobs; each run writes its own
+# folder, and its log goes to build/signoff/NAME.log and is printed when both have ended
 GRADE_CONFIGS := signoff/gimpo_rake.toml signoff/gimpo_rake_153p6mhz.toml
-SIGNOFF_COMMAND ?= status=0; for config in $(GRADE_CONFIGS); do signoff run $$config -j $(SIGNOFF_JOBS) || status=1; done; test $$status = 0
+SIGNOFF_COMMAND ?= mkdir -p build/signoff; for config in $(GRADE_CONFIGS); do \
+		signoff run $$config -j $(SIGNOFF_JOBS) > build/signoff/$$(basename $$config .toml).log 2>&1 & \
+		pids="$$pids $$!"; done; status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+		for config in $(GRADE_CONFIGS); do cat build/signoff/$$(basename $$config .toml).log; done; \
+		test $$status = 0
 
 # the sign-off run's equivalence and size checks read the synthesized netlist of the current RTL,
 # which no layout stage of a metal-only change needs. Every metal-only change that has a sign-off

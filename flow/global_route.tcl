@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/clocks.tcl
+source $::env(FLOW_DIR)/rebuffer.tcl
 source $::env(FLOW_DIR)/corner_rc.tcl
 set ::clock_tree_built 1
 load_stage 8_cts
@@ -23,10 +24,18 @@ estimate_parasitics -global_routing
 report_stage 9_global_route_before_repair
 
 # repair on the routed estimates
-# electrical and hold repair only: setup repair by sizing made no step in 25 minutes on the first
-# full pass, whose setup misses are left to an ECO on the routed database
+# the routed estimates put the cross-die paths up to 0.5 ns below the placement's (run r24a:
+# -0.130 ns after the clock stage, -0.598 ns here over 144 endpoints), so setup is repaired here
+# too, before detailed routing
 global_route -start_incremental
 repair_design -slew_margin $::env(FLOW_SLEW_MARGIN) -cap_margin $::env(FLOW_CAP_MARGIN)
+repair_timing -setup -setup_margin $::env(FLOW_SETUP_MARGIN) -repair_tns 100 \
+    -max_utilization $::env(FLOW_MAX_UTILIZATION)
+if {[remove_rebuffer_chains 3]} {
+    estimate_parasitics -global_routing
+    repair_timing -setup -setup_margin $::env(FLOW_SETUP_MARGIN) -repair_tns 100 -skip_buffering \
+        -max_utilization $::env(FLOW_MAX_UTILIZATION)
+}
 repair_timing -hold -hold_margin $::env(FLOW_HOLD_MARGIN) \
     -max_utilization $::env(FLOW_MAX_UTILIZATION)
 detailed_placement
