@@ -56,8 +56,11 @@ proc slow_clock_pins {} {
     return $found
 }
 
+# several slow pins can hang on one net, whose driver is sized once; the next round reads the
+# pins again (run r24a: two pins under clkbuf_4_3_0_u_pilot.u_gate.gated_clk)
 proc repair_clock_slew {} {
     set sized 0
+    set done [dict create]
     foreach pin [slow_clock_pins] {
         set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
         set driver ""
@@ -70,6 +73,10 @@ proc repair_clock_slew {} {
             error "eco: clock pin [get_full_name $pin] has no driving cell"
         }
         set inst [$driver getInst]
+        if {[dict exists $done [$inst getName]]} {
+            continue
+        }
+        dict set done [$inst getName] 1
         set master [[$inst getMaster] getName]
         if {![regexp {^sg13g2_buf_(2|4|8)$} $master -> size]} {
             error "eco: clock pin [get_full_name $pin] at [get_property $pin slew_max] ns is driven by $master, which this repair cannot size"
