@@ -41,10 +41,11 @@ report_stage ${stage}_routed
 
 # clock pin slew
 # sign-off holds every register clock pin to 150 ps at the typical corner, which the rounds do not
-# load. A pin over 200 ps at the slow corner stands for it (run r17: 247 ps slow for 171 ps typical,
-# on one pin at the end of a long wire from an sg13g2_buf_8), and the buffer that drives it is sized
-# up; sg13g2_buf_16 brought that pin to 185 ps.
-set clock_slew_limit 0.20
+# load. A pin over 180 ps at the slow corner stands for it (run r17: 247 ps slow for 171 ps typical;
+# r24b: 192 ps slow for 152 ps typical, on a register hung from a tree net 570 um long), and the
+# buffer that drives it is sized up. A pin whose driver is already an sg13g2_buf_16 moves to the
+# nearest tree buffer on its net, one stage lower.
+set clock_slew_limit 0.18
 
 proc slow_clock_pins {} {
     set found {}
@@ -54,6 +55,32 @@ proc slow_clock_pins {} {
         }
     }
     return $found
+}
+
+proc rehang_clock_pin {pin net} {
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [[$iterm getInst] getLocation] x y
+    set nearest ""
+    foreach other [$net getITerms] {
+        set buffer [$other getInst]
+        if {![$other isInputSignal] || ![string match sg13g2_buf_* [[$buffer getMaster] getName]]} {
+            continue
+        }
+        lassign [$buffer getLocation] buffer_x buffer_y
+        set gap [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]
+        if {$nearest eq "" || $gap < $nearest_gap} {
+            set nearest $buffer
+            set nearest_gap $gap
+        }
+    }
+    if {$nearest eq ""} {
+        error "eco: clock pin [get_full_name $pin] at [get_property $pin slew_max] ns has no tree buffer on its net to move to"
+    }
+    set lower [[$nearest findITerm X] getNet]
+    $iterm disconnect
+    $iterm connect $lower
+    puts [format "eco: clock pin %s moved from %s to %s, %.1f um away" [get_full_name $pin] [$net getName] \
+              [$lower getName] [ord::dbu_to_microns $nearest_gap]]
 }
 
 # several slow pins can hang on one net, whose driver is sized once; the next round reads the
@@ -78,6 +105,11 @@ proc repair_clock_slew {} {
         }
         dict set done [$inst getName] 1
         set master [[$inst getMaster] getName]
+        if {$master eq "sg13g2_buf_16"} {
+            rehang_clock_pin $pin $net
+            incr sized
+            continue
+        }
         if {![regexp {^sg13g2_buf_(2|4|8)$} $master -> size]} {
             error "eco: clock pin [get_full_name $pin] at [get_property $pin slew_max] ns is driven by $master, which this repair cannot size"
         }
@@ -97,9 +129,11 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 lassign [group_slack slow max all] setup_wns
 unset_case_analysis [get_ports {scan_en test_mode}]
 set setup_miss [expr {$setup_wns ne "-" && $setup_wns < 0}]
-puts [format "eco: %d slew and capacitance misses, %d of them clock pins over %.3f ns, worst setup slack %s ns" \
-          $electrical $clock_slew $clock_slew_limit $setup_wns]
-if {$electrical == 0 && !$setup_miss} {
+set hold_slack [expr {min([lindex [group_slack slow min all] 0], [lindex [group_slack fast min all] 0])}]
+set hold_miss [expr {$hold_slack < $::env(FLOW_ECO_HOLD_MARGIN)}]
+puts [format "eco: %d slew and capacitance misses, %d of them clock pins over %.3f ns, worst setup slack %s ns, hold %.3f ns" \
+          $electrical $clock_slew $clock_slew_limit $setup_wns $hold_slack]
+if {$electrical == 0 && !$setup_miss && !$hold_miss} {
     puts "eco: nothing to repair"
     write_db $build/$stage.odb
     exit
@@ -335,7 +369,7 @@ proc repair_electrical {stage} {
 
 set ::obstacles [obstacle_boxes]
 repair_electrical $stage
-puts "eco: [repair_clock_slew] clock buffers sized up for clock pin slew"
+puts "eco: [repair_clock_slew] clock buffers sized up or pins moved for clock pin slew"
 
 # setup
 # the timing rounds can leave an endpoint just short on the extracted layout (run r17: -0.097 ns
@@ -345,6 +379,12 @@ if {$setup_miss} {
     repair_timing -setup -setup_margin $::env(FLOW_ECO_SETUP_MARGIN) -repair_tns 100 \
         -max_utilization $::env(FLOW_MAX_UTILIZATION)
 }
+
+# hold
+# a buffer inserted after a hold delay cell speeds its path up again (r24b: the first electrical
+# round took the fast corner's hold from +0.050 to +0.009 ns), so hold is repaired here too
+repair_timing -hold -hold_margin $::env(FLOW_ECO_HOLD_MARGIN) \
+    -max_utilization $::env(FLOW_MAX_UTILIZATION)
 
 # only new, resized and moved cells move in legalization
 set locked {}
