@@ -308,9 +308,59 @@ flip-flops in, 5% derates and 0.22 ns setup uncertainty.
      - 0 (router); sign-off DRC pass
      - 1,261,462 (sign-off)
      - r21_release_1_2.rst
+   * - r23
+     - 94aa474 (release 1.3, first round)
+     - the first layout at 6.510 ns, to the views by hand after the ECO's second round stopped on
+       three shorts; both grades' sign-off failed (slack -0.116 ns at 6.510 ns, shift-mode
+       removal, one capacitance, record)
+     - -0.116 (flow, 6.510 ns)
+     - -0.240 (flow)
+     - +0.874 (own SPEF)
+     - +0.046 (sign-off)
+     - 0
+     - 0 (router); sign-off DRC pass
+     - (not recorded)
+     - r23_first_grade_run.rst
+   * - r24a
+     - bf6b6e9
+     - ``make signoff`` from an empty build folder; stopped in the first electrical ECO round (a
+       clock driver sized twice)
+     - -0.277 (after the second timing round, 6.510 ns)
+     - -1.052
+     - +0.420 (own SPEF)
+     - +0.053 (flow)
+     - 0
+     - 0 (router)
+     - 
+     - r24_grade_closing.rst
+   * - r24b
+     - bf6b6e9, flow of ee86b47 and 7600727
+     - r24a's databases to the clock stage, then setup repair at global routing; final layout,
+       own checks pass, sign-off of both grades with ``--record``: 28 passed, ``clocks`` failed
+       (one clock pin at 151.6 ps)
+     - +0.080 (sign-off, 6.510 ns)
+     - 0 (sign-off)
+     - +0.449 (own SPEF)
+     - +0.050 (sign-off)
+     - 0
+     - 0 (router); sign-off DRC pass
+     - 1,386,174 (sign-off)
+     - r24_grade_closing.rst
+   * - r24c
+     - as r24b, flow of 2863ccc
+     - r24b's databases to the second timing round, then the mended electrical rounds; sign-off
+       slack, clocks, electrical, routing, LVS and power pass at both grades
+     - +0.080 (sign-off, 6.510 ns)
+     - 0 (sign-off)
+     - +0.449 (own SPEF)
+     - +0.050 (sign-off)
+     - 0
+     - 0 (router)
+     - 1,386,229 (sign-off)
+     - r24_grade_closing.rst
 
 The picture ``layout_change.png`` is of r13 (the changed shapes in red, from ``make mask-diff``), ``layout_placed.png`` of r20
-(with the 343 clock gates as black squares) and ``layout_routed.png`` of r21; earlier versions of the
+(with the 343 clock gates as black squares) and ``layout_routed.png`` of r25 (r23's is ``r23_layout_routed.png``); earlier versions of the
 last two, of releases 1.0 (r09, r10), are in the repository's history. Flip-flops are coloured by unit (blue cell 0
 fingers, teal cell 1 fingers, red accumulator file, orange pilot unit, purple combiners, green
 sequencer, brown register file and ring node, yellow sample buffer and timing, dark grey memory pin
