@@ -429,8 +429,9 @@ not part of the repository.
      - serious
      - Late nodes hang below tap buffers instead of loading the tree nets (Release 1.3 tree), and the
        accumulator loop's input registers join the file's branch (SR-2). The specification allows
-       0.5 ns of skew; trials and r23 reached 0.92 to 1.16 ns at global routing, so the allowance is
-       not met and stays open (tb/pending, clock_skew_1_3).
+       0.5 ns of skew; trials and r23 reached 0.92 to 1.16 ns at global routing and the closing run
+       r25 0.985 ns at sign-off, so the allowance is not met and stays open (tb/pending,
+       clock_skew_1_3). Setup closes at both grades with it.
      - ``runs/r22_tree_trials.rst``; the clock report of each run (``final.clock.rpt``), which
        serves both grades since the tree does not depend on the period
    * - S-2
@@ -439,20 +440,23 @@ not part of the repository.
        pin.
      - serious
      - The fixes of the Speed grades table, by class.
-     - ``runs/r22_grade_measure.rst``; sign-off ``slack`` of both configurations
+     - ``runs/r22_grade_measure.rst``; sign-off ``slack`` of both configurations (r25: +0.080 ns at
+       6.510 ns, +0.804 ns at 7.234 ns, slow corner)
    * - S-3
      - The SRAM read and the macro inputs' setup depend on the macro clock lead.
      - minor
      - Re-derived at 6.510 ns from r22: the read needs at least 0.23 ns and the inputs allow up to
        3.2 ns, so 0.8 ns is kept (Release 1.3 tree), with SR-4's margin per register.
-     - sign-off ``slack`` of both configurations at both corners; ``check_final.log`` (lead)
+     - sign-off ``slack`` of both configurations at both corners; ``check_final.log`` (lead; r25:
+       0.673 to 0.702 ns at the slow corner)
    * - S-4
      - Hold is +0.053 ns functional and +0.051 ns shift at the fast corner, against 50 ps of
        uncertainty.
      - minor
      - Hold does not depend on the period, so both grades share one figure; the flow repairs hold
        with a margin of 0.1 ns at the tree stage.
-     - sign-off ``slack`` hold at every corner in both modes, both configurations
+     - sign-off ``slack`` hold at every corner in both modes, both configurations (r25: +0.050 ns
+       functional and +0.050 ns shift at the fast corner)
    * - S-5
      - Two survivors of the mutants check are test gaps: the rebase onto a negative base in
        ``cell_timing`` and packing lane 1's write in ``sample_buffer`` with lane 1's register last on

@@ -3,7 +3,8 @@ Gimpo-RAKE integration notes
 
 Gimpo-RAKE is delivered as one flat hard macro on IHP SG13G2, a rectangle of 2,247.84 x 1,498.56 um
 with the chip's PLL keep-out in its north-west corner. It holds seven of the kit's SRAM macros and two
-clock domains, the core at 138.24 MHz (``clk``) and the register ring at 19.2 MHz (``ring_clk``). It
+clock domains, the core at 138.24 MHz or 153.6 MHz (``clk``, two speed grades of one layout; see
+`Release 1.3`_) and the register ring at 19.2 MHz (``ring_clk``). It
 routes on Metal2 to TopMetal1 and leaves TopMetal2 to the chip. What the block computes is defined in
 the Gimpo-RAKE specification, and its ports and registers in the Gimpo-RAKE interface description.
 
@@ -820,8 +821,93 @@ r20 gave the same layout).
 
 The chip repeats its LVS, DRC, timing and power analysis with the new views.
 
+Release 1.3
+-----------
+
+Release 1.3 is a full-layer revision of release 1.2 with the same function, register map (INFO[11:8]
+stays 1), outline, pins and pin order. One layout is signed off at two core clock periods, so either
+chip can take the same views. Its figures are those of run r25, its closing run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - ``clk``
+     - Cycles a chip
+     - Functional SDC, slow and fast corners
+   * - 138.24 MHz
+     - 7.234 ns
+     - 36
+     - ``views/gimpo_rake_func_slow.sdc``, ``views/gimpo_rake_func_fast.sdc``
+   * - 153.6 MHz
+     - 6.510 ns
+     - 40
+     - ``views/gimpo_rake_func_153p6mhz_slow.sdc``, ``views/gimpo_rake_func_153p6mhz_fast.sdc``
+
+The grades share the ring clock, the shift mode and its files (``views/gimpo_rake_scan_shift_slow.sdc``
+and ``_fast.sdc``), the uncertainties, on-chip variation, the corners and the port budgets, which
+stay in nanoseconds. The chip reads the functional file of its own grade. The Liberty models are
+written from the 153.6 MHz constraints; their arcs are delays and do not depend on the period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off, r25)
+     - 138.24 MHz
+     - 153.6 MHz
+   * - Setup, slow / typical / fast corner
+     - +0.804 / +2.127 / +2.536 ns
+     - +0.080 / +1.403 / +1.812 ns
+   * - Hold, functional, slow / typical / fast
+     - +0.122 / +0.078 / +0.050 ns
+     - the same
+   * - Hold, shift mode, fast
+     - +0.050 ns
+     - the same
+   * - Core clock, slow corner
+     - skew 0.985 ns, mean arrival 3.19 ns; port registers within 0.260 ns of the mean
+     - the same tree
+   * - Macro clock lead (flow, slow corner)
+     - 0.673 to 0.702 ns
+     - the same
+   * - Power on the workload, typical corner
+     - 55.26 mW (clock 21.62 mW)
+     - 61.14 mW (clock 23.96 mW)
+   * - Static IR drop, VDD
+     - 0.10% (1.23 mV)
+     - 0.11% (1.37 mV)
+
+The workload offers a chip every 36 cycles at both grades, as the locked bench does. At 153.6 MHz a
+chip in use lasts 40 cycles, so the workload there runs the datapath 11% more often than the air
+interface does, and 61.14 mW is an upper bound for the grade in use. At 138.24 MHz the workload's
+pacing is the real one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.3 against 1.2
+   * - Masks
+     - all new; the memories are the same macros in the same places
+   * - Outline, pins, pin order
+     - unchanged (``check-abstract`` against release 1.1's files, as in release 1.2)
+   * - Netlists, Liberty, SPEF
+     - replaced. The mean insertion at the slow corner is 3.19 ns (sign-off) against 3.17 ns
+   * - SDC
+     - the 138.24 MHz files as before, and the 153.6 MHz grade's functional files beside them
+   * - Scan
+     - nine chains over 11,971 flip-flops (11,134 before); 348 clock gates (343)
+   * - Register access and output latencies
+     - unchanged (Gimpo-RAKE interface)
+
 What sign-off checked
 ---------------------
+
+Sign-off of release 1.3 is that of run r25 at commit daff8ec, on one layout for both grades:
+``signoff run --release`` of ``signoff/gimpo_rake.toml`` printed ``SIGNOFF PASS gimpo_rake: 30
+passed; not applicable: frozen, rebuilt, levels, faults``, and the 153.6 MHz configuration
+printed ``SIGNOFF PASS gimpo_rake_153p6mhz: 30 passed; not applicable: frozen, rebuilt, levels, faults`` in ``make signoff`` and again with ``--release``. Its figures are under `Release 1.3`_ and in the README's targets table. The paragraphs
+below describe release 1.1's sign-off, whose scope is the same.
 
 Sign-off of release 1.1 is the ``signoff run`` of r14, which ``make signoff`` ran in one pass from an
 empty build folder at commit a69a7a0, after it had rebuilt release 1.0 and applied the change, in both

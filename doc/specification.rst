@@ -538,7 +538,9 @@ stay within their estimates. At FINGERS = 3 the flow's own synthesis of the same
 cells, the RTL at its freeze 45,846, and the synthesis settings added after the freeze (see
 `RTL freeze`_) the planned 46,679. Release 1.2's clock gates take the place of about 1,950 enable
 multiplexers (`Clock gating`_), and its synthesis gives 42,434 logic cells by the same count (run r21);
-the planned 46,679 stays the figure of releases 1.0 and 1.1.
+the planned 46,679 stays the figure of releases 1.0 and 1.1. Release 1.3's registers, copies and pipeline
+stages for 6.510 ns (`Speed grades`_) and its mapping for delay give 47,552 logic cells and 11,971
+flip-flops (run r25).
 
 The locked limits give 62,000 cells. That figure is a ceiling at twice the requirements' estimate,
 because synthesis settings alone move the count by up to a half, and it is not the planned size.
@@ -983,6 +985,11 @@ output shift register across the die into the sequencer's rounding (-0.116 ns). 
 takes the shift from a copy in the sequencer that follows the register a cycle later. An OUT_SHIFT
 write takes effect only with the datapath quiet, so no symbol is in the rounding stage in the cycle
 that the copy lags.
+
+The routing estimates put the cross-die paths up to 0.5 ns below the placement estimates (run
+r24a: -0.130 ns after the clock stage, -0.598 ns at global routing over 144 endpoints), so the flow
+repairs setup again at global routing, before detailed routing (-0.260 ns there in trial r24b). The
+ECO rounds on the routed database then close the rest (runs r24a to r25).
 
 None of these changes adds a cycle to an output or to a register access. A register access still
 waits for the datapath to be quiet, and the pipelines that the changes deepen (the combiners' finger

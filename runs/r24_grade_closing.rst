@@ -138,3 +138,91 @@ configurations (commit daff8ec). r24c ran ``slack``, ``clocks``, ``electrical``,
 record. The own checks passed on r24b's final layout (``make -k own-checks``, exit 0), with
 ``check-final`` giving ``acc_loop`` +0.449 ns at the slow corner and macro clock leads of 0.673 to
 0.702 ns.
+
+Closing run r25
+---------------
+
+r25 is ``make signoff THREADS=8 SIGNOFF_JOBS=7`` in a clean clone of commit daff8ec with an empty
+build folder and the locked files beside it, started at 02:22 UTC on 2026-12-24. Synthesis to the
+final layout took 2 h 11 min; its clock-stage database equals r24a's, and its final database and
+netlist equal r24c's byte for byte (``cmp``), so r24c's figures above are r25's. The sign-off of both
+grades and the own checks then ran side by side. ``signoff run --release`` of both configurations
+ran on r25's files from the same checkout, started by hand while the make's sign-off ran.
+
+With four sign-off runs on the machine at once, memory ran out at about 05:10 UTC and the kernel killed
+the make's 138.24 MHz sign-off (``Out of memory: Killed process 14138 (python3)``, 5.8 GB resident),
+so ``make signoff`` did not exit 0. The 153.6 MHz release run was stopped by hand to free memory and
+started again once the 138.24 MHz release run had ended. Verdicts on r25's files:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+   * - ``make signoff``, 153.6 MHz
+     - ``SIGNOFF PASS gimpo_rake_153p6mhz: 30 passed; not applicable: frozen, rebuilt, levels, faults`, with `lock` and `record` (17 of 17) passing`
+   * - ``make signoff``, 138.24 MHz
+     - killed (out of memory), no verdict
+   * - ``make signoff``, own checks
+     - all passed (check-outline, check-final, check-scan, check-reset-x, check-views,
+       check-abstract, check-meeting, check-grade-sdc, each with its ``-bad`` target)
+   * - ``--release``, 138.24 MHz
+     - ``SIGNOFF PASS gimpo_rake: 30 passed; not applicable: frozen, rebuilt, levels, faults``;
+       ``record`` 17 of 17
+   * - ``--release``, 153.6 MHz
+     - ``SIGNOFF PASS gimpo_rake_153p6mhz: 30 passed; not applicable: frozen, rebuilt, levels, faults``
+
+The verdict lines of the three sign-off runs are in runs/r25_signoff.txt. One ``make signoff`` pass
+that exits 0 remains to be made; the flow repeats at eight threads, so it
+is expected to give these files again.
+
+.. list-table:: Before and after, slow corner unless named
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 (r21) at 6.510 ns (r22)
+     - r23, final
+     - r25, 138.24 MHz
+     - r25, 153.6 MHz
+   * - Setup, functional
+     - -0.679 ns, 884 endpoints
+     - -0.116 ns (flow)
+     - +0.804 ns
+     - +0.080 ns
+   * - Hold, functional, fast corner
+     - +0.053 ns
+     - +0.046 ns
+     - +0.050 ns
+     - +0.050 ns
+   * - ``acc_loop``, slow corner, from the loop's input registers
+     - -0.194 ns
+     - +0.874 ns (entries only, flow)
+     - +1.173 ns (sign-off)
+     - +0.449 ns (sign-off and flow)
+   * - Core clock skew (sign-off)
+     - 1.305 ns
+     - 1.247 ns (flow)
+     - 0.985 ns
+     - 0.985 ns
+   * - Power on the workload
+     - 49.73 mW at 7.234 ns
+     - 53.08 mW
+     - 55.26 mW
+     - 61.14 mW
+   * - Placed cells
+     - 58,489
+     - 60,450
+     - 65,005
+     - 65,005
+
+The worst paths of both grades at the slow and fast corners are in runs/r25_worst_paths_138p24mhz.txt
+and runs/r25_worst_paths_153p6mhz.txt, cut from sign-off's timing reports by runs/excerpt_paths.py.
+At 6.510 ns the worst setup path is ``u_comb_0.scch_add`` to ``u_comb_0.issue_word[4]`` (+0.080 ns)
+and the worst ``acc_loop`` path launches from the input register ``u_acc.select_i_low[31]``
+(+0.449 ns). The clock tree's skew and mean insertion are the same at both grades, since the tree
+does not depend on the period: 0.985 ns and 3.19 ns at the slow corner (sign-off), 1.034 ns and
+3.349 ns over the registers in the flow's clock report (``final.clock.rpt``), whose macro leads are
+0.673 to 0.702 ns. The layout picture is runs/layout_routed.png.
+
+What was not checked: the skew allowance of 0.5 ns is missed (tb/pending, clock_skew_1_3); ATPG was
+not run; the 153.6 MHz power figure paces a chip every 36 cycles, not 40, and is an upper bound.
