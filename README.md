@@ -171,7 +171,7 @@ the hand-off SDC is written for each grade, mode and corner (Gimpo-RAKE integrat
 |---|---|
 | Commit | daff8ec, from which run r25 was built; later commits change only README.md, tb/pending, doc/ and runs/ |
 | Run | r25: `make signoff THREADS=8 SIGNOFF_JOBS=7` in a clean clone of daff8ec with an empty build folder and the locked files beside it, from 02:22 UTC on 2026-12-24; synthesis to the final layout in 2 h 11 min. Its final database and netlist equal those of trial r24c byte for byte |
-| Verdict | 153.6 MHz in `make signoff`: SIGNOFF PASS gimpo_rake_153p6mhz: 30 passed; not applicable: frozen, rebuilt, levels, faults, `lock` and `record` among them. 138.24 MHz: killed by the out-of-memory killer in `make signoff` (runs started beside it), then `--release` on the same files: SIGNOFF PASS, 30 passed, `lock` and `record` among them. 153.6 MHz `--release`: SIGNOFF PASS gimpo_rake_153p6mhz: 30 passed; not applicable: frozen, rebuilt, levels, faults. Own checks all passed. make did not exit 0 |
+| Verdict | 153.6 MHz in `make signoff`: SIGNOFF PASS gimpo_rake_153p6mhz: 30 passed; not applicable: frozen, rebuilt, levels, faults, `lock` and `record` among them. 138.24 MHz: killed by the out-of-memory killer in `make signoff` (runs started beside it); its `--release` run on the same files, one of those runs: SIGNOFF PASS, 30 passed, `lock` and `record` among them. 153.6 MHz `--release`: SIGNOFF PASS gimpo_rake_153p6mhz: 30 passed; not applicable: frozen, rebuilt, levels, faults. Own checks all passed. make did not exit 0 |
 | Power | 55.26 mW at 138.24 MHz and 61.14 mW at 153.6 MHz on the workload, goal 85 mW |
 | Views | all new: GDS, abstract LEF with the same pins, netlists, Liberty and SPEF at both corners, SDC for each grade, mode and corner, pin order |
 
