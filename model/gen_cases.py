@@ -338,7 +338,7 @@ class Case:
 
 # configuration helpers
 
-def configure(case, enables=(1, 1), out_shift=3, tpc_positions=TPC_POSITIONS, table=None):
+def configure(case, enables=(1, 1), out_shift=3, tpc_positions=TPC_POSITIONS, table=None, counters=True):
     writes = []
     if out_shift != 8:
         writes.append((OUT_SHIFT, out_shift))
@@ -352,7 +352,8 @@ def configure(case, enables=(1, 1), out_shift=3, tpc_positions=TPC_POSITIONS, ta
         writes += [(cell_register(c, FDPCH_CODE), source.fdpch_code),
                    (cell_register(c, TPC_POS), tpc_positions[c])]
     case.writes(writes)
-    set_counters(case)
+    if counters:
+        set_counters(case)
 
 
 def set_counters(case):

@@ -284,6 +284,8 @@ class GimpoModel:
         self.pack = [0] * 4
         self.pos = 0
         self.pending = None
+        for cell in self.cells:
+            self._reset_engine(cell)
 
     # samples and chip steps
 
@@ -651,8 +653,9 @@ class GimpoModel:
         return self.cells[c].disabled_steps >= COUNTER_QUIET
 
     def _reset_engine(self, cell):
-        latest = ((cell.rho - PDSCH_OFFSET) % POSITIONS) // SUBFRAME_CHIPS
-        cell.engine_subframe = (latest + 1) % SUBFRAMES
+        # the subframe in progress, whose boundary lies strictly before the new position, is walked
+        # and discarded, so that every sum added from here on is consumed
+        cell.engine_subframe = ((cell.rho - 1 - PDSCH_OFFSET) % POSITIONS) // SUBFRAME_CHIPS
         cell.engine_phase = 0
         cell.engine_symbol = 0
         cell.engine_code = 0
@@ -694,8 +697,16 @@ class GimpoModel:
         if address == SERVING:
             if self.armed or self.awaited:
                 return False
+            previous = self.owner
             self.serving = data & 1
             self.owner = self.serving
+            if self.owner != previous:
+                # the old owner's engine would otherwise wait for good inside an output subframe
+                cell = self.cells[previous]
+                if cell.fate_latest >= OUTPUT:
+                    cell.fate_latest = DISCARD
+                if cell.fate_before >= OUTPUT:
+                    cell.fate_before = DISCARD
         elif address == OUT_SHIFT:
             self.out_shift = data & 0xF
         elif address == ACT_TIME:

@@ -10,9 +10,9 @@ from gimpo_model import (ACT_CTRL, ACT_TIME, CELL_CHIP, CELL_CTRL, CELL_FRAME, C
                          ENG_SUBFRAME, ESTIMATE, FATES, FINGER_CTRL, FINGER_DELAY, FINGER_LAG, FINGER_START,
                          FRAME_CHIPS, ID, INFO, LAMBDA, MEM_ADDR, OUT_SHIFT, OUTPUT, OUTPUT_FIRST, PDSCH_OFFSET,
                          SEQ_STATE, SERVING, STATUS, STATUS_ERROR, STATUS_READ_DATA, STATUS_WRITE_DONE,
-                         SUBFRAME_CHIPS, TPC_POS, TRANSFORM, Y_INITIAL, GimpoModel, ModelError, cell_register,
-                         child_sign, derotate, descramble, finger_register, gold_bits, gold_step, leaky_update,
-                         round8, x_initial)
+                         SUBFRAME_CHIPS, SUBFRAMES, TPC_POS, TRANSFORM, Y_INITIAL, GimpoModel, ModelError,
+                         cell_register, child_sign, derotate, descramble, finger_register, gold_bits, gold_step,
+                         leaky_update, round8, x_initial)
 
 STATE_FIELDS = ("chip", "frame", "frontier_lag", "signal", "noise", "tpc_i", "tpc_q", "engine_subframe",
                 "engine_phase", "engine_symbol", "engine_code", "fate_latest", "fate_before", "bank_i", "bank_q",
@@ -394,7 +394,9 @@ def test_owner_passes_after_a_discarded_source_subframe():
     assert model.owner == 1 and model.serving == 1
     assert model.records["harq"] == [] and model.records["sym"] == []
 
-    while model.cells[0].rho <= activation + 1000:
+    # the target's engine first discards the subframe in progress at its counter write, which ends
+    # 512 chips after the boundary of the first target subframe
+    while model.cells[0].rho <= activation + 1600:
         model.step(0, 0)
     assert model.cells[1].fate_latest == OUTPUT_FIRST
     symbols = model.records["sym"]
@@ -422,8 +424,8 @@ def test_owner_waits_for_the_end_of_its_own_subframe():
     for c in range(2):
         model.write(cell_register(c, ENG_SUBFRAME), 0)
         model.write(cell_register(c, ENG_INDEX), 1 << 14 | 470 << 3)
-    model.write(cell_register(0, FATES), OUTPUT)
     model.write(SERVING, 1)
+    model.write(cell_register(0, FATES), OUTPUT)
     model.write(SEQ_STATE, 0)
 
     for _ in range(1111):
@@ -506,8 +508,8 @@ def test_handoff_left_by_a_sequencer_write_sets_completed():
     for c in range(2):
         model.write(cell_register(c, ENG_SUBFRAME), 0)
         model.write(cell_register(c, ENG_INDEX), 1 << 14 | 470 << 3)
-    model.write(cell_register(0, FATES), OUTPUT)
     model.write(SERVING, 1)
+    model.write(cell_register(0, FATES), OUTPUT)
     model.write(SEQ_STATE, 0)
     while model.owner == 0:
         assert completed(model) == 0
@@ -532,3 +534,112 @@ def test_counters_written_only_when_no_sum_is_pending():
         case.write(cell_register(0, CELL_CHIP), 100)
     case.samples(1)
     case.write(cell_register(0, CELL_CHIP), 100)
+
+
+class Watched(GimpoModel):
+    # with one finger every sum takes exactly one add, so an add that finds its location nonzero
+    # lands on a sum that no engine consumed
+    def __init__(self, fingers):
+        self.stale_adds = 0
+        super().__init__(fingers)
+
+    def _add(self, value, addend):
+        if value:
+            self.stale_adds += 1
+        return super()._add(value, addend)
+
+
+def one_finger_run(rho0, counters, chip=None, lag=40):
+    cells = [transmitter(0, rho0, 211), transmitter(1, rho0 + 9000, 212)]
+    case = Case("orphans", 3, Scenario(cells, seed=213), record=False)
+    case.model = Watched(3)
+    configure(case, enables=(1, 0), counters=False)
+    if chip is not None:
+        case.write(cell_register(0, CELL_CHIP), chip)
+    if counters:
+        case.write(cell_register(0, CELL_CHIP), rho0 % FRAME_CHIPS)
+        case.write(cell_register(0, CELL_FRAME), rho0 // FRAME_CHIPS)
+    assign(case, 0, 0, on_path(0, lag), earliest=16)
+    return case
+
+
+# starting the engine at the first subframe after the reset was seen to leave about 1,000 stale adds
+def test_cold_start_consumes_every_sum():
+    model = GimpoModel(3)
+    for cell in model.cells:
+        assert cell.engine_subframe == SUBFRAMES - 1 and cell.engine_phase == 0
+        assert cell.fate_latest == cell.fate_before == DISCARD
+
+    case = one_finger_run(0, counters=False)
+    case.run_until(lambda: len(case.model.records["harq"]) >= 2, 3 * SUBFRAME_CHIPS)
+    assert case.model.records["harq"][0] == 0
+    assert case.model.stale_adds == 0
+    symbols = [word for word in case.model.records["sym"] if word >> 28 == 1]
+    assert len(symbols) >= 2 * 480 * 5
+
+
+@pytest.mark.parametrize("chip", [6000, 7000, 8000, PDSCH_OFFSET, PDSCH_OFFSET + 1, 3 * SUBFRAME_CHIPS - 1])
+def test_counter_write_consumes_every_sum(chip):
+    case = one_finger_run(chip, counters=False, chip=chip)
+    cell = case.model.cells[0]
+    assert cell.engine_subframe == (chip - 1 - PDSCH_OFFSET) % (256 * FRAME_CHIPS) // SUBFRAME_CHIPS
+    assert (cell.engine_phase, cell.engine_symbol, cell.engine_code) == (0, 0, 0)
+    assert cell.fate_latest == DISCARD
+    case.run_until(lambda: len(case.model.records["harq"]) >= 2, 4 * SUBFRAME_CHIPS)
+    assert case.model.stale_adds == 0
+    first = -(-(chip - PDSCH_OFFSET) // SUBFRAME_CHIPS)
+    assert [word >> 2 & 7 for word in case.model.records["harq"][:2]] == [first % 5, (first + 1) % 5]
+
+
+def test_state_load_overrides_the_engine_reset():
+    model = GimpoModel(3)
+    model.write(cell_register(0, CELL_CHIP), 6000)
+    model.write(cell_register(0, ENG_SUBFRAME), 0 << 3 | 1)
+    model.write(cell_register(0, ENG_INDEX), 1 << 14 | 7 << 3 | 2)
+    model.write(cell_register(0, FATES), OUTPUT << 2 | OUTPUT_FIRST)
+    cell = model.cells[0]
+    assert (cell.engine_subframe, cell.engine_phase, cell.engine_symbol, cell.engine_code) == (1, 1, 7, 2)
+    assert (cell.fate_latest, cell.fate_before) == (OUTPUT_FIRST, OUTPUT)
+
+
+def serving_run():
+    model = GimpoModel(3)
+    model.write(cell_register(0, CELL_CTRL), 1)
+    model.write(cell_register(1, CELL_CTRL), 1)
+    model.write(cell_register(0, CELL_CHIP), 12200)
+    model.write(cell_register(1, CELL_CHIP), 12600)
+    model.write(cell_register(0, ENG_SUBFRAME), 0)
+    model.write(cell_register(0, ENG_INDEX), 1 << 14 | 200 << 3)
+    model.write(cell_register(0, FATES), OUTPUT_FIRST << 2 | OUTPUT)
+    return model
+
+
+# a SERVING write that only set owner was seen to leave cell 0's engine waiting for good
+def test_serving_write_turns_the_old_owner_output_fates_to_discard():
+    model = serving_run()
+    for _ in range(100):
+        model.step(0, 0)
+    emitted = len(model.records["sym"])
+    assert emitted
+    assert model.write(SERVING, 1) == STATUS_WRITE_DONE
+    cell = model.cells[0]
+    assert (cell.fate_latest, cell.fate_before) == (DISCARD, DISCARD)
+    for _ in range(2 * SUBFRAME_CHIPS):
+        model.step(0, 0)
+    assert all(word >> 29 == 1 for word in model.records["sym"][emitted:])
+    assert [word >> 5 for word in model.records["harq"]] == [1]
+    assert cell.engine_subframe == 2
+    assert model.owner == model.serving == 1
+
+
+def test_serving_write_keeping_the_owner_changes_no_fate():
+    model = serving_run()
+    assert model.write(SERVING, 0) == STATUS_WRITE_DONE
+    assert (model.cells[0].fate_latest, model.cells[0].fate_before) == (OUTPUT, OUTPUT_FIRST)
+
+
+def test_sequencer_write_changes_no_fate():
+    model = serving_run()
+    assert model.write(SEQ_STATE, 1 << 1 | 1) == STATUS_WRITE_DONE
+    assert model.owner == 1
+    assert (model.cells[0].fate_latest, model.cells[0].fate_before) == (OUTPUT, OUTPUT_FIRST)
