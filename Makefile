@@ -5,7 +5,7 @@ FINGERS := $(shell sed -n 's/.*parameter *int *FINGERS *= *\([0-9]\).*/\1/p' rtl
 THREADS ?= 4
 SIGNOFF_JOBS ?= $(THREADS)
 
-.PHONY: all ci check-grade-sdc check-grade-sdc-bad cases check-cases model-test bench mutants coverage early signoff signoff-run own-checks check-final check-final-bad check-outline check-outline-bad check-abstract check-abstract-bad clean
+.PHONY: all ci check-grade-sdc check-grade-sdc-bad cases check-cases model-test common-lag-fingers bench mutants coverage early signoff signoff-run own-checks check-final check-final-bad check-outline check-outline-bad check-abstract check-abstract-bad clean
 
 all: place
 
@@ -21,6 +21,27 @@ check-cases:
 
 model-test:
 	$(PYTHON) -m pytest -q model
+
+# the common-lag throughput run at the other FINGERS values that the documents allow, each with its
+# case generated for that FINGERS and the bench built with BENCH_FINGERS. It builds the bench twice,
+# which takes several minutes, so CI does not run it.
+BENCH_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+BENCH_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+BENCH_MODELS := $(BENCH_SRAM)/RM_IHPSG13_1P_256x64_c2_bm_bist.v $(BENCH_SRAM)/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+	$(BENCH_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(BENCH_CELLS)/sg13g2_stdcell.v $(BENCH_CELLS)/sg13g2_udp.v
+FINGERS_RUNS := 4 5
+
+common-lag-fingers:
+	status=0; for fingers in $(FINGERS_RUNS); do \
+		folder=build/fingers$$fingers; rm -rf $$folder; mkdir -p $$folder; \
+		$(PYTHON) model/gen_cases.py --fingers $$fingers --only common_lag --out $$folder/cases || exit 1; \
+		verilator --binary --timing -Wno-fatal -DFUNCTIONAL -DBENCH_FINGERS=$$fingers --top-module gimpo_rake_tb \
+			-Mdir $$folder/obj -j 2 $(BENCH_MODELS) rtl/*.sv tb/gimpo_rake_tb.sv > $$folder/build.log 2>&1 \
+			|| { tail -20 $$folder/build.log; exit 1; }; \
+		$$folder/obj/Vgimpo_rake_tb +test=common_lag +cases=$$folder/cases +period_ns=7.234 > $$folder/run.log 2>&1; \
+		echo "FINGERS $$fingers: $$(grep -E '^(FIGURE symbol_cycles|BENCH)' $$folder/run.log | tr '\n' ' ')"; \
+		tail -1 $$folder/run.log | grep -qx "BENCH PASS" || status=1; \
+	done; exit $$status
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench -j $(THREADS)

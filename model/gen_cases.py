@@ -45,6 +45,8 @@ CELL_PATHS = [
     [(0, 30, 36), (3, 10, -8)],
 ]
 TPC_POSITIONS = (3, 7)
+# one sample every 18 cycles, 36 cycles a chip
+NOMINAL_PACE = 17
 
 
 def boundary(frame, subframe):
@@ -283,6 +285,16 @@ class Case:
         self.ring_writes += 1
         self._command(RESET_IN_WRITE << 28 | int(ring) << 17 | int(ring) << 16 | address, data)
 
+    def reset_at_header(self, address, data, reset_value, edge, pulse):
+        # the bench judges the answer and reads the register back itself, so the model takes only the
+        # reset; a write that lands after a short reset is not carried into the model
+        if not -1 <= edge <= 6 or not 1 <= pulse <= 31:
+            raise ModelError("%s: reset at ring edge %d for %d cycles" % (self.name, edge, pulse))
+        self._core_reset()
+        self.ring_writes += 1
+        self._command(RESET_IN_WRITE << 28 | pulse << 23 | (edge + 1) << 19 | 1 << 18 | address,
+                      reset_value << 16 | data)
+
     # expected records
 
     def count(self, stream):
@@ -422,18 +434,18 @@ def largest_delay(*groups):
     return max(delay for specs in groups for _, delay in specs)
 
 
-def start_output(case, c, lag, complete=0):
+def start_output(case, c, lag, complete=0, fate=OUTPUT):
     # the engine is loaded inside the hs-pdsch part of the current subframe with an output fate, so
     # symbols flow from the first chip steps instead of after the next boundary and its hs-scch subframe
     rho = case.scenario.rho(c, case.step)
     latest = ((rho - PDSCH_OFFSET) % POSITIONS) // SUBFRAME_CHIPS
     begin = latest * SUBFRAME_CHIPS + PDSCH_OFFSET
     symbol = ((rho - lag - begin) % POSITIONS) // 16 - complete
-    if not 0 <= symbol < 400:
+    if not 0 <= symbol < (480 if fate == DISCARD else 400):
         raise ModelError("%s: frontier outside the HS-PDSCH part of the subframe" % case.name)
     frame, subframe = divmod(latest, 5)
     case.writes([(cell_register(c, LAMBDA), lag), (cell_register(c, ENG_SUBFRAME), frame << 3 | subframe),
-                 (cell_register(c, ENG_INDEX), 1 << 14 | symbol << 3), (cell_register(c, FATES), OUTPUT)])
+                 (cell_register(c, ENG_INDEX), 1 << 14 | symbol << 3), (cell_register(c, FATES), fate)])
     return latest, symbol
 
 
@@ -1196,6 +1208,160 @@ def cqi_high_thresholds(fingers):
     return case
 
 
+def cold_start(name, fingers, chip, steps):
+    # cell 0 runs from the core reset's counters, or from a chip counter written alone, with no engine
+    # load, one finger and samples at the nominal rate
+    cells = [transmitter(0, chip, 171), transmitter(1, chip + 11000, 172)]
+    scenario = Scenario(cells, noise=4, seed=173)
+    case = Case(name, fingers, scenario)
+    configure(case, enables=(1, 0), counters=False)
+    if chip:
+        case.write(cell_register(0, CELL_CHIP), chip)
+    assign(case, 0, 0, on_path(0, 40), earliest=16)
+    case.pace(NOMINAL_PACE)
+    case.samples(steps)
+    case.end()
+    return case
+
+
+def cold_start_reset(fingers):
+    # the first output subframe is (0, 0), whose hs-pdsch symbols 0 to 199 share their rows with the
+    # symbols of subframe (255, 4) that the finger adds after the reset
+    case = cold_start("cold_start", fingers, 0, boundary(0, 0) + 200 * 16 + 200)
+    subframe0 = [sym_fields(word) for word in case.expected["sym"] if word != MARKER]
+    if sum(1 for record in subframe0 if record["chan"] == 0) != 240 \
+            or sum(1 for record in subframe0 if record["chan"] == 1) < 200 * 5:
+        raise ModelError("cold_start: subframe (0, 0) did not go out to symbol 199")
+    return case
+
+
+def cold_start_chip(fingers):
+    # from chip 6,000 the last hs-scch symbols of subframe 0 share their rows with symbols 51 to 59
+    # of subframe 1, the first output subframe, which go out with its first hs-pdsch symbols
+    chip = 6000
+    case = cold_start("cold_start_chip", fingers, chip, 2 * SUBFRAME_CHIPS + 200 - chip + 300)
+    records = [sym_fields(word) for word in case.expected["sym"] if word != MARKER]
+    if sum(1 for record in records if record["chan"] == 0) != 240 \
+            or sum(1 for record in records if record["chan"] == 1) < 100 * 5:
+        raise ModelError("cold_start_chip: subframe 1 did not go out to hs-pdsch symbol 99")
+    return case
+
+
+def change_cold(fingers):
+    # the target's counters and fingers are set up after the core reset, 2,400 chips before the
+    # activation, so its subframe in progress ends after the activation
+    activation = boundary(3, 1)
+    rho0 = activation - 2400
+    cells = [transmitter(0, rho0, 181), transmitter(1, rho0 + 2 * FRAME_CHIPS + 2 * SUBFRAME_CHIPS - 40, 182)]
+    scenario = Scenario(cells, seed=183)
+    specs = [[on_path(0, 5)], [on_path(0, 30)]]
+    values = converged(fingers, scenario, specs)
+
+    case = Case("change_cold", fingers, scenario)
+    configure(case)
+    start_output(case, 0, largest_lag(specs[0]))
+    traffic(case, specs, values, earliest=(16, 16))
+    case.write(ACT_TIME, 3 << 3 | 1)
+    case.write(ACT_CTRL, 1 | 1 << 1)
+    case.pace(NOMINAL_PACE)
+    target_pdsch = lambda: count_records(case.model, "sym", lambda word: word >> 28 == 3)
+    case.run_until(lambda: target_pdsch() >= 220 * 5, 8000)
+    case.samples(64)
+    case.end()
+
+    records = [sym_fields(word) for word in case.model.records["sym"] if word >> 29 & 1]
+    if sum(1 for record in records if record["chan"] == 0) != 240:
+        raise ModelError("change_cold: the first target HS-SCCH subframe is not complete")
+    if count_records(case.model, "harq", lambda word: word >> 5 == 0 and word & 2) != 1:
+        raise ModelError("change_cold: no last HARQ record of the source")
+    return case
+
+
+def reset_at_header(fingers):
+    # a write of OUT_SHIFT meets core resets of 1 to 30 cycles that fall at each ring edge from one
+    # before its header to six after
+    cells = [transmitter(0, boundary(2, 0), 191), transmitter(1, boundary(2, 0) + 5000, 192)]
+    case = Case("reset_at_header", fingers, Scenario(cells, seed=193))
+    case.read(OUT_SHIFT)
+    for edge in range(-1, 7):
+        for pulse in range(1, 31):
+            case.reset_at_header(OUT_SHIFT, 0, 8, edge, pulse)
+    case.read(OUT_SHIFT)
+    case.read(ID)
+    case.end()
+    return case
+
+
+def serving_in_output(fingers):
+    # SERVING = 1 is written 2,500 chips into an output subframe of cell 0, and an activation back to
+    # cell 0 is armed at once for cell 1's next boundary, 500 chips later. The fingers run from before
+    # the hs-scch part of cell 0's next subframe, the first at or after the activation.
+    rho0 = boundary(6, 2) + 2400
+    cells = [transmitter(0, rho0, 201), transmitter(1, rho0 - 3000 + 4 * SUBFRAME_CHIPS, 202)]
+    scenario = Scenario(cells, seed=203)
+    specs = [[on_path(0, 6)], [on_path(0, 20)]]
+    values = converged(fingers, scenario, specs)
+
+    case = Case("serving_in_output", fingers, scenario)
+    configure(case)
+    case.write(SERVING, 0)
+    start_output(case, 0, largest_lag(specs[0]))
+    start_output(case, 1, largest_lag(specs[1]), fate=DISCARD)
+    traffic(case, specs, values, earliest=(16, 16))
+    case.pace(NOMINAL_PACE)
+    case.run_to(100)
+    if count_records(case.model, "sym", lambda word: word >> 29 == 0) == 0:
+        raise ModelError("serving_in_output: cell 0 sent nothing before the SERVING write")
+    case.write(SERVING, 1)
+    case.read(STATUS)
+    case.write(ACT_TIME, next_boundary(case.model.cells[1]))
+    case.write(ACT_CTRL, 1)
+    case.run_until(lambda: count_records(case.model, "harq", lambda word: word >> 5 == 0 and word & 1), 30000)
+    case.samples(32)
+    case.read(STATUS)
+    case.end()
+
+    # cell 1 serves for no whole subframe, so the only HARQ record is cell 0's first
+    records = case.model.records["harq"]
+    if len(records) != 1 or records[0] >> 5 != 0 or not records[0] & 1:
+        raise ModelError("serving_in_output: HARQ records %s" % records)
+    # the whole subframe before its HARQ record: 240 hs-scch and 2,400 hs-pdsch symbols
+    symbols = [sym_fields(word) for word in case.model.records["sym"] if word >> 29 == 0]
+    last = max(k for k, record in enumerate(symbols) if (record["chan"], record["code"], record["index"]) == (1, 4, 479))
+    subframe = symbols[last - 2639:last + 1]
+    if (subframe[0]["chan"], subframe[0]["index"]) != (0, 0) or sum(1 for record in subframe if record["chan"]) != 2400:
+        raise ModelError("serving_in_output: the first subframe of cell 0 after the activation is not whole")
+    return case
+
+
+COMMON_LAG = 265
+COMMON_PATHS = [[(0, 48, -20), (5, -12, 9), (14, 6, 8), (21, -7, 5), (30, 5, -6)],
+                [(0, 30, 36), (3, 10, -8), (9, -6, 7), (17, 7, 4), (26, -5, -5)]]
+
+
+def common_lag(fingers):
+    # every finger of a cell is at lag 265 on a path of its own, and cell 1 is one chip ahead, so the
+    # two cells' heavy chip steps fall on consecutive steps
+    rho0 = boundary(4, 1) + 700
+    cells = [transmitter(0, rho0, 211, paths=COMMON_PATHS[0]), transmitter(1, rho0 + 1, 212, paths=COMMON_PATHS[1])]
+    scenario = Scenario(cells, seed=213)
+    specs = [[on_path(path[0], COMMON_LAG) for path in COMMON_PATHS[c][:fingers]] for c in range(2)]
+    values = converged(fingers, scenario, specs)
+
+    case = Case("common_lag", fingers, scenario)
+    configure(case)
+    start_output(case, 0, COMMON_LAG)
+    traffic(case, specs, values, earliest=(16, 16))
+    case.pace(0)
+    case.samples(COMMON_LAG + 64)
+    case.figure_start()
+    case.samples(1600)
+    case.figure_stop()
+    case.samples(64)
+    case.end()
+    return case
+
+
 RUNS = [
     ("workload", workload),
     ("b2b_tpc", b2b_tpc),
@@ -1214,6 +1380,12 @@ RUNS = [
     ("frame_start", frame_start),
     ("load_reads", load_reads),
     ("cqi_high_thresholds", cqi_high_thresholds),
+    ("cold_start", cold_start_reset),
+    ("cold_start_chip", cold_start_chip),
+    ("change_cold", change_cold),
+    ("reset_at_header", reset_at_header),
+    ("serving_in_output", serving_in_output),
+    ("common_lag", common_lag),
 ]
 
 
@@ -1251,6 +1423,7 @@ def main():
     parser.add_argument("--fingers", type=int, default=4, choices=(3, 4, 5))
     parser.add_argument("--check", action="store_true", help="regenerate into a temporary folder and compare")
     parser.add_argument("--only", nargs="*", help="cases to write")
+    parser.add_argument("--out", type=Path, default=CASES, help="folder of the case folders")
     arguments = parser.parse_args()
 
     if arguments.check:
@@ -1265,7 +1438,7 @@ def main():
         print("tests/cases matches model/gen_cases.py")
         return 0
 
-    generate(CASES, arguments.fingers, arguments.only)
+    generate(arguments.out, arguments.fingers, arguments.only)
     return 0
 
 

@@ -100,7 +100,12 @@ module gimpo_rake_tb;
   logic [8:0] scan_in = 9'h000;
   logic [8:0] scan_out;
 
+  // BENCH_FINGERS builds the bench at another FINGERS than the RTL's own
+`ifdef BENCH_FINGERS
+  gimpo_rake #(.FINGERS(`BENCH_FINGERS)) dut (
+`else
   gimpo_rake dut (
+`endif
     .clk(clk),
     .rst_n(rst_n),
     .smp_valid(smp_valid),
@@ -176,6 +181,7 @@ module gimpo_rake_tb;
 
   // failure reporting
   string test_name = "";
+  string case_root = "tests/cases";
   string command_text = "start-up";
   bit failed = 1'b0;
   bit trace = 1'b0;
@@ -221,7 +227,7 @@ module gimpo_rake_tb;
 
   task automatic load_case();
     string folder;
-    folder = {"tests/cases/", test_name, "/"};
+    folder = {case_root, "/", test_name, "/"};
     require_file({folder, "stim.hex"});
     require_file({folder, "sym.hex"});
     require_file({folder, "tpc.hex"});
@@ -602,6 +608,7 @@ module gimpo_rake_tb;
     logic marked;
     logic ring_window;
     logic core_window;
+    logic [31:0] edge_seen;
   } ring_pair_t;
 
   logic [16:0] tx_queue [$];
@@ -669,6 +676,7 @@ module gimpo_rake_tb;
       building.marked = ring_out_frame;
       building.ring_window = ring_window;
       building.core_window = core_window;
+      building.edge_seen = 32'(ring_cycle);
       assembling = 1;
     end else if (assembling == 1) begin
       building.in_address = in_data_delayed;
@@ -703,6 +711,7 @@ module gimpo_rake_tb;
   logic [3:0] pending_tag = 4'h0;
   bit pending_write = 1'b0;
   int pending_expected = -1;
+  longint response_edge = 0;
   longint ring_accesses = 0;
   longint ring_retries = 0;
 
@@ -821,6 +830,7 @@ module gimpo_rake_tb;
     end
     pending_valid = 1'b0;
     answered = 1'b1;
+    response_edge = longint'(pair.edge_seen);
   endtask
 
   // keep empty slots passing the block until nothing is pending and every slot is back
@@ -1130,6 +1140,93 @@ module gimpo_rake_tb;
     end
   endtask
 
+  // a core reset placed at a falling edge of ring_clk against a write header. Edges are counted as
+  // rising edges of ring_clk, so a reset at fall_edge falls after that rising edge and before the next.
+  task automatic reset_at_header(input logic [15:0] address, input logic [15:0] data,
+                                 input logic [15:0] reset_value, input int offset, input int pulse);
+    ring_pair_t pair;
+    int answer;
+    logic [3:0] tag;
+    longint push_edge;
+    longint fall_edge;
+    longint rise_edge;
+    longint released;
+    longint header_edge;
+    bit answered;
+    logic [3:0] status;
+    logic [3:0] read_status;
+    logic [15:0] read_data;
+    logic [15:0] expected;
+    string trial;
+    string outcome;
+    trial = $sformatf("write of %04h to %04h with a core reset of %0d cycles at ring edge %0d", data, address,
+                      pulse, offset);
+    wait_access_gap();
+    @(negedge ring_clk);
+    push_edge = ring_cycle;
+    tag = next_tag;
+    next_tag++;
+    ring_accesses++;
+    send_frame(header(KIND_WRITE, NODE_ID, 4'h0, tag), address, data);
+    send_frame(16'h0, 16'h0, 16'h0);
+
+    // the header is driven at the next rising edge and taken at the one after
+    repeat (offset + 1) @(negedge ring_clk);
+    fall_edge = ring_cycle;
+    core_reset_assert();
+    repeat (pulse) @(posedge clk);
+    @(negedge clk);
+    rise_edge = ring_cycle;
+    rst_n = 1'b1;
+    released = cycle;
+
+    next_pair(pair);
+    classify_request(pair, tag, answer);
+    header_edge = longint'(pair.edge_seen);
+    if (header_edge != push_edge + 2) begin
+      fail($sformatf("%s: header taken at ring edge %0d, expected %0d", trial, header_edge, push_edge + 2));
+    end
+    serve_slots(1, tag, answered, status, read_data);
+    if (trace) begin
+      $display("trace %0.3f ns: %s: reset edges %0d to %0d, header %0d, answer %0d, response edge %0d status %0d",
+               $realtime, trial, fall_edge, rise_edge, header_edge, answer, response_edge, status);
+    end
+
+    expected = reset_value;
+    if (fall_edge < header_edge && header_edge <= rise_edge) begin
+      if (answer != ANSWER_ERROR) begin
+        fail($sformatf("%s: header taken while rst_n was low", trial));
+      end
+    end else if (header_edge <= fall_edge) begin
+      if (answer != ANSWER_TAKEN) begin
+        fail($sformatf("%s: header taken before the reset was not taken", trial));
+      end
+      if (!answered) begin
+        fail($sformatf("%s: taken and never answered", trial));
+      end
+      // one ring cycle before the response is left open for a status registered a cycle ahead
+      if (fall_edge <= response_edge - 2 && status != STATUS_ERROR) begin
+        fail($sformatf("%s: answered with status %0d at ring edge %0d, although the reset fell after edge %0d",
+                       trial, status, response_edge, fall_edge));
+      end
+      if (fall_edge >= response_edge && status != STATUS_WRITE_DONE) begin
+        fail($sformatf("%s: answered with status %0d, although the reset fell after the response", trial, status));
+      end
+    end else if (answer == ANSWER_TAKEN && status == STATUS_WRITE_DONE) begin
+      expected = data;
+    end
+
+    // a write answered with an error must have changed nothing that outlasts the reset
+    if (cycle < released + SETTLE_CYCLES) begin
+      wait_cycles(released + SETTLE_CYCLES - cycle);
+    end
+    outcome = answer == ANSWER_TAKEN ? $sformatf("taken and answered with status %0d", status) : "refused in place";
+    ring_access(1'b0, address, 16'h0, 1'b0, read_status, read_data);
+    if (read_status != STATUS_READ_DATA || read_data != expected) begin
+      fail($sformatf("%s: %s, then read %04h, expected %04h", trial, outcome, read_data, expected));
+    end
+  endtask
+
   task automatic b2b_writes(input logic [15:0] address_a, input logic [15:0] data_a, input logic [15:0] address_b,
                             input logic [15:0] data_b);
     ring_pair_t pair;
@@ -1171,6 +1268,7 @@ module gimpo_rake_tb;
       fail("throughput window closed before 33 samples were accepted");
     end
     if (figure_max > SYMBOL_CYCLES_LIMIT) begin
+      $display("FIGURE symbol_cycles %0d", figure_max);
       fail($sformatf("symbol_cycles %0d above the limit of %0d", figure_max, SYMBOL_CYCLES_LIMIT));
     end
   endtask
@@ -1287,7 +1385,12 @@ module gimpo_rake_tb;
           reset_in_access(1'b0, word[15:0], 16'h0, word[16], 1'b0);
         end
         OP_RESET_IN_WRITE: begin
-          reset_in_access(1'b1, word[15:0], stim[index][15:0], word[16], word[17]);
+          if (word[18]) begin
+            reset_at_header(word[15:0], stim[index][15:0], stim[index][31:16], int'(word[22:19]) - 1,
+                            int'(word[27:23]));
+          end else begin
+            reset_in_access(1'b1, word[15:0], stim[index][15:0], word[16], word[17]);
+          end
           index++;
         end
         OP_END: begin
@@ -1301,6 +1404,7 @@ module gimpo_rake_tb;
 
   initial begin
     trace = $test$plusargs("trace");
+    void'($value$plusargs("cases=%s", case_root));
     if (!$value$plusargs("test=%s", test_name)) begin
       fail("no +test=NAME given");
     end
