@@ -96,7 +96,7 @@ module gimpo_rake #(
     .hs_ack         (hs_ack),
     .hs_rdata       (hs_rdata),
     .hs_error       (hs_error),
-    .core_in_reset  (!core_rst_n)
+    .core_rst_n     (core_rst_n)
   );
 
   logic             bus_req;

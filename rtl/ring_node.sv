@@ -14,7 +14,7 @@ module ring_node #(
   input  logic        hs_ack,
   input  logic [15:0] hs_rdata,
   input  logic        hs_error,
-  input  logic        core_in_reset
+  input  logic        core_rst_n
 );
 
   localparam logic [1:0] KIND_EMPTY = 2'd0;
@@ -43,8 +43,7 @@ module ring_node #(
   typedef enum logic [2:0] {
     STATE_IDLE,
     STATE_CAPTURE,
-    STATE_ISSUE,
-    STATE_WAIT_ACK,
+    STATE_REQUEST,
     STATE_RELEASE,
     STATE_READY
   } state_t;
@@ -54,10 +53,10 @@ module ring_node #(
   action_t     header_action;
   state_t      state;
   logic        ack_sync;
-  logic        core_reset_sync;
+  logic        core_released;
+  logic        core_in_reset;
   logic        pending;
   logic        addressed;
-  logic [3:0]  refuse_status;
   logic [3:0]  held_tag;
   logic [15:0] response_data;
   logic        response_error;
@@ -68,6 +67,9 @@ module ring_node #(
   logic        address_flit;
   logic        data_flit;
   logic [15:0] out_data_next;
+  logic [15:0] out_flit;
+  logic        out_taken;
+  logic        out_error;
 
   // synchronizers
   sync_2ff #(
@@ -79,23 +81,25 @@ module ring_node #(
     .q    (ack_sync)
   );
 
+  // the core reset sets the flag at once, however short it is, and two ring cycles release it
   sync_2ff #(
     .WIDTH(1)
   ) u_core_reset_sync (
     .clk  (ring_clk),
-    .rst_n(ring_rst_n),
-    .d    (core_in_reset),
-    .q    (core_reset_sync)
+    .rst_n(core_rst_n),
+    .d    (1'b1),
+    .q    (core_released)
   );
+
+  assign core_in_reset = !core_released;
 
   // header decision
   assign pending = state != STATE_IDLE;
   assign addressed = (ring_in_data[15:14] == KIND_WRITE || ring_in_data[15:14] == KIND_READ)
                      && ring_in_data[13:8] == NODE_ID;
-  assign refuse_status = core_reset_sync ? STATUS_ERROR : STATUS_BUSY;
 
   always_comb begin
-    if (addressed && (core_reset_sync || pending)) begin
+    if (addressed && pending) begin
       header_action = ACTION_REFUSE;
     end else if (addressed) begin
       header_action = ACTION_TAKE;
@@ -129,14 +133,15 @@ module ring_node #(
     out_data_next = ring_in_data;
     if (ring_in_frame) begin
       case (header_action)
-        ACTION_TAKE: out_data_next = '0;
-        ACTION_REFUSE: out_data_next = {KIND_RESPONSE, NODE_ID, refuse_status, ring_in_data[3:0]};
-        ACTION_RESPOND: out_data_next = {KIND_RESPONSE, NODE_ID, response_status, held_tag};
+        ACTION_TAKE: out_data_next = {KIND_RESPONSE, NODE_ID, STATUS_ERROR, ring_in_data[3:0]};
+        ACTION_REFUSE: out_data_next = {KIND_RESPONSE, NODE_ID, STATUS_BUSY, ring_in_data[3:0]};
+        ACTION_RESPOND: out_data_next = {KIND_RESPONSE, NODE_ID, core_reset_seen ? STATUS_ERROR : response_status,
+                                         held_tag};
         default: out_data_next = ring_in_data;
       endcase
     end else if (address_flit) begin
       case (frame_action)
-        ACTION_TAKE: out_data_next = '0;
+        ACTION_TAKE: out_data_next = out_taken ? '0 : ring_in_data;
         ACTION_RESPOND: out_data_next = hs_addr;
         default: out_data_next = ring_in_data;
       endcase
@@ -150,15 +155,26 @@ module ring_node #(
     end
   end
 
+  // the flag rises asynchronously to ring_clk, so a header samples it in one flip-flop only, which
+  // then decides both the flit and the state: out_taken for a request, out_error for a busy or a
+  // response header
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       ring_out_frame <= 1'b0;
-      ring_out_data <= '0;
+      out_flit <= '0;
+      out_taken <= 1'b0;
+      out_error <= 1'b0;
     end else begin
       ring_out_frame <= ring_in_frame;
-      ring_out_data <= out_data_next;
+      out_flit <= out_data_next;
+      out_taken <= ring_in_frame && header_action == ACTION_TAKE && !core_in_reset;
+      out_error <= ring_in_frame && header_action != ACTION_PASS && core_in_reset;
     end
   end
+
+  assign ring_out_data = out_taken ? '0
+                       : out_error ? {out_flit[15:8], STATUS_ERROR, out_flit[3:0]}
+                       : out_flit;
 
   // request handshake
   assign release_done = release_count == 2'd2 && !ack_sync;
@@ -176,24 +192,25 @@ module ring_node #(
           end
         end
         STATE_CAPTURE: begin
-          if (ring_in_frame) begin
+          if (ring_in_frame || (address_flit && !out_taken)) begin
             state <= STATE_IDLE;
           end else if (data_flit) begin
-            state <= STATE_ISSUE;
+            state <= STATE_REQUEST;
           end
         end
-        STATE_ISSUE: begin
-          // after a ring reset the core may still hold the acknowledge of the request it was given
-          if (!ack_sync) begin
+        STATE_REQUEST: begin
+          // a request whose window has seen a core reset is never issued. After a ring reset the
+          // core may still hold the acknowledge of the request it was given.
+          if (hs_req) begin
+            if (ack_sync) begin
+              hs_req <= 1'b0;
+              release_count <= '0;
+              state <= STATE_RELEASE;
+            end
+          end else if (core_reset_seen) begin
+            state <= STATE_READY;
+          end else if (!ack_sync && !core_in_reset) begin
             hs_req <= 1'b1;
-            state <= STATE_WAIT_ACK;
-          end
-        end
-        STATE_WAIT_ACK: begin
-          if (ack_sync) begin
-            hs_req <= 1'b0;
-            release_count <= '0;
-            state <= STATE_RELEASE;
           end
         end
         STATE_RELEASE: begin
@@ -213,14 +230,12 @@ module ring_node #(
     end
   end
 
-  // core reset watch from the request to two cycles after the acknowledge
+  // core reset watch from the header to the response
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       core_reset_seen <= 1'b0;
-    end else if (state == STATE_IDLE) begin
-      core_reset_seen <= 1'b0;
-    end else if (state != STATE_READY && core_reset_sync) begin
-      core_reset_seen <= 1'b1;
+    end else begin
+      core_reset_seen <= core_in_reset || (core_reset_seen && pending);
     end
   end
 
@@ -240,12 +255,19 @@ module ring_node #(
 
   // response
   always_ff @(posedge ring_clk) begin
-    if (state == STATE_WAIT_ACK && ack_sync) begin
+    if (state == STATE_REQUEST && hs_req && ack_sync) begin
       response_data <= hs_rdata;
       response_error <= hs_error;
     end
+    if (state == STATE_REQUEST && !hs_req && core_reset_seen) begin
+      response_status <= STATUS_ERROR;
+    end
+    // the data flit follows the status that the header took
+    if (address_flit && frame_action == ACTION_RESPOND) begin
+      response_status <= ring_out_data[7:4];
+    end
     if (state == STATE_RELEASE && release_done) begin
-      if (core_reset_seen || core_reset_sync || response_error) begin
+      if (response_error) begin
         response_status <= STATUS_ERROR;
       end else if (hs_write) begin
         response_status <= STATUS_WRITE_DONE;

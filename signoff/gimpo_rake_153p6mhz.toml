@@ -47,7 +47,7 @@ reason = "four-phase request and acknowledge of the register ring handshake"
 [[crossing]]
 scheme = "reset"
 from = ["u_rst_core.u_sync.stage2"]
-reason = "the released core reset reaches the ring node through a two-stage synchronizer, so that the ring answers with an error while the core is in reset"
+reason = "the synchronized core reset clears both flip-flops of the ring node's core reset synchronizer asynchronously and ring_clk releases them, so that the ring node holds its core-in-reset flag from the start of a core reset of any length until two ring cycles after its release"
 
 [[crossing]]
 scheme = "qualified"
