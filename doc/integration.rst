@@ -306,7 +306,9 @@ A reset of one domain alone is seen at the ports as follows.
        stream fields are 0 until each stream's first record. Records still in the pipeline are lost and
        the configuration returns to its reset values.
      - The ring keeps running and every flit is forwarded. A request addressed to the block is answered
-       in place with an error response while the core is in reset.
+       in place with an error response from the fall of ``rst_n`` until its release has passed two
+       ``ring_clk`` flip-flops. A request taken earlier whose response is still to come is answered
+       with an error, and the reset leaves no effect of it, however short the reset.
    * - ``ring_rst_n`` alone
      - ``ring_out_frame`` and ``ring_out_data`` are held at 0 until the synchronized release, so the
        ring is broken at the block and flits that arrive meanwhile are lost. No request is taken.
@@ -418,8 +420,9 @@ The block forwards every flit through one register stage, so it adds one ``ring_
 ring's latency. A request for the block leaves it as an empty slot, and its response takes the next
 empty slot that passes. A frame for the block that arrives while a request is pending is answered in
 place with a busy response, which the master retries, and one that arrives while the core is in reset
-with an error response. Frames of other nodes, responses and empty slots pass unchanged. The register
-map, the response codes and the state load are given in the Gimpo-RAKE interface description.
+with an error response, also while a request is pending. Frames of other nodes, responses and empty
+slots pass unchanged. The register map, the response codes and the state load are given in the
+Gimpo-RAKE interface description.
 
 Scan
 ----

@@ -249,11 +249,25 @@ are idle. The block forwards every flit through one register stage.
 A request whose node field equals ``NODE_ID`` is addressed to the block. The block handles it as follows.
 
 * While the core is in reset, or while an earlier request is still pending, the frame is replaced in
-  place by a response with status error or busy, carrying the same address and data 0.
+  place by a response carrying the same tag and address and data 0. Its status is error while the
+  core is in reset, even with a request pending, and otherwise busy while a request is pending.
 * Otherwise the request is taken and the frame leaves the block as an empty slot with all fields zero.
   The request crosses to the core by a four-phase handshake. Its response (write done, read data or
   error) replaces the next empty slot that passes the block, and the request stays pending until then.
+  The response carries the request's tag and address, and the read value in its data flit (0 for
+  write done and error).
 * Frames of other nodes, responses and empty slots that the block does not need pass unchanged.
+
+A request's status bits and an empty slot's other fields are ignored.
+
+For the ring node the core is in reset from the fall of ``rst_n`` until its release has passed a
+two-stage synchronizer on ``ring_clk``. A taken request whose window, from its header to its
+response, sees a core reset is answered with an error. It is not issued to the core after the reset,
+and whatever it did before the reset is undone by the reset and the sweep, so it has no effect that
+outlasts the reset. A request answered with write done or read data was carried out with no core
+reset in its window. The error response of a request that is pending when a core reset begins takes
+the first empty slot that passes the block once the ring node has seen the reset, which can be while
+the core is still in reset.
 
 The core answers with an error for an address that is not mapped, a finger register of a finger at or
 above ``FINGERS``, a write to a read-only register, or a value that a register refuses. A refused write
@@ -295,7 +309,9 @@ Global registers
    * - 0x0004
      - SERVING
      - RW
-     - [0] serving cell. Also sets ``owner``. Refused while an activation is armed or awaited
+     - [0] serving cell. Also sets ``owner``. Refused while an activation is armed or awaited. A write
+       that moves ``owner`` to the other cell turns every output fate of the cell that was the owner
+       into discard (Gimpo-RAKE specification, Fates)
    * - 0x0005
      - OUT_SHIFT
      - RW
@@ -315,7 +331,8 @@ Global registers
    * - 0x000A
      - SEQ_STATE
      - W
-     - [0] first target subframe awaited, [1] ``owner``
+     - [0] first target subframe awaited, [1] ``owner``. Taken as written, also while an activation is
+       armed or awaited, and changes no fate
    * - 0x0010
      - MEM_ADDR
      - RW
@@ -325,8 +342,9 @@ Global registers
    * - 0x0011 to 0x0014
      - MEM_DATA0 to MEM_DATA3
      - W
-     - lane *l* of the word, bits 16 *l* + 15 to 16 *l*. Writing the last lane (MEM_DATA3, or MEM_DATA1
-       for an HS-SCCH buffer) writes the word and increments the word address modulo 256
+     - lane *l* of the word, bits 16 *l* + 15 to 16 *l*. MEM_DATA3 writes the word and increments the
+       word address modulo 256 for every memory (lanes 0 and 1 for an HS-SCCH buffer). For an HS-SCCH
+       buffer MEM_DATA1 does the same, and MEM_DATA2 only holds its lane
    * - 0x0018
      - SMP_POS
      - W
@@ -363,11 +381,13 @@ Cell *c* has its registers at 0x0100 + 0x40 *c* plus the offset below.
    * - 0x03
      - CELL_CHIP
      - RW
-     - chip counter. Reads give the current value. Refused at 38,400 and above
+     - chip counter, written with the value of the next chip step. Reads give the current value.
+       Refused at 38,400 and above. A write also sets the cell's output engine (see below)
    * - 0x04
      - CELL_FRAME
      - RW
-     - [7:0] frame counter. Reads give the current value
+     - [7:0] frame counter, written with the value of the next chip step. Reads give the current
+       value. A write also sets the cell's output engine (see below)
    * - 0x05 to 0x08
      - SCCH_CODE0 to SCCH_CODE3
      - RW
@@ -407,16 +427,21 @@ Cell *c* has its registers at 0x0100 + 0x40 *c* plus the offset below.
    * - 0x19
      - ENG_INDEX
      - W
-     - [15:14] phase (0 HS-SCCH, 1 HS-PDSCH, 2 end of subframe, where the HARQ record and the owner handoff wait), [11:3] symbol *j*, [2:0] code slot *k*.
-       Refused for phase 3
+     - [15:14] phase (0 HS-SCCH, 1 HS-PDSCH, 2 end of subframe, where the HARQ record and the owner
+       handoff wait), [11:3] symbol *j*, [2:0] code slot *k*. Refused for phase 3. The symbol and code
+       slot lie within the phase's range (*j* up to 59 and *k* up to 3 in phase 0, *j* up to 479 and
+       *k* up to 4 in phase 1), and other values are not to be written
    * - 0x1A
      - FATES
      - W
      - [1:0] fate decided at the latest boundary, [3:2] at the one before. Codes: 0 discard,
        1 discard after switch, 2 output, 3 output first
 
-Writing CELL_CHIP or CELL_FRAME resets the cell's engine and fates as the specification states, so a
-state load writes ENG_SUBFRAME, ENG_INDEX and FATES after the counters.
+Writing CELL_CHIP or CELL_FRAME sets the cell's output engine to the first HS-SCCH sum of the subframe
+whose HS-PDSCH boundary is the latest one strictly before the new position, with the fate discard. A
+core reset does the same from the counters' reset values, which puts the engine at subframe
+(255, 4). The rule is given in the Gimpo-RAKE specification (Cell timing). A state load writes
+ENG_SUBFRAME, ENG_INDEX and FATES after the counters, and these writes override it.
 
 Finger registers
 ~~~~~~~~~~~~~~~~
@@ -433,7 +458,10 @@ Finger *f* of cell *c* has its registers at 0x0200 + 0x100 *c* + 0x20 *f* plus t
    * - 0x00
      - FINGER_CTRL
      - RW
-     - [0] enable, [1] resume. A write arms the assignment. Reads add [4] running, [5] armed, [6] active
+     - [0] enable, [1] resume. A write arms the assignment. Reads add [4] running, [5] armed, [6] active.
+       Armed clears at the chip step at which the assignment takes effect: the start, or with enable 0
+       the step at which the finger is stopped (the next chip step for a finger that is already
+       stopped)
    * - 0x01
      - FINGER_DELAY
      - RW
@@ -495,13 +523,16 @@ few symbols before an event with its earlier history in place.
 The cancelled and completed bits of STATUS are not part of the state, and they read 0 after a load.
 
 A load is made after a core reset and its sweep, with no samples offered, in this order: configuration,
-memories and sample buffer, cell counters, engines and fates, sequencer, accumulator entries and sums,
-and the finger assignments last. Each finger then starts at its start position, which is its next SF16
-boundary, and the reference model does the same. The partial SF16 transform is not part of the state,
-so the load is taken at a chip step where each cell's latest finger is at an SF16 boundary. A finger
-caught in the middle of an SF16 symbol loses that symbol and restarts at its next boundary with resume
-clear. A counter is written only when the cell has not been enabled since the core reset, in a state
-load, or after the cell has been disabled for a subframe and 512 chips.
+memories and sample buffer, cell counters, sequencer, engines and fates, accumulator entries and sums,
+and the finger assignments last. The engines and fates follow the counters, because a counter write sets
+the engine and its fate, and they follow the sequencer, because a SERVING write that moves ``owner``
+discards the output fates of the cell that was the owner. Each finger then starts at its start position,
+which is its next SF16 boundary, and the reference model does the same. The partial SF16 transform is
+not part of the state, so the load is taken at a chip step where each cell's latest finger is at an SF16
+boundary. A finger caught in the middle of an SF16 symbol loses that symbol and restarts at its next
+boundary with resume clear. A counter is written only when the cell has not been enabled since the core
+reset, in a state load, or after the cell has been disabled for a subframe and 512 chips, and only with
+the cell's fingers stopped. They are assigned again after the write.
 
 Concurrent requests
 -------------------
@@ -526,7 +557,15 @@ Where two requests can meet on one register, entry, word or resource, the outcom
    * - Activation, boundary decision and configuration write (SERVING, ACT_CTRL, CELL_CTRL)
      - A write completed before a chip step starts counts for that step. SERVING and ACT_CTRL writes are
        refused while an activation is armed or awaited, except ACT_CTRL disarm before the activation is
-       reached
+       reached. A SEQ_STATE write is taken at any time
+   * - SERVING write and the output subframe of the cell that was the owner
+     - A write that moves ``owner`` to the other cell turns every output fate of the former owner into
+       discard. Its engine discards the rest of the subframe in progress, with no HARQ record, and goes
+       on with the next subframe as decided at its boundary. A write that leaves ``owner`` unchanged
+       changes no fate
+   * - Counter write (CELL_CHIP, CELL_FRAME) and the sums of the subframe in progress
+     - The engine is set to the subframe in progress with the fate discard, so those sums are zeroed as
+       they complete and the first subframe decided after the write carries only its own adds
    * - Two cells at a boundary, or both emitting TPC or CQI, at one chip step
      - Cell 0 first
    * - State-load write (accumulator entry, memory word, engine) while the cell's fingers run
@@ -550,7 +589,9 @@ Where two requests can meet on one register, entry, word or resource, the outcom
      - Which records use the new shift is free
    * - Ring frame for the block while a request is pending
      - Busy response in place of the frame; the master retries
-   * - Core reset during a ring read
-     - Error response unless the core reset stayed released until two ring cycles after the acknowledge
+   * - Ring frame for the block while the core is in reset
+     - Error response in place of the frame, also while a request is pending
+   * - Core reset within the window of a taken request, from its header to its response
+     - Error response, and no effect that outlasts the reset (Register ring)
    * - Ring reset during a ring request
      - The core completes a request that it has seen; its response is lost

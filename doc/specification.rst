@@ -21,20 +21,25 @@ two's-complement I and Q, on a valid/ready stream.
 
 Processing advances in chip steps. Chip step *n* consumes samples 2\ *n* and 2\ *n*\ +1 (counted
 from the end of the sweep that follows a core reset). A chip step starts when both of its samples
-have been accepted and at least 32 cycles have passed since the previous chip step started. A front
-end at the nominal rate therefore gives one chip step per 36 cycles (40 in the 153.6 MHz grade), and a front end that offers
-samples back to back is paced at one chip step per 32 cycles, so a backlog drains. A finger's
-finished SF16 symbol is held while the accumulator port and its combiner serve it, which can run into
-the next chip step, so a new step starts only when the step before the previous one has been served.
-The results keep the order of the chip steps.
+have been accepted and at least 32 cycles have passed since the previous chip step started. A
+finger's finished SF16 symbol is held in its transform while its combiner and the accumulator port
+serve it, which can run into the next chip step. The transform is overwritten two steps later, so a
+step also waits until the combiners have taken the fingers' symbols of the step before the previous
+one. The results keep the order of the chip steps.
+
+While the accumulator port keeps up, a front end that offers samples back to back gets one chip step
+every 32 cycles, so a backlog drains, and a front end at the nominal rate gets one every 36 cycles
+(40 in the 153.6 MHz grade). A step at which many fingers finish an SF128 or SF256 symbol takes
+longer to serve, and when its service runs past the start of the next step, the steps after it come
+later.
 
 The block holds at most four accepted samples that no chip step has consumed yet. ``smp_ready`` is
 low in reset, during the sweep, and while those four places are taken. A late sample delays the next
 chip step and is never lost.
 
-The throughput figure ``symbol_cycles`` is the largest number of cycles spanned by 32 successive
-accepted samples (one SF16 symbol of every finger) while the front end offers samples back to back.
-Its limit is 576 cycles, and the pacing above gives 512.
+The throughput figure ``symbol_cycles`` is the largest number of cycles from the acceptance of a
+sample to that of the 32nd sample after it (one SF16 symbol of every finger), while the front end
+offers samples back to back. Its limit is 576 cycles.
 
 Timing terms
 ------------
@@ -75,9 +80,19 @@ cell's HS-PDSCH boundary of subframe *i* of the current frame, and a chip step a
 multiple of 7,680 is its frame-aligned subframe boundary. Subframe boundaries, without qualification,
 are HS-PDSCH boundaries.
 
-Writing a counter through the register ring sets the value of the next chip step. It also resets the
-cell's output engine to the first subframe whose HS-PDSCH boundary lies strictly after the new
-position, at its first HS-SCCH sum, and sets both fate registers of the cell to discard.
+Writing a counter through the register ring sets the value of the next chip step, which is the new
+position. It also sets the cell's output engine to the subframe whose HS-PDSCH boundary is the latest
+one strictly before the new position, at its first HS-SCCH sum, with the fate discard. The subframes
+after it are decided at their own boundaries as usual, so a new position that is itself a boundary
+decides its subframe at that chip step. A core reset does the same with the counters' reset values
+(frame 0, chip 0) as the new position, so the engine starts at subframe (255, 4) with the fate discard
+and subframe (0, 0) is the first one decided.
+
+Every sum that a finger adds after the write or the reset is therefore consumed by an engine, and the
+first subframe that is output carries only its own adds. A subframe whose HS-SCCH part began before
+the write is decided and output as usual, and its HS-SCCH sums hold only the adds made after the
+write. A state load writes the engine and fates after the counters and so overrides this (Gimpo-RAKE
+interface, State load).
 
 Sample buffer
 -------------
@@ -270,8 +285,11 @@ lag <= lambda(*n* - 1). Here Phi(*n* - 1) is taken as rho(*n*) - lambda(*n* - 1)
 write. The finger's own channel entries, its channel estimate and the pilot sums are not gated.
 
 The running position of a finger is rho(*n*) minus its lag, and its chip position *p* is that position
-modulo 38,400. Software writes a cell's counters only after a core reset, as part of a state load, or
-after the cell has been disabled for at least a subframe and 512 chips, so that no sum of the cell is
+modulo 38,400. A finger that runs through a counter write keeps its own position and code phase, which
+then no longer follow the new counter, and its adds land on other symbols' sums. Software therefore
+writes a cell's counters only with the cell's fingers stopped, and assigns them again after the write.
+It writes them only while the cell has not been enabled since the core reset, as part of a state load,
+or after the cell has been disabled for at least a subframe and 512 chips, so that no sum of the cell is
 left in its memories.
 
 Serving-cell change
@@ -309,9 +327,16 @@ subframe is held until its boundary, an activation written as late as the chip s
 activation time still finds the target's HS-SCCH subframe complete, and a non-serving cell's subframes
 are discarded as they complete, so its memories never fill.
 
-An activation time that is already past when it is written, or whose subframe number is above 4, is
-refused with an error response. So is arming while an activation is armed or awaited, or with the
-serving cell as the target. ``serving`` can be written only while no activation is armed or awaited.
+Arming with an activation time that is already past, or writing one whose subframe number is above
+4, is refused with an error response. So is arming while an activation is armed or awaited, or with
+the serving cell as the target. The activation time and ``serving`` can be written only while no
+activation is armed or awaited.
+
+A write of ``serving`` sets ``owner`` to the same cell. When that moves ``owner`` to the other cell,
+every output fate (output or output first) of the cell that was the owner becomes discard at the
+write. That cell's engine then discards the rest of its subframe in progress, with no HARQ record,
+and goes on with its next subframe as decided at that subframe's boundary. A write that leaves
+``owner`` unchanged changes no fate.
 
 Output engines
 ~~~~~~~~~~~~~~
@@ -336,7 +361,8 @@ after the adds of that step, each engine, cell 0 first, consumes as many sums as
 The source's last subframe and its HARQ record therefore go out before any target symbol, and the first
 target subframe, whose sums were held meanwhile, follows. The engine of a cell is never more than one
 subframe behind its latest boundary, which the memory sizes above allow for. A state in which an
-engine has fallen further behind is outside the specification.
+engine has fallen further behind is outside the specification. A SERVING write never leaves an engine
+in that state, because it discards the output fates of the cell that stops being the owner (Fates).
 
 Activation status
 ~~~~~~~~~~~~~~~~~
@@ -348,14 +374,15 @@ because the read races with the handoff. The next accepted ACT_CTRL write, arm o
 bit, as it clears the cancelled bit (STATUS[5]). A refused write clears nothing.
 
 A SERVING or SEQ_STATE write sets ``owner`` without a handoff and leaves the bit as it is. A SEQ_STATE
-write that leaves ``owner`` unequal to ``serving`` does lead to a handoff by the rule above, at the end
-of a later subframe of the owner, and that handoff sets the bit. A cancelled activation changes no
-owner, so after it the bit reads 0 with the cancelled bit set. A handoff and an accepted ACT_CTRL write
-never fall in one cycle, because a register write takes effect only while the datapath is quiet,
-between chip steps, and a handoff is made by an output engine within a chip step. The outcome that the
-logic gives if they did is stated in the interface description (Gimpo-RAKE interface, Concurrent
-requests); since the bench cannot make the two meet, it is proved on the handover sequencer alone,
-where they can (``make check-meeting``).
+write, which is part of a state load, is taken as written, also while an activation is armed or awaited,
+and changes no fate. A SEQ_STATE write that leaves ``owner`` unequal to ``serving`` does lead to a
+handoff by the rule above, at the end of a later subframe of the owner, and that handoff sets the bit. A
+cancelled activation changes no owner, so after it the bit reads 0 with the cancelled bit set. A handoff
+and an accepted ACT_CTRL write never fall in one cycle, because a register write takes effect only while
+the datapath is quiet, between chip steps, and a handoff is made by an output engine within a chip step.
+The outcome that the logic gives if they did is stated in the interface description (Gimpo-RAKE
+interface, Concurrent requests); since the bench cannot make the two meet, it is proved on the handover
+sequencer alone, where they can (``make check-meeting``).
 
 TPC and CQI
 -----------
@@ -434,16 +461,18 @@ synchronizers are bypassed so that both resets are controlled from their ports.
 A core reset alone clears every core register to its reset value (the configuration too), drops the
 outputs' valid bits and ``smp_ready``, and after its release starts the 256-cycle sweep that writes
 every word of the seven memories to zero. Outputs still in the pipeline when the reset is asserted are
-lost. While the core is in reset the ring node answers every request with an error response.
+lost. The ring node takes the core to be in reset from the fall of ``rst_n`` until its release has
+passed a two-stage synchronizer on ``ring_clk``, and it answers every request for the block in that
+time with an error response in place of the frame.
 
 A ring reset alone clears the ring node. The core keeps running with its configuration. A request
 that the core has already seen is completed by the core, and its response is lost.
 
 The handshake's held address, write data, direction and read data registers have no reset, and only
 the request and acknowledge flip-flops do, so a reset on either side never changes data that the other
-side is about to use. The ring node sends read data only if the synchronized core reset has stayed
-released from the request until two ring cycles after it saw the acknowledge, and otherwise answers
-with an error.
+side is about to use. A request whose time in the ring node, from its header to its response, sees a
+core reset is answered with an error and has no effect that outlasts the reset (Gimpo-RAKE
+interface, Register ring).
 
 .. list-table::
    :header-rows: 1
