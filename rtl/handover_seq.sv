@@ -92,6 +92,7 @@ module handover_seq (
   logic [1:0][7:0] cell_latest_frame;
   logic [1:0][2:0] latest_subframe;
   logic [1:0]      engine_reset;
+  logic [1:0]      engine_skip;
   logic            loaded;
 
   logic [1:0]      subframe_write;
@@ -177,7 +178,7 @@ module handover_seq (
       harq_now[c] = subframe_end[c] && outputs[c];
       advance[c] = consume[c] && engine_accept[c] && !(outputs[c] && !engine_read[c]);
       next_symbol[c] = advance[c] && last_code[c];
-      jump[c] = (next_symbol[c] && last_symbol[c]) || subframe_end[c] || engine_reset[c]
+      jump[c] = (next_symbol[c] && last_symbol[c]) || subframe_end[c] || engine_reset[c] || engine_skip[c]
               || subframe_write[c] || index_write[c];
 
       engine_scch[c] = (engine_phase[c] == PHASE_SCCH);
@@ -205,7 +206,8 @@ module handover_seq (
     for (int c = 0; c < 2; c++) begin
       consume_next[c] = ready_next[c] && !step_start && !frontier_advance && !(cfg_valid && cfg_write)
                       && !loaded && (settle[c] <= 3'd1)
-                      && !(subframe_end[c] || engine_reset[c] || subframe_write[c] || index_write[c])
+                      && !(subframe_end[c] || engine_reset[c] || engine_skip[c] || subframe_write[c]
+                           || index_write[c])
                       && !next_symbol[c];
     end
   end
@@ -344,7 +346,7 @@ module handover_seq (
 
     always_ff @(posedge location_clk or negedge rst_n) begin
       if (!rst_n) begin
-        location <= '0;
+        location <= 10'd240;
       end else if (reload) begin
         location <= location_c[c];
       end else if ((engine_phase[c] == PHASE_PDSCH) && (location == 10'd999)) begin
@@ -365,7 +367,7 @@ module handover_seq (
 
     always_ff @(posedge end_chip_clk or negedge rst_n) begin
       if (!rst_n) begin
-        end_chip <= 16'd128;
+        end_chip <= 16'd38016;
       end else if (reload) begin
         end_chip <= end_chip_c[c];
       end else if (frame_wrap) begin
@@ -385,7 +387,7 @@ module handover_seq (
 
     always_ff @(posedge end_frame_clk or negedge rst_n) begin
       if (!rst_n) begin
-        end_frame <= '0;
+        end_frame <= 8'd255;
       end else if (reload) begin
         end_frame <= end_frame_c[c];
       end else begin
@@ -398,22 +400,49 @@ module handover_seq (
     assign cell_end_frame[c] = end_frame;
   end
 
-  // first subframe whose boundary lies after a newly written counter
+  // subframe in progress at a newly written counter, whose boundary lies strictly before it
   logic [1:0][7:0] reset_frame;
   logic [1:0][2:0] reset_subframe;
 
   always_comb begin
     for (int c = 0; c < 2; c++) begin
-      reset_frame[c] = frame[c];
-      reset_subframe[c] = 3'd0;
+      reset_frame[c] = frame[c] - 8'd1;
+      reset_subframe[c] = 3'd4;
       for (int i = 0; i < 5; i++) begin
-        if (chip[c] >= subframe_chip(3'(i)) + PDSCH_OFFSET) begin
-          reset_subframe[c] = 3'(i + 1);
+        if (chip[c] > subframe_chip(3'(i)) + PDSCH_OFFSET) begin
+          reset_frame[c] = frame[c];
+          reset_subframe[c] = 3'(i);
         end
       end
-      if (reset_subframe[c] == 3'd5) begin
-        reset_frame[c] = frame[c] + 8'd1;
-        reset_subframe[c] = 3'd0;
+    end
+  end
+
+  // After a counter write the engine moves on to the first sum of its subframe that the rebased
+  // frontier has not completed. The sums before it can take no more adds, and the counters are
+  // written only with the cell's memories empty, so walking them would only zero empty words while
+  // holding register accesses, and late enough to clear adds of the next subframe in shared rows.
+  logic [1:0][15:0] skip_distance;
+  logic [1:0][15:0] skip_pdsch;
+  logic [1:0][1:0]  skip_phase;
+  logic [1:0][8:0]  skip_symbol;
+
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      if (phi_frame[c] == cell_engine_frame[c]) begin
+        skip_distance[c] = phi_chip[c] - subframe_chip(engine_subframe[c]);
+      end else begin
+        skip_distance[c] = phi_chip[c] + FRAME_CHIPS - subframe_chip(engine_subframe[c]);
+      end
+      skip_pdsch[c] = skip_distance[c] - PDSCH_OFFSET;
+      if (skip_distance[c] < 16'd7680) begin
+        skip_phase[c] = PHASE_SCCH;
+        skip_symbol[c] = 9'(skip_distance[c] >> 7);
+      end else if (skip_pdsch[c] < 16'd7680) begin
+        skip_phase[c] = PHASE_PDSCH;
+        skip_symbol[c] = 9'(skip_pdsch[c] >> 4);
+      end else begin
+        skip_phase[c] = PHASE_HARQ;
+        skip_symbol[c] = '0;
       end
     end
   end
@@ -455,6 +484,7 @@ module handover_seq (
   logic [5:0]  offset;
   logic [1:0]  fates_write;
   logic        serving_write;
+  logic [1:0]  owner_leaves;
   logic        time_write;
   logic        control_write;
   logic        handoff;
@@ -545,6 +575,14 @@ module handover_seq (
           end
         endcase
       end
+    end
+  end
+
+  // A SERVING write that moves owner to the other cell turns the old owner's output fates to
+  // discard, because its engine could otherwise wait in an output subframe that it may never emit.
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      owner_leaves[c] = serving_write && (owner == 1'(c)) && (cfg_wdata[0] != owner);
     end
   end
 
@@ -644,10 +682,12 @@ module handover_seq (
     end
   end
 
-  // engines
+  // The engines leave reset in subframe (255, 4) with a discard fate, at HS-SCCH symbol 56, the
+  // first that the reset frontier has not completed, as a counter write of frame 0, chip 0 would
+  // leave them. The position counters' reset values follow from this.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      engine_subframe <= '0;
+      engine_subframe <= {3'd4, 3'd4};
       engine_phase <= '0;
       engine_code <= '0;
       engine_read <= '0;
@@ -655,9 +695,11 @@ module handover_seq (
       fate_before <= '0;
       latest_subframe <= {3'd4, 3'd4};
       engine_reset <= '0;
+      engine_skip <= '0;
     end else begin
       for (int c = 0; c < 2; c++) begin
         engine_reset[c] <= counter_written[c];
+        engine_skip[c] <= engine_reset[c];
         if (step_start && pdsch_boundary[c]) begin
           fate_before[c] <= fate_latest[c];
           fate_latest[c] <= new_fate[c];
@@ -697,10 +739,17 @@ module handover_seq (
           engine_read[c] <= 1'b0;
           fate_latest[c] <= DISCARD;
           fate_before[c] <= DISCARD;
-          if (reset_subframe[c] == 3'd0) begin
-            latest_subframe[c] <= 3'd4;
-          end else begin
-            latest_subframe[c] <= reset_subframe[c] - 3'd1;
+          latest_subframe[c] <= reset_subframe[c];
+        end
+        if (engine_skip[c]) begin
+          engine_phase[c] <= skip_phase[c];
+        end
+        if (owner_leaves[c]) begin
+          if (fate_latest[c] >= 2'd2) begin
+            fate_latest[c] <= DISCARD;
+          end
+          if (fate_before[c] >= 2'd2) begin
+            fate_before[c] <= DISCARD;
           end
         end
         if (subframe_write[c]) begin
@@ -733,16 +782,18 @@ module handover_seq (
 
     clock_gate u_gate_engine_symbol (
       .clk        (clk),
-      .enable     (next_symbol[c] || engine_reset[c] || index_write[c]),
+      .enable     (next_symbol[c] || engine_reset[c] || engine_skip[c] || index_write[c]),
       .test_enable(test_enable),
       .gated_clk  (engine_symbol_clk)
     );
 
     always_ff @(posedge engine_symbol_clk or negedge rst_n) begin
       if (!rst_n) begin
-        engine_symbol <= '0;
+        engine_symbol <= 9'd56;
       end else if (index_write[c]) begin
         engine_symbol <= cfg_wdata[11:3];
+      end else if (engine_skip[c]) begin
+        engine_symbol <= skip_symbol[c];
       end else if (engine_reset[c] || last_symbol[c]) begin
         engine_symbol <= '0;
       end else begin
@@ -759,7 +810,7 @@ module handover_seq (
 
     always_ff @(posedge engine_frame_clk or negedge rst_n) begin
       if (!rst_n) begin
-        engine_frame <= '0;
+        engine_frame <= 8'd255;
       end else if (subframe_write[c]) begin
         engine_frame <= cfg_wdata[10:3];
       end else if (engine_reset[c]) begin
@@ -779,12 +830,10 @@ module handover_seq (
     always_ff @(posedge latest_frame_clk or negedge rst_n) begin
       if (!rst_n) begin
         latest_frame <= 8'd255;
-      end else if (!engine_reset[c]) begin
-        latest_frame <= frame[c];
-      end else if (reset_subframe[c] == 3'd0) begin
-        latest_frame <= reset_frame[c] - 8'd1;
-      end else begin
+      end else if (engine_reset[c]) begin
         latest_frame <= reset_frame[c];
+      end else begin
+        latest_frame <= frame[c];
       end
     end
 
@@ -897,6 +946,6 @@ module handover_seq (
   end
 
   assign busy = (|(ready & ~{2{loaded}})) || (|(finish & ~{2{loaded}})) || !(&fresh) || (|settle)
-              || (|engine_reset) || (|line_valid) || (|counter_written);
+              || (|engine_reset) || (|engine_skip) || (|line_valid) || (|counter_written);
 
 endmodule
