@@ -705,6 +705,11 @@ module gimpo_rake_tb;
     end
   end
 
+  // a core reset shorter than a ring cycle is seen by no ring edge, so its start opens the window too
+  always @(negedge rst_n) begin
+    core_ring_edges_since_release = 0;
+  end
+
   // the request that the block holds, as far as the bench knows
   logic [3:0] next_tag = 4'h0;
   bit pending_valid = 1'b0;
@@ -1171,7 +1176,10 @@ module gimpo_rake_tb;
     send_frame(16'h0, 16'h0, 16'h0);
 
     // the header is driven at the next rising edge and taken at the one after
+    // a falling edge of ring_clk can meet a rising edge of clk, so the reset falls 1 ps after it to
+    // keep the checks made at that clock edge away from the fall
     repeat (offset + 1) @(negedge ring_clk);
+    #0.001;
     fall_edge = ring_cycle;
     core_reset_assert();
     repeat (pulse) @(posedge clk);
