@@ -79,7 +79,8 @@ set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 # period and has no hold requirement
 set_max_delay 6.510 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
-# the acknowledge, held read data and synchronized core reset cross back the same way and are
+# the acknowledge and held read data cross back the same way, and so does the synchronized core
+# reset, which reaches the ring node at the reset pins of its reset flag; all are
 # bounded to the same period
 set_max_delay 6.510 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]

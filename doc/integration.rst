@@ -306,8 +306,8 @@ A reset of one domain alone is seen at the ports as follows.
        stream fields are 0 until each stream's first record. Records still in the pipeline are lost and
        the configuration returns to its reset values.
      - The ring keeps running and every flit is forwarded. A request addressed to the block is answered
-       in place with an error response from the fall of ``rst_n`` until its release has passed two
-       ``ring_clk`` flip-flops. A request taken earlier whose response is still to come is answered
+       in place with an error response from the fall of ``rst_n`` until the core's synchronized release
+       has passed two ``ring_clk`` flip-flops. A request taken earlier whose response is still to come is answered
        with an error, and the reset leaves no effect of it, however short the reset.
    * - ``ring_rst_n`` alone
      - ``ring_out_frame`` and ``ring_out_data`` are held at 0 until the synchronized release, so the

@@ -260,14 +260,15 @@ A request whose node field equals ``NODE_ID`` is addressed to the block. The blo
 
 A request's status bits and an empty slot's other fields are ignored.
 
-For the ring node the core is in reset from the fall of ``rst_n`` until its release has passed a
-two-stage synchronizer on ``ring_clk``. A taken request whose window, from its header to its
+For the ring node the core is in reset from the fall of ``rst_n`` until the core's synchronized release
+has passed two ``ring_clk`` flip-flops. A taken request whose window, from its header to its
 response, sees a core reset is answered with an error. It is not issued to the core after the reset,
 and whatever it did before the reset is undone by the reset and the sweep, so it has no effect that
 outlasts the reset. A request answered with write done or read data was carried out with no core
-reset in its window. The error response of a request that is pending when a core reset begins takes
-the first empty slot that passes the block once the ring node has seen the reset, which can be while
-the core is still in reset.
+reset in its window. A request that is pending when a core reset begins and has not yet crossed to
+the core is answered in the first empty slot after the fall of ``rst_n`` has reached the ring node, one
+or two ``ring_clk`` cycles later, often while the core is still in reset. One that has crossed is
+answered once the core, after its release, has refused it, a few ``ring_clk`` cycles after the release.
 
 The core answers with an error for an address that is not mapped, a finger register of a finger at or
 above ``FINGERS``, a write to a read-only register, or a value that a register refuses. A refused write
@@ -437,8 +438,9 @@ Cell *c* has its registers at 0x0100 + 0x40 *c* plus the offset below.
      - [1:0] fate decided at the latest boundary, [3:2] at the one before. Codes: 0 discard,
        1 discard after switch, 2 output, 3 output first
 
-Writing CELL_CHIP or CELL_FRAME sets the cell's output engine to the first HS-SCCH sum of the subframe
-whose HS-PDSCH boundary is the latest one strictly before the new position, with the fate discard. A
+Writing CELL_CHIP or CELL_FRAME sets the cell's output engine to the subframe whose HS-PDSCH boundary
+is the latest one strictly before the new position, with the fate discard, at the first of its sums that
+is not yet complete. A
 core reset does the same from the counters' reset values, which puts the engine at subframe
 (255, 4). The rule is given in the Gimpo-RAKE specification (Cell timing). A state load writes
 ENG_SUBFRAME, ENG_INDEX and FATES after the counters, and these writes override it.

@@ -82,8 +82,10 @@ are HS-PDSCH boundaries.
 
 Writing a counter through the register ring sets the value of the next chip step, which is the new
 position. It also sets the cell's output engine to the subframe whose HS-PDSCH boundary is the latest
-one strictly before the new position, at its first HS-SCCH sum, with the fate discard. The subframes
-after it are decided at their own boundaries as usual, so a new position that is itself a boundary
+one strictly before the new position, with the fate discard, at the first of its sums that the
+frontier has not yet completed. The sums before that one can take no more adds, and they are zero after
+the sweep and after a counter write made as Completion allows, so the engine passes over them. The
+subframes after it are decided at their own boundaries as usual, so a new position that is itself a boundary
 decides its subframe at that chip step. A core reset does the same with the counters' reset values
 (frame 0, chip 0) as the new position, so the engine starts at subframe (255, 4) with the fate discard
 and subframe (0, 0) is the first one decided.
@@ -461,8 +463,8 @@ synchronizers are bypassed so that both resets are controlled from their ports.
 A core reset alone clears every core register to its reset value (the configuration too), drops the
 outputs' valid bits and ``smp_ready``, and after its release starts the 256-cycle sweep that writes
 every word of the seven memories to zero. Outputs still in the pipeline when the reset is asserted are
-lost. The ring node takes the core to be in reset from the fall of ``rst_n`` until its release has
-passed a two-stage synchronizer on ``ring_clk``, and it answers every request for the block in that
+lost. The ring node takes the core to be in reset from the fall of ``rst_n`` until the core's synchronized
+release has passed two ``ring_clk`` flip-flops, and it answers every request for the block in that
 time with an error response in place of the frame.
 
 A ring reset alone clears the ring node. The core keeps running with its configuration. A request
