@@ -7,12 +7,12 @@ module combiner #(
   input  logic                        test_enable,
 
   input  logic                        service_start,
-  input  logic                        service_parity,
+  input  logic [1:0]                  service_tag,
   output logic                        service_busy,
-  output logic [FINGERS-1:0]          tpc_mask,
+  output logic [1:0][FINGERS-1:0]     tpc_mask,
 
   input  logic [FINGERS-1:0]          finger_pending,
-  input  logic [FINGERS-1:0]          finger_parity,
+  input  logic [FINGERS-1:0][1:0]     finger_tag,
   input  logic [FINGERS-1:0]          finger_add_ok,
   input  logic [FINGERS-1:0]          finger_valid128,
   input  logic [FINGERS-1:0]          finger_valid256,
@@ -99,7 +99,7 @@ module combiner #(
   chain_t                 state;
   logic [INDEX_BITS-1:0]  index;
   logic [3:0]             tick;
-  logic                   parity;
+  logic [1:0]             tag;
 
   // a and b slots alternate, cell 1's a slots being cell 0's b slots; the weighting pipeline has
   // its own copy of the slot flag
@@ -204,7 +204,7 @@ module combiner #(
 
   always_comb begin
     for (int f = 0; f < FINGERS; f++) begin
-      waiting[f] = finger_pending[f] && (finger_parity[f] == parity);
+      waiting[f] = finger_pending[f] && (finger_tag[f] == tag);
       later[f] = (state == CHAIN_SELECT) || (f > int'(index));
     end
     found = 1'b0;
@@ -396,15 +396,15 @@ module combiner #(
     if (!rst_n) begin
       state <= CHAIN_IDLE;
       index <= '0;
-      parity <= 1'b0;
+      tag <= '0;
       tpc_mask <= '0;
     end else begin
       case (state)
         CHAIN_IDLE: begin
           if (service_start) begin
             state <= CHAIN_SELECT;
-            parity <= service_parity;
-            tpc_mask <= '0;
+            tag <= service_tag;
+            tpc_mask[service_tag[0]] <= '0;
           end
         end
         CHAIN_SELECT: begin
@@ -419,7 +419,7 @@ module combiner #(
         end
         CHAIN_PROGRAM: begin
           if (slot_a && (tick == 4'd9) && tpc) begin
-            tpc_mask[index] <= 1'b1;
+            tpc_mask[tag[0]][index] <= 1'b1;
           end
           if (!slot_a) begin
             if (program_end) begin

@@ -17,6 +17,8 @@ module fht16 (
   logic [12:0] sum_q [16];
   logic [8:0]  first_i;
   logic [8:0]  first_q;
+  logic [8:0]  second_i;
+  logic [8:0]  second_q;
   logic [8:0]  chip_hold_i;
   logic [8:0]  chip_hold_q;
   logic [3:0]  index;
@@ -33,26 +35,37 @@ module fht16 (
   assign reversed = {count[0], count[1], count[2], count[3]};
   assign minus = ^(reversed & index);
 
-  // the first chip of a symbol is held aside and folded in with the second, so the sums of the
-  // previous symbol stay readable for one more chip step
-  assign base_i = (index == 4'd1) ? {{4{first_i[8]}}, first_i} : sum_i[0];
-  assign base_q = (index == 4'd1) ? {{4{first_q[8]}}, first_q} : sum_q[0];
+  // The first two chips of a symbol are held aside and folded in with the third, so the sums of
+  // the previous symbol stay readable for two more chip steps. The second chip's walsh sign is the
+  // top bit of the code.
+  logic [12:0] folded_i;
+  logic [12:0] folded_q;
+
+  assign folded_i = count[3] ? {{4{first_i[8]}}, first_i} - {{4{second_i[8]}}, second_i}
+                             : {{4{first_i[8]}}, first_i} + {{4{second_i[8]}}, second_i};
+  assign folded_q = count[3] ? {{4{first_q[8]}}, first_q} - {{4{second_q[8]}}, second_q}
+                             : {{4{first_q[8]}}, first_q} + {{4{second_q[8]}}, second_q};
+  assign base_i = (index == 4'd2) ? folded_i : sum_i[0];
+  assign base_q = (index == 4'd2) ? folded_q : sum_q[0];
   assign term_i = {{4{chip_hold_i[8]}}, chip_hold_i};
   assign term_q = {{4{chip_hold_q[8]}}, chip_hold_q};
 
   // chip registers, each gated on its own capture
   logic first_load;
+  logic second_load;
   logic chip_load;
   logic count_load;
   logic first_i_clk;
   logic first_q_clk;
+  logic second_clk;
   logic chip_hold_i_clk;
   logic chip_hold_q_clk;
   logic index_clk;
   logic count_clk;
 
   assign first_load = capture && (chip_index == 4'd0);
-  assign chip_load = capture && (chip_index != 4'd0);
+  assign second_load = capture && (chip_index == 4'd1);
+  assign chip_load = capture && (chip_index > 4'd1);
   assign count_load = chip_load || (!capture && busy);
 
   clock_gate u_gate_first_i (
@@ -82,6 +95,23 @@ module fht16 (
       first_q <= '0;
     end else begin
       first_q <= chip_q;
+    end
+  end
+
+  clock_gate u_gate_second (
+    .clk        (clk),
+    .enable     (second_load),
+    .test_enable(test_enable),
+    .gated_clk  (second_clk)
+  );
+
+  always_ff @(posedge second_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      second_i <= '0;
+      second_q <= '0;
+    end else begin
+      second_i <= chip_i;
+      second_q <= chip_q;
     end
   end
 

@@ -4,7 +4,7 @@ module finger (
   input  logic        test_enable,
 
   input  logic        step_start,
-  input  logic        step_parity,
+  input  logic [1:0]  step_tag,
   input  logic [15:0] cell_chip,
   input  logic [3:0]  cell_frame,
   input  logic        cell_enable,
@@ -31,7 +31,7 @@ module finger (
   output logic [9:0]  lag,
 
   output logic        pending,
-  output logic        pending_parity,
+  output logic [1:0]  pending_tag,
   output logic        add_ok,
   output logic        valid128,
   output logic        valid256,
@@ -317,13 +317,13 @@ module finger (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pending <= 1'b0;
-      pending_parity <= 1'b0;
+      pending_tag <= '0;
       add_ok <= 1'b0;
       valid128 <= 1'b0;
       valid256 <= 1'b0;
     end else if (done_load) begin
       pending <= 1'b1;
-      pending_parity <= step_parity;
+      pending_tag <= step_tag;
       add_ok <= (lag <= lambda);
       valid128 <= sweep128;
       valid256 <= sweep256;

@@ -196,17 +196,19 @@ module gimpo_rake #(
 
   // chip step control
   logic [1:0][FINGERS-1:0]        pending;
-  logic [1:0][FINGERS-1:0]        pending_parity;
+  logic [1:0][FINGERS-1:0][1:0]   pending_tag;
   logic [7:0]             sweep_word;
   logic                   samples_ready;
   logic                   step_start;
   logic [5:0]             phase;
   logic                   step_parity;
+  logic [1:0]             step_tag;
   logic                   step_update;
-  logic                   service_start;
+  logic [1:0]             chain_start;
   logic                   service_parity;
+  logic [1:0][1:0]        chain_tag;
   logic [1:0]             chain_busy;
-  logic [1:0][FINGERS-1:0] tpc_mask;
+  logic [1:0][1:0][FINGERS-1:0] tpc_mask;
   logic                   pilot_busy;
   logic                   units_busy;
   logic [1:0]             tpc_emit;
@@ -253,12 +255,15 @@ module gimpo_rake #(
     .step_start       (step_start),
     .phase            (phase),
     .step_parity      (step_parity),
+    .step_tag         (step_tag),
     .step_update      (step_update),
-    .service_start    (service_start),
+    .chain_start      (chain_start),
+    .chain_tag        (chain_tag),
     .service_parity   (service_parity),
     .chain_busy       (chain_busy),
+    .chain_request    (acc_valid[1:0]),
     .finger_pending   (pending),
-    .finger_parity    (pending_parity),
+    .finger_tag       (pending_tag),
     .tpc_mask         (tpc_mask),
     .pilot_busy       (pilot_busy),
     .units_busy       (units_busy),
@@ -488,7 +493,7 @@ module gimpo_rake #(
         .rst_n          (core_rst_n),
         .test_enable    (scan_en),
         .step_start     (step_start),
-        .step_parity    (step_parity),
+        .step_tag       (step_tag),
         .cell_chip      (cell_chip[c]),
         .cell_frame     (cell_frame[c][3:0]),
         .cell_enable    (enable_step[c]),
@@ -511,7 +516,7 @@ module gimpo_rake #(
         .active         (finger_active[GLOBAL]),
         .lag            (lag[c][f]),
         .pending        (pending[c][f]),
-        .pending_parity (pending_parity[c][f]),
+        .pending_tag    (pending_tag[c][f]),
         .add_ok         (add_ok[c][f]),
         .valid128       (valid128[c][f]),
         .valid256       (valid256[c][f]),
@@ -624,12 +629,12 @@ module gimpo_rake #(
     .clk             (clk),
     .rst_n           (core_rst_n),
     .test_enable     (scan_en),
-    .service_start   (service_start),
-    .service_parity  (service_parity),
+    .service_start   (chain_start[0]),
+    .service_tag     (chain_tag[0]),
     .service_busy    (chain_busy[0]),
     .tpc_mask        (tpc_mask[0]),
     .finger_pending  (pending[0]),
-    .finger_parity   (pending_parity[0]),
+    .finger_tag      (pending_tag[0]),
     .finger_add_ok   (add_ok[0]),
     .finger_valid128 (valid128[0]),
     .finger_valid256 (valid256[0]),
@@ -698,12 +703,12 @@ module gimpo_rake #(
     .clk             (clk),
     .rst_n           (core_rst_n),
     .test_enable     (scan_en),
-    .service_start   (service_start),
-    .service_parity  (service_parity),
+    .service_start   (chain_start[1]),
+    .service_tag     (chain_tag[1]),
     .service_busy    (chain_busy[1]),
     .tpc_mask        (tpc_mask[1]),
     .finger_pending  (pending[1]),
-    .finger_parity   (pending_parity[1]),
+    .finger_tag      (pending_tag[1]),
     .finger_add_ok   (add_ok[1]),
     .finger_valid128 (valid128[1]),
     .finger_valid256 (valid256[1]),

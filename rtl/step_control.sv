@@ -13,14 +13,17 @@ module step_control #(
   output logic                  step_start,
   output logic [5:0]            phase,
   output logic                  step_parity,
+  output logic [1:0]            step_tag,
   output logic                  step_update,
 
-  output logic                  service_start,
+  output logic [1:0]            chain_start,
+  output logic [1:0][1:0]       chain_tag,
   output logic                  service_parity,
   input  logic [1:0]            chain_busy,
+  input  logic [1:0]            chain_request,
   input  logic [G-1:0]          finger_pending,
-  input  logic [G-1:0]          finger_parity,
-  input  logic [1:0][FINGERS-1:0] tpc_mask,
+  input  logic [G-1:0][1:0]     finger_tag,
+  input  logic [1:0][1:0][FINGERS-1:0] tpc_mask,
   input  logic                  pilot_busy,
   input  logic                  units_busy,
 
@@ -99,19 +102,20 @@ module step_control #(
   logic       bus_hold;
   logic       update_done;
 
-  // a step may start while the oldest open step is still being served once its fingers are
-  // done, because the transform of a finished finger is overwritten only in the step after next
-  logic oldest_parity;
-  logic oldest_clear;
+  // Up to three steps may be open. The transform of a finger that finishes at one step is
+  // overwritten in the third step after it, which starts only once the step's update slot is free
+  // again, so after the step has been served. Steps are told apart by a tag of two bits, since
+  // fingers of the first and the third open step may be waiting at once.
+  logic [1:0] oldest_tag;
 
-  assign oldest_parity = step_parity ^ !open_steps[0];
-  assign oldest_clear = !(|(finger_pending & ~(finger_parity ^ {G{oldest_parity}})));
+  assign oldest_tag = step_tag - open_steps + 2'd1;
   assign step_start = !sweep && samples_ready && (phase >= STEP_CYCLES) && update_done && !bus_hold
-                    && !config_hold
-                    && ((open_steps <= 2'd1) || ((open_steps == 2'd2) && oldest_clear));
+                    && !config_hold && (open_steps <= 2'd2);
 
   // the step results wait for a free slot while three steps are open
   assign step_update = (phase >= UPDATE_PHASE) && !update_done && (open_steps <= 2'd2);
+
+  assign step_parity = step_tag[0];
 
   // the phase counts up to 63 and rests there until the next start
   logic phase_clk;
@@ -135,12 +139,12 @@ module step_control #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      step_parity <= 1'b1;
+      step_tag <= 2'b11;
       update_done <= 1'b1;
       open_steps <= '0;
     end else begin
       if (step_start) begin
-        step_parity <= !step_parity;
+        step_tag <= step_tag + 2'd1;
         update_done <= 1'b0;
       end
       if (step_update) begin
@@ -169,8 +173,37 @@ module step_control #(
   logic           tpc_any;
 
   assign serve_ready = (open_steps >= 2'd2) || ((open_steps == 2'd1) && update_done);
-  assign service_start = (serve == SERVE_IDLE) && serve_ready;
-  assign service_parity = oldest_parity;
+  assign service_parity = oldest_tag[0];
+
+  // Each combiner serves its own cell's part of the steps in order and may run one step ahead of
+  // the oldest, so that the two cells' heavy steps overlap. It does not run ahead past a CQI
+  // report of its cell, whose sums must hold only the adds of the steps up to the report.
+  logic [1:0][1:0] chain_ahead;
+  logic [1:0]      chain_ready;
+  logic [1:0]      chain_past;
+
+  for (genvar c = 0; c < 2; c++) begin : g_chain
+    assign chain_ahead[c] = chain_tag[c] - oldest_tag;
+    assign chain_ready[c] = ((chain_ahead[c] == 2'd0) && serve_ready)
+                          || ((chain_ahead[c] == 2'd1) && !cqi_clear[c]
+                              && ((open_steps == 2'd3) || ((open_steps == 2'd2) && update_done)));
+    assign chain_start[c] = !chain_busy[c] && chain_ready[c];
+    assign chain_past[c] = (chain_tag[c] != oldest_tag)
+                         && !(chain_busy[c] && (chain_tag[c] == oldest_tag + 2'd1));
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        chain_tag[c] <= '0;
+      end else if (chain_start[c]) begin
+        chain_tag[c] <= chain_tag[c] + 2'd1;
+      end
+    end
+  end
+
+  // the tail of a step takes the accumulator port only in cycles that no chain asks for
+  logic port_free;
+
+  assign port_free = !(|chain_request);
 
   always_comb begin
     tpc_pick = '0;
@@ -187,17 +220,17 @@ module step_control #(
   end
 
   assign fdpch_finger = tpc_finger;
-  assign step_done = (serve == SERVE_EMIT1);
+  assign step_done = (serve == SERVE_EMIT1) && port_free;
 
   logic chains_done;
   logic tpc_left_clk;
 
-  assign chains_done = (serve == SERVE_CHAINS) && chains_seen && (chain_busy == 2'b00);
+  assign chains_done = (serve == SERVE_CHAINS) && chains_seen && (&chain_past);
 
   // fingers left for the tpc adds, loaded when the chains are done and cleared one by one
   clock_gate u_gate_tpc_left (
     .clk        (clk),
-    .enable     (chains_done || (serve == SERVE_TPC)),
+    .enable     (chains_done || ((serve == SERVE_TPC) && port_free)),
     .test_enable(test_enable),
     .gated_clk  (tpc_left_clk)
   );
@@ -208,7 +241,7 @@ module step_control #(
     end else if (serve == SERVE_TPC) begin
       tpc_left <= tpc_left & ~tpc_pick;
     end else begin
-      tpc_left <= {tpc_mask[1], tpc_mask[0]};
+      tpc_left <= {tpc_mask[1][oldest_tag[0]], tpc_mask[0][oldest_tag[0]]};
     end
   end
 
@@ -231,7 +264,7 @@ module step_control #(
           end
         end
         SERVE_TPC: begin
-          if (!tpc_any) begin
+          if (!tpc_any && port_free) begin
             serve <= SERVE_SETTLE;
           end
         end
@@ -241,10 +274,14 @@ module step_control #(
           end
         end
         SERVE_EMIT0: begin
-          serve <= SERVE_EMIT1;
+          if (port_free) begin
+            serve <= SERVE_EMIT1;
+          end
         end
         default: begin
-          serve <= SERVE_IDLE;
+          if (port_free) begin
+            serve <= SERVE_IDLE;
+          end
         end
       endcase
     end
@@ -259,8 +296,8 @@ module step_control #(
 
   assign tpc_cell_now = (tpc_finger >= 4'(FINGERS));
 
-  // The second emit cycle, which serves cell 1, always follows the first, so the cell is
-  // registered from the state before. The sum's operand select has a copy of its own.
+  // The emit cycle of cell 1 follows that of cell 0 once the port is free, so the cell is
+  // registered from the state and the port before. The sum's operand select has a copy of its own.
   logic emit_select;
 
   (* keep *)
@@ -269,8 +306,8 @@ module step_control #(
       emit_cell <= 1'b0;
       emit_select <= 1'b0;
     end else begin
-      emit_cell <= (serve == SERVE_EMIT0);
-      emit_select <= (serve == SERVE_EMIT0);
+      emit_cell <= (serve == SERVE_EMIT0) ? port_free : ((serve == SERVE_EMIT1) && !port_free);
+      emit_select <= (serve == SERVE_EMIT0) ? port_free : ((serve == SERVE_EMIT1) && !port_free);
     end
   end
 
@@ -299,8 +336,8 @@ module step_control #(
     end
   end
 
-  assign frontier_advance = (serve == SERVE_EMIT0);
-  assign cqi_due = (serve == SERVE_EMIT0) ? cqi_clear : 2'b00;
+  assign frontier_advance = (serve == SERVE_EMIT0) && port_free;
+  assign cqi_due = frontier_advance ? cqi_clear : 2'b00;
   assign cqi_report = cqi_emit;
 
   // tpc record, the entry sum taken in the emit cycle and rounded over the next two
@@ -321,7 +358,7 @@ module step_control #(
       round_valid <= 1'b0;
       round_cell <= 1'b0;
     end else begin
-      emit_valid <= ((serve == SERVE_EMIT0) || (serve == SERVE_EMIT1)) && tpc_emit[emit_cell];
+      emit_valid <= ((serve == SERVE_EMIT0) || (serve == SERVE_EMIT1)) && port_free && tpc_emit[emit_cell];
       emit_cell_q <= emit_cell;
       emit_total <= {tpc_i[emit_select][15], tpc_i[emit_select]} + {tpc_q[emit_select][15], tpc_q[emit_select]};
       emit_shift <= {1'b0, out_shift} + 5'd1;
