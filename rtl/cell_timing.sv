@@ -8,7 +8,7 @@ module cell_timing #(
 
   input  logic                     step_start,
   input  logic                     step_update,
-  input  logic                     step_parity,
+  input  logic [1:0]               step_slot,
   input  logic                     enable,
   input  logic [3:0]               tpc_pos,
   input  logic [FINGERS-1:0]       finger_active,
@@ -21,12 +21,13 @@ module cell_timing #(
   output logic                     pdsch_boundary,
   output logic [2:0]               boundary_subframe,
 
-  input  logic                     info_parity,
+  input  logic [1:0]               info_slot,
   input  logic                     frontier_advance,
   output logic                     tpc_emit,
   output logic                     tpc_clear,
   output logic                     cqi_emit,
   output logic                     cqi_clear,
+  output logic [3:0]               cqi_clear_slots,
   output logic [7:0]               phi_frame,
   output logic [15:0]              phi_chip,
 
@@ -143,16 +144,17 @@ module cell_timing #(
   end
 
   // per step results, kept until the step has been served
-  logic [1:0][9:0] advance_kept;
-  logic [1:0]      tpc_emit_kept;
-  logic [1:0]      tpc_clear_kept;
-  logic [1:0]      cqi_emit_kept;
-  logic [1:0]      cqi_clear_kept;
+  logic [3:0][9:0] advance_kept;
+  logic [3:0]      tpc_emit_kept;
+  logic [3:0]      tpc_clear_kept;
+  logic [3:0]      cqi_emit_kept;
+  logic [3:0]      cqi_clear_kept;
 
-  assign tpc_emit = tpc_emit_kept[info_parity];
-  assign tpc_clear = tpc_clear_kept[info_parity];
-  assign cqi_emit = cqi_emit_kept[info_parity];
-  assign cqi_clear = cqi_clear_kept[info_parity];
+  assign tpc_emit = tpc_emit_kept[info_slot];
+  assign tpc_clear = tpc_clear_kept[info_slot];
+  assign cqi_emit = cqi_emit_kept[info_slot];
+  assign cqi_clear = cqi_clear_kept[info_slot];
+  assign cqi_clear_slots = cqi_clear_kept;
 
   // register access
   logic        cell_hit;
@@ -217,26 +219,22 @@ module cell_timing #(
 
   logic [16:0] moved;
 
-  assign moved = {1'b0, phi_chip} + {7'd0, advance_kept[info_parity]};
+  assign moved = {1'b0, phi_chip} + {7'd0, advance_kept[info_slot]};
 
-  // The wrap of the position by each kept advance is found a cycle ahead, in free-running registers,
-  // so that the frame's clock gate enable does not carry the sum. Neither input changes in the cycle
-  // before an advance: a counter write comes with no step open, advances are at least five cycles
-  // apart, and a step's advance is kept before its service starts and not rewritten during it.
-  logic [1:0] wrap_kept;
-  logic       phi_wrap;
+  // The wrap of the position by the advance of the step in service is found a cycle ahead, in a
+  // free-running register, so that the frame's clock gate enable does not carry the sum. No input
+  // changes in the cycle before an advance: a counter write comes with no step open, advances are
+  // at least five cycles apart, the step in service changes at least five cycles before its
+  // advance, and a step's advance is kept before its service starts and not rewritten during it.
+  logic phi_wrap;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      wrap_kept <= '0;
+      phi_wrap <= 1'b0;
     end else begin
-      for (int p = 0; p < 2; p++) begin
-        wrap_kept[p] <= {1'b0, phi_chip} + {7'd0, advance_kept[p]} >= {1'b0, FRAME_CHIPS};
-      end
+      phi_wrap <= moved >= {1'b0, FRAME_CHIPS};
     end
   end
-
-  assign phi_wrap = wrap_kept[info_parity];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -250,21 +248,21 @@ module cell_timing #(
         enable_step <= enable;
       end
       if (step_update) begin
-        tpc_clear_kept[step_parity] <= tpc_due;
-        tpc_emit_kept[step_parity] <= tpc_due && enable_step;
-        cqi_clear_kept[step_parity] <= frame_boundary;
-        cqi_emit_kept[step_parity] <= frame_boundary && enable_step;
+        tpc_clear_kept[step_slot] <= tpc_due;
+        tpc_emit_kept[step_slot] <= tpc_due && enable_step;
+        cqi_clear_kept[step_slot] <= frame_boundary;
+        cqi_emit_kept[step_slot] <= frame_boundary && enable_step;
       end
     end
   end
 
-  // kept advance, one gate for each step parity
-  for (genvar p = 0; p < 2; p++) begin : g_kept
+  // kept advance, one gate for each slot
+  for (genvar p = 0; p < 4; p++) begin : g_kept
     logic kept_clk;
 
     clock_gate u_gate_advance_kept (
       .clk        (clk),
-      .enable     (step_update && step_parity == 1'(p)),
+      .enable     (step_update && step_slot == 2'(p)),
       .test_enable(test_enable),
       .gated_clk  (kept_clk)
     );

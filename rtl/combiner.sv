@@ -7,12 +7,12 @@ module combiner #(
   input  logic                        test_enable,
 
   input  logic                        service_start,
-  input  logic [1:0]                  service_tag,
+  input  logic [2:0]                  service_tag,
   output logic                        service_busy,
-  output logic [1:0][FINGERS-1:0]     tpc_mask,
+  output logic [3:0][FINGERS-1:0]     tpc_mask,
 
   input  logic [FINGERS-1:0]          finger_pending,
-  input  logic [FINGERS-1:0][1:0]     finger_tag,
+  input  logic [FINGERS-1:0][2:0]     finger_tag,
   input  logic [FINGERS-1:0]          finger_add_ok,
   input  logic [FINGERS-1:0]          finger_valid128,
   input  logic [FINGERS-1:0]          finger_valid256,
@@ -99,7 +99,7 @@ module combiner #(
   chain_t                 state;
   logic [INDEX_BITS-1:0]  index;
   logic [3:0]             tick;
-  logic [1:0]             tag;
+  logic [2:0]             tag;
 
   // a and b slots alternate, cell 1's a slots being cell 0's b slots; the weighting pipeline has
   // its own copy of the slot flag
@@ -404,7 +404,7 @@ module combiner #(
           if (service_start) begin
             state <= CHAIN_SELECT;
             tag <= service_tag;
-            tpc_mask[service_tag[0]] <= '0;
+            tpc_mask[service_tag[1:0]] <= '0;
           end
         end
         CHAIN_SELECT: begin
@@ -419,7 +419,7 @@ module combiner #(
         end
         CHAIN_PROGRAM: begin
           if (slot_a && (tick == 4'd9) && tpc) begin
-            tpc_mask[tag[0]][index] <= 1'b1;
+            tpc_mask[tag[1:0]][index] <= 1'b1;
           end
           if (!slot_a) begin
             if (program_end) begin

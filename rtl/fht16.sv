@@ -15,10 +15,12 @@ module fht16 (
 
   logic [12:0] sum_i [16];
   logic [12:0] sum_q [16];
-  logic [8:0]  first_i;
-  logic [8:0]  first_q;
-  logic [8:0]  second_i;
-  logic [8:0]  second_q;
+  logic [9:0]  first_i;
+  logic [9:0]  first_q;
+  logic [9:0]  second_i;
+  logic [9:0]  second_q;
+  logic [8:0]  third_i;
+  logic [8:0]  third_q;
   logic [8:0]  chip_hold_i;
   logic [8:0]  chip_hold_q;
   logic [3:0]  index;
@@ -35,37 +37,43 @@ module fht16 (
   assign reversed = {count[0], count[1], count[2], count[3]};
   assign minus = ^(reversed & index);
 
-  // The first two chips of a symbol are held aside and folded in with the third, so the sums of
-  // the previous symbol stay readable for two more chip steps. The second chip's walsh sign is the
-  // top bit of the code.
+  // The first three chips of a symbol are held aside and folded in with the fourth, so the sums of
+  // the previous symbol stay readable for three more chip steps. The first two are turned into
+  // their sum and difference as the third is taken, and the walsh signs of the second and third
+  // chips are the top two bits of the code.
+  logic [12:0] pair_i;
+  logic [12:0] pair_q;
   logic [12:0] folded_i;
   logic [12:0] folded_q;
 
-  assign folded_i = count[3] ? {{4{first_i[8]}}, first_i} - {{4{second_i[8]}}, second_i}
-                             : {{4{first_i[8]}}, first_i} + {{4{second_i[8]}}, second_i};
-  assign folded_q = count[3] ? {{4{first_q[8]}}, first_q} - {{4{second_q[8]}}, second_q}
-                             : {{4{first_q[8]}}, first_q} + {{4{second_q[8]}}, second_q};
-  assign base_i = (index == 4'd2) ? folded_i : sum_i[0];
-  assign base_q = (index == 4'd2) ? folded_q : sum_q[0];
+  assign pair_i = count[3] ? {{3{second_i[9]}}, second_i} : {{3{first_i[9]}}, first_i};
+  assign pair_q = count[3] ? {{3{second_q[9]}}, second_q} : {{3{first_q[9]}}, first_q};
+  assign folded_i = count[2] ? pair_i - {{4{third_i[8]}}, third_i} : pair_i + {{4{third_i[8]}}, third_i};
+  assign folded_q = count[2] ? pair_q - {{4{third_q[8]}}, third_q} : pair_q + {{4{third_q[8]}}, third_q};
+  assign base_i = (index == 4'd3) ? folded_i : sum_i[0];
+  assign base_q = (index == 4'd3) ? folded_q : sum_q[0];
   assign term_i = {{4{chip_hold_i[8]}}, chip_hold_i};
   assign term_q = {{4{chip_hold_q[8]}}, chip_hold_q};
 
   // chip registers, each gated on its own capture
   logic first_load;
   logic second_load;
+  logic third_load;
   logic chip_load;
   logic count_load;
   logic first_i_clk;
   logic first_q_clk;
   logic second_clk;
+  logic third_clk;
   logic chip_hold_i_clk;
   logic chip_hold_q_clk;
   logic index_clk;
   logic count_clk;
 
-  assign first_load = capture && (chip_index == 4'd0);
-  assign second_load = capture && (chip_index == 4'd1);
-  assign chip_load = capture && (chip_index > 4'd1);
+  assign third_load = capture && (chip_index == 4'd2);
+  assign first_load = (capture && (chip_index == 4'd0)) || third_load;
+  assign second_load = (capture && (chip_index == 4'd1)) || third_load;
+  assign chip_load = capture && (chip_index > 4'd2);
   assign count_load = chip_load || (!capture && busy);
 
   clock_gate u_gate_first_i (
@@ -78,8 +86,10 @@ module fht16 (
   always_ff @(posedge first_i_clk or negedge rst_n) begin
     if (!rst_n) begin
       first_i <= '0;
+    end else if (third_load) begin
+      first_i <= first_i + second_i;
     end else begin
-      first_i <= chip_i;
+      first_i <= {chip_i[8], chip_i};
     end
   end
 
@@ -93,8 +103,10 @@ module fht16 (
   always_ff @(posedge first_q_clk or negedge rst_n) begin
     if (!rst_n) begin
       first_q <= '0;
+    end else if (third_load) begin
+      first_q <= first_q + second_q;
     end else begin
-      first_q <= chip_q;
+      first_q <= {chip_q[8], chip_q};
     end
   end
 
@@ -109,9 +121,29 @@ module fht16 (
     if (!rst_n) begin
       second_i <= '0;
       second_q <= '0;
+    end else if (third_load) begin
+      second_i <= first_i - second_i;
+      second_q <= first_q - second_q;
     end else begin
-      second_i <= chip_i;
-      second_q <= chip_q;
+      second_i <= {chip_i[8], chip_i};
+      second_q <= {chip_q[8], chip_q};
+    end
+  end
+
+  clock_gate u_gate_third (
+    .clk        (clk),
+    .enable     (third_load),
+    .test_enable(test_enable),
+    .gated_clk  (third_clk)
+  );
+
+  always_ff @(posedge third_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      third_i <= '0;
+      third_q <= '0;
+    end else begin
+      third_i <= chip_i;
+      third_q <= chip_q;
     end
   end
 

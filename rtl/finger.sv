@@ -4,7 +4,7 @@ module finger (
   input  logic        test_enable,
 
   input  logic        step_start,
-  input  logic [1:0]  step_tag,
+  input  logic [2:0]  step_tag,
   input  logic [15:0] cell_chip,
   input  logic [3:0]  cell_frame,
   input  logic        cell_enable,
@@ -31,7 +31,7 @@ module finger (
   output logic [9:0]  lag,
 
   output logic        pending,
-  output logic [1:0]  pending_tag,
+  output logic [2:0]  pending_tag,
   output logic        add_ok,
   output logic        valid128,
   output logic        valid256,

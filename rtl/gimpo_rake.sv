@@ -196,27 +196,28 @@ module gimpo_rake #(
 
   // chip step control
   logic [1:0][FINGERS-1:0]        pending;
-  logic [1:0][FINGERS-1:0][1:0]   pending_tag;
+  logic [1:0][FINGERS-1:0][2:0]   pending_tag;
   logic [7:0]             sweep_word;
   logic                   samples_ready;
   logic                   step_start;
   logic [5:0]             phase;
-  logic                   step_parity;
-  logic [1:0]             step_tag;
+  logic [2:0]             step_tag;
   logic                   step_update;
   logic [1:0]             chain_start;
-  logic                   service_parity;
-  logic [1:0][1:0]        chain_tag;
+  logic [1:0]             service_slot;
+  logic [1:0][2:0]        chain_tag;
   logic [1:0]             chain_busy;
-  logic [1:0][1:0][FINGERS-1:0] tpc_mask;
+  logic [1:0][3:0][FINGERS-1:0] tpc_mask;
   logic                   pilot_busy;
   logic                   units_busy;
   logic [1:0]             tpc_emit;
   logic [1:0]             tpc_clear;
   logic [1:0]             cqi_emit;
   logic [1:0]             cqi_clear;
+  logic [1:0][3:0]        cqi_clear_slots;
   logic                   frontier_advance;
   logic [1:0]             cqi_due;
+  logic [1:0]             cqi_take;
   logic [1:0]             cqi_report;
   logic [2:0]             acc_valid;
   logic [2:0][6:0]        acc_entry;
@@ -254,12 +255,11 @@ module gimpo_rake #(
     .samples_ready    (samples_ready),
     .step_start       (step_start),
     .phase            (phase),
-    .step_parity      (step_parity),
     .step_tag         (step_tag),
     .step_update      (step_update),
     .chain_start      (chain_start),
     .chain_tag        (chain_tag),
-    .service_parity   (service_parity),
+    .service_slot     (service_slot),
     .chain_busy       (chain_busy),
     .chain_request    (acc_valid[1:0]),
     .finger_pending   (pending),
@@ -271,8 +271,10 @@ module gimpo_rake #(
     .tpc_clear        (tpc_clear),
     .cqi_emit         (cqi_emit),
     .cqi_clear        (cqi_clear),
+    .cqi_clear_slots  (cqi_clear_slots),
     .frontier_advance (frontier_advance),
     .cqi_due          (cqi_due),
+    .cqi_take         (cqi_take),
     .cqi_report       (cqi_report),
     .acc_valid        (acc_valid[2]),
     .acc_entry        (acc_entry[2]),
@@ -406,7 +408,7 @@ module gimpo_rake #(
     .test_enable       (scan_en),
     .step_start        (step_start),
     .step_update       (step_update),
-    .step_parity       (step_parity),
+    .step_slot         (step_tag[1:0]),
     .enable            (cell_enable[0]),
     .tpc_pos           (tpc_pos[3:0]),
     .finger_active     (lag_active[0]),
@@ -417,12 +419,13 @@ module gimpo_rake #(
     .lambda            (lambda[0]),
     .pdsch_boundary    (pdsch_boundary[0]),
     .boundary_subframe (boundary_subframe[0]),
-    .info_parity       (service_parity),
+    .info_slot         (service_slot),
     .frontier_advance  (frontier_advance),
     .tpc_emit          (tpc_emit[0]),
     .tpc_clear         (tpc_clear[0]),
     .cqi_emit          (cqi_emit[0]),
     .cqi_clear         (cqi_clear[0]),
+    .cqi_clear_slots   (cqi_clear_slots[0]),
     .phi_frame         (phi_frame[0]),
     .phi_chip          (phi_chip[0]),
     .cfg_valid         (cfg_valid),
@@ -444,7 +447,7 @@ module gimpo_rake #(
     .test_enable       (scan_en),
     .step_start        (step_start),
     .step_update       (step_update),
-    .step_parity       (step_parity),
+    .step_slot         (step_tag[1:0]),
     .enable            (cell_enable[1]),
     .tpc_pos           (tpc_pos[7:4]),
     .finger_active     (lag_active[1]),
@@ -455,12 +458,13 @@ module gimpo_rake #(
     .lambda            (lambda[1]),
     .pdsch_boundary    (pdsch_boundary[1]),
     .boundary_subframe (boundary_subframe[1]),
-    .info_parity       (service_parity),
+    .info_slot         (service_slot),
     .frontier_advance  (frontier_advance),
     .tpc_emit          (tpc_emit[1]),
     .tpc_clear         (tpc_clear[1]),
     .cqi_emit          (cqi_emit[1]),
     .cqi_clear         (cqi_clear[1]),
+    .cqi_clear_slots   (cqi_clear_slots[1]),
     .phi_frame         (phi_frame[1]),
     .phi_chip          (phi_chip[1]),
     .cfg_valid         (cfg_valid),
@@ -578,6 +582,7 @@ module gimpo_rake #(
     .x_q         (pilot_x_q),
     .busy        (pilot_busy),
     .cqi_due     (cqi_due),
+    .cqi_take    (cqi_take),
     .cqi_report  (cqi_report),
     .cqi_thr     (cqi_thr),
     .cqi_valid   (cqi_valid),

@@ -11,6 +11,7 @@ module pilot_unit (
   output logic                 busy,
 
   input  logic [1:0]           cqi_due,
+  input  logic [1:0]           cqi_take,
   input  logic [1:0]           cqi_report,
   input  logic [30*16-1:0]     cqi_thr,
   output logic                 cqi_valid,
@@ -417,7 +418,7 @@ module pilot_unit (
         if ((total_kind == 2'd2) && (total_cell == 1'(c))) begin
           noise[c] <= sum_after;
         end
-        if (cqi_due[c]) begin
+        if (cqi_take[c]) begin
           signal[c] <= '0;
           noise[c] <= '0;
         end
@@ -468,7 +469,8 @@ module pilot_unit (
     end
   end
 
-  // kept sums, gated on their cell's report
+  // kept sums, taken once the cell's fingers have added for its report step and before they add
+  // for the step after it, which may be well ahead of the report itself
   for (genvar c = 0; c < 2; c++) begin : g_kept
     logic [31:0] kept_signal;
     logic [31:0] kept_noise;
@@ -477,7 +479,7 @@ module pilot_unit (
 
     clock_gate u_gate_kept_signal (
       .clk        (clk),
-      .enable     (cqi_due[c] && cqi_report[c]),
+      .enable     (cqi_take[c]),
       .test_enable(test_enable),
       .gated_clk  (kept_signal_clk)
     );
@@ -494,7 +496,7 @@ module pilot_unit (
 
     clock_gate u_gate_kept_noise (
       .clk        (clk),
-      .enable     (cqi_due[c] && cqi_report[c]),
+      .enable     (cqi_take[c]),
       .test_enable(test_enable),
       .gated_clk  (kept_noise_clk)
     );

@@ -12,18 +12,17 @@ module step_control #(
   input  logic                  samples_ready,
   output logic                  step_start,
   output logic [5:0]            phase,
-  output logic                  step_parity,
-  output logic [1:0]            step_tag,
+  output logic [2:0]            step_tag,
   output logic                  step_update,
 
   output logic [1:0]            chain_start,
-  output logic [1:0][1:0]       chain_tag,
-  output logic                  service_parity,
+  output logic [1:0][2:0]       chain_tag,
+  output logic [1:0]            service_slot,
   input  logic [1:0]            chain_busy,
   input  logic [1:0]            chain_request,
   input  logic [G-1:0]          finger_pending,
-  input  logic [G-1:0][1:0]     finger_tag,
-  input  logic [1:0][1:0][FINGERS-1:0] tpc_mask,
+  input  logic [G-1:0][2:0]     finger_tag,
+  input  logic [1:0][3:0][FINGERS-1:0] tpc_mask,
   input  logic                  pilot_busy,
   input  logic                  units_busy,
 
@@ -31,8 +30,10 @@ module step_control #(
   input  logic [1:0]            tpc_clear,
   input  logic [1:0]            cqi_emit,
   input  logic [1:0]            cqi_clear,
+  input  logic [1:0][3:0]       cqi_clear_slots,
   output logic                  frontier_advance,
   output logic [1:0]            cqi_due,
+  output logic [1:0]            cqi_take,
   output logic [1:0]            cqi_report,
 
   output logic                  acc_valid,
@@ -97,25 +98,34 @@ module step_control #(
   assign sweep_word = sweep_count[7:0];
 
   // chip step pacing
-  logic [1:0] open_steps;
+  logic [2:0] open_steps;
   logic       step_done;
   logic       bus_hold;
   logic       update_done;
 
-  // Up to three steps may be open. The transform of a finger that finishes at one step is
-  // overwritten in the third step after it, which starts only once the step's update slot is free
-  // again, so after the step has been served. Steps are told apart by a tag of two bits, since
-  // fingers of the first and the third open step may be waiting at once.
-  logic [1:0] oldest_tag;
+  // Up to five steps may be open. The transform of a finger that finishes at one step is
+  // overwritten in the fourth step after it, so that step starts only once every finger of the
+  // oldest step has been served. Its results wait for the oldest step's slot of the four kept per
+  // cell, that is until the oldest step is done. Steps are told apart by a tag of three bits.
+  logic [2:0] oldest_tag;
+  logic       oldest_clear;
 
-  assign oldest_tag = step_tag - open_steps + 2'd1;
+  assign oldest_tag = step_tag - open_steps + 3'd1;
+
+  always_comb begin
+    oldest_clear = 1'b1;
+    for (int g = 0; g < G; g++) begin
+      if (finger_pending[g] && (finger_tag[g] == oldest_tag)) begin
+        oldest_clear = 1'b0;
+      end
+    end
+  end
+
   assign step_start = !sweep && samples_ready && (phase >= STEP_CYCLES) && update_done && !bus_hold
-                    && !config_hold && (open_steps <= 2'd2);
+                    && !config_hold && ((open_steps <= 3'd3) || ((open_steps == 3'd4) && oldest_clear));
 
-  // the step results wait for a free slot while three steps are open
-  assign step_update = (phase >= UPDATE_PHASE) && !update_done && (open_steps <= 2'd2);
-
-  assign step_parity = step_tag[0];
+  // the step results wait for a free slot while five steps are open
+  assign step_update = (phase >= UPDATE_PHASE) && !update_done && (open_steps <= 3'd4);
 
   // the phase counts up to 63 and rests there until the next start
   logic phase_clk;
@@ -139,18 +149,18 @@ module step_control #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      step_tag <= 2'b11;
+      step_tag <= 3'b111;
       update_done <= 1'b1;
       open_steps <= '0;
     end else begin
       if (step_start) begin
-        step_tag <= step_tag + 2'd1;
+        step_tag <= step_tag + 3'd1;
         update_done <= 1'b0;
       end
       if (step_update) begin
         update_done <= 1'b1;
       end
-      open_steps <= open_steps + {1'b0, step_start} - {1'b0, step_done};
+      open_steps <= open_steps + {2'b0, step_start} - {2'b0, step_done};
     end
   end
 
@@ -172,30 +182,48 @@ module step_control #(
   logic [3:0]     tpc_finger;
   logic           tpc_any;
 
-  assign serve_ready = (open_steps >= 2'd2) || ((open_steps == 2'd1) && update_done);
-  assign service_parity = oldest_tag[0];
+  assign serve_ready = (open_steps >= 3'd2) || ((open_steps == 3'd1) && update_done);
+  assign service_slot = oldest_tag[1:0];
 
-  // Each combiner serves its own cell's part of the steps in order and may run one step ahead of
-  // the oldest, so that the two cells' heavy steps overlap. It does not run ahead past a CQI
-  // report of its cell, whose sums must hold only the adds of the steps up to the report.
-  logic [1:0][1:0] chain_ahead;
+  // Each combiner serves its own cell's part of the steps in order, and it may run ahead of the
+  // oldest step to any step whose results are kept, so that the two cells' heavy steps overlap. It
+  // goes past a CQI report step of its cell only once the report's sums have been taken, when the
+  // chain is done with that step and the pilot unit is idle. The report itself follows in order.
+  logic [2:0]      updated_steps;
+  logic [1:0][2:0] chain_ahead;
+  logic [1:0][2:0] chain_report;
   logic [1:0]      chain_ready;
   logic [1:0]      chain_past;
+  logic [1:0]      cqi_taken;
+  logic [1:0]      cqi_held;
+
+  assign updated_steps = open_steps - {2'd0, !update_done};
 
   for (genvar c = 0; c < 2; c++) begin : g_chain
     assign chain_ahead[c] = chain_tag[c] - oldest_tag;
-    assign chain_ready[c] = ((chain_ahead[c] == 2'd0) && serve_ready)
-                          || ((chain_ahead[c] == 2'd1) && !cqi_clear[c]
-                              && ((open_steps == 2'd3) || ((open_steps == 2'd2) && update_done)));
+    for (genvar k = 0; k < 3; k++) begin : g_report
+      assign chain_report[c][k] = (chain_ahead[c] > 3'(k)) && cqi_clear_slots[c][2'(oldest_tag) + 2'(k)];
+    end
+    assign cqi_held[c] = (|chain_report[c]) && !cqi_taken[c];
+    assign chain_ready[c] = (chain_ahead[c] < updated_steps) && !cqi_held[c];
+    assign cqi_take[c] = (cqi_held[c] && !chain_busy[c] && !pilot_busy) || (cqi_due[c] && !cqi_taken[c]);
     assign chain_start[c] = !chain_busy[c] && chain_ready[c];
     assign chain_past[c] = (chain_tag[c] != oldest_tag)
-                         && !(chain_busy[c] && (chain_tag[c] == oldest_tag + 2'd1));
+                         && !(chain_busy[c] && (chain_tag[c] == oldest_tag + 3'd1));
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         chain_tag[c] <= '0;
-      end else if (chain_start[c]) begin
-        chain_tag[c] <= chain_tag[c] + 2'd1;
+        cqi_taken[c] <= 1'b0;
+      end else begin
+        if (chain_start[c]) begin
+          chain_tag[c] <= chain_tag[c] + 3'd1;
+        end
+        if (step_done && cqi_clear[c]) begin
+          cqi_taken[c] <= 1'b0;
+        end else if (cqi_take[c]) begin
+          cqi_taken[c] <= 1'b1;
+        end
       end
     end
   end
@@ -241,7 +269,7 @@ module step_control #(
     end else if (serve == SERVE_TPC) begin
       tpc_left <= tpc_left & ~tpc_pick;
     end else begin
-      tpc_left <= {tpc_mask[1][oldest_tag[0]], tpc_mask[0][oldest_tag[0]]};
+      tpc_left <= {tpc_mask[1][oldest_tag[1:0]], tpc_mask[0][oldest_tag[1:0]]};
     end
   end
 
@@ -428,7 +456,7 @@ module step_control #(
   logic        tpc_target;
   logic        tpc_held_target;
 
-  assign quiet = (open_steps == 2'd0) && (serve == SERVE_IDLE) && (chain_busy == 2'b00) && !pilot_busy
+  assign quiet = (open_steps == 3'd0) && (serve == SERVE_IDLE) && (chain_busy == 2'b00) && !pilot_busy
                && !units_busy;
   assign bus_hold = (bus_state != BUS_IDLE);
 
