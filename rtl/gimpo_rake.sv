@@ -196,25 +196,28 @@ module gimpo_rake #(
 
   // chip step control
   logic [1:0][FINGERS-1:0]        pending;
-  logic [1:0][FINGERS-1:0]        pending_parity;
+  logic [1:0][FINGERS-1:0][2:0]   pending_tag;
   logic [7:0]             sweep_word;
   logic                   samples_ready;
   logic                   step_start;
   logic [5:0]             phase;
-  logic                   step_parity;
+  logic [2:0]             step_tag;
   logic                   step_update;
-  logic                   service_start;
-  logic                   service_parity;
+  logic [1:0]             chain_start;
+  logic [1:0]             service_slot;
+  logic [1:0][2:0]        chain_tag;
   logic [1:0]             chain_busy;
-  logic [1:0][FINGERS-1:0] tpc_mask;
+  logic [1:0][3:0][FINGERS-1:0] tpc_mask;
   logic                   pilot_busy;
   logic                   units_busy;
   logic [1:0]             tpc_emit;
   logic [1:0]             tpc_clear;
   logic [1:0]             cqi_emit;
   logic [1:0]             cqi_clear;
+  logic [1:0][3:0]        cqi_clear_slots;
   logic                   frontier_advance;
   logic [1:0]             cqi_due;
+  logic [1:0]             cqi_take;
   logic [1:0]             cqi_report;
   logic [2:0]             acc_valid;
   logic [2:0][6:0]        acc_entry;
@@ -252,13 +255,15 @@ module gimpo_rake #(
     .samples_ready    (samples_ready),
     .step_start       (step_start),
     .phase            (phase),
-    .step_parity      (step_parity),
+    .step_tag         (step_tag),
     .step_update      (step_update),
-    .service_start    (service_start),
-    .service_parity   (service_parity),
+    .chain_start      (chain_start),
+    .chain_tag        (chain_tag),
+    .service_slot     (service_slot),
     .chain_busy       (chain_busy),
+    .chain_request    (acc_valid[1:0]),
     .finger_pending   (pending),
-    .finger_parity    (pending_parity),
+    .finger_tag       (pending_tag),
     .tpc_mask         (tpc_mask),
     .pilot_busy       (pilot_busy),
     .units_busy       (units_busy),
@@ -266,8 +271,10 @@ module gimpo_rake #(
     .tpc_clear        (tpc_clear),
     .cqi_emit         (cqi_emit),
     .cqi_clear        (cqi_clear),
+    .cqi_clear_slots  (cqi_clear_slots),
     .frontier_advance (frontier_advance),
     .cqi_due          (cqi_due),
+    .cqi_take         (cqi_take),
     .cqi_report       (cqi_report),
     .acc_valid        (acc_valid[2]),
     .acc_entry        (acc_entry[2]),
@@ -401,7 +408,7 @@ module gimpo_rake #(
     .test_enable       (scan_en),
     .step_start        (step_start),
     .step_update       (step_update),
-    .step_parity       (step_parity),
+    .step_slot         (step_tag[1:0]),
     .enable            (cell_enable[0]),
     .tpc_pos           (tpc_pos[3:0]),
     .finger_active     (lag_active[0]),
@@ -412,12 +419,13 @@ module gimpo_rake #(
     .lambda            (lambda[0]),
     .pdsch_boundary    (pdsch_boundary[0]),
     .boundary_subframe (boundary_subframe[0]),
-    .info_parity       (service_parity),
+    .info_slot         (service_slot),
     .frontier_advance  (frontier_advance),
     .tpc_emit          (tpc_emit[0]),
     .tpc_clear         (tpc_clear[0]),
     .cqi_emit          (cqi_emit[0]),
     .cqi_clear         (cqi_clear[0]),
+    .cqi_clear_slots   (cqi_clear_slots[0]),
     .phi_frame         (phi_frame[0]),
     .phi_chip          (phi_chip[0]),
     .cfg_valid         (cfg_valid),
@@ -439,7 +447,7 @@ module gimpo_rake #(
     .test_enable       (scan_en),
     .step_start        (step_start),
     .step_update       (step_update),
-    .step_parity       (step_parity),
+    .step_slot         (step_tag[1:0]),
     .enable            (cell_enable[1]),
     .tpc_pos           (tpc_pos[7:4]),
     .finger_active     (lag_active[1]),
@@ -450,12 +458,13 @@ module gimpo_rake #(
     .lambda            (lambda[1]),
     .pdsch_boundary    (pdsch_boundary[1]),
     .boundary_subframe (boundary_subframe[1]),
-    .info_parity       (service_parity),
+    .info_slot         (service_slot),
     .frontier_advance  (frontier_advance),
     .tpc_emit          (tpc_emit[1]),
     .tpc_clear         (tpc_clear[1]),
     .cqi_emit          (cqi_emit[1]),
     .cqi_clear         (cqi_clear[1]),
+    .cqi_clear_slots   (cqi_clear_slots[1]),
     .phi_frame         (phi_frame[1]),
     .phi_chip          (phi_chip[1]),
     .cfg_valid         (cfg_valid),
@@ -488,7 +497,7 @@ module gimpo_rake #(
         .rst_n          (core_rst_n),
         .test_enable    (scan_en),
         .step_start     (step_start),
-        .step_parity    (step_parity),
+        .step_tag       (step_tag),
         .cell_chip      (cell_chip[c]),
         .cell_frame     (cell_frame[c][3:0]),
         .cell_enable    (enable_step[c]),
@@ -511,7 +520,7 @@ module gimpo_rake #(
         .active         (finger_active[GLOBAL]),
         .lag            (lag[c][f]),
         .pending        (pending[c][f]),
-        .pending_parity (pending_parity[c][f]),
+        .pending_tag    (pending_tag[c][f]),
         .add_ok         (add_ok[c][f]),
         .valid128       (valid128[c][f]),
         .valid256       (valid256[c][f]),
@@ -573,6 +582,7 @@ module gimpo_rake #(
     .x_q         (pilot_x_q),
     .busy        (pilot_busy),
     .cqi_due     (cqi_due),
+    .cqi_take    (cqi_take),
     .cqi_report  (cqi_report),
     .cqi_thr     (cqi_thr),
     .cqi_valid   (cqi_valid),
@@ -624,12 +634,12 @@ module gimpo_rake #(
     .clk             (clk),
     .rst_n           (core_rst_n),
     .test_enable     (scan_en),
-    .service_start   (service_start),
-    .service_parity  (service_parity),
+    .service_start   (chain_start[0]),
+    .service_tag     (chain_tag[0]),
     .service_busy    (chain_busy[0]),
     .tpc_mask        (tpc_mask[0]),
     .finger_pending  (pending[0]),
-    .finger_parity   (pending_parity[0]),
+    .finger_tag      (pending_tag[0]),
     .finger_add_ok   (add_ok[0]),
     .finger_valid128 (valid128[0]),
     .finger_valid256 (valid256[0]),
@@ -698,12 +708,12 @@ module gimpo_rake #(
     .clk             (clk),
     .rst_n           (core_rst_n),
     .test_enable     (scan_en),
-    .service_start   (service_start),
-    .service_parity  (service_parity),
+    .service_start   (chain_start[1]),
+    .service_tag     (chain_tag[1]),
     .service_busy    (chain_busy[1]),
     .tpc_mask        (tpc_mask[1]),
     .finger_pending  (pending[1]),
-    .finger_parity   (pending_parity[1]),
+    .finger_tag      (pending_tag[1]),
     .finger_add_ok   (add_ok[1]),
     .finger_valid128 (valid128[1]),
     .finger_valid256 (valid256[1]),

@@ -12,15 +12,17 @@ module step_control #(
   input  logic                  samples_ready,
   output logic                  step_start,
   output logic [5:0]            phase,
-  output logic                  step_parity,
+  output logic [2:0]            step_tag,
   output logic                  step_update,
 
-  output logic                  service_start,
-  output logic                  service_parity,
+  output logic [1:0]            chain_start,
+  output logic [1:0][2:0]       chain_tag,
+  output logic [1:0]            service_slot,
   input  logic [1:0]            chain_busy,
+  input  logic [1:0]            chain_request,
   input  logic [G-1:0]          finger_pending,
-  input  logic [G-1:0]          finger_parity,
-  input  logic [1:0][FINGERS-1:0] tpc_mask,
+  input  logic [G-1:0][2:0]     finger_tag,
+  input  logic [1:0][3:0][FINGERS-1:0] tpc_mask,
   input  logic                  pilot_busy,
   input  logic                  units_busy,
 
@@ -28,8 +30,10 @@ module step_control #(
   input  logic [1:0]            tpc_clear,
   input  logic [1:0]            cqi_emit,
   input  logic [1:0]            cqi_clear,
+  input  logic [1:0][3:0]       cqi_clear_slots,
   output logic                  frontier_advance,
   output logic [1:0]            cqi_due,
+  output logic [1:0]            cqi_take,
   output logic [1:0]            cqi_report,
 
   output logic                  acc_valid,
@@ -94,24 +98,34 @@ module step_control #(
   assign sweep_word = sweep_count[7:0];
 
   // chip step pacing
-  logic [1:0] open_steps;
+  logic [2:0] open_steps;
   logic       step_done;
   logic       bus_hold;
   logic       update_done;
 
-  // a step may start while the oldest open step is still being served once its fingers are
-  // done, because the transform of a finished finger is overwritten only in the step after next
-  logic oldest_parity;
-  logic oldest_clear;
+  // Up to five steps may be open. The transform of a finger that finishes at one step is
+  // overwritten in the fourth step after it, so that step starts only once every finger of the
+  // oldest step has been served. Its results wait for the oldest step's slot of the four kept per
+  // cell, that is until the oldest step is done. Steps are told apart by a tag of three bits.
+  logic [2:0] oldest_tag;
+  logic       oldest_clear;
 
-  assign oldest_parity = step_parity ^ !open_steps[0];
-  assign oldest_clear = !(|(finger_pending & ~(finger_parity ^ {G{oldest_parity}})));
+  assign oldest_tag = step_tag - open_steps + 3'd1;
+
+  always_comb begin
+    oldest_clear = 1'b1;
+    for (int g = 0; g < G; g++) begin
+      if (finger_pending[g] && (finger_tag[g] == oldest_tag)) begin
+        oldest_clear = 1'b0;
+      end
+    end
+  end
+
   assign step_start = !sweep && samples_ready && (phase >= STEP_CYCLES) && update_done && !bus_hold
-                    && !config_hold
-                    && ((open_steps <= 2'd1) || ((open_steps == 2'd2) && oldest_clear));
+                    && !config_hold && ((open_steps <= 3'd3) || ((open_steps == 3'd4) && oldest_clear));
 
-  // the step results wait for a free slot while three steps are open
-  assign step_update = (phase >= UPDATE_PHASE) && !update_done && (open_steps <= 2'd2);
+  // the step results wait for a free slot while five steps are open
+  assign step_update = (phase >= UPDATE_PHASE) && !update_done && (open_steps <= 3'd4);
 
   // the phase counts up to 63 and rests there until the next start
   logic phase_clk;
@@ -135,18 +149,18 @@ module step_control #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      step_parity <= 1'b1;
+      step_tag <= 3'b111;
       update_done <= 1'b1;
       open_steps <= '0;
     end else begin
       if (step_start) begin
-        step_parity <= !step_parity;
+        step_tag <= step_tag + 3'd1;
         update_done <= 1'b0;
       end
       if (step_update) begin
         update_done <= 1'b1;
       end
-      open_steps <= open_steps + {1'b0, step_start} - {1'b0, step_done};
+      open_steps <= open_steps + {2'b0, step_start} - {2'b0, step_done};
     end
   end
 
@@ -168,9 +182,56 @@ module step_control #(
   logic [3:0]     tpc_finger;
   logic           tpc_any;
 
-  assign serve_ready = (open_steps >= 2'd2) || ((open_steps == 2'd1) && update_done);
-  assign service_start = (serve == SERVE_IDLE) && serve_ready;
-  assign service_parity = oldest_parity;
+  assign serve_ready = (open_steps >= 3'd2) || ((open_steps == 3'd1) && update_done);
+  assign service_slot = oldest_tag[1:0];
+
+  // Each combiner serves its own cell's part of the steps in order, and it may run ahead of the
+  // oldest step to any step whose results are kept, so that the two cells' heavy steps overlap. It
+  // goes past a CQI report step of its cell only once the report's sums have been taken, when the
+  // chain is done with that step and the pilot unit is idle. The report itself follows in order.
+  logic [2:0]      updated_steps;
+  logic [1:0][2:0] chain_ahead;
+  logic [1:0][2:0] chain_report;
+  logic [1:0]      chain_ready;
+  logic [1:0]      chain_past;
+  logic [1:0]      cqi_taken;
+  logic [1:0]      cqi_held;
+
+  assign updated_steps = open_steps - {2'd0, !update_done};
+
+  for (genvar c = 0; c < 2; c++) begin : g_chain
+    assign chain_ahead[c] = chain_tag[c] - oldest_tag;
+    for (genvar k = 0; k < 3; k++) begin : g_report
+      assign chain_report[c][k] = (chain_ahead[c] > 3'(k)) && cqi_clear_slots[c][2'(oldest_tag) + 2'(k)];
+    end
+    assign cqi_held[c] = (|chain_report[c]) && !cqi_taken[c];
+    assign chain_ready[c] = (chain_ahead[c] < updated_steps) && !cqi_held[c];
+    assign cqi_take[c] = (cqi_held[c] && !chain_busy[c] && !pilot_busy) || (cqi_due[c] && !cqi_taken[c]);
+    assign chain_start[c] = !chain_busy[c] && chain_ready[c];
+    assign chain_past[c] = (chain_tag[c] != oldest_tag)
+                         && !(chain_busy[c] && (chain_tag[c] == oldest_tag + 3'd1));
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        chain_tag[c] <= '0;
+        cqi_taken[c] <= 1'b0;
+      end else begin
+        if (chain_start[c]) begin
+          chain_tag[c] <= chain_tag[c] + 3'd1;
+        end
+        if (step_done && cqi_clear[c]) begin
+          cqi_taken[c] <= 1'b0;
+        end else if (cqi_take[c]) begin
+          cqi_taken[c] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // the tail of a step takes the accumulator port only in cycles that no chain asks for
+  logic port_free;
+
+  assign port_free = !(|chain_request);
 
   always_comb begin
     tpc_pick = '0;
@@ -187,17 +248,17 @@ module step_control #(
   end
 
   assign fdpch_finger = tpc_finger;
-  assign step_done = (serve == SERVE_EMIT1);
+  assign step_done = (serve == SERVE_EMIT1) && port_free;
 
   logic chains_done;
   logic tpc_left_clk;
 
-  assign chains_done = (serve == SERVE_CHAINS) && chains_seen && (chain_busy == 2'b00);
+  assign chains_done = (serve == SERVE_CHAINS) && chains_seen && (&chain_past);
 
   // fingers left for the tpc adds, loaded when the chains are done and cleared one by one
   clock_gate u_gate_tpc_left (
     .clk        (clk),
-    .enable     (chains_done || (serve == SERVE_TPC)),
+    .enable     (chains_done || ((serve == SERVE_TPC) && port_free)),
     .test_enable(test_enable),
     .gated_clk  (tpc_left_clk)
   );
@@ -208,7 +269,7 @@ module step_control #(
     end else if (serve == SERVE_TPC) begin
       tpc_left <= tpc_left & ~tpc_pick;
     end else begin
-      tpc_left <= {tpc_mask[1], tpc_mask[0]};
+      tpc_left <= {tpc_mask[1][oldest_tag[1:0]], tpc_mask[0][oldest_tag[1:0]]};
     end
   end
 
@@ -231,7 +292,7 @@ module step_control #(
           end
         end
         SERVE_TPC: begin
-          if (!tpc_any) begin
+          if (!tpc_any && port_free) begin
             serve <= SERVE_SETTLE;
           end
         end
@@ -241,10 +302,14 @@ module step_control #(
           end
         end
         SERVE_EMIT0: begin
-          serve <= SERVE_EMIT1;
+          if (port_free) begin
+            serve <= SERVE_EMIT1;
+          end
         end
         default: begin
-          serve <= SERVE_IDLE;
+          if (port_free) begin
+            serve <= SERVE_IDLE;
+          end
         end
       endcase
     end
@@ -259,8 +324,8 @@ module step_control #(
 
   assign tpc_cell_now = (tpc_finger >= 4'(FINGERS));
 
-  // The second emit cycle, which serves cell 1, always follows the first, so the cell is
-  // registered from the state before. The sum's operand select has a copy of its own.
+  // The emit cycle of cell 1 follows that of cell 0 once the port is free, so the cell is
+  // registered from the state and the port before. The sum's operand select has a copy of its own.
   logic emit_select;
 
   (* keep *)
@@ -269,8 +334,8 @@ module step_control #(
       emit_cell <= 1'b0;
       emit_select <= 1'b0;
     end else begin
-      emit_cell <= (serve == SERVE_EMIT0);
-      emit_select <= (serve == SERVE_EMIT0);
+      emit_cell <= (serve == SERVE_EMIT0) ? port_free : ((serve == SERVE_EMIT1) && !port_free);
+      emit_select <= (serve == SERVE_EMIT0) ? port_free : ((serve == SERVE_EMIT1) && !port_free);
     end
   end
 
@@ -299,8 +364,8 @@ module step_control #(
     end
   end
 
-  assign frontier_advance = (serve == SERVE_EMIT0);
-  assign cqi_due = (serve == SERVE_EMIT0) ? cqi_clear : 2'b00;
+  assign frontier_advance = (serve == SERVE_EMIT0) && port_free;
+  assign cqi_due = frontier_advance ? cqi_clear : 2'b00;
   assign cqi_report = cqi_emit;
 
   // tpc record, the entry sum taken in the emit cycle and rounded over the next two
@@ -321,7 +386,7 @@ module step_control #(
       round_valid <= 1'b0;
       round_cell <= 1'b0;
     end else begin
-      emit_valid <= ((serve == SERVE_EMIT0) || (serve == SERVE_EMIT1)) && tpc_emit[emit_cell];
+      emit_valid <= ((serve == SERVE_EMIT0) || (serve == SERVE_EMIT1)) && port_free && tpc_emit[emit_cell];
       emit_cell_q <= emit_cell;
       emit_total <= {tpc_i[emit_select][15], tpc_i[emit_select]} + {tpc_q[emit_select][15], tpc_q[emit_select]};
       emit_shift <= {1'b0, out_shift} + 5'd1;
@@ -391,7 +456,7 @@ module step_control #(
   logic        tpc_target;
   logic        tpc_held_target;
 
-  assign quiet = (open_steps == 2'd0) && (serve == SERVE_IDLE) && (chain_busy == 2'b00) && !pilot_busy
+  assign quiet = (open_steps == 3'd0) && (serve == SERVE_IDLE) && (chain_busy == 2'b00) && !pilot_busy
                && !units_busy;
   assign bus_hold = (bus_state != BUS_IDLE);
 
