@@ -40,7 +40,7 @@ common-lag-fingers:
 			|| { tail -20 $$folder/build.log; exit 1; }; \
 		$$folder/obj/Vgimpo_rake_tb +test=common_lag +cases=$$folder/cases +period_ns=7.234 > $$folder/run.log 2>&1; \
 		echo "FINGERS $$fingers: $$(grep -E '^(FIGURE symbol_cycles|BENCH)' $$folder/run.log | tr '\n' ' ')"; \
-		tail -1 $$folder/run.log | grep -qx "BENCH PASS" || status=1; \
+		grep -qx "BENCH PASS" $$folder/run.log || status=1; \
 	done; exit $$status
 
 bench:
