@@ -36,6 +36,10 @@ set synthesis_growth 2.0
 # outside the accumulator loop for delay (Gimpo-RAKE specification, Speed grades), which raise the
 # starting utilization on the same outline (55.32% in trial t9)
 set grade_growth 1.5
+# the functional repair of release 1.4 holds each finger's transform three chips longer, keeps five chip
+# steps open and four steps' cell timing, and adds about 345 flip-flops and 3,000 cells (57.12% starting
+# utilization in run r27, 58.0% placed in release 1.3's run r26)
+set repair_growth 1.0
 # release 1.2's clock gates take the place of about 1,950 enable multiplexers, so its netlist starts
 # lower on the same outline (52.25% in run r16)
 set synthesis_shrink 1.5
@@ -115,7 +119,8 @@ set keepout_y0 [expr {$die_height * 3.0 / 4.0}]
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set keepout_core [expr {max(0.0, $keepout_x1 - [um [$core xMin]]) * max(0.0, [um [$core yMax]] - $keepout_y0)}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_area - $keepout_core)}]
-set highest [expr {$placed ? $target_utilization + $utilization_growth : $target_utilization + $synthesis_growth + $grade_growth}]
+set highest [expr {$placed ? $target_utilization + $utilization_growth + $repair_growth
+                            : $target_utilization + $synthesis_growth + $grade_growth + $repair_growth}]
 if {$::env(FLOW_CHECK_STAGE) eq "final"} {
     set highest [expr {$target_utilization + $final_growth}]
 }
