@@ -549,7 +549,8 @@ Where two requests can meet on one register, entry, word or resource, the outcom
    * - Ring write and core update of one register (a counter, LAMBDA, a pilot sum, an engine register)
      - The write takes effect between chip steps and gives the value of the next chip step
    * - Two updates of one accumulator entry (the TPC entry from two fingers at equal lags)
-     - Both apply, in finger order, in consecutive cycles; the second sees the first's result
+     - Both apply, in finger order, and the second sees the first's result. They take consecutive cycles
+       unless a combiner takes the accumulator port between them
    * - Sample write and finger read of one word
      - The reads of a chip step come before its write. The newest samples come from the packing register
    * - Read-add-write of one bank or HS-SCCH location by two fingers

@@ -20,18 +20,32 @@ The core clock ``clk`` runs at 36 times the chip rate of 3.84 Mcps (138.24 MHz),
 two's-complement I and Q, on a valid/ready stream.
 
 Processing advances in chip steps. Chip step *n* consumes samples 2\ *n* and 2\ *n*\ +1 (counted
-from the end of the sweep that follows a core reset). A chip step starts when both of its samples
-have been accepted and at least 32 cycles have passed since the previous chip step started. A
-finger's finished SF16 symbol is held in its transform while its combiner and the accumulator port
-serve it, which can run into the next chip step. The transform is overwritten two steps later, so a
-step also waits until the combiners have taken the fingers' symbols of the step before the previous
-one. The results keep the order of the chip steps.
+from the end of the sweep that follows a core reset). The fingers process their chips as the step
+starts. A finger that finishes an SF16 symbol leaves it in its transform until its cell's combiner has
+weighted it and made its adds, and a tail that both cells share then completes the step: the TPC adds,
+the frontier update and the TPC and CQI records. The output engines take each sum once a frontier
+update has made it complete. A step is open from its start until its tail is done.
 
-While the accumulator port keeps up, a front end that offers samples back to back gets one chip step
-every 32 cycles, so a backlog drains, and a front end at the nominal rate gets one every 36 cycles
-(40 in the 153.6 MHz grade). A step at which many fingers finish an SF128 or SF256 symbol takes
-longer to serve, and when its service runs past the start of the next step, the steps after it come
-later.
+A chip step starts when both of its samples have been accepted, at least 32 cycles have passed since
+the previous chip step started, the previous step's results (its frontier advance and its TPC and CQI
+flags) have been kept, and fewer than five steps are open. The block keeps the results of four steps
+per cell, so those of a fifth open step wait until the oldest step is done. A finished transform stays
+readable until the fourth chip step after the one that finished it (SF16 transform), so a step that
+would be the fifth open one starts only once the combiners have served every finger of the oldest.
+
+Each combiner serves its own cell's part of the steps in order, finger by finger. It starts a step as
+soon as it is done with the one before and that step's results are kept, so it can work up to three
+steps ahead of the oldest open step, and the two cells' heavy steps overlap. It does not start the step
+after a CQI report step of its cell until the report's sums have been taken (TPC and CQI). The tail
+serves the open steps oldest first, once both combiners are done with the step, and it uses the
+accumulator port only in cycles that no combiner asks for.
+
+While the combiners keep up, a front end that offers samples back to back gets one chip step every 32
+cycles, so a backlog drains, and a front end at the nominal rate gets one every 36 cycles (40 in the
+153.6 MHz grade). A step at which many fingers of a cell finish an SF128 or SF256 symbol takes that
+cell's combiner up to about 22 cycles a finger. The steps after it keep starting every 32 cycles, and
+one comes later only when it would be the fifth open step while the oldest still has fingers waiting,
+or when five steps are open.
 
 The block holds at most four accepted samples that no chip step has consumed yet. ``smp_ready`` is
 low in reset, during the sweep, and while those four places are taken. A late sample delays the next
@@ -40,6 +54,15 @@ chip step and is never lost.
 The throughput figure ``symbol_cycles`` is the largest number of cycles from the acceptance of a
 sample to that of the 32nd sample after it (one SF16 symbol of every finger), while the front end
 offers samples back to back. Its limit is 576 cycles.
+
+The largest ``symbol_cycles`` measured is 512 at FINGERS = 3 and 4 and 546 at FINGERS = 5. These
+figures come from bench runs made outside the committed runs, with every finger of each cell on one lag
+or on lags 128 chips apart (as far as the lag range allows), the two cells 0 to 120 chips apart, and
+cases in which a cell's heavy steps follow its CQI report step. Measured the same way at FINGERS = 5,
+with every finger on one lag and the cells 1 or 8 chips apart, a front end at the nominal rate had each
+sample accepted at most one cycle after it was due. Of the committed runs, ``common_lag`` (every finger
+of both cells on one lag, the cells a chip apart) gives 512 at FINGERS = 3 and 4 and 529 at
+FINGERS = 5. It runs at FINGERS = 3 in the second bench and at 4 and 5 from ``make common-lag-fingers``.
 
 Timing terms
 ------------
@@ -183,6 +206,11 @@ SF16 outputs *S*\ :sub:`k`, where w\ :sub:`k`\ (*c*) = (-1) to the power popcoun
 Index *k* is the OVSF code number, so *S*\ :sub:`k` is the correlation with code C(16, *k*). After the
 16th chip every output holds a 13-bit signed I and Q value.
 
+The finger holds the first three chips of a symbol aside and folds them into the outputs together with
+the fourth. The outputs of a finished symbol therefore stay readable until the fourth chip step after
+the one that finished it, which is the time that its combiner has to take them (Rates and pacing). The
+sums are exact, so the folding changes no value.
+
 A child code C(SF, *m*) with SF = 16 x 2\ :sup:`r` has the parent SF16 code *m* >> *r* and the sign
 pattern s(*j*) = (-1) to the power popcount(bitrev\ :sub:`r`\ (*m* mod 2\ :sup:`r`) & *j*) over the
 SF16 symbols *j* = 0 to 2\ :sup:`r` - 1 of the child symbol. CPICH is C(256, 0). HS-SCCH uses four
@@ -229,8 +257,9 @@ TPC entry
 Each cell has a register ``tpc_pos`` (0 to 9), the F-DPCH symbol of every slot that carries this
 handset's TPC. Only that symbol is added to the cell's TPC entry, so successive additions are a slot
 apart and far beyond the largest finger skew. Two fingers of one cell at equal lags complete the
-symbol at the same chip step and update the entry in consecutive cycles, which is the operating case of
-back-to-back updates to one entry.
+symbol at the same chip step and update the entry one after the other, in consecutive cycles unless a
+combiner takes the accumulator port between them. That is the operating case of back-to-back updates
+to one entry.
 
 Weighting
 ---------
@@ -404,6 +433,12 @@ At each frame-aligned subframe boundary of an enabled cell, after that step's ad
 CQI = the number of thresholds *t*\ :sub:`k` (*k* = 0 to 29) with 16 x signal > *t*\ :sub:`k` x noise,
 and clears both sums (for a disabled cell too). When both cells emit at one step, cell 0 goes first.
 
+The block takes a cell's sums for the report, copying and clearing them, as soon as the cell's
+combiner is done with the report step and the pilot unit is idle, and at the step's tail at the latest.
+The combiner starts no later step of the cell before then, so the sums hold exactly the additions up to
+the report step. The report itself starts at the step's tail, in the order that Order within a chip
+step gives.
+
 Rounding
 --------
 
@@ -432,11 +467,19 @@ depend on their order:
 
 Each output stream keeps this order. The streams are independent of one another.
 
+The RTL overlaps the chip steps (Rates and pacing), and every value still sees its additions in this
+order. A combiner serves its own cell's steps in order and the fingers of a step in finger order, and the
+two cells' adds go to different entries, sums and pilot sums. The TPC adds, the frontier update and the
+records of a step follow at its tail, with the tails in step order. The adds that a combiner makes for
+later steps before that tail go only to sums that the step's frontier leaves incomplete (Completion).
+The adds of the steps after a CQI report step reach the pilot sums only once the report's sums have been
+taken (TPC and CQI).
+
 A register access takes effect between two chip steps, with the datapath quiet: no chip step in flight
 and no output engine with work left from the steps before. New chip steps wait while an access is
 pending. A memory word write of the state load and a refused access need not wait. Every symbol, TPC
 and HARQ record of the chip steps before an access has therefore left the block when the access is
-answered. A CQI report is the exception. The block counts it out from the sums taken at its chip step
+answered. A CQI report is the exception. The block counts it out from the sums taken for its chip step
 over about 540 cycles, one threshold every 18 cycles, while later steps and accesses go on, and it
 reads each threshold register as it reaches it.
 
@@ -846,11 +889,12 @@ registers of fewer than four bits, synchronizers and the ring domain. The gate's
      - 44.14
      - 37.94
 
-Release 1.3 has 348 gates by the synthesis of its RTL. The pilot unit's job operands became two
-banks, the estimates on the take and the errors on the take or in the job's first cycle. Each
-combiner's new sum became two banks, its I and Q halves, which are added in different cycles, and each
-combiner has a gate for its TPC pair, which loads on the b clock of tick 7 of a program with a TPC
-symbol.
+The RTL has 364 gates at FINGERS = 3. Beyond the table, the pilot unit's job operands are two banks,
+the estimates on the take and the errors on the take or in the job's first cycle. Each combiner's new
+sum is two banks, its I and Q halves, which are added in different cycles, and each combiner has a gate
+for its TPC pair, which loads on the b clock of tick 7 of a program with a TPC symbol. Each finger's
+transform has one gate for its second held chips and one for its third, and each cell timing unit has a
+gate for each of its four kept step advances.
 
 The expected saving counts a gated bank's register and multiplexer power in full and three quarters of
 its clock branch, since the levels above a gate stay and carry about a quarter of a free register's
