@@ -614,7 +614,9 @@ cells, the RTL at its freeze 45,846, and the synthesis settings added after the 
 multiplexers (`Clock gating`_), and its synthesis gives 42,434 logic cells by the same count (run r21);
 the planned 46,679 stays the figure of releases 1.0 and 1.1. Release 1.3's registers, copies and pipeline
 stages for 6.510 ns (`Speed grades`_) and its mapping for delay give 47,552 logic cells and 11,971
-flip-flops (run r25).
+flip-flops (run r25). Release 1.4's mend of the chip step pacing (`Rates and pacing`_) holds each
+finger's transform three chips longer, keeps five chip steps open and four steps of cell timing, and
+its flow synthesis gives 50,596 logic cells and 12,316 flip-flops (run r27).
 
 The locked limits give 62,000 cells. That figure is a ceiling at twice the requirements' estimate,
 because synthesis settings alone move the count by up to a half, and it is not the planned size.

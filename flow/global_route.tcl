@@ -31,9 +31,12 @@ global_route -start_incremental
 repair_design -slew_margin $::env(FLOW_SLEW_MARGIN) -cap_margin $::env(FLOW_CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(FLOW_SETUP_MARGIN) -repair_tns 100 \
     -max_utilization $::env(FLOW_MAX_UTILIZATION)
+# on the routed estimates a removed string can be the only drive of a long net (run r27: an
+# sg13g2_xor2_1 left on 0.123 pF at a 1.59 ns slew, -0.80 ns, where sizing alone could not recover), so
+# the repair after the removal may buffer again
 if {[remove_rebuffer_chains 3]} {
     estimate_parasitics -global_routing
-    repair_timing -setup -setup_margin $::env(FLOW_SETUP_MARGIN) -repair_tns 100 -skip_buffering \
+    repair_timing -setup -setup_margin $::env(FLOW_SETUP_MARGIN) -repair_tns 100 \
         -max_utilization $::env(FLOW_MAX_UTILIZATION)
 }
 repair_timing -hold -hold_margin $::env(FLOW_HOLD_MARGIN) \
