@@ -358,6 +358,28 @@ flip-flops in, 5% derates and 0.22 ns setup uncertainty.
      - 0 (router)
      - 1,386,229 (sign-off)
      - r24_grade_closing.rst
+   * - r27
+     - 9032758
+     - global routing, then stopped in detailed routing; first run of release 1.4's RTL
+     - -0.791 (global routing, 6.510 ns)
+     - -23.437
+     - +0.388
+     - +0.100
+     - 0
+     - not run
+     - 1,442,660 (global routing)
+     - r27_release_1_4_trial.rst
+   * - r27-gr
+     - 9032758, global routing of 5e3e30e
+     - global routing again on r27's clock-stage database, the repair after the string removal allowed to buffer
+     - +0.102 (global routing, 6.510 ns)
+     - 0
+     - +0.388
+     - +0.100
+     - 0
+     - not run
+     - not read
+     - r27_release_1_4_trial.rst
 
 The picture ``layout_change.png`` is of r13 (the changed shapes in red, from ``make mask-diff``), ``layout_placed.png`` of r20
 (with the 343 clock gates as black squares) and ``layout_routed.png`` of r25 (r23's is ``r23_layout_routed.png``); earlier versions of the

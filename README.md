@@ -9,7 +9,8 @@ flat hard macro on IHP SG13G2 with seven SRAM macros, signed off at two speed gr
 1.3 is the signed-off one, from commit daff8ec by run r25 (both grades SIGNOFF PASS on r25's files;
 the single uninterrupted `make signoff` pass is still to be made, see Release 1.3): a full-layer revision of release 1.2 with
 the same function, register map, outline, pins and pin order, whose RTL, clock tree and flow were
-changed for the shorter period (Gimpo-RAKE specification, Speed grades). Release 1.2 (commit 6703d28,
+changed for the shorter period (Gimpo-RAKE specification, Speed grades). The RTL on main is release
+1.4's, which mends four faults of function and is not yet laid out and signed off (see Release 1.4). Release 1.2 (commit 6703d28,
 run r21, 138.24 MHz only) gated the clock of every register bank that loads on an enable (Gimpo-RAKE
 specification, Clock gating and Clock tree). Release 1.1, release 1.0's layout with a status bit and
 a revision field added in the metal layers alone, was signed off from commit a69a7a0 by run r14; it
@@ -200,6 +201,41 @@ and nothing else running on the machine (four sign-off runs at once overran its 
 `make signoff THREADS=8 SIGNOFF_JOBS=7`, then `signoff run signoff/gimpo_rake.toml --release --out
 build/signoff/release` and `signoff run signoff/gimpo_rake_153p6mhz.toml --release --out
 build/signoff/release_153p6mhz`. Release 1.2 stays reproducible from 6703d28.
+
+## Release 1.4 (in progress)
+
+Release 1.4 mends four faults of function found in release 1.3, in the RTL, the reference model and
+the documents together, with the same register map, outline, pins and pin order. It is not yet
+laid out and signed off: the RTL and the tests are on main, and its first layout run, r27, is a
+trial (see below).
+
+| Fault | Mend | Test (second bench) |
+|---|---|---|
+| A cold start or a counter write left the sums of the subframe in progress unconsumed, and they were added into the next subframe's symbols | The output engine starts at the subframe whose HS-PDSCH boundary is the latest before the new position, with the fate discard (Gimpo-RAKE specification, Cell timing) | `cold_start`, `cold_start_chip`, `change_cold` |
+| A ring write whose header met the start of a short core reset was taken, answered with an error and still carried out | A core-in-reset flag that `rst_n` sets at once and two `ring_clk` flip-flops release; a request whose window sees a core reset is answered with an error and never issued after it (Gimpo-RAKE interface, Register ring) | `reset_at_header` (240 placements of a 1- to 30-cycle reset) |
+| A SERVING write inside the owner's output subframe stopped that cell's output engine for good | The write turns the old owner's output fates to discard (Gimpo-RAKE specification, Fates) | `serving_in_output` |
+| symbol_cycles rose to 598 at FINGERS = 3 and 692 at FINGERS = 5 with each cell's fingers on one lag | Each finger's transform stays readable four steps, up to five chip steps are open, each combiner serves its own cell's steps ahead of the shared tail, and a cell's CQI sums are taken early (Gimpo-RAKE specification, Rates and pacing) | `common_lag` (512 at FINGERS = 3), and `make common-lag-fingers` (512 at 4, 529 at 5) |
+
+Each new run fails on release 1.3's RTL and passes on release 1.4's (tb/README.rst gives the
+failure lines). No expected record of an earlier run changed. On the RTL of main, `signoff run
+--only lock,design,bench,coverage,mutants` passed: bench 16 of 16 (symbol_cycles 512), lines 99.4%
+and branches 98.6% by the twelve runs, mutants 96.7% of all and 90.0% in control. Its survivors are
+the macro read capture that tb/README.rst already lists as equivalent and a fifth-step start of the
+step control that no run at FINGERS = 3 can reach, which `make common-lag-fingers` catches at
+FINGERS = 5 (tb/README.rst).
+
+The flow's synthesis of release 1.4 gives 52,742 cells, 50,596 logic cells, 12,316 flip-flops and
+364 clock gates (run r27, against 49,665, 47,559, 11,971 and 348 for release 1.3), 57.12% starting
+utilization on the frozen outline. Run r27 (`make signoff THREADS=8 SIGNOFF_JOBS=7` in a clean
+clone of commit 9032758) reached -0.791 ns at 6.510 ns at global routing, over 163 endpoints. Its
+worst path is a tag compare of the step control that drives the cell timing through an
+`sg13g2_xor2_1` left on a 0.123 pF net once the stage's rebuffer strings were removed, after which
+the stage's setup repair could only size. r27 was stopped in detailed routing. With the repair after
+the removal allowed to buffer again (commit 5e3e30e), the stage run again on r27's clock-stage
+database gave +0.102 ns setup and +0.100 ns hold (fast corner) with no overflow
+(runs/r27_release_1_4_trial.rst). Release 1.4 has no routed layout yet. Since runs/signoff.csv holds
+release 1.3's figures, a release 1.4 trial must be recorded before one `make signoff` pass can sign
+it off at both grades.
 
 ## What is closed and what is open
 
