@@ -358,6 +358,17 @@ flip-flops in, 5% derates and 0.22 ns setup uncertainty.
      - 0 (router)
      - 1,386,229 (sign-off)
      - r24_grade_closing.rst
+   * - r26
+     - 627cfd5 (flow inputs of daff8ec)
+     - release 1.3's single make signoff pass: both grades SIGNOFF PASS, own checks all passed, make exit 0
+     - +0.080 (sign-off, 6.510 ns); +0.804 at 7.234 ns
+     - 0 (sign-off)
+     - +0.449 (own SPEF)
+     - +0.050 (sign-off)
+     - 0
+     - 0 (router)
+     - 1,386,200 (sign-off)
+     - README, Release 1.3
    * - r27
      - 9032758
      - global routing, then stopped in detailed routing; first run of release 1.4's RTL
