@@ -222,7 +222,7 @@ and the worst ``acc_loop`` path launches from the input register ``u_acc.select_
 (+0.449 ns). The clock tree's skew and mean insertion are the same at both grades, since the tree
 does not depend on the period: 0.985 ns and 3.19 ns at the slow corner (sign-off), 1.034 ns and
 3.349 ns over the registers in the flow's clock report (``final.clock.rpt``), whose macro leads are
-0.673 to 0.702 ns. The layout picture is runs/layout_routed.png.
+0.673 to 0.702 ns. The layout picture is runs/r25_layout_routed.png.
 
 What was not checked: the skew allowance of 0.5 ns is missed (tb/pending, clock_skew_1_3); ATPG was
 not run; the 153.6 MHz power figure paces a chip every 36 cycles, not 40, and is an upper bound.

@@ -391,9 +391,20 @@ flip-flops in, 5% derates and 0.22 ns setup uncertainty.
      - not run
      - not read
      - r27_release_1_4_trial.rst
+   * - r28
+     - f205337 (flow inputs of 5e3e30e), r27's build folder
+     - detailed routing, four ECO rounds, final database and views; own checks and both grades' sign-off with --record
+     - +0.080 (flow, extracted, 6.510 ns)
+     - 0
+     - +0.572 (own SPEF)
+     - +0.040 (flow, extracted)
+     - 0
+     - 0 (router)
+     - 1,442,368 (flow)
+     - r28_release_1_4_layout.rst
 
 The picture ``layout_change.png`` is of r13 (the changed shapes in red, from ``make mask-diff``), ``layout_placed.png`` of r20
-(with the 343 clock gates as black squares) and ``layout_routed.png`` of r25 (r23's is ``r23_layout_routed.png``); earlier versions of the
+(with the 343 clock gates as black squares) and ``layout_routed.png`` of r28 (r25's is ``r25_layout_routed.png``, r23's ``r23_layout_routed.png``); earlier versions of the
 last two, of releases 1.0 (r09, r10), are in the repository's history. Flip-flops are coloured by unit (blue cell 0
 fingers, teal cell 1 fingers, red accumulator file, orange pilot unit, purple combiners, green
 sequencer, brown register file and ring node, yellow sample buffer and timing, dark grey memory pin

@@ -1,0 +1,66 @@
+Run r28: release 1.4's first routed layout and its recorded sign-off
+=====================================================================
+
+Run r28 continues run r27's build folder in a clone of commit f205337. Every flow input of f205337
+(RTL, constraints, design.json, flow/flow.mk and the stage scripts) equals that of commit 5e3e30e,
+so make's stamps kept synthesis, the floorplan and the stages to global routing as r27 and its
+global-routing stage run again with 5e3e30e had left them (runs/r27_release_1_4_trial.rst), and
+make began at detailed routing. The command was ``make synth final views THREADS=8``, from 02:01 to
+05:49 UTC on 2026-12-25, with nothing else running on the machine. The own checks
+(``make -k own-checks``) and the sign-off of both grades (``signoff run CONFIG -j 7 --record``,
+side by side) followed on the same files. With ``--record`` the ``record`` check writes the run's
+figures to runs/signoff.csv in place of comparing them, so r28 is not the single ``make signoff``
+pass that closes release 1.4: that pass compares against the figures that r28 wrote.
+
+Detailed routing and the ECO rounds
+-----------------------------------
+
+Detailed routing ended with 0 violations in 46 minutes (27,687 violations after the first
+iteration). The antenna check then found 42 nets; after their repair and the second route, 2
+remained for the ECO rounds, and the router left 0 violations. Timing on the extracted layout,
+from each round's report of its starting database (6.510 ns, the flow's constraints; ns)::
+
+  round          start            setup slow   TNS slow   hold slow   hold fast
+  11_eco         detailed route     -0.482      -0.989      -0.024      -0.057
+  12_eco         11_eco             -0.320      -0.500      +0.138      +0.046
+  13_eco         12_eco             +0.080       0           +0.144      +0.045
+  14_eco         13_eco             +0.079       0           +0.145      +0.054
+  final          14_eco             +0.080       0           +0.145      +0.040
+
+- 11_eco, timing: repair_design inserted 24 buffers on 39 nets; the setup repair sized 9 cells
+  and swapped 3 pins, to +0.065 ns on the extracted wires and the wire-load estimate of the new
+  nets; the hold repair inserted 30 buffers; 142 nets changed, 88 of them routed again, and one
+  antenna round (9 nets). After routing, the worst path was a combiner's issue path at -0.320 ns,
+  through an ``sg13g2_buf_1`` with 0.949 ns on a long net.
+- 12_eco, timing with the far buffers moved: no buffer qualified; the setup repair sized 2 cells
+  (to +0.083 ns estimated, +0.080 ns routed) and the hold repair inserted 3 buffers.
+- 13_eco, electrical: 16 slew and capacitance misses (5 of them clock pins over 0.180 ns): 7
+  drivers sized, 4 buffers inserted, 4 clock buffers sized or pins moved.
+- 14_eco, electrical: 2 clock pins over 0.180 ns, mended by moving them to nearer leaf nets.
+
+The final database (flow report, extracted parasitics; the flow's clock report over the
+registers)::
+
+  slow     setup      clk          0.080      0.000
+  slow     setup      acc_loop     0.572      0.000
+  slow     hold       clk          0.145      0.000
+  fast     hold       clk          0.040      0.000
+  fast     hold       acc_loop     0.097      0.000
+
+  clock     corner registers    min_ns   mean_ns    max_ns   skew_ns
+  clk       slow       12264     2.622     3.296     3.981     1.359
+  clk       fast       12264     0.993     1.261     1.503     0.511
+
+68,521 cells are placed (65,005 in release 1.3's r25). The memories' clock leads are 0.814 to
+0.831 ns at the slow corner (0.8 +/- 0.3 ns). The core clock spreads over 1.359 ns of the
+registers' arrivals at the slow corner, against 1.034 ns in r25; the specification's 0.5 ns
+allowance at 6.510 ns stays unmet (tb/pending, clock_skew_1_3).
+
+The picture runs/layout_routed.png is r28's (``make picture-routed``); release 1.3's, from r25, is
+runs/r25_layout_routed.png.
+
+Sign-off
+--------
+
+The sign-off of both grades and the own checks started at 05:49 UTC on the final files; this
+section gives their verdicts once they have ended.

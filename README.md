@@ -19,7 +19,8 @@ an empty build folder (about 2.5 hours at eight threads).
 
 ![Routed design](runs/layout_routed.png)
 
-The routed design of release 1.3 (drawn from r25's GDS; all metal layers; the seven macros are the
+The routed design of release 1.4 (drawn from r28's GDS by `make picture-routed`; Metal2 to TopMetal1;
+release 1.3's, from r25, is [runs/r25_layout_routed.png](runs/r25_layout_routed.png); the seven macros are the
 striped blocks on the east side and in the south-west, the PLL keep-out is the empty north-west
 corner). [runs/layout_placed.png](runs/layout_placed.png) shows release 1.2's placement (r20):
 flip-flops coloured by unit, blue and teal the fingers of cells 0 and 1, red the accumulator file in
