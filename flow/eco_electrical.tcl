@@ -122,9 +122,39 @@ proc repair_clock_slew {} {
     return $sized
 }
 
+# the worst slew and capacitance pins
+# the violator lists of report_check_types and the violation counts can leave out a pin that the
+# same check, asked without -violators, reports as violated (run r28: place14630/X, an sg13g2_buf_1
+# at 0.30015 pF against its 0.300 pF limit at the slow corner after the last electrical round, where
+# the list and sta::max_capacitance_violation_count gave none, and sign-off found it), so each
+# round also takes the worst pin of each check at each corner when it is violated
+proc worst_electrical_misses {} {
+    set pins {}
+    foreach scene {slow fast} {
+        foreach check {-max_slew -max_capacitance} {
+            utl::teeStringBegin
+            report_check_types $check -scenes $scene -digits 5
+            set text [utl::teeStringEnd]
+            foreach line [split $text "\n"] {
+                if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> pin]} {
+                    lappend pins $pin
+                } elseif {[regexp {VIOLATED} $line]} {
+                    error "eco: unparsed line of the electrical report: $line"
+                }
+            }
+        }
+    }
+    return [lsort -unique $pins]
+}
+
 # a round with nothing to repair passes the database on
 set clock_slew [llength [slow_clock_pins]]
+set worst_misses [worst_electrical_misses]
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + $clock_slew}]
+if {[llength $worst_misses] && [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] == 0} {
+    puts "eco: worst-pin misses that the violation counts leave out: [join $worst_misses {, }]"
+    incr electrical [llength $worst_misses]
+}
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 lassign [group_slack slow max all] setup_wns
 unset_case_analysis [get_ports {scan_en test_mode}]
@@ -228,7 +258,7 @@ proc electrical_misses {} {
             }
         }
     }
-    return [lsort -unique $pins]
+    return [lsort -unique [concat $pins [worst_electrical_misses]]]
 }
 
 proc obstacle_boxes {} {
