@@ -62,5 +62,69 @@ runs/r25_layout_routed.png.
 Sign-off
 --------
 
-The sign-off of both grades and the own checks started at 05:49 UTC on the final files; this
-section gives their verdicts once they have ended.
+The sign-off of both grades (``signoff run CONFIG -j 7 --record``, side by side) and ``make -k
+own-checks`` ran on the final files from 05:49 to 07:28 UTC. Their last lines::
+
+  SIGNOFF FAIL gimpo_rake (not signed off): 28 passed; failed: electrical; not applicable: frozen, rebuilt, levels, faults, record
+  SIGNOFF FAIL gimpo_rake_153p6mhz (not signed off): 28 passed; failed: electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+``record`` is not applicable in a ``--record`` run: it wrote the run's 15 figures of each grade to
+runs/signoff.csv, which is committed with them. The one failing check, at both grades::
+
+  FAIL  electrical   17 of 19 items passed
+        fail capacitance/func/slow_1p08V_125C: 1 pins over; worst place14630/X 300.2 fF (at most 300)
+        fail capacitance/scan_shift/slow_1p08V_125C: 1 pins over; worst place14630/X 300.2 fF (at most 300)
+
+place14630 is an ``sg13g2_buf_1`` driving three loads of the combiner's ``new_sum_q[8]``. The
+flow's own timing of the final database, with the flow's extraction, gives the same 0.30015 pF when
+the pin is asked for (``report_check_types -max_capacitance -net net14630``), but its violator list
+and ``sta::max_capacitance_violation_count`` give none, and the electrical rounds judged misses by
+those two; its wire grew from 0.249 to 0.260 pF (unscaled) when 13_eco routed its neighbours again.
+Commit 37d2e4d makes each electrical round take the worst pin of each check at each corner as
+well, and run r29 repeats the rounds from 12_eco with it.
+
+Figures (sign-off, both grades on the same files):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 138.24 MHz (7.234 ns)
+     - 153.6 MHz (6.510 ns)
+   * - Setup slack, slow corner, functional
+     - +0.804 ns
+     - +0.080 ns
+   * - Hold slack (worst of the corners)
+     - +0.040 ns
+     - +0.040 ns
+   * - Power on the workload
+     - 55.58 mW
+     - 61.51 mW
+   * - Cells at synthesis (sign-off's count)
+     - 52,735
+     - 52,735
+   * - Cell area, wire length
+     - 1,442,370 um2, 4.823 m
+     - the same
+   * - Timed endpoints, excepted endpoints
+     - 72,762, 272
+     - the same
+   * - bench symbol_cycles, bench_cycles
+     - 512, 196,880
+     - the same
+
+Every other check passed at both grades, among them bench (16 of 16), gatesim (24 of 24), lvs,
+drc, routing, antenna, slack (42 of 42), power, ir, clocks, equiv, crossings, coverage and
+mutants. The own checks: check-final, check-scan (9 chains, 12,316 flip-flops), check-reset-x,
+check-outline, check-abstract (pins and pin order equal to release 1.1's), check-meeting,
+check-grade-sdc and the views' GDS, LEF, pins and SDC checks passed, each with its -bad target.
+``check-views-lib`` failed: the Liberty models give every ``ring_out_data`` bit a minimum
+clock-to-output from ``ring_clk`` 0.47 to 0.75 ns later at the slow corner (0.18 to 0.29 ns at the
+fast) than the block's own timing does, against a 5 ps limit, for example::
+
+  FAIL slow ring_out_data[0] ring_clk output_min: model 1.7281 ns, block 1.0138 ns
+  FAIL fast ring_out_data[0] ring_clk output_min: model 0.6677 ns, block 0.3920 ns
+
+A model that is late on a minimum arc hides hold misses at the top's ring inputs, so the hand-off
+Liberty of r28 is not to be used. Release 1.3's models passed the same check in r25 and r26; the
+cause is not yet found (tb/pending, views_lib_ring_out).

@@ -10,7 +10,7 @@ flat hard macro on IHP SG13G2 with seven SRAM macros, signed off at two speed gr
 clone with the same flow inputs, gave SIGNOFF PASS at both grades and exited 0 (see Release 1.3). It is a full-layer revision of release 1.2 with
 the same function, register map, outline, pins and pin order, whose RTL, clock tree and flow were
 changed for the shorter period (Gimpo-RAKE specification, Speed grades). The RTL on main is release
-1.4's, which mends four faults of function and is not yet laid out and signed off (see Release 1.4). Release 1.2 (commit 6703d28,
+1.4's, which mends four faults of function; its layout (runs r28 and r29) is not yet signed off (see Release 1.4). Release 1.2 (commit 6703d28,
 run r21, 138.24 MHz only) gated the clock of every register bank that loads on an enable (Gimpo-RAKE
 specification, Clock gating and Clock tree). Release 1.1, release 1.0's layout with a status bit and
 a revision field added in the metal layers alone, was signed off from commit a69a7a0 by run r14; it
@@ -242,9 +242,25 @@ worst path is a tag compare of the step control that drives the cell timing thro
 the stage's setup repair could only size. r27 was stopped in detailed routing. With the repair after
 the removal allowed to buffer again (commit 5e3e30e), the stage run again on r27's clock-stage
 database gave +0.102 ns setup and +0.100 ns hold (fast corner) with no overflow
-(runs/r27_release_1_4_trial.rst). Release 1.4 has no routed layout yet. Since runs/signoff.csv holds
-release 1.3's figures, a release 1.4 trial must be recorded before one `make signoff` pass can sign
-it off at both grades.
+(runs/r27_release_1_4_trial.rst).
+
+Run r28 continued r27's build folder in a clone of f205337, whose flow inputs equal 5e3e30e's, from
+detailed routing (`make synth final views THREADS=8`, 02:01 to 05:49 UTC on 2026-12-25), then ran
+`make -k own-checks` and both grades' sign-off with `--record` on the final files
+(runs/r28_release_1_4_layout.rst). Detailed routing left 0 violations; the ECO's timing rounds took
+setup at 6.510 ns from -0.482 to +0.080 ns on the flow's extraction. Sign-off: `SIGNOFF FAIL
+gimpo_rake: 28 passed; failed: electrical` and the same at 153.6 MHz (not applicable: frozen,
+rebuilt, levels, faults, record). The one miss is place14630/X, an `sg13g2_buf_1` at 300.2 fF
+against its 300 fF limit at the slow corner, which the flow's electrical rounds did not see
+because OpenSTA's violator list and violation count leave it out; commit 37d2e4d makes the rounds
+take the worst pin of each check too. r28's figures: setup +0.804 ns (138.24 MHz) and +0.080 ns
+(153.6 MHz), hold +0.040 ns, power 55.58 and 61.51 mW, 52,735 cells at synthesis. They are now
+runs/signoff.csv, written by r28's `--record` runs. The own check `check-views-lib` failed: the
+Liberty models give `ring_out_data` a minimum clock-to-output from `ring_clk` up to 0.75 ns later
+than the block's timing (tb/pending, views_lib_ring_out), so release 1.4's hand-off models are not
+to be used yet. Run r29 repeats the electrical rounds from r28's 12_eco database with 37d2e4d
+(its results are in runs/r28_release_1_4_layout.rst once it has ended). Still open: the cause of the
+model miss, and one `make signoff` pass of release 1.4 at both grades with `record` compared.
 
 ## What is closed and what is open
 
