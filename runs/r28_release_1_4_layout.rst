@@ -126,5 +126,15 @@ fast) than the block's own timing does, against a 5 ps limit, for example::
   FAIL fast ring_out_data[0] ring_clk output_min: model 0.6677 ns, block 0.3920 ns
 
 A model that is late on a minimum arc hides hold misses at the top's ring inputs, so the hand-off
-Liberty of r28 is not to be used. Release 1.3's models passed the same check in r25 and r26; the
-cause is not yet found (tb/pending, views_lib_ring_out).
+Liberty of r28 is not to be used. Release 1.3's models passed the same check in r25 and r26. The
+cause is in release 1.4's RTL: the ring node now drives ``ring_out_data`` through gates from three
+flip-flops (``out_taken ? '0 : out_error ? ... : out_flit``), the fault 2 mend's way of sampling
+the asynchronous core-in-reset flag in one flip-flop, where the interface has every output come
+straight from a register. The flow's timing of r28's final database (slow corner, flow
+constraints) shows the two paths of ``ring_out_data[0]``::
+
+  min: u_ring.out_flit[0]$_DFF_PN0_/Q (sg13g2_sdfrbpq_1) -> _69761_ (sg13g2_nor2b_1) -> output20389 (sg13g2_buf_1), arrival 1.093 ns
+  max: u_ring.out_taken$_DFF_PN0_/Q (sg13g2_sdfrbpq_1) -> place17194, place17193 (sg13g2_buf_1) -> _69761_ -> output20389, arrival 2.002 ns
+
+and the model's single table per edge follows the maximum. The mend is an RTL change of the ring
+node, still to be made (tb/pending, views_lib_ring_out); it needs a new layout.

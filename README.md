@@ -257,10 +257,13 @@ take the worst pin of each check too. r28's figures: setup +0.804 ns (138.24 MHz
 (153.6 MHz), hold +0.040 ns, power 55.58 and 61.51 mW, 52,735 cells at synthesis. They are now
 runs/signoff.csv, written by r28's `--record` runs. The own check `check-views-lib` failed: the
 Liberty models give `ring_out_data` a minimum clock-to-output from `ring_clk` up to 0.75 ns later
-than the block's timing (tb/pending, views_lib_ring_out), so release 1.4's hand-off models are not
-to be used yet. Run r29 repeats the electrical rounds from r28's 12_eco database with 37d2e4d
-(its results are in runs/r28_release_1_4_layout.rst once it has ended). Still open: the cause of the
-model miss, and one `make signoff` pass of release 1.4 at both grades with `record` compared.
+than the block's timing, because release 1.4's ring node drives those outputs through gates from
+three flip-flops rather than straight from a register, as the Gimpo-RAKE interface (Ports) requires
+(tb/pending, views_lib_ring_out). Release 1.4's hand-off models are not to be used, and the ring
+node needs an RTL mend and a new layout before the release can be signed off. Run r29 repeats the electrical rounds from r28's 12_eco database with 37d2e4d
+(its results are in runs/r28_release_1_4_layout.rst once it has ended). Still open: the ring node's
+registered outputs, a layout of that RTL, and one `make signoff` pass of release 1.4 at both grades
+with `record` compared.
 
 ## What is closed and what is open
 
