@@ -138,3 +138,30 @@ constraints) shows the two paths of ``ring_out_data[0]``::
 
 and the model's single table per edge follows the maximum. The mend is an RTL change of the ring
 node, still to be made (tb/pending, views_lib_ring_out); it needs a new layout.
+
+Run r29: the electrical rounds again
+------------------------------------
+
+Run r29 is ``make synth final views THREADS=8`` in a clone of commit 37d2e4d with a copy of r28's
+build folder up to 12_eco, from 06:30 to 07:55 UTC beside r28's sign-off. make began at 13_eco,
+whose script had changed. 13_eco printed the same lines as r28's. 14_eco printed::
+
+  eco: worst-pin misses that the violation counts leave out: place14630/X
+  eco: net14630: place14630 sg13g2_buf_1 -> sg13g2_buf_4 (3 loads)
+  eco: electrical repair: 1 nets, 1 drivers sized up, 0 buffers inserted, 0 left
+  eco: 6 nets changed, 0 of them unrouted
+
+and 0 routing violations. The final report equals r28's but for the cell area (1,442,375 um2
+against 1,442,368): setup +0.080 ns slow at 6.510 ns, hold +0.040 ns fast. The line "0 of them
+unrouted" for six changed nets (the buffer's two and the two moved clock pins' four) was also in
+r28's 14_eco, whose routing, LVS and DRC passed at sign-off; why those nets keep their wires was
+not traced. On r29's files, ``signoff run CONFIG --only electrical,slack`` (each with its own --out, one
+after the other, 08:01 to 08:09 UTC) printed at both grades::
+
+  PASS  electrical   19 of 19 items passed
+  PASS  slack        42 of 42 items passed
+  138.24 MHz: setup_slack_ns=0.80352 hold_slack_ns=0.039862
+  153.6 MHz:  setup_slack_ns=0.079524 hold_slack_ns=0.039862
+
+The other checks were not run on r29. r29 is no release layout, since the ring node's RTL is
+still to change.

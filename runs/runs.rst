@@ -402,6 +402,17 @@ flip-flops in, 5% derates and 0.22 ns setup uncertainty.
      - 0 (router)
      - 1,442,368 (flow)
      - r28_release_1_4_layout.rst
+   * - r29
+     - 37d2e4d, r28's build folder to 12_eco
+     - the electrical rounds again with the worst-pin repair, final database and views; sign-off electrical and slack only
+     - +0.080 (sign-off, 6.510 ns); +0.804 at 7.234 ns
+     - 0
+     - +0.572 (own SPEF)
+     - +0.040 (sign-off)
+     - 0
+     - 0 (router)
+     - 1,442,375 (flow)
+     - r28_release_1_4_layout.rst
 
 The picture ``layout_change.png`` is of r13 (the changed shapes in red, from ``make mask-diff``), ``layout_placed.png`` of r20
 (with the 343 clock gates as black squares) and ``layout_routed.png`` of r28 (r25's is ``r25_layout_routed.png``, r23's ``r23_layout_routed.png``); earlier versions of the

@@ -260,8 +260,10 @@ Liberty models give `ring_out_data` a minimum clock-to-output from `ring_clk` up
 than the block's timing, because release 1.4's ring node drives those outputs through gates from
 three flip-flops rather than straight from a register, as the Gimpo-RAKE interface (Ports) requires
 (tb/pending, views_lib_ring_out). Release 1.4's hand-off models are not to be used, and the ring
-node needs an RTL mend and a new layout before the release can be signed off. Run r29 repeats the electrical rounds from r28's 12_eco database with 37d2e4d
-(its results are in runs/r28_release_1_4_layout.rst once it has ended). Still open: the ring node's
+node needs an RTL mend and a new layout before the release can be signed off. Run r29 repeated the electrical rounds from r28's 12_eco database with 37d2e4d: the
+last round sized place14630 to an `sg13g2_buf_4`, and `signoff run --only electrical,slack` on
+r29's files passed at both grades (19 of 19 and 42 of 42; setup +0.804 and +0.080 ns); the other
+checks were not run on r29 (runs/r28_release_1_4_layout.rst). Still open: the ring node's
 registered outputs, a layout of that RTL, and one `make signoff` pass of release 1.4 at both grades
 with `record` compared.
 
