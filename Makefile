@@ -69,7 +69,8 @@ check-grade-sdc-bad:
 	! cmp -s $(GRADE_153P6_SDC) $(FLOW_BUILD)/grade_bad.sdc
 	! $(PYTHON) constraints/grade_sdc.py --period 6.510 --out $(FLOW_BUILD)/grade_bad.sdc --check
 
-CI_STEPS := model-test check-cases check-grade-sdc check-grade-sdc-bad check-meeting check-meeting-bad bench coverage mutants place check-floorplan check-floorplan-bad early
+CI_STEPS := model-test check-cases check-grade-sdc check-grade-sdc-bad check-meeting check-meeting-bad \
+	check-registered-outputs check-registered-outputs-bad bench coverage mutants place check-floorplan check-floorplan-bad early
 
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
@@ -115,7 +116,8 @@ check-abstract-bad: $(VIEWS)/$(FLOW_TOP).lef
 	! diff -q $(RELEASE_11_PINS) $(FLOW_BUILD)/views_checks/moved_pin.txt
 
 OWN_CHECKS := check-outline check-outline-bad check-final check-final-bad check-scan check-scan-bad check-reset-x check-reset-x-bad check-views \
-	check-abstract check-abstract-bad check-meeting check-meeting-bad check-grade-sdc check-grade-sdc-bad
+	check-abstract check-abstract-bad check-meeting check-meeting-bad check-grade-sdc check-grade-sdc-bad \
+	check-registered-outputs check-registered-outputs-bad
 
 own-checks: $(OWN_CHECKS)
 

@@ -8,7 +8,19 @@ CHECK_RTL ?= rtl
 CHECK_MEETING_RTL := $(CHECK_RTL)/handover_seq.sv $(CHECK_RTL)/round_sat.sv checks/clock_gate_free.sv
 CHECK_MEETING_BAD := $(CHECK_BUILD)/meeting_bad
 
-.PHONY: check-scan check-scan-bad check-reset-x check-reset-x-bad check-meeting check-meeting-bad
+.PHONY: check-scan check-scan-bad check-reset-x check-reset-x-bad check-meeting check-meeting-bad \
+	check-registered-outputs check-registered-outputs-bad
+
+# every output bit straight from a flip-flop of the rtl (Gimpo-RAKE interface, Ports)
+check-registered-outputs:
+	$(CHECK_PYTHON) checks/registered_outputs.py --build $(CHECK_BUILD)/registered_outputs
+
+# the check must fail on a ring node whose output register reaches the port through a multiplexer
+check-registered-outputs-bad:
+	$(CHECK_PYTHON) checks/registered_outputs.py --damage $(CHECK_RTL)/ring_node.sv $(CHECK_BUILD)/registered_outputs_bad/ring_node.sv
+	! $(CHECK_PYTHON) checks/registered_outputs.py --rtl $(CHECK_BUILD)/registered_outputs_bad/ring_node.sv \
+	    --build $(CHECK_BUILD)/registered_outputs_bad > $(CHECK_BUILD)/registered_outputs_bad/check.log 2>&1
+	grep -q "FAIL  16 of 82 output bits not straight from a flip-flop" $(CHECK_BUILD)/registered_outputs_bad/check.log
 
 # a handoff and an accepted ACT_CTRL write in one cycle: the write wins (Gimpo-RAKE interface,
 # Concurrent requests), proved on the sequencer, since the two cannot meet at the ports

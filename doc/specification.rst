@@ -508,7 +508,10 @@ outputs' valid bits and ``smp_ready``, and after its release starts the 256-cycl
 every word of the seven memories to zero. Outputs still in the pipeline when the reset is asserted are
 lost. The ring node takes the core to be in reset from the fall of ``rst_n`` until the core's synchronized
 release has passed two ``ring_clk`` flip-flops, and it answers every request for the block in that
-time with an error response in place of the frame.
+time with an error response in place of the frame. The flag rises asynchronously to ``ring_clk``, and
+the output register and the take decision sample it at the header's edge so that the answer needs no
+extra ring cycle. A reset that begins inside their setup and hold window can therefore leave that one
+header malformed.
 
 A ring reset alone clears the ring node. The core keeps running with its configuration. A request
 that the core has already seen is completed by the core, and its response is lost.

@@ -67,9 +67,7 @@ module ring_node #(
   logic        address_flit;
   logic        data_flit;
   logic [15:0] out_data_next;
-  logic [15:0] out_flit;
   logic        out_taken;
-  logic        out_error;
 
   // synchronizers
   sync_2ff #(
@@ -133,8 +131,9 @@ module ring_node #(
     out_data_next = ring_in_data;
     if (ring_in_frame) begin
       case (header_action)
-        ACTION_TAKE: out_data_next = {KIND_RESPONSE, NODE_ID, STATUS_ERROR, ring_in_data[3:0]};
-        ACTION_REFUSE: out_data_next = {KIND_RESPONSE, NODE_ID, STATUS_BUSY, ring_in_data[3:0]};
+        ACTION_TAKE: out_data_next = core_in_reset ? {KIND_RESPONSE, NODE_ID, STATUS_ERROR, ring_in_data[3:0]} : '0;
+        ACTION_REFUSE: out_data_next = {KIND_RESPONSE, NODE_ID, core_in_reset ? STATUS_ERROR : STATUS_BUSY,
+                                        ring_in_data[3:0]};
         ACTION_RESPOND: out_data_next = {KIND_RESPONSE, NODE_ID, core_reset_seen ? STATUS_ERROR : response_status,
                                          held_tag};
         default: out_data_next = ring_in_data;
@@ -155,26 +154,20 @@ module ring_node #(
     end
   end
 
-  // the flag rises asynchronously to ring_clk, so a header samples it in one flip-flop only, which
-  // then decides both the flit and the state: out_taken for a request, out_error for a busy or a
-  // response header
+  // the flag rises asynchronously to ring_clk, and a header must meet it at once, so the output
+  // register and out_taken sample it at the header's edge. A reset that begins inside their setup and
+  // hold window can leave them disagreeing about that one header.
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       ring_out_frame <= 1'b0;
-      out_flit <= '0;
+      ring_out_data <= '0;
       out_taken <= 1'b0;
-      out_error <= 1'b0;
     end else begin
       ring_out_frame <= ring_in_frame;
-      out_flit <= out_data_next;
+      ring_out_data <= out_data_next;
       out_taken <= ring_in_frame && header_action == ACTION_TAKE && !core_in_reset;
-      out_error <= ring_in_frame && header_action != ACTION_PASS && core_in_reset;
     end
   end
-
-  assign ring_out_data = out_taken ? '0
-                       : out_error ? {out_flit[15:8], STATUS_ERROR, out_flit[3:0]}
-                       : out_flit;
 
   // request handshake
   assign release_done = release_count == 2'd2 && !ack_sync;

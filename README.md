@@ -334,8 +334,8 @@ flip-flops and a starting utilization of 53.94% on the frozen outline (run r09).
 ## Checks of the project's own
 
 The requirements ask for a few checks that `signoff` does not make. They run with `make own-checks`,
-on the final layout but for `check-meeting`, which reads the RTL, and each has a target that shows it
-failing on a damaged input.
+on the final layout but for `check-meeting` and `check-registered-outputs`, which read the RTL, and
+each has a target that shows it failing on a damaged input.
 
 | Check | Target | Fails on |
 |---|---|---|
@@ -345,6 +345,7 @@ failing on a damaged input.
 | Outline, keep-out, macros, pins, scan chains and utilization | `check-outline`, `check-outline-bad` | any departure from the floorplan of the specification, a die or core other than the frozen ones |
 | Abstract pins and pin order | `check-abstract`, `check-abstract-bad` | an abstract LEF whose pins (direction, use, layer, shape) or a pin order that differ from release 1.1's, read from runs/r14_abstract_pins.txt and runs/r14_pins.txt |
 | A handoff and an accepted ACT_CTRL write in one cycle | `check-meeting`, `check-meeting-bad` | a handover sequencer in which STATUS[6] is not 0 after such a cycle, or not 1 after a handoff without an access, for either cell, from any register state (Yosys SAT proof over two cycles); or a premise that cannot be met. The two cannot meet at the ports, so the bench cannot show it |
+| Every output straight from a flip-flop (Gimpo-RAKE interface, Ports) | `check-registered-outputs`, `check-registered-outputs-bad` | an output bit of the elaborated RTL (Yosys, flattened to single-bit cells) whose driver is not a flip-flop, or that is tied to a constant, but for the scan outputs that are stitched after synthesis; the damaged input is a ring node whose output register reaches `ring_out_data` through a multiplexer |
 | Hand-off views | `check-views` (with `-bad` targets for the GDS, LEF, pin order, Liberty models and SDC) | a GDS that embeds the memories' layout, an abstract with an obstruction or pin in the keep-out or anything on TopMetal2, a pin order that differs from the abstract, a Liberty model whose port arcs differ from the flat block's timing by more than 5 ps, a hand-off SDC that sources a file or names a path of this machine or whose port slacks differ from the original's by more than 0.5 ps at its corner |
 
 The block is flat, so flat timing across a hierarchy, which the requirements name for partitioned
@@ -354,7 +355,7 @@ designs, has nothing to judge here.
 
 | Target | What it does |
 |---|---|
-| `make ci` | the test command that CI runs: model tests, case check, the handoff and ACT_CTRL proof (`check-meeting`, `check-meeting-bad`), bench, coverage, mutants, flow through placement, floorplan check, early sign-off |
+| `make ci` | the test command that CI runs: model tests, case check, the handoff and ACT_CTRL proof (`check-meeting`, `check-meeting-bad`), registered outputs (`check-registered-outputs`, `check-registered-outputs-bad`), bench, coverage, mutants, flow through placement, floorplan check, early sign-off |
 | `make cases` | regenerates tests/cases from the reference model |
 | `make check-cases` | fails if the committed cases differ from the model's |
 | `make model-test` | the reference model's own tests |
@@ -366,7 +367,7 @@ designs, has nothing to judge here.
 | `make early` | `signoff run --early` on the placed database |
 | `make feed-points` | regenerates signoff/feed_points.toml, the IR-drop feed points, from the power grid |
 | `make views` | the hand-off views in build/flow/views: GDS with the memories by reference, abstract LEF, netlists with and without physical-only cells, Liberty at the slow and fast corners, SPEF at both corners, SDC for each mode and corner, pin order |
-| `make own-checks` | the project's own checks of the final layout and their failing demonstrations: outline and scan chains (`check-outline`), accumulator loop slack at both corners and clock arrivals (`check-final`), scan shift simulation through every chain (`check-scan`), four-state reset simulation in Icarus (`check-reset-x`), hand-off views (`check-views`), abstract pins and pin order against release 1.1 (`check-abstract`), the outcome of a handoff and an accepted ACT_CTRL write in one cycle (`check-meeting`) |
+| `make own-checks` | the project's own checks of the final layout and their failing demonstrations: outline and scan chains (`check-outline`), accumulator loop slack at both corners and clock arrivals (`check-final`), scan shift simulation through every chain (`check-scan`), four-state reset simulation in Icarus (`check-reset-x`), hand-off views (`check-views`), abstract pins and pin order against release 1.1 (`check-abstract`), the outcome of a handoff and an accepted ACT_CTRL write in one cycle (`check-meeting`), every output straight from a flip-flop of the RTL (`check-registered-outputs`) |
 | `make final` | the final stage on the database that `FLOW_FINAL_START` (flow/flow.mk) names: final database, netlist, DEF, SPEF and GDS |
 | `make signoff` | rebuilds everything to the GDS and the views, then runs the project's own checks and every check of `signoff` for both grades side by side (`SIGNOFF_JOBS` jobs each, logs in build/signoff/NAME.log); it fails when either fails, and the own checks' log (`build/flow/own_checks.log`) ends with whether they all passed. Each metal-only change with a configuration signoff/gimpo_rake_NAME.toml is then signed off the same way |
 | `make eco-final ECO=NAME` | the metal-only change in eco/NAME on the frozen final database (build/flow, rebuilt when out of date): patch (`15_metal_patch`), changed nets routed on Metal1 to Metal3 (`16_metal_route`), final stage, all in build/eco/NAME |
