@@ -56,8 +56,8 @@ registers)::
 registers' arrivals at the slow corner, against 1.034 ns in r25; the specification's 0.5 ns
 allowance at 6.510 ns stays unmet (tb/pending, clock_skew_1_3).
 
-The picture runs/layout_routed.png is r28's (``make picture-routed``); release 1.3's, from r25, is
-runs/r25_layout_routed.png.
+r28's picture (``make picture-routed``) was runs/layout_routed.png until r31's replaced it, and is
+in the repository's history; release 1.3's, from r25, is runs/r25_layout_routed.png.
 
 Sign-off
 --------

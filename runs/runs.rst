@@ -413,10 +413,32 @@ flip-flops in, 5% derates and 0.22 ns setup uncertainty.
      - 0 (router)
      - 1,442,375 (flow)
      - r28_release_1_4_layout.rst
+   * - r30
+     - e2295fd
+     - make signoff at eight threads from an empty build folder; ended by a restart of the machine during detailed routing, build folder lost
+     - +0.085 (flow, global route, 6.510 ns)
+     - 0
+     - +0.286 (flow, global route)
+     - +0.099 (flow, global route)
+     - 0
+     - not reached
+     - -
+     - r31_release_1_4_layout.rst
+   * - r31
+     - e2295fd
+     - make signoff at 14 threads from an empty build folder: release 1.4's layout, views, own checks (all passed) and both grades' sign-off (all passed but record, against r28's figures); then both grades' sign-off with --record
+     - +0.073 (sign-off, 6.510 ns); +0.797 at 7.234 ns
+     - 0
+     - +0.563 (own SPEF)
+     - +0.052 (sign-off)
+     - 0
+     - 0 (router)
+     - 1,441,140 (sign-off)
+     - r31_release_1_4_layout.rst
 
 The picture ``layout_change.png`` is of r13 (the changed shapes in red, from ``make mask-diff``), ``layout_placed.png`` of r20
-(with the 343 clock gates as black squares) and ``layout_routed.png`` of r28 (r25's is ``r25_layout_routed.png``, r23's ``r23_layout_routed.png``); earlier versions of the
-last two, of releases 1.0 (r09, r10), are in the repository's history. Flip-flops are coloured by unit (blue cell 0
+(with the 343 clock gates as black squares) and ``layout_routed.png`` of r31 (r25's is ``r25_layout_routed.png``, r23's ``r23_layout_routed.png``); earlier versions of the
+last two, of releases 1.0 (r09, r10) and of r28, are in the repository's history. Flip-flops are coloured by unit (blue cell 0
 fingers, teal cell 1 fingers, red accumulator file, orange pilot unit, purple combiners, green
 sequencer, brown register file and ring node, yellow sample buffer and timing, dark grey memory pin
 registers); combinational cells lose their unit's name in flat synthesis and are grey. Macros are
