@@ -14,8 +14,8 @@ whole sign-off run is given under `What sign-off checked`_, and where it re-meas
 the r10 figure is named. "Sign-off" figures come from ``signoff run`` on the final files, "flow"
 figures from the flow's own reports (``final.rpt``, ``final.clock.rpt``, ``final.branches.rpt``), and
 "final database" figures were read from ``final.odb``. The open rows of the pending list are under
-`Open items`_. The released files are those of run r12, ``make signoff`` from an empty build folder
-at commit 430ab46. Run r11, the same command, rebuilt r10's final database, DEF, netlist and views
+`Open items`_. The files of the current release, 1.4, are those of run r31 (`Release 1.4`_); release
+1.0's files are those of run r12, ``make signoff`` from an empty build folder at commit 430ab46. Run r11, the same command, rebuilt r10's final database, DEF, netlist and views
 byte for byte, and r12 gave the same sign-off figures, worst paths and layout picture, so the
 figures of r10 given here hold for the release.
 
@@ -905,8 +905,71 @@ pacing is the real one.
    * - Register access and output latencies
      - unchanged (Gimpo-RAKE interface)
 
+Release 1.4
+-----------
+
+Release 1.4 is a full-layer revision of release 1.3 with the same register map (INFO[11:8] stays 1),
+outline, pins, pin order, grades and constraint files. It mends four faults of function (the
+README's Release 1.4 table; Gimpo-RAKE specification, Cell timing, Fates and Rates and pacing;
+Gimpo-RAKE interface, Register ring) and drives ``ring_out_data`` straight from its output register
+again, so the Liberty models' ring output arcs follow the block's timing (``check-views-lib``). Its
+figures are those of run r31; run r32 signed the same files off again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off, r31)
+     - 138.24 MHz
+     - 153.6 MHz
+   * - Setup, slow / typical / fast corner
+     - +0.797 / +2.413 / +2.683 ns
+     - +0.073 / +1.689 / +1.959 ns
+   * - Hold, functional, slow / typical / fast
+     - +0.172 / +0.104 / +0.052 ns
+     - the same
+   * - Hold, shift mode, fast
+     - +0.052 ns
+     - the same
+   * - Core clock, slow corner
+     - skew 1.346 ns, mean arrival 3.158 ns; port registers within 0.211 ns of the mean
+     - the same tree
+   * - Macro clock lead (flow, slow corner)
+     - 0.629 to 0.685 ns
+     - the same
+   * - Power on the workload, typical corner
+     - 56.03 mW (clock 22.21 mW)
+     - 62.02 mW (clock 24.63 mW)
+   * - Static IR drop, VDD
+     - 0.16% (1.89 mV)
+     - 0.18% (2.11 mV)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.4 against 1.3
+   * - Masks
+     - all new; the memories are the same macros in the same places
+   * - Outline, pins, pin order
+     - unchanged (``check-abstract`` against release 1.1's files)
+   * - Netlists, Liberty, SPEF
+     - replaced. The mean insertion at the slow corner is 3.158 ns (sign-off) against 3.19 ns
+   * - SDC
+     - the same files for each grade, mode and corner, written again from the new layout
+   * - Scan
+     - nine chains over 12,315 flip-flops (11,971 before); 364 clock gates (348)
+   * - Register access and output latencies
+     - unchanged (Gimpo-RAKE interface); a header that meets a core reset is answered in place with
+       an error (`Resets`_ above)
+
 What sign-off checked
 ---------------------
+
+Sign-off of release 1.4 is that of run r32 at commit 3b02c22 on the files that run r31 built from
+an empty build folder: ``make signoff`` printed ``SIGNOFF PASS gimpo_rake: 30 passed; not
+applicable: frozen, rebuilt, levels, faults`` and the same for ``gimpo_rake_153p6mhz``, with
+``lock`` and ``record`` among the passed, and the own checks all passed. Its figures
+are under `Release 1.4`_ and in the README's targets table.
 
 Sign-off of release 1.3 is that of run r25 at commit daff8ec, on one layout for both grades:
 ``signoff run --release`` of ``signoff/gimpo_rake.toml`` printed ``SIGNOFF PASS gimpo_rake: 30
@@ -979,11 +1042,17 @@ Sign-off left the following out:
 Open items
 ----------
 
-The pending list is empty. The locked cell limit (62,000) is a ceiling, not the planned size, which
-the Gimpo-RAKE specification (Size) gives from measurement. Two weaknesses matter at the chip. A
-CQI_THR write while a CQI report is counted out changes that report's thresholds (Gimpo-RAKE
-interface, Concurrent requests), in both releases. The new register of release 1.1 is on scan chain 1
-through a multiplexer of spare gates and is not a scan cell, so the chip's ATPG model must include it.
+The pending list names no check of sign-off: its items are the project's own (the README lists
+them). The locked cell limit (62,000) is a ceiling, not the planned size, which the Gimpo-RAKE
+specification (Size) gives from measurement. Four weaknesses matter at the chip. A CQI_THR write
+while a CQI report is counted out changes that report's thresholds (Gimpo-RAKE interface,
+Concurrent requests), in every release. In release 1.4 a core reset that begins inside the setup
+and hold window of the ring node's flip-flops at a header's ``ring_clk`` edge can leave that header
+malformed (`Resets`_). The core clock's skew, 1.346 ns at the slow corner in release 1.4, is above
+the 0.5 ns that the specification allows at 6.510 ns, though setup and hold close with it and the
+port registers lie within 0.211 ns of the mean arrival. The new register of release 1.1 is on scan
+chain 1 through a multiplexer of spare gates and is not a scan cell, so the chip's ATPG model of
+release 1.1 must include it.
 
 Release 1.1 is made of the files of run r14, a single ``make signoff`` pass at commit a69a7a0 from an
 empty build folder, which rebuilt release 1.0 and applied the change (runs/r14_release_1_1.rst).

@@ -110,9 +110,10 @@ so make exited 2. The one failing item, at both grades::
 
   fail excepted_endpoints 264, recorded as 272 (within 0.02)
 
-A count is compared exactly. runs/signoff.csv held r28's figures; the 272 endpoints under a
-timing exception there are 264 on release 1.4's mended ring node, whose output register replaces
-three flip-flops and the gates behind them (commit e2295fd). Every other recorded figure was
+A count is compared exactly. runs/signoff.csv held r28's figures: 272 endpoints under a timing
+exception there, 264 here. Between r28's flow inputs and r31's the only RTL change is the ring
+node's of commit e2295fd, whose output register replaces three flip-flops and the gates behind
+them; which eight endpoints left the count was not traced. Every other recorded figure was
 within 2% of r28's. Every other check passed at both grades, among them bench (16 of 16), gatesim
 (24 of 24), coverage, mutants, equiv (12,315 of 12,315 registers), lvs (169,550 instances, 68,832
 nets, 133 ports), drc (0 errors in 862 rules), routing, antenna, electrical (19 of 19), slack (42 of
@@ -177,3 +178,18 @@ Figures (sign-off, both grades on the same files):
 The survivors are the macro read strobe of ``u_scch_1`` and the fifth open step of the step
 control, both listed in tb/README.rst. The worst paths of each group are in
 runs/r31_worst_paths_138p24mhz.txt and runs/r31_worst_paths_153p6mhz.txt (``runs/excerpt_paths.py``).
+
+Run r32: the make signoff pass against r31's figures
+----------------------------------------------------
+
+Run r32 is ``make signoff THREADS=14 SIGNOFF_JOBS=7`` in the same clone, pulled to commit 3b02c22
+(runs/signoff.csv with r31's figures), on r31's build folder, from 16:18 to 17:23 UTC. The flow
+inputs of 3b02c22 equal those of e2295fd, so make found every stage up to date by its content
+stamps and went straight to the own checks and the sign-off of both grades. The own checks' log
+ended with "own checks: all passed", and the sign-off runs printed::
+
+  SIGNOFF PASS gimpo_rake: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS gimpo_rake_153p6mhz: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+with ``lock`` and ``record`` (17 of 17 items) among the passed and the figures line of each grade
+equal to r31's. make's log holds no error line.

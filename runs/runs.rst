@@ -435,6 +435,17 @@ flip-flops in, 5% derates and 0.22 ns setup uncertainty.
      - 0 (router)
      - 1,441,140 (sign-off)
      - r31_release_1_4_layout.rst
+   * - r32
+     - 3b02c22 (flow inputs of e2295fd), r31's build folder
+     - release 1.4's make signoff pass: own checks all passed, both grades SIGNOFF PASS with record compared against r31's figures
+     - +0.073 (sign-off, 6.510 ns); +0.797 at 7.234 ns
+     - 0
+     - +0.563 (own SPEF)
+     - +0.052 (sign-off)
+     - 0
+     - 0 (router)
+     - 1,441,140 (sign-off)
+     - r31_release_1_4_layout.rst
 
 The picture ``layout_change.png`` is of r13 (the changed shapes in red, from ``make mask-diff``), ``layout_placed.png`` of r20
 (with the 343 clock gates as black squares) and ``layout_routed.png`` of r31 (r25's is ``r25_layout_routed.png``, r23's ``r23_layout_routed.png``); earlier versions of the

@@ -6,20 +6,23 @@ accumulator file, a pilot unit, two maximal-ratio combiners and a handover seque
 serving cell's HS-SCCH and HS-PDSCH symbols, HARQ status, TPC and CQI to the decoder chain. It is one
 flat hard macro on IHP SG13G2 with seven SRAM macros, signed off at two speed grades on one layout:
 138.24 MHz (7.234 ns) and 153.6 MHz (6.510 ns), at the slow corner with on-chip variation. Release
-1.3 is the signed-off one, from commit daff8ec: run r26, one uninterrupted `make signoff` in a clean
-clone with the same flow inputs, gave SIGNOFF PASS at both grades and exited 0 (see Release 1.3). It is a full-layer revision of release 1.2 with
-the same function, register map, outline, pins and pin order, whose RTL, clock tree and flow were
-changed for the shorter period (Gimpo-RAKE specification, Speed grades). The RTL on main is release
-1.4's, which mends four faults of function; its layout (runs r28 and r29) is not yet signed off (see Release 1.4). Release 1.2 (commit 6703d28,
-run r21, 138.24 MHz only) gated the clock of every register bank that loads on an enable (Gimpo-RAKE
-specification, Clock gating and Clock tree). Release 1.1, release 1.0's layout with a status bit and
-a revision field added in the metal layers alone, was signed off from commit a69a7a0 by run r14; it
-is rebuilt and signed off from its own commit: check out f6b5cd9 and run `make signoff` there with
-an empty build folder (about 2.5 hours at eight threads).
+1.4 is the signed-off one, from commit 3b02c22, whose flow inputs are those of e2295fd: run r31 built
+its layout from an empty build folder at e2295fd, and run r32, one `make signoff` at 3b02c22 on r31's
+build folder, gave SIGNOFF PASS at both grades with the recorded figures compared, and the own checks
+all passed (see Release 1.4). It mends four faults of function of release 1.3 and drives the ring
+outputs straight from a register, with the same register map, outline, pins and pin order. Release
+1.3 (commit daff8ec, runs r25 and r26) added the 153.6 MHz grade as a full-layer revision of release
+1.2, whose RTL, clock tree and flow were changed for the shorter period (Gimpo-RAKE specification,
+Speed grades). Release 1.2 (commit 6703d28, run r21, 138.24 MHz only) gated the clock of every
+register bank that loads on an enable (Gimpo-RAKE specification, Clock gating and Clock tree).
+Release 1.1, release 1.0's layout with a status bit and a revision field added in the metal layers
+alone, was signed off from commit a69a7a0 by run r14; it is rebuilt and signed off from its own
+commit: check out f6b5cd9 and run `make signoff` there with an empty build folder (about 2.5 hours
+at eight threads).
 
 ![Routed design](runs/layout_routed.png)
 
-The routed design of release 1.4 (drawn from r28's GDS by `make picture-routed`; Metal2 to TopMetal1;
+The routed design of release 1.4 (drawn from r31's GDS by `make picture-routed`; Metal2 to TopMetal1;
 release 1.3's, from r25, is [runs/r25_layout_routed.png](runs/r25_layout_routed.png); the seven macros are the
 striped blocks on the east side and in the south-west, the PLL keep-out is the empty north-west
 corner). [runs/layout_placed.png](runs/layout_placed.png) shows release 1.2's placement (r20):
@@ -37,64 +40,45 @@ byte).
 
 ## Targets and results
 
-Every figure below is from run r25, the closing run of release 1.3, unless the row names another run:
-`make signoff THREADS=8 SIGNOFF_JOBS=7` in a clean clone of commit daff8ec with an empty build folder,
-from synthesis to the GDS, the views, the own checks and the sign-off of both grades, with the
-138.24 MHz sign-off taken from its `--release` run on the same files (runs/r24_grade_closing.rst,
-and Release 1.3 below). "Sign-off" is r25's `signoff run` of the
-grade's configuration, `signoff/gimpo_rake.toml` for 138.24 MHz and `signoff/gimpo_rake_153p6mhz.toml`
-for 153.6 MHz; both time the same files. Release 1.2's figures, from run r21, are in
-runs/r21_release_1_2.rst, release 1.1's, from run r14, in runs/r14_release_1_1.rst, and release 1.0's,
-from run r12, in runs/r12_release.rst.
+Every figure below is from run r31, release 1.4's layout: `make signoff THREADS=14 SIGNOFF_JOBS=7`
+in a clean clone of commit e2295fd with an empty build folder, from synthesis to the GDS, the views,
+the own checks and the sign-off of both grades (runs/r31_release_1_4_layout.rst). Run r32, one
+`make signoff` on r31's build folder at commit 3b02c22, signed the same files off again against the
+figures that r31 recorded, and its figures equal r31's (Release 1.4 below). "Sign-off" is
+`signoff run` of the grade's configuration, `signoff/gimpo_rake.toml` for 138.24 MHz and
+`signoff/gimpo_rake_153p6mhz.toml` for 153.6 MHz; both time the same files. Earlier releases'
+figures are in their sections and run records.
 
 | Target | Limit | 138.24 MHz (7.234 ns) | 153.6 MHz (6.510 ns) | Run, report |
 |---|---|---|---|---|
-| Bench, all twelve runs | pass | pass, with STATUS[6] checked through the ring in every cell-change run and the INFO revision at start-up; 512 symbol cycles | the same bench | r25, sign-off |
-| Second bench (`frame_start`, `load_reads`, `cqi_high_thresholds`) | pass | pass, in the coverage and mutants checks | the same | r25, sign-off |
-| Gate-level simulation, synthesized and final netlists | pass | 24 of 24 runs pass (three random starts and all ones each) | 24 of 24 | r25, sign-off |
-| Throughput (symbol_cycles) | at most 576 cycles | 512 | 512 | r25, sign-off |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 by the twelve runs alone (release run) | 28 of 30, 20 of 20 with the second bench (the survivors in tb/README.rst) | r25, sign-off |
-| Line and branch coverage | 90% | 99.65% lines, 98.85% branches by the twelve runs alone (release run) | 99.65% lines, 99.14% branches with the second bench | r25, sign-off |
+| Bench, all twelve runs | pass | pass, with STATUS[6] checked through the ring in every cell-change run and the INFO revision at start-up; 512 symbol cycles | the same bench | r31, sign-off |
+| Second bench (`frame_start`, `load_reads`, `cqi_high_thresholds`, `cold_start`, `cold_start_chip`, `change_cold`, `reset_at_header`, `serving_in_output`, `common_lag`) | pass | pass, in the coverage and mutants checks | the same | r31, sign-off |
+| Gate-level simulation, synthesized and final netlists | pass | 24 of 24 runs pass (three random starts and all ones each) | 24 of 24 | r31, sign-off |
+| Throughput (symbol_cycles) | at most 576 cycles | 512 on the workload; 512 in `common_lag`, each cell's fingers on one lag (second bench) | 512 | r31, sign-off |
+| Mutants | 85% of 30, 70% of 20 in control | 96.7% and 90.0% by the twelve runs alone (what a release counts) | 29 of 30 and 19 of 20 with the second bench (the survivors in tb/README.rst) | r31, sign-off |
+| Line and branch coverage | 90% | 99.4% lines, 98.6% branches by the twelve runs alone | 99.73% lines, 99.36% branches with the second bench | r31, sign-off |
 | Cells at first synthesis (FINGERS = 3) | nearest 31,000 | 39,972 | | runs/synthesis.rst, 74ff6eb |
-| Cells now (flow synthesis) | planned 46,679 logic cells (Gimpo-RAKE specification, Size) | 49,665 standard cells after synthesis, 47,552 logic cells by sign-off's count, 11,971 flip-flops and 348 clock gates; 65,005 placed cells | one netlist | r25, 1_synth.log, sign-off |
-| Outline | the frozen die, 2,247.84 x 1,498.56 um | the frozen die; 55.44% starting utilization on it (floorplan check), 59.4% of the core after routing (sign-off) | one layout | r25, check-floorplan, sign-off |
-| Power on the workload | at most 85 mW (release 1.2's goal) | 55.26 mW: clock 21.62, sequential 26.89, combinational 4.14, macros 2.61 mW | 61.14 mW (the workload at 6.510 ns; an upper bound, see Gimpo-RAKE integration notes, Power) | r25, sign-off |
-| Setup at the slow corner | met | +0.804 ns functional, shift mode +24.72 ns | +0.080 ns functional | r25, sign-off |
-| Setup at the typical and fast corners | met | +2.127 ns and +2.536 ns | +1.403 ns and +1.812 ns | r25, sign-off |
-| Hold, functional mode | met | +0.122 ns slow, +0.078 ns typical, +0.050 ns fast | the same (hold does not depend on the period) | r25, sign-off |
-| Hold, shift mode | met | +0.050 ns at the fast corner | the same | r25, sign-off |
-| acc_loop slack | positive at both corners | +1.173 ns slow, +4.735 ns fast (sign-off) | +0.449 ns slow (sign-off and flow), +4.011 ns fast (flow's extracted SPEF); the loop's input registers count as launch points | r25, sign-off, final.rpt, check-final |
-| Clock skew, insertion and slew | skew 0.5 ns at 6.510 ns (Gimpo-RAKE specification, Speed grades) | core clock 0.985 ns skew and 3.19 ns mean arrival at the slow corner (sign-off), 1.034 ns over the registers (flow); port registers within 0.260 ns of the mean (at most 0.5); register clock pin slew at most 92.2 ps typical (at most 150) | the same tree; the 0.5 ns allowance is not met (tb/pending) | r25, sign-off, final.clock.rpt |
-| Macro clock lead | 0.8 +/- 0.3 ns | 0.673 to 0.702 ns at the slow corner (extracted) | the same | r25, check_final.log |
-| Global route overflow | none | none | | r25, 9_global_route.log |
-| Detailed routing, routing check | no violation | 0 router violations; routing check pass | | r25, sign-off |
-| Antenna | none | pass | | r25, sign-off |
-| Electrical | within Liberty and SDC limits | pass at every corner in both modes, fanout included | pass | r25, sign-off |
-| IR drop | 3% per rail | 0.10% (1.23 mV) | 0.11% (1.37 mV) | r25, sign-off |
-| Structure, equiv, rtl, crossings, size | pass | pass (equiv 11,971 of 11,971 registers against the synthesis; 57 crossings) | pass | r25, sign-off |
-| Placement, macros, grid, routing, SDC, corners, parasitics, clocks, constrained, exceptions, goals | pass | pass | pass | r25, sign-off |
-| LVS | clean | pass: 168,938 instances, 65,219 nets, 133 ports (the kit's memories as black boxes) | pass | r25, sign-off |
-| DRC | clean | pass: 0 errors in the release run's 590 rules; the memories are black boxes and density is not checked, as the tool notes | pass: 0 errors in 862 rules | r25, sign-off |
-| Record | main figures within 2% of runs/signoff.csv | pass, 17 of 17 | pass, 17 of 17 | r25, sign-off |
-| Scan shift, four-state reset, outline, views, abstract, handoff and ACT_CTRL in one cycle, grade SDC | pass | pass: check-scan (9 chains, 11,971 flip-flops), check-reset-x, check-outline, check-final, check-views, check-abstract (pins and pin order equal to release 1.1's), check-meeting, check-grade-sdc, each with its -bad target | one layout | `make own-checks` in `make signoff`, r25 |
-
-r25's `make signoff` built the layout, the views and the own checks (all passed), and signed off
-the 153.6 MHz grade: `SIGNOFF PASS gimpo_rake_153p6mhz: 30 passed; not applicable: frozen, rebuilt, levels, faults`, with `lock` and `record` (17 of 17) passing. Its 138.24 MHz sign-off was killed by the kernel's out-of-memory
-killer at about 05:10 UTC, because two `--release` runs had been started by hand beside the two sign-off
-runs on the same machine, so make did not exit 0. `signoff run signoff/gimpo_rake.toml --release`
-on r25's files, one of the two runs beside it, printed `SIGNOFF PASS gimpo_rake: 30 passed; not applicable: frozen, rebuilt,
-levels, faults` with `lock` and `record` (17 of 17) passing, and `signoff run
-signoff/gimpo_rake_153p6mhz.toml --release` printed `SIGNOFF PASS gimpo_rake_153p6mhz: 30 passed; not applicable: frozen, rebuilt, levels, faults`. The 138.24 MHz column's
-sign-off figures come from that release run, on the same files. One `make signoff` pass that exits 0
-was then made by run r26, though not with the machine to itself: release 1.4's simulations and flow
-runs shared it, and for about half an hour two sign-off runs of a release 1.4 trial folder, started
-by mistake, ran beside r26's two. r26 was `make signoff THREADS=8 SIGNOFF_JOBS=7` in a clean
-clone of commit 627cfd5 (the flow inputs of daff8ec) with an empty build folder, from 17:46 UTC on
-2026-12-24 to 01:08 UTC on 2026-12-25, printed `SIGNOFF PASS gimpo_rake: 30 passed` and `SIGNOFF PASS
-gimpo_rake_153p6mhz: 30 passed` (not applicable: frozen, rebuilt, levels, faults; `lock` and
-`record`, 17 of 17, among the passed), "own checks: all passed", and exited 0. Its figures equal
-r25's: setup +0.804 and +0.080 ns, hold +0.050 ns, power 55.26 and 61.14 mW, 49,658 cells at
-synthesis.
+| Cells now (flow synthesis) | planned 46,679 logic cells (Gimpo-RAKE specification, Size) | 52,765 standard cells after synthesis, 50,617 logic cells by sign-off's count, 12,315 flip-flops and 364 clock gates; 68,590 placed cells | one netlist | r31, 1_synth.rpt, sign-off |
+| Outline | the frozen die, 2,247.84 x 1,498.56 um | the frozen die; 51.41% starting utilization on it (floorplan check), 61.1% of the core after routing (sign-off) | one layout | r31, check-floorplan, sign-off |
+| Power on the workload | at most 85 mW (release 1.2's goal) | 56.03 mW: clock 22.21, sequential 26.91, combinational 4.29, macros 2.63 mW | 62.02 mW (the workload at 6.510 ns; an upper bound, see Gimpo-RAKE integration notes, Power) | r31, sign-off |
+| Setup at the slow corner | met | +0.797 ns functional, shift mode +24.01 ns | +0.073 ns functional | r31, sign-off |
+| Setup at the typical and fast corners | met | +2.413 ns and +2.683 ns | +1.689 ns and +1.959 ns | r31, sign-off |
+| Hold, functional mode | met | +0.172 ns slow, +0.104 ns typical, +0.052 ns fast | the same (hold does not depend on the period) | r31, sign-off |
+| Hold, shift mode | met | +0.052 ns at the fast corner | the same | r31, sign-off |
+| acc_loop slack | positive at both corners | positive: timed at 6.510 ns, the same paths have 0.724 ns more here | +0.563 ns slow, +4.113 ns fast (flow's extracted SPEF); the loop's input registers count as launch points | r31, final.rpt, check-final |
+| Clock skew, insertion and slew | skew 0.5 ns at 6.510 ns (Gimpo-RAKE specification, Speed grades) | core clock 1.346 ns skew and 3.158 ns mean arrival at the slow corner (sign-off), 1.413 ns over the registers (flow); port registers within 0.211 ns of the mean (at most 0.5); register clock pin slew at most 132.5 ps typical (at most 150) | the same tree; the 0.5 ns allowance is not met (tb/pending) | r31, sign-off, final.clock.rpt |
+| Macro clock lead | 0.8 +/- 0.3 ns | 0.629 to 0.685 ns at the slow corner (extracted) | the same | r31, check-final |
+| Global route overflow | none | none | | r31, 9_global_route.log |
+| Detailed routing, routing check | no violation | 0 router violations; routing check pass | | r31, sign-off |
+| Antenna | none | pass | | r31, sign-off |
+| Electrical | within Liberty and SDC limits | pass at every corner in both modes, fanout included (19 of 19) | pass | r31, sign-off |
+| IR drop | 3% per rail | 0.16% (1.89 mV) | 0.18% (2.11 mV) | r31, sign-off |
+| Structure, equiv, rtl, crossings, size | pass | pass (equiv 12,315 of 12,315 registers against the synthesis; 58 crossings) | pass | r31, sign-off |
+| Placement, macros, grid, routing, SDC, corners, parasitics, clocks, constrained, exceptions, goals | pass | pass | pass | r31, sign-off |
+| LVS | clean | pass: 169,550 instances, 68,832 nets, 133 ports (the kit's memories as black boxes) | pass | r31, sign-off |
+| DRC | clean | pass: 0 errors in 862 rules; the memories are black boxes and density is not checked, as the tool notes | pass | r31, sign-off |
+| Record | main figures within 2% of runs/signoff.csv | pass, 17 of 17, against r31's figures | pass, 17 of 17 | r32, sign-off |
+| Scan shift, four-state reset, outline, views, abstract, handoff and ACT_CTRL in one cycle, grade SDC, registered outputs | pass | pass: check-scan (9 chains, 12,315 flip-flops), check-reset-x, check-outline, check-final, check-views (the Liberty models' port arcs within 5 ps of the block's timing), check-abstract (pins and pin order equal to release 1.1's), check-meeting, check-grade-sdc, check-registered-outputs (82 output bits), each with its -bad target | one layout | `make own-checks` in `make signoff`, r31 and r32 |
 
 ## Release 1.0
 
@@ -194,7 +178,8 @@ the hand-off SDC is written for each grade, mode and corner (Gimpo-RAKE integrat
 | Flow trials | tap-buffer tree, the loop's input registers on the accumulator file's branch, logic mapped for delay | runs/r22_tree_trials.rst |
 | First layout at 6.510 ns (r23, commit 94aa474) | final layout -0.116 ns at the slow corner on one group, fixed since in the RTL | runs/r23_first_grade_run.rst |
 | r24a, r24b, r24c | setup repair at global routing (-0.598 to -0.260 ns there), the ECO's electrical rounds mended (a driver sized once, slow clock pins moved a stage lower, hold repaired) | runs/r24_grade_closing.rst |
-| Closing run r25 | both grades SIGNOFF PASS on one layout (138.24 MHz by its release run); the single `make signoff` pass exiting 0 is still open | runs/r24_grade_closing.rst |
+| Closing run r25 | both grades SIGNOFF PASS on one layout (138.24 MHz by its release run, the `make signoff` run having been killed for memory by runs started beside it) | runs/r24_grade_closing.rst |
+| Run r26 | one `make signoff` in a clean clone of 627cfd5 (the flow inputs of daff8ec) with an empty build folder: SIGNOFF PASS at both grades, 30 passed each, `lock` and `record` among them, own checks all passed, exit 0; its figures equal r25's | runs/runs.rst |
 
 | Figure (sign-off) | Release 1.2, r21, 138.24 MHz | Release 1.3, r25, 138.24 MHz | Release 1.3, r25, 153.6 MHz |
 |---|---|---|---|
@@ -211,83 +196,94 @@ and nothing else running on the machine (four sign-off runs at once overran its 
 build/signoff/release` and `signoff run signoff/gimpo_rake_153p6mhz.toml --release --out
 build/signoff/release_153p6mhz`. Release 1.2 stays reproducible from 6703d28.
 
-## Release 1.4 (in progress)
+## Release 1.4
 
 Release 1.4 mends four faults of function found in release 1.3, in the RTL, the reference model and
-the documents together, with the same register map, outline, pins and pin order. It is not yet
-laid out and signed off: the RTL and the tests are on main, and its first layout run, r27, is a
-trial (see below).
+the documents together, and drives the ring outputs straight from their register, with the same
+register map, outline, pins and pin order. It is a full-layer revision, built by the whole flow from
+synthesis.
+
+| | |
+|---|---|
+| Commit | 3b02c22, whose flow inputs (RTL, constraints, design.json, flow settings and stage scripts) are those of e2295fd, from which run r31 was built; 3b02c22 adds r31's figures to runs/signoff.csv (written by its `--record` runs) and its run record; later commits change only README.md, tb/pending, doc/ and runs/ |
+| Run | r31: `make signoff THREADS=14 SIGNOFF_JOBS=7` in a clean clone of e2295fd with an empty build folder and the locked files beside it, from 12:43 UTC on 2026-12-25; synthesis to the final layout and views in 1 h 37 min. Its sign-off passed every check but `record`, which held r28's figures (excepted endpoints 264 against 272), so r31's figures were recorded. r32: `make signoff THREADS=14 SIGNOFF_JOBS=7` in the same clone at commit 3b02c22, on r31's build folder, whose stages make found up to date by their content stamps, from 16:18 to 17:23 UTC |
+| Verdict | r32's `make signoff`: `SIGNOFF PASS gimpo_rake: 30 passed; not applicable: frozen, rebuilt, levels, faults` and `SIGNOFF PASS gimpo_rake_153p6mhz: 30 passed; not applicable: frozen, rebuilt, levels, faults`, `lock` and `record` (17 of 17) among the passed; "own checks: all passed"; make ended without an error line. |
+| Power | 56.03 mW at 138.24 MHz and 62.02 mW at 153.6 MHz on the workload, goal 85 mW |
+| Views | all new: GDS, abstract LEF with the same pins, netlists, Liberty and SPEF at both corners, SDC for each grade, mode and corner, pin order; the Liberty models' port arcs within 5 ps of the block's timing (check-views-lib) |
 
 | Fault | Mend | Test (second bench) |
 |---|---|---|
 | A cold start or a counter write left the sums of the subframe in progress unconsumed, and they were added into the next subframe's symbols | The output engine starts at the subframe whose HS-PDSCH boundary is the latest before the new position, with the fate discard (Gimpo-RAKE specification, Cell timing) | `cold_start`, `cold_start_chip`, `change_cold` |
-| A ring write whose header met the start of a short core reset was taken, answered with an error and still carried out | A core-in-reset flag that `rst_n` sets at once and two `ring_clk` flip-flops release; a request whose window sees a core reset is answered with an error and never issued after it (Gimpo-RAKE interface, Register ring) | `reset_at_header` (240 placements of a 1- to 30-cycle reset) |
+| A ring write whose header met the start of a short core reset was taken, answered with an error and still carried out | A core-in-reset flag that `rst_n` sets at once and two `ring_clk` flip-flops release; a header that meets it is answered in place with an error, and a request whose window sees a core reset is answered with an error and never issued after it (Gimpo-RAKE interface, Register ring) | `reset_at_header` (240 placements of a 1- to 30-cycle reset) |
 | A SERVING write inside the owner's output subframe stopped that cell's output engine for good | The write turns the old owner's output fates to discard (Gimpo-RAKE specification, Fates) | `serving_in_output` |
-| symbol_cycles rose to 598 at FINGERS = 3 and 692 at FINGERS = 5 with each cell's fingers on one lag | Each finger's transform stays readable four steps, up to five chip steps are open, each combiner serves its own cell's steps ahead of the shared tail, and a cell's CQI sums are taken early (Gimpo-RAKE specification, Rates and pacing) | `common_lag` (512 at FINGERS = 3), and `make common-lag-fingers` (512 at 4, 529 at 5) |
+| symbol_cycles rose to 598 at FINGERS = 3 and 692 at FINGERS = 5 with each cell's fingers on one lag | Each finger's transform stays readable four steps, up to five chip steps are open, each combiner serves its own cell's steps ahead of the shared tail, and a cell's CQI sums are taken early (Gimpo-RAKE specification, Rates and pacing) | `common_lag` (512 at FINGERS = 3), and `make common-lag-fingers` (512 at 4, 529 at 5, outside CI) |
+| The ring node drove `ring_out_data` through gates from three flip-flops, where every output comes straight from a register (Gimpo-RAKE interface, Ports), and the one-table Liberty model hid the fast arc | `ring_out_data` is the output register itself, loaded with the header's answer (Gimpo-RAKE specification, Clocks, resets and modes) | own check `check-registered-outputs` on the RTL, and `check-views-lib` on the views |
 
-Each new run fails on release 1.3's RTL and passes on release 1.4's (tb/README.rst gives the
-failure lines). No expected record of an earlier run changed. On the RTL of main, `signoff run
---only lock,design,bench,coverage,mutants` passed: bench 16 of 16 (symbol_cycles 512), lines 99.4%
-and branches 98.6% by the twelve runs, mutants 96.7% of all and 90.0% in control. Its survivors are
-the macro read capture that tb/README.rst already lists as equivalent and a fifth-step start of the
-step control that no run at FINGERS = 3 can reach, which `make common-lag-fingers` catches at
-FINGERS = 5 (tb/README.rst).
+Each new bench run fails on release 1.3's RTL and passes on release 1.4's (tb/README.rst gives the
+failure lines); `check-registered-outputs` fails on the ring node of commit 37d2e4d (16 of 82 output
+bits). No expected record of an earlier run changed.
 
-The flow's synthesis of release 1.4 gives 52,742 cells, 50,596 logic cells, 12,316 flip-flops and
-364 clock gates (run r27, against 49,665, 47,559, 11,971 and 348 for release 1.3), 57.12% starting
-utilization on the frozen outline. Run r27 (`make signoff THREADS=8 SIGNOFF_JOBS=7` in a clean
-clone of commit 9032758) reached -0.791 ns at 6.510 ns at global routing, over 163 endpoints. Its
-worst path is a tag compare of the step control that drives the cell timing through an
-`sg13g2_xor2_1` left on a 0.123 pF net once the stage's rebuffer strings were removed, after which
-the stage's setup repair could only size. r27 was stopped in detailed routing. With the repair after
-the removal allowed to buffer again (commit 5e3e30e), the stage run again on r27's clock-stage
-database gave +0.102 ns setup and +0.100 ns hold (fast corner) with no overflow
-(runs/r27_release_1_4_trial.rst).
+| Figure (sign-off) | Release 1.3, r25, 138.24 MHz | Release 1.4, r31, 138.24 MHz | Release 1.4, r31, 153.6 MHz |
+|---|---|---|---|
+| Setup slow / typical / fast | +0.804 / +2.127 / +2.536 ns | +0.797 / +2.413 / +2.683 ns | +0.073 / +1.689 / +1.959 ns |
+| Hold slow / typical / fast (functional) | +0.122 / +0.078 / +0.050 ns | +0.172 / +0.104 / +0.052 ns | the same |
+| Power on the workload | 55.26 mW | 56.03 mW | 62.02 mW |
+| clock / sequential / combinational / macro | 21.62 / 26.89 / 4.14 / 2.61 mW | 22.21 / 26.91 / 4.29 / 2.63 mW | 24.63 / 29.78 / 4.72 / 2.89 mW |
+| Core clock skew, mean arrival (slow) | 0.985, 3.19 ns | 1.346, 3.158 ns | the same tree |
+| Standard cells placed, flip-flops, clock gates | 65,005, 11,971, 348 | 68,590, 12,315, 364 | one layout |
 
-Run r28 continued r27's build folder in a clone of f205337, whose flow inputs equal 5e3e30e's, from
-detailed routing (`make synth final views THREADS=8`, 02:01 to 05:49 UTC on 2026-12-25), then ran
-`make -k own-checks` and both grades' sign-off with `--record` on the final files
-(runs/r28_release_1_4_layout.rst). Detailed routing left 0 violations; the ECO's timing rounds took
-setup at 6.510 ns from -0.482 to +0.080 ns on the flow's extraction. Sign-off: `SIGNOFF FAIL
-gimpo_rake: 28 passed; failed: electrical` and the same at 153.6 MHz (not applicable: frozen,
-rebuilt, levels, faults, record). The one miss is place14630/X, an `sg13g2_buf_1` at 300.2 fF
-against its 300 fF limit at the slow corner, which the flow's electrical rounds did not see
-because OpenSTA's violator list and violation count leave it out; commit 37d2e4d makes the rounds
-take the worst pin of each check too. r28's figures: setup +0.804 ns (138.24 MHz) and +0.080 ns
-(153.6 MHz), hold +0.040 ns, power 55.58 and 61.51 mW, 52,735 cells at synthesis. They are now
-runs/signoff.csv, written by r28's `--record` runs. The own check `check-views-lib` failed: the
-Liberty models give `ring_out_data` a minimum clock-to-output from `ring_clk` up to 0.75 ns later
-than the block's timing, because release 1.4's ring node drives those outputs through gates from
-three flip-flops rather than straight from a register, as the Gimpo-RAKE interface (Ports) requires
-(tb/pending, views_lib_ring_out). Release 1.4's hand-off models are not to be used, and the ring
-node needs an RTL mend and a new layout before the release can be signed off. Run r29 repeated the electrical rounds from r28's 12_eco database with 37d2e4d: the
-last round sized place14630 to an `sg13g2_buf_4`, and `signoff run --only electrical,slack` on
-r29's files passed at both grades (19 of 19 and 42 of 42; setup +0.804 and +0.080 ns); the other
-checks were not run on r29 (runs/r28_release_1_4_layout.rst). Still open: the ring node's
-registered outputs, a layout of that RTL, and one `make signoff` pass of release 1.4 at both grades
-with `record` compared.
+The layout runs before r31 are records only: r27 (a trial stopped in detailed routing), r28 (the
+first routed layout, whose sign-off failed `electrical` on one pin and whose Liberty models failed
+`check-views-lib` on the ring outputs, the cause of the last mend above), r29 (the electrical rounds
+mended on r28's database) and r30 (r31's command at eight threads, ended by a restart of the machine
+in detailed routing); runs/r27_release_1_4_trial.rst, runs/r28_release_1_4_layout.rst and
+runs/r31_release_1_4_layout.rst tell them.
+
+To reproduce: in a clean checkout of 3b02c22 with `build/` empty and the locked files beside it,
+and nothing else running on the machine, `make signoff THREADS=14 SIGNOFF_JOBS=7` (about 2.5 hours:
+1 h 37 min to the views in r31, then the own checks and both grades' sign-off side by side, 53 and
+65 minutes in r31 and r32). That whole command from an empty folder was run at e2295fd (r31, with
+runs/signoff.csv then holding r28's figures) and its sign-off part at 3b02c22 (r32); the two
+commits' flow inputs are the same. The flow
+was run at 14 threads for r31, where earlier releases were built at eight; a run at another thread
+count is not expected to equal r31 byte for byte. Release 1.3 stays reproducible from daff8ec.
 
 ## What is closed and what is open
 
-Closed for release 1.3: every target in the table above at both grades, by `signoff` and the own
-checks on the files of r25, built at one commit from an empty build folder, with the lock compared,
-the power goal met at both grades and the release runs passing. r25's own `make signoff` did not
-exit 0, since its 138.24 MHz sign-off was killed for memory by runs started beside it, so the
-single-pass criterion was met by run r26, which exited 0 with both grades passing. The no-bit-15 gap in the CQI threshold
-tests is closed by `cqi_high_thresholds`. r23's capacitance miss and shift-mode removal miss do not
-recur (sign-off `electrical` and `slack` pass on r25).
+Closed for release 1.4: every target in the table above at both grades, by `signoff` and the own
+checks on the files of r31, built at one commit from an empty build folder, with the lock compared,
+the power goal met at both grades, and one `make signoff` pass (r32) that compared the recorded figures and passed at both grades. The four
+faults of function of release 1.3 are mended and each has a bench run that fails on release 1.3's
+RTL; the ring outputs come straight from their register, and the hand-off Liberty models pass
+check-views-lib again. The no-bit-15 gap in the CQI threshold tests is closed by
+`cqi_high_thresholds`.
 
 Open (tb/pending lists each):
 
 - The 0.5 ns core clock skew that the specification allows at 6.510 ns (Speed grades, Timing budget)
-  is not met: 0.985 ns at the slow corner by sign-off's measure, 1.034 ns over the registers by the
-  flow's clock report. The tap-buffer tree reached 0.92 to 1.16 ns at global routing in trials t2
-  to t9 and r23 (runs/r22_tree_trials.rst). Setup closes at both grades with it, and sign-off's
-  port skew (0.260 ns, at most 0.5) passes.
+  is not met: 1.346 ns at the slow corner by sign-off's measure in r31, 1.413 ns over the registers
+  by the flow's clock report (0.985 and 1.034 ns in release 1.3's r25). The tap-buffer tree reached
+  0.92 to 1.16 ns at global routing in trials t2 to t9 and r23 (runs/r22_tree_trials.rst), , and
+  0.900 ns in r31, which widens to 1.413 ns on the extracted final layout; why it widens after
+  global routing has not been traced.
+  Setup closes at both grades with it, and sign-off's port skew (0.211 ns, at most 0.5) passes.
 - The ECO's second timing round made r24a worse (-0.071 to -0.277 ns). Its new worst path runs
   through a buffer that the round's electrical repair inserted on Steiner estimates; the rule that
   would keep such a buffer off a long routed wire is not made (runs/r24_grade_closing.rst). In r25
-  the round does not worsen setup.
+  and r31 the round does not worsen setup.
+- The ring node's core-in-reset flag is asynchronous to `ring_clk` and is sampled by the output
+  register and by `out_taken` at a header's edge; a core reset that begins inside their setup and
+  hold window can leave one header malformed (Gimpo-RAKE integration notes, Resets). No
+  delay-annotated simulation has exercised that edge.
+- The reference model writes to zero the sums that are already complete when an engine starts at a
+  counter write or a core reset, where the RTL passes over them; the records agree whenever those
+  sums hold zero, and no case writes a counter over non-zero sums. The model's state load also
+  writes the engines before SERVING, the reverse of the interface's order (State load).
+- A register access that arrives while an engine drains the HS-PDSCH sums at the end of a
+  subframe's HS-SCCH part would wait about 1,000 cycles, an estimate from the RTL; no run places an
+  access there.
+- The sign-off bench runs at FINGERS = 3 only; `make common-lag-fingers` runs `common_lag` at
+  FINGERS 4 and 5 outside CI.
 - CQI threshold writes: a CQI report is counted out for about 540 cycles after its chip step, and the
   pilot unit's busy signal does not cover that time, so a CQI_THR write in that window changes the
   thresholds of the report being counted. Every release behaves the same, and the interface gives the
