@@ -968,7 +968,8 @@ What sign-off checked
 Sign-off of release 1.4 is that of run r32 at commit 3b02c22 on the files that run r31 built from
 an empty build folder: ``make signoff`` printed ``SIGNOFF PASS gimpo_rake: 30 passed; not
 applicable: frozen, rebuilt, levels, faults`` and the same for ``gimpo_rake_153p6mhz``, with
-``lock`` and ``record`` among the passed, and the own checks all passed. Its figures
+``lock`` and ``record`` among the passed, and the own checks all passed; ``signoff run --release``
+of both grades on the same files printed the same verdicts. Its figures
 are under `Release 1.4`_ and in the README's targets table.
 
 Sign-off of release 1.3 is that of run r25 at commit daff8ec, on one layout for both grades:

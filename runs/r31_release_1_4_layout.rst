@@ -192,4 +192,12 @@ ended with "own checks: all passed", and the sign-off runs printed::
   SIGNOFF PASS gimpo_rake_153p6mhz: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 with ``lock`` and ``record`` (17 of 17 items) among the passed and the figures line of each grade
-equal to r31's. make's log holds no error line.
+equal to r31's. make's log holds no error line. Then ``signoff run CONFIG --release -j 4`` of both grades on the
+same files, side by side with a CI run on a clean clone of 3b02c22 (17:24 to 18:14 UTC), printed::
+
+  SIGNOFF PASS gimpo_rake: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS gimpo_rake_153p6mhz: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+with the release bars: lines 99.43% and branches 98.63% by the twelve runs, mutants 29 of 30 and
+18 of 20 in control (90%), and the release DRC deck of 590 rules. The CI run printed "ci: 15
+passed, 0 failed" and exited 0 after 32 minutes.

@@ -207,7 +207,7 @@ synthesis.
 |---|---|
 | Commit | 3b02c22, whose flow inputs (RTL, constraints, design.json, flow settings and stage scripts) are those of e2295fd, from which run r31 was built; 3b02c22 adds r31's figures to runs/signoff.csv (written by its `--record` runs) and its run record; later commits change only README.md, tb/pending, doc/ and runs/ |
 | Run | r31: `make signoff THREADS=14 SIGNOFF_JOBS=7` in a clean clone of e2295fd with an empty build folder and the locked files beside it, from 12:43 UTC on 2026-12-25; synthesis to the final layout and views in 1 h 37 min. Its sign-off passed every check but `record`, which held r28's figures (excepted endpoints 264 against 272), so r31's figures were recorded. r32: `make signoff THREADS=14 SIGNOFF_JOBS=7` in the same clone at commit 3b02c22, on r31's build folder, whose stages make found up to date by their content stamps, from 16:18 to 17:23 UTC |
-| Verdict | r32's `make signoff`: `SIGNOFF PASS gimpo_rake: 30 passed; not applicable: frozen, rebuilt, levels, faults` and `SIGNOFF PASS gimpo_rake_153p6mhz: 30 passed; not applicable: frozen, rebuilt, levels, faults`, `lock` and `record` (17 of 17) among the passed; "own checks: all passed"; make ended without an error line. |
+| Verdict | r32's `make signoff`: `SIGNOFF PASS gimpo_rake: 30 passed; not applicable: frozen, rebuilt, levels, faults` and `SIGNOFF PASS gimpo_rake_153p6mhz: 30 passed; not applicable: frozen, rebuilt, levels, faults`, `lock` and `record` (17 of 17) among the passed; "own checks: all passed"; make ended without an error line. `signoff run CONFIG --release` of both grades on the same files (17:24 to 18:14 UTC, beside CI): `SIGNOFF PASS gimpo_rake: 30 passed; not applicable: frozen, rebuilt, levels, faults` and the same for `gimpo_rake_153p6mhz`, with the release bars (lines 99.43%, branches 98.63%, mutants 29 of 30 and 18 of 20 in control by the twelve runs; 590 DRC rules) |
 | Power | 56.03 mW at 138.24 MHz and 62.02 mW at 153.6 MHz on the workload, goal 85 mW |
 | Views | all new: GDS, abstract LEF with the same pins, netlists, Liberty and SPEF at both corners, SDC for each grade, mode and corner, pin order; the Liberty models' port arcs within 5 ps of the block's timing (check-views-lib) |
 
@@ -247,6 +247,8 @@ runs/signoff.csv then holding r28's figures) and its sign-off part at 3b02c22 (r
 commits' flow inputs are the same. The flow
 was run at 14 threads for r31, where earlier releases were built at eight; a run at another thread
 count is not expected to equal r31 byte for byte. Release 1.3 stays reproducible from daff8ec.
+`.ci/run` passed on a clean clone of 3b02c22 (`ci: 15 passed, 0 failed`, 32 minutes, with the two
+`--release` runs beside it).
 
 ## What is closed and what is open
 
