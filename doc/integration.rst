@@ -308,7 +308,7 @@ A reset of one domain alone is seen at the ports as follows.
      - The ring keeps running and every flit is forwarded. A request addressed to the block is answered
        in place with an error response from the fall of ``rst_n`` until the core's synchronized release
        has passed two ``ring_clk`` flip-flops. A header that meets the fall inside the setup and
-       hold window of the ring node's flip-flops can leave the block malformed. A request taken
+       hold window of the ring node's flip-flops can leave that header malformed. A request taken
        earlier whose response is still to come is answered with an error, and the reset leaves no
        effect of it, however short the reset.
    * - ``ring_rst_n`` alone

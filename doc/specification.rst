@@ -113,8 +113,11 @@ decides its subframe at that chip step. A core reset does the same with the coun
 (frame 0, chip 0) as the new position, so the engine starts at subframe (255, 4) with the fate discard
 and subframe (0, 0) is the first one decided.
 
-Every sum that a finger adds after the write or the reset is therefore consumed by an engine, and the
-first subframe that is output carries only its own adds. A subframe whose HS-SCCH part began before
+A finger assigned after the write at a lag that reaches back past the HS-PDSCH boundary of the subframe
+in progress adds to the last symbols of the subframe before it. No engine takes those sums, but they
+share locations with HS-PDSCH symbols 168 to 199 of the subframe in progress and are zeroed with its
+discarded sums. Every other sum that a finger adds after the write or the reset is consumed by an
+engine, and the first subframe that is output carries only its own adds. A subframe whose HS-SCCH part began before
 the write is decided and output as usual, and its HS-SCCH sums hold only the adds made after the
 write. A state load writes the engine and fates after the counters and so overrides this (Gimpo-RAKE
 interface, State load).
