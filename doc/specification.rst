@@ -512,9 +512,10 @@ every word of the seven memories to zero. Outputs still in the pipeline when the
 lost. The ring node takes the core to be in reset from the fall of ``rst_n`` until the core's synchronized
 release has passed two ``ring_clk`` flip-flops, and it answers every request for the block in that
 time with an error response in place of the frame. The flag rises asynchronously to ``ring_clk``, and
-the output register and the take decision sample it at the header's edge so that the answer needs no
-extra ring cycle. A reset that begins inside their setup and hold window can therefore leave that one
-header malformed.
+the output register and the take decision sample it at the edge of every header that the node sends,
+an answer in place or a response in an empty slot, so that the answer needs no extra ring cycle. A
+reset that begins inside their setup and hold window can therefore leave that one header malformed.
+For a write's response the status can then read 1 or 2.
 
 A ring reset alone clears the ring node. The core keeps running with its configuration. A request
 that the core has already seen is completed by the core, and its response is lost.

@@ -11,8 +11,8 @@ from gimpo_model import (ACC_BASE, ACT_CTRL, ACT_TIME, CELL_CHIP, CELL_CTRL, CEL
                          FINGER_START, FRAME_CHIPS, ID, INFO, LAMBDA, MAX_DELAY, MAX_LAG, MEM_ADDR, MEM_DATA0,
                          OUT_SHIFT, OUTPUT, PDSCH_CODE0, PDSCH_OFFSET, POSITIONS, SCCH_CODE0, SEQ_STATE, SERVING,
                          NOISE_HI, NOISE_LO, SIGNAL_HI, SIGNAL_LO, SLOT_CHIPS, SMP_PACK0, SMP_POS, STATUS, STATUS_ERROR,
-                         STATUS_WRITE_DONE, SUBFRAMES, SUBFRAME_CHIPS, TPC_I, TPC_POS, TPC_Q, GimpoModel,
-                         ModelError, cell_register, finger_register, signed8)
+                         STATUS_READ_DATA, STATUS_WRITE_DONE, SUBFRAMES, SUBFRAME_CHIPS, TPC_I, TPC_POS, TPC_Q,
+                         GimpoModel, ModelError, cell_register, finger_register, signed8)
 
 ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
@@ -47,6 +47,7 @@ CELL_PATHS = [
 TPC_POSITIONS = (3, 7)
 # one sample every 18 cycles, 36 cycles a chip
 NOMINAL_PACE = 17
+RING_PERIOD_PS = 52083
 
 
 def boundary(frame, subframe):
@@ -294,6 +295,25 @@ class Case:
         self.ring_writes += 1
         self._command(RESET_IN_WRITE << 28 | pulse << 23 | (edge + 1) << 19 | 1 << 18 | address,
                       reset_value << 16 | data)
+
+    def reset_at_response(self, address, lead, pulse, data=None):
+        # the core carries the request out before the reset clears the register. The lead is in ps
+        # before the edge at which the block takes the response's empty slot, and negative after it.
+        if lead == 0 or not -2 * RING_PERIOD_PS < lead < 5 * RING_PERIOD_PS or not 1 <= pulse <= 31:
+            raise ModelError("%s: reset %d ps ahead of the response for %d cycles" % (self.name, lead, pulse))
+        if data is None:
+            status, data = self.model.read(address)
+            self.ring_reads += 1
+        else:
+            status = self.model.write(address, data)
+            self.ring_writes += 1
+        if status not in (STATUS_READ_DATA, STATUS_WRITE_DONE):
+            raise ModelError("%s: access to 0x%04x refused" % (self.name, address))
+        self._core_reset()
+        _, reset_value = self.model.read(address)
+        command = RESET_IN_READ if status == STATUS_READ_DATA else RESET_IN_WRITE
+        self._command(command << 28 | pulse << 23 | 1 << 19 | address, reset_value << 16 | data,
+                      lead & 0xFFFFFFFF)
 
     # expected records
 
@@ -1292,6 +1312,28 @@ def reset_at_header(fingers):
     return case
 
 
+RESPONSE_LEADS = [1000, 8300, 16000, 23700, 31200, 39500, 47000, 51900,
+                  RING_PERIOD_PS + 23700, 2 * RING_PERIOD_PS + 10000, 4 * RING_PERIOD_PS + 30000,
+                  -1000, -23700, -78000]
+
+
+def reset_at_response(fingers):
+    # a read and a write of OUT_SHIFT, each after a write of 2 and carried out by the core, meet core
+    # resets of 1 and 8 cycles that fall within the ring cycle before the response's edge, one to four
+    # cycles earlier, or just after it
+    case = Case("reset_at_response", fingers, Scenario([]))
+    for lead in RESPONSE_LEADS:
+        for pulse in (1, 8):
+            case.write(OUT_SHIFT, 2)
+            case.reset_at_response(OUT_SHIFT, lead, pulse)
+            case.write(OUT_SHIFT, 2)
+            case.reset_at_response(OUT_SHIFT, lead, pulse, data=5)
+    case.read(OUT_SHIFT)
+    case.read(ID)
+    case.end()
+    return case
+
+
 def serving_in_output(fingers):
     # SERVING = 1 is written 2,500 chips into an output subframe of cell 0, and an activation back to
     # cell 0 is armed at once for cell 1's next boundary, 500 chips later. The fingers run from before
@@ -1384,6 +1426,7 @@ RUNS = [
     ("cold_start_chip", cold_start_chip),
     ("change_cold", change_cold),
     ("reset_at_header", reset_at_header),
+    ("reset_at_response", reset_at_response),
     ("serving_in_output", serving_in_output),
     ("common_lag", common_lag),
 ]

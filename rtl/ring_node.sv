@@ -134,8 +134,8 @@ module ring_node #(
         ACTION_TAKE: out_data_next = core_in_reset ? {KIND_RESPONSE, NODE_ID, STATUS_ERROR, ring_in_data[3:0]} : '0;
         ACTION_REFUSE: out_data_next = {KIND_RESPONSE, NODE_ID, core_in_reset ? STATUS_ERROR : STATUS_BUSY,
                                         ring_in_data[3:0]};
-        ACTION_RESPOND: out_data_next = {KIND_RESPONSE, NODE_ID, core_reset_seen ? STATUS_ERROR : response_status,
-                                         held_tag};
+        ACTION_RESPOND: out_data_next = {KIND_RESPONSE, NODE_ID,
+                                         core_reset_seen || core_in_reset ? STATUS_ERROR : response_status, held_tag};
         default: out_data_next = ring_in_data;
       endcase
     end else if (address_flit) begin

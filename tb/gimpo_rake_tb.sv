@@ -60,6 +60,7 @@ module gimpo_rake_tb;
   localparam longint SYNC_STAGES = 2;
   localparam longint ACCESS_BUDGET = 1000;
   localparam longint RESET_BUDGET = 3000;
+  localparam longint RESPONSE_EDGES = 24;
 
   localparam logic [7:0] PROBE_I = 8'h81;
   localparam logic [7:0] PROBE_Q = 8'h7f;
@@ -154,13 +155,17 @@ module gimpo_rake_tb;
   end
 
   // the ring clock starts at an odd offset so that its edges drift against clk
+  localparam real RING_START_NS = 13.579;
+  localparam real RING_HIGH_NS = 26.041;
+  localparam real RING_LOW_NS = 26.042;
+
   initial begin
-    #13.579;
+    #(RING_START_NS);
     forever begin
       ring_clk = 1'b1;
-      #26.041;
+      #(RING_HIGH_NS);
       ring_clk = 1'b0;
-      #26.042;
+      #(RING_LOW_NS);
     end
   end
 
@@ -255,7 +260,9 @@ module gimpo_rake_tb;
     case (int'(word[31:28]))
       OP_SAMPLES: return int'(word[23:0]);
       OP_WRITE, OP_READ: return word[20] ? 5 : 1;
-      OP_RESET_IN_WRITE, OP_WRITE_NOW: return 1;
+      OP_RESET_IN_READ: return word[19] ? 2 : 0;
+      OP_RESET_IN_WRITE: return !word[18] && word[19] ? 2 : 1;
+      OP_WRITE_NOW: return 1;
       OP_B2B_WRITES: return 4;
       default: return 0;
     endcase
@@ -1212,8 +1219,7 @@ module gimpo_rake_tb;
       if (!answered) begin
         fail($sformatf("%s: taken and never answered", trial));
       end
-      // one ring cycle before the response is left open for a status registered a cycle ahead
-      if (fall_edge <= response_edge - 2 && status != STATUS_ERROR) begin
+      if (fall_edge < response_edge && status != STATUS_ERROR) begin
         fail($sformatf("%s: answered with status %0d at ring edge %0d, although the reset fell after edge %0d",
                        trial, status, response_edge, fall_edge));
       end
@@ -1232,6 +1238,121 @@ module gimpo_rake_tb;
     ring_access(1'b0, address, 16'h0, 1'b0, read_status, read_data);
     if (read_status != STATUS_READ_DATA || read_data != expected) begin
       fail($sformatf("%s: %s, then read %04h, expected %04h", trial, outcome, read_data, expected));
+    end
+  endtask
+
+  // times in whole ps, in which every edge of both clocks falls
+  function automatic longint now_ps();
+    return longint'($realtime * 1000.0);
+  endfunction
+
+  // rising edge n of ring_clk is the one that makes ring_cycle n
+  function automatic longint ring_rise_ps(input longint ring_edge);
+    return longint'(RING_START_NS * 1000.0) + (ring_edge - 1) * longint'((RING_HIGH_NS + RING_LOW_NS) * 1000.0);
+  endfunction
+
+  // a core reset placed against the response of a request that the core has carried out. The empty
+  // slot for the response is offered only RESPONSE_EDGES ring cycles after the header, about twice what
+  // the access takes, so the edge at which the block takes the slot's header is known in advance and
+  // rst_n can fall lead_ps before it.
+  task automatic reset_at_response(input bit write, input logic [15:0] address, input logic [15:0] data,
+                                   input logic [15:0] reset_value, input longint lead_ps, input int pulse);
+    ring_pair_t pair;
+    ring_pair_t slot;
+    int answer;
+    logic [3:0] tag;
+    logic [3:0] answered_tag;
+    longint push_edge;
+    longint header_edge;
+    longint slot_edge;
+    longint fall_ps;
+    longint half_period_ps;
+    longint released;
+    bit answered;
+    logic [3:0] status;
+    logic [15:0] response_data;
+    logic [3:0] expected_status;
+    logic [15:0] expected_data;
+    logic [3:0] read_status;
+    logic [15:0] read_data;
+    string access;
+    string side;
+    string trial;
+    access = "read";
+    if (write) begin
+      access = "write";
+    end
+    side = "before";
+    if (lead_ps < 0) begin
+      side = "after";
+    end
+    trial = $sformatf("%s of %04h with a core reset of %0d cycles falling %0.3f ns %s the response's edge", access,
+                      address, pulse, real'(lead_ps < 0 ? -lead_ps : lead_ps) / 1000.0, side);
+    wait_access_gap();
+    @(negedge ring_clk);
+    push_edge = ring_cycle;
+    tag = next_tag;
+    next_tag++;
+    ring_accesses++;
+    send_frame(header(write ? KIND_WRITE : KIND_READ, NODE_ID, 4'h0, tag), address, write ? data : 16'h0);
+    next_pair(pair);
+    classify_request(pair, tag, answer);
+    header_edge = longint'(pair.edge_seen);
+    if (answer != ANSWER_TAKEN || header_edge != push_edge + 2) begin
+      fail($sformatf("%s: request not taken at ring edge %0d", trial, push_edge + 2));
+    end
+
+    // the fall is moved 1 ps off a clk edge to keep the checks made at that edge away from it
+    slot_edge = header_edge + RESPONSE_EDGES;
+    fall_ps = ring_rise_ps(slot_edge) - lead_ps;
+    half_period_ps = longint'(period_ns * 500.0);
+    if (fall_ps % half_period_ps == 0) begin
+      fall_ps++;
+    end
+    if (fall_ps <= now_ps() || ring_cycle >= slot_edge - 2) begin
+      fail($sformatf("%s: the reset would fall before the bench has seen the request taken", trial));
+    end
+
+    fork
+      begin
+        #(real'(fall_ps - now_ps()) / 1000.0);
+        core_reset_assert();
+        repeat (pulse) @(posedge clk);
+        @(negedge clk);
+        rst_n = 1'b1;
+        released = cycle;
+      end
+      begin
+        while (ring_cycle < slot_edge - 2) begin
+          @(negedge ring_clk);
+        end
+        send_frame(16'h0, 16'h0, 16'h0);
+        next_pair(slot);
+        take_empty_slot(slot, answered, answered_tag, status, response_data);
+      end
+    join
+    if (trace) begin
+      $display("trace %0.3f ns: %s: header %0d, reset at %0d ps, response edge %0d at %0d ps, status %0d", $realtime,
+               trial, header_edge, fall_ps, slot_edge, ring_rise_ps(slot_edge), status);
+    end
+
+    expected_status = lead_ps > 0 ? STATUS_ERROR : write ? STATUS_WRITE_DONE : STATUS_READ_DATA;
+    expected_data = lead_ps > 0 || write ? 16'h0 : data;
+    if (!answered || response_edge != slot_edge) begin
+      fail($sformatf("%s: not answered in the empty slot taken at ring edge %0d", trial, slot_edge));
+    end
+    if (status != expected_status || response_data != expected_data || slot.out_address != address) begin
+      fail($sformatf("%s: answered %s, expected status %0d with data %04h", trial,
+                     frame_text(slot.out_header, slot.out_address, slot.out_data), expected_status, expected_data));
+    end
+
+    if (cycle < released + SETTLE_CYCLES) begin
+      wait_cycles(released + SETTLE_CYCLES - cycle);
+    end
+    ring_access(1'b0, address, 16'h0, 1'b0, read_status, read_data);
+    if (read_status != STATUS_READ_DATA || read_data != reset_value) begin
+      fail($sformatf("%s: read %04h with status %0d after the reset, expected %04h", trial, read_data, read_status,
+                     reset_value));
     end
   endtask
 
@@ -1390,12 +1511,22 @@ module gimpo_rake_tb;
           index += 4;
         end
         OP_RESET_IN_READ: begin
-          reset_in_access(1'b0, word[15:0], 16'h0, word[16], 1'b0);
+          if (word[19]) begin
+            reset_at_response(1'b0, word[15:0], stim[index][15:0], stim[index][31:16],
+                              longint'($signed(stim[index + 1])), int'(word[27:23]));
+            index += 2;
+          end else begin
+            reset_in_access(1'b0, word[15:0], 16'h0, word[16], 1'b0);
+          end
         end
         OP_RESET_IN_WRITE: begin
           if (word[18]) begin
             reset_at_header(word[15:0], stim[index][15:0], stim[index][31:16], int'(word[22:19]) - 1,
                             int'(word[27:23]));
+          end else if (word[19]) begin
+            reset_at_response(1'b1, word[15:0], stim[index][15:0], stim[index][31:16],
+                              longint'($signed(stim[index + 1])), int'(word[27:23]));
+            index++;
           end else begin
             reset_in_access(1'b1, word[15:0], stim[index][15:0], word[16], word[17]);
           end
