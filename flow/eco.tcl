@@ -45,15 +45,23 @@ dict for {corner spef} [write_corner_spefs $build/${stage}_routed.spef] {
 }
 report_stage ${stage}_routed
 
+# clock skew
+set skew_plan {}
+if {$::env(FLOW_ECO_SKEW)} {
+    source $::env(FLOW_DIR)/eco_skew.tcl
+    set skew_plan [skew_plan $::env(FLOW_ECO_SKEW_TOLERANCE)]
+}
+
 # a round with nothing to repair
 # each round routes its changed nets and its antenna diodes again, so a layout that already meets
-# setup and hold at both corners with the round's margins and has no slew or capacitance miss goes
-# on unchanged
+# setup and hold at both corners with the round's margins, has no slew or capacitance miss and no
+# clock leaf outside the skew tolerance goes on unchanged
 set setup_slack [expr {min([lindex [group_slack slow max all] 0], [lindex [group_slack fast max all] 0])}]
 set hold_slack [expr {min([lindex [group_slack slow min all] 0], [lindex [group_slack fast min all] 0])}]
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts [format "eco: setup %.3f ns, hold %.3f ns, %d slew and capacitance misses" $setup_slack $hold_slack $electrical]
-if {$setup_slack >= $::env(FLOW_ECO_SETUP_MARGIN) && $hold_slack >= $::env(FLOW_ECO_HOLD_MARGIN) && $electrical == 0} {
+if {$setup_slack >= $::env(FLOW_ECO_SETUP_MARGIN) && $hold_slack >= $::env(FLOW_ECO_HOLD_MARGIN) && $electrical == 0 &&
+    ![llength $skew_plan]} {
     puts "eco: nothing to repair"
     write_db $build/$stage.odb
     exit
@@ -128,6 +136,9 @@ set_global_routing_layer_adjustment Metal3 $::env(FLOW_ADJUST_METAL3)
 set_global_routing_layer_adjustment Metal4-TopMetal1 $::env(FLOW_ADJUST_UPPER)
 set_routing_layers -signal $::env(FLOW_MIN_LAYER)-$::env(FLOW_MAX_LAYER) -clock $::env(FLOW_CLOCK_LAYERS)
 global_route -start_incremental
+if {[llength $skew_plan]} {
+    correct_skew $skew_plan $::env(FLOW_TAP_DELAY) clk_skew_$stage
+}
 
 # buffers far from their drivers
 # on the worst setup paths, a buffer that is the only load of a gate's output and lies far from it

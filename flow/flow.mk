@@ -103,6 +103,9 @@ export FLOW_ECO_HOLD_MARGIN := 0.05
 export FLOW_ECO_SLEW_MARGIN := 10
 export FLOW_ECO_CAP_MARGIN := 10
 export FLOW_ECO_ANTENNA_ROUNDS := 2
+export FLOW_ECO_SKEW := 0
+export FLOW_ECO_SKEW_TOLERANCE := 0.3
+export FLOW_ECO_SKEW_DISTANCE_COST := 0.0005
 
 # checks
 export FLOW_SYNC_FIRST_STAGES := *stage1*
@@ -144,7 +147,7 @@ inputs_7_detail_place := flow/detail_place.tcl flow/regions.tcl flow/spare.tcl $
 inputs_8_cts := flow/cts.tcl flow/skew.tcl flow/clocks.tcl flow/rebuffer.tcl flow/corner_rc.tcl $(FLOW_SCRIPTS)
 inputs_9_global_route := flow/global_route.tcl flow/clocks.tcl flow/rebuffer.tcl flow/corner_rc.tcl $(FLOW_SCRIPTS)
 inputs_10_detail_route := flow/detail_route.tcl flow/clocks.tcl $(FLOW_SCRIPTS)
-inputs_11_eco := flow/eco.tcl flow/clocks.tcl flow/corner_rc.tcl $(FLOW_SCRIPTS)
+inputs_11_eco := flow/eco.tcl flow/eco_skew.tcl flow/skew.tcl flow/clocks.tcl flow/corner_rc.tcl $(FLOW_SCRIPTS)
 inputs_12_eco := $(inputs_11_eco)
 inputs_13_eco := flow/eco_electrical.tcl $(inputs_11_eco)
 inputs_14_eco := $(inputs_13_eco)
@@ -188,14 +191,14 @@ $(FLOW_BUILD)/9_global_route.odb: $(FLOW_BUILD)/8_cts.odb $(STAMPS)/9_global_rou
 $(FLOW_BUILD)/10_detail_route.odb: $(FLOW_BUILD)/9_global_route.odb $(STAMPS)/10_detail_route.inputs
 	$(OPENROAD) flow/detail_route.tcl > $(FLOW_BUILD)/10_detail_route.log 2>&1 || (tail -20 $(FLOW_BUILD)/10_detail_route.log; exit 1)
 
-# two rounds on the routed database, the second with the buffers of the worst paths moved to their
-# drivers first
+# two rounds on the routed database, each of which first corrects the clock skew on the extracted
+# layout, the second with the buffers of the worst paths moved to their drivers first
 $(FLOW_BUILD)/11_eco.odb: $(FLOW_BUILD)/10_detail_route.odb $(STAMPS)/11_eco.inputs
-	FLOW_ECO_START=10_detail_route FLOW_ECO_STAGE=11_eco FLOW_ECO_MOVE_PATHS=0 \
+	FLOW_ECO_START=10_detail_route FLOW_ECO_STAGE=11_eco FLOW_ECO_MOVE_PATHS=0 FLOW_ECO_SKEW=1 \
 		$(OPENROAD) flow/eco.tcl > $(FLOW_BUILD)/11_eco.log 2>&1 || (tail -20 $(FLOW_BUILD)/11_eco.log; exit 1)
 
 $(FLOW_BUILD)/12_eco.odb: $(FLOW_BUILD)/11_eco.odb $(STAMPS)/12_eco.inputs
-	FLOW_ECO_START=11_eco FLOW_ECO_STAGE=12_eco FLOW_ECO_MOVE_PATHS=500 \
+	FLOW_ECO_START=11_eco FLOW_ECO_STAGE=12_eco FLOW_ECO_MOVE_PATHS=500 FLOW_ECO_SKEW=1 \
 		$(OPENROAD) flow/eco.tcl > $(FLOW_BUILD)/12_eco.log 2>&1 || (tail -20 $(FLOW_BUILD)/12_eco.log; exit 1)
 
 # two electrical rounds, each on the layout extracted after the round before it; a round that finds
