@@ -137,7 +137,7 @@ set_global_routing_layer_adjustment Metal4-TopMetal1 $::env(FLOW_ADJUST_UPPER)
 set_routing_layers -signal $::env(FLOW_MIN_LAYER)-$::env(FLOW_MAX_LAYER) -clock $::env(FLOW_CLOCK_LAYERS)
 global_route -start_incremental
 if {[llength $skew_plan]} {
-    correct_skew $skew_plan $::env(FLOW_TAP_DELAY) clk_skew_$stage
+    correct_skew $skew_plan $::env(FLOW_ECO_SKEW_TAP_DELAY) $::env(FLOW_ECO_SKEW_BUFFER_DELAY) clk_skew_$stage
 }
 
 # buffers far from their drivers

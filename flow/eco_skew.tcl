@@ -127,7 +127,7 @@ proc box_distance {x y x0 y0 x1 y1} {
     return [expr {max(0.0, $x0 - $x, $x - $x1) + max(0.0, $y0 - $y, $y - $y1)}]
 }
 
-proc correct_skew {plan stage_delay prefix} {
+proc correct_skew {plan tap_delay buffer_delay prefix} {
     set candidates [tap_candidates]
     set gated [gated_nets]
     set index 0
@@ -141,28 +141,36 @@ proc correct_skew {plan stage_delay prefix} {
         set y [mid_y $box]
 
         # late gate or leaf
-        # a gate or a leaf of the free tree may go below a tap on any free tree net, near ones
-        # preferred, and a leaf inside a gated branch only on a net above it in that branch
+        # a gate or a leaf of the free tree may go below a tap on any free tree net, and a leaf inside
+        # a gated branch only on a net above it in that branch. The tap sits inside the chosen net's
+        # pin box, nearest the leaf, so that the net's own loads keep their wires and the new wire
+        # hangs on the tap alone (trial on r31: taps placed at their leaves slowed the chosen nets'
+        # other leaves by up to 0.33 ns). The wire to the leaf is counted at a fixed delay per micron.
         if {$offset > 0} {
             set input [$inst findITerm [expr {$kind eq "gate" ? "CLK" : "A"}]]
             set driver [net_driver [$input getNet]]
             if {$driver eq ""} {
                 continue
             }
-            set start [arrival $driver]
-            set target [expr {$start - $offset - $stage_delay}]
+            set target [expr {[arrival $input] - $offset - $tap_delay}]
             set best ""
             set best_cost $offset
+            set tap_x $x
+            set tap_y $y
             if {![dict exists $gated [$input getNet]]} {
                 dict for {net candidate} $candidates {
                     lassign $candidate net_arrival net_room x0 y0 x1 y1
                     if {$net_room <= 0} {
                         continue
                     }
-                    set cost [expr {abs($net_arrival - $target) + $::env(FLOW_ECO_SKEW_DISTANCE_COST) * [box_distance $x $y $x0 $y0 $x1 $y1]}]
+                    set distance [box_distance $x $y $x0 $y0 $x1 $y1]
+                    set cost [expr {abs($net_arrival + $::env(FLOW_ECO_SKEW_WIRE_DELAY) * $distance - $target) +
+                                    0.1 * $::env(FLOW_ECO_SKEW_WIRE_DELAY) * $distance}]
                     if {$cost < $best_cost} {
                         set best $net
                         set best_cost $cost
+                        set tap_x [expr {min(max($x, $x0), $x1)}]
+                        set tap_y [expr {min(max($y, $y0), $y1)}]
                     }
                 }
                 if {$best ne ""} {
@@ -195,7 +203,7 @@ proc correct_skew {plan stage_delay prefix} {
                 puts [format "eco skew: %s %+.3f ns, no net with room" [$inst getName] $offset]
                 continue
             }
-            set output [add_clock_buffer ${prefix}_$index $::env(FLOW_CTS_TREE_BUFFER) $x $y $best]
+            set output [add_clock_buffer ${prefix}_$index $::env(FLOW_CTS_TREE_BUFFER) $tap_x $tap_y $best]
             $input disconnect
             $input connect $output
             puts [format "eco skew: %s %+.3f ns, below %s_%d on %s" [$inst getName] $offset $prefix $index [$best getName]]
@@ -205,7 +213,7 @@ proc correct_skew {plan stage_delay prefix} {
         }
 
         # early leaf
-        set stages [expr {max(1, int(round(-$offset / $stage_delay)))}]
+        set stages [expr {max(1, int(round(-$offset / $buffer_delay)))}]
         lassign [centre $registers] x y
         set net [[$inst findITerm X] getNet]
         for {set stage 0} {$stage < $stages} {incr stage} {
