@@ -21,25 +21,40 @@ buffers on the worst setup paths. Each round takes these steps:
 2. The SPEF is scaled to 1.12 times the capacitance for the slow corner and 0.88 times for the fast
    corner, read at each corner, and the state before the changes is reported (``STAGE_routed.rpt``).
 3. A round with nothing to repair writes the routed database on unchanged and stops. That is the case
-   when setup and hold slack at both corners are at least the round's margins and no pin misses its
-   slew or capacitance limit. Every round that changes anything routes its changed nets and its
+   when setup and hold slack at both corners are at least the round's margins, no pin misses its
+   slew or capacitance limit and no clock gate or leaf lies outside the skew tolerance. Every round that changes anything routes its changed nets and its
    antenna diodes again, so a clean layout is not put through that.
 4. The pins and places of every cell are recorded. The fill cells are taken out so that new and
    resized cells find room beside their old places, and incremental global routing starts with the
    layer settings of global routing.
-5. In the second round, on the 500 worst setup paths, a buffer that is the only load of a gate's
+5. The core clock's skew is corrected (``flow/eco_skew.tcl``). Each clock gate outside the
+   accumulator file is measured by the mean arrival of the registers below it, and each leaf buffer
+   by the mean arrival of the registers that it drives, both at the slow corner against the mean of
+   every core register. A gate or leaf more than 0.25 ns late moves below a new ``sg13g2_buf_8`` tap.
+   A gate or a leaf of the free tree may take a tap on any free tree net with fewer than eight loads,
+   and a leaf inside a gated branch only on a net above it in that branch. The wire from a net's pin
+   nearest the leaf is counted at 0.3 ps per micron. The net chosen is the one whose driver's
+   arrival, plus that wire and 0.25 ns for the tap, comes nearest the leaf's target arrival, with the
+   wire's delay added once more as a cost so that near nets win. The tap is placed beside that
+   nearest pin, so that the net's other loads keep their wires. A leaf more than 0.25 ns early drives its
+   registers through a chain of ``sg13g2_buf_4`` buffers at their centre, one for each 0.13 ns and at
+   most two a round, since each buffer also delays those registers against their scan neighbours.
+   The leaves of a gate that moves are judged by what is left once the gate has moved. The new nets
+   have no parasitics until the next extraction, so each is given the platform's clock wire
+   capacitance over its pins' half perimeter for the round's repair.
+6. In the second round, on the 500 worst setup paths, a buffer that is the only load of a gate's
    output and lies more than 30 um from it is moved next to the gate, so that the long wire hangs on
    the buffer's drive.
-6. Electrical repair with 10% slew and capacitance margins, then setup repair of every failing
+7. Electrical repair with 10% slew and capacitance margins, then setup repair of every failing
    endpoint with a margin of 0.05 ns, then hold repair with a margin of 0.05 ns, all on the extracted
    parasitics and within 70% utilization.
-7. Every cell that neither changed nor moved is locked, so that legalization moves only new, resized
+8. Every cell that neither changed nor moved is locked, so that legalization moves only new, resized
    and moved cells.
-8. Every net whose pins changed or whose cells moved or changed size loses its wires and is routed
+9. Every net whose pins changed or whose cells moved or changed size loses its wires and is routed
    again by incremental global routing. Every other net keeps its wires.
-9. The fill cells go back, supplies are connected, and detailed routing runs its six iterations.
-10. Up to two antenna rounds follow, each taking the fill out for the diodes and routing again.
-11. A round whose last detailed routing leaves a violation fails. It writes ``STAGE_failed.odb`` and
+10. The fill cells go back, supplies are connected, and detailed routing runs its six iterations.
+11. Up to two antenna rounds follow, each taking the fill out for the diodes and routing again.
+12. A round whose last detailed routing leaves a violation fails. It writes ``STAGE_failed.odb`` and
     no ``STAGE.odb``, as the electrical rounds do.
 
 .. list-table::
@@ -69,6 +84,16 @@ buffers on the worst setup paths. Each round takes these steps:
    * - ``FLOW_ECO_ANTENNA_ROUNDS``
      - 2
      - antenna rounds after routing
+   * - ``FLOW_ECO_SKEW``
+     - 1 in both rounds
+     - skew correction on or off
+   * - ``FLOW_ECO_SKEW_TOLERANCE``
+     - 0.25 ns
+     - distance from the mean register arrival beyond which a gate or leaf is corrected
+   * - ``FLOW_ECO_SKEW_TAP_DELAY``, ``FLOW_ECO_SKEW_BUFFER_DELAY``, ``FLOW_ECO_SKEW_WIRE_DELAY``
+     - 0.25 ns, 0.13 ns, 0.3 ps/um
+     - delay counted for a new tap, for each buffer ahead of an early leaf, and for the wire from a
+       chosen net to its tap's leaf, as measured on a trial round on r31's routed database
    * - ``FLOW_ROUTE_ITERATIONS``
      - 6
      - detailed routing iterations

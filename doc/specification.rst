@@ -938,7 +938,8 @@ tree from measured arrivals at the slow corner:
   file's registers to the mean arrival of the free registers.
 * Every other clock gate and every leaf buffer of the free tree whose registers arrive late against
   that mean moves up the chain of buffers above it to the net that makes up the difference. Nothing
-  is delayed, since added tree delay costs more in on-chip variation than it gains in skew.
+  is delayed at this stage, since added tree delay costs more in on-chip variation than it gains in
+  skew.
 * A clock net with more than eight loads, such as the ring clock's root when the builder leaves it
   with sixteen, is split into groups of eight under buffers of its driver's kind.
 * The seven macros hang from a branch of their own, a root buffer and one buffer each for the sample
@@ -947,6 +948,14 @@ tree from measured arrivals at the slow corner:
 
 After the tree the constraints are read again, so that port budgets count from the mean register
 arrival, and timing is repaired for setup at the slow corner and for hold at the fast corner.
+
+The tree is balanced on placement estimates, and the extracted routes of its long nets differ from
+them by up to 0.16 ns a net, either way. The two timing rounds on the routed database therefore
+measure every clock gate and leaf buffer against the mean register arrival on the extracted layout.
+A gate or leaf whose registers arrive more than 0.25 ns late moves below a new tap buffer on a tree
+net that makes up the difference, and a leaf more than 0.25 ns early drives its registers through
+one or two new buffers a round. On the routed layout added delay is the only way to bring an early leaf in
+(Gimpo-RAKE ECO on the routed database, Repair rounds).
 
 Release 1.2 tree
 ~~~~~~~~~~~~~~~~

@@ -86,7 +86,7 @@ proc skew_plan {tolerance} {
 }
 
 # free tree nets that can take a tap buffer: buffer-driven nets of clk that feed buffers, outside
-# the gated branches and the project's own branches, with their driver's arrival, room and pin box
+# the gated branches and the project's own branches, with their driver's arrival, room and pins
 proc tap_candidates {} {
     set gated [gated_nets]
     set candidates {}
@@ -101,12 +101,10 @@ proc tap_candidates {} {
         }
         set loads 0
         set feeds_buffer 0
-        set xs {}
-        set ys {}
+        set points {}
         foreach iterm [$net getITerms] {
             set box [[$iterm getInst] getBBox]
-            lappend xs [mid_x $box]
-            lappend ys [mid_y $box]
+            lappend points [list [mid_x $box] [mid_y $box]]
             if {[$iterm isInputSignal]} {
                 incr loads
                 if {[is_buffer [$iterm getInst]]} {
@@ -117,14 +115,22 @@ proc tap_candidates {} {
         if {!$feeds_buffer || $loads >= 8 || [get_name [lindex [get_property [pin_of $driver] clocks] 0]] ne "clk"} {
             continue
         }
-        dict set candidates $net [list [arrival $driver] [expr {8 - $loads}] \
-            [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+        dict set candidates $net [list [arrival $driver] [expr {8 - $loads}] $points]
     }
     return $candidates
 }
 
-proc box_distance {x y x0 y0 x1 y1} {
-    return [expr {max(0.0, $x0 - $x, $x - $x1) + max(0.0, $y0 - $y, $y - $y1)}]
+# the pin of a net nearest a point, and its distance
+proc nearest_pin {x y points} {
+    set best ""
+    foreach point $points {
+        lassign $point px py
+        set distance [expr {abs($px - $x) + abs($py - $y)}]
+        if {$best eq "" || $distance < [lindex $best 2]} {
+            set best [list $px $py $distance]
+        }
+    }
+    return $best
 }
 
 proc correct_skew {plan tap_delay buffer_delay prefix} {
@@ -142,10 +148,13 @@ proc correct_skew {plan tap_delay buffer_delay prefix} {
 
         # late gate or leaf
         # a gate or a leaf of the free tree may go below a tap on any free tree net, and a leaf inside
-        # a gated branch only on a net above it in that branch. The tap sits inside the chosen net's
-        # pin box, nearest the leaf, so that the net's own loads keep their wires and the new wire
-        # hangs on the tap alone (trial on r31: taps placed at their leaves slowed the chosen nets'
-        # other leaves by up to 0.33 ns). The wire to the leaf is counted at a fixed delay per micron.
+        # a gated branch only on a net above it in that branch. The tap sits beside the chosen net's
+        # pin nearest the leaf, so that the net's own loads keep their wires and the new wire hangs on
+        # the tap alone (trial on r31: taps placed at their leaves slowed the chosen nets' other
+        # leaves by up to 0.33 ns). The wire to the leaf is counted at a fixed delay per micron, once
+        # in the arrival and once more as a cost, so that near nets win: on the trial, wires of up to
+        # 650 um from far nets ran through the channel between banks 0_0 and 0_1, and with the hold
+        # buffers of the round detailed routing could not clear it.
         if {$offset > 0} {
             set input [$inst findITerm [expr {$kind eq "gate" ? "CLK" : "A"}]]
             set driver [net_driver [$input getNet]]
@@ -159,18 +168,18 @@ proc correct_skew {plan tap_delay buffer_delay prefix} {
             set tap_y $y
             if {![dict exists $gated [$input getNet]]} {
                 dict for {net candidate} $candidates {
-                    lassign $candidate net_arrival net_room x0 y0 x1 y1
+                    lassign $candidate net_arrival net_room points
                     if {$net_room <= 0} {
                         continue
                     }
-                    set distance [box_distance $x $y $x0 $y0 $x1 $y1]
-                    set cost [expr {abs($net_arrival + $::env(FLOW_ECO_SKEW_WIRE_DELAY) * $distance - $target) +
-                                    0.1 * $::env(FLOW_ECO_SKEW_WIRE_DELAY) * $distance}]
+                    lassign [nearest_pin $x $y $points] pin_x pin_y distance
+                    set wire [expr {$::env(FLOW_ECO_SKEW_WIRE_DELAY) * $distance}]
+                    set cost [expr {abs($net_arrival + $wire - $target) + $wire}]
                     if {$cost < $best_cost} {
                         set best $net
                         set best_cost $cost
-                        set tap_x [expr {min(max($x, $x0), $x1)}]
-                        set tap_y [expr {min(max($y, $y0), $y1)}]
+                        set tap_x $pin_x
+                        set tap_y $pin_y
                     }
                 }
                 if {$best ne ""} {
@@ -213,7 +222,10 @@ proc correct_skew {plan tap_delay buffer_delay prefix} {
         }
 
         # early leaf
-        set stages [expr {max(1, int(round(-$offset / $buffer_delay)))}]
+        # at most two buffers a round, since each one also delays the leaf's registers against their
+        # scan neighbours (trial on r31: chains of up to five buffers left 496 hold misses in the round,
+        # down to -0.363 ns on scan inputs, and their 447 hold buffers could not be routed)
+        set stages [expr {min(2, max(1, int(round(-$offset / $buffer_delay))))}]
         lassign [centre $registers] x y
         set net [[$inst findITerm X] getNet]
         for {set stage 0} {$stage < $stages} {incr stage} {
@@ -228,5 +240,26 @@ proc correct_skew {plan tap_delay buffer_delay prefix} {
         incr delayed
     }
     puts "eco skew: $moved late gates and leaves moved up, $delayed early leaves delayed"
+
+    # wire load of the new nets
+    # the round's repair reads the extraction, which has no parasitics for the new nets, so each new
+    # net is given the platform's clock wire capacitance (pF per um) over its pins' half perimeter
+    # until the next extraction
+    set wire_cap 1.44812e-4
+    foreach net [$::block getNets] {
+        if {![string match ${prefix}_* [$net getName]]} {
+            continue
+        }
+        set xs {}
+        set ys {}
+        foreach iterm [$net getITerms] {
+            set box [[$iterm getInst] getBBox]
+            lappend xs [mid_x $box]
+            lappend ys [mid_y $box]
+        }
+        set length [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+                          [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        set_load [expr {$length * $wire_cap}] [get_nets [$net getName]]
+    }
     return [expr {$moved + $delayed}]
 }
