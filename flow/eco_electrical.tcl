@@ -12,6 +12,7 @@ source $::env(FLOW_DIR)/corner_rc.tcl
 set ::clock_tree_built 1
 set start $::env(FLOW_ECO_START)
 set stage $::env(FLOW_ECO_STAGE)
+set clock_buffers 0
 
 exec env FLOW_ECO_EXTRACT=1 openroad -no_init -no_splash -exit $::env(FLOW_DIR)/eco.tcl \
     > $build/${stage}_extract.log 2>@1
@@ -73,8 +74,31 @@ proc rehang_clock_pin {pin net} {
             set nearest_gap $gap
         }
     }
+    # a net of registers alone gets a new buffer beside the slow pin, which takes the net's slow pins
+    # (r33: u_bank_0_1.wmask_q[18] at 0.210 ns below an sg13g2_buf_16 that drives registers only)
     if {$nearest eq ""} {
-        error "eco: clock pin [get_full_name $pin] at [get_property $pin slew_max] ns has no tree buffer on its net to move to"
+        set name "eco_${::stage}_clk_$::clock_buffers"
+        set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster sg13g2_buf_8] $name]
+        set lower [odb::dbNet_create $::block $name]
+        $lower setSigType CLOCK
+        set moved {}
+        foreach other [$net getITerms] {
+            if {[$other isInputSignal] && [get_property [get_pins "[[$other getInst] getName]/[[$other getMTerm] getName]"] slew_max] > $::clock_slew_limit} {
+                lappend moved $other
+            }
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $lower
+        foreach other $moved {
+            $other disconnect
+            $other connect $lower
+        }
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        incr ::clock_buffers
+        puts [format "eco: clock pin %s at %.3f ns: %d slow pins of %s moved below %s" [get_full_name $pin] \
+                  [get_property $pin slew_max] [llength $moved] [$net getName] $name]
+        return
     }
     set lower [[$nearest findITerm X] getNet]
     $iterm disconnect
