@@ -45,6 +45,10 @@ set repair_growth 1.0
 set synthesis_shrink 1.5
 # the clock tree, hold buffers and antenna diodes add to the placed area
 set final_growth 12.0
+# the skew correction on the routed layout adds taps, buffers ahead of early leaves and the hold
+# buffers that follow them, about 1,900 cells in release 1.5 (run r33: 70,547 placed cells against
+# 68,590 in release 1.4's r31, 65.19% final utilization)
+set skew_growth 0.5
 set min_halo 20.0
 # the outline frozen with the RTL
 set frozen_die {2247.84 1498.56}
@@ -122,7 +126,7 @@ set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_area - $keepo
 set highest [expr {$placed ? $target_utilization + $utilization_growth + $repair_growth
                             : $target_utilization + $synthesis_growth + $grade_growth + $repair_growth}]
 if {$::env(FLOW_CHECK_STAGE) eq "final"} {
-    set highest [expr {$target_utilization + $final_growth}]
+    set highest [expr {$target_utilization + $final_growth + $skew_growth}]
 }
 set lowest [expr {$target_utilization - 0.5 - $synthesis_shrink}]
 if {$utilization < $lowest || $utilization > $highest} {
