@@ -446,9 +446,20 @@ flip-flops in, 5% derates and 0.22 ns setup uncertainty.
      - 0 (router)
      - 1,441,140 (sign-off)
      - r31_release_1_4_layout.rst
+   * - r33
+     - c17b980 (flow of ef05929, ECO rounds of aa15834 and cee8e51)
+     - release 1.5 from an empty build folder: make signoff to the views (stopped at the first ECO round for trials, and once by the second electrical round's error), then both grades' sign-off with --record (SIGNOFF PASS each, record not compared) and the own checks (all passed after the final utilization bound)
+     - +0.039 (sign-off, 6.510 ns); +0.763 at 7.234 ns
+     - 0
+     - +0.626 (own SPEF)
+     - +0.052 (sign-off)
+     - 0
+     - 0 (router)
+     - 1,471,711 (sign-off)
+     - r33_release_1_5.rst
 
 The picture ``layout_change.png`` is of r13 (the changed shapes in red, from ``make mask-diff``), ``layout_placed.png`` of r20
-(with the 343 clock gates as black squares) and ``layout_routed.png`` of r31 (r25's is ``r25_layout_routed.png``, r23's ``r23_layout_routed.png``); earlier versions of the
+(with the 343 clock gates as black squares) and ``layout_routed.png`` of r33 (r31's is ``r31_layout_routed.png``, r25's ``r25_layout_routed.png``, r23's ``r23_layout_routed.png``); earlier versions of the
 last two, of releases 1.0 (r09, r10) and of r28, are in the repository's history. Flip-flops are coloured by unit (blue cell 0
 fingers, teal cell 1 fingers, red accumulator file, orange pilot unit, purple combiners, green
 sequencer, brown register file and ring node, yellow sample buffer and timing, dark grey memory pin
