@@ -430,7 +430,8 @@ not part of the repository.
      - Late nodes hang below tap buffers instead of loading the tree nets (Release 1.3 tree), and the
        accumulator loop's input registers join the file's branch (SR-2). The specification allows
        0.5 ns of skew; trials and r23 reached 0.92 to 1.16 ns at global routing and the closing run
-       r25 0.985 ns at sign-off, so the allowance is not met and stays open (tb/pending,
+       r25 0.985 ns at sign-off. Release 1.5 also corrects the tree on the extracted routed layout
+       (Clock tree), which gave 0.702 ns at sign-off in r33, so the allowance is not met and stays open (tb/pending,
        clock_skew_1_3). Setup closes at both grades with it.
      - ``runs/r22_tree_trials.rst``; the clock report of each run (``final.clock.rpt``), which
        serves both grades since the tree does not depend on the period

@@ -14,7 +14,7 @@ whole sign-off run is given under `What sign-off checked`_, and where it re-meas
 the r10 figure is named. "Sign-off" figures come from ``signoff run`` on the final files, "flow"
 figures from the flow's own reports (``final.rpt``, ``final.clock.rpt``, ``final.branches.rpt``), and
 "final database" figures were read from ``final.odb``. The open rows of the pending list are under
-`Open items`_. The files of the current release, 1.4, are those of run r31 (`Release 1.4`_); release
+`Open items`_. The files of the current release, 1.5, are those of run r33 (`Release 1.5`_); release
 1.0's files are those of run r12, ``make signoff`` from an empty build folder at commit 430ab46. Run r11, the same command, rebuilt r10's final database, DEF, netlist and views
 byte for byte, and r12 gave the same sign-off figures, worst paths and layout picture, so the
 figures of r10 given here hold for the release.
@@ -962,8 +962,70 @@ figures are those of run r31; run r32 signed the same files off again.
      - unchanged (Gimpo-RAKE interface); a header that meets a core reset is answered in place with
        an error (`Resets`_ above)
 
+Release 1.5
+-----------
+
+Release 1.5 is a full-layer revision of release 1.4 with the same register map (INFO[11:8] stays 1),
+outline, pins, pin order, grades and constraint files. Its ring node answers a taken request with an
+error when a core reset falls at any time before the edge that sends the response, where release
+1.4 missed a reset in the last ring cycle before that edge (Gimpo-RAKE interface, Register ring). Its
+clock tree is corrected on the routed layout, which brings the core clock's skew to 0.702 ns at the
+slow corner (Gimpo-RAKE specification, Clock tree). Its figures are those of run r33.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off, r33)
+     - 138.24 MHz
+     - 153.6 MHz
+   * - Setup, slow / typical / fast corner
+     - +0.763 / +2.006 / +2.447 ns
+     - +0.039 / +1.282 / +1.723 ns
+   * - Hold, functional, slow / typical / fast
+     - +0.161 / +0.092 / +0.052 ns
+     - the same
+   * - Hold, shift mode, fast
+     - +0.052 ns
+     - the same
+   * - Core clock, slow corner
+     - skew 0.702 ns, mean arrival 3.268 ns; port registers within 0.246 ns of the mean
+     - the same tree
+   * - Macro clock lead (flow, slow corner)
+     - 0.709 to 0.756 ns
+     - the same
+   * - Power on the workload, typical corner
+     - 62.52 mW (clock 28.63 mW)
+     - 69.18 mW (clock 31.73 mW)
+   * - Static IR drop, VDD
+     - 0.13% (1.53 mV)
+     - 0.14% (1.70 mV)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.5 against 1.4
+   * - Masks
+     - all new; the memories are the same macros in the same places
+   * - Outline, pins, pin order
+     - unchanged (``check-abstract`` against release 1.1's files)
+   * - Netlists, Liberty, SPEF
+     - replaced. The mean insertion at the slow corner is 3.268 ns (sign-off) against 3.158 ns, since
+       the early leaves now drive their registers through added buffers
+   * - SDC
+     - the same files for each grade, mode and corner, written again from the new layout
+   * - Scan
+     - nine chains over 12,315 flip-flops; 364 clock gates
+   * - Register access and output latencies
+     - unchanged (Gimpo-RAKE interface); a response whose edge follows the fall of ``rst_n`` is an
+       error response (`Resets`_ above)
+
 What sign-off checked
 ---------------------
+
+Sign-off of release 1.5 is that of run r33 on the files that it built from an empty build folder:
+the sign-off of both grades, run with ``--record``, printed ``SIGNOFF PASS gimpo_rake: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`` and the same for ``gimpo_rake_153p6mhz``, with the figures recorded rather than compared,, and the own checks all
+passed. Its figures are under `Release 1.5`_ and in the README's targets table.
 
 Sign-off of release 1.4 is that of run r32 at commit 3b02c22 on the files that run r31 built from
 an empty build folder: ``make signoff`` printed ``SIGNOFF PASS gimpo_rake: 30 passed; not
@@ -1047,11 +1109,12 @@ The pending list names no check of sign-off: its items are the project's own (th
 them). The locked cell limit (62,000) is a ceiling, not the planned size, which the Gimpo-RAKE
 specification (Size) gives from measurement. Four weaknesses matter at the chip. A CQI_THR write
 while a CQI report is counted out changes that report's thresholds (Gimpo-RAKE interface,
-Concurrent requests), in every release. In release 1.4 a core reset that begins inside the setup
-and hold window of the ring node's flip-flops at a header's ``ring_clk`` edge can leave that header
-malformed (`Resets`_). The core clock's skew, 1.346 ns at the slow corner in release 1.4, is above
-the 0.5 ns that the specification allows at 6.510 ns, though setup and hold close with it and the
-port registers lie within 0.211 ns of the mean arrival. The new register of release 1.1 is on scan
+Concurrent requests), in every release. A core reset that begins inside the setup and hold window
+of the ring node's flip-flops at the ``ring_clk`` edge of a header that the node sends, an answer
+in place or a response, can leave that header malformed (`Resets`_). The core clock's skew,
+0.702 ns at the slow corner in release 1.5 (1.346 ns in release 1.4), is above the 0.5 ns that the
+specification allows at 6.510 ns, though setup and hold close with it and the port registers lie
+within 0.246 ns of the mean arrival. The new register of release 1.1 is on scan
 chain 1 through a multiplexer of spare gates and is not a scan cell, so the chip's ATPG model of
 release 1.1 must include it.
 

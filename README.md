@@ -6,15 +6,17 @@ accumulator file, a pilot unit, two maximal-ratio combiners and a handover seque
 serving cell's HS-SCCH and HS-PDSCH symbols, HARQ status, TPC and CQI to the decoder chain. It is one
 flat hard macro on IHP SG13G2 with seven SRAM macros, signed off at two speed grades on one layout:
 138.24 MHz (7.234 ns) and 153.6 MHz (6.510 ns), at the slow corner with on-chip variation. Release
-1.4 is the signed-off one, from commit 3b02c22, whose flow inputs are those of e2295fd: run r31 built
-its layout from an empty build folder at e2295fd, and run r32, one `make signoff` at 3b02c22 on r31's
-build folder, gave SIGNOFF PASS at both grades with the recorded figures compared, and the own checks
-all passed (see Release 1.4). It mends four faults of function of release 1.3 and drives the ring
-outputs straight from a register, with the same register map, outline, pins and pin order. Release
-1.3 (commit daff8ec, runs r25 and r26) added the 153.6 MHz grade as a full-layer revision of release
-1.2, whose RTL, clock tree and flow were changed for the shorter period (Gimpo-RAKE specification,
-Speed grades). Release 1.2 (commit 6703d28, run r21, 138.24 MHz only) gated the clock of every
-register bank that loads on an enable (Gimpo-RAKE specification, Clock gating and Clock tree).
+1.5 is the signed-off one, from commit d554b17: run r33 built its layout from an empty build folder
+and signed it off at both grades with its figures recorded, and the own checks all passed (see
+Release 1.5). It mends a fault of release 1.4's ring node, whose response missed a core reset that
+fell in the ring cycle before it, and corrects the core clock's skew on the routed layout, with the
+same register map, outline, pins and pin order. Release 1.4 (commit 3b02c22, runs r31 and r32)
+mended four faults of function of release 1.3 and drove the ring outputs straight from a register.
+Release 1.3 (commit daff8ec, runs r25 and r26) added the 153.6 MHz grade as a full-layer revision of
+release 1.2, whose RTL, clock tree and flow were changed for the shorter period (Gimpo-RAKE
+specification, Speed grades). Release 1.2 (commit 6703d28, run r21, 138.24 MHz only) gated the clock
+of every register bank that loads on an enable (Gimpo-RAKE specification, Clock gating and Clock
+tree).
 Release 1.1, release 1.0's layout with a status bit and a revision field added in the metal layers
 alone, was signed off from commit a69a7a0 by run r14; it is rebuilt and signed off from its own
 commit: check out f6b5cd9 and run `make signoff` there with an empty build folder (about 2.5 hours
@@ -22,8 +24,9 @@ at eight threads).
 
 ![Routed design](runs/layout_routed.png)
 
-The routed design of release 1.4 (drawn from r31's GDS by `make picture-routed`; Metal2 to TopMetal1;
-release 1.3's, from r25, is [runs/r25_layout_routed.png](runs/r25_layout_routed.png); the seven macros are the
+The routed design of release 1.5 (drawn from r33's GDS by `make picture-routed`; Metal2 to TopMetal1;
+release 1.4's, from r31, is [runs/r31_layout_routed.png](runs/r31_layout_routed.png) and release 1.3's,
+from r25, [runs/r25_layout_routed.png](runs/r25_layout_routed.png); the seven macros are the
 striped blocks on the east side and in the south-west, the PLL keep-out is the empty north-west
 corner). [runs/layout_placed.png](runs/layout_placed.png) shows release 1.2's placement (r20):
 flip-flops coloured by unit, blue and teal the fingers of cells 0 and 1, red the accumulator file in
@@ -40,45 +43,43 @@ byte).
 
 ## Targets and results
 
-Every figure below is from run r31, release 1.4's layout: `make signoff THREADS=14 SIGNOFF_JOBS=7`
-in a clean clone of commit e2295fd with an empty build folder, from synthesis to the GDS, the views,
-the own checks and the sign-off of both grades (runs/r31_release_1_4_layout.rst). Run r32, one
-`make signoff` on r31's build folder at commit 3b02c22, signed the same files off again against the
-figures that r31 recorded, and its figures equal r31's (Release 1.4 below). "Sign-off" is
+Every figure below is from run r33, release 1.5's layout: `make signoff THREADS=8 SIGNOFF_JOBS=7`
+in a clean clone with an empty build folder, from synthesis to the GDS, the views, the own checks
+and the sign-off of both grades, whose figures it recorded (runs/r33_release_1_5.rst). "Sign-off" is
 `signoff run` of the grade's configuration, `signoff/gimpo_rake.toml` for 138.24 MHz and
 `signoff/gimpo_rake_153p6mhz.toml` for 153.6 MHz; both time the same files. Earlier releases'
 figures are in their sections and run records.
 
 | Target | Limit | 138.24 MHz (7.234 ns) | 153.6 MHz (6.510 ns) | Run, report |
 |---|---|---|---|---|
-| Bench, all twelve runs | pass | pass, with STATUS[6] checked through the ring in every cell-change run and the INFO revision at start-up; 512 symbol cycles | the same bench | r31, sign-off |
-| Second bench (`frame_start`, `load_reads`, `cqi_high_thresholds`, `cold_start`, `cold_start_chip`, `change_cold`, `reset_at_header`, `serving_in_output`, `common_lag`) | pass | pass, in the coverage and mutants checks | the same | r31, sign-off |
-| Gate-level simulation, synthesized and final netlists | pass | 24 of 24 runs pass (three random starts and all ones each) | 24 of 24 | r31, sign-off |
-| Throughput (symbol_cycles) | at most 576 cycles | 512 on the workload; 512 in `common_lag`, each cell's fingers on one lag (second bench) | 512 | r31, sign-off |
-| Mutants | 85% of 30, 70% of 20 in control | 96.7% and 90.0% by the twelve runs alone (what a release counts) | 29 of 30 and 19 of 20 with the second bench (the survivors in tb/README.rst) | r31, sign-off |
-| Line and branch coverage | 90% | 99.4% lines, 98.6% branches by the twelve runs alone | 99.73% lines, 99.36% branches with the second bench | r31, sign-off |
+| Bench, all twelve runs | pass | pass, with STATUS[6] checked through the ring in every cell-change run and the INFO revision at start-up; 512 symbol cycles | the same bench | r33, sign-off |
+| Second bench (`frame_start`, `load_reads`, `cqi_high_thresholds`, `cold_start`, `cold_start_chip`, `change_cold`, `reset_at_header`, `reset_at_response`, `serving_in_output`, `common_lag`) | pass | pass, in the coverage and mutants checks | the same | r33, sign-off |
+| Gate-level simulation, synthesized and final netlists | pass | 24 of 24 runs pass (three random starts and all ones each) | 24 of 24 | r33, sign-off |
+| Throughput (symbol_cycles) | at most 576 cycles | 512 on the workload; 512 in `common_lag`, each cell's fingers on one lag (second bench) | 512 | r33, sign-off |
+| Mutants | 85% of 30, 70% of 20 in control | 93.3% and 90.0% by the twelve runs alone (what a release counts) | 28 of 30 and 19 of 20 with the second bench (the survivors in tb/README.rst) | r33, sign-off |
+| Line and branch coverage | 90% | 99.4% lines, 98.6% branches by the twelve runs alone | 99.73% lines, 99.36% branches with the second bench | r33, sign-off |
 | Cells at first synthesis (FINGERS = 3) | nearest 31,000 | 39,972 | | runs/synthesis.rst, 74ff6eb |
-| Cells now (flow synthesis) | planned 46,679 logic cells (Gimpo-RAKE specification, Size) | 52,765 standard cells after synthesis, 50,617 logic cells by sign-off's count, 12,315 flip-flops and 364 clock gates; 68,590 placed cells | one netlist | r31, 1_synth.rpt, sign-off |
-| Outline | the frozen die, 2,247.84 x 1,498.56 um | the frozen die; 51.41% starting utilization on it (floorplan check), 61.1% of the core after routing (sign-off) | one layout | r31, check-floorplan, sign-off |
-| Power on the workload | at most 85 mW (release 1.2's goal) | 56.03 mW: clock 22.21, sequential 26.91, combinational 4.29, macros 2.63 mW | 62.02 mW (the workload at 6.510 ns; an upper bound, see Gimpo-RAKE integration notes, Power) | r31, sign-off |
-| Setup at the slow corner | met | +0.797 ns functional, shift mode +24.01 ns | +0.073 ns functional | r31, sign-off |
-| Setup at the typical and fast corners | met | +2.413 ns and +2.683 ns | +1.689 ns and +1.959 ns | r31, sign-off |
-| Hold, functional mode | met | +0.172 ns slow, +0.104 ns typical, +0.052 ns fast | the same (hold does not depend on the period) | r31, sign-off |
-| Hold, shift mode | met | +0.052 ns at the fast corner | the same | r31, sign-off |
-| acc_loop slack | positive at both corners | positive: timed at 6.510 ns, the same paths have 0.724 ns more here | +0.563 ns slow, +4.113 ns fast (flow's extracted SPEF); the loop's input registers count as launch points | r31, final.rpt, check-final |
-| Clock skew, insertion and slew | skew 0.5 ns at 6.510 ns (Gimpo-RAKE specification, Speed grades) | core clock 1.346 ns skew and 3.158 ns mean arrival at the slow corner (sign-off), 1.413 ns over the registers (flow); port registers within 0.211 ns of the mean (at most 0.5); register clock pin slew at most 132.5 ps typical (at most 150) | the same tree; the 0.5 ns allowance is not met (tb/pending) | r31, sign-off, final.clock.rpt |
-| Macro clock lead | 0.8 +/- 0.3 ns | 0.629 to 0.685 ns at the slow corner (extracted) | the same | r31, check-final |
-| Global route overflow | none | none | | r31, 9_global_route.log |
-| Detailed routing, routing check | no violation | 0 router violations; routing check pass | | r31, sign-off |
-| Antenna | none | pass | | r31, sign-off |
-| Electrical | within Liberty and SDC limits | pass at every corner in both modes, fanout included (19 of 19) | pass | r31, sign-off |
-| IR drop | 3% per rail | 0.16% (1.89 mV) | 0.18% (2.11 mV) | r31, sign-off |
-| Structure, equiv, rtl, crossings, size | pass | pass (equiv 12,315 of 12,315 registers against the synthesis; 58 crossings) | pass | r31, sign-off |
-| Placement, macros, grid, routing, SDC, corners, parasitics, clocks, constrained, exceptions, goals | pass | pass | pass | r31, sign-off |
-| LVS | clean | pass: 169,550 instances, 68,832 nets, 133 ports (the kit's memories as black boxes) | pass | r31, sign-off |
-| DRC | clean | pass: 0 errors in 862 rules; the memories are black boxes and density is not checked, as the tool notes | pass | r31, sign-off |
-| Record | main figures within 2% of runs/signoff.csv | pass, 17 of 17, against r31's figures | pass, 17 of 17 | r32, sign-off |
-| Scan shift, four-state reset, outline, views, abstract, handoff and ACT_CTRL in one cycle, grade SDC, registered outputs | pass | pass: check-scan (9 chains, 12,315 flip-flops), check-reset-x, check-outline, check-final, check-views (the Liberty models' port arcs within 5 ps of the block's timing), check-abstract (pins and pin order equal to release 1.1's), check-meeting, check-grade-sdc, check-registered-outputs (82 output bits), each with its -bad target | one layout | `make own-checks` in `make signoff`, r31 and r32 |
+| Cells now (flow synthesis) | planned 46,679 logic cells (Gimpo-RAKE specification, Size) | 52,677 standard cells after synthesis (52,670 by sign-off), 50,527 logic cells by sign-off's count, 12,315 flip-flops and 364 clock gates; 70,547 placed cells | one netlist | r33, 1_synth.rpt, sign-off |
+| Outline | the frozen die, 2,247.84 x 1,498.56 um | the frozen die; 51.38% starting utilization on it (floorplan check), 62.0% of the core after routing (sign-off) | one layout | r33, check-floorplan, sign-off |
+| Power on the workload | at most 85 mW (release 1.2's goal) | 62.52 mW: clock 28.63, sequential 26.90, combinational 4.36, macros 2.63 mW | 69.18 mW (the workload at 6.510 ns; an upper bound, see Gimpo-RAKE integration notes, Power) | r33, sign-off |
+| Setup at the slow corner | met | +0.763 ns functional, shift mode +23.93 ns | +0.039 ns functional | r33, sign-off |
+| Setup at the typical and fast corners | met | +2.006 ns and +2.447 ns | +1.282 ns and +1.723 ns | r33, sign-off |
+| Hold, functional mode | met | +0.161 ns slow, +0.092 ns typical, +0.052 ns fast | the same (hold does not depend on the period) | r33, sign-off |
+| Hold, shift mode | met | +0.052 ns at the fast corner | the same | r33, sign-off |
+| acc_loop slack | positive at both corners | positive: timed at 6.510 ns, the same paths have 0.724 ns more here | +0.626 ns slow, +4.119 ns fast (flow's extracted SPEF); the loop's input registers count as launch points | r33, final.rpt, check-final |
+| Clock skew, insertion and slew | skew 0.5 ns at 6.510 ns (Gimpo-RAKE specification, Speed grades) | core clock 0.702 ns skew and 3.268 ns mean arrival at the slow corner (sign-off), 0.737 ns over the registers (flow), against 1.346 ns in release 1.4 and 0.985 ns in release 1.3; port registers within 0.246 ns of the mean (at most 0.5); register clock pin slew at most 98.9 ps typical (at most 150) | the same tree; the 0.5 ns allowance is not met (tb/pending) | r33, sign-off, final.clock.rpt |
+| Macro clock lead | 0.8 +/- 0.3 ns | 0.709 to 0.756 ns at the slow corner (extracted) | the same | r33, check-final |
+| Global route overflow | none | none | | r33, 9_global_route.log |
+| Detailed routing, routing check | no violation | 0 router violations; routing check pass | | r33, sign-off |
+| Antenna | none | pass | | r33, sign-off |
+| Electrical | within Liberty and SDC limits | pass at every corner in both modes, fanout included (19 of 19) | pass | r33, sign-off |
+| IR drop | 3% per rail | 0.13% (1.53 mV) | 0.14% (1.70 mV) | r33, sign-off |
+| Structure, equiv, rtl, crossings, size | pass | pass (equiv 12,315 of 12,315 registers against the synthesis; 58 crossings) | pass | r33, sign-off |
+| Placement, macros, grid, routing, SDC, corners, parasitics, clocks, constrained, exceptions, goals | pass | pass | pass | r33, sign-off |
+| LVS | clean | pass: 169,324 instances, 70,726 nets, 133 ports (the kit's memories as black boxes) | pass | r33, sign-off |
+| DRC | clean | pass: 0 errors in 862 rules; the memories are black boxes and density is not checked, as the tool notes | pass | r33, sign-off |
+| Record | main figures within 2% of runs/signoff.csv | recorded by r33 (`--record`), not compared | the same | r33, sign-off |
+| Scan shift, four-state reset, outline, views, abstract, handoff and ACT_CTRL in one cycle, grade SDC, registered outputs | pass | pass: check-scan (9 chains, 12,315 flip-flops), check-reset-x, check-outline (65.19% final utilization), check-final, check-views, check-abstract (pins and pin order equal to release 1.1's), check-meeting, check-grade-sdc, check-registered-outputs (82 output bits), each with its -bad target | one layout | `make own-checks` in r33 |
 
 ## Release 1.0
 
@@ -250,33 +251,77 @@ count is not expected to equal r31 byte for byte. Release 1.3 stays reproducible
 `.ci/run` passed on a clean clone of 3b02c22 (`ci: 15 passed, 0 failed`, 32 minutes, with the two
 `--release` runs beside it).
 
+## Release 1.5
+
+Release 1.5 mends one fault of function found in release 1.4 and brings the core clock skew back
+within release 1.3's figure, with the same register map, outline, pins, pin order and grades. It is
+a full-layer revision, built by the whole flow from synthesis.
+
+| | |
+|---|---|
+| Commit | d554b17, whose flow inputs (RTL, constraints, design.json, flow settings and stage scripts) are those of cee8e51, from which run r33 was built; 0f8fd38 widens check-outline's bound on the final utilization, and d554b17 adds r33's figures to runs/signoff.csv (written by its `--record` sign-off) and its run record; later commits change only README.md, tb/pending, doc/ and runs/ |
+| Run | r33: `make signoff THREADS=8 SIGNOFF_JOBS=7` in a clean clone with an empty build folder and the locked files beside it, from 20:08 UTC on 2026-12-25. Synthesis to detailed routing ran at ef05929; make then went on from the first ECO round at aa15834 and from the electrical rounds at cee8e51, each time skipping the stages whose inputs had not changed (runs/r33_release_1_5.rst). The flow ended at 00:25 UTC, and the sign-off of both grades ran with `--record`, beside the own checks, from 00:25 to 01:13 UTC |
+| Verdict | `SIGNOFF PASS gimpo_rake: 29 passed; not applicable: frozen, rebuilt, levels, faults, record` and the same for `gimpo_rake_153p6mhz`, `lock` among the passed, with the figures written to runs/signoff.csv rather than compared; "own checks: all passed" from `make -k own-checks` on the same files, after the final utilization bound of check-outline was widened for the correction's buffers (runs/r33_release_1_5.rst) |
+| Power | 62.52 mW at 138.24 MHz and 69.18 mW at 153.6 MHz on the workload, goal 85 mW |
+| Views | all new: GDS, abstract LEF with the same pins, netlists, Liberty and SPEF at both corners, SDC for each grade, mode and corner, pin order |
+
+| Fault or miss | Mend | Test |
+|---|---|---|
+| A core reset that fell in the ring cycle before a response's edge was answered with read data or write done, since the response's status came from a register of the core-in-reset flag alone | The response's status is an error when that register or the flag itself is set at the response's edge, as for the answers in place (Gimpo-RAKE interface, Register ring) | `reset_at_response` in the second bench (56 placements of a read and a write against the response's edge); it fails on release 1.4's RTL at every placement inside the last ring cycle |
+| The core clock skew was 1.346 ns (release 1.4, r31), where release 1.3 gave 0.985 ns; the tree, balanced on placement estimates, spread 0.900 ns at global routing and 1.397 ns on the extracted routes, whose long tap and gate nets differ from the estimates by up to 0.16 ns each | The two timing rounds of the routed-database ECO correct every clock gate and leaf more than 0.25 ns from the mean register arrival on the extracted layout (Gimpo-RAKE specification, Clock tree; Gimpo-RAKE ECO on the routed database, Repair rounds) | sign-off's `clocks` check and the flow's clock report: 0.702 ns by sign-off's measure, 0.737 ns over the registers in the flow |
+
+In r33 the electrical rounds also met a slow clock pin on a net that drives registers only, which
+they could not mend, so such a pin now gets a buffer of its own (commit cee8e51). No ECO script or
+metal patch of release 1.4 is needed for this layout. No expected record of an earlier bench run
+changed.
+
+| Figure (sign-off) | Release 1.4, r31, 138.24 MHz | Release 1.5, r33, 138.24 MHz | Release 1.5, r33, 153.6 MHz |
+|---|---|---|---|
+| Setup slow / typical / fast | +0.797 / +2.413 / +2.683 ns | +0.763 / +2.006 / +2.447 ns | +0.039 / +1.282 / +1.723 ns |
+| Hold slow / typical / fast (functional) | +0.172 / +0.104 / +0.052 ns | +0.161 / +0.092 / +0.052 ns | the same |
+| Power on the workload | 56.03 mW | 62.52 mW | 69.18 mW |
+| clock / sequential / combinational / macro | 22.21 / 26.91 / 4.29 / 2.63 mW | 28.63 / 26.90 / 4.36 / 2.63 mW | 31.73 / 29.76 / 4.80 / 2.89 mW |
+| Core clock skew, mean arrival (slow) | 1.346, 3.158 ns | 0.702, 3.268 ns | the same tree |
+| Standard cells placed, cell area | 68,590, 1,441,140 um2 | 70,547, 1,471,711 um2 | one layout |
+
+To reproduce: in a clean checkout of d554b17 with `build/` empty and the locked files beside it,
+and nothing else running on the machine, `make signoff THREADS=8 SIGNOFF_JOBS=7` (about 4.5 hours:
+63 minutes to detailed routing in r33 and about 2 hours for the four ECO rounds, then the own checks
+and both grades' sign-off side by side). r33 ran that command's parts at three commits whose stage
+inputs are the same for each stage that it ran, and its sign-off recorded its figures rather than
+comparing them. `.ci/run` passed on a clean clone of aa15834 (`ci: 15 passed, 0 failed`, 20
+minutes); the later commits change only the electrical rounds, check-outline's bound, documents and run records. Release
+1.4 stays reproducible from 3b02c22.
+
 ## What is closed and what is open
 
-Closed for release 1.4: every target in the table above at both grades, by `signoff` and the own
-checks on the files of r31, built at one commit from an empty build folder, with the lock compared,
-the power goal met at both grades, and one `make signoff` pass (r32) that compared the recorded figures and passed at both grades. The four
-faults of function of release 1.3 are mended and each has a bench run that fails on release 1.3's
-RTL; the ring outputs come straight from their register, and the hand-off Liberty models pass
-check-views-lib again. The no-bit-15 gap in the CQI threshold tests is closed by
-`cqi_high_thresholds`.
+Closed for release 1.5: every target in the table above at both grades, by `signoff` and the own
+checks on the files of r33, built from an empty build folder, with the lock compared and the power
+goal met at both grades. The ring node's response reports a core reset that fell in the ring cycle
+before it, and `reset_at_response` fails on release 1.4's RTL. The core clock's skew, 0.702 ns by
+sign-off's measure, is back within release 1.3's 0.985 ns, and why release 1.4's widened after
+global routing is traced in runs/r33_release_1_5.rst. r33's sign-off recorded its figures in
+runs/signoff.csv, so no `make signoff` pass has yet compared a run against them.
 
 Open (tb/pending lists each):
 
 - The 0.5 ns core clock skew that the specification allows at 6.510 ns (Speed grades, Timing budget)
-  is not met: 1.346 ns at the slow corner by sign-off's measure in r31, 1.413 ns over the registers
-  by the flow's clock report (0.985 and 1.034 ns in release 1.3's r25). The tap-buffer tree reached
-  0.92 to 1.16 ns at global routing in trials t2 to t9 and r23 (runs/r22_tree_trials.rst), , and
-  0.900 ns in r31, which widens to 1.413 ns on the extracted final layout; why it widens after
-  global routing has not been traced.
-  Setup closes at both grades with it, and sign-off's port skew (0.211 ns, at most 0.5) passes.
+  is not met: 0.702 ns at the slow corner by sign-off's measure in r33, 0.737 ns over the registers
+  by the flow's clock report (1.346 and 1.413 ns in release 1.4's r31, 0.985 and 1.034 ns in release
+  1.3's r25). The tree is balanced on placement estimates, which the extracted routes of its long
+  nets miss by up to 0.16 ns a net; the routed-database ECO corrects only gates and leaves more than
+  0.25 ns from the mean, and its model of the new wires errs by up to about 0.1 ns. Setup closes at
+  both grades with it, and sign-off's port skew passes.
 - The ECO's second timing round made r24a worse (-0.071 to -0.277 ns). Its new worst path runs
   through a buffer that the round's electrical repair inserted on Steiner estimates; the rule that
-  would keep such a buffer off a long routed wire is not made (runs/r24_grade_closing.rst). In r25
-  and r31 the round does not worsen setup.
+  would keep such a buffer off a long routed wire is not made (runs/r24_grade_closing.rst). In r33
+  two such buffers took setup to -1.764 ns after the round, and the first electrical round sized
+  them up (+0.040 ns).
 - The ring node's core-in-reset flag is asynchronous to `ring_clk` and is sampled by the output
-  register and by `out_taken` at a header's edge; a core reset that begins inside their setup and
-  hold window can leave one header malformed (Gimpo-RAKE integration notes, Resets). No
-  delay-annotated simulation has exercised that edge.
+  register and by `out_taken` at the edge of every header that the node sends, a response's status
+  among them; a core reset that begins inside their setup and hold window can leave one header
+  malformed, a write's response with status 1 or 2 among the cases (Gimpo-RAKE integration notes,
+  Resets). No delay-annotated simulation has exercised that edge.
 - The reference model writes to zero the sums that are already complete when an engine starts at a
   counter write or a core reset, where the RTL passes over them; the records agree whenever those
   sums hold zero, and no case writes a counter over non-zero sums. The model's state load also
