@@ -970,7 +970,8 @@ outline, pins, pin order, grades and constraint files. Its ring node answers a t
 error when a core reset falls at any time before the edge that sends the response, where release
 1.4 missed a reset in the last ring cycle before that edge (Gimpo-RAKE interface, Register ring). Its
 clock tree is corrected on the routed layout, which brings the core clock's skew to 0.702 ns at the
-slow corner (Gimpo-RAKE specification, Clock tree). Its figures are those of run r33.
+slow corner (Gimpo-RAKE specification, Clock tree). Its figures are those of run r33; run r34 signed
+the same files off again.
 
 .. list-table::
    :header-rows: 1
@@ -1023,9 +1024,10 @@ slow corner (Gimpo-RAKE specification, Clock tree). Its figures are those of run
 What sign-off checked
 ---------------------
 
-Sign-off of release 1.5 is that of run r33 on the files that it built from an empty build folder:
-the sign-off of both grades, run with ``--record``, printed ``SIGNOFF PASS gimpo_rake: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`` and the same for ``gimpo_rake_153p6mhz``, with the figures recorded rather than compared,, and the own checks all
-passed. Its figures are under `Release 1.5`_ and in the README's targets table.
+Sign-off of release 1.5 is that of run r34 at commit d554b17 on the files that run r33 built from
+an empty build folder: ``make signoff`` printed ``SIGNOFF PASS gimpo_rake: 30 passed; not
+applicable: frozen, rebuilt, levels, faults`` and the same for ``gimpo_rake_153p6mhz``, with
+``lock`` and ``record`` among the passed, and the own checks all passed. Its figures are under `Release 1.5`_ and in the README's targets table.
 
 Sign-off of release 1.4 is that of run r32 at commit 3b02c22 on the files that run r31 built from
 an empty build folder: ``make signoff`` printed ``SIGNOFF PASS gimpo_rake: 30 passed; not

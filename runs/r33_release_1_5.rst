@@ -191,5 +191,13 @@ in r31. The mutants check drew one mutant more that survives than r31's draw did
 bench, 93.3% and 90.0% with the twelve runs). The worst paths are in r33_worst_paths_138p24mhz.txt
 and r33_worst_paths_153p6mhz.txt.
 
-Not done in r33: a sign-off run that compares the recorded figures, since r33 recorded them; the
-sign-off's skew figure of 0.702 ns is not the specification's 0.5 ns, which stays open.
+Run r34 then ran ``make signoff THREADS=8 SIGNOFF_JOBS=7`` at commit d554b17, which holds r33's
+figures in runs/signoff.csv, on r33's build folder, from 01:15 to 02:07 UTC. make found every flow
+stage up to date and ran the own checks and both grades' sign-off::
+
+  SIGNOFF PASS gimpo_rake: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS gimpo_rake_153p6mhz: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  own checks: all passed
+
+``record`` passed with 17 of 17 figures at both grades, and make exited 0. The sign-off's skew
+figure of 0.702 ns is not the specification's 0.5 ns, which stays open.

@@ -7,7 +7,8 @@ serving cell's HS-SCCH and HS-PDSCH symbols, HARQ status, TPC and CQI to the dec
 flat hard macro on IHP SG13G2 with seven SRAM macros, signed off at two speed grades on one layout:
 138.24 MHz (7.234 ns) and 153.6 MHz (6.510 ns), at the slow corner with on-chip variation. Release
 1.5 is the signed-off one, from commit d554b17: run r33 built its layout from an empty build folder
-and signed it off at both grades with its figures recorded, and the own checks all passed (see
+and recorded its figures, and run r34, one `make signoff` at d554b17 on r33's build folder, gave
+SIGNOFF PASS at both grades with the recorded figures compared, and the own checks all passed (see
 Release 1.5). It mends a fault of release 1.4's ring node, whose response missed a core reset that
 fell in the ring cycle before it, and corrects the core clock's skew on the routed layout, with the
 same register map, outline, pins and pin order. Release 1.4 (commit 3b02c22, runs r31 and r32)
@@ -45,7 +46,9 @@ byte).
 
 Every figure below is from run r33, release 1.5's layout: `make signoff THREADS=8 SIGNOFF_JOBS=7`
 in a clean clone with an empty build folder, from synthesis to the GDS, the views, the own checks
-and the sign-off of both grades, whose figures it recorded (runs/r33_release_1_5.rst). "Sign-off" is
+and the sign-off of both grades, whose figures it recorded (runs/r33_release_1_5.rst). Run r34, one
+`make signoff` on r33's build folder at commit d554b17, signed the same files off again against those
+figures, and its figures equal r33's (Release 1.5 below). "Sign-off" is
 `signoff run` of the grade's configuration, `signoff/gimpo_rake.toml` for 138.24 MHz and
 `signoff/gimpo_rake_153p6mhz.toml` for 153.6 MHz; both time the same files. Earlier releases'
 figures are in their sections and run records.
@@ -78,8 +81,8 @@ figures are in their sections and run records.
 | Placement, macros, grid, routing, SDC, corners, parasitics, clocks, constrained, exceptions, goals | pass | pass | pass | r33, sign-off |
 | LVS | clean | pass: 169,324 instances, 70,726 nets, 133 ports (the kit's memories as black boxes) | pass | r33, sign-off |
 | DRC | clean | pass: 0 errors in 862 rules; the memories are black boxes and density is not checked, as the tool notes | pass | r33, sign-off |
-| Record | main figures within 2% of runs/signoff.csv | recorded by r33 (`--record`), not compared | the same | r33, sign-off |
-| Scan shift, four-state reset, outline, views, abstract, handoff and ACT_CTRL in one cycle, grade SDC, registered outputs | pass | pass: check-scan (9 chains, 12,315 flip-flops), check-reset-x, check-outline (65.19% final utilization), check-final, check-views, check-abstract (pins and pin order equal to release 1.1's), check-meeting, check-grade-sdc, check-registered-outputs (82 output bits), each with its -bad target | one layout | `make own-checks` in r33 |
+| Record | main figures within 2% of runs/signoff.csv | pass, 17 of 17, against r33's figures | pass, 17 of 17 | r34, sign-off |
+| Scan shift, four-state reset, outline, views, abstract, handoff and ACT_CTRL in one cycle, grade SDC, registered outputs | pass | pass: check-scan (9 chains, 12,315 flip-flops), check-reset-x, check-outline (65.19% final utilization), check-final, check-views, check-abstract (pins and pin order equal to release 1.1's), check-meeting, check-grade-sdc, check-registered-outputs (82 output bits), each with its -bad target | one layout | `make own-checks` in r33, and in `make signoff` in r34 |
 
 ## Release 1.0
 
@@ -261,7 +264,7 @@ a full-layer revision, built by the whole flow from synthesis.
 |---|---|
 | Commit | d554b17, whose flow inputs (RTL, constraints, design.json, flow settings and stage scripts) are those of cee8e51, from which run r33 was built; 0f8fd38 widens check-outline's bound on the final utilization, and d554b17 adds r33's figures to runs/signoff.csv (written by its `--record` sign-off) and its run record; later commits change only README.md, tb/pending, doc/ and runs/ |
 | Run | r33: `make signoff THREADS=8 SIGNOFF_JOBS=7` in a clean clone with an empty build folder and the locked files beside it, from 20:08 UTC on 2026-12-25. Synthesis to detailed routing ran at ef05929; make then went on from the first ECO round at aa15834 and from the electrical rounds at cee8e51, each time skipping the stages whose inputs had not changed (runs/r33_release_1_5.rst). The flow ended at 00:25 UTC, and the sign-off of both grades ran with `--record`, beside the own checks, from 00:25 to 01:13 UTC |
-| Verdict | `SIGNOFF PASS gimpo_rake: 29 passed; not applicable: frozen, rebuilt, levels, faults, record` and the same for `gimpo_rake_153p6mhz`, `lock` among the passed, with the figures written to runs/signoff.csv rather than compared; "own checks: all passed" from `make -k own-checks` on the same files, after the final utilization bound of check-outline was widened for the correction's buffers (runs/r33_release_1_5.rst) |
+| Verdict | r34's `make signoff` at d554b17 on r33's build folder, whose stages make found up to date by their content stamps, 01:15 to 02:07 UTC on 2026-12-26: `SIGNOFF PASS gimpo_rake: 30 passed; not applicable: frozen, rebuilt, levels, faults` and `SIGNOFF PASS gimpo_rake_153p6mhz: 30 passed; not applicable: frozen, rebuilt, levels, faults`, `lock` and `record` (17 of 17) among the passed; "own checks: all passed"; make exit 0. r33's own sign-off, with `--record`: `SIGNOFF PASS gimpo_rake: 29 passed; not applicable: frozen, rebuilt, levels, faults, record` and the same for `gimpo_rake_153p6mhz` (runs/r33_release_1_5.rst) |
 | Power | 62.52 mW at 138.24 MHz and 69.18 mW at 153.6 MHz on the workload, goal 85 mW |
 | Views | all new: GDS, abstract LEF with the same pins, netlists, Liberty and SPEF at both corners, SDC for each grade, mode and corner, pin order |
 
@@ -287,9 +290,9 @@ changed.
 To reproduce: in a clean checkout of d554b17 with `build/` empty and the locked files beside it,
 and nothing else running on the machine, `make signoff THREADS=8 SIGNOFF_JOBS=7` (about 4.5 hours:
 63 minutes to detailed routing in r33 and about 2 hours for the four ECO rounds, then the own checks
-and both grades' sign-off side by side). r33 ran that command's parts at three commits whose stage
-inputs are the same for each stage that it ran, and its sign-off recorded its figures rather than
-comparing them. `.ci/run` passed on a clean clone of aa15834 (`ci: 15 passed, 0 failed`, 20
+and both grades' sign-off side by side, 52 minutes in r34). r33 ran that command's parts at three
+commits whose stage inputs are the same for each stage that it ran, and r34 ran the whole command at
+d554b17 on r33's build folder. `.ci/run` passed on a clean clone of aa15834 (`ci: 15 passed, 0 failed`, 20
 minutes); the later commits change only the electrical rounds, check-outline's bound, documents and run records. Release
 1.4 stays reproducible from 3b02c22.
 
@@ -300,8 +303,8 @@ checks on the files of r33, built from an empty build folder, with the lock comp
 goal met at both grades. The ring node's response reports a core reset that fell in the ring cycle
 before it, and `reset_at_response` fails on release 1.4's RTL. The core clock's skew, 0.702 ns by
 sign-off's measure, is back within release 1.3's 0.985 ns, and why release 1.4's widened after
-global routing is traced in runs/r33_release_1_5.rst. r33's sign-off recorded its figures in
-runs/signoff.csv, so no `make signoff` pass has yet compared a run against them.
+global routing is traced in runs/r33_release_1_5.rst. One `make signoff` pass (r34) compared the
+recorded figures and passed at both grades.
 
 Open (tb/pending lists each):
 
