@@ -292,8 +292,8 @@ and nothing else running on the machine, `make signoff THREADS=8 SIGNOFF_JOBS=7`
 63 minutes to detailed routing in r33 and about 2 hours for the four ECO rounds, then the own checks
 and both grades' sign-off side by side, 52 minutes in r34). r33 ran that command's parts at three
 commits whose stage inputs are the same for each stage that it ran, and r34 ran the whole command at
-d554b17 on r33's build folder. `.ci/run` passed on a clean clone of aa15834 (`ci: 15 passed, 0 failed`, 20
-minutes); the later commits change only the electrical rounds, check-outline's bound, documents and run records. Release
+d554b17 on r33's build folder. `.ci/run` passed on clean clones of aa15834 (`ci: 15 passed, 0 failed`, 20
+minutes) and of 7e17e9d (the same, 23 minutes). Release
 1.4 stays reproducible from 3b02c22.
 
 ## What is closed and what is open
