@@ -1334,6 +1334,61 @@ def reset_at_response(fingers):
     return case
 
 
+def reset_estimates(fingers):
+    # a core reset falls in mid-traffic while every finger's channel estimate holds a value with both
+    # parts non-zero, and while each cell's TPC sum holds its first fingers' adds and awaits its
+    # latest finger's: cell 1 is 1,024 chips and three slots ahead of cell 0, so its TPC symbol
+    # (position 7) ends with cell 0's (position 3). Cell 1 then serves, and after a second core reset
+    # cell 0 does. Each time the fingers are assigned with no estimate load, so each estimate restarts
+    # from its reset value 0. The serving cell's first symbols after each reset and each cell's first
+    # TPC record after the first show whether those entries were cleared
+    cells = [transmitter(0, boundary(5, 2) + 2000, 191),
+             transmitter(1, boundary(5, 2) + 2000 + 1024 + 3 * SLOT_CHIPS, 192)]
+    scenario = Scenario(cells, seed=193)
+    specs = [SOURCE_FINGERS[:fingers], TARGET_FINGERS[:fingers]]
+    values = converged(fingers, scenario, specs)
+
+    case = Case("reset_estimates", fingers, scenario)
+    configure(case)
+    start_output(case, 0, largest_lag(specs[0]))
+    traffic(case, specs, values, earliest=(16, 16))
+    case.samples(600)
+    held = lambda: all(cell.tpc_i != 0 and cell.tpc_q != 0 for cell in case.model.cells)
+    case.run_until(held, 3200, chunk=1)
+    case.samples(8)
+    for c, cell in enumerate(case.model.cells):
+        if cell.tpc_i == 0 or cell.tpc_q == 0:
+            raise ModelError("reset_estimates: cell %d's TPC sum is (%d, %d) at the reset" % (
+                c, cell.tpc_i, cell.tpc_q))
+
+    for serving in (1, 0):
+        for c in range(2):
+            for f in range(fingers):
+                h_i, h_q = estimates(case.model, c, f)
+                if h_i == 0 or h_q == 0:
+                    raise ModelError("reset_estimates: finger %d of cell %d holds estimate (%d, %d) at a reset" % (
+                        f, c, h_i, h_q))
+        case.core_reset(10)
+        case.mark(prefix=True)
+        after = {stream: case.count(stream) for stream in ("sym", "tpc")}
+        configure(case)
+        if serving:
+            case.write(SERVING, serving)
+        start_output(case, serving, largest_lag(specs[serving]))
+        for c in range(2):
+            step = case.step
+            for f in sorted(range(fingers), key=lambda f: -specs[c][f][0]):
+                step = assign(case, c, f, specs[c][f], earliest=step)
+        reported = lambda: {word >> 8 for word in case.model.records["tpc"][after["tpc"]:]}
+        pdsch = lambda: sum(1 for word in case.model.records["sym"][after["sym"]:]
+                            if word >> 28 == (serving << 1 | 1))
+        case.run_until(lambda: (serving == 0 or reported() == {0, 1}) and pdsch() >= 50 * 5,
+                       case.chip_steps + 3000)
+        case.samples(32)
+    case.end()
+    return case
+
+
 def serving_in_output(fingers):
     # SERVING = 1 is written 2,500 chips into an output subframe of cell 0, and an activation back to
     # cell 0 is armed at once for cell 1's next boundary, 500 chips later. The fingers run from before
@@ -1427,6 +1482,7 @@ RUNS = [
     ("change_cold", change_cold),
     ("reset_at_header", reset_at_header),
     ("reset_at_response", reset_at_response),
+    ("reset_estimates", reset_estimates),
     ("serving_in_output", serving_in_output),
     ("common_lag", common_lag),
 ]

@@ -59,7 +59,7 @@ reason = "held by the sending side from before its request or acknowledge rises 
 [[extra_bench]]
 top = "gimpo_rake_tb"
 files = ["tb/gimpo_rake_tb.sv"]
-plusargs = ["+test=frame_start", "+test=load_reads", "+test=cqi_high_thresholds", "+test=cold_start", "+test=cold_start_chip", "+test=change_cold", "+test=reset_at_header", "+test=reset_at_response", "+test=serving_in_output", "+test=common_lag"]
+plusargs = ["+test=frame_start", "+test=load_reads", "+test=cqi_high_thresholds", "+test=cold_start", "+test=cold_start_chip", "+test=change_cold", "+test=reset_at_header", "+test=reset_at_response", "+test=reset_estimates", "+test=serving_in_output", "+test=common_lag"]
 
 [power]
 workload = "test=workload"
