@@ -468,6 +468,17 @@ flip-flops in, 5% derates and 0.22 ns setup uncertainty.
      - 0 (router)
      - 1,471,711 (sign-off)
      - r33_release_1_5.rst
+   * - r35
+     - c628e77 (RTL and flow inputs of release 1.5)
+     - no flow stage: sign-off's coverage and mutants checks of both grades with ``reset_estimates`` in the second bench, both passed (coverage 99.73% lines, 99.36% branches; mutants 28 of 30 and 19 of 20)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - r35_second_bench.txt
 
 The picture ``layout_change.png`` is of r13 (the changed shapes in red, from ``make mask-diff``), ``layout_placed.png`` of r20
 (with the 343 clock gates as black squares) and ``layout_routed.png`` of r33 (r31's is ``r31_layout_routed.png``, r25's ``r25_layout_routed.png``, r23's ``r23_layout_routed.png``); earlier versions of the

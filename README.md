@@ -56,11 +56,11 @@ figures are in their sections and run records.
 | Target | Limit | 138.24 MHz (7.234 ns) | 153.6 MHz (6.510 ns) | Run, report |
 |---|---|---|---|---|
 | Bench, all twelve runs | pass | pass, with STATUS[6] checked through the ring in every cell-change run and the INFO revision at start-up; 512 symbol cycles | the same bench | r33, sign-off |
-| Second bench (`frame_start`, `load_reads`, `cqi_high_thresholds`, `cold_start`, `cold_start_chip`, `change_cold`, `reset_at_header`, `reset_at_response`, `serving_in_output`, `common_lag`) | pass | pass, in the coverage and mutants checks | the same | r33, sign-off |
+| Second bench (`frame_start`, `load_reads`, `cqi_high_thresholds`, `cold_start`, `cold_start_chip`, `change_cold`, `reset_at_header`, `reset_at_response`, `reset_estimates`, `serving_in_output`, `common_lag`) | pass | pass, in the coverage and mutants checks | the same | r33, sign-off; with `reset_estimates`, added after release 1.5, r35 (coverage and mutants of both grades) |
 | Gate-level simulation, synthesized and final netlists | pass | 24 of 24 runs pass (three random starts and all ones each) | 24 of 24 | r33, sign-off |
 | Throughput (symbol_cycles) | at most 576 cycles | 512 on the workload; 512 in `common_lag`, each cell's fingers on one lag (second bench) | 512 | r33, sign-off |
-| Mutants | 85% of 30, 70% of 20 in control | 93.3% and 90.0% by the twelve runs alone (what a release counts) | 28 of 30 and 19 of 20 with the second bench (the survivors in tb/README.rst) | r33, sign-off |
-| Line and branch coverage | 90% | 99.4% lines, 98.6% branches by the twelve runs alone | 99.73% lines, 99.36% branches with the second bench | r33, sign-off |
+| Mutants | 85% of 30, 70% of 20 in control | 93.3% and 90.0% by the twelve runs alone (what a release counts) | 28 of 30 and 19 of 20 with the second bench (the survivors in tb/README.rst); the same in r35 with `reset_estimates` | r33, sign-off; r35 |
+| Line and branch coverage | 90% | 99.4% lines, 98.6% branches by the twelve runs alone | 99.73% lines, 99.36% branches with the second bench; the same in r35 with `reset_estimates` | r33, sign-off; r35 |
 | Cells at first synthesis (FINGERS = 3) | nearest 31,000 | 39,972 | | runs/synthesis.rst, 74ff6eb |
 | Cells now (flow synthesis) | planned 46,679 logic cells (Gimpo-RAKE specification, Size) | 52,677 standard cells after synthesis (52,670 by sign-off), 50,527 logic cells by sign-off's count, 12,315 flip-flops and 364 clock gates; 70,547 placed cells | one netlist | r33, 1_synth.rpt, sign-off |
 | Outline | the frozen die, 2,247.84 x 1,498.56 um | the frozen die; 51.38% starting utilization on it (floorplan check), 62.0% of the core after routing (sign-off) | one layout | r33, check-floorplan, sign-off |
@@ -262,7 +262,7 @@ a full-layer revision, built by the whole flow from synthesis.
 
 | | |
 |---|---|
-| Commit | d554b17, whose flow inputs (RTL, constraints, design.json, flow settings and stage scripts) are those of cee8e51, from which run r33 was built; 0f8fd38 widens check-outline's bound on the final utilization, and d554b17 adds r33's figures to runs/signoff.csv (written by its `--record` sign-off) and its run record; later commits change only README.md, tb/pending, doc/ and runs/ |
+| Commit | d554b17, whose flow inputs (RTL, constraints, design.json, flow settings and stage scripts) are those of cee8e51, from which run r33 was built; 0f8fd38 widens check-outline's bound on the final utilization, and d554b17 adds r33's figures to runs/signoff.csv (written by its `--record` sign-off) and its run record; later commits change only README.md, tb/pending, doc/, runs/ and the second bench (model/gen_cases.py, tests/cases, tb/README.rst and the second-bench lists of both sign-off configurations), none of them an input of the layout |
 | Run | r33: `make signoff THREADS=8 SIGNOFF_JOBS=7` in a clean clone with an empty build folder and the locked files beside it, from 20:08 UTC on 2026-12-25. Synthesis to detailed routing ran at ef05929; make then went on from the first ECO round at aa15834 and from the electrical rounds at cee8e51, each time skipping the stages whose inputs had not changed (runs/r33_release_1_5.rst). The flow ended at 00:25 UTC, and the sign-off of both grades ran with `--record`, beside the own checks, from 00:25 to 01:13 UTC |
 | Verdict | r34's `make signoff` at d554b17 on r33's build folder, whose stages make found up to date by their content stamps, 01:15 to 02:07 UTC on 2026-12-26: `SIGNOFF PASS gimpo_rake: 30 passed; not applicable: frozen, rebuilt, levels, faults` and `SIGNOFF PASS gimpo_rake_153p6mhz: 30 passed; not applicable: frozen, rebuilt, levels, faults`, `lock` and `record` (17 of 17) among the passed; "own checks: all passed"; make exit 0. r33's own sign-off, with `--record`: `SIGNOFF PASS gimpo_rake: 29 passed; not applicable: frozen, rebuilt, levels, faults, record` and the same for `gimpo_rake_153p6mhz` (runs/r33_release_1_5.rst) |
 | Power | 62.52 mW at 138.24 MHz and 69.18 mW at 153.6 MHz on the workload, goal 85 mW |
@@ -305,6 +305,20 @@ before it, and `reset_at_response` fails on release 1.4's RTL. The core clock's 
 sign-off's measure, is back within release 1.3's 0.985 ns, and why release 1.4's widened after
 global routing is traced in runs/r33_release_1_5.rst. One `make signoff` pass (r34) compared the
 recorded figures and passed at both grades.
+
+After release 1.5, a core reset that follows traffic is also checked for what it clears in the
+accumulator file. No run failed when the reset of its entries' I or Q parts was removed, since the
+one run with such a reset loaded every channel estimate before the fingers ran again and no core
+reset fell while a TPC sum was non-zero. `reset_estimates`, in the second bench, resets the block
+twice, the first time with every estimate and both TPC sums non-zero and the second with every
+estimate non-zero, and restarts the fingers with no estimate load each time. It fails with either
+clear removed, and with the clear of any one of the 16 estimate and TPC entries removed, and passes
+on the RTL (tb/README.rst, Lost resets of the accumulator file). The six accumulating entries of each
+finger are cleared by the first add of each accumulation, so by a reading of the RTL (no proof was
+run) their reset values reach no output. Sign-off's coverage and mutants checks of both grades with
+it (r35, `signoff run ... --only coverage,mutants` at commit c628e77; runs/r35_second_bench.txt):
+coverage 99.73% of lines and 99.36% of branches, mutants 28 of 30 and 19 of 20, as in r33. The RTL
+is unchanged.
 
 Open (tb/pending lists each):
 
