@@ -318,7 +318,8 @@ finger are cleared by the first add of each accumulation, so by a reading of the
 run) their reset values reach no output. Sign-off's coverage and mutants checks of both grades with
 it (r35, `signoff run ... --only coverage,mutants` at commit c628e77; runs/r35_second_bench.txt):
 coverage 99.73% of lines and 99.36% of branches, mutants 28 of 30 and 19 of 20, as in r33. The RTL
-is unchanged.
+is unchanged. `.ci/run` passed on a clean clone of ef352bc (`ci: 15 passed, 0 failed`, 1,865 s,
+beside a flow run on the same machine).
 
 Open (tb/pending lists each):
 
