@@ -479,6 +479,17 @@ flip-flops in, 5% derates and 0.22 ns setup uncertainty.
      -
      -
      - r35_second_bench.txt
+   * - r36
+     - ef352bc (flow stages built at d42ba1c, whose stage inputs are the same)
+     - release 1.5 rebuilt by make signoff from an empty build folder, with ``reset_estimates`` in the second bench: own checks all passed, both grades SIGNOFF PASS with record compared against r33's figures, make exit 0
+     - +0.039 (sign-off, 6.510 ns); +0.763 at 7.234 ns
+     - 0
+     - +0.626 (own SPEF)
+     - +0.052 (sign-off)
+     - 0
+     - 0 (router)
+     - 1,471,711 (sign-off)
+     - r36_signoff.txt
 
 The picture ``layout_change.png`` is of r13 (the changed shapes in red, from ``make mask-diff``), ``layout_placed.png`` of r20
 (with the 343 clock gates as black squares) and ``layout_routed.png`` of r33 (r31's is ``r31_layout_routed.png``, r25's ``r25_layout_routed.png``, r23's ``r23_layout_routed.png``); earlier versions of the

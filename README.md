@@ -319,7 +319,12 @@ run) their reset values reach no output. Sign-off's coverage and mutants checks 
 it (r35, `signoff run ... --only coverage,mutants` at commit c628e77; runs/r35_second_bench.txt):
 coverage 99.73% of lines and 99.36% of branches, mutants 28 of 30 and 19 of 20, as in r33. The RTL
 is unchanged. `.ci/run` passed on a clean clone of ef352bc (`ci: 15 passed, 0 failed`, 1,865 s,
-beside a flow run on the same machine).
+beside a flow run on the same machine). Run r36, `make signoff THREADS=8 SIGNOFF_JOBS=7` in a clean
+clone with an empty build folder (the flow at d42ba1c, whose stage inputs are ef352bc's, then the
+own checks and the sign-off at ef352bc), rebuilt release 1.5's layout with r33's figures (70,547
+cells, 0.737 ns skew over the registers) and gave `SIGNOFF PASS gimpo_rake: 30 passed; not
+applicable: frozen, rebuilt, levels, faults` and the same for `gimpo_rake_153p6mhz`, `record` 17 of
+17 against r33's figures, "own checks: all passed", make exit 0 (runs/r36_signoff.txt).
 
 Open (tb/pending lists each):
 
